@@ -4,8 +4,9 @@
 # ============================================================================
 
 BEAM_BUILD := $(BUILD)/beam
-BEAM_RTL   := rtl/fls_pkg.sv rtl/beam_lane.sv rtl/beam_chain.sv rtl/detect.sv \
-              rtl/line_assembly.sv rtl/beam_unit.sv
+BEAM_RTL   := rtl/fls_pkg.sv rtl/dsp_mult18.sv rtl/beam_lane.sv rtl/beam_chain.sv \
+              rtl/detect.sv rtl/line_assembly.sv rtl/beam_unit.sv
+BEAM_SIM   := sim/ecp5/MULT18X18D.v
 BEAM_TOPS  := beam_lane beam_chain detect line_assembly beam_unit
 
 LINT_TARGETS   += lint-beam
@@ -21,15 +22,15 @@ RESULT_TARGETS += ooc-beam
 # Every module imports the whole package, so unused package constants are waived
 $(BEAM_BUILD)/lint.vlt: mk/beam.mk
 	mkdir -p $(BEAM_BUILD)
-	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/fls_pkg.sv"\n' > $@
+	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/fls_pkg.sv"\nlint_off -rule UNUSEDPARAM -file "*sim/ecp5/*.v"\n' > $@
 
 lint-beam: $(BEAM_BUILD)/lint.vlt
 	set -e; for top in $(BEAM_TOPS); do \
-	  verilator --lint-only -Wall $(BEAM_BUILD)/lint.vlt $(BEAM_RTL) --top-module $$top; \
+	  verilator --lint-only -Wall --timescale 1ps/1ps $(BEAM_BUILD)/lint.vlt $(BEAM_RTL) $(BEAM_SIM) --top-module $$top; \
 	done
-	verilator --lint-only -Wall $(BEAM_BUILD)/lint.vlt $(BEAM_RTL) --top-module beam_unit -GNB=22
+	verilator --lint-only -Wall --timescale 1ps/1ps $(BEAM_BUILD)/lint.vlt $(BEAM_RTL) $(BEAM_SIM) --top-module beam_unit -GNB=22
 	set -e; for top in $(BEAM_TOPS); do \
-	  iverilog -g2012 -s $$top -o $(BEAM_BUILD)/$$top.vvp $(BEAM_RTL); \
+	  iverilog -g2012 -s $$top -o $(BEAM_BUILD)/$$top.vvp $(BEAM_RTL) $(BEAM_SIM); \
 	done
 	@echo "lint-beam: passed"
 
@@ -41,10 +42,4 @@ BEAM_OOC      := $(BEAM_BUILD)/ooc
 BEAM_OOC_SEED ?= 1
 
 ooc-beam:
-	mkdir -p $(BEAM_OOC)
-	TMPDIR=/tmp yosys -q -l $(BEAM_OOC)/yosys.log \
-	  -p "read_slang $(BEAM_RTL) --top beam_unit; synth_ecp5 -top beam_unit -json $(BEAM_OOC)/beam_unit.json"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-	  --json $(BEAM_OOC)/beam_unit.json --freq 133 --seed $(BEAM_OOC_SEED) \
-	  --report $(BEAM_OOC)/report.json -l $(BEAM_OOC)/nextpnr.log
-	grep -E "Max frequency|Device utilisation" -A 0 $(BEAM_OOC)/nextpnr.log | tail -3
+	flow/ooc.sh beam_unit $(BEAM_OOC) 133 $(BEAM_RTL)

@@ -6,7 +6,7 @@
 UNIT_BACK_BUILD   ?= $(BUILD)/unit_back
 UNIT_BACK_RTL_DIR ?= rtl
 UNIT_BACK_CASE    ?= tests/cases/unit_back.json
-UNIT_BACK_RTL     := $(addprefix $(UNIT_BACK_RTL_DIR)/,fls_pkg.sv beam_lane.sv beam_chain.sv \
+UNIT_BACK_RTL     := $(addprefix $(UNIT_BACK_RTL_DIR)/,fls_pkg.sv dsp_mult18.sv beam_lane.sv beam_chain.sv \
                      detect.sv line_assembly.sv beam_unit.sv)
 UNIT_BACK_TB      := tb/unit/beam/tb_beam_unit.sv
 UNIT_BACK_VECTORS := tb/unit/beam/beam_vectors.py
@@ -25,7 +25,7 @@ test-unit-beam:
 	$(PYTHON) $(UNIT_BACK_VECTORS) gen --case $(UNIT_BACK_CASE) --out $(UNIT_BACK_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_beam_unit -Mdir $(UNIT_BACK_BUILD)/obj -o tb_beam_unit \
-	  $(UNIT_BACK_RTL) $(UNIT_BACK_TB) > $(UNIT_BACK_BUILD)/build.log
+	  $(UNIT_BACK_RTL) sim/ecp5/MULT18X18D.v $(UNIT_BACK_TB) > $(UNIT_BACK_BUILD)/build.log
 	rm -f $(UNIT_BACK_BUILD)/sim_nb20.log $(UNIT_BACK_BUILD)/sim_nb22.log
 	timeout 300 $(UNIT_BACK_BUILD)/obj/tb_beam_unit +dir=$(UNIT_BACK_BUILD) > $(UNIT_BACK_BUILD)/run.log
 	$(PYTHON) $(UNIT_BACK_VECTORS) check --out $(UNIT_BACK_BUILD) $(UNIT_BACK_CHECK)
@@ -38,7 +38,7 @@ test-unit-beam-icarus:
 	mkdir -p $(UNIT_BACK_BUILD)/icarus
 	$(PYTHON) $(UNIT_BACK_VECTORS) gen --case $(UNIT_BACK_CASE) --out $(UNIT_BACK_BUILD)/icarus
 	iverilog -g2012 -s tb_beam_unit -o $(UNIT_BACK_BUILD)/icarus/tb_beam_unit.vvp \
-	  $(UNIT_BACK_RTL) $(UNIT_BACK_TB)
+	  $(UNIT_BACK_RTL) sim/ecp5/MULT18X18D.v $(UNIT_BACK_TB)
 	rm -f $(UNIT_BACK_BUILD)/icarus/sim_nb20.log $(UNIT_BACK_BUILD)/icarus/sim_nb22.log
 	vvp -n $(UNIT_BACK_BUILD)/icarus/tb_beam_unit.vvp +dir=$(UNIT_BACK_BUILD)/icarus \
 	  > $(UNIT_BACK_BUILD)/icarus/run.log

@@ -536,23 +536,86 @@ module beam_chain
   assign lane_re[0] = '0;
   assign lane_im[0] = '0;
 
+  // ==========================================================================
+  // Table and buffer writes, one register per lane
+  // ==========================================================================
+
+  // The writes and table controls step along the chain with the samples, so
+  // no net spans all 15 lanes. Every lane sees the same order of writes,
+  // copies and samples as a broadcast would give it, only k cycles later.
+  logic [LANES-1:1]               pipe_wr_en;
+  logic [LANES-1:1][3:0]          pipe_wr_k;
+  logic [LANES-1:1][8:0]          pipe_wr_addr;
+  logic [LANES-1:1][35:0]         pipe_wr_data;
+  logic [LANES-1:1]               pipe_r_wr_en;
+  logic [LANES-1:1][3:0]          pipe_r_wr_k;
+  logic [LANES-1:1][2:0]          pipe_r_wr_s;
+  logic [LANES-1:1][RSUM_W-1:0]   pipe_r_wr_data;
+  logic [LANES-1:1]               pipe_shadow;
+  logic [LANES-1:1]               pipe_copy;
+  logic [LANES-1:1]               pipe_clear;
+  logic [LANES-1:0]               lane_wr_en;
+  logic [LANES-1:0][3:0]          lane_wr_k;
+  logic [LANES-1:0][8:0]          lane_wr_addr;
+  logic [LANES-1:0][35:0]         lane_wr_data;
+  logic [LANES-1:0]               lane_r_wr_en;
+  logic [LANES-1:0][3:0]          lane_r_wr_k;
+  logic [LANES-1:0][2:0]          lane_r_wr_s;
+  logic [LANES-1:0][RSUM_W-1:0]   lane_r_wr_data;
+  logic [LANES-1:0]               lane_shadow;
+  logic [LANES-1:0]               lane_copy;
+  logic [LANES-1:0]               lane_clear;
+
+  assign lane_wr_en     = {pipe_wr_en, wr_en_q};
+  assign lane_wr_k      = {pipe_wr_k, wr_k_q};
+  assign lane_wr_addr   = {pipe_wr_addr, wr_addr_q};
+  assign lane_wr_data   = {pipe_wr_data, wr_data_q};
+  assign lane_r_wr_en   = {pipe_r_wr_en, r_wr_en_q};
+  assign lane_r_wr_k    = {pipe_r_wr_k, r_wr_k_q};
+  assign lane_r_wr_s    = {pipe_r_wr_s, r_wr_s_q};
+  assign lane_r_wr_data = {pipe_r_wr_data, r_wr_data_q};
+  assign lane_shadow    = {pipe_shadow, ~active_bank};
+  assign lane_copy      = {pipe_copy, table_copy};
+  assign lane_clear     = {pipe_clear, tbl_clear_q};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pipe_wr_en     <= '0;
+      pipe_r_wr_en   <= '0;
+      pipe_copy      <= '0;
+      pipe_clear     <= '0;
+    end else begin
+      pipe_wr_en     <= lane_wr_en[LANES-2:0];
+      pipe_r_wr_en   <= lane_r_wr_en[LANES-2:0];
+      pipe_copy      <= lane_copy[LANES-2:0];
+      pipe_clear     <= lane_clear[LANES-2:0];
+    end
+    pipe_wr_k        <= lane_wr_k[LANES-2:0];
+    pipe_wr_addr     <= lane_wr_addr[LANES-2:0];
+    pipe_wr_data     <= lane_wr_data[LANES-2:0];
+    pipe_r_wr_k      <= lane_r_wr_k[LANES-2:0];
+    pipe_r_wr_s      <= lane_r_wr_s[LANES-2:0];
+    pipe_r_wr_data   <= lane_r_wr_data[LANES-2:0];
+    pipe_shadow      <= lane_shadow[LANES-2:0];
+  end
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     beam_lane #(
       .LANE (k)
     ) u_lane (
       .clk            (clk),
       .rst            (rst),
-      .wr_en          (wr_en_q),
-      .wr_k           (wr_k_q),
-      .wr_addr        (wr_addr_q),
-      .wr_data        (wr_data_q),
-      .r_wr_en        (r_wr_en_q),
-      .r_wr_k         (r_wr_k_q),
-      .r_wr_s         (r_wr_s_q),
-      .r_wr_data      (r_wr_data_q),
-      .shadow_bank    (~active_bank),
-      .table_copy     (table_copy),
-      .table_clear    (tbl_clear_q),
+      .wr_en          (lane_wr_en[k]),
+      .wr_k           (lane_wr_k[k]),
+      .wr_addr        (lane_wr_addr[k]),
+      .wr_data        (lane_wr_data[k]),
+      .r_wr_en        (lane_r_wr_en[k]),
+      .r_wr_k         (lane_r_wr_k[k]),
+      .r_wr_s         (lane_r_wr_s[k]),
+      .r_wr_data      (lane_r_wr_data[k]),
+      .shadow_bank    (lane_shadow[k]),
+      .table_copy     (lane_copy[k]),
+      .table_clear    (lane_clear[k]),
       .in_valid       (lane_valid[k]),
       .in_first       (lane_first[k]),
       .in_bank        (lane_bank[k]),

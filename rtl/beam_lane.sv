@@ -292,10 +292,6 @@ module beam_lane
   logic signed [17:0] x_im;
   logic signed [17:0] w_re;
   logic signed [17:0] w_im;
-  logic signed [17:0] x_re_m;
-  logic signed [17:0] x_im_m;
-  logic signed [17:0] w_re_m;
-  logic signed [17:0] w_im_m;
   logic signed [35:0] product_rr;
   logic signed [35:0] product_ii;
   logic signed [35:0] product_ri;
@@ -314,21 +310,12 @@ module beam_lane
     w_im <= sin_negate_7 ? -sin_q : sin_q;
   end
 
-  // A second register on each side of the multipliers lets the placer put
-  // one of them next to the DSP site, which can be far from the lane logic.
-  always_ff @(posedge clk) begin
-    x_re_m <= x_re;
-    x_im_m <= x_im;
-    w_re_m <= w_re;
-    w_im_m <= w_im;
-  end
-
-  always_ff @(posedge clk) begin
-    product_rr <= x_re_m * w_re_m;
-    product_ii <= x_im_m * w_im_m;
-    product_ri <= x_re_m * w_im_m;
-    product_ir <= x_im_m * w_re_m;
-  end
+  // The multipliers hold their input and output registers inside the DSP, so
+  // the array delay never lies between the DSP and a fabric register.
+  dsp_mult18 u_mult_rr (.clk(clk), .a(x_re), .b(w_re), .p(product_rr));
+  dsp_mult18 u_mult_ii (.clk(clk), .a(x_im), .b(w_im), .p(product_ii));
+  dsp_mult18 u_mult_ri (.clk(clk), .a(x_re), .b(w_im), .p(product_ri));
+  dsp_mult18 u_mult_ir (.clk(clk), .a(x_im), .b(w_re), .p(product_ir));
 
   always_ff @(posedge clk) begin
     product_rr_q <= product_rr;

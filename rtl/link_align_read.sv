@@ -42,9 +42,12 @@ module link_align_read
   output logic [NUM_BOARDS-1:0]               check_tag_bad
 );
 
-  // Addresses are issued four cycles ahead, so element e of sample n leaves
-  // in cycle e of the period with n_rt = n + L.
-  localparam int LEAD = 4;
+  // Addresses are issued six cycles ahead, so element e of sample n leaves
+  // in cycle e of the period with n_rt = n + L. The read takes five of them,
+  // one register next to each buffer on the way out and one here on the way
+  // back, because the buffers sit on both sides of the die.
+  localparam int LEAD  = 6;
+  localparam int DEPTH = LEAD - 1;
 
   // ==========================================================================
   // Complete pointers
@@ -98,10 +101,11 @@ module link_align_read
 
   // Whole samples only: the stream starts at element 0 after a reset
   logic                        started;
-  logic [2:0]                  stage_valid;
-  logic [2:0][4:0]             stage_elem;
-  logic [2:0][31:0]            stage_sample;
-  logic [2:0][NUM_BOARDS-1:0]  stage_written;
+  logic [DEPTH-1:0]                 stage_valid;
+  logic [DEPTH-1:0][4:0]            stage_elem;
+  logic [DEPTH-1:0][31:0]           stage_sample;
+  logic [DEPTH-1:0][NUM_BOARDS-1:0] stage_written;
+  logic [NUM_BOARDS-1:0][17:0]      rd_data_q;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -121,7 +125,7 @@ module link_align_read
       stage_elem[0]    <= issue_cycle[4:0];
       stage_sample[0]  <= issue_sample;
       stage_written[0] <= issue_written;
-      for (int s = 1; s < 3; s++) begin
+      for (int s = 1; s < DEPTH; s++) begin
         stage_valid[s]   <= stage_valid[s-1];
         stage_elem[s]    <= stage_elem[s-1];
         stage_sample[s]  <= stage_sample[s-1];
@@ -138,6 +142,10 @@ module link_align_read
   // ==========================================================================
 
   // Entry layout: bit 15 CRC good, bits 14:12 counter[7:5], bits 11:0 sample.
+  always_ff @(posedge clk) begin
+    rd_data_q <= rd_data;
+  end
+
   logic [NUM_BOARDS-1:0] entry_tag_match;
   logic [NUM_BOARDS-1:0] entry_good;
   logic [NUM_BOARDS-1:0] entry_crc_bad;
@@ -147,10 +155,10 @@ module link_align_read
   logic [NUM_BOARDS-1:0][ADC_W-1:0] entry_sample;
 
   for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_entry
-    assign entry_tag[b]       = rd_data[b][14:12];
-    assign entry_crc_good[b]  = rd_data[b][15];
-    assign entry_sample[b]    = rd_data[b][11:0];
-    assign entry_tag_match[b] = stage_written[2][b] && entry_tag[b] == stage_sample[2][7:5];
+    assign entry_tag[b]       = rd_data_q[b][14:12];
+    assign entry_crc_good[b]  = rd_data_q[b][15];
+    assign entry_sample[b]    = rd_data_q[b][11:0];
+    assign entry_tag_match[b] = stage_written[DEPTH-1][b] && entry_tag[b] == stage_sample[DEPTH-1][7:5];
     assign entry_good[b]      = entry_tag_match[b] && entry_crc_good[b] && !board_lost[b];
     assign entry_crc_bad[b]   = entry_tag_match[b] && !entry_crc_good[b] && !board_lost[b];
   end
@@ -175,33 +183,33 @@ module link_align_read
       check_tag_ok        <= '0;
       check_tag_bad       <= '0;
     end else begin
-      align_valid  <= stage_valid[2];
-      align_first  <= stage_valid[2] && stage_elem[2] == 5'd0;
-      align_elem   <= stage_elem[2];
-      align_sample <= stage_sample[2];
+      align_valid  <= stage_valid[DEPTH-1];
+      align_first  <= stage_valid[DEPTH-1] && stage_elem[DEPTH-1] == 5'd0;
+      align_elem   <= stage_elem[DEPTH-1];
+      align_sample <= stage_sample[DEPTH-1];
       for (int b = 0; b < NUM_BOARDS; b++)
         align_data[b] <= entry_good[b] ? entry_sample[b] : '0;
-      align_blank  <= stage_valid[2] ? ~entry_good : '0;
-      align_crc    <= stage_valid[2] ? entry_crc_bad : '0;
+      align_blank  <= stage_valid[DEPTH-1] ? ~entry_good : '0;
+      align_crc    <= stage_valid[DEPTH-1] ? entry_crc_bad : '0;
 
       // The token is sampled in the sample_start cycle, which is the cycle
       // in which element 0 reaches this stage.
-      align_token  <= stage_valid[2] && stage_elem[2] == 5'd0 && ping_token_in;
+      align_token  <= stage_valid[DEPTH-1] && stage_elem[DEPTH-1] == 5'd0 && ping_token_in;
 
       // Tag check over the 32 elements, for the link managers
       check_valid <= 1'b0;
-      if (stage_valid[2]) begin
+      if (stage_valid[DEPTH-1]) begin
         logic [NUM_BOARDS-1:0] all_match;
         logic [NUM_BOARDS-1:0] any_mismatch;
-        all_match    = (stage_elem[2] == 5'd0) ? entry_tag_match
+        all_match    = (stage_elem[DEPTH-1] == 5'd0) ? entry_tag_match
                                                : sample_all_match & entry_tag_match;
-        any_mismatch = ((stage_elem[2] == 5'd0) ? '0 : sample_any_mismatch)
-                     | (stage_written[2] & ~entry_tag_match);
+        any_mismatch = ((stage_elem[DEPTH-1] == 5'd0) ? '0 : sample_any_mismatch)
+                     | (stage_written[DEPTH-1] & ~entry_tag_match);
         sample_all_match    <= all_match;
         sample_any_mismatch <= any_mismatch;
-        if (stage_elem[2] == 5'(ELEMS_PER_BOARD - 1)) begin
+        if (stage_elem[DEPTH-1] == 5'(ELEMS_PER_BOARD - 1)) begin
           check_valid   <= 1'b1;
-          check_sample  <= stage_sample[2];
+          check_sample  <= stage_sample[DEPTH-1];
           check_tag_ok  <= all_match;
           check_tag_bad <= any_mismatch;
         end

@@ -173,15 +173,19 @@ module link_core #(
   // ==========================================================================
 
   logic [17:0] mem [1024];
+  logic [9:0]  rd_addr_q;
   logic [17:0] ram_q;
 
   always_ff @(posedge clk_link) begin
     if (wr_en) mem[wr_addr] <= wr_data;
   end
 
+  // The reader sits in the middle of the die and the buffers at the banks, so
+  // the address is registered again next to the block RAM.
   always_ff @(posedge clk_proc) begin
-    ram_q   <= mem[rd_addr];
-    rd_data <= ram_q;
+    rd_addr_q <= rd_addr;
+    ram_q     <= mem[rd_addr_q];
+    rd_data   <= ram_q;
   end
 
   // ==========================================================================

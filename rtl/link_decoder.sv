@@ -4,6 +4,8 @@
 // ============================================================================
 
 module link_decoder (
+  input  logic       clk,
+  input  logic       rst,
   input  logic [9:0] code,
   output logic [7:0] data,
   output logic       comma,
@@ -100,10 +102,34 @@ module link_decoder (
   // Result
   // ==========================================================================
 
+  // The sub-block decodes are registered, which splits the decoder into two
+  // short stages. The data, comma and error leave one cycle after the code.
+  logic [4:0] low5_q;
+  logic [2:0] high3_q;
+  logic       bad_q;
+  logic       k28_q;
+  logic       comma_q;
+
   // K28.5 is 001111 1010 or 110000 0101 in line order. Any other K28 group
   // is not used on the link and counts as a code error.
-  assign comma      = (code == 10'h17C) || (code == 10'h283);
-  assign data       = {high3, low5};
-  assign code_error = bad6 || bad4 || (k28 && !comma);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      low5_q  <= '0;
+      high3_q <= '0;
+      bad_q   <= 1'b0;
+      k28_q   <= 1'b0;
+      comma_q <= 1'b0;
+    end else begin
+      low5_q  <= low5;
+      high3_q <= high3;
+      bad_q   <= bad6 || bad4;
+      k28_q   <= k28;
+      comma_q <= (code == 10'h17C) || (code == 10'h283);
+    end
+  end
+
+  assign comma      = comma_q;
+  assign data       = {high3_q, low5_q};
+  assign code_error = bad_q || (k28_q && !comma_q);
 
 endmodule

@@ -108,7 +108,11 @@ module link_lane (
   logic       dec_comma;
   logic       dec_error;
 
+  logic       dec_valid;
+
   link_decoder decoder (
+    .clk        (clk),
+    .rst        (rst),
     .code       (char_q),
     .data       (dec_data),
     .comma      (dec_comma),
@@ -122,13 +126,15 @@ module link_lane (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      dec_valid  <= 1'b0;
       byte_valid <= 1'b0;
       byte_comma <= 1'b0;
       byte_error <= 1'b0;
       byte_data  <= '0;
     end else begin
-      byte_valid <= char_valid;
-      byte_comma <= char_valid && dec_comma;
+      dec_valid  <= char_valid;
+      byte_valid <= dec_valid;
+      byte_comma <= dec_valid && dec_comma;
       byte_error <= dec_error;
       byte_data  <= dec_data;
     end
