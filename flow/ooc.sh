@@ -44,7 +44,7 @@ shift 3
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
     --json "$outdir/$top.json" --freq "$freq" \
-    --placer static --seed 1 \
+    --placer static --seed "${OOC_SEED:-1}" \
     --report "$outdir/$top.ooc.json" \
     --log "$outdir/$top.ooc.log" -q || status=$?
 

@@ -18,16 +18,18 @@ lpf=$4
 shift 4
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$outdir"
-rm -f "$outdir/report.json" "$outdir/fls.config" "$outdir/fls.bit"
+rm -f "$outdir/report.json" "$outdir/fls.config" "$outdir/fls.bit" "$outdir/route_nets.csv"
 
 # ---- Place and route ----
 export PLACE_MAP="$outdir/placement.csv"
+export ROUTE_NETS="$outdir/route_nets.csv"
 # router1 still left about 198,000 wires overused after an hour on the full
 # image, so router2 is used.
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf "$lpf" \
     --placer static --router router2 --seed "$seed" \
     --pre-route "$here/place_map.py" \
+    --post-route "$here/route_nets.py" \
     --report "$outdir/report.json" \
     --placed-svg "$outdir/placed.svg" \
     --textcfg "$outdir/fls.config" \
