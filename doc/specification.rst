@@ -318,9 +318,14 @@ at 2^16:
 
   X_re = sat_18((A_re S + 2^15) >>> 16), likewise X_im
 
-The result goes into the buffer of lane k at (s, j) for the hop. Values of hop P -
-1 that are still queued when the first value of hop P is shaded keep the old
-shading, and the copy-back waits until they have passed. A unit delivers
+The result goes into the buffer of lane k at (s, j) for the hop. A hop retires
+when every FIFO has been read up to the last value of that hop, and ct_hop_ready
+follows the last lane write of the retired hop. A unit that reaches the end of
+its oldest hop is not read again until the hop retires, and its next hop may
+start in the retiring cycle. The three units may therefore deliver a hop in any
+order and with any skew, as long as each unit delivers the whole hop. Each FIFO
+holds the ends of four hops, so a unit may finish at most three hops beyond the
+oldest unretired one. A unit delivers
 2 NB values per 128 cycles (40 or 44), so its FIFO is written at 31 % or 34 % of
 the cycles, and the shading path runs at 1800 of 2560 cycles (70 %), or 1980
 (77 %) with 22 bins. Each lane buffer is one DP16KD holding 2 hops by 6 sectors

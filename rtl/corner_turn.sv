@@ -117,30 +117,33 @@ module corner_turn
   // Round-robin pop and hop end
   // ==========================================================================
 
-  logic [1:0] last_unit;
-  logic [1:0] pick;
-  logic       pick_valid;
+  logic [1:0]               last_unit;
+  logic [1:0]               pick;
+  logic                     pick_valid;
+  logic [NUM_FFT_UNITS-1:0] ready;
 
+  // A unit at the end of its oldest hop stops until every unit is there, and
+  // pops again in the cycle the hop retires. Otherwise a unit that ends a hop
+  // early would read past the hop end and the hop would never retire.
+  assign hop_retire = &hop_done;
+  assign ready      = not_empty & (~hop_done | {NUM_FFT_UNITS{hop_retire}});
+
+  // The pop is decoded straight from the ready units, as it ends in the hop
+  // end flag of every FIFO.
   always_comb begin
-    pick       = '0;
-    pick_valid = 1'b0;
+    pop = '0;
     for (int step = 2; step >= 0; step--) begin
       logic [1:0] unit;
       unit = 2'((int'(last_unit) + 1 + step) % NUM_FFT_UNITS);
-      if (not_empty[unit]) begin
-        pick       = unit;
-        pick_valid = 1'b1;
+      if (ready[unit]) begin
+        pop       = '0;
+        pop[unit] = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    pop = '0;
-    if (pick_valid)
-      pop[pick] = 1'b1;
-  end
-
-  assign hop_retire = &hop_done;
+  assign pick_valid = |pop;
+  assign pick       = {pop[2], pop[1]};
 
   always_ff @(posedge clk) begin
     if (rst)

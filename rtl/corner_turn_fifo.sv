@@ -84,7 +84,6 @@ module corner_turn_fifo
   assign full      = occupancy[9];
   assign accept    = in_valid && !full;
   assign drop      = in_valid && full;
-  assign not_empty = occupancy != '0;
 
   // Value and tags are kept in separate block RAMs, as 36 bits of value
   // already fill the widest DP16KD port at this depth. Collision logic is
@@ -105,11 +104,13 @@ module corner_turn_fifo
     if (rst) begin
       write_ptr      <= '0;
       occupancy      <= '0;
+      not_empty      <= 1'b0;
       peak_occupancy <= '0;
     end else begin
       if (accept)
         write_ptr <= write_ptr + 10'd1;
       occupancy <= occupancy + 10'(accept) - 10'(pop);
+      not_empty <= accept || occupancy > 10'd1 || (occupancy != '0 && !pop);
       if (occupancy > peak_occupancy)
         peak_occupancy <= occupancy;
     end
@@ -175,7 +176,38 @@ module corner_turn_fifo
   end
 `endif
 
-  assign hop_done     = queue_count != '0 && read_ptr == queue_end[queue_head];
+  // Hop end reached
+  // The flag is registered because the pop of every unit waits on it. Both
+  // possible read pointers are compared with the two oldest hop ends, and the
+  // retire and the pop only select the result. A hop pushed in this cycle is
+  // never complete in the next, because its last value is written now or was
+  // dropped from a full FIFO.
+  logic [9:0] read_step;
+  logic [9:0] end_head;
+  logic [9:0] end_second;
+  logic       stay_head;
+  logic       step_head;
+  logic       stay_second;
+  logic       step_second;
+  logic       done_stay;
+  logic       done_step;
+
+  assign end_head    = queue_end[queue_head];
+  assign end_second  = queue_end[queue_head + 2'd1];
+  assign stay_head   = queue_count != '0 && read_ptr == end_head;
+  assign step_head   = queue_count != '0 && read_step == end_head;
+  assign stay_second = queue_count > 3'd1 && read_ptr == end_second;
+  assign step_second = queue_count > 3'd1 && read_step == end_second;
+  assign done_stay   = hop_retire ? stay_second : stay_head;
+  assign done_step   = hop_retire ? step_second : step_head;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hop_done <= 1'b0;
+    else
+      hop_done <= pop ? done_step : done_stay;
+  end
+
   assign hop_number   = queue_hop[queue_head];
   assign hop_token    = queue_token[queue_head];
   assign hop_overflow = queue_overflow[queue_head];
@@ -189,10 +221,13 @@ module corner_turn_fifo
   logic [TAG_W-1:0]   tag_out;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      read_ptr <= '0;
-    else if (pop)
-      read_ptr <= read_ptr + 10'd1;
+    if (rst) begin
+      read_ptr  <= '0;
+      read_step <= 10'd1;
+    end else if (pop) begin
+      read_ptr  <= read_step;
+      read_step <= read_step + 10'd1;
+    end
     read_addr <= read_ptr[8:0];
   end
 
