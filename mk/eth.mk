@@ -4,8 +4,9 @@
 # ============================================================================
 
 ETH_BUILD    := $(BUILD)/eth
-ETH_CORE_RTL := rtl/eth_pkg.sv rtl/pkt_fifo.sv rtl/pkt_buffer.sv rtl/pkt_parse.sv \
+ETH_CORE_RTL := rtl/eth_pkg.sv rtl/bram_sdp.sv rtl/pkt_fifo.sv rtl/pkt_buffer.sv rtl/pkt_parse.sv \
                 rtl/pkt_engine.sv rtl/eth_mac_rx.sv rtl/eth_mac_tx.sv rtl/eth_core.sv
+ETH_CORE_SIM := sim/ecp5/DP16KD.v
 ETH_MGMT_RTL := rtl/mdio_master.sv rtl/mdio_phy_init.sv
 ETH_SPI_RTL  := rtl/spi_flash.sv
 
@@ -20,17 +21,21 @@ RESULT_TARGETS += ooc-eth
 # ----------------------------------------------------------------------------
 
 # The package is imported whole, so its unused constants are waived. The
-# USRMCLK model is linted only as far as spi_flash needs it.
+# USRMCLK and DP16KD models are linted only as far as the design uses them.
+# The FIFO flushes are waived in eth_core, but Verilator can report them under
+# the FIFO's port names instead, so they are waived there as well.
 $(ETH_BUILD)/lint.vlt: mk/eth.mk
 	mkdir -p $(ETH_BUILD)
 	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/eth_pkg.sv"\n' > $@
 	printf 'lint_off -rule UNUSEDSIGNAL -file "*USRMCLK.v"\nlint_off -rule TIMESCALEMOD -file "*/spi_flash.sv"\n' >> $@
+	printf 'lint_off -rule UNUSEDPARAM -file "*/DP16KD.v"\nlint_off -rule UNUSEDSIGNAL -file "*/DP16KD.v"\n' >> $@
+	printf 'lint_off -rule SYNCASYNCNET -file "*/pkt_fifo.sv" -match "*_flush*"\n' >> $@
 
 lint-eth: $(ETH_BUILD)/lint.vlt
-	verilator --lint-only -Wall $(ETH_BUILD)/lint.vlt $(ETH_CORE_RTL) --top-module eth_core
+	verilator --lint-only -Wall --timescale 1ps/1ps $(ETH_BUILD)/lint.vlt $(ETH_CORE_RTL) $(ETH_CORE_SIM) --top-module eth_core
 	verilator --lint-only -Wall $(ETH_MGMT_RTL) --top-module mdio_phy_init
 	verilator --lint-only -Wall $(ETH_BUILD)/lint.vlt $(ETH_SPI_RTL) sim/ecp5/USRMCLK.v --top-module spi_flash
-	iverilog -g2012 -s eth_core -o $(ETH_BUILD)/eth_core.vvp $(ETH_CORE_RTL)
+	iverilog -g2012 -s eth_core -o $(ETH_BUILD)/eth_core.vvp $(ETH_CORE_RTL) $(ETH_CORE_SIM)
 	iverilog -g2012 -s mdio_phy_init -o $(ETH_BUILD)/mdio_phy_init.vvp $(ETH_MGMT_RTL)
 	iverilog -g2012 -s spi_flash -o $(ETH_BUILD)/spi_flash.vvp $(ETH_SPI_RTL) sim/ecp5/USRMCLK.v
 	@echo "lint-eth: passed"
@@ -39,23 +44,20 @@ lint-eth: $(ETH_BUILD)/lint.vlt
 # Out-of-context place and route
 # ----------------------------------------------------------------------------
 
-# clk_proc is timed at 133 MHz and the 125 MHz domains at 166 MHz
+# clk_proc is timed at 133 MHz and the 125 MHz domains at 166 MHz. Each top
+# is synthesized by the project flow, which black-boxes the primitive models.
 ETH_OOC      := $(ETH_BUILD)/ooc
 ETH_OOC_SEED ?= 2
 
 ooc-eth:
-	mkdir -p $(ETH_OOC)
-	TMPDIR=/tmp yosys -q -l $(ETH_OOC)/yosys_eth_core.log \
-	  -p "read_slang $(ETH_CORE_RTL) --top eth_core; synth_ecp5 -top eth_core -json $(ETH_OOC)/eth_core.json; tee -o $(ETH_OOC)/stat_eth_core.txt stat"
-	TMPDIR=/tmp yosys -q -l $(ETH_OOC)/yosys_mdio_phy_init.log \
-	  -p "read_slang $(ETH_MGMT_RTL) --top mdio_phy_init; synth_ecp5 -top mdio_phy_init -json $(ETH_OOC)/mdio_phy_init.json; tee -o $(ETH_OOC)/stat_mdio_phy_init.txt stat"
-	TMPDIR=/tmp yosys -q -l $(ETH_OOC)/yosys_spi_flash.log \
-	  -p "read_slang --blackboxed-module USRMCLK $(ETH_SPI_RTL) sim/ecp5/USRMCLK.v --top spi_flash; synth_ecp5 -top spi_flash -json $(ETH_OOC)/spi_flash.json; tee -o $(ETH_OOC)/stat_spi_flash.txt stat"
+	flow/synth.sh eth_core $(ETH_OOC)/eth_core $(ETH_CORE_RTL)
+	flow/synth.sh mdio_phy_init $(ETH_OOC)/mdio_phy_init $(ETH_MGMT_RTL)
+	flow/synth.sh spi_flash $(ETH_OOC)/spi_flash $(ETH_SPI_RTL)
 	status=0; \
 	for top in eth_core mdio_phy_init spi_flash; do \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-	    --json $(ETH_OOC)/$$top.json --pre-pack runs/ooc_eth/clocks.py --seed $(ETH_OOC_SEED) \
-	    --report $(ETH_OOC)/report_$$top.json -l $(ETH_OOC)/nextpnr_$$top.log || status=1; \
-	  grep "Max frequency" $(ETH_OOC)/nextpnr_$$top.log | tail -3; \
+	    --json $(ETH_OOC)/$$top/$$top.json --pre-pack runs/ooc_eth/clocks.py --seed $(ETH_OOC_SEED) \
+	    --report $(ETH_OOC)/$$top/report.json -l $(ETH_OOC)/$$top/nextpnr.log || status=1; \
+	  grep "Max frequency" $(ETH_OOC)/$$top/nextpnr.log | tail -3; \
 	done; \
 	exit $$status

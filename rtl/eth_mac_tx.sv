@@ -84,15 +84,15 @@ module eth_mac_tx (
             tx_byte <= fifo_data;
             crc     <= crc32_byte(crc, fifo_data);
             count   <= count + 1'b1;
-            if (fifo_last && count + 1'b1 < 11'(ETH_MIN_FRAME)) state <= S_PAD;
-            else if (fifo_last)                                 state <= S_FCS;
+            if (fifo_last && count < 11'(ETH_MIN_FRAME - 1)) state <= S_PAD;
+            else if (fifo_last)                               state <= S_FCS;
           end
 
         S_PAD: begin
           tx_en   <= 1'b1;
           crc     <= crc32_byte(crc, 8'h00);
           count   <= count + 1'b1;
-          if (count + 1'b1 == 11'(ETH_MIN_FRAME)) state <= S_FCS;
+          if (count == 11'(ETH_MIN_FRAME - 1)) state <= S_FCS;
         end
 
         S_FCS: begin

@@ -26,18 +26,24 @@ module pkt_buffer #(
   input  logic              out_ready
 );
 
-  logic [7:0] mem [1 << ADDR_W];
+  logic [ADDR_W-1:0] rd_addr;
+  logic [7:0]        ram_q2;
 
-  always_ff @(posedge clk)
-    if (wr_en) mem[wr_addr] <= wr_data;
+  // Data leaves the block RAM's output register two cycles after its address
+  bram_sdp #(.WIDTH(8), .ADDR_W(ADDR_W)) ram (
+    .wr_clk  (clk),
+    .wr_en,
+    .wr_addr,
+    .wr_data,
+    .rd_clk  (clk),
+    .rd_addr,
+    .rd_data (ram_q2)
+  );
 
   // ==========================================================================
   // Reader
   // ==========================================================================
-  // The block RAM output is registered once more before any logic
-  logic [ADDR_W-1:0] rd_addr;
   logic [ADDR_W:0]   remaining;
-  logic [7:0]        ram_q, ram_q2;
   logic              ram_valid, ram_valid2, ram_last, ram_last2;
   logic [3:0][8:0]   queue;
   logic [1:0]        head, tail;
@@ -48,9 +54,6 @@ module pkt_buffer #(
   assign pending = queue_count - {2'b0, pop} + {2'b0, ram_valid} + {2'b0, ram_valid2};
   assign issue   = !start && (remaining != '0) && (pending <= 3'd3);
 
-  always_ff @(posedge clk)
-    ram_q <= mem[rd_addr];
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       rd_addr     <= '0;
@@ -59,7 +62,6 @@ module pkt_buffer #(
       ram_valid2  <= 1'b0;
       ram_last    <= 1'b0;
       ram_last2   <= 1'b0;
-      ram_q2      <= '0;
       queue       <= '0;
       head        <= '0;
       tail        <= '0;
@@ -81,7 +83,6 @@ module pkt_buffer #(
       ram_last   <= issue && (remaining == 1);
       ram_valid2 <= ram_valid;
       ram_last2  <= ram_last;
-      ram_q2     <= ram_q;
 
       if (ram_valid2) begin
         queue[tail] <= {ram_last2, ram_q2};

@@ -113,8 +113,8 @@ module pkt_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  // The block RAM output is registered once more in the fabric before any
-  // logic, because its own clock-to-output time takes most of a 125 MHz cycle.
+  // Each block RAM reads through its own output register, so its data
+  // arrives two cycles after the address and no logic follows the array.
   logic [1:0]       req_sync;
   logic [8:0]       ram_q2;
   logic             ram_valid, ram_valid2;
@@ -130,9 +130,8 @@ module pkt_fifo #(
   assign rd_ptr_next = issue ? rd_ptr + 1'b1 : rd_ptr;
 
   // ---- Block RAM banks ----
-  // One bank per DP16KD, each with its own fabric register, so that no bank
-  // select sits between a block RAM output and its first flop.
-  logic [BANKS-1:0][8:0] bank_q, bank_q2;
+  // One bank per DP16KD, so the bank select follows the output registers
+  logic [BANKS-1:0][8:0] bank_q;
   logic [BANK_W-1:0]     bank_sel, bank_sel2;
 
   // Writes reach the RAM one cycle after they are accepted. The read side
@@ -154,18 +153,19 @@ module pkt_fifo #(
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [8:0] mem [1 << WORD_W];
-    logic       bank_we;
+    logic bank_we;
 
     assign bank_we = ram_we && (BANKS == 1 || 32'(ram_waddr >> WORD_W) == b);
 
-    always_ff @(posedge wr_clk)
-      if (bank_we) mem[ram_waddr[WORD_W-1:0]] <= ram_wdata;
-
-    always_ff @(posedge rd_clk) begin
-      bank_q[b]  <= mem[rd_ptr[WORD_W-1:0]];
-      bank_q2[b] <= bank_q[b];
-    end
+    bram_sdp #(.WIDTH(9), .ADDR_W(WORD_W)) ram (
+      .wr_clk,
+      .wr_en   (bank_we),
+      .wr_addr (ram_waddr[WORD_W-1:0]),
+      .wr_data (ram_wdata),
+      .rd_clk,
+      .rd_addr (rd_ptr[WORD_W-1:0]),
+      .rd_data (bank_q[b])
+    );
   end
 
   always_ff @(posedge rd_clk) begin
@@ -173,7 +173,7 @@ module pkt_fifo #(
     bank_sel2 <= bank_sel;
   end
 
-  assign ram_q2 = bank_q2[bank_sel2];
+  assign ram_q2 = bank_q[bank_sel2];
 
   always_ff @(posedge rd_clk or posedge rd_side_rst) begin
     if (rd_side_rst) begin

@@ -58,7 +58,7 @@ FAULTS = [
     ("icmp_identification_kept", "pkt_engine.sv",
      "                ip_id            <= ip_id + 1'b1;\n                build_udp_reply  <= 1'b0;",
      "                build_udp_reply  <= 1'b0;"),
-    ("tx_no_padding", "eth_mac_tx.sv", "if (fifo_last && count + 1'b1 < 11'(ETH_MIN_FRAME))",
+    ("tx_no_padding", "eth_mac_tx.sv", "if (fifo_last && count < 11'(ETH_MIN_FRAME - 1))",
      "if (1'b0)"),
     ("tx_short_gap", "eth_mac_tx.sv", "if (count >= 11'(ETH_IFG - 1)) begin",
      "if (count >= 11'(ETH_IFG - 3)) begin"),
