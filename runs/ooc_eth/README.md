@@ -19,80 +19,80 @@ are set by clocks.py, which nextpnr runs before packing. The committed seed is
 
 ## 2 Results
 
-The following table gives the figures of the final netlist on seeds 1 to 3.
-Seed 2 is the committed result.
+The following table gives the figures of the netlist of commit 53d77d7 on
+seeds 1 to 3. Seed 2 is the committed result. mdio_phy_init and spi_flash were
+run on seed 2 only.
 
 | Unit          | Clock      | Target  | Seed 1     | Seed 2     | Seed 3     |
 |---------------|------------|---------|------------|------------|------------|
-| eth_core      | clk_proc   | 133 MHz | 130.14 MHz | 137.67 MHz | 129.38 MHz |
-| eth_core      | clk_eth_rx | 166 MHz | 179.28 MHz | 176.62 MHz | 171.38 MHz |
-| eth_core      | clk_eth_tx | 166 MHz | 155.71 MHz | 155.06 MHz | 160.44 MHz |
-| mdio_phy_init | clk        | 133 MHz |            | 176.06 MHz |            |
+| eth_core      | clk_proc   | 133 MHz | 142.82 MHz | 133.39 MHz | 134.50 MHz |
+| eth_core      | clk_eth_rx | 166 MHz | 167.39 MHz | 178.48 MHz | 166.72 MHz |
+| eth_core      | clk_eth_tx | 166 MHz | 172.29 MHz | 184.95 MHz | 183.82 MHz |
+| mdio_phy_init | clk        | 133 MHz |            | 349.16 MHz |            |
 | spi_flash     | clk        | 133 MHz |            | 360.62 MHz |            |
 
-clk_eth_rx passes on every seed and clk_proc on seed 2. clk_eth_tx fails its
-166 MHz target on every seed, although it passes its operating frequency of
-125 MHz with margin. The routed delays of the crossings in eth_core are all
-below 1.4 ns, against 8 ns for the Gray pointers and a sampling period of two
-destination cycles for the handshaked commit pointer.
+Every clock passes on every seed. The margins of clk_proc on seed 2 (0.4 MHz)
+and of clk_eth_rx on seeds 1 and 3 (1.4 and 0.7 MHz) are thin. The routed
+delays of the crossings in eth_core are all below 1.4 ns, against 8 ns for the
+Gray pointers and a sampling period of two destination cycles for the
+handshaked commit pointer.
 
-    Info: Max delay posedge clk_eth_rx -> posedge clk_proc  : 1.35 ns
+    Info: Max delay posedge clk_eth_rx -> posedge clk_proc  : 1.36 ns
     Info: Max delay posedge clk_eth_tx -> posedge clk_proc  : 1.09 ns
-    Info: Max delay posedge clk_proc   -> posedge clk_eth_rx: 1.11 ns
-    Info: Max delay posedge clk_proc   -> posedge clk_eth_tx: 1.25 ns
+    Info: Max delay posedge clk_proc   -> posedge clk_eth_rx: 1.29 ns
+    Info: Max delay posedge clk_proc   -> posedge clk_eth_tx: 1.11 ns
 
 The following table gives the resources of eth_core from synthesis.
 
 | Cell       | Count |
 |------------|-------|
-| LUT4       | 3022  |
-| CCU2C      | 593   |
-| TRELLIS_FF | 2524  |
+| LUT4       | 3057  |
+| CCU2C      | 592   |
+| TRELLIS_FF | 2451  |
 | DP16KD     | 5     |
-
-mdio_phy_init takes 346 LUT4 and 184 flip-flops, and spi_flash 33 LUT4 and 28
-flip-flops. `make ooc-eth` exits with an error while clk_eth_tx misses its
-target.
 
 ## 3 Closure
 
-The first run missed every clock, as the following table shows.
+The following table gives seed 1 of the first run, of the previous netlist
+(commit 77629d2) and of the current one.
 
-| Clock      | First run, seed 1 | Final, seed 1 |
-|------------|-------------------|---------------|
-| clk_proc   | 96.71 MHz         | 130.14 MHz    |
-| clk_eth_rx | 100.41 MHz        | 179.28 MHz    |
-| clk_eth_tx | 123.33 MHz        | 155.71 MHz    |
+| Clock      | First run  | 77629d2    | 53d77d7    |
+|------------|------------|------------|------------|
+| clk_proc   | 96.71 MHz  | 130.14 MHz | 142.82 MHz |
+| clk_eth_rx | 100.41 MHz | 179.28 MHz | 167.39 MHz |
+| clk_eth_tx | 123.33 MHz | 155.71 MHz | 172.29 MHz |
 
-The transmit path started at the block RAM of the FIFO. A DP16KD without its
-output register shows 5.05 ns from clock to data, and the bank select between
-the two RAMs of a 4096-byte FIFO then fed the MAC directly. Each bank now has
-its own fabric register, the select follows a second register, and the
-reader keeps a four-entry queue to cover the longer latency. The remaining
-path is the RAM output into that register, 5.05 ns plus 1.0 to 1.6 ns of
-routing. Yosys maps inferred RAMs with REGMODE NOREG, so the internal output
-register could only be reached by instantiating DP16KD, which the project
-does not do.
+The transmit path started at the block RAM of the FIFO. A DP16KD inferred by
+Yosys has no output register and shows 5.05 ns from clock to data. The five
+Ethernet RAMs are now instances of bram_sdp, which sets REGMODE OUTREG on the
+read port, so the data leaves the block 0.86 ns after the clock. The RAM's own
+register takes the place of the fabric register that followed it, so the
+cycle timing of the unit is unchanged and its testbench log is identical. With
+that change alone clk_eth_tx reached 165.7 to 167.7 MHz. The remaining path
+ran through two 11-bit compares of count + 1 against the minimum frame length
+in the transmit MAC, which now compare count against the length minus one.
+The worst transmit path now starts at the pop logic of the transmit FIFO, and
+the worst clk_proc path at the checksum words of the packet engine, mostly
+routing.
 
 The receive path ran from the synchronized read pointer through the Gray
 decode and the room comparison into the commit of the frame. The room flag is
-now registered, with two entries kept spare, the FCS and length checks are
+registered, with two entries kept spare, the FCS and length checks are
 registered in an end-of-frame state, and the Gray decode is a set of parallel
 reductions instead of a ripple.
 
 In clk_proc the payload buffer was written from a multiplexer fed by the
 reply stream, and the header checksums chained a word select, two folds and
-an accumulator. The buffer write port is now registered, the fold of the reply
+an accumulator. The buffer write port is registered, the fold of the reply
 sum is registered, the checksum words pass a register, and each fold takes
 its own cycle. The parser adds its pseudo header in two steps and registers
 its byte ranges one byte ahead. The line length check is registered in a
 start state, and the transmit FIFO writes its RAM one cycle after it accepts a
-byte, so no engine decision reaches a block RAM enable. The worst clk_proc
-paths left on seeds 1 and 3 end in the load multiplexers of the 336-bit header
-shift register, and about two thirds of their delay is routing. Holding the
-header still and selecting bytes by a counter would remove those multiplexers.
+byte, so no engine decision reaches a block RAM enable.
 
 ## 4 Not Checked
 
-Only seeds 1 to 3 of eth_core were run. The 166 MHz target of clk_eth_tx is
-missed on all three, and clk_proc misses 133 MHz on seeds 1 and 3.
+Only seeds 1 to 3 of eth_core were run, and mdio_phy_init and spi_flash on
+seed 2 only. The output register of the low half in the 36-bit mode of
+bram_sdp is clocked by the read clock in nextpnr's timing, which is not
+checked against the device, and the Ethernet core does not use that mode.
