@@ -45,40 +45,65 @@ module delay_sum
   output logic                                      r_done
 );
 
-  localparam int NUM_BANKS = NUM_ELEMS / 4;
+  localparam int NUM_BANKS   = NUM_ELEMS / 4;
+  localparam int GROUP_BANKS = NUM_BANKS / NUM_BOARDS;
 
-  // Read pipeline stages after the schedule counter: delay lookup, address,
-  // block RAM, output register, cross-die register, pair sum, quad sum, accumulate.
-  localparam int STAGES    = 8;
-  localparam int ST_LOOKUP = 0;
-  localparam int ST_QUAD   = 6;
-  localparam int ST_ACC    = 7;
+  // Read pipeline stages after the schedule counter: bank lookup address,
+  // delay lookup, address, block RAM, output register, cross-die register,
+  // pair sum, quad sum, accumulate.
+  localparam logic [4:0] READ_ELEM = 5'd29;
+  localparam int STAGES  = 9;
+  localparam int ST_QUAD = 7;
+  localparam int ST_ACC  = 8;
+
+  // Values shared by all banks are first copied into one register group per
+  // board and then into each bank's own register, so that no single-cycle net
+  // reaches all 32 banks across the die. Yosys would merge the copies, so
+  // every block of replicated registers carries a keep attribute. The same
+  // holds for the central registers that share inputs with a board copy,
+  // because Yosys would otherwise fold them into one of the copies.
 
   // ==========================================================================
   // Input register and bank writes
   // ==========================================================================
 
   logic                                  in_valid;
-  logic                                  in_last;
+  logic                                  in_read;
   logic                                  in_first;
-  logic [4:0]                            in_elem;
   logic [31:0]                           in_sample;
-  logic [NUM_BOARDS-1:0][ELEM_W-1:0]     in_data;
   logic                                  in_token;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
-      in_last  <= 1'b0;
+      in_read  <= 1'b0;
     end else begin
       in_valid <= gain_valid;
-      in_last  <= gain_valid && gain_elem == 5'd31;
+      in_read  <= gain_valid && gain_elem == READ_ELEM;
     end
     in_first  <= gain_first;
-    in_elem   <= gain_elem;
     in_sample <= gain_sample;
-    in_data   <= gain_data;
     in_token  <= gain_token;
+  end
+
+  // Board copies of the stream
+  logic [NUM_BOARDS-1:0]                 board_valid;
+  logic [NUM_BOARDS-1:0][4:0]            board_elem;
+  logic [NUM_BOARDS-1:0][7:0]            board_sample;
+  logic [NUM_BOARDS-1:0][ELEM_W-1:0]     board_data;
+
+  for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_board_in
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        board_valid[b] <= 1'b0;
+      else
+        board_valid[b] <= gain_valid;
+      board_elem[b]   <= gain_elem;
+      board_sample[b] <= gain_sample[7:0];
+      board_data[b]   <= gain_data[b];
+    end
   end
 
   logic [NUM_BANKS-1:0]                  bank_write_en;
@@ -88,13 +113,16 @@ module delay_sum
   logic [NUM_BANKS-1:0][ELEM_W-1:0]      bank_read_data;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_bank
+    localparam int BOARD = i / GROUP_BANKS;
+
+    (* keep *)
     always_ff @(posedge clk) begin
       if (rst)
         bank_write_en[i] <= 1'b0;
       else
-        bank_write_en[i] <= in_valid && in_elem[4:2] == 3'(i % 8);
-      bank_write_addr[i] <= {in_elem[1:0], in_sample[7:0]};
-      bank_write_data[i] <= in_data[i / 8];
+        bank_write_en[i] <= board_valid[BOARD] && board_elem[BOARD][4:2] == 3'(i % GROUP_BANKS);
+      bank_write_addr[i] <= {board_elem[BOARD][1:0], board_sample[BOARD]};
+      bank_write_data[i] <= board_data[BOARD];
     end
 
     delay_sum_bank u_bank (
@@ -112,63 +140,94 @@ module delay_sum
   // ==========================================================================
 
   logic        active_bank;
+  logic        active_next;
   logic        token_pending;
   logic        read_start;
   logic        swap_now;
   logic        read_active;
   logic [4:0]  read_count;
+  logic [4:0]  count_next;
   logic [31:0] read_sample;
   logic        read_token;
 
-  // The swap is decided from the stream inputs a cycle early, which keeps
-  // the table write hold-off off the path from the element index.
-  assign read_start = in_last;
+  // The reads start at element 29, not at the last element, because the bank
+  // read addresses pass two more registers than the writes. The first read
+  // then falls in cycle 32, right after the last write in cycle 31. The swap
+  // is decided from the stream inputs a cycle early, which keeps the table
+  // write hold-off off the path from the element index.
+  assign read_start = in_read;
 
+  // Next bank and slot, also loaded by the board copies
+  always_comb begin
+    active_next = active_bank ^ swap_now;
+    count_next  = read_count;
+    if (read_start)
+      count_next = '0;
+    else if (read_active)
+      count_next = read_count + 5'd1;
+    if (rst) begin
+      active_next = 1'b0;
+      count_next  = '0;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       swap_now      <= 1'b0;
-      active_bank   <= 1'b0;
       token_pending <= 1'b0;
       read_active   <= 1'b0;
-      read_count    <= '0;
       read_token    <= 1'b0;
     end else begin
-      swap_now <= gain_valid && gain_elem == 5'd31 && token_pending;
+      swap_now <= gain_valid && gain_elem == READ_ELEM && token_pending;
 
-      if (swap_now) begin
-        active_bank   <= ~active_bank;
+      if (swap_now)
         token_pending <= 1'b0;
-      end else if (in_valid && in_first && in_token) begin
+      else if (in_valid && in_first && in_token)
         token_pending <= 1'b1;
-      end
 
       if (read_start) begin
         read_active <= 1'b1;
-        read_count  <= '0;
         read_token  <= swap_now;
-      end else if (read_active) begin
-        read_count <= read_count + 5'd1;
-        if (read_count == 5'd23)
-          read_active <= 1'b0;
+      end else if (read_active && read_count == 5'd23) begin
+        read_active <= 1'b0;
       end
     end
 
+    active_bank <= active_next;
+    read_count  <= count_next;
     if (read_start)
       read_sample <= in_sample;
   end
 
+  // History since reset
+  // Bank RAM is not cleared by a reset, so reads of samples older than the
+  // first one written since the reset are forced to zero. The span is taken
+  // from the next values of both registers, which leaves only the clamp in
+  // front of the board copies of the age.
+  logic        history_valid;
+  logic        history_load;
+  logic [31:0] history_first;
+  logic [31:0] history_span;
+  logic [8:0]  read_age;
+
+  assign history_load = in_valid && in_first && !history_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      history_valid <= 1'b0;
+    else if (history_load)
+      history_valid <= 1'b1;
+    if (history_load)
+      history_first <= in_sample;
+    history_span <= (read_start ? in_sample : read_sample) - (history_load ? in_sample : history_first);
+  end
+
+  assign read_age = history_span > 32'd255 ? 9'd256 : 9'(history_span);
+
   // ==========================================================================
   // Delay tables
   // ==========================================================================
-
-  logic [5:0]                            table_write_addr;
-  logic [NUM_BANKS-1:0]                  table_write_en;
-  logic [NUM_BANKS-1:0][DELAY_W-1:0]     table_write_data;
-  logic [5:0]                            aux_addr;
-  logic [NUM_BANKS-1:0][DELAY_W-1:0]     delay_live;
-  logic [NUM_BANKS-1:0][DELAY_W-1:0]     delay_aux;
-  logic [NUM_BANKS-1:0][DELAY_W-1:0]     aux_data;
-  logic [NUM_BANKS-1:0][DELAY_W-1:0]     delay_q;
 
   // The bank bit sits below the two upper sector bits, which packs both banks
   // into 48 words and three LUT RAM rows.
@@ -176,16 +235,98 @@ module delay_sum
     table_addr = {slot_index[4:3], bank, slot_index[2:0]};
   endfunction
 
+  logic                              table_write_all;
+  logic                              table_write_copy;
+  logic                              table_write_host;
+  logic [5:0]                        table_write_addr;
+  logic [DELAY_W-1:0]                table_write_data;
+  logic [5:0]                        aux_addr;
+
+  // Board copies of the read schedule
+  // The lookup address is loaded from the same next state as the schedule
+  // counter, so it adds no cycle. Slot, sample and age follow one stage later.
+  logic [NUM_BOARDS-1:0][5:0]          board_lookup;
+  logic [NUM_BOARDS-1:0][1:0]          board_slot;
+  logic [NUM_BOARDS-1:0][7:0]          board_base;
+  logic [NUM_BOARDS-1:0][8:0]          board_age;
+
+  for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_board_read
+    (* keep *)
+    always_ff @(posedge clk) begin
+      board_lookup[b] <= table_addr(active_next, count_next);
+      board_slot[b]   <= read_count[1:0];
+      board_base[b]   <= read_sample[7:0];
+      board_age[b]    <= read_age;
+    end
+  end
+
+  // Board copies of the table ports
+  logic [NUM_BOARDS-1:0]               board_table_all;
+  logic [NUM_BOARDS-1:0]               board_table_host;
+  logic [NUM_BOARDS-1:0][2:0]          board_table_bank;
+  logic [NUM_BOARDS-1:0]               board_table_copy;
+  logic [NUM_BOARDS-1:0][5:0]          board_table_addr;
+  logic [NUM_BOARDS-1:0][DELAY_W-1:0]  board_table_data;
+  logic [NUM_BOARDS-1:0][5:0]          board_aux_addr;
+  logic [4:0]                          bank_q;
+
+  for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_board_table
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        board_table_all[b]  <= 1'b0;
+        board_table_host[b] <= 1'b0;
+      end else begin
+        board_table_all[b]  <= table_write_all;
+        board_table_host[b] <= table_write_host && bank_q[4:3] == 2'(b);
+      end
+      board_table_bank[b] <= bank_q[2:0];
+      board_table_copy[b] <= table_write_copy;
+      board_table_addr[b] <= table_write_addr;
+      board_table_data[b] <= table_write_data;
+      board_aux_addr[b]   <= aux_addr;
+    end
+  end
+
+  // Bank tables
+  logic [NUM_BANKS-1:0][5:0]           lookup_addr;
+  logic [NUM_BANKS-1:0][1:0]           lookup_slot;
+  logic [NUM_BANKS-1:0][7:0]           lookup_base;
+  logic [NUM_BANKS-1:0][8:0]           lookup_age;
+  logic [NUM_BANKS-1:0]                table_write_en;
+  logic [NUM_BANKS-1:0][5:0]           aux_bank_addr;
+  logic [NUM_BANKS-1:0][DELAY_W-1:0]   delay_live;
+  logic [NUM_BANKS-1:0][DELAY_W-1:0]   delay_aux;
+  logic [NUM_BANKS-1:0][DELAY_W-1:0]   delay_q;
+  logic [NUM_BANKS-1:0][DELAY_W-1:0]   aux_data;
+
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_table
+    localparam int BOARD = i / GROUP_BANKS;
+
     logic [DELAY_W-1:0] delay_mem [0:47];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lookup_addr[i]   <= board_lookup[BOARD];
+      lookup_slot[i]   <= board_slot[BOARD];
+      lookup_base[i]   <= board_base[BOARD];
+      lookup_age[i]    <= board_age[BOARD];
+      aux_bank_addr[i] <= board_aux_addr[BOARD];
+    end
+
+    // The write port takes the board copies without a bank register, so
+    // table writes move by the same one cycle as the live lookups and a
+    // clear meets the lookups exactly as before.
+    assign table_write_en[i] = board_table_all[BOARD]
+                               || (board_table_host[BOARD] && board_table_bank[BOARD] == 3'(i % GROUP_BANKS));
 
     always_ff @(posedge clk) begin
       if (table_write_en[i])
-        delay_mem[table_write_addr] <= table_write_data[i];
+        delay_mem[board_table_addr[BOARD]] <= board_table_copy[BOARD] ? aux_data[i] : board_table_data[BOARD];
     end
 
-    assign delay_live[i] = delay_mem[table_addr(active_bank, read_count)];
-    assign delay_aux[i]  = delay_mem[aux_addr];
+    assign delay_live[i] = delay_mem[lookup_addr[i]];
+    assign delay_aux[i]  = delay_mem[aux_bank_addr[i]];
   end
 
   always_ff @(posedge clk) begin
@@ -203,6 +344,7 @@ module delay_sum
   logic [STAGES-1:0][31:0]  pipe_sample;
   logic [STAGES-1:0]        pipe_token;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst)
       pipe_valid <= '0;
@@ -214,31 +356,15 @@ module delay_sum
     pipe_token  <= {pipe_token[STAGES-2:0], read_token};
   end
 
-  // History since reset
-  // Bank RAM is not cleared by a reset, so reads of samples older than the
-  // first one written since the reset are forced to zero.
-  logic        history_valid;
-  logic [31:0] history_first;
-  logic [8:0]  read_age;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      history_valid <= 1'b0;
-    else if (in_valid && in_first && !history_valid)
-      history_valid <= 1'b1;
-    if (in_valid && in_first && !history_valid)
-      history_first <= in_sample;
-    read_age <= (read_sample - history_first > 32'd255) ? 9'd256
-                                                        : 9'(read_sample - history_first);
-  end
-
   // Bank addresses
+  // The subtractor and the stale compare take only the bank's own registers,
+  // so they and the address register can be placed next to the block RAM.
   logic [NUM_BANKS-1:0] stale_addr, stale_data, stale_q;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_BANKS; i++) begin
-      bank_read_addr[i] <= {pipe_slot[ST_LOOKUP], pipe_sample[ST_LOOKUP][7:0] - delay_q[i]};
-      stale_addr[i]     <= {1'b0, delay_q[i]} > read_age;
+      bank_read_addr[i] <= {lookup_slot[i], lookup_base[i] - delay_q[i]};
+      stale_addr[i]     <= {1'b0, delay_q[i]} > lookup_age[i];
     end
     stale_data <= stale_addr;
     stale_q    <= stale_data;
@@ -305,7 +431,6 @@ module delay_sum
   logic        req_q;
   logic        lock_q;
   logic        bad_q;
-  logic [NUM_BANKS-1:0] host_write_en;
   logic [2:0]  sector_q;
   logic [1:0]  slot_q;
   logic [DELAY_W-1:0] wdata_q;
@@ -321,6 +446,8 @@ module delay_sum
 
   logic        copy_active;
   logic [4:0]  copy_index;
+  logic        copy_read;
+  logic [4:0]  copy_read_index;
   logic        copy_issued;
   logic [4:0]  copy_issued_index;
   logic        clear_active;
@@ -331,6 +458,9 @@ module delay_sum
   logic        aux_r;
   logic        aux_shadow;
   logic [4:0]  aux_index;
+  logic [2:0]  aux_host_wait;
+  logic        table_landing;
+  logic [NUM_BANKS-1:0][DELAY_W-1:0] aux_far;
 
   logic        r_reading;
   logic        r_grant;
@@ -339,55 +469,61 @@ module delay_sum
 
   assign host_read_in = cfg_req && !cfg_we && cfg_addr[15:10] == 6'b001000 && cfg_addr[9:8] != 2'b11;
   assign write_reject = lock_q || swap_busy || swap_now;
-  assign swap_busy    = copy_active || aux_copy || copy_issued || clear_active;
+  assign swap_busy    = copy_active || aux_copy || copy_read || copy_issued || clear_active
+                        || table_landing;
   assign r_grant      = r_reading && !host_read_in && !copy_active;
   assign aux_addr     = table_addr(active_bank ^ aux_shadow, aux_index);
 
+  // Table writes land one cycle after this choice, from the board copies.
+  // A copy-back takes its data from the bank's own aux_data.
   always_comb begin
-    table_write_en   = '0;
+    table_write_all  = clear_active || copy_issued;
+    table_write_copy = 1'b0;
+    table_write_host = 1'b0;
     table_write_addr = table_addr(~active_bank, {sector_q, slot_q});
-    table_write_data = {NUM_BANKS{wdata_q}};
+    table_write_data = wdata_q;
     if (clear_active) begin
-      table_write_en   = '1;
       table_write_addr = clear_index;
       table_write_data = '0;
     end else if (copy_issued) begin
-      table_write_en   = '1;
+      table_write_copy = 1'b1;
       table_write_addr = table_addr(~active_bank, copy_issued_index);
-      table_write_data = aux_data;
-    end else if (!write_reject) begin
-      table_write_en   = host_write_en;
+    end else begin
+      table_write_host = req_q && !bad_q && !write_reject;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_q         <= 1'b0;
-      host_write_en <= '0;
       aux_host      <= 1'b0;
       aux_copy      <= 1'b0;
       aux_r         <= 1'b0;
+      aux_host_wait <= '0;
       read_pending  <= 1'b0;
       read_selected <= 1'b0;
       write_ack     <= 1'b0;
       copy_active   <= 1'b0;
+      copy_read     <= 1'b0;
       copy_issued   <= 1'b0;
       clear_active  <= 1'b0;
       copy_index    <= '0;
       clear_index   <= '0;
     end else begin
       req_q <= cfg_req && cfg_we && cfg_addr[15:10] == 6'b001000 && cfg_addr[9:8] != 2'b11;
-      for (int i = 0; i < NUM_BANKS; i++)
-        host_write_en[i] <= cfg_req && cfg_we && cfg_addr[15:10] == 6'b001000 && cfg_addr[9:8] != 2'b11
-                            && cfg_addr[6:2] == 5'(i) && cfg_wdata < 32'd255;
 
       // Host reads before copy-back before R engine
+      // The aux address passes the board and bank copies and the gathered
+      // data a second register, so host reads and the R engine wait three
+      // more cycles. A copy-back writes the bank's own aux_data and waits one.
       aux_host      <= host_read_in;
       aux_copy      <= copy_active && !host_read_in && !tbl_clear && !clear_active;
       aux_r         <= r_grant;
-      read_pending  <= aux_host;
+      aux_host_wait <= {aux_host_wait[1:0], aux_host};
+      read_pending  <= aux_host_wait[2];
       read_selected <= read_pending;
-      copy_issued   <= aux_copy;
+      copy_read     <= aux_copy;
+      copy_issued   <= copy_read;
       write_ack     <= req_q;
 
       // Copy-back
@@ -418,6 +554,7 @@ module delay_sum
     sector_q <= cfg_addr[9:7];
     slot_q   <= cfg_addr[1:0];
     wdata_q  <= cfg_wdata[DELAY_W-1:0];
+    bank_q   <= cfg_addr[6:2];
 
     aux_shadow <= host_read_in || !copy_active;
     if (host_read_in)
@@ -426,13 +563,26 @@ module delay_sum
       aux_index <= copy_index;
     else
       aux_index <= {r_sector, r_slot};
-    copy_issued_index <= aux_index;
+    copy_read_index   <= aux_index;
+    copy_issued_index <= copy_read_index;
 
+    // Host reads and the R engine gather from every bank, so the aux data
+    // gets a second register like the bank reads.
+    aux_far <= aux_data;
     if (host_read_in)
       read_bank <= cfg_addr[6:2];
     if (read_pending)
-      read_value <= aux_data[read_bank];
+      read_value <= aux_far[read_bank];
     write_status <= write_reject ? 2'd1 : bad_q ? 2'd3 : 2'd0;
+  end
+
+  // Table write in flight
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      table_landing <= 1'b0;
+    else
+      table_landing <= table_write_all;
   end
 
   // Answers
@@ -459,6 +609,8 @@ module delay_sum
   logic        r_busy;
   logic        r_emitting;
   logic [1:0]  r_granted_slot;
+  logic [2:0]  r_wait;
+  logic [2:0][1:0] r_wait_slot;
   logic        r_issued;
   logic [1:0]  r_issued_slot;
   logic        r_summed;
@@ -475,6 +627,7 @@ module delay_sum
       r_emitting <= 1'b0;
       r_sector   <= '0;
       r_slot     <= '0;
+      r_wait     <= '0;
       r_issued   <= 1'b0;
       r_summed   <= 1'b0;
       r_emit_k   <= '0;
@@ -482,7 +635,8 @@ module delay_sum
       r_wr_en    <= 1'b0;
       r_done     <= 1'b0;
     end else begin
-      r_issued <= aux_r;
+      r_wait   <= {r_wait[1:0], aux_r};
+      r_issued <= r_wait[2];
       r_summed <= r_issued;
       r_wr_en  <= r_emitting;
       r_finish <= 1'b0;
@@ -522,11 +676,12 @@ module delay_sum
     end
 
     r_granted_slot <= r_slot;
-    r_issued_slot  <= r_granted_slot;
+    r_wait_slot    <= {r_wait_slot[1:0], r_granted_slot};
+    r_issued_slot  <= r_wait_slot[2];
     r_summed_slot  <= r_issued_slot;
     for (int k = 0; k < NUM_SUBARRAYS; k++)
-      r_quad[k] <= 10'(aux_data[2*k]) + 10'(aux_data[2*k + 1])
-                 + 10'(aux_data[2*k + 2]) + 10'(aux_data[2*k + 3]);
+      r_quad[k] <= 10'(aux_far[2*k]) + 10'(aux_far[2*k + 1])
+                 + 10'(aux_far[2*k + 2]) + 10'(aux_far[2*k + 3]);
 
     if (r_summed) begin
       for (int k = 0; k < NUM_SUBARRAYS; k++)

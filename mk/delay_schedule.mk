@@ -1,0 +1,21 @@
+# ============================================================================
+# delay_schedule.mk
+# Bank write and read cycles of the delay-and-sum
+# ============================================================================
+
+DELAY_SCHEDULE_BUILD := $(BUILD)/delay_schedule
+DELAY_SCHEDULE_RTL   := rtl/fls_pkg.sv rtl/delay_sum_bank.sv rtl/delay_sum.sv
+DELAY_SCHEDULE_TB    := tb/unit/delay_schedule/tb_delay_schedule.sv
+
+TEST_TARGETS += test-delay-schedule
+
+.PHONY: test-delay-schedule
+
+# The run passes only on a summary line that reports no failure.
+test-delay-schedule:
+	mkdir -p $(DELAY_SCHEDULE_BUILD)
+	iverilog -g2012 -s tb_delay_schedule -o $(DELAY_SCHEDULE_BUILD)/tb.vvp \
+	  $(DELAY_SCHEDULE_RTL) $(DELAY_SCHEDULE_TB)
+	vvp -n $(DELAY_SCHEDULE_BUILD)/tb.vvp > $(DELAY_SCHEDULE_BUILD)/run.log
+	grep -q "^0 failed$$" $(DELAY_SCHEDULE_BUILD)/run.log || { cat $(DELAY_SCHEDULE_BUILD)/run.log; exit 1; }
+	@echo "test-delay-schedule: passed"
