@@ -4,6 +4,7 @@
 # ============================================================================
 
 FFT_RTL := rtl/fls_pkg.sv \
+           rtl/dsp_mult18.sv \
            rtl/fft_delay.sv \
            rtl/fft_butterfly.sv \
            rtl/fft_twiddle.sv \
@@ -12,6 +13,7 @@ FFT_RTL := rtl/fls_pkg.sv \
            rtl/fft_first_bin.sv \
            rtl/fft_separate.sv \
            rtl/fft_unit.sv
+FFT_SIM := sim/ecp5/MULT18X18D.v
 
 FFT_BUILD := $(BUILD)/fft
 
@@ -25,15 +27,16 @@ RESULT_TARGETS += ooc-fft
 # Lint
 # ----------------------------------------------------------------------------
 
-# The shared package carries sizes that one unit does not use.
-$(FFT_BUILD)/lint.vlt: | $(BUILD)
+# The shared package and the primitive models carry parameters that one unit
+# does not use.
+$(FFT_BUILD)/lint.vlt: mk/fft.mk | $(BUILD)
 	mkdir -p $(FFT_BUILD)
-	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/fls_pkg.sv"\n' > $@
+	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/fls_pkg.sv"\nlint_off -rule UNUSEDPARAM -file "*sim/ecp5/*.v"\n' > $@
 
-lint-fft: $(FFT_RTL) $(FFT_BUILD)/lint.vlt
-	verilator --lint-only -Wall --top-module fft_unit $(FFT_BUILD)/lint.vlt $(FFT_RTL)
-	verilator --lint-only -Wall --top-module fft_unit -GUNIT=2 -GNB=22 $(FFT_BUILD)/lint.vlt $(FFT_RTL)
-	iverilog -g2012 -s fft_unit -o $(FFT_BUILD)/fft_unit.vvp $(FFT_RTL)
+lint-fft: $(FFT_RTL) $(FFT_SIM) $(FFT_BUILD)/lint.vlt
+	verilator --lint-only -Wall --timescale 1ps/1ps --top-module fft_unit $(FFT_BUILD)/lint.vlt $(FFT_RTL) $(FFT_SIM)
+	verilator --lint-only -Wall --timescale 1ps/1ps --top-module fft_unit -GUNIT=2 -GNB=22 $(FFT_BUILD)/lint.vlt $(FFT_RTL) $(FFT_SIM)
+	iverilog -g2012 -s fft_unit -o $(FFT_BUILD)/fft_unit.vvp $(FFT_RTL) $(FFT_SIM)
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing
@@ -41,10 +44,15 @@ lint-fft: $(FFT_RTL) $(FFT_BUILD)/lint.vlt
 
 FFT_OOC := $(FFT_BUILD)/ooc
 
-ooc-fft: $(FFT_RTL) | $(BUILD)
+# The multiplier model is read as a black box, and its localparams are unset
+# again because synth_ecp5 rejects them as cell parameters.
+ooc-fft: $(FFT_RTL) $(FFT_SIM) | $(BUILD)
 	mkdir -p $(FFT_OOC)
 	TMPDIR=/tmp yosys -q -l $(FFT_OOC)/yosys.log \
-	    -p "read_slang $(FFT_RTL) --top fft_unit; synth_ecp5 -nowidelut -top fft_unit -json $(FFT_OOC)/fft_unit.json; stat"
+	    -p "read_slang --blackboxed-module MULT18X18D $(FFT_SIM) $(FFT_RTL) --top fft_unit; \
+	        hierarchy -top fft_unit; \
+	        setparam -unset IN_A_REG -unset IN_B_REG -unset PIPE_REG -unset OUT_REG t:MULT18X18D; \
+	        synth_ecp5 -nowidelut -top fft_unit -json $(FFT_OOC)/fft_unit.json; stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
 	    --json $(FFT_OOC)/fft_unit.json --freq 133 \
 	    --report $(FFT_OOC)/report.json -l $(FFT_OOC)/nextpnr.log

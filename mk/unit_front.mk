@@ -18,9 +18,9 @@ TEST_TARGETS += test-unit-fft test-unit-gain-delay test-unit-corner-turn
 # ============================================================================
 
 UNIT_FFT_BUILD := $(UNIT_FRONT_BUILD)/fft
-UNIT_FFT_RTL   := $(addprefix $(UNIT_FRONT_RTL)/,fls_pkg.sv fft_delay.sv fft_butterfly.sv \
+UNIT_FFT_RTL   := $(addprefix $(UNIT_FRONT_RTL)/,fls_pkg.sv dsp_mult18.sv fft_delay.sv fft_butterfly.sv \
                   fft_twiddle.sv fft_window.sv fft_frame_buffer.sv fft_first_bin.sv \
-                  fft_separate.sv fft_unit.sv)
+                  fft_separate.sv fft_unit.sv) sim/ecp5/MULT18X18D.v
 
 test-unit-fft:
 	mkdir -p $(UNIT_FFT_BUILD)
@@ -37,14 +37,15 @@ test-unit-fft:
 # ============================================================================
 
 UNIT_GD_BUILD := $(UNIT_FRONT_BUILD)/gain_delay
-UNIT_GD_RTL   := $(addprefix $(UNIT_FRONT_RTL)/,fls_pkg.sv gain_taper.sv delay_sum_bank.sv delay_sum.sv)
+UNIT_GD_RTL   := $(addprefix $(UNIT_FRONT_RTL)/,fls_pkg.sv dsp_mult18.sv gain_taper.sv delay_sum_bank.sv \
+                 delay_sum.sv) sim/ecp5/MULT18X18D.v
 
 # Both stages are linted with -Wall before they are simulated.
 test-unit-gain-delay:
 	mkdir -p $(UNIT_GD_BUILD)
-	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/fls_pkg.sv"\n' > $(UNIT_GD_BUILD)/lint.vlt
-	verilator --lint-only -Wall --top-module gain_taper $(UNIT_GD_BUILD)/lint.vlt $(UNIT_GD_RTL)
-	verilator --lint-only -Wall --top-module delay_sum $(UNIT_GD_BUILD)/lint.vlt $(UNIT_GD_RTL)
+	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/fls_pkg.sv"\nlint_off -rule UNUSEDPARAM -file "*sim/ecp5/*.v"\n' > $(UNIT_GD_BUILD)/lint.vlt
+	verilator --lint-only -Wall --timescale 1ps/1ps --top-module gain_taper $(UNIT_GD_BUILD)/lint.vlt $(UNIT_GD_RTL)
+	verilator --lint-only -Wall --timescale 1ps/1ps --top-module delay_sum $(UNIT_GD_BUILD)/lint.vlt $(UNIT_GD_RTL)
 	$(PYTHON) tb/unit/gain_delay/gain_delay_vectors.py gen --case tests/cases/gain_delay.json --out $(UNIT_GD_BUILD)
 	$(UNIT_FRONT_VLT) --top-module tb_gain_delay -Mdir $(UNIT_GD_BUILD)/obj -o tb_gain_delay \
 	  $(UNIT_GD_RTL) tb/unit/gain_delay/tb_gain_delay.sv > $(UNIT_GD_BUILD)/build.log
@@ -75,8 +76,9 @@ test-unit-corner-turn:
 	  --log $(UNIT_CT_BUILD)/sim.log --run-log $(UNIT_CT_BUILD)/run.log
 
 # One unit delivers a short overflow hop, so its FIFO reaches the next hop
-# while the others still drain. Operation outside the stated unit behaviour,
-# so this run is kept out of the test list.
+# while the others still drain.
+TEST_TARGETS += test-unit-corner-turn-uneven
+
 .PHONY: test-unit-corner-turn-uneven
 
 test-unit-corner-turn-uneven:

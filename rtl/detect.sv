@@ -137,10 +137,8 @@ module detect
   // Rescale, square and sum
   // ==========================================================================
 
-  logic signed [BEAM_W-1:0] re_0;
-  logic signed [BEAM_W-1:0] im_0;
-  logic signed [17:0]       re_1;
-  logic signed [17:0]       im_1;
+  logic signed [17:0]       re_0;
+  logic signed [17:0]       im_0;
   logic signed [35:0]       square_re;
   logic signed [35:0]       square_im;
   logic [36:0]              square_sum;
@@ -160,15 +158,18 @@ module detect
     return 18'(rounded);
   endfunction
 
+  // Rescale one stage early, so that the DSP input registers take the
+  // place of the rescaled operands and see no logic in front of them.
   always_ff @(posedge clk) begin
-    re_0       <= beam_re;
-    im_0       <= beam_im;
-    re_1       <= rescale(re_0);
-    im_1       <= rescale(im_0);
-    square_re  <= re_1 * re_1;
-    square_im  <= im_1 * im_1;
-    square_sum <= 37'(square_re) + 37'(square_im);
+    re_0 <= rescale(beam_re);
+    im_0 <= rescale(beam_im);
   end
+
+  dsp_mult18 u_square_re (.clk(clk), .a(re_0), .b(re_0), .p(square_re));
+  dsp_mult18 u_square_im (.clk(clk), .a(im_0), .b(im_0), .p(square_im));
+
+  always_ff @(posedge clk)
+    square_sum <= 37'(square_re) + 37'(square_im);
 
   // ==========================================================================
   // Sum over bins, shift and clip

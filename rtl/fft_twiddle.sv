@@ -24,7 +24,7 @@ module fft_twiddle #(
   localparam int LATENCY = 5;
 
   // ---------------------------------------------------------------------------
-  // Twiddle ROM and operand registers
+  // Twiddle ROM and data delay
   // ---------------------------------------------------------------------------
 
   logic [35:0] rom [0:BLOCK-1];
@@ -38,19 +38,13 @@ module fft_twiddle #(
   end
 
   logic [35:0] rom_q;
-  logic [35:0] twiddle_q;
   logic [17:0] data_re_d;
   logic [17:0] data_im_d;
-  logic [17:0] data_re_q;
-  logic [17:0] data_im_q;
 
   always_ff @(posedge clk) begin
     rom_q     <= rom[in_pos[ADDR_W-1:0]];
-    twiddle_q <= rom_q;
     data_re_d <= in_re;
     data_im_d <= in_im;
-    data_re_q <= data_re_d;
-    data_im_q <= data_im_d;
   end
 
   // ---------------------------------------------------------------------------
@@ -66,17 +60,17 @@ module fft_twiddle #(
   logic signed [35:0] product_ri;
   logic signed [35:0] product_ir;
 
-  assign w_re = twiddle_q[35:18];
-  assign w_im = twiddle_q[17:0];
-  assign x_re = data_re_q;
-  assign x_im = data_im_q;
+  assign w_re = rom_q[35:18];
+  assign w_im = rom_q[17:0];
+  assign x_re = data_re_d;
+  assign x_im = data_im_d;
 
-  always_ff @(posedge clk) begin
-    product_rr <= x_re * w_re;
-    product_ii <= x_im * w_im;
-    product_ri <= x_re * w_im;
-    product_ir <= x_im * w_re;
-  end
+  // The operand registers are the DSP input registers, so the array delay
+  // never lies between two fabric registers.
+  dsp_mult18 u_mult_rr (.clk(clk), .a(x_re), .b(w_re), .p(product_rr));
+  dsp_mult18 u_mult_ii (.clk(clk), .a(x_im), .b(w_im), .p(product_ii));
+  dsp_mult18 u_mult_ri (.clk(clk), .a(x_re), .b(w_im), .p(product_ri));
+  dsp_mult18 u_mult_ir (.clk(clk), .a(x_im), .b(w_re), .p(product_ir));
 
   // ---------------------------------------------------------------------------
   // Sums, rounding and saturation

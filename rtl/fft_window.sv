@@ -21,7 +21,7 @@ module fft_window (
   localparam int LATENCY = 4;
 
   // ---------------------------------------------------------------------------
-  // Window ROM and operand registers
+  // Window ROM and data delay
   // ---------------------------------------------------------------------------
 
   logic [17:0] rom [0:127];
@@ -29,19 +29,13 @@ module fft_window (
   initial $readmemh("rtl/rom/window.hex", rom);
 
   logic [17:0] rom_q;
-  logic [17:0] weight_q;
   logic [17:0] data_re_d;
   logic [17:0] data_im_d;
-  logic [17:0] data_re_q;
-  logic [17:0] data_im_q;
 
   always_ff @(posedge clk) begin
     rom_q     <= rom[in_pos];
-    weight_q  <= rom_q;
     data_re_d <= in_re;
     data_im_d <= in_im;
-    data_re_q <= data_re_d;
-    data_im_q <= data_im_d;
   end
 
   // ---------------------------------------------------------------------------
@@ -53,10 +47,10 @@ module fft_window (
   logic signed [35:0] product_im;
   // verilator lint_on UNUSEDSIGNAL
 
-  always_ff @(posedge clk) begin
-    product_re <= $signed(data_re_q) * $signed(weight_q);
-    product_im <= $signed(data_im_q) * $signed(weight_q);
-  end
+  // The operand registers are the DSP input registers, so the array delay
+  // never lies between two fabric registers.
+  dsp_mult18 u_mult_re (.clk(clk), .a(data_re_d), .b(rom_q), .p(product_re));
+  dsp_mult18 u_mult_im (.clk(clk), .a(data_im_d), .b(rom_q), .p(product_im));
 
   // The window never exceeds 2^17 - 1, so the rounded product always fits.
   // verilator lint_off UNUSEDSIGNAL

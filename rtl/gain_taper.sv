@@ -108,9 +108,24 @@ module gain_taper
   logic [4:0]                            s1_elem,   s2_elem;
   logic [31:0]                           s1_sample, s2_sample;
   logic                                  s1_token,  s2_token;
-  logic [NUM_BOARDS-1:0][ADC_W-1:0]     s1_x;
-  logic [NUM_BOARDS-1:0][GAIN_W-1:0]    s1_g;
   logic [NUM_BOARDS-1:0][ADC_W+GAIN_W-1:0] s2_product;
+
+  // The DSP input registers hold stage 1, so the sample and the live
+  // coefficient go straight in.
+  for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_mult
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    dsp_mult18 u_mult (
+      .clk (clk),
+      .a   ({{(18-ADC_W){s0_data[b][ADC_W-1]}}, s0_data[b]}),
+      .b   (coef_live[b]),
+      .p   (product)
+    );
+
+    assign s2_product[b] = product[ADC_W+GAIN_W-1:0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,15 +150,11 @@ module gain_taper
     s1_elem   <= s0_elem;
     s1_sample <= s0_sample;
     s1_token  <= swap_now;
-    s1_x      <= s0_data;
-    s1_g      <= coef_live;
 
     s2_first  <= s1_first;
     s2_elem   <= s1_elem;
     s2_sample <= s1_sample;
     s2_token  <= s1_token;
-    for (int b = 0; b < NUM_BOARDS; b++)
-      s2_product[b] <= $signed(s1_x[b]) * $signed(s1_g[b]);
 
     gain_first  <= s2_first;
     gain_elem   <= s2_elem;
@@ -156,12 +167,13 @@ module gain_taper
   function automatic logic [ELEM_W-1:0] round_sat(input logic [ADC_W+GAIN_W-1:0] product);
     logic signed [ADC_W+GAIN_W:0] rounded;
     rounded = ($signed({product[ADC_W+GAIN_W-1], product}) + 31'sd512) >>> 10;
-    if (rounded > 31'sd32767)
-      round_sat = 16'h7FFF;
-    else if (rounded < -31'sd32768)
-      round_sat = 16'h8000;
-    else
+
+    // The range test looks at the sign bits alone, because a second carry
+    // chain after the DSP output would set the clock.
+    if (rounded[ADC_W+GAIN_W:ELEM_W-1] == '0 || rounded[ADC_W+GAIN_W:ELEM_W-1] == '1)
       round_sat = rounded[ELEM_W-1:0];
+    else
+      round_sat = rounded[ADC_W+GAIN_W] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   // ==========================================================================
