@@ -195,6 +195,7 @@ module beam_chain
   logic [2:0] sector;
   logic [3:0] beam;
   logic [4:0] bin;
+  logic       bin_zero;
   logic [6:0] beta;
   logic [7:0] sector_base;
   logic       parity;
@@ -219,26 +220,30 @@ module beam_chain
     end
   end
 
+  // bin_zero mirrors bin == 0, so the sigma fetch needs no compare
   always_ff @(posedge clk) begin
     if (start) begin
       sector      <= '0;
       beam        <= '0;
       bin         <= '0;
+      bin_zero    <= 1'b1;
       beta        <= '0;
       sector_base <= '0;
       parity      <= start_hop[0];
       hop_b0      <= start_token ? b0_bank[~active_bank] : b0_bank[active_bank];
     end else if (running) begin
       if (bin == 5'(NB - 1)) begin
-        bin  <= '0;
-        beta <= beta + 1'b1;
+        bin      <= '0;
+        bin_zero <= 1'b1;
+        beta     <= beta + 1'b1;
         beam <= beam + 1'b1;
         if (beam == 4'(BEAMS_PER_SECTOR - 1)) begin
           sector      <= sector + 1'b1;
           sector_base <= sector_base + 8'(NB);
         end
       end else begin
-        bin <= bin + 1'b1;
+        bin      <= bin + 1'b1;
+        bin_zero <= 1'b0;
       end
     end
   end
@@ -262,6 +267,10 @@ module beam_chain
   // Sigma table, one RAM holding both banks
   // ==========================================================================
 
+  // Collision logic is left out. Sequencer and copy-back reads use the active
+  // bank and writes the shadow bank, the host keeps one request outstanding,
+  // and a read that meets a clear is meaningless until the next commit.
+  (* no_rw_check *)
   logic [SIGMA_W-1:0] sigma_mem [0:255];
   logic               head_fetch;
   logic               sigma_hit;
@@ -287,7 +296,7 @@ module beam_chain
   logic [SIGMA_W-1:0] write_data;
   logic               copy_done;
 
-  assign head_fetch  = running && bin == '0;
+  assign head_fetch  = running && bin_zero;
   assign sigma_entry = cfg_addr_q[6:0];
   assign sigma_hit   = cfg_req_q && cfg_addr_q[15:7] == SIGMA_BASE[15:7] &&
                        sigma_entry < 7'(SIGMA_ENTRIES);

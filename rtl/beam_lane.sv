@@ -84,6 +84,9 @@ module beam_lane
   logic        buffer_we;
   logic [8:0]  buffer_wa;
   logic [35:0] buffer_wd;
+  // Collision logic is left out because writes fill the half of the next hop
+  // while reads use the other half.
+  (* no_rw_check *)
   logic [35:0] buffer_mem [0:511];
   logic [8:0]  addr_pipe [ADDR_DELAY];
   logic [35:0] buffer_raw;

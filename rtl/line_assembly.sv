@@ -544,8 +544,8 @@ module line_assembly
   logic [2:0]          issue_byte_2;
   logic [7:0]          issue_header_1;
   logic [7:0]          issue_header_2;
-  logic [1:0]          issue_valid;
-  logic [1:0]          issue_last;
+  logic [2:0]          issue_valid;
+  logic [2:0]          issue_last;
   logic [POWER_W-1:0]  power_raw;
   logic [POWER_W-1:0]  power_q;
   logic [2*BEAM_W-1:0] bins_raw;
@@ -553,6 +553,7 @@ module line_assembly
   logic [31:0]         bin_word;
   logic [31:0]         byte_word;
   logic [7:0]          issue_data;
+  logic [7:0]          issue_data_q;
   logic [1:0]          read_slot;
 
   assign read_slot = source_slot(line_select, gen_slot[1:0]);
@@ -568,9 +569,9 @@ module line_assembly
     if (rst) begin
       issue_valid <= '0;
     end else begin
-      issue_valid <= {issue_valid[0], gen_issue};
+      issue_valid <= {issue_valid[1:0], gen_issue};
     end
-    issue_last      <= {issue_last[0], gen_last};
+    issue_last      <= {issue_last[1:0], gen_last};
     issue_segment_1 <= gen_segment;
     issue_segment_2 <= issue_segment_1;
     issue_byte_1    <= gen_byte;
@@ -595,6 +596,12 @@ module line_assembly
     end
   end
 
+  // The byte select is registered before the LUT RAM write, because the RAM
+  // and the block RAM outputs are placed apart
+  always_ff @(posedge clk) begin
+    issue_data_q <= issue_data;
+  end
+
   // ==========================================================================
   // Output FIFO
   // ==========================================================================
@@ -610,8 +617,8 @@ module line_assembly
   assign send_done  = reader_state == STREAM && out_pop && line_last;
 
   always_ff @(posedge clk) begin
-    if (issue_valid[1]) begin
-      out_mem[out_write_ptr] <= {issue_last[1], issue_data};
+    if (issue_valid[2]) begin
+      out_mem[out_write_ptr] <= {issue_last[2], issue_data_q};
     end
   end
 
@@ -622,13 +629,13 @@ module line_assembly
       out_count     <= '0;
       credit        <= '0;
     end else begin
-      if (issue_valid[1]) begin
+      if (issue_valid[2]) begin
         out_write_ptr <= out_write_ptr + 1'b1;
       end
       if (out_pop) begin
         out_read_ptr <= out_read_ptr + 1'b1;
       end
-      out_count <= out_count + 4'(issue_valid[1]) - 4'(out_pop);
+      out_count <= out_count + 4'(issue_valid[2]) - 4'(out_pop);
       credit    <= credit + 4'(gen_issue) - 4'(out_pop);
     end
   end
