@@ -19,35 +19,37 @@ run are kept in `report.json` beside this record.
 
 ## 2 Results
 
-The final run gives the following figures.
+The run on commit 3991c15 gives the following figures.
 
 | Quantity                   | Value                         |
 |----------------------------|-------------------------------|
-| LUT4                       | 2674                          |
+| Commit                     | 3991c15                       |
+| LUT4                       | 2672                          |
 | CCU2C (two LUT4 each)      | 570                           |
-| TRELLIS_COMB (nextpnr)     | 4202                          |
-| TRELLIS_FF                 | 4232                          |
+| TRELLIS_COMB (nextpnr)     | 4200                          |
+| TRELLIS_FF                 | 3525                          |
 | TRELLIS_DPR16X4            | 27                            |
 | DP16KD                     | 12                            |
 | MULT18X18D                 | 14                            |
-| Fmax, seed 1               | 136.50 MHz (133 MHz required) |
+| Fmax, seed 1               | 143.10 MHz (133 MHz required) |
+| Fmax, seed 2               | 142.47 MHz (133 MHz required) |
 
 The block RAMs are the 8 frame buffer banks, the 64-deep feedback delay of the
 first butterfly, the 128-entry twiddle ROM, the window ROM and the spectrum
 buffer of the separation. The 32-deep and 16-deep feedback delays are in LUT
-RAM and the shorter ones in flip-flops.
+RAM and the shorter ones in flip-flops. The 14 multipliers are the two window
+products and the four products of each of the three twiddle stages, all in
+`dsp_mult18` with the input and output registers of the MULT18X18D in use.
 
-The critical path of the final run starts at the unregistered output of the
-spectrum buffer block RAM.
+The critical path of the run starts at the twiddle ROM, whose DP16KD read
+register now feeds the B input register of the DSP with nothing in between.
 
 ```
-Info:   clk-to-q  5.05  5.05 Source u_separate.spectrum.0.0.DOB14
-Info:    routing  1.95  7.00 Net u_separate.spectrum.0.0_DOB14[1] (71,22) -> (71,7)
-Info:      logic  0.21  7.20 Source u_separate.read_data_LUT4_Z_18.F
-Info:    routing  0.12  7.33 Net u_separate.read_data[32] (71,7) -> (71,7)
-Info:      setup  0.00  7.33 Source u_separate.loaded_data_TRELLIS_FF_Q_31.DI
-Info: 5.25 ns logic, 2.07 ns routing
-Info: Max frequency for clock 'clk': 136.50 MHz (PASS at 133.00 MHz)
+Info:   clk-to-q  5.05  5.05 Source g_pair[0].u_twiddle.rom.0.0.DOB0
+Info:    routing  1.88  6.93 Net g_pair[0].u_twiddle.rom_q[18] (31,22) -> (27,10)
+Info:      setup  0.06  6.99 Source g_pair[0].u_twiddle.u_mult_ir.u_mult.B0
+Info: 5.11 ns logic, 1.88 ns routing
+Info: Max frequency for clock 'clk': 143.10 MHz (PASS at 133.00 MHz)
 ```
 
 ## 3 Runs
@@ -70,38 +72,64 @@ data operands were delayed by one more cycle to match. The 32-deep feedback
 delay was moved from block RAM to LUT RAM at the same time. The third run
 dropped the saturation of the butterfly differences, which cannot be reached
 after the Hann window, and replaced the shifting row register of the frame
-buffer by a selected write. The runs are compared in the following table.
+buffer by a selected write.
 
-| Run | Change                                   | Fmax (MHz) | LUT4 | CCU2C | FF   | DP16KD |
-|-----|------------------------------------------|------------|------|-------|------|--------|
-| 1   | First build                              | 85.65      | n/a  | n/a   | 4005 | 13     |
-| 2   | ROM output registers, 32-deep LUT RAM    | 138.68     | 2690 | 601   | 4232 | 12     |
-| 3   | No difference saturation, row select     | 136.50     | 2674 | 570   | 4232 | 12     |
+Run 3 was limited by the spectrum buffer block RAM output into the separation
+read mux.
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_separate.spectrum.0.0.DOB14
+Info:    routing  1.95  7.00 Net u_separate.spectrum.0.0_DOB14[1] (71,22) -> (71,7)
+Info:      logic  0.21  7.20 Source u_separate.read_data_LUT4_Z_18.F
+Info: Max frequency for clock 'clk': 136.50 MHz (PASS at 133.00 MHz)
+```
+
+In run 4 the window and twiddle products moved into `dsp_mult18`. The fabric
+register behind each ROM read and the second data delay were removed, because
+the DSP input registers now take their place, so the latency of both stages is
+unchanged. Each ROM read register feeds a DSP input register directly and each
+product leaves from the DSP output register, so no multiplier array delay lies
+between two fabric registers. The flip-flop count fell by 707. The spectrum
+buffer path of run 3 is no longer the worst.
+
+The runs are compared in the following table.
+
+| Run | Commit  | Change                                   | Fmax (MHz) | LUT4 | CCU2C | FF   | DP16KD |
+|-----|---------|------------------------------------------|------------|------|-------|------|--------|
+| 1   | n/a     | First build                              | 85.65      | n/a  | n/a   | 4005 | 13     |
+| 2   | n/a     | ROM output registers, 32-deep LUT RAM    | 138.68     | 2690 | 601   | 4232 | 12     |
+| 3   | 661a72f | No difference saturation, row select     | 136.50     | 2674 | 570   | 4232 | 12     |
+| 4   | 3991c15 | Window and twiddle products in DSPs      | 143.10     | 2672 | 570   | 3525 | 12     |
 
 ## 4 Notes
 
 Every remaining path that ends near the limit starts at a block RAM output,
 whose clock-to-output delay of about 5 ns leaves about 2.5 ns for routing. Every
-block RAM output already feeds a fabric register directly, so further gains
-would need the DP16KD output register, which Yosys does not use.
+block RAM output already feeds a fabric register or a DSP input register
+directly, so further gains would need the DP16KD output register, which Yosys
+does not use.
 
 The unit takes about 3800 LUT4 equivalents (LUT4 plus two per CCU2C), which is
 over the estimate of 3200 per unit (9600 for the three units) in the device
 budget. Most of it is in the seven butterflies (150 to 210 LUT4 and 43 to 49
 CCU2C each), the frame buffer (about 490 LUT4 for the row select and the bank
-read multiplexer) and the twiddle multipliers with their LUT ROMs. The device
+read multiplexer) and the twiddle stages with their LUT ROMs. The device
 still has ample room, but the estimate is not met.
 
-Seed 1 is the recorded run. The netlist of run 3 was also placed and routed
-with seeds 2 to 4 by the same nextpnr command, with the results in the
-following table.
+Seed 1 is the recorded run. `make ooc-fft` fixes the seed at 1, so the netlist
+of run 4 was placed and routed with seed 2 by the same nextpnr command given by
+hand. The netlist of run 3 had been run with seeds 2 to 4 the same way. The
+results are given in the following table.
 
-| Seed | Fmax (MHz) |
-|------|------------|
-| 1    | 136.50     |
-| 2    | 141.16     |
-| 3    | 140.11     |
-| 4    | 144.86     |
+| Seed | Run 3 (MHz) | Run 4 (MHz) |
+|------|-------------|-------------|
+| 1    | 136.50      | 143.10      |
+| 2    | 141.16      | 142.47      |
+| 3    | 140.11      | not run     |
+| 4    | 144.86      | not run     |
 
-Hold time, placement next to the other units and the multiplier columns shared
-with the beam lanes are not checked out of context.
+Seeds 3 and 4 were not run on the netlist of run 4. Hold time, placement next
+to the other units and the multiplier columns shared with the beam lanes are
+not checked out of context. The DSP input and output registers are timed by
+nextpnr, but the pairing of each DSP with its ROM and its butterfly across
+the die is only seen in the full placed design.

@@ -15,8 +15,9 @@ its clocks. `clk_link` carries the four lanes, the buffer writer and the write
 port of the alignment buffer. `clk_proc` carries the read port, the pointer
 and status synchronizers, which is the receiver's share of the processing
 domain. The run is repeated with `make ooc-link` (Yosys 0.69 `synth_ecp5`,
-nextpnr-ecp5 0.11 `--out-of-context --seed 1`). The figures of the last run are
-kept in `report.json` beside this record.
+nextpnr-ecp5 0.11 `--out-of-context`), with the seed set by `LINK_OOC_SEED`
+(1 by default). The target writes its report into the build folder, and the
+seed 1 report of the last run is kept as `report.json` beside this record.
 
 The run times `link_core`, which is `link_rx` without `link_io` and the link
 reset synchronizer. With the I/O cells included, packing stops as follows,
@@ -33,37 +34,56 @@ fabric and the edge clock tree are only timed in the full placed design.
 
 ## 2 Results
 
-The final run gives the following figures.
+The run on commit 3991c15 gives the following figures.
 
 | Quantity                   | Value                          |
 |----------------------------|--------------------------------|
-| LUT4 (Yosys)               | 1529                           |
+| Commit                     | 3991c15                        |
+| LUT4 (Yosys)               | 1634                           |
 | CCU2C (two LUT4 each)      | 68                             |
-| PFUMX, L6MUX21             | 368, 198                       |
-| TRELLIS_COMB (nextpnr)     | 1741                           |
-| TRELLIS_FF                 | 1417                           |
+| PFUMX, L6MUX21             | 425, 260                       |
+| TRELLIS_COMB (nextpnr)     | 1846                           |
+| TRELLIS_FF                 | 1475                           |
 | DP16KD                     | 1                              |
-| Fmax clk_link, seed 1      | 138.52 MHz (133 MHz required)  |
-| Fmax clk_proc, seed 1      | 158.63 MHz (133 MHz required)  |
+| Fmax clk_link, seed 1      | 138.47 MHz (133 MHz required)  |
+| Fmax clk_proc, seed 1      | 148.88 MHz (133 MHz required)  |
+| Fmax clk_link, seed 2      | 141.24 MHz (133 MHz required)  |
+| Fmax clk_proc, seed 2      | 147.93 MHz (133 MHz required)  |
 
-Seeds 2, 3 and 4 of the same netlist also pass, as the following table shows.
+The seeds of this run and of the previous netlist compare as follows. Seeds 3
+and 4 were not run on the current netlist.
 
-| Seed | clk_link   | clk_proc   |
-|------|------------|------------|
-| 1    | 138.52 MHz | 158.63 MHz |
-| 2    | 136.91 MHz | 153.96 MHz |
-| 3    | 138.97 MHz | 147.10 MHz |
-| 4    | 135.32 MHz | 147.04 MHz |
+| Seed | clk_link, run 4 | clk_proc, run 4 | clk_link, run 5 | clk_proc, run 5 |
+|------|-----------------|-----------------|-----------------|-----------------|
+| 1    | 138.52 MHz      | 158.63 MHz      | 138.47 MHz      | 148.88 MHz      |
+| 2    | 136.91 MHz      | 153.96 MHz      | 141.24 MHz      | 147.93 MHz      |
+| 3    | 138.97 MHz      | 147.10 MHz      | not run         | not run         |
+| 4    | 135.32 MHz      | 147.04 MHz      | not run         | not run         |
 
-The worst `clk_proc` path is the unregistered block RAM output into the read
-data register. The worst crossing is one bit of the Gray pointer.
+The worst `clk_link` path is unchanged from run 4. It is the last stage of the
+complete pointer, the signed minimum of the two lags added to the base pointer,
+and takes 7.22 ns on seed 1.
 
 ```
-Info:   clk-to-q  5.05  5.05 Source mem.0.0.DOB2
-Info:    routing  1.26  6.30 Net ram_q[2] (49,22) -> (50,11)
+Info:   clk-to-q  0.46  0.46 Source write_slot_LUT4_Z_7_D_TRELLIS_FF_DI_1_Q_CCU2C_A0_S1_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_DI_2.Q
+Info:    routing  1.22  1.68 Net write_slot_LUT4_Z_7_D_TRELLIS_FF_DI_1_Q_CCU2C_A0_S1_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_DI_2_Q[3] (42,5) -> (39,4)
+Info:      logic  0.35  7.10 Source base_TRELLIS_FF_DI_Q_CCU2C_A1_S1_CCU2C_S1$CCU2_COMB1.F
+Info:    routing  0.12  7.22 Net base_TRELLIS_FF_DI_Q_CCU2C_A1_S1[7] (42,3) -> (42,3)
+Info:      setup  0.00  7.22 Source published_LUT4_C_B_TRELLIS_FF_Q.DI
+Info: 3.47 ns logic, 3.75 ns routing
+```
+
+The worst `clk_proc` path is still the unregistered block RAM output into the
+read data register, now with a longer route than in run 4 (1.67 ns against
+1.26 ns). The worst crossing is one bit of the Gray pointer.
+
+```
+Info:   clk-to-q  5.05  5.05 Source mem.0.0.DOB4
+Info:    routing  1.67  6.72 Net ram_q[4] (46,22) -> (44,11)
+Info:      setup  0.00  6.72 Source rd_data_TRELLIS_FF_Q_3.M
 Info: Critical path report for cross-domain path 'posedge clk_link' -> 'posedge clk_proc':
-Info:   clk-to-q  0.46  0.46 Source complete_sync.src_gray_TRELLIS_FF_Q_7.Q
-Info:    routing  0.63  1.09 Net complete_sync.src_gray[0] (43,3) -> (43,2)
+Info:   clk-to-q  0.46  0.46 Source complete_sync.src_gray_TRELLIS_FF_Q_3.Q
+Info:    routing  0.65  1.11 Net complete_sync.src_gray[4] (45,3) -> (46,3)
 ```
 
 ## 3 Closure
@@ -84,12 +104,26 @@ its 12-bit sample out of the held 96-bit field with a variable part-select,
 which Yosys builds as a shifter. Viewing the held fields as 32 samples and
 indexing them with the lane and element number made it a plain 32-way mux.
 
+In run 5 the 8b/10b decoder registers its sub-block results, so the decode
+takes two short stages and the data, comma and error leave one cycle later.
+The alignment read address is registered a second time next to the buffer,
+because the reader sits in the middle of the die and the buffers at the
+banks. The decoder registers do not touch the worst `clk_link` path, and
+`clk_link` stays at 138.47 MHz on seed 1. The read data path itself is
+unchanged, but this placement puts the buffer block RAM and the read data
+register further apart, so `clk_proc` fell from 158.63 MHz to 148.88 MHz with
+15.9 MHz still in hand. LUT4 rose by 105 and PFUMX by 57.
+
+Runs 1 to 4 used commit da2758c or the work before it, and run 5 used commit
+3991c15 with seed 1. The runs compare as follows.
+
 | Run | Change                              | clk_link  | clk_proc  | LUT4 |
 |-----|-------------------------------------|-----------|-----------|------|
 | 1   | First netlist                       | 68.78 MHz | 148.15 MHz| 1494 |
 | 2   | Pointer minimum in three stages     | 128.24 MHz| 146.50 MHz| n/r  |
 | 3   | Comma search registered             | 137.89 MHz| 143.72 MHz| 1649 |
 | 4   | Writer sample mux                   | 138.52 MHz| 158.63 MHz| 1529 |
+| 5   | Two-stage decoder, read address reg | 138.47 MHz| 148.88 MHz| 1634 |
 
 ## 4 Open Items
 
@@ -99,8 +133,8 @@ per board, four boards come to roughly 9,000 LUTs. This has not been reduced
 yet. A single link manager shared by the four boards is the largest saving
 available.
 
-In the last three runs ABC stops on an internal assertion in its `&mfs` step, after it
-has written its result, and Yosys continues with that result.
+In runs 3 to 5 ABC stops on an internal assertion in its `&mfs` step, after
+it has written its result, and Yosys continues with that result.
 
 ```
 ABC: yosys-abc: /.in/yosys/abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
@@ -109,3 +143,9 @@ Warning: ABC: execution of command ""/usr/local/bin/yosys-abc" -s -f /tmp/yosys-
 
 The LUT count may be somewhat higher than ABC would otherwise give. Run 2 was
 not kept, so its LUT count is not recorded.
+
+The alignment reader (`link_align_read`) is not part of `link_core`, so its
+new read data register and the path from the buffer read data into it are
+not timed by this run. Neither are the link manager, the I/O cells and the
+edge clock tree. Seeds 3 and 4 were not run on the netlist of run 5, and
+nextpnr reports setup only, so hold was not checked here.
