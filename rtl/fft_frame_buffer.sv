@@ -35,14 +35,14 @@ module fft_frame_buffer #(
   // Row capture
   // ---------------------------------------------------------------------------
 
-  // One sector row of 15 sums is held and written four subarrays a cycle,
-  // subarray k into bank k mod 4 at {k / 4, n mod 256}.
-  logic [15:0][17:0] row;
+  // One sector row of 15 sums is written four subarrays a cycle, subarray k
+  // into bank k mod 4 at {k / 4, n mod 256}.
   logic              row_imag;
   logic [31:0]       row_sample;
   logic              row_busy;
   logic [1:0]        row_step;
   logic              capture;
+  logic [14:0][17:0] sums_q;
 
   assign capture = dsum_valid && (dsum_sector == SECTOR_RE || dsum_sector == SECTOR_IM);
 
@@ -61,11 +61,15 @@ module fft_frame_buffer #(
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      row        <= {18'd0, dsum_data};
       row_imag   <= (dsum_sector == SECTOR_IM);
       row_sample <= dsum_sample;
     end
   end
+
+  // The sums are registered every cycle so that the row enable can come from
+  // registers. Subarrays 0 to 3 are written straight from this register.
+  always_ff @(posedge clk)
+    sums_q <= dsum_data;
 
   // ---------------------------------------------------------------------------
   // Bank write registers
@@ -75,6 +79,9 @@ module fft_frame_buffer #(
   logic [3:0]        write_im;
   logic [9:0]        write_addr;
   logic [3:0][17:0]  write_data;
+  logic [15:0][17:0] row_in;
+
+  assign row_in = {18'd0, sums_q};
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
@@ -82,8 +89,42 @@ module fft_frame_buffer #(
       write_im[b] <= !rst && row_busy &&  row_imag && !(row_step == 2'd3 && b == 3);
     end
     write_addr <= {row_step, row_sample[7:0]};
-    for (int b = 0; b < 4; b++)
-      write_data[b] <= row[4 * row_step + b];
+  end
+
+  // Each bank keeps its own copies of the row enable and the step count, so
+  // that neither net spreads over all 270 row bits. The keep attribute stops
+  // Yosys from merging the copies.
+  for (genvar b = 0; b < 4; b++) begin : g_lane
+    logic             load;
+    logic [1:0]       step;
+    logic [2:0][17:0] row;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      load <= capture;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        step <= 2'd0;
+      else if (capture)
+        step <= 2'd0;
+      else if (row_busy)
+        step <= step + 2'd1;
+    end
+
+    // Subarrays b + 4, b + 8 and b + 12
+    always_ff @(posedge clk) begin
+      if (load)
+        for (int s = 0; s < 3; s++)
+          row[s] <= row_in[4 * s + 4 + b];
+      case (step)
+        2'd0:    write_data[b] <= row_in[b];
+        2'd1:    write_data[b] <= row[0];
+        2'd2:    write_data[b] <= row[1];
+        default: write_data[b] <= row[2];
+      endcase
+    end
   end
 
   // ---------------------------------------------------------------------------
