@@ -254,12 +254,31 @@ module beam_chain
   logic [1:0]       tag_overflow;
   logic [1:0][5:0]  tag_b0;
 
+  logic        start_q;
+  logic [31:0] start_hop_q;
+  logic        start_token_q;
+  logic        start_overflow_q;
+
+  // The tags are written a cycle after the start, into the slot it has
+  // just selected, which keeps about 80 enables off the start decision. The
+  // tail reads them more than 20 cycles later.
   always_ff @(posedge clk) begin
-    if (start) begin
-      tag_hop[~slot]      <= start_hop;
-      tag_token[~slot]    <= start_token;
-      tag_overflow[~slot] <= start_overflow;
-      tag_b0[~slot]       <= start_token ? b0_bank[~active_bank] : b0_bank[active_bank];
+    if (rst) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+    start_hop_q      <= start_hop;
+    start_token_q    <= start_token;
+    start_overflow_q <= start_overflow;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      tag_hop[slot]      <= start_hop_q;
+      tag_token[slot]    <= start_token_q;
+      tag_overflow[slot] <= start_overflow_q;
+      tag_b0[slot]       <= hop_b0;
     end
   end
 

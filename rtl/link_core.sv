@@ -65,13 +65,10 @@ module link_core #(
 
   assign write_last = write_busy && write_elem == 3'd7;
 
+  // Holding registers
   always_ff @(posedge clk_link or posedge link_rst) begin
     if (link_rst) begin
       pending        <= '0;
-      slot           <= '0;
-      slot_good      <= '0;
-      held_field     <= '0;
-      expected       <= '0;
       expected_valid <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
@@ -79,22 +76,33 @@ module link_core #(
           pending[l] <= 1'b0;
 
         if (lane_valid[l]) begin
-          if (lane_crc_good[l]) begin
-            expected[l]       <= lane_counter[l] + 8'd1;
+          if (lane_crc_good[l])
             expected_valid[l] <= 1'b1;
-          end else begin
-            expected[l] <= expected[l] + 8'd1;
-          end
 
           // A frame that finds the holding register still full is lost. The
           // writer frees it within 32 cycles, so this cannot happen in steady
           // traffic.
-          if (!pending[l] && (lane_crc_good[l] || expected_valid[l])) begin
-            pending[l]    <= 1'b1;
-            slot[l]       <= lane_crc_good[l] ? lane_counter[l] : expected[l];
-            slot_good[l]  <= lane_crc_good[l];
-            held_field[l] <= lane_field[l];
-          end
+          if (!pending[l] && (lane_crc_good[l] || expected_valid[l]))
+            pending[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The held values are only read while their lane is pending, so they have
+  // no reset and the link reset stays off the 384 field registers.
+  always_ff @(posedge clk_link) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_valid[l]) begin
+        if (lane_crc_good[l])
+          expected[l] <= lane_counter[l] + 8'd1;
+        else
+          expected[l] <= expected[l] + 8'd1;
+
+        if (!pending[l] && (lane_crc_good[l] || expected_valid[l])) begin
+          slot[l]       <= lane_crc_good[l] ? lane_counter[l] : expected[l];
+          slot_good[l]  <= lane_crc_good[l];
+          held_field[l] <= lane_field[l];
         end
       end
     end
@@ -126,8 +134,13 @@ module link_core #(
   logic [7:0]               write_slot;
   logic [11:0]              write_sample;
 
+  // The slot of a granted lane is latched at the grant, because the lane
+  // holds it until its last write and the 4-way select would otherwise sit
+  // in front of the address and pointer registers.
+  logic [7:0]               write_next;
+  logic                     write_good;
+
   assign held_samples = held_field;
-  assign write_slot   = slot[write_lane];
   assign write_sample = held_samples[{write_lane, write_elem}];
 
   logic             wr_en;
@@ -142,19 +155,13 @@ module link_core #(
       write_lane     <= '0;
       write_elem     <= '0;
       wr_en          <= 1'b0;
-      wr_addr        <= '0;
-      wr_data        <= '0;
       lane_ptr       <= '0;
       lane_ptr_valid <= '0;
     end else begin
       wr_en <= write_busy;
-      if (write_busy) begin
-        wr_addr <= {write_slot[4:0], write_lane, write_elem};
-        wr_data <= {2'b00, slot_good[write_lane], write_slot[7:5], write_sample};
-      end
 
       if (write_last) begin
-        lane_ptr[write_lane]       <= write_slot + 8'd1;
+        lane_ptr[write_lane]       <= write_next;
         lane_ptr_valid[write_lane] <= 1'b1;
       end
 
@@ -165,6 +172,18 @@ module link_core #(
       end else begin
         write_elem <= write_elem + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (write_busy) begin
+      wr_addr <= {write_slot[4:0], write_lane, write_elem};
+      wr_data <= {2'b00, write_good, write_slot[7:5], write_sample};
+    end
+    if ((!write_busy || write_last) && grant_valid) begin
+      write_slot <= slot[grant_lane];
+      write_next <= slot[grant_lane] + 8'd1;
+      write_good <= slot_good[grant_lane];
     end
   end
 

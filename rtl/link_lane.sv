@@ -167,15 +167,12 @@ module link_lane (
   assign frame_counter = counter_q;
   assign frame_field   = field_q;
 
+  // Frame control
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_frame       <= 1'b0;
       char_index     <= '0;
-      crc            <= 16'hFFFF;
       frame_error    <= 1'b0;
-      crc_high       <= '0;
-      counter_q      <= '0;
-      field_q        <= '0;
       frame_valid    <= 1'b0;
       frame_crc_good <= 1'b0;
     end else begin
@@ -185,21 +182,10 @@ module link_lane (
         if (byte_comma) begin
           in_frame    <= 1'b1;
           char_index  <= 4'd1;
-          crc         <= 16'hFFFF;
           frame_error <= 1'b0;
         end else if (in_frame) begin
           char_index  <= char_index + 4'd1;
           frame_error <= frame_error || byte_error;
-
-          if (char_index <= 4'd13)
-            crc <= crc_step(crc, byte_data);
-
-          if (char_index == 4'd1)
-            counter_q <= byte_data;
-          else if (char_index <= 4'd13)
-            field_q <= {byte_data, field_q[95:8]};
-          else if (char_index == 4'd14)
-            crc_high <= byte_data;
 
           // A frame ends on character 15, and the lane then waits for the
           // next comma, so a missing comma drops that frame altogether.
@@ -209,6 +195,27 @@ module link_lane (
             frame_crc_good <= !frame_error && !byte_error && crc == {crc_high, byte_data};
           end
         end
+      end
+    end
+  end
+
+  // Frame data and CRC
+  // These registers have no reset, because a comma starts every frame and
+  // the link reset then stays off the wide field registers.
+  always_ff @(posedge clk) begin
+    if (byte_valid) begin
+      if (byte_comma) begin
+        crc <= 16'hFFFF;
+      end else if (in_frame) begin
+        if (char_index <= 4'd13)
+          crc <= crc_step(crc, byte_data);
+
+        if (char_index == 4'd1)
+          counter_q <= byte_data;
+        else if (char_index <= 4'd13)
+          field_q <= {byte_data, field_q[95:8]};
+        else if (char_index == 4'd14)
+          crc_high <= byte_data;
       end
     end
   end

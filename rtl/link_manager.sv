@@ -51,6 +51,37 @@ module link_manager #(
 );
 
   // ==========================================================================
+  // Shared inputs
+  // ==========================================================================
+
+  // The tag check and the sync come from one place to all four managers,
+  // which sit next to their boards on both sides of the die. Each manager
+  // registers them first, and keep stops synthesis from merging the copies.
+  logic       check_valid_q;
+  logic [7:0] check_sample_q;
+  logic       check_tag_ok_q;
+  logic       check_tag_bad_q;
+  logic       tb_sync_q;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      check_valid_q <= 1'b0;
+      tb_sync_q     <= 1'b0;
+    end else begin
+      check_valid_q <= check_valid;
+      tb_sync_q     <= tb_sync;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    check_sample_q  <= check_sample;
+    check_tag_ok_q  <= check_tag_ok;
+    check_tag_bad_q <= check_tag_bad;
+  end
+
+  // ==========================================================================
   // States
   // ==========================================================================
 
@@ -139,7 +170,7 @@ module link_manager #(
     end
 
     loss = clock_dead || any_silent
-        || (check_valid && check_tag_bad && tag_bad_run == 3'(TAG_BAD_LIMIT - 1))
+        || (check_valid_q && check_tag_bad_q && tag_bad_run == 3'(TAG_BAD_LIMIT - 1))
         || (force_relock && !force_prev);
 
     crc_events = 3'(frame_crc_bad[0]) + 3'(frame_crc_bad[1])
@@ -179,7 +210,7 @@ module link_manager #(
       crc_error_count <= '0;
     end else begin
       state_prev <= state;
-      sync_prev  <= tb_sync;
+      sync_prev  <= tb_sync_q;
       force_prev <= force_relock;
       timer      <= timer + 16'd1;
 
@@ -310,16 +341,16 @@ module link_manager #(
         S_SYNC_WAIT: begin
           check_armed <= 1'b0;
           ok_run      <= '0;
-          if (tb_sync && !sync_prev) state <= S_COUNT_CHECK;
+          if (tb_sync_q && !sync_prev) state <= S_COUNT_CHECK;
           if (any_silent || clock_dead) state <= S_IO_RESET;
         end
 
         S_COUNT_CHECK: begin
           // The first sample that the fresh sync restarted is the next one
           // read with counter 0.
-          if (check_valid && (check_armed || check_sample == 8'd0)) begin
+          if (check_valid_q && (check_armed || check_sample_q == 8'd0)) begin
             check_armed <= 1'b1;
-            if (check_tag_ok) begin
+            if (check_tag_ok_q) begin
               ok_run <= ok_run + 5'd1;
               if (ok_run == 5'(CHECK_SAMPLES - 1)) begin
                 sync_attempt <= '0;
@@ -340,9 +371,9 @@ module link_manager #(
           locked <= 1'b1;
           lost   <= 1'b0;
 
-          if (check_valid) begin
-            if (check_tag_bad)     tag_bad_run <= tag_bad_run + 3'd1;
-            else if (check_tag_ok) tag_bad_run <= '0;
+          if (check_valid_q) begin
+            if (check_tag_bad_q)     tag_bad_run <= tag_bad_run + 3'd1;
+            else if (check_tag_ok_q) tag_bad_run <= '0;
           end
 
           if (crc_error_count > 16'hFFFF - 16'(crc_events)) crc_error_count <= 16'hFFFF;
