@@ -34,7 +34,10 @@ module gain_taper
   input  logic                                   cfg_req,
   input  logic                                   cfg_we,
   input  logic [15:0]                            cfg_addr,
+  // Only the low bits of a write are kept, as the coefficient is 18 bits wide.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                            cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                                   cfg_ack,
   output logic [31:0]                            cfg_rdata,
   output logic [1:0]                             cfg_status,
@@ -46,6 +49,13 @@ module gain_taper
 );
 
   localparam logic [8:0] TABLE_PAGE = 9'h020;
+  localparam int         LOW_W      = 8;
+
+  // Each board's table is split at bit LOW_W into two memories, and every
+  // memory port gets its own address, enable and data registers. Shared nets
+  // then reach one memory of five or fewer LUT RAM columns instead of all
+  // four boards. Yosys would merge identical copies, so every block of copied
+  // registers carries a keep attribute.
 
   // ==========================================================================
   // Bank select and swap
@@ -60,10 +70,8 @@ module gain_taper
 
   logic active_bank;
   logic swap_now;
-  logic live_bank;
 
-  assign swap_now  = s0_valid && s0_first && s0_token;
-  assign live_bank = swap_now ? ~active_bank : active_bank;
+  assign swap_now = s0_valid && s0_first && s0_token;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -73,27 +81,196 @@ module gain_taper
   end
 
   // ==========================================================================
+  // Table bus, copy-back and clear
+  // ==========================================================================
+
+  logic        req_q;
+  logic        lock_q;
+  logic        read_pending;
+  logic [1:0]  read_board;
+  logic        write_ack;
+  logic [1:0]  write_status;
+
+  logic        copy_active;
+  logic [4:0]  copy_index;
+  logic        copy_issued;
+  logic        clear_active;
+  logic [5:0]  clear_index;
+
+  logic        table_page;
+  logic        host_read_in;
+  logic        write_reject;
+  logic        aux_host;
+  logic        aux_copy;
+  logic [4:0]  aux_index;
+
+  assign table_page   = cfg_addr[15:7] == TABLE_PAGE;
+  assign host_read_in = cfg_req && !cfg_we && table_page;
+  assign write_reject = lock_q || swap_busy || swap_now;
+  assign swap_busy    = copy_active || aux_copy || copy_issued || clear_active;
+
+  // Next state, also loaded by the memory port copies
+  logic        stream_swap_next;
+  logic        bank_next;
+  logic        write_bank;
+  logic        live_bank_next;
+  logic        req_next;
+  logic        aux_copy_next;
+  logic        copy_issued_next;
+  logic        copy_active_next;
+  logic [4:0]  copy_index_next;
+  logic        clear_active_next;
+  logic [5:0]  clear_index_next;
+  logic        reject_next;
+  logic        host_accept_next;
+
+  always_comb begin
+    stream_swap_next = align_valid && align_first && align_token;
+    bank_next        = active_bank ^ swap_now;
+    req_next         = cfg_req && cfg_we && table_page;
+    aux_copy_next    = copy_active && !host_read_in && !tbl_clear && !clear_active;
+    copy_issued_next = aux_copy;
+
+    copy_active_next = copy_active;
+    copy_index_next  = copy_index;
+    if (tbl_clear || clear_active) begin
+      copy_active_next = 1'b0;
+    end else if (swap_now) begin
+      copy_active_next = 1'b1;
+      copy_index_next  = '0;
+    end else if (copy_active && !host_read_in) begin
+      copy_index_next = copy_index + 5'd1;
+      if (copy_index == 5'd31)
+        copy_active_next = 1'b0;
+    end
+
+    clear_active_next = clear_active;
+    clear_index_next  = clear_index;
+    if (tbl_clear) begin
+      clear_active_next = 1'b1;
+      clear_index_next  = '0;
+    end else if (clear_active) begin
+      clear_index_next = clear_index + 6'd1;
+      if (clear_index == 6'd63)
+        clear_active_next = 1'b0;
+    end
+
+    if (rst) begin
+      stream_swap_next  = 1'b0;
+      bank_next         = 1'b0;
+      req_next          = 1'b0;
+      aux_copy_next     = 1'b0;
+      copy_issued_next  = 1'b0;
+      copy_active_next  = 1'b0;
+      copy_index_next   = '0;
+      clear_active_next = 1'b0;
+      clear_index_next  = '0;
+    end
+
+    // No write follows a reset cycle, so the write bank leaves out rst.
+    write_bank       = ~(active_bank ^ swap_now);
+    live_bank_next   = bank_next ^ stream_swap_next;
+    reject_next      = tbl_lock || copy_active_next || aux_copy_next || copy_issued_next ||
+                       clear_active_next || stream_swap_next;
+    host_accept_next = req_next && !reject_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    req_q        <= req_next;
+    aux_copy     <= aux_copy_next;
+    copy_issued  <= copy_issued_next;
+    copy_active  <= copy_active_next;
+    copy_index   <= copy_index_next;
+    clear_active <= clear_active_next;
+    clear_index  <= clear_index_next;
+
+    // Host reads before copy-back
+    if (rst) begin
+      aux_host     <= 1'b0;
+      read_pending <= 1'b0;
+      write_ack    <= 1'b0;
+    end else begin
+      aux_host     <= host_read_in;
+      read_pending <= aux_host;
+      write_ack    <= req_q;
+    end
+
+    lock_q    <= tbl_lock;
+    aux_index <= host_read_in ? cfg_addr[4:0] : copy_index;
+    if (host_read_in)
+      read_board <= cfg_addr[6:5];
+    write_status <= write_reject ? 2'd1 : 2'd0;
+  end
+
+  // ==========================================================================
   // Coefficient memories
   // ==========================================================================
 
-  logic [5:0]                            write_addr;
-  logic [NUM_BOARDS-1:0]                 write_en;
-  logic [NUM_BOARDS-1:0][GAIN_W-1:0]     write_data;
-  logic [5:0]                            aux_addr;
   logic [NUM_BOARDS-1:0][GAIN_W-1:0]     coef_live;
   logic [NUM_BOARDS-1:0][GAIN_W-1:0]     coef_aux;
   logic [NUM_BOARDS-1:0][GAIN_W-1:0]     aux_data;
 
   for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_board
-    logic [GAIN_W-1:0] coef_mem [0:63];
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      localparam int LSB   = h * LOW_W;
+      localparam int WIDTH = h ? GAIN_W - LOW_W : LOW_W;
 
-    always_ff @(posedge clk) begin
-      if (write_en[b])
-        coef_mem[write_addr] <= write_data[b];
+      logic [WIDTH-1:0] coef_mem [0:63];
+      logic [5:0]       write_addr;
+      logic             write_en;
+      logic [WIDTH-1:0] write_data;
+      logic             clear_copy;
+      logic             clear_end;
+      logic             issue_copy;
+      logic             clear_select;
+
+      // The power-up value keeps Yosys from pulling the read address
+      // registers into the memory ports, where the copies would be merged.
+      /* verilator lint_off PROCASSINIT */
+      logic [5:0]       live_addr = '0;
+      logic [5:0]       aux_addr  = '0;
+      /* verilator lint_on PROCASSINIT */
+
+      // Own copies of the clear and copy-back state drive the write selects.
+      // Reset clears only the enable, which keeps rst off the data selects.
+      assign clear_select = tbl_clear || (clear_copy && !clear_end);
+
+      // The write port is loaded from the next state, so a write still lands
+      // at the same edge as the bus cycle that decides it.
+      (* keep *)
+      always_ff @(posedge clk) begin
+        live_addr <= {live_bank_next, align_elem};
+        aux_addr  <= {bank_next ^ host_read_in, host_read_in ? cfg_addr[4:0] : copy_index};
+
+        clear_copy <= clear_active_next;
+        clear_end  <= clear_index_next == 6'd63;
+        issue_copy <= aux_copy_next;
+
+        if (rst)
+          write_en <= 1'b0;
+        else
+          write_en <= clear_select || issue_copy || (host_accept_next && cfg_addr[6:5] == 2'(b));
+        if (clear_select) begin
+          write_addr <= clear_index_next;
+          write_data <= '0;
+        end else if (issue_copy) begin
+          write_addr <= {write_bank, aux_index};
+          write_data <= coef_aux[b][LSB +: WIDTH];
+        end else begin
+          write_addr <= {write_bank, cfg_addr[4:0]};
+          write_data <= cfg_wdata[LSB +: WIDTH];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (write_en)
+          coef_mem[write_addr] <= write_data;
+      end
+
+      assign coef_live[b][LSB +: WIDTH] = coef_mem[live_addr];
+      assign coef_aux[b][LSB +: WIDTH]  = coef_mem[aux_addr];
     end
-
-    assign coef_live[b] = coef_mem[{live_bank, s0_elem}];
-    assign coef_aux[b]  = coef_mem[aux_addr];
   end
 
   always_ff @(posedge clk)
@@ -127,6 +304,8 @@ module gain_taper
     assign s2_product[b] = product[ADC_W+GAIN_W-1:0];
   end
 
+  // Stage 0 shares its inputs with the live address copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       s0_valid   <= 1'b0;
@@ -177,119 +356,9 @@ module gain_taper
   endfunction
 
   // ==========================================================================
-  // Table bus, copy-back and clear
+  // Answers
   // ==========================================================================
 
-  logic        req_q;
-  logic        lock_q;
-  logic        we_q;
-  logic [6:0]  index_q;
-  // Only the low bits of a write are kept, as the coefficient is 18 bits wide.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] wdata_q;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        read_pending;
-  logic [1:0]  read_board;
-  logic        write_ack;
-  logic [1:0]  write_status;
-
-  logic        copy_active;
-  logic [4:0]  copy_index;
-  logic        copy_issued;
-  logic [4:0]  copy_issued_index;
-  logic        clear_active;
-  logic [5:0]  clear_index;
-
-  logic        host_read_in;
-  logic        host_write;
-  logic        write_reject;
-  logic        aux_host;
-  logic        aux_copy;
-  logic        aux_shadow;
-  logic [4:0]  aux_index;
-
-  assign host_read_in = cfg_req && !cfg_we && cfg_addr[15:7] == TABLE_PAGE;
-  assign host_write   = req_q && we_q;
-  assign write_reject = lock_q || swap_busy || swap_now;
-  assign swap_busy    = copy_active || aux_copy || copy_issued || clear_active;
-  assign aux_addr     = {active_bank ^ aux_shadow, aux_index};
-
-  always_comb begin
-    write_en   = '0;
-    write_addr = {~active_bank, index_q[4:0]};
-    write_data = {NUM_BOARDS{wdata_q[GAIN_W-1:0]}};
-    if (clear_active) begin
-      write_en   = '1;
-      write_addr = clear_index;
-      write_data = '0;
-    end else if (copy_issued) begin
-      write_en   = '1;
-      write_addr = {~active_bank, copy_issued_index};
-      write_data = aux_data;
-    end else if (host_write && !write_reject) begin
-      write_en[index_q[6:5]] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      req_q        <= 1'b0;
-      aux_host     <= 1'b0;
-      aux_copy     <= 1'b0;
-      read_pending <= 1'b0;
-      write_ack    <= 1'b0;
-      copy_active  <= 1'b0;
-      copy_issued  <= 1'b0;
-      clear_active <= 1'b0;
-      copy_index   <= '0;
-      clear_index  <= '0;
-    end else begin
-      req_q <= cfg_req && cfg_we && cfg_addr[15:7] == TABLE_PAGE;
-
-      // Host reads before copy-back
-      aux_host     <= host_read_in;
-      aux_copy     <= copy_active && !host_read_in && !tbl_clear && !clear_active;
-      read_pending <= aux_host;
-      copy_issued  <= aux_copy;
-      write_ack    <= host_write;
-
-      // Copy-back
-      if (tbl_clear || clear_active) begin
-        copy_active <= 1'b0;
-      end else if (swap_now) begin
-        copy_active <= 1'b1;
-        copy_index  <= '0;
-      end else if (copy_active && !host_read_in) begin
-        copy_index <= copy_index + 5'd1;
-        if (copy_index == 5'd31)
-          copy_active <= 1'b0;
-      end
-
-      // Clear
-      if (tbl_clear) begin
-        clear_active <= 1'b1;
-        clear_index  <= '0;
-      end else if (clear_active) begin
-        clear_index <= clear_index + 6'd1;
-        if (clear_index == 6'd63)
-          clear_active <= 1'b0;
-      end
-    end
-
-    lock_q  <= tbl_lock;
-    we_q    <= cfg_we;
-    index_q <= cfg_addr[6:0];
-    wdata_q <= cfg_wdata;
-
-    aux_shadow        <= host_read_in;
-    aux_index         <= host_read_in ? cfg_addr[4:0] : copy_index;
-    copy_issued_index <= aux_index;
-    if (host_read_in)
-      read_board <= cfg_addr[6:5];
-    write_status <= write_reject ? 2'd1 : 2'd0;
-  end
-
-  // Answers
   logic [GAIN_W-1:0] read_value;
 
   assign read_value = aux_data[read_board];
