@@ -183,6 +183,8 @@ module corner_turn_fifo
   // never complete in the next, because its last value is written now or was
   // dropped from a full FIFO.
   logic [9:0] read_step;
+  logic [9:0] new_end;
+  logic [1:0] head_next;
   logic [9:0] end_head;
   logic [9:0] end_second;
   logic       stay_head;
@@ -192,8 +194,25 @@ module corner_turn_fifo
   logic       done_stay;
   logic       done_step;
 
-  assign end_head    = queue_end[queue_head];
-  assign end_second  = queue_end[queue_head + 2'd1];
+  // Oldest hop ends
+  // The two oldest hop ends are kept in registers of their own, which follow
+  // every push and retire, so the head select is off the path into the flag.
+  // Only ends of queued hops are ever compared, so their reset is left out.
+  assign new_end   = accept ? write_ptr + 10'd1 : write_ptr;
+  assign head_next = hop_retire ? queue_head + 2'd1 : queue_head;
+
+  always_ff @(posedge clk) begin
+    if (push && queue_tail == head_next)
+      end_head <= new_end;
+    else if (hop_retire)
+      end_head <= end_second;
+
+    if (push && queue_tail == head_next + 2'd1)
+      end_second <= new_end;
+    else if (hop_retire)
+      end_second <= queue_end[queue_head + 2'd2];
+  end
+
   assign stay_head   = queue_count != '0 && read_ptr == end_head;
   assign step_head   = queue_count != '0 && read_step == end_head;
   assign stay_second = queue_count > 3'd1 && read_ptr == end_second;
@@ -208,9 +227,34 @@ module corner_turn_fifo
       hop_done <= pop ? done_step : done_stay;
   end
 
-  assign hop_number   = queue_hop[queue_head];
-  assign hop_token    = queue_token[queue_head];
-  assign hop_overflow = queue_overflow[queue_head];
+  // Descriptor head copies
+  // The hop number, token and overflow select with two copies of the head of
+  // their own, which splits their loads in halves.
+  logic [1:0]              number_head;
+  logic [1:0]              upper_head;
+  logic [32*QUEUE_LEN-1:0] queue_hop_flat;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      number_head <= '0;
+    else if (hop_retire)
+      number_head <= number_head + 2'd1;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      upper_head <= '0;
+    else if (hop_retire)
+      upper_head <= upper_head + 2'd1;
+  end
+
+  assign queue_hop_flat    = queue_hop;
+  assign hop_number[15:0]  = queue_hop_flat[{number_head, 5'd0} +: 16];
+  assign hop_number[31:16] = queue_hop_flat[{upper_head, 5'd16} +: 16];
+  assign hop_token         = queue_token[upper_head];
+  assign hop_overflow      = queue_overflow[upper_head];
 
   // ==========================================================================
   // Read side

@@ -45,8 +45,10 @@ module delay_sum
   output logic                                      r_done
 );
 
-  localparam int NUM_BANKS   = NUM_ELEMS / 4;
-  localparam int GROUP_BANKS = NUM_BANKS / NUM_BOARDS;
+  localparam int NUM_BANKS    = NUM_ELEMS / 4;
+  localparam int GROUP_BANKS  = NUM_BANKS / NUM_BOARDS;
+  localparam int TABLE_GROUPS = 8;
+  localparam int TABLE_BANKS  = NUM_BANKS / TABLE_GROUPS;
 
   // Read pipeline stages after the schedule counter: bank lookup address,
   // delay lookup, address, block RAM, output register, cross-die register,
@@ -260,32 +262,39 @@ module delay_sum
     end
   end
 
-  // Board copies of the table ports
-  logic [NUM_BOARDS-1:0]               board_table_all;
-  logic [NUM_BOARDS-1:0]               board_table_host;
-  logic [NUM_BOARDS-1:0][2:0]          board_table_bank;
-  logic [NUM_BOARDS-1:0]               board_table_copy;
-  logic [NUM_BOARDS-1:0][5:0]          board_table_addr;
-  logic [NUM_BOARDS-1:0][DELAY_W-1:0]  board_table_data;
-  logic [NUM_BOARDS-1:0][5:0]          board_aux_addr;
-  logic [4:0]                          bank_q;
+  // Group copies of the table ports
+  // Every copy serves four banks rather than a board, which keeps the write
+  // address at 48 LUT RAM loads.
+  logic [TABLE_GROUPS-1:0]               group_table_all;
+  logic [TABLE_GROUPS-1:0]               group_table_host;
+  logic [TABLE_GROUPS-1:0][1:0]          group_table_bank;
+  logic [TABLE_GROUPS-1:0]               group_table_copy;
+  logic [TABLE_GROUPS-1:0][5:0]          group_table_addr;
+  logic [TABLE_GROUPS-1:0][DELAY_W-1:0]  group_table_data;
+  logic [NUM_BOARDS-1:0][5:0]            board_aux_addr;
+  logic [4:0]                            bank_q;
 
-  for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_board_table
+  for (genvar g = 0; g < TABLE_GROUPS; g++) begin : g_group_table
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        board_table_all[b]  <= 1'b0;
-        board_table_host[b] <= 1'b0;
+        group_table_all[g]  <= 1'b0;
+        group_table_host[g] <= 1'b0;
       end else begin
-        board_table_all[b]  <= table_write_all;
-        board_table_host[b] <= table_write_host && bank_q[4:3] == 2'(b);
+        group_table_all[g]  <= table_write_all;
+        group_table_host[g] <= table_write_host && bank_q[4:2] == 3'(g);
       end
-      board_table_bank[b] <= bank_q[2:0];
-      board_table_copy[b] <= table_write_copy;
-      board_table_addr[b] <= table_write_addr;
-      board_table_data[b] <= table_write_data;
-      board_aux_addr[b]   <= aux_addr;
+      group_table_bank[g] <= bank_q[1:0];
+      group_table_copy[g] <= table_write_copy;
+      group_table_addr[g] <= table_write_addr;
+      group_table_data[g] <= table_write_data;
     end
+  end
+
+  for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_board_aux
+    (* keep *)
+    always_ff @(posedge clk)
+      board_aux_addr[b] <= aux_addr;
   end
 
   // Bank tables
@@ -302,6 +311,7 @@ module delay_sum
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_table
     localparam int BOARD = i / GROUP_BANKS;
+    localparam int GROUP = i / TABLE_BANKS;
 
     logic [DELAY_W-1:0] delay_mem [0:47];
 
@@ -314,15 +324,15 @@ module delay_sum
       aux_bank_addr[i] <= board_aux_addr[BOARD];
     end
 
-    // The write port takes the board copies without a bank register, so
+    // The write port takes the group copies without a bank register, so
     // table writes move by the same one cycle as the live lookups and a
     // clear meets the lookups exactly as before.
-    assign table_write_en[i] = board_table_all[BOARD]
-                               || (board_table_host[BOARD] && board_table_bank[BOARD] == 3'(i % GROUP_BANKS));
+    assign table_write_en[i] = group_table_all[GROUP]
+                               || (group_table_host[GROUP] && group_table_bank[GROUP] == 2'(i % TABLE_BANKS));
 
     always_ff @(posedge clk) begin
       if (table_write_en[i])
-        delay_mem[board_table_addr[BOARD]] <= board_table_copy[BOARD] ? aux_data[i] : board_table_data[BOARD];
+        delay_mem[group_table_addr[GROUP]] <= group_table_copy[GROUP] ? aux_data[i] : group_table_data[GROUP];
     end
 
     assign delay_live[i] = delay_mem[lookup_addr[i]];
@@ -390,14 +400,30 @@ module delay_sum
   logic signed [ELEM_W:0]   pair_high [NUM_SUBARRAYS];
   logic signed [ELEM_W+1:0] quad_sum  [NUM_SUBARRAYS];
   logic signed [ELEM_W+3:0] accum     [NUM_SUBARRAYS];
+  logic [NUM_SUBARRAYS-1:0] accum_enable;
+  logic [NUM_SUBARRAYS-1:0] accum_load;
+
+  // Accumulator controls
+  // Every subarray takes its own copy of the enable and the load select, one
+  // stage ahead, because one register would drive all 300 accumulator bits.
+  for (genvar k = 0; k < NUM_SUBARRAYS; k++) begin : g_accum_control
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        accum_enable[k] <= 1'b0;
+      else
+        accum_enable[k] <= pipe_valid[ST_QUAD-1];
+      accum_load[k] <= pipe_slot[ST_QUAD-1] == 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_SUBARRAYS; k++) begin
       pair_low[k]  <= $signed(read_far[2*k])     + $signed(read_far[2*k + 1]);
       pair_high[k] <= $signed(read_far[2*k + 2]) + $signed(read_far[2*k + 3]);
       quad_sum[k]  <= pair_low[k] + pair_high[k];
-      if (pipe_valid[ST_QUAD]) begin
-        if (pipe_slot[ST_QUAD] == 2'd0)
+      if (accum_enable[k]) begin
+        if (accum_load[k])
           accum[k] <= 20'(quad_sum[k]);
         else
           accum[k] <= accum[k] + 20'(quad_sum[k]);
