@@ -131,8 +131,9 @@ module beam_chain
   logic        start_token;
   logic        start_overflow;
   logic        last_item;
+  logic        gap_zero;
 
-  assign start          = !running && gap_count == '0 && (pending_valid || hop_ready_q);
+  assign start          = !running && gap_zero && (pending_valid || hop_ready_q);
   assign start_hop      = pending_valid ? pending_hop      : hop_q;
   assign start_token    = pending_valid ? pending_token    : hop_token_q;
   assign start_overflow = pending_valid ? pending_overflow : hop_overflow_q;
@@ -145,7 +146,9 @@ module beam_chain
     end else if (hop_ready_q) begin
       pending_valid <= 1'b1;
     end
-    if (hop_ready_q && (pending_valid || !start)) begin
+    // A hop that starts at once also lands here, unused, which keeps the
+    // start decision off the enable of these registers
+    if (hop_ready_q) begin
       pending_hop      <= hop_q;
       pending_token    <= hop_token_q;
       pending_overflow <= hop_overflow_q;
@@ -208,6 +211,7 @@ module beam_chain
     if (rst) begin
       running   <= 1'b0;
       gap_count <= '0;
+      gap_zero  <= 1'b1;
       slot      <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
@@ -215,8 +219,10 @@ module beam_chain
     end else if (last_item) begin
       running   <= 1'b0;
       gap_count <= 7'(HOP_GAP);
+      gap_zero  <= 1'b0;
     end else if (gap_count != '0) begin
       gap_count <= gap_count - 1'b1;
+      gap_zero  <= gap_count == 7'd1;
     end
   end
 
