@@ -133,7 +133,41 @@ module beam_chain
   logic        last_item;
   logic        gap_zero;
 
-  assign start          = !running && gap_zero && (pending_valid || hop_ready_q);
+  // The start decision is a register, formed from the next values of its
+  // four terms, because it fans out over the whole chain head.
+  logic start_next;
+  logic running_next;
+  logic gap_zero_next;
+  logic pending_next;
+
+  always_comb begin
+    running_next  = running;
+    gap_zero_next = gap_zero;
+    pending_next  = pending_valid;
+    if (start) begin
+      running_next = 1'b1;
+      pending_next = pending_valid && hop_ready_q;
+    end else begin
+      if (last_item) begin
+        running_next  = 1'b0;
+        gap_zero_next = 1'b0;
+      end else if (gap_count != '0) begin
+        gap_zero_next = gap_count == 7'd1;
+      end
+      if (hop_ready_q)
+        pending_next = 1'b1;
+    end
+    start_next = !running_next && gap_zero_next && (pending_next || ct_hop_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start <= 1'b0;
+    end else begin
+      start <= start_next;
+    end
+  end
+
   assign start_hop      = pending_valid ? pending_hop      : hop_q;
   assign start_token    = pending_valid ? pending_token    : hop_token_q;
   assign start_overflow = pending_valid ? pending_overflow : hop_overflow_q;
