@@ -42,8 +42,16 @@ test-unit-corner-turn: 72781 passed, 0 failed
 
 ## 3 Uneven Hop
 
-A second case (`make test-unit-corner-turn-uneven`, tests/cases/corner_turn_uneven.json) sends only 100 values of hop 100 from unit 0 and 1000 from units 1 and 2. Unit 0 empties its FIFO first and then pops the first values of hop 101, which moves its read pointer past the end of hop 100 before the other units have finished. The three hop-end flags are never set together, so neither hop 100 nor hop 101 is retired and no ct_hop_ready follows. The run fails with `no hop ready for hop 100` and `no hop ready for hop 101`. Units that run in step always deliver equal counts, so this case lies outside normal operation, and it is kept out of `make test` until the specification says whether a unit may deliver a short hop. Holding the pop of a unit whose hop end has been reached until the hop retires would remove the hazard.
+A second case (`make test-unit-corner-turn-uneven`, tests/cases/corner_turn_uneven.json) sends only 100 values of hop 100 from unit 0 and 1000 from units 1 and 2. Unit 0 empties its FIFO first and reaches the first values of hop 101 while the other units still drain hop 100. In the first version of the corner turn unit 0 popped past the end of hop 100, its hop-end flag cleared for good, and neither hop 100 nor hop 101 was retired (`no hop ready for hop 100` and `no hop ready for hop 101`).
+
+Since commit 44f9c8a a unit that reaches the end of its oldest hop is not read again until the hop retires, so every hop retires whatever the order and spacing of the deliveries. The case passes and is part of `make test`. On commit 86de347 the main case gives the same peaks as above (27 at 20 bins, 48 and 49 at 22 bins), and its simulation log was identical to that of the first version on the same FFT RTL when the change was made.
+
+```
+test-unit-corner-turn: peak FIFO occupancy at 20 bins: unit 0 27, unit 1 27, unit 2 27
+test-unit-corner-turn: peak FIFO occupancy at 22 bins: unit 0 48, unit 1 48, unit 2 49
+test-unit-corner-turn: 123501 passed, 0 failed
+```
 
 ## 4 Not Checked
 
-The run covers nine hops per chain and one first-bin setting per table epoch. The 22-bin peak was not measured on a full-length ping, and the three units were never started out of step. The 22-bin direct overflow case was not run.
+The run covers nine hops per chain and one first-bin setting per table epoch. The 22-bin peak was not measured on a full-length ping. The units were started out of step only in the uneven case, with one skew pattern. The 22-bin direct overflow case was not run.
