@@ -168,8 +168,18 @@ module beam_chain
     end
   end
 
+  // The token of the starting hop is a register for the same reason. The
+  // pending token loads on every ready hop, as the pending hop does.
+  always_ff @(posedge clk) begin
+    if (!rst && pending_next) begin
+      start_token <= hop_ready_q ? hop_token_q : pending_token;
+    end else begin
+      start_token <= ct_hop_token;
+    end
+  end
+
   assign start_hop      = pending_valid ? pending_hop      : hop_q;
-  assign start_token    = pending_valid ? pending_token    : hop_token_q;
+
   assign start_overflow = pending_valid ? pending_overflow : hop_overflow_q;
 
   always_ff @(posedge clk) begin
