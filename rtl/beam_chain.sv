@@ -179,7 +179,6 @@ module beam_chain
   end
 
   assign start_hop      = pending_valid ? pending_hop      : hop_q;
-
   assign start_overflow = pending_valid ? pending_overflow : hop_overflow_q;
 
   always_ff @(posedge clk) begin
