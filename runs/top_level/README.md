@@ -19,7 +19,15 @@ Every case drives the image (fls_top) in Verilator with four board models and th
 | Parameters | PHY_CHECK_CYCLES 50,000 (0.5 ms), LINK_OBSERVE_CYCLES 320, LINK_PASS_FRAMES 6 |
 | Wall time  | 1.5 to 4.5 min per case, depending on load, 8 cases in parallel under `make -j8` |
 
-The cases were run with the final testbench on the RTL of commit 50347c5 and on the tree with the registered table bus of feb466b. All eight pass on both. The figures below are from commit 50347c5. With the registered table bus every commit and ping falls one hop later (first commit at hop 59), the line counts and comparisons are the same, the worst latency is 69.9 us, the relock takes 0.615 ms and the PHY settings return 62.5 us after the loss.
+The cases were last run with `make -j4 test-top-all` on the RTL of commit
+bffba85, which carries the timing changes of the whole image (DSP and block RAM
+registers, per-lane and per-bank copies, the two-stage 8b/10b decoder, the
+registered alignment reads and the corner-turn hop retirement). All eight
+pass, and the figures below are from that run. Every line count, comparison,
+flag window, relock time and bearing equals that of the earlier runs on
+commits 50347c5 and feb466b, apart from the hop numbers, which are one hop
+later since the table bus was registered. Sections 2.1 to 2.4 quote the hops
+of the run on commit 50347c5.
 
 A case that failed its comparison used to leave its result.json behind, so the next `make` took it as done. The rule now removes the file when the comparison fails.
 
@@ -29,14 +37,14 @@ The following table gives the figures of the last run of every case. Latency is 
 
 | Case               | Lines | Compared | Flagged | Mismatched | Commits at hop | Worst latency | Result |
 |--------------------|------:|---------:|--------:|-----------:|----------------|--------------:|--------|
-| top_sectors        |    50 |       50 |       0 |          0 | 58             |       67.0 us | pass   |
-| top_delay_extremes |    45 |       45 |       0 |          0 | 58             |       67.0 us | pass   |
-| top_board_phases   |    30 |       30 |       0 |          0 | 58             |       69.9 us | pass   |
-| top_relock         |    72 |       34 |      38 |          0 | 58             |       69.9 us | pass   |
-| top_sound_speed    |    60 |       60 |       0 |          0 | 58, 86         |       71.7 us | pass   |
-| top_commit_busy    |    66 |       66 |       0 |          0 | 58, 86, 110    |       71.7 us | pass   |
-| top_reset          |    44 |       44 |       0 |          0 | 58; 56         |       69.9 us | pass   |
-| top_phy_reset      |    48 |       48 |       0 |          0 | 58             |       69.9 us | pass   |
+| top_sectors        |    50 |       50 |       0 |          0 | 59             |       67.0 us | pass   |
+| top_delay_extremes |    45 |       45 |       0 |          0 | 59             |       67.0 us | pass   |
+| top_board_phases   |    30 |       30 |       0 |          0 | 59             |       69.9 us | pass   |
+| top_relock         |    72 |       34 |      38 |          0 | 59             |       69.9 us | pass   |
+| top_sound_speed    |    60 |       60 |       0 |          0 | 59, 87         |       69.9 us | pass   |
+| top_commit_busy    |    66 |       66 |       0 |          0 | 59, 87, 111    |       69.9 us | pass   |
+| top_reset          |    44 |       44 |       0 |          0 | 59; 57         |       69.9 us | pass   |
+| top_phy_reset      |    48 |       48 |       0 |          0 | 59             |       69.9 us | pass   |
 
 Flagged lines carry a blank or CRC flag and are checked for their flags only. The two commits of top_reset lie on either side of the reset, 14 lines before it and 30 after it.
 
