@@ -13,43 +13,50 @@ The top is `beam_unit`, which holds the sequencer and sigma table at the head of
 the chain, the 15 phase-shift beam lanes, detection and line assembly, with
 NB = 20. It is synthesized with Yosys `synth_ecp5` and placed and routed with
 nextpnr-ecp5 0.11 for the LFE5U-85F, speed grade 7, CABGA554, out of context
-at 133 MHz (7.52 ns). The commands are the `ooc-beam` target of `mk/beam.mk`,
-run from the repository root.
+at 133 MHz (7.52 ns). The command is the `ooc-beam` target of `mk/beam.mk`
+(flow/ooc.sh, static placer, seed 1), run from the repository root. Seeds 2
+and 3 were placed and routed on the same netlist with the same options.
 
 Each lane reads its buffer and its quarter-wave ROM (one DP16KD each), forms
 the weight, multiplies with four MULT18X18D and adds its product to the
-partial beam of the lane before. Multiplier inputs and outputs are registered,
-and the partial-sum hop between lanes is registered.
+partial beam of the lane before. Multiplier inputs and outputs are registered
+inside the DSP, and the partial-sum hop between lanes is registered.
 
 ## 2 Result
 
-The 133 MHz target is not met. The committed RTL (run 10) reaches 121.54 MHz on
-seed 1 and 122.68 MHz on seed 2 (91 % and 92 % of the target), and the best routed figure of any run is
-127.06 MHz (run 8, the same lanes). Every routed run from run 2 on is above
-the 100 MHz processing clock. The following table gives the utilisation of the
-committed RTL after placement.
+The 133 MHz target is met on seeds 1 to 3. The RTL of commit bffba85 (run 17)
+reaches 137.40 MHz on seed 1, 138.93 MHz on seed 2 and 137.29 MHz on seed 3,
+with no hold violation on seed 1. Every
+multiplier of the lanes and of detection holds its input and output registers
+inside the MULT18X18D, which nextpnr times, so the array delay no longer lies
+between the DSP and a fabric register. The following table gives the
+utilisation of run 13 after synthesis (run 16 differs by a few registers at
+the chain head).
 
 | Resource           | Used   | Device | Budget (lanes, detection and line assembly) |
 |--------------------|-------:|-------:|-------------------------------------------:|
-| LUT4 (TRELLIS_COMB)| 16,432 | 83,640 | 13,500                                     |
-| FF (TRELLIS_FF)    | 19,996 | 83,640 |                                            |
+| LUT4               |  9,698 | 83,640 |                                            |
+| CCU2C (two LUT4)   |  2,455 |        |                                            |
+| TRELLIS_COMB       | 15,860 | 83,640 | 13,500                                     |
+| TRELLIS_FF         | 17,534 | 83,640 |                                            |
 | DP16KD             | 34     | 208    | 36                                         |
 | MULT18X18D         | 62     | 156    | 64                                         |
 
-Yosys reports 10,270 LUT4, 2,455 CCU2C (two LUT4 each) and 31 TRELLIS_DPR16X4.
 The block RAMs are 15 lane buffers, 15 quarter-wave ROMs (one DP16KD each,
 cos on port A and sin on port B), one sigma table holding both banks, and three
 in line assembly (powers and two for complex bins). The multipliers are four
-per lane and two in detection. The LUT count is 22 % above the budget of the
-architecture. A synthesis of one lane alone gives about 930 LUT4 per lane, so
-most of the excess is in the lanes. No finer breakdown was made. The R table is
-held in flip-flops with its copy-back and clear logic, and moving it into LUT
-RAM is the first candidate for a reduction.
+per lane and two in detection. The packed LUT count is 17 % above the budget
+of the architecture, and most of the excess is in the lanes (about 930 LUT4
+each in a synthesis of one lane alone). The R table is held in flip-flops
+with its copy-back and clear logic, and moving it into LUT RAM is the first
+candidate for a reduction.
 
 ## 3 Runs
 
-All runs use seed 1 unless noted. The following table lists each run with the
-change that preceded it, the estimate after placement and the routed figure.
+All runs use seed 1 unless noted. Runs 1 to 10 used the default placer of the
+`ooc-beam` target, runs 11 to 13 the static placer of flow/ooc.sh. The
+following table lists each run with the change that preceded it, the estimate
+after placement and the routed figure.
 
 | Run | Change before the run                                  | Placed (MHz) | Routed (MHz) | Limiting path              |
 |-----|--------------------------------------------------------|-------------:|-------------:|----------------------------|
@@ -66,35 +73,38 @@ change that preceded it, the estimate after placement and the routed figure.
 | 8   | Seed 2                                                 | 101.08       | 115.86       | Lane 5 multiplier          |
 | 9   | Table bus status fixes, payload length output          | 104.71       | 119.92       | Lane 5 multiplier          |
 | 9   | Seed 2                                                 | 108.90       | 118.33       | Lane 9 multiplier          |
-| 10  | Payload length without a multiplier (committed)        | 106.47       | 121.54       | Lane 10 multiplier         |
+| 10  | Payload length without a multiplier (77629d2)          | 106.47       | 121.54       | Lane 10 multiplier         |
 | 10  | Seed 2                                                 |  99.65       | 122.68       | Lane 7 multiplier          |
+| 11  | Lane multipliers with DSP registers, lane writes stepped along the chain (4f799f7) | | 124.63 | Sigma table address and collision logic |
+| 12  | Sigma table and lane buffers without collision logic, bin == 0 registered | | 105.75 | Line byte select into the output LUT RAM |
+| 12  | Seed 2                                                 |              | 124.42       | not recorded               |
+| 13  | Line byte registered, detection squares with DSP registers (3cc0c6b) | | 137.31 | Hop start to the pending hop enable |
+| 13  | Seed 2                                                 |              | 113.19       | Hop start to the hop tag enables |
+| 13  | Seed 3                                                 |              | not routed   | router1 still had about 25,000 overused wires after an hour, stopped |
+| 14  | Hop tags written a cycle after the start (fc7045c)     |              | 125.05       | Hop start to the pending hop enable |
+| 15  | gap_count == 0 registered, pending hop loaded on every ready hop (86de347) | | 118.64 | Ready flag through the start into the sigma write enable |
+| 16  | Start decision held in a register (f0677be)            |              | 138.47       | Descriptor head to the hop-distance compare of line assembly |
+| 16  | Seed 2                                                 |              | 121.60       | Ready or pending token select into the sigma write status |
+| 16  | Seed 3                                                 |              | 133.14       | Line assembly input valid to the bin write enable |
+| 17  | Token of the starting hop held in a register (bffba85) |              | 137.40       | Lane 9 sector into the phase step of lane 10 |
+| 17  | Seed 2                                                 |              | 138.93       | Line assembly input valid to the bin address |
+| 17  | Seed 3                                                 |              | 137.29       | Line assembly slot to the bin RAM read address |
 
 Run 3 reduced the lanes by about 800 LUT4 and 130 CCU2C. Runs 6 and 7 added
-2,400 and 2,800 flip-flops without a gain, so the committed RTL keeps the
-structure of run 5. Runs 9 and 10 change only the write status of the sigma
-and shift tables and add the payload length output of line assembly, so their
-lanes are those of run 8. In run 9 the length was a product, which took a
-MULT18X18D, and run 10 forms it from three constants. Runs 8 to 10 show a
-spread of more than 10 MHz between seeds on the same kind of path.
+2,400 and 2,800 flip-flops without a gain, so the RTL kept the structure of
+run 5 until run 11. Runs 8 to 10 show a spread of more than 10 MHz between
+seeds on the same kind of path, and run 12 a spread of 19 MHz.
 
 ## 4 Cause and Fix
 
 The first run failed in line assembly. The 32-bit hop comparison between the
 descriptor FIFO head (LUT RAM, asynchronous read) and the buffered line fed the
-drop decision and the dropped-line counter in the same cycle.
+drop decision and the dropped-line counter in the same cycle. The comparison
+now takes its own cycle and the drop events are registered before they reach
+the counter.
 
-```
-Info:   clk-to-q  0.46  0.46 Source u_line.send_buf_TRELLIS_FF_Q_1.Q
-Info:      setup  0.00 10.33 Source u_line.dropped_lines_TRELLIS_FF_Q_14.DI
-Info: 4.19 ns logic, 6.14 ns routing
-```
-
-The comparison now takes its own cycle and the drop events are registered
-before they reach the counter. Alone, line assembly then reaches 146 MHz and
-detection 160 MHz.
-
-Every later run failed on a lane multiplier. A MULT18X18D inferred by Yosys has
-no internal registers, so its 3.50 ns array delay sits between two fabric
+Runs 2 to 10 failed on a lane multiplier. A MULT18X18D inferred by Yosys has
+no internal registers, so its 3.50 ns array delay sat between two fabric
 flip-flops, and the placer put the DSP sites up to 40 rows from the lane
 logic. Run 2 shows the pattern.
 
@@ -105,47 +115,60 @@ Info:      logic  3.50  6.69 Source u_chain.g_lane[4].u_lane.w_im_MULT18X18D_B9_
 Info:    routing  2.36  9.05 Net u_chain.g_lane[4].u_lane.w_im_MULT18X18D_B9_1_P9[28] (59,58) -> (59,27)
 ```
 
-A single lane placed alone reaches 151.5 MHz with the same path, so the lane
-itself is sound and the loss is distance to the DSP rows. Runs 5 to 7 added
-registers on each side of the multipliers so that the placer could put one of
-them near the DSP. This did not work as intended. The placer still puts every
-register of the chain next to the lane logic and leaves the DSP about 25 rows
-away, for example in run 7:
+Extra fabric registers on each side (runs 5 to 7) did not help, because the
+placer kept every one of them next to the lane logic. From run 11 on, each
+product is a dsp_mult18 instance, a MULT18X18D with REG_INPUTA_CLK,
+REG_INPUTB_CLK and REG_OUTPUT_CLK set, which takes the place of the two
+fabric registers around the inferred multiplier with the same latency.
+nextpnr times the DSP's own registers, so the route into the DSP and the route
+out of it each get a whole cycle. nextpnr does not time the path inside the
+DSP from its input to its output register. That path is the array delay,
+which nextpnr gives as 3.50 ns for the unregistered MULT18X18D, well inside
+the 7.52 ns period. In the same run the lane buffer writes, the R writes and
+the table controls step from lane to lane with one register each, so no net
+reaches all 15 lanes and synthesis can no longer merge the per-lane control
+registers (the cause of the worst path of the whole image in run E).
+
+Run 11 then failed at the head of the chain, where the sigma table read
+address passed the bin == 0 compare, the three-way address select and the
+read-write collision logic that Yosys adds to an inferred block RAM.
 
 ```
-Info:   clk-to-q  0.46  0.46 Source u_chain.g_lane[8].u_lane.w_im_m_TRELLIS_FF_Q_3.Q
-Info:    routing  2.44  2.90 Net u_chain.g_lane[8].u_lane.w_im_m[3] (44,9) -> (44,34)
-Info:      logic  3.50  6.40 Source u_chain.g_lane[8].u_lane.w_im_m_MULT18X18D_B9_1.P19
-Info:    routing  2.50  8.90 Net u_chain.g_lane[8].u_lane.w_im_m_MULT18X18D_B9_1_P9[19] (44,34) -> (44,9)
+Info:   clk-to-q  0.46  0.46 Source u_chain.bin_TRELLIS_FF_Q_1.Q
+Info:    routing  1.81  4.10 Net u_chain.read_addr_L6MUX21_Z_SD[5] (48,64) -> (56,48)
+Info:      setup  0.00  8.02 Source u_chain.sigma_mem.0.0_DOA8_TRELLIS_FF_Q.M
+Info: 2.18 ns logic, 5.84 ns routing
 ```
 
-The path is 0.46 ns clock to output, 3.50 ns in the multiplier and about
-4.9 ns of routing, so it is bounded near 110 to 127 MHz for as long as the
-multiplier registers stay in the fabric and the placer keeps the DSP rows
-apart from the lane logic. Run 8 on seed 1 came closest because the DSP sat
-17 rows from its input register instead of 25. The remaining fixes need
-registers inside the MULT18X18D, which Yosys does not pack while the project
-infers its multipliers, or a floorplan that places each lane next to its DSP
-row. The stronger timing weight of the HeAP placer gained 4 MHz on run 7 and
-is not used in the committed target. From run 2 on, the worst routed path was always a lane
-multiplier. nextpnr lists only the worst path, so the margin of the other
-paths in the full unit is not known. Line assembly alone reaches 146 MHz and
-detection alone 160 MHz.
-
-Note that a DP16KD inferred by Yosys has no output register, and its clock to
-output is 5.05 ns. Every RAM output is registered in the fabric, and the lane
-buffer and line assembly RAMs have one extra LUT for the read-before-write
-emulation that Yosys adds. In line assembly alone this is the worst path, at
-6.83 ns.
-
-The committed run 10 shows the same path on both seeds.
+Reads of the sigma table use the active bank and writes the shadow bank, the
+host keeps one request outstanding, and lane buffer writes fill the half of
+the next hop, so both memories carry no_rw_check and no collision logic. bin ==
+0 is held in a register. Run 12 then failed in line assembly, where the byte
+select fed the write port of the output LUT RAM across 7.75 ns of routing, and
+the selected byte is now registered first (run 13). Runs 13 to 15 then
+failed on the hop start decision of the chain head, which was formed from
+four registers and fanned out to the hop tags, the pending hop, the sequencer
+and the sigma table's write status, each time with 5 to 7 ns of routing. The
+tags are now written a cycle after the start (run 14), the pending hop loads
+on every ready hop, which is unobservable when the hop starts at once (run
+15), and the start itself is a register loaded from the next values of its
+four terms (run 16). Seed 2 of run 16 then failed on the token of the
+starting hop, a select between the ready and the pending token, which is a
+register too since run 17. Simulation probes compared the registered start
+and token with the old expressions on all 58 starts and 10 token starts of
+the beam unit testbench without a difference. The worst path of run 16, seed
+1, is in line assembly, from the descriptor FIFO head through the
+hop-distance compare, with 5.50 ns of routing, and that of run 17, seed 1,
+runs from the sector of lane 9 into the phase step of lane 10 (2.10 ns of
+logic, 5.18 ns of routing).
 
 ```
-Info:   clk-to-q  0.46  0.46 Source u_chain.g_lane[7].u_lane.w_im_m_TRELLIS_FF_Q_12.Q
-Info:    routing  2.21  2.67 Net u_chain.g_lane[7].u_lane.w_im_m[11] (50,14) -> (50,34)
-Info:      logic  3.50  6.16 Source u_chain.g_lane[7].u_lane.w_im_m_MULT18X18D_B9_1.P24
-Info:    routing  1.99  8.15 Net u_chain.g_lane[7].u_lane.w_im_m_MULT18X18D_B9_1_P9[24] (50,34) -> (50,16)
-Info: Max frequency for clock 'clk': 122.68 MHz (FAIL at 133.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_line.desc_pop_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:    routing  1.02  3.17 Net u_line.desc_head[111] (95,68) -> (97,67)
+Info:    routing  0.12  7.22 Net u_line.head_match_TRELLIS_FF_Q_DI (96,65) -> (96,65)
+Info:      setup  0.00  7.22 Source u_line.head_match_TRELLIS_FF_Q.DI
+Info: 1.73 ns logic, 5.50 ns routing
+Info: Max frequency for clock 'clk': 138.47 MHz (PASS at 133.00 MHz)
 ```
 
 ## 5 Not Checked
@@ -155,7 +178,9 @@ The following were not run or not checked.
 * NB = 22 was not placed and routed. Only the bin counter limit, the sector base
   step and the hop spacing change with NB, and the unit testbench runs at both
   widths.
-* Hold time was not reported separately, and only seeds 1 and 2 were run.
+* Hold time was read from the seed 1 report only.
+* The path inside each MULT18X18D from its input to its output register is
+  not timed by nextpnr (see section 4).
 * The run is out of context, so the input ports have no placement and the
   paths from the corner turn, the delay stage and the table bus are not timed
   against their sources.
