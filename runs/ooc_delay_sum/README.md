@@ -9,54 +9,54 @@ Out-of-context timing of delay-and-sum and gain
 
 ## 1 Result
 
-The coarse delay-and-sum (delay_sum with 32 delay_sum_bank instances) was synthesized with synth_ecp5 and placed and routed alone with nextpnr-ecp5 0.11 on the LFE5U-85F, speed grade 7, CABGA554, at a 133 MHz target. On commit 3991c15 it closes at 152.98 MHz with seed 1 and 162.42 MHz with seed 2, 15 % over the 133 MHz out-of-context target and 53 % over the 100 MHz processing clock. The element gain and taper stage (gain_taper) was run the same way on its own and closes at 145.24 MHz with seed 1 and 150.29 MHz with seed 2. Both runs are repeated with `make ooc-delay-sum` and `make ooc-gain-taper`, which fail unless the routed Fmax passes. `OOC_SEED=2` on the make command line selects the second seed.
+The coarse delay-and-sum (delay_sum with 32 delay_sum_bank instances) was synthesized with synth_ecp5 and placed and routed alone with nextpnr-ecp5 0.11 on the LFE5U-85F, speed grade 7, CABGA554, at a 133 MHz target. On commit 6274d91 it closes at 160.28 MHz with seed 1 and 162.76 MHz with seed 2, 21 % over the 133 MHz out-of-context target and 60 % over the 100 MHz processing clock. The element gain and taper stage (gain_taper) was run the same way on its own and closes at 165.02 MHz with seed 1 and 161.24 MHz with seed 2. Both runs are repeated with `make ooc-delay-sum` and `make ooc-gain-taper`, which fail unless the routed Fmax passes. `OOC_SEED=2` on the make command line selects the second seed.
 
-The utilisation of the runs on commit 3991c15 is given in the following table. Both seeds place the same netlist.
+The utilisation of the runs on commit 6274d91 is given in the following table. Both seeds place the same netlist.
 
 | Resource        | delay_sum | gain_taper | Source                     |
 |-----------------|----------:|-----------:|----------------------------|
-| LUT4            |      3225 |       1124 | Yosys statistics           |
+| LUT4            |      3228 |        898 | Yosys statistics           |
 | CCU2C           |      1041 |         50 | Yosys statistics           |
 | TRELLIS_DPR16X4 |       384 |        160 | Yosys statistics           |
-| TRELLIS_COMB    |      8253 |       2210 | nextpnr device utilisation |
-| TRELLIS_FF      |      6490 |        425 | nextpnr device utilisation |
+| TRELLIS_COMB    |      8256 |       1984 | nextpnr device utilisation |
+| TRELLIS_FF      |      6592 |        641 | nextpnr device utilisation |
 | DP16KD          |        32 |          0 | nextpnr device utilisation |
 | MULT18X18D      |         0 |          4 | nextpnr device utilisation |
-| Fmax, seed 1    |    152.98 |     145.24 | MHz, 133 MHz required      |
-| Fmax, seed 2    |    162.42 |     150.29 | MHz, 133 MHz required      |
+| Fmax, seed 1    |    160.28 |     165.02 | MHz, 133 MHz required      |
+| Fmax, seed 2    |    162.76 |     161.24 | MHz, 133 MHz required      |
 
 The delay tables take 384 LUT RAM blocks, 12 per bank. Each bank's 48 words (two banks of 6 sectors by 4 slots) are read on two ports, one for the schedule and one shared by register reads, the copy-back and the R engine. The gain coefficients take 160 blocks for the same reason.
 
-The shared schedule values, table addresses and write controls now pass through one register set per board and then one per bank, and every copy carries a keep attribute so that synthesis does not merge them again. Each bank address is therefore formed from registers next to its own block RAM, and no single-cycle net reaches all 32 banks. The flip-flop count rose by 2531 since run 6. The read start moved to element 29, so the bank reads of a sample fall in cycles 32 to 55 after its writes in cycles 0 to 31 (`make test-delay-schedule` passes on the same commit), and the output leaves one cycle later than before. The write enable of the delay tables, which limited run 6, no longer appears. The critical path of delay_sum is now the unregistered bank block RAM output into the first read register, which is a clock-to-output delay and one route:
+The shared schedule values, table addresses and write controls now pass through one register set per board and then one per bank, and every copy carries a keep attribute so that synthesis does not merge them again. Each bank address is therefore formed from registers next to its own block RAM, and no single-cycle net reaches all 32 banks. The flip-flop count rose by 2531 since run 6. The read start moved to element 29, so the bank reads of a sample fall in cycles 32 to 55 after its writes in cycles 0 to 31 (`make test-delay-schedule` passes on the same commit), and the output leaves one cycle later than before. The write enable of the delay tables, which limited run 6, no longer appears.
+
+Since run 8 every subarray accumulator takes its own enable and load select, 15 kept register pairs loaded one stage early from the pipeline valid and slot, where one register pair drove about 300 accumulator bits. The table write port copies now serve a group of four banks instead of a board, so the write address reaches 48 LUT RAM loads. The register read address keeps its per-board copies. The flip-flop count rose by 102 and the LUT4 count by 3. The critical path of delay_sum is still the unregistered bank block RAM output into the first read register, a clock-to-output delay and one route, and it now runs 0.30 ns shorter because the route is shorter. Seed 2 ends on the same kind of path (bank 2, 6.14 ns, 1.10 ns routing).
 
 ```
-Info:   clk-to-q  5.05  5.05 Source g_bank[8].u_bank.sample_mem.0.0.DOB12
-Info:    routing  1.49  6.54 Net bank_read_data[140] (15,22) -> (15,7)
-Info:      setup  0.00  6.54 Source read_q_TRELLIS_FF_Q_205.M
-Info: 5.05 ns logic, 1.49 ns routing
-Info: Max frequency for clock 'clk': 152.98 MHz (PASS at 133.00 MHz)
+Info:   clk-to-q  5.05  5.05 Source g_bank[15].u_bank.sample_mem.0.0.DOB11
+Info:    routing  1.19  6.24 Net bank_read_data[251] (80,22) -> (80,21)
+Info:      setup  0.00  6.24 Source read_q_TRELLIS_FF_Q_265.M
+Info: 5.05 ns logic, 1.19 ns routing
+Info: Max frequency for clock 'clk': 160.28 MHz (PASS at 133.00 MHz)
 ```
 
-The gain product now uses dsp_mult18, so the sample and the live coefficient enter the MULT18X18D input registers and the product leaves from its output register. The rounding range check tests the sign bits of the rounded value instead of two comparisons, which removes a carry chain after the DSP output (56 fewer CCU2C in all). The multiplier array delay no longer sets the clock, and the fabric operand and product registers are gone (204 fewer flip-flops). LUT4 rose from 700 to 1124 and PFUMX from 169 to 424. The rise was not traced to its source. The critical path of gain_taper is now the live coefficient bank select, which runs from the stage 0 valid bit through the swap decision and the LUT RAM read multiplexer into the DSP B input register, and is mostly routing:
+The gain product uses dsp_mult18, so the sample and the live coefficient enter the MULT18X18D input registers and the product leaves from its output register. The rounding range check tests the sign bits of the rounded value instead of two comparisons.
+
+The coefficient tables are now split into eight groups, one per board and half of the coefficient word. Every group has its own registered live and bus read addresses, write port and bank select, all loaded from next-state values so that each port keeps its cycle timing. The shared element index, auxiliary address, table write address and live bank select had 145 to 322 loads across the die, and each copy now has at most 48. The live bank select path of the previous run is gone. Flip-flops rose from 425 to 641, LUT4 fell from 1124 to 898 and PFUMX from 424 to 268. The critical path of gain_taper is now the rounding after the DSP output register, which runs through the rounding carry chain and the range check into the gain_data register. Seed 2 ends on the same chain from multiplier 1 (6.20 ns, 3.73 ns routing).
 
 ```
-Info:   clk-to-q  0.46  0.46 Source s0_valid_TRELLIS_FF_Q.Q
-Info:    routing  0.77  1.23 Net s0_valid (22,19) -> (22,18)
-Info:      logic  0.21  1.44 Source swap_now_LUT4_Z.F
-Info:    routing  1.40  2.83 Net cfg_we_LUT4_D_Z[1] (22,18) -> (35,12)
-Info:      logic  0.21  3.04 Source live_bank_LUT4_Z.F
-Info:    routing  1.53  4.57 Net live_bank (35,12) -> (39,7)
-Info:      logic  0.21  4.78 Source g_board[0].coef_mem.0.8_DO_1_LUT4_Z.F
-Info:    routing  0.83  5.61 Net g_board[0].coef_mem.0.8_DO_1[4] (39,7) -> (39,8)
-Info:      logic  0.22  5.84 Source g_mult[0].u_mult.b_PFUMX_Z_13_BLUT_LUT4_Z.OFX
-Info:    routing  0.98  6.82 Net coef_live[13] (39,8) -> (40,10)
-Info:      setup  0.06  6.89 Source g_mult[0].u_mult.u_mult.B13
-Info: 1.37 ns logic, 5.51 ns routing
+Info:   clk-to-q  0.66  0.66 Source g_mult[1].u_mult.u_mult.P12
+Info:    routing  1.34  2.00 Net s2_product[42] (44,10) -> (44,11)
+Info:      logic  0.21  4.39 Source gain_data_TRELLIS_FF_Q_15_DI_PFUMX_Z_6_BLUT_LUT4_Z_B_CCU2C_S1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_S1_LUT4_Z.F
+Info:      logic  0.15  5.66 Source gain_data_TRELLIS_FF_Q_15_DI_PFUMX_Z_5_BLUT_LUT4_Z.OFX
+Info:    routing  0.40  6.06 Net gain_data_TRELLIS_FF_Q_15_DI[5] (47,16) -> (47,16)
+Info:      setup  0.00  6.06 Source gain_data_TRELLIS_FF_Q_19.M
+Info: 2.41 ns logic, 3.65 ns routing
+Info: Max frequency for clock 'clk': 165.02 MHz (PASS at 133.00 MHz)
 ```
 
 ## 2 Iterations
 
-Seven runs of delay_sum led to the result, as the following table shows. Runs 1 to 6 used commit c2adc54 or the work before it, and run 7 used commit 3991c15 with seed 1.
+Eight runs of delay_sum led to the result, as the following table shows. Runs 1 to 6 used commit c2adc54 or the work before it, run 7 used commit 3991c15 and run 8 used commit 6274d91, both with seed 1.
 
 | Run | Change before the run                                 | Fmax (MHz) | TRELLIS_COMB | Critical path                                        |
 |----:|-------------------------------------------------------|-----------:|-------------:|------------------------------------------------------|
@@ -67,6 +67,7 @@ Seven runs of delay_sum led to the result, as the following table shows. Runs 1 
 |   5 | End of the element row registered at the input        |     135.96 |         7576 | Swap hold-off into the table write enables           |
 |   6 | Swap and host write enables registered a cycle early  |     142.43 |         7518 | Clear and copy hold-off into the table write enables |
 |   7 | Board and bank register copies, reads from element 29 |     152.98 |         8253 | Bank RAM output into the first read register         |
+|   8 | Per-subarray accumulator controls, 8 table copies     |     160.28 |         8256 | Bank RAM output into the first read register         |
 
 In run 1 the auxiliary table address was chosen in the cycle of the request, so one decode fanned out to all 32 tables across the die (7.89 ns of its 9.35 ns were routing). The choice is now made from the request inputs one cycle earlier and held in registers.
 
@@ -78,13 +79,16 @@ Every bank read passes a second register before the subarray adders, because boa
 
 Run 7 carries two changes made after run 6. Reads of samples older than the first write since reset return zero, and the shared stream, schedule and table controls are copied per board and per bank as described in section 1. The write hold-off path of run 6 is gone. The clock is now set by the bank block RAM output into its read register, whose 5.05 ns clock-to-output only the DP16KD output register could shorten.
 
+Run 8 carries the accumulator control and table write copies of section 1. Its worst path is of the same kind as in run 7, so the 7.3 MHz gain on seed 1 comes from a shorter route behind the block RAM. Seed 2 gained only 0.34 MHz.
+
 The gain_taper runs compare as follows.
 
 | Commit  | Change                                        | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) | LUT4 | CCU2C | TRELLIS_FF | Critical path                                  |
 |---------|-----------------------------------------------|------------------:|------------------:|-----:|------:|-----------:|------------------------------------------------|
 | c2adc54 | First version                                 |            145.79 |           not run |  700 |   106 |        629 | Multiplier input register to output register   |
 | 3991c15 | Product in dsp_mult18, sign-bit range check   |            145.24 |            150.29 | 1124 |    50 |        425 | Live coefficient bank select into DSP B input  |
+| 6274d91 | Eight table groups with own port registers    |            165.02 |            161.24 |  898 |    50 |        641 | DSP output through rounding into gain_data     |
 
 ## 3 Not Checked
 
-The device utilisation of run 1 was overwritten before it was recorded, and Yosys then counted 4405 LUT4 and 4120 flip-flops. The runs are out of context, so no I/O or floorplan placement constrains them. The cross-die distance from the left and right board banks to the middle subarrays is therefore not represented, and the extra read register is justified by the floorplan rather than by these runs. The board and bank register copies are placed freely here, so whether each bank copy lands next to its block RAM is only seen in the full placed design. The netlist of run 6 was also placed and routed with seeds 2 and 3, which reached 143.20 MHz and 133.39 MHz. The netlists of commit 3991c15 were run with seeds 1 and 2 only, and seeds 3 and 4 were not run. nextpnr reports setup only, and hold was not checked here. The LUT4 rise of gain_taper was not traced, and its LUT RAM bank select is the path to watch when the stage is placed with the rest of the design.
+The device utilisation of run 1 was overwritten before it was recorded, and Yosys then counted 4405 LUT4 and 4120 flip-flops. The runs are out of context, so no I/O or floorplan placement constrains them. The cross-die distance from the left and right board banks to the middle subarrays is therefore not represented, and the extra read register is justified by the floorplan rather than by these runs. The board and bank register copies are placed freely here, so whether each bank copy lands next to its block RAM is only seen in the full placed design. The netlist of run 6 was also placed and routed with seeds 2 and 3, which reached 143.20 MHz and 133.39 MHz. The netlists of commits 3991c15 and 6274d91 were run with seeds 1 and 2 only, and seeds 3 and 4 were not run. nextpnr reports setup only, and hold was not checked here. The LUT4 rise of gain_taper on commit 3991c15 and the fall on commit 6274d91 were not traced. Only the worst path is reported, so the effect of the accumulator and table copies in delay_sum and of the group copies in gain_taper was not seen directly, and the load counts quoted in section 1 were not measured on these netlists. The eight gain groups and the 15 accumulator copies are placed freely here, so whether each copy lands next to its LUT RAM or adder is only seen in the full placed design.

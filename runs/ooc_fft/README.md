@@ -19,20 +19,20 @@ run are kept in `report.json` beside this record.
 
 ## 2 Results
 
-The run on commit 3991c15 gives the following figures.
+The run on commit 6274d91 gives the following figures.
 
 | Quantity                   | Value                         |
 |----------------------------|-------------------------------|
-| Commit                     | 3991c15                       |
-| LUT4                       | 2672                          |
+| Commit                     | 6274d91                       |
+| LUT4                       | 2689                          |
 | CCU2C (two LUT4 each)      | 570                           |
-| TRELLIS_COMB (nextpnr)     | 4200                          |
-| TRELLIS_FF                 | 3525                          |
+| TRELLIS_COMB (nextpnr)     | 4217                          |
+| TRELLIS_FF                 | 3735                          |
 | TRELLIS_DPR16X4            | 27                            |
 | DP16KD                     | 12                            |
 | MULT18X18D                 | 14                            |
-| Fmax, seed 1               | 143.10 MHz (133 MHz required) |
-| Fmax, seed 2               | 142.47 MHz (133 MHz required) |
+| Fmax, seed 1               | 138.05 MHz (133 MHz required) |
+| Fmax, seed 2               | 139.98 MHz (133 MHz required) |
 
 The block RAMs are the 8 frame buffer banks, the 64-deep feedback delay of the
 first butterfly, the 128-entry twiddle ROM, the window ROM and the spectrum
@@ -41,15 +41,27 @@ RAM and the shorter ones in flip-flops. The 14 multipliers are the two window
 products and the four products of each of the three twiddle stages, all in
 `dsp_mult18` with the input and output registers of the MULT18X18D in use.
 
-The critical path of the run starts at the twiddle ROM, whose DP16KD read
-register now feeds the B input register of the DSP with nothing in between.
+The frame buffer now keeps four copies of the capture enable and the row step,
+one per bank, each with a keep attribute and at most 55 loads, where the single
+capture net had 307 loads and the row step 147 and 184. The incoming sums pass
+a plain register every cycle, so the row enable is formed from registers. The
+write timing and the bank contents are unchanged.
+
+The critical path of the run is in the 64-deep feedback delay of the first
+butterfly, which did not change. Its block RAM output passes one LUT4 before the
+`out_q` register, and that register was placed 17 rows from the block RAM.
+Yosys reports an `emulate_read_first` step on this memory, so the LUT is taken
+to be its read-during-write logic, although the netlist was not traced to
+confirm it. Seed 2 ends on the same LUT and register (7.14 ns, 1.89 ns routing).
 
 ```
-Info:   clk-to-q  5.05  5.05 Source g_pair[0].u_twiddle.rom.0.0.DOB0
-Info:    routing  1.88  6.93 Net g_pair[0].u_twiddle.rom_q[18] (31,22) -> (27,10)
-Info:      setup  0.06  6.99 Source g_pair[0].u_twiddle.u_mult_ir.u_mult.B0
-Info: 5.11 ns logic, 1.88 ns routing
-Info: Max frequency for clock 'clk': 143.10 MHz (PASS at 133.00 MHz)
+Info:   clk-to-q  4.85  4.85 Source g_pair[0].u_bf2i.u_feedback.g_ram.g_block.ring.0.0.DOA2
+Info:    routing  2.06  6.91 Net g_pair[0].u_bf2i.u_feedback.g_ram.g_block.ring.0.0_DOA2[1] (10,22) -> (10,5)
+Info:      logic  0.21  7.12 Source g_pair[0].u_bf2i.u_feedback.g_ram.read_data_LUT4_Z_20.F
+Info:    routing  0.12  7.24 Net g_pair[0].u_bf2i.u_feedback.g_ram.read_data[2] (10,5) -> (10,5)
+Info:      setup  0.00  7.24 Source g_pair[0].u_bf2i.u_feedback.g_ram.out_q_TRELLIS_FF_Q_2.DI
+Info: 5.06 ns logic, 2.18 ns routing
+Info: Max frequency for clock 'clk': 138.05 MHz (PASS at 133.00 MHz)
 ```
 
 ## 3 Runs
@@ -90,7 +102,15 @@ the DSP input registers now take their place, so the latency of both stages is
 unchanged. Each ROM read register feeds a DSP input register directly and each
 product leaves from the DSP output register, so no multiplier array delay lies
 between two fabric registers. The flip-flop count fell by 707. The spectrum
-buffer path of run 3 is no longer the worst.
+buffer path of run 3 is no longer the worst. Run 4 was limited by the twiddle
+ROM output into the DSP B input register (6.99 ns, 1.88 ns routing).
+
+Run 5 carries the per-bank copies of the frame buffer described in section 2.
+The flip-flop count rose by 210 and the LUT4 count by 17. Fmax fell by 5.05 MHz
+on seed 1 and by 2.49 MHz on seed 2 and still passes on both. The worst path
+moved to the feedback delay block RAM of section 2, whose logic is unchanged.
+The new registers change the placement of the whole unit, and why the feedback
+register landed 17 rows from its block RAM was not traced.
 
 The runs are compared in the following table.
 
@@ -100,14 +120,16 @@ The runs are compared in the following table.
 | 2   | n/a     | ROM output registers, 32-deep LUT RAM    | 138.68     | 2690 | 601   | 4232 | 12     |
 | 3   | 661a72f | No difference saturation, row select     | 136.50     | 2674 | 570   | 4232 | 12     |
 | 4   | 3991c15 | Window and twiddle products in DSPs      | 143.10     | 2672 | 570   | 3525 | 12     |
+| 5   | 6274d91 | Per-bank capture enable and row step     | 138.05     | 2689 | 570   | 3735 | 12     |
 
 ## 4 Notes
 
 Every remaining path that ends near the limit starts at a block RAM output,
-whose clock-to-output delay of about 5 ns leaves about 2.5 ns for routing. Every
-block RAM output already feeds a fabric register or a DSP input register
-directly, so further gains would need the DP16KD output register, which Yosys
-does not use.
+whose clock-to-output delay of about 5 ns leaves about 2.5 ns for routing. The
+block RAM outputs feed a fabric register or a DSP input register directly,
+except the 64-deep feedback delay, whose output passes one LUT4 before its
+register. The feedback delay memory carries no `no_rw_check` attribute. Further
+gains would need the DP16KD output register, which Yosys does not use.
 
 The unit takes about 3800 LUT4 equivalents (LUT4 plus two per CCU2C), which is
 over the estimate of 3200 per unit (9600 for the three units) in the device
@@ -116,19 +138,22 @@ CCU2C each), the frame buffer (about 490 LUT4 for the row select and the bank
 read multiplexer) and the twiddle stages with their LUT ROMs. The device
 still has ample room, but the estimate is not met.
 
-Seed 1 is the recorded run. `make ooc-fft` fixes the seed at 1, so the netlist
-of run 4 was placed and routed with seed 2 by the same nextpnr command given by
-hand. The netlist of run 3 had been run with seeds 2 to 4 the same way. The
-results are given in the following table.
+Seed 1 is the recorded run. `make ooc-fft` fixes the seed at 1, so the netlists
+of runs 4 and 5 were placed and routed with seed 2 by the same nextpnr command
+given by hand. The netlist of run 3 had been run with seeds 2 to 4 the same way.
+The results are given in the following table.
 
-| Seed | Run 3 (MHz) | Run 4 (MHz) |
-|------|-------------|-------------|
-| 1    | 136.50      | 143.10      |
-| 2    | 141.16      | 142.47      |
-| 3    | 140.11      | not run     |
-| 4    | 144.86      | not run     |
+| Seed | Run 3 (MHz) | Run 4 (MHz) | Run 5 (MHz) |
+|------|-------------|-------------|-------------|
+| 1    | 136.50      | 143.10      | 138.05      |
+| 2    | 141.16      | 142.47      | 139.98      |
+| 3    | 140.11      | not run     | not run     |
+| 4    | 144.86      | not run     | not run     |
 
-Seeds 3 and 4 were not run on the netlist of run 4. Hold time, placement next
+Seeds 3 and 4 were not run on the netlists of runs 4 and 5. Only the worst path
+of each run is reported, so whether the copies shortened the capture and row
+step nets was not seen in these runs, and their load counts were not measured
+on this netlist. Hold time, placement next
 to the other units and the multiplier columns shared with the beam lanes are
 not checked out of context. The DSP input and output registers are timed by
 nextpnr, but the pairing of each DSP with its ROM and its butterfly across
