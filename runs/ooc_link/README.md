@@ -34,35 +34,39 @@ fabric and the edge clock tree are only timed in the full placed design.
 
 ## 2 Results
 
-The run on commit 3991c15 gives the following figures.
+The run on commit 04265f5 gives the following figures.
 
 | Quantity                   | Value                          |
 |----------------------------|--------------------------------|
-| Commit                     | 3991c15                        |
-| LUT4 (Yosys)               | 1634                           |
+| Commit                     | 04265f5                        |
+| LUT4 (Yosys)               | 1387                           |
 | CCU2C (two LUT4 each)      | 68                             |
-| PFUMX, L6MUX21             | 425, 260                       |
-| TRELLIS_COMB (nextpnr)     | 1846                           |
-| TRELLIS_FF                 | 1475                           |
+| PFUMX, L6MUX21             | 312, 162                       |
+| TRELLIS_COMB (nextpnr)     | 1599                           |
+| TRELLIS_FF                 | 1492                           |
 | DP16KD                     | 1                              |
-| Fmax clk_link, seed 1      | 138.47 MHz (133 MHz required)  |
-| Fmax clk_proc, seed 1      | 148.88 MHz (133 MHz required)  |
-| Fmax clk_link, seed 2      | 141.24 MHz (133 MHz required)  |
-| Fmax clk_proc, seed 2      | 147.93 MHz (133 MHz required)  |
+| Fmax clk_link, seed 1      | 140.55 MHz (133 MHz required)  |
+| Fmax clk_proc, seed 1      | 153.26 MHz (133 MHz required)  |
+| Fmax clk_link, seed 2      | 143.31 MHz (133 MHz required)  |
+| Fmax clk_proc, seed 2      | 153.73 MHz (133 MHz required)  |
 
-The seeds of this run and of the previous netlist compare as follows. Seeds 3
-and 4 were not run on the current netlist.
+The seeds of this run and of the two before it compare as follows. Seeds 3
+and 4 were not run on the netlists of runs 5 and 6.
 
-| Seed | clk_link, run 4 | clk_proc, run 4 | clk_link, run 5 | clk_proc, run 5 |
-|------|-----------------|-----------------|-----------------|-----------------|
-| 1    | 138.52 MHz      | 158.63 MHz      | 138.47 MHz      | 148.88 MHz      |
-| 2    | 136.91 MHz      | 153.96 MHz      | 141.24 MHz      | 147.93 MHz      |
-| 3    | 138.97 MHz      | 147.10 MHz      | not run         | not run         |
-| 4    | 135.32 MHz      | 147.04 MHz      | not run         | not run         |
+| Seed | clk_link, run 4 | clk_proc, run 4 | clk_link, run 5 | clk_proc, run 5 | clk_link, run 6 | clk_proc, run 6 |
+|------|-----------------|-----------------|-----------------|-----------------|-----------------|-----------------|
+| 1    | 138.52 MHz      | 158.63 MHz      | 138.47 MHz      | 148.88 MHz      | 140.55 MHz      | 153.26 MHz      |
+| 2    | 136.91 MHz      | 153.96 MHz      | 141.24 MHz      | 147.93 MHz      | 143.31 MHz      | 153.73 MHz      |
+| 3    | 138.97 MHz      | 147.10 MHz      | not run         | not run         | not run         | not run         |
+| 4    | 135.32 MHz      | 147.04 MHz      | not run         | not run         | not run         | not run         |
 
-The worst `clk_link` path is unchanged from run 4. It is the last stage of the
-complete pointer, the signed minimum of the two lags added to the base pointer,
-and takes 7.22 ns on seed 1.
+The worst `clk_link` path of run 6 is still in the complete pointer, now into
+the base-valid register (7.11 ns on seed 1, 3.48 ns logic and 3.64 ns
+routing), and the worst `clk_proc` path is the block RAM output into the read
+data register (6.53 ns, 5.05 ns of it the block's clock to output). The lines
+below are those of run 5, where the last stage of the complete pointer, the
+signed minimum of the two lags added to the base pointer, took 7.22 ns on seed
+1.
 
 ```
 Info:   clk-to-q  0.46  0.46 Source write_slot_LUT4_Z_7_D_TRELLIS_FF_DI_1_Q_CCU2C_A0_S1_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_DI_2.Q
@@ -114,8 +118,14 @@ unchanged, but this placement puts the buffer block RAM and the read data
 register further apart, so `clk_proc` fell from 158.63 MHz to 148.88 MHz with
 15.9 MHz still in hand. LUT4 rose by 105 and PFUMX by 57.
 
-Runs 1 to 4 used commit da2758c or the work before it, and run 5 used commit
-3991c15 with seed 1. The runs compare as follows.
+In run 6 the buffer writer latches the slot of the granted lane at the grant,
+so the 4-way select no longer sits in front of the address and pointer
+registers, and the frame registers of the lanes and the holding registers of
+the writer have no reset, which takes about 770 loads off the link reset.
+LUT4 fell by 247.
+
+Runs 1 to 4 used commit da2758c or the work before it, run 5 used commit
+3991c15 and run 6 commit 04265f5, with seed 1. The runs compare as follows.
 
 | Run | Change                              | clk_link  | clk_proc  | LUT4 |
 |-----|-------------------------------------|-----------|-----------|------|
@@ -124,6 +134,7 @@ Runs 1 to 4 used commit da2758c or the work before it, and run 5 used commit
 | 3   | Comma search registered             | 137.89 MHz| 143.72 MHz| 1649 |
 | 4   | Writer sample mux                   | 138.52 MHz| 158.63 MHz| 1529 |
 | 5   | Two-stage decoder, read address reg | 138.47 MHz| 148.88 MHz| 1634 |
+| 6   | Granted slot latched, data off reset| 140.55 MHz| 153.26 MHz| 1387 |
 
 ## 4 Open Items
 
