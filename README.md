@@ -66,8 +66,8 @@ changes.
 
 Every figure below names the run it comes from. Runs of the working tree name
 the commit whose tree they used. The test command passed on a fresh clone of
-commit a8fa732 in 7 minutes 47 seconds (20 targets). The RTL has not changed
-since that commit.
+commit f6cd43b in 8 minutes 17 seconds (23 targets). Later commits change
+only documents and run records.
 
 ### Met
 
@@ -75,20 +75,25 @@ The following table lists what is met, with the run that shows it.
 
 | Item | Figure | Run |
 |---|---|---|
-| RTL lines equal to the bit-exact model | 8 top-level cases, 377 lines compared, 0 mismatches | runs/top_level, tree of eaa340a; top_sectors and top_board_phases again on a8fa732 in CI |
+| RTL lines equal to the bit-exact model | 8 top-level cases, 415 lines, 377 compared, 38 flagged and checked for their flags, 0 mismatches | runs/top_level, RTL of bffba85; top_sectors and top_board_phases in CI |
 | Broadside and sector-edge target in every sector | 13 targets, every line equal to the model | top_sectors |
 | Delays 0 and 254 on elements 0, 31, 96 and 127, sectors 0 and 5 | equal to the model, 255 rejected | top_delay_extremes, test-unit-gain-delay, model test |
+| Delay-bank slot schedule | writes in cycles 0 to 31, reads in 32 to 55 of every sample | test-delay-schedule |
 | Boards at divider phases 0 to 3 and different cable delays | every line equal to the model | top_sectors, top_board_phases |
 | Sound-speed commit between pings | transition flags on P to P + 4 only, lines equal to the model | top_sound_speed, model test |
 | Bearing within a quarter beam spacing in every sector (model) | worst 0.115 beam spacing | runs/model_acceptance, f39f914 |
 | Peak sidelobes within 1 dB of the floating-point model | worst 0.04 dB | runs/model_acceptance, f39f914 |
 | Relock within 10 ms | 1.75 to 1.85 ms with the full tap scan | test-link-tb |
-| Line latency under 500 us | worst 69.9 us | runs/top_level, tree of eaa340a |
-| Corner-turn FIFO at 20 and 22 bins | peak 27 and 49 of 512, overflow assertion seen to fire | runs/corner_turn_fifo |
+| Line latency under 500 us | worst 69.9 us | runs/top_level, RTL of bffba85; top_sectors and top_board_phases in CI |
+| Corner-turn FIFO at 20 and 22 bins | peak 27 and 49 of 512, overflow assertion seen to fire | runs/corner_turn_fifo, 86de347 |
+| Corner turn with uneven unit deliveries | every hop retires, in-step output unchanged | test-unit-corner-turn-uneven |
 | Protocol models | register protocol 1.25 M states, commit pipeline 23 k states, no error | runs/murphi |
 | Frozen pinout | 51 ports on their banks and pairs, 8 planted LPF faults rejected | check-pins |
 | Planted faults in CI | 4 rows, every one caught | test-plant |
-| Out of context at 133 MHz | delay-and-sum 142.4, corner turn 145.2, FFT 136.5, gain 145.8, link 135.3 to 139.0, register engine 142.8, ping sequencer 140.2 MHz | runs/ooc_* |
+| Beam unit (15 lanes, detection, line assembly) out of context at 133 MHz | 137.40, 138.93 and 137.29 MHz on seeds 1 to 3 | runs/ooc_beam_chain, run 17, bffba85 |
+| Other units out of context at 133 MHz, seed 1 | delay-and-sum 160.3, corner turn 153.1, FFT 138.1, gain 165.0 (6274d91; seed 2 162.8, 153.3, 140.0, 161.2), link 140.6 (04265f5; seed 2 143.3), register engine 142.8, ping sequencer 140.2 MHz | runs/ooc_* |
+| Ethernet out of context | clk_eth_tx 172.3 to 185.0 MHz, clk_eth_rx 166.7 to 178.5 MHz against 166, clk_proc 133.4 to 142.8 MHz against 133, seeds 1 to 3 | runs/ooc_eth, 53d77d7 |
+| Whole device, Ethernet and link clocks | clk_eth_tx 144.51 and rgmii_rxc 127.55 MHz against 125; clk_link0, 1 and 3 at 127.99, 115.51 and 105.04 MHz against 100; no hold violation | runs/pnr, run G, seed 1, tree of 3cc0c6b |
 
 ### Known Issues
 
@@ -97,15 +102,20 @@ here, once.
 
 | Item | State | Cause and what follows |
 |---|---|---|
-| 100 MHz on the whole device | Not met. Routed (run E, seed 5, tree of a8fa732): clk_proc 77.17 MHz and clk_link2 79.31 MHz against 100; clk_eth_tx 129.63, rgmii_rxc 136.89, clk_link0, 1 and 3 108.6 to 117.3 MHz pass; no hold violation | runs/pnr. Every unit meets 133 MHz alone except the lane chain, and the loss is in nets that the full-die placement stretches across the die. Run D's worst path (alignment reader to board 3's complete pointer) is fixed. Run E's worst path (12.96 ns) is a lane control register that synthesis merged across the 15 lanes; board 2 loses on its 8b/10b decoder. Next: keep per-lane control registers apart, pipeline the decoders, the delay-table and lane R nets, and floorplan the delay banks and lanes. |
-| Routing of the whole device | Two routed runs | Runs A to C (router1, then router2) did not converge within about an hour; run D seed 3 and run E seed 5 routed in under 30 minutes after the reset fan-out, while other seeds of the same netlists had not converged. Four seeds of one netlist, as a release needs, have not been routed. nextpnr exits with an error on the failed timing, so the flow packs no bitstream; the configuration of run D packed with ecppack by hand into a 1.55 MB bitstream (not committed). |
-| Beam lane chain out of context | 121.5 and 122.7 MHz on seeds 1 and 2 against 133 MHz (best 127.06 MHz) | Ten runs in runs/ooc_beam_chain. The lane multipliers are inferred without their internal registers, and the placer keeps the fabric registers far from the MULT18X18D. Next: the MULT18X18D input and output registers, which nextpnr times. |
-| Ethernet out of context | clk_eth_tx 155 to 160 MHz against 166 MHz, clk_proc 129 to 138 MHz against 133 MHz on seeds 1 to 3 | Block RAM clock-to-output of 5.05 ns, because inferred DP16KD do not use their output register. |
+| 100 MHz on the whole device | Not met. Routed (run G, seed 1, tree of 3cc0c6b): clk_proc 80.24 MHz and clk_link2 98.36 MHz against 100. The current RTL has not routed (runs H and I) | runs/pnr. Every unit meets 133 MHz alone on seed 1, and the loss is in nets that the full-die placement stretches across the die. Run G's worst clk_proc path (12.46 ns) crossed the die from a register shared by the four link managers, and board 2 lost 10.17 ns in the buffer writer's slot select. Both are fixed in the current RTL, and the control nets of run G with 100 to 1,400 loads and 7 to 9.5 ns of routing are split into kept copies. Its placement estimates rose from 52 to 61 MHz (run G) to 69 to 77 MHz (run H), but it has not routed, so the routed figure of the current RTL is not known. |
+| Routing of the whole device | Run G, seed 1, routed (83 router iterations, 7 minutes); runs F, H and I did not converge on any seed | router2 stalled at 240 to 13,000 overused wires in runs F, H and I, while run G converged on a netlist of nearly the same size. Where the overuse lies has not been located; the next run writes router2's congestion heatmaps. nextpnr exits with an error on the failed timing, so the flow packs no bitstream. Four seeds of one netlist, as a release needs, have not all routed. |
 | Board 3 edge clock | Unverified | nextpnr puts both right-side boards on ECLK0, so board 3 feeds CLKDIVF from a second ECLKSYNCB on ECLK1 while its IDDRX2F use ECLK0. The phase between the two edge clocks is not timed by the tools. |
-| ECP5 primitive models | Unverified | The behaviour of DELAYF, IDDRX2F, ECLKSYNCB, CLKDIVF and IDDRX1F in sim/ecp5 was written without the vendor's primitive description pages, which the reference search did not return. |
+| ECP5 primitive models | Unverified | The behaviour of DELAYF, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, MULT18X18D and DP16KD in sim/ecp5 was written without the vendor's primitive description pages, which the reference search did not return. The DP16KD model and its wrapper are checked against Yosys's own block RAM mapping, pin by pin, not against the device. |
+| Paths inside the DSP and block RAM | Not timed | nextpnr does not time a MULT18X18D from its input to its output register. The path is the array delay, which nextpnr gives as 3.50 ns for the unregistered cell. The low-half output register of the 36-bit mode of bram_sdp is timed from the read clock, which is not checked against the device; no unit uses that mode. |
+| Block RAM outputs in the FFT | Thin | The window and twiddle ROM outputs feed the DSP input registers directly, 5.05 ns of clock to output plus the route (the worst FFT path out of context on 3991c15, 6.99 ns). On 6274d91 the worst FFT path is the read of the first butterfly's feedback delay RAM through the read-first LUT that Yosys adds (7.24 ns, 138.05 MHz). |
 | PHY delay registers | Assumed | The PHY part is not named. Register 20, bits 7 and 1, at MDIO address 0 are build parameters (specification, section 11). |
-| Corner turn with uneven unit deliveries | test-unit-corner-turn-uneven fails 3 checks; not in CI | Outside normal operation (the units run in step). If one unit ends a hop while the others still drain, the hop never retires. |
-| LUT estimates | Exceeded | Link receivers about 2,350 LUTs each against 1,200, FFT about 3,800 per unit against 3,200, lanes with detection 16,400 against 13,500. The device total is 52,600 LUT4 of 83,640 after packing. The estimates are not targets and nothing was padded or cut. |
+| Collision logic left out | By argument | The delay banks, corner-turn FIFOs and shading RAM, sigma table and lane buffers carry no_rw_check. The sigma table's argument includes that a read meeting a clear is meaningless until the next commit. No testbench drives a read and a write of one address in one cycle. |
+| ABC inside Yosys | Aborts in &mfs | On the whole design and the link core ABC9's &mfs step stops on an assertion after the mapped netlist was written, and Yosys goes on with that netlist. No gate-level simulation checks it. |
+| Unit testbench coverage | Gaps | The gain-delay testbench does not catch a one-cycle shift of the delay-bank age (no delay equals the age on the first slot), and the corner-turn testbenches do not catch a wrong second hop end (the hop queue rarely holds three hops). Both changes were checked against the previous RTL with lockstep testbenches that are not in the repository. |
+| Pending hop at the beam chain head | Not exercised | At the specified hop rate a hop never waits for the chain, so no testbench starts a hop from the pending registers. Their start and token logic, rewritten in f0677be and 4cd4663, rests on reasoning. |
+| Corner-turn bank transition logic | Unreachable | Hop P values can no longer overtake the hop P - 1 marker, so the old-shading path of the corner turn is dead logic, left in place. |
+| Alignment reader out of context | Not run | No out-of-context target covers link_align_read; its read register is timed only in the whole-device runs. |
+| LUT estimates | Exceeded | Link receivers about 2,350 LUTs each against 1,200, FFT about 3,800 per unit against 3,200, lanes with detection 15,900 against 13,500 (run 13 of the beam unit). The estimates are not targets and nothing was padded or cut. |
 | Release checks not run | Open | 90 % line coverage, the smoke test on the synthesized netlist, the four-state Icarus run, full-length rate runs, hold on four seeds and the routed delay bound of every crossing in the clock plan. |
 | 22-bin image | Not built | The RTL is parameterized (NB), the unit testbenches run at 22 bins and the corner turn routes at 22 bins out of context, but no image or top-level case uses 22 bins. |
 | Planted faults | Weak | Only one row is in the constraints and none in the flow settings. Row P03 was judged equivalent by argument. Row P01 is caught only by an internal stage-valid check. The pin check does not compare the LPF with a frozen site list. |

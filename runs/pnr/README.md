@@ -24,6 +24,10 @@ folders. The following table lists the runs that decided something.
 | C | f39f914 | static, router2 | 1 to 4 | Seeds 2 and 3 killed to free the machine; seed 1 at 2,900 overused wires after 35 iterations, rising again |
 | D | eaa340a (reset fan-out) | static, router2 | 1 to 3 | Seed 3 routed in 29 minutes; seeds 1 and 2 stopped while still routing |
 | E | a8fa732 (complete pointers registered in the reader) | static, router2 | 3 to 5 | Seed 5 routed in 27 minutes; seeds 3 and 4 still routing at the time of writing |
+| F | 4f799f7 (lane DSP registers, lane writes stepped, decoder and reader registers) | static, router2 | 1 to 3 | Seed 1 still had 1,132 overused wires after 80 router iterations and was stopped; seeds 2 and 3 stopped in early routing to free the machine |
+| G | 3cc0c6b (F plus delay-and-sum copies, all products with DSP registers, corner turn, Ethernet RAM output registers) | static, router2 | 1 to 3 | Seed 1 routed, 83 router iterations in 7 minutes; seeds 2 and 3 stopped in early routing to free the machine |
+| H | 86de347 (G plus link manager inputs, link data off the reset, high-fanout copies in the gain, FFT, corner turn and delay units, beam hop start fixes) | static, router2 | 1 to 4 | No seed routed: after 7 to 25 router iterations 3,400 to 13,000 wires were still overused and not falling, and the runs were stopped |
+| I | f0677be (H plus the hop start held in a register) | static, router2 | 1 to 3 | No seed routed: after 15 to 24 router iterations 3,300 to 7,000 wires were still overused and not falling, and the runs were stopped |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -81,7 +85,7 @@ single-cycle by design and are left for the next step.
 
 ## 4 Run D
 
-The placement of run E, seed 5, is drawn in placement.png beside this record
+The placement of run E, seed 5, is drawn in placement_run_e.png beside this record
 (flow/place_png.py, one colour per unit: links 0 to 3 red, orange, yellow and
 lime, delay-and-sum green, FFT units blue, cyan and navy, beam unit magenta,
 Ethernet olive, grey for the rest). The beam unit fills the middle and the
@@ -171,3 +175,108 @@ routing   1.74  12.96 u_beam.u_chain.g_lane[8].u_lane.rsum[9]
 The link clock of board 2 still loses on its 8b/10b decoder. The next run
 keeps the lanes' control registers apart in synthesis, as the reset copies
 already are, and adds a register stage to the link decoders.
+
+## 6 Runs F and G
+
+Run F places the netlist of 4f799f7, in which the lane multipliers hold their
+registers inside the MULT18X18D, the lane buffer, R and table-control writes
+step from lane to lane instead of being broadcast, the 8b/10b decoder takes
+two stages and the alignment buffers are read through a register at each end.
+Its placement estimate for clk_proc was 67.61 MHz on seed 1, and router2 did
+not converge on that seed (240 to 1,132 overused wires between iterations 39
+and 80). The run was stopped without a routed result.
+
+Run G places the netlist of 3cc0c6b, which adds the delay-and-sum's board and
+bank copies of its schedule, every remaining product with DSP registers, the
+corner-turn hop retirement, the Ethernet block RAM output registers and the
+sigma-table and line-assembly fixes of the beam unit. Seed 1 routed
+completely with no hold violation. The following table compares it with run
+E.
+
+| Clock | Target (MHz) | Run E, seed 5 | Run G, seed 1 | Result of G |
+|-------|-------------:|--------------:|--------------:|-------------|
+| clk_proc | 100 | 77.17 | 80.24 | fail |
+| clk_eth_tx | 125 | 129.63 | 144.51 | pass |
+| rgmii_rxc | 125 | 136.89 | 127.55 | pass |
+| clk_link0 | 100 | 108.62 | 127.99 | pass |
+| clk_link1 | 100 | 117.26 | 115.51 | pass |
+| clk_link2 | 100 | 79.31 | 98.36 | fail |
+| clk_link3 | 100 | 117.32 | 105.04 | pass |
+
+The netlist uses 56,105 TRELLIS_COMB (67 %), 47,868 TRELLIS_FF, 120 DP16KD and
+110 MULT18X18D. The placement is drawn in placement_run_g.png. The worst
+clk_proc path (12.46 ns) leaves a register shared by the four link managers,
+which sit next to their boards on both sides of the die, and spends 6.13 ns
+crossing the die from board 3's manager to board 0's.
+
+```
+clk-to-q  0.46   0.46 g_link[3].u_manager (shared tag-check and sync input)
+routing   6.13   8.66 g_link[0].u_manager.io_rst logic, (102,61) -> (26,21)
+setup     0.00  12.46 g_link[0].u_manager.io_rst
+2.31 ns logic, 10.16 ns routing
+```
+
+Board 2's link clock loses 10.17 ns in the buffer writer, where the slot of
+the granted lane passed a 4-way select and an adder into the lane pointer over
+8.48 ns of routing. Board 3's link reset reached 1,389 registers, the wide
+frame registers of the lanes and the holding registers among them, with 8.70
+ns of routing.
+
+A post-route hook (flow/route_nets.py) lists the routed delay of every net.
+Apart from the constant nets, every clk_proc net above 7 ns is a control net
+with 100 to 1,400 loads, as the following table shows.
+
+| Delay (ns) | Loads | Net |
+|-----------:|------:|-----|
+| 9.49 | 107 | Corner turn, hop-done lookahead select of unit 0 |
+| 9.07 | 147 | FFT unit 1 frame buffer, row_step[1] |
+| 8.70 | 1,389 | Board 3 link reset (clk_link3) |
+| 8.14 | 322 | Reset copy of board 1's link manager |
+| 7.93 | 322 | Gain unit, s0_elem[1] |
+| 7.82 | 160 | Gain unit, coefficient table write address |
+| 7.58 | 300 | Delay-and-sum, accumulator select |
+| 7.26 | 306 | FFT unit 2 frame buffer, capture enable |
+| 7.11 | 302 | Delay-and-sum, pipe_valid[7] enable |
+
+The next run registers the shared inputs once in each link manager (kept
+apart in synthesis), latches the granted lane's slot in the buffer writer,
+takes the frame and holding registers of the link off the link reset,
+writes the beam unit's hop tags a cycle after the start, and splits the
+high-fanout nets of the table above into copies of about 40 to 60 loads.
+
+## 7 Runs H and I
+
+Run H places the netlist of 86de347. Its shared link-manager inputs are
+registered in each manager, the link frame and holding registers are off the
+link reset, the beam unit writes its hop tags after the start, and the
+high-fanout nets of run G's table are split into kept copies in the gain
+unit (eight table groups), the FFT frame buffers (four bank groups), the corner
+turn (registered hop ends) and the delay-and-sum (one accumulator control per
+subarray). The placement estimates for clk_proc rose from 52.3 to 61.2 MHz in
+run G to 68.9 to 76.8 MHz on seeds 1 to 4, but router2 did not converge on
+any seed. The following table gives the last router iteration of each seed
+before it was stopped.
+
+| Seed | Placement estimate, clk_proc (MHz) | Router iteration | Overused wires |
+|-----:|-----------------------------------:|-----------------:|---------------:|
+| 1 | 68.87 | 7 | 13,230 |
+| 2 | 76.79 | 17 | 12,233 |
+| 3 | 76.75 | 13 | 7,695 |
+| 4 | 72.07 | 25 | 4,357 |
+
+Run G had 3,629 overused wires at iteration 7 and 471 at iteration 13 on the
+same machine, so the netlist of run H is harder to route, although its size hardly
+differs (48,520 flip-flops against 47,868 and 34,138 LUT4 against 34,224 after
+synthesis). The copies shorten the long nets but each adds its own short
+ones in regions that were already full. The
+router does not report where the overuse lies, and no congestion map was
+made, so the cause is not known. The next step is a run with router2's
+congestion heatmaps.
+
+Run I places the netlist of f0677be, which differs from run H only in the
+beam chain head, where the hop start is a register. Its placement estimates
+for clk_proc were 57.88, 67.60 and 62.45 MHz on seeds 1 to 3, and router2
+stalled in the same way: seed 2 had 3,680 overused wires at iteration 13 and
+3,310 at iteration 24, seeds 1 and 3 about 6,000 to 7,000. The runs were
+stopped to land the work, so no routed figure exists for the current RTL, and
+run G remains the best routed run.
