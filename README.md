@@ -103,7 +103,7 @@ here, once.
 | Item | State | Cause and what follows |
 |---|---|---|
 | 100 MHz on the whole device | Not met. Routed (run G, seed 1, tree of 3cc0c6b): clk_proc 80.24 MHz and clk_link2 98.36 MHz against 100. The current RTL has not routed (runs H and I) | runs/pnr. Every unit meets 133 MHz alone on seed 1, and the loss is in nets that the full-die placement stretches across the die. Run G's worst clk_proc path (12.46 ns) crossed the die from a register shared by the four link managers, and board 2 lost 10.17 ns in the buffer writer's slot select. Both are fixed in the current RTL, and the control nets of run G with 100 to 1,400 loads and 7 to 9.5 ns of routing are split into kept copies. Its placement estimates rose from 52 to 61 MHz (run G) to 69 to 77 MHz (run H), but it has not routed, so the routed figure of the current RTL is not known. |
-| Routing of the whole device | Run G, seed 1, routed (83 router iterations, 7 minutes); runs F, H and I did not converge on any seed | router2 stalled at 240 to 13,000 overused wires in runs F, H and I, while run G converged on a netlist of nearly the same size. Where the overuse lies has not been located; the next run writes router2's congestion heatmaps. nextpnr exits with an error on the failed timing, so the flow packs no bitstream. Four seeds of one netlist, as a release needs, have not all routed. |
+| Routing of the whole device | Run G, seed 1, routed (83 router iterations, 7 minutes); runs F, H and I did not converge on any seed | router2 stalled at 240 to 13,000 overused wires in runs F, H and I, while run G converged on a netlist of nearly the same size. Run J's congestion heatmaps put 69 % of the overuse in the beam unit, most of it on the 36-bit product buses out of the 60 lane MULT18X18D and their operands in, in the DSP rows under the lanes. Narrower product buses or lanes spread over more DSP columns are the next step; neither was tried. nextpnr exits with an error on the failed timing, so the flow packs no bitstream. Four seeds of one netlist, as a release needs, have not all routed. |
 | Board 3 edge clock | Unverified | nextpnr puts both right-side boards on ECLK0, so board 3 feeds CLKDIVF from a second ECLKSYNCB on ECLK1 while its IDDRX2F use ECLK0. The phase between the two edge clocks is not timed by the tools. |
 | ECP5 primitive models | Unverified | The behaviour of DELAYF, IDDRX2F, ECLKSYNCB, CLKDIVF, IDDRX1F, MULT18X18D and DP16KD in sim/ecp5 was written without the vendor's primitive description pages, which the reference search did not return. The DP16KD model and its wrapper are checked against Yosys's own block RAM mapping, pin by pin, not against the device. |
 | Paths inside the DSP and block RAM | Not timed | nextpnr does not time a MULT18X18D from its input to its output register. The path is the array delay, which nextpnr gives as 3.50 ns for the unregistered cell. The low-half output register of the 36-bit mode of bram_sdp is timed from the read clock, which is not checked against the device; no unit uses that mode. |

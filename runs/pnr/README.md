@@ -28,6 +28,7 @@ folders. The following table lists the runs that decided something.
 | G | 3cc0c6b (F plus delay-and-sum copies, all products with DSP registers, corner turn, Ethernet RAM output registers) | static, router2 | 1 to 3 | Seed 1 routed, 83 router iterations in 7 minutes; seeds 2 and 3 stopped in early routing to free the machine |
 | H | 86de347 (G plus link manager inputs, link data off the reset, high-fanout copies in the gain, FFT, corner turn and delay units, beam hop start fixes) | static, router2 | 1 to 4 | No seed routed: after 7 to 25 router iterations 3,400 to 13,000 wires were still overused and not falling, and the runs were stopped |
 | I | f0677be (H plus the hop start held in a register) | static, router2 | 1 to 3 | No seed routed: after 15 to 24 router iterations 3,300 to 7,000 wires were still overused and not falling, and the runs were stopped |
+| J | netlist of run I | static, router2 with congestion heatmaps | 2 | Heatmaps of router iterations 1 to 9 written; stopped while still routing |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -280,3 +281,31 @@ stalled in the same way: seed 2 had 3,680 overused wires at iteration 13 and
 3,310 at iteration 24, seeds 1 and 3 about 6,000 to 7,000. The runs were
 stopped to land the work, so no routed figure exists for the current RTL, and
 run G remains the best routed run.
+
+## 8 Run J, Congestion
+
+Run J repeats seed 2 of run I's netlist with `--router2-heatmap`, which writes
+the overuse per tile and per net after every router iteration. At iteration 9
+(5,138 overused wires) 69 % of the per-net congestion score lies in the beam
+unit, and most of that on the wires into and out of the lane multipliers, as
+the following table shows (scores summed over the 15 lanes and all bits).
+
+| Score | Nets |
+|------:|------|
+| 2,860 | product_rr, product_ri, product_ii, product_ir (MULT18X18D outputs to the fabric registers) |
+| 721 | x_re, x_im, w_im (fabric registers to the MULT18X18D inputs) |
+| 610 | product_rr_q, product_ri_q, product_ir_q (the fabric registers behind the DSP outputs) |
+| 159 | lane buffer write data stepping along the chain |
+| 792 | gain unit, all nets |
+| 528 | delay-and-sum, all nets |
+
+The hottest 8 by 8 tile blocks lie at x 64 to 111, y 32 to 63, the DSP rows
+under the beam lanes. Run F, the first netlist with the lane products in
+registered MULT18X18D, did not route either, and run E, with inferred
+multipliers, did. Each lane carries four 36-bit products out of its DSP
+blocks and eight 18-bit operand ports into them, so the 60 lane multipliers
+meet about 4,300 wires in a few DSP rows. The figures of run G show that this can
+route, but not reliably. Narrower product buses (the real and imaginary
+differences formed inside the sysDSP block, or the product's redundant sign
+bits dropped) and a placement that spreads the lanes over more DSP columns
+are the candidates for the next run. Neither was tried.
