@@ -66,8 +66,8 @@ changes.
 
 Every figure below names the run it comes from. Runs of the working tree name
 the commit whose tree they used. The test command passed on a fresh clone of
-commit f6cd43b in 8 minutes 17 seconds (23 targets). Later commits change
-only documents and run records.
+commit da847bf in 7 minutes 47 seconds (23 targets), and on f6cd43b, the
+last commit that changed RTL or tests, in 8 minutes 17 seconds.
 
 ### Met
 
