@@ -31,12 +31,15 @@ floorplan="--pre-place $here/floorplan.py"
 # on one thread.
 threads=""
 [ -n "${PNR_THREADS:-}" ] && threads="--threads $PNR_THREADS"
+# PNR_EXTRA adds nextpnr options for a recorded experiment; the release flow
+# leaves it empty.
+extra="${PNR_EXTRA:-}"
 # router1 still left about 198,000 wires overused after an hour on the full
 # image, so router2 is used.
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf "$lpf" \
     --placer static --router router2 --seed "$seed" \
-    $floorplan $threads \
+    $floorplan $threads $extra \
     --pre-route "$here/place_map.py" \
     --post-route "$here/route_nets.py" \
     --report "$outdir/report.json" \
