@@ -73,24 +73,65 @@ module link_align_read
   // Address issue
   // ==========================================================================
 
-  logic [6:0]  lead_cycle;
+  // The issue decode is registered a cycle ahead and written as a lookup on
+  // tb_cycle, because adders on a 6-bit count map to carry chains. The full
+  // issue sample picks tb_sample or a registered tb_sample + 1, which is
+  // current again one cycle after the period end. Reset values are those of
+  // tb_cycle 0 just after the timebase reset.
+  localparam int LAST_CYCLE = CYCLES_PER_SAMPLE - 1;
+
+  // Entry: lead wrap, sample step, issue, issue cycle (5:0)
+  function automatic logic [8:0] issue_entry(input int cycle);
+    int   lead;
+    logic wrap;
+    lead = (cycle == LAST_CYCLE) ? LEAD : cycle + 1 + LEAD;
+    wrap = lead >= CYCLES_PER_SAMPLE;
+    if (wrap) lead -= CYCLES_PER_SAMPLE;
+    return {wrap, cycle == LAST_CYCLE || wrap, lead < ELEMS_PER_BOARD, 6'(lead)};
+  endfunction
+
+  function automatic logic [8:0] issue_decode(input logic [5:0] cycle);
+    logic [8:0] entry;
+    entry = issue_entry(0);
+    for (int c = 1; c < CYCLES_PER_SAMPLE; c++)
+      if (cycle == 6'(c)) entry = issue_entry(c);
+    return entry;
+  endfunction
+
+  logic [8:0]  decode;
   logic        lead_wrap;
   logic [5:0]  issue_cycle;
   logic        issue;
+  logic [7:0]  issue_low;
+  logic [31:0] sample_next;
   logic [31:0] issue_sample;
   logic [NUM_BOARDS-1:0] issue_written;
 
+  assign decode = issue_decode(tb_cycle);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lead_wrap   <= 1'b0;
+      issue_cycle <= 6'(LEAD);
+      issue       <= 1'b1;
+      issue_low   <= 8'(-ALIGN_LATENCY);
+      sample_next <= '0;
+    end else begin
+      lead_wrap   <= decode[8];
+      issue_low   <= decode[7] ? sample_next[7:0] : tb_sample[7:0];
+      issue       <= decode[6];
+      issue_cycle <= decode[5:0];
+      sample_next <= tb_sample + 32'd1;
+    end
+  end
+
   always_comb begin
-    lead_cycle   = 7'(tb_cycle) + 7'(LEAD);
-    lead_wrap    = lead_cycle >= 7'(CYCLES_PER_SAMPLE);
-    issue_cycle  = lead_wrap ? 6'(lead_cycle - 7'(CYCLES_PER_SAMPLE)) : lead_cycle[5:0];
-    issue        = issue_cycle < 6'(ELEMS_PER_BOARD);
-    issue_sample = tb_sample + (lead_wrap ? 32'd1 : 32'd0);
+    issue_sample = lead_wrap ? sample_next : tb_sample;
 
     // Sample n is written once the complete pointer is past it by 1 to 127.
     for (int b = 0; b < NUM_BOARDS; b++) begin
       logic [7:0] ahead;
-      ahead = complete_ptr_q[b] - issue_sample[7:0];
+      ahead = complete_ptr_q[b] - issue_low;
       issue_written[b] = complete_valid_q[b] && ahead != 8'd0 && !ahead[7];
     end
   end
@@ -118,7 +159,7 @@ module link_align_read
       sample_start_n <= '0;
       started        <= 1'b0;
     end else begin
-      rd_addr          <= {issue_sample[4:0], issue_cycle[4:0]};
+      rd_addr          <= {issue_low[4:0], issue_cycle[4:0]};
       stage_valid[0]   <= issue && (started || issue_cycle == 6'd0);
       if (issue && issue_cycle == 6'd0)
         started <= 1'b1;
