@@ -18,12 +18,14 @@ lpf=$4
 shift 4
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$outdir"
-rm -f "$outdir/report.json" "$outdir/fls.config" "$outdir/fls.bit" "$outdir/route_nets.csv"
+rm -f "$outdir/report.json" "$outdir/fls.config" "$outdir/fls.bit" "$outdir/route_nets.csv" \
+    "$outdir/graph.jsonl.gz" "$outdir/sta.txt"
 
 # ---- Place and route ----
 export PLACE_MAP="$outdir/placement.csv"
 export ROUTE_NETS="$outdir/route_nets.csv"
 export FLOORPLAN_SUMMARY="$outdir/floorplan.csv"
+export TIMING_GRAPH="$outdir/graph.jsonl.gz"
 floorplan="--pre-place $here/floorplan.py"
 [ "${FLOORPLAN:-on}" = off ] && floorplan=""
 # The flow check compares a routed result with a recorded one, and one of four
@@ -35,18 +37,31 @@ threads=""
 # leaves it empty.
 extra="${PNR_EXTRA:-}"
 # router1 still left about 198,000 wires overused after an hour on the full
-# image, so router2 is used.
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-    --json "$netlist" --lpf "$lpf" \
-    --placer static --router router2 --seed "$seed" \
-    $floorplan $threads $extra \
-    --pre-route "$here/place_map.py" \
-    --post-route "$here/route_nets.py" \
-    --report "$outdir/report.json" \
-    --placed-svg "$outdir/placed.svg" \
-    --textcfg "$outdir/fls.config" \
-    --log "$outdir/nextpnr.log" -q
+# image, so router2 is used. Its timing-driven rip-up reroutes the critical
+# connections around congestion, but it keeps iterating for as long as a
+# connection fails (over 1,000 iterations on run O seed 4), so it gets a time
+# limit, after which the seed is routed again without the rip-up.
+ripup_limit="${PNR_RIPUP_MINUTES:-50}m"
+route() {
+    $1 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+        --json "$netlist" --lpf "$lpf" \
+        --placer static --router router2 $2 --seed "$seed" \
+        $floorplan $threads $extra \
+        --pre-route "$here/place_map.py" \
+        --post-route "$here/route_nets.py" \
+        --report "$outdir/report.json" \
+        --placed-svg "$outdir/placed.svg" \
+        --textcfg "$outdir/fls.config" \
+        --log "$outdir/nextpnr.log" -q
+}
+rm -f "$outdir/nextpnr_ripup.log"
+route "timeout $ripup_limit" --tmg-ripup
 status=$?
+if [ $status -eq 124 ]; then
+    mv "$outdir/nextpnr.log" "$outdir/nextpnr_ripup.log"
+    route "" ""
+    status=$?
+fi
 
 # ---- Placement map ----
 python3 "$here/place_png.py" "$outdir/placement.csv" "$outdir/placement.png"
@@ -62,4 +77,18 @@ python3 "$here/report.py" --report "$outdir/report.json" --log "$outdir/nextpnr.
     --out "$outdir/summary.txt" "$@"
 report_status=$?
 [ $status -eq 0 ] && status=$report_status
+if [ -f "$outdir/nextpnr_ripup.log" ]; then
+    echo "Router: timing-driven rip-up stopped after $ripup_limit, figures are from a route without it" >> "$outdir/summary.txt"
+fi
+
+# ---- Every endpoint of each clock, from the routed graph ----
+# nextpnr prints one path per clock. The slack list is for finding the next
+# fixes and does not decide the run, which report.py does from nextpnr.
+if [ -f "$outdir/graph.jsonl.gz" ]; then
+    for target in "$@"; do
+        period=$(python3 -c "print(1000.0 / float('${target##*:}'))")
+        python3 "$here/sta.py" "$outdir/graph.jsonl.gz" --clock "${target%:*}" \
+            --period "$period" --paths 5 >> "$outdir/sta.txt" || echo "sta: failed for $target" >> "$outdir/sta.txt"
+    done
+fi
 exit $status
