@@ -33,6 +33,7 @@ folders. The following table lists the runs that decided something.
 | M | 2f1df7e (L plus the registered line byte flag, period compare and MAC compare, the line stream slice, the corner-turn shading in dsp_mult18, first bin and shift on the shared table controller) | static, router2 | 1 to 4 | Every seed routed (52 to 141 iterations); clk_proc 86.48 to 92.52 MHz, every other clock met on every seed |
 | N | f36593e (M plus the registered first-bin and shift decode, status words at the register engine, forced relock and complex-bin compare) | static, router2 | 1 to 4 | Every seed routed (63 to 85 iterations); clk_proc 62.77 to 88.90 MHz, clk_eth_tx missed on seed 1; the release tree |
 | J | netlist of run I | static, router2 with congestion heatmaps | 2 | Heatmaps of router iterations 1 to 9 written; stopped while still routing |
+| O | netlist of run N (f36593e) | static, router2 with timing-driven rip-up | 1 to 5 | clk_proc 99.52, 98.64 and 99.69 MHz on seeds 1 to 3, every other clock met; seeds 4 and 5 stopped after 1,132 and 352 router iterations with 2 and 12 connections still failing |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -516,3 +517,48 @@ register the packet engine's header words a cycle before their checksum, and
 move the gain multipliers out of the middle DSP row and lanes 7 to 14 away
 from the top rows shared with the Ethernet core and the register engine.
 
+
+## 13 Run O, Timing-Driven Rip-Up
+
+Run O routes the netlist of run N again with router2's timing-driven rip-up
+(`--tmg-ripup`). After the congestion is resolved, router2 then rips up every
+connection whose slack is negative and routes it again with its criticality,
+so the critical connections of the control paths no longer take the detours
+that congestion forced on them. Placement is unchanged, since the static
+placer gives the same placement for a seed (placement_run_n.png). The
+following table compares the two runs.
+
+| Seed | clk_proc, run N | clk_proc, run O | Worst other clock, run O | Router iterations, run O |
+|-----:|----------------:|----------------:|--------------------------|-------------------------:|
+| 1 | 88.41 | **99.52** | clk_link0 114.84 | 110 |
+| 2 | 62.77 | 98.64 | clk_link3 114.77 | 83 |
+| 3 | 88.90 | **99.69** | clk_link0 122.19 | 83 |
+| 4 | 86.96 | not finished | | stopped at 1,132 |
+
+clk_eth_tx meets 125 MHz on every finished seed (137.68 to 144.36 MHz), and no
+seed has a hold violation. Seed 4 reached zero overused wires at iteration 96
+but kept two failing connections, and the rip-up went on iterating until the
+run was stopped after 50 minutes of routing. A fifth seed started later
+behaved the same way with 12 failing connections. The flow therefore gives
+the rip-up a time limit of 50 minutes, after which the seed is routed again
+without it (flow/pnr.sh).
+
+What remains after the rip-up is logic depth. The worst paths of seeds 1 and
+3 run through seven logic cells of the link manager (into its state register
+and the edge-clock stop), and that of seed 2 through eight from the
+configuration address through the gain table's host read and copy controls.
+
+```
+seed 1  10.05 ns  g_link[0].link_beat ... u_manager.force_q ... u_manager.eclk_stop   7 cells
+seed 3  10.03 ns  g_link[2].link_beat ... u_manager.force_q ... u_manager.state (CE)  7 cells
+seed 2  10.14 ns  cfg_addr ... u_gain.u_bank.host_read ... copy_active_next ... write_en  8 cells
+```
+
+flow/depth.py counts the LUT levels between the registers of one clock in the
+synthesized netlist. On the netlist of run N it finds 1,018 clk_proc endpoints
+at six levels or more, the deepest at nine in the link manager, the register
+engine, the packet engine and parser, line assembly and the corner-turn FIFO.
+Each of the limiting paths of runs L to O is among them, so the next round
+takes every endpoint at six levels or more rather than the one path per
+clock that nextpnr prints. Each routed run now also writes its timing graph,
+and flow/sta.py lists the slack of every endpoint from it.
