@@ -55,8 +55,6 @@ module eth_core #(
   output logic [31:0]  lines_sent
 );
 
-  import eth_pkg::*;
-
   // Each FIFO flush is the FIFO's joint reset, asserted asynchronously and
   // released on the consumer's clock. The MACs and the engine use it only to
   // abandon the packet in flight, so the early edge is harmless.
@@ -176,7 +174,20 @@ module eth_core #(
   // ==========================================================================
   // Receive counts into clk_proc
   // ==========================================================================
+  // The Gray decode is split over two registers, parities of four bits and
+  // then four of those, so each stage is one LUT deep.
+  function automatic logic [15:0] parity4(input logic [15:0] value, input int stride);
+    logic [15:0] p;
+    for (int i = 0; i < 16; i++) begin
+      p[i] = 1'b0;
+      for (int k = 0; k < 4; k++)
+        if (i + k * stride < 16) p[i] ^= value[i + k * stride];
+    end
+    return p;
+  endfunction
+
   logic [15:0] good_meta, good_sync, drop_meta, drop_sync;
+  logic [15:0] good_part, drop_part;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
@@ -184,6 +195,8 @@ module eth_core #(
       good_sync       <= '0;
       drop_meta       <= '0;
       drop_sync       <= '0;
+      good_part       <= '0;
+      drop_part       <= '0;
       frames_received <= '0;
       frames_dropped  <= '0;
     end else begin
@@ -191,8 +204,10 @@ module eth_core #(
       good_sync       <= good_meta;
       drop_meta       <= drop_gray;
       drop_sync       <= drop_meta;
-      frames_received <= gray2bin(good_sync);
-      frames_dropped  <= gray2bin(drop_sync);
+      good_part       <= parity4(good_sync, 1);
+      drop_part       <= parity4(drop_sync, 1);
+      frames_received <= parity4(good_part, 4);
+      frames_dropped  <= parity4(drop_part, 4);
     end
   end
 

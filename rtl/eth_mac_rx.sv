@@ -102,6 +102,16 @@ module eth_mac_rx (
   assign fifo_last  = frame_end;
   assign fifo_drop  = frame_end && !frame_good;
 
+  // ---- Expected destination ----
+  // The head address follows the synchronized copy outside a frame and
+  // shifts up one byte per data byte, so the filter compares one fixed byte.
+  logic [47:0] addr_expect;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                  addr_expect <= '0;
+    else if (state != S_DATA) addr_expect <= mac_local;
+    else if (dv)              addr_expect <= {addr_expect[39:0], 8'd0};
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state      <= S_WAIT;
@@ -154,7 +164,7 @@ module eth_mac_rx (
             if (er) bad_symbol <= 1'b1;
 
             // Destination filter
-            if (length < 12'd6 && byte_in != mac_local[47 - 8 * length[2:0] -: 8])
+            if (length < 12'd6 && byte_in != addr_expect[47:40])
               addr_match <= 1'b0;
             if (length == 12'd0) addr_group <= byte_in[0];
 

@@ -43,16 +43,24 @@ module pkt_buffer #(
   // ==========================================================================
   // Reader
   // ==========================================================================
+  // Read data goes straight to the output register when the queue is empty
+  // and into the queue otherwise. The queue check leaves out this cycle's
+  // pop, so it runs from registers only.
   logic [ADDR_W:0]   remaining;
   logic              ram_valid, ram_valid2, ram_last, ram_last2;
   logic [3:0][8:0]   queue;
   logic [1:0]        head, tail;
-  logic [2:0]        queue_count, pending;
-  logic              issue, pop;
+  logic [2:0]        queue_count;
+  logic              queue_empty, queue_room;
+  logic              out_take, issue, pop, to_queue;
+  logic [8:0]        out_word;
 
-  assign pop     = (queue_count != 3'd0) && out_ready;
-  assign pending = queue_count - {2'b0, pop} + {2'b0, ram_valid} + {2'b0, ram_valid2};
-  assign issue   = !start && (remaining != '0) && (pending <= 3'd3);
+  assign queue_empty = queue_count == 3'd0;
+  assign queue_room  = {1'b0, queue_count} + {3'd0, ram_valid} + {3'd0, ram_valid2} <= 4'd3;
+  assign issue       = !start && (remaining != '0) && queue_room;
+  assign out_take    = !out_valid || out_ready;
+  assign pop         = out_take && !queue_empty;
+  assign to_queue    = ram_valid2 && !(out_take && queue_empty);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -66,6 +74,8 @@ module pkt_buffer #(
       head        <= '0;
       tail        <= '0;
       queue_count <= '0;
+      out_valid   <= 1'b0;
+      out_word    <= '0;
     end else if (start) begin
       rd_addr     <= start_addr;
       remaining   <= length;
@@ -74,6 +84,7 @@ module pkt_buffer #(
       head        <= '0;
       tail        <= '0;
       queue_count <= '0;
+      out_valid   <= 1'b0;
     end else begin
       if (issue) begin
         rd_addr   <= rd_addr + 1'b1;
@@ -84,21 +95,20 @@ module pkt_buffer #(
       ram_valid2 <= ram_valid;
       ram_last2  <= ram_last;
 
-      if (ram_valid2) begin
+      if (out_take) begin
+        out_valid <= !queue_empty || ram_valid2;
+        out_word  <= queue_empty ? {ram_last2, ram_q2} : queue[head];
+      end
+      if (to_queue) begin
         queue[tail] <= {ram_last2, ram_q2};
         tail        <= tail + 1'b1;
       end
       if (pop) head <= head + 1'b1;
-      queue_count <= queue_count - {2'b0, pop} + {2'b0, ram_valid2};
+      queue_count <= queue_count - {2'b0, pop} + {2'b0, to_queue};
     end
   end
 
-  assign out_valid = queue_count != 3'd0;
-  logic [8:0] queue_head;
-
-  always_comb queue_head = queue[head];
-
-  assign out_data  = queue_head[7:0];
-  assign out_last  = queue_head[8];
+  assign out_data = out_word[7:0];
+  assign out_last = out_word[8];
 
 endmodule

@@ -123,7 +123,9 @@ module pkt_engine #(
   logic [1:0]  frame_kind;
   logic [10:0] reply_length;
   logic        reply_overflow;
-  logic [31:0] reply_sum;
+  // A reply kept for sending has at most 1023 bytes, so 25 bits of sum
+  // cannot overflow.
+  logic [24:0] reply_sum;
   logic [16:0] reply_timer;
   logic        reply_capture;
   logic        deliver_start;
@@ -196,7 +198,7 @@ module pkt_engine #(
           if (rep_valid) begin
             if (reply_length == 11'(2048 - REPLY_BASE - 1)) reply_overflow <= 1'b1;
             else reply_length <= reply_length + 1'b1;
-            reply_sum <= reply_sum + (reply_length[0] ? {24'd0, rep_data} : {16'd0, rep_data, 8'd0});
+            reply_sum <= reply_sum + (reply_length[0] ? {17'd0, rep_data} : {9'd0, rep_data, 8'd0});
             if (rep_last) begin
               if (reply_overflow) job_state <= J_DONE;
               else                job_state <= J_SEND;
@@ -242,7 +244,7 @@ module pkt_engine #(
   logic [31:0]      sum_ip, sum_udp;
   logic [16:0]      fold_ip, fold_udp;
   logic [15:0]      ip_id;
-  logic [15:0]      line_count, line_total;
+  logic [15:0]      line_left;
   // The last-byte flag is registered to keep the 16-bit compare off the
   // transmit FIFO write enable.
   logic             line_final;
@@ -255,57 +257,66 @@ module pkt_engine #(
     else     line_accepted <= line_enable && line_length != 16'd0 && line_length <= 16'(MAX_LINE);
 
   // ---- Header words for the sums ----
-  // Bytes 26 to 39 of the header, that is the addresses, ports and length
-  function automatic logic [15:0] udp_sum_word(input logic [39:26][7:0] h, input logic [3:0] k,
-                                               input logic [15:0] data_sum);
-    case (k)
-      4'd0:    return {h[26], h[27]};
-      4'd1:    return {h[28], h[29]};
-      4'd2:    return {h[30], h[31]};
-      4'd3:    return {h[32], h[33]};
-      4'd4:    return 16'd17;
-      4'd5:    return {h[38], h[39]};
-      4'd6:    return {h[34], h[35]};
-      4'd7:    return {h[36], h[37]};
-      4'd8:    return {h[38], h[39]};
-      default: return data_sum;
-    endcase
-  endfunction
-
-  logic [3:0]  word_index;
-  logic [15:0] ip_word, udp_word;
-  logic [15:0] reply_fold, ip_word_q, udp_word_q;
+  // The words are copied from the header when the sums start and leave
+  // word 0 first, so no multiplexer sits in front of the adders. The UDP
+  // words are the pseudo header, the UDP header and the payload sum, whose
+  // two-step fold is complete by then.
+  logic [9:0][15:0] ip_words, udp_words;
+  logic [16:0]      reply_half;
+  logic [15:0]      reply_fold;
+  logic [15:0]      ip_check, udp_check;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      reply_half <= '0;
       reply_fold <= '0;
-      ip_word_q  <= '0;
-      udp_word_q <= '0;
     end else begin
-      reply_fold <= csum_fold(reply_sum);
-      ip_word_q  <= ip_word;
-      udp_word_q <= udp_word;
+      reply_half <= {1'b0, reply_sum[15:0]} + {8'd0, reply_sum[24:16]};
+      reply_fold <= reply_half[15:0] + {15'd0, reply_half[16]};
     end
   end
 
   logic [7:0]  header_byte;
 
-  assign word_index  = (sum_step > 4'd9) ? 4'd9 : sum_step;
-  assign ip_word     = {hb[6'd14 + {1'b0, word_index, 1'b0}], hb[6'd15 + {1'b0, word_index, 1'b0}]};
-  assign udp_word    = udp_sum_word(hb[39:26], sum_step, reply_fold);
   assign header_byte = hb[0];
+
+  // ---- Frame lengths ----
+  // The IP and UDP lengths of the pending frame are formed ahead of the
+  // header load. The job and its reply length are stable by then.
+  logic [15:0] frame_ip_length, frame_udp_length;
+  logic [15:0] line_ip_length, line_udp_length;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frame_ip_length  <= '0;
+      frame_udp_length <= '0;
+    end else if (frame_kind == JOB_ICMP) begin
+      frame_ip_length  <= 16'(job_length) + 16'd24;
+      frame_udp_length <= 16'(job_length) + 16'd4;
+    end else begin
+      frame_ip_length  <= 16'(reply_length) + 16'd28;
+      frame_udp_length <= 16'(reply_length) + 16'd8;
+    end
+  end
+
+  // ---- Pending reply ----
+  // Judged one cycle ahead of the header load. A finished frame is not
+  // started again, because frame_done covers the cycle before frame_request
+  // falls.
+  logic reply_pending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reply_pending <= 1'b0;
+    else     reply_pending <= (build_state == B_IDLE) && frame_request && !frame_done;
 
   // ---- Header templates ----
   function automatic logic [41:0][7:0] udp_header(
     input logic [47:0] dst_mac, input logic [47:0] src_mac,
     input logic [31:0] src_ip, input logic [31:0] dst_ip,
     input logic [15:0] src_port, input logic [15:0] dst_port,
-    input logic [15:0] id, input logic [15:0] payload
+    input logic [15:0] id, input logic [15:0] total, input logic [15:0] udp_len
   );
     logic [41:0][7:0] h;
-    logic [15:0] total, udp_len;
-    total   = payload + 16'd28;
-    udp_len = payload + 16'd8;
     for (int i = 0; i < 6; i++) begin
       h[i]     = dst_mac[47 - 8 * i -: 8];
       h[6 + i] = src_mac[47 - 8 * i -: 8];
@@ -388,11 +399,16 @@ module pkt_engine #(
       sum_step         <= '0;
       sum_ip           <= '0;
       sum_udp          <= '0;
+      ip_words         <= '0;
+      udp_words        <= '0;
+      ip_check         <= '0;
+      udp_check        <= '0;
       fold_ip          <= '0;
       fold_udp         <= '0;
       ip_id            <= '0;
-      line_count       <= '0;
-      line_total       <= '0;
+      line_left        <= '0;
+      line_ip_length   <= '0;
+      line_udp_length  <= '0;
       line_final       <= 1'b0;
       build_line       <= 1'b0;
       build_udp_reply  <= 1'b0;
@@ -411,11 +427,12 @@ module pkt_engine #(
           sum_ip   <= '0;
           sum_udp  <= '0;
           if (!tx_flush && line_valid) begin
-            line_count  <= '0;
-            line_total  <= line_length;
-            line_final  <= line_length == 16'd1;
-            build_state <= B_LINE_START;
-          end else if (!tx_flush && frame_request && !frame_done) begin
+            line_left       <= line_length;
+            line_ip_length  <= line_length + 16'd28;
+            line_udp_length <= line_length + 16'd8;
+            line_final      <= line_length == 16'd1;
+            build_state     <= B_LINE_START;
+          end else if (!tx_flush && reply_pending) begin
             build_line <= 1'b0;
             case (frame_kind)
               JOB_ARP: begin
@@ -426,7 +443,7 @@ module pkt_engine #(
               end
               JOB_ICMP: begin
                 hb <= udp_header(job_mac, head_mac, head_ip, job_ip, 16'd0, job_checksum,
-                                 ip_id, 16'(job_length) - 16'd4);
+                                 ip_id, frame_ip_length, frame_udp_length);
                 hb[23]           <= 8'd1;
                 ip_id            <= ip_id + 1'b1;
                 build_udp_reply  <= 1'b0;
@@ -437,7 +454,7 @@ module pkt_engine #(
               end
               default: begin
                 hb <= udp_header(req_mac, head_mac, head_ip, req_ip, job_dst_port, req_port,
-                                 ip_id, 16'(reply_length));
+                                 ip_id, frame_ip_length, frame_udp_length);
                 ip_id            <= ip_id + 1'b1;
                 build_udp_reply  <= 1'b1;
                 header_left      <= 6'd42;
@@ -455,7 +472,7 @@ module pkt_engine #(
             build_state <= B_DISCARD;
           end else begin
             hb <= udp_header(line_dst_mac, head_mac, head_ip, line_dst_ip,
-                             reg_port, line_dst_port, ip_id, line_total);
+                             reg_port, line_dst_port, ip_id, line_ip_length, line_udp_length);
             ip_id           <= ip_id + 1'b1;
             build_line      <= 1'b1;
             build_udp_reply <= 1'b0;
@@ -464,12 +481,19 @@ module pkt_engine #(
             build_state     <= B_SUM;
           end
 
-        // Header checksums, one registered word per cycle
+        // Header checksums, one word per cycle
         B_SUM: begin
           sum_step <= sum_step + 1'b1;
-          if (sum_step != 4'd0 && sum_step <= 4'd10) begin
-            sum_ip  <= sum_ip + {16'd0, ip_word_q};
-            sum_udp <= sum_udp + {16'd0, udp_word_q};
+          if (sum_step == 4'd0) begin
+            for (int i = 0; i < 10; i++) ip_words[i] <= {hb[14 + 2 * i], hb[15 + 2 * i]};
+            udp_words <= {reply_fold, {hb[38], hb[39]}, {hb[36], hb[37]}, {hb[34], hb[35]},
+                          {hb[38], hb[39]}, 16'd17, {hb[32], hb[33]}, {hb[30], hb[31]},
+                          {hb[28], hb[29]}, {hb[26], hb[27]}};
+          end else if (sum_step <= 4'd10) begin
+            sum_ip    <= sum_ip + {16'd0, ip_words[0]};
+            sum_udp   <= sum_udp + {16'd0, udp_words[0]};
+            ip_words  <= {16'd0, ip_words[9:1]};
+            udp_words <= {16'd0, udp_words[9:1]};
           end else if (sum_step == 4'd11) begin
             fold_ip  <= {1'b0, sum_ip[15:0]} + {1'b0, sum_ip[31:16]};
             fold_udp <= {1'b0, sum_udp[15:0]} + {1'b0, sum_udp[31:16]};
@@ -477,9 +501,12 @@ module pkt_engine #(
             fold_ip  <= {1'b0, fold_ip[15:0]} + {16'd0, fold_ip[16]};
             fold_udp <= {1'b0, fold_udp[15:0]} + {16'd0, fold_udp[16]};
           end else if (sum_step == 4'd13) begin
-            {hb[24], hb[25]} <= ~fold_ip[15:0];
+            ip_check  <= ~fold_ip[15:0];
+            udp_check <= (fold_udp[15:0] == 16'hFFFF) ? 16'hFFFF : ~fold_udp[15:0];
+          end else if (sum_step == 4'd14) begin
+            {hb[24], hb[25]} <= ip_check;
             if (build_udp_reply)
-              {hb[40], hb[41]} <= (fold_udp[15:0] == 16'hFFFF) ? 16'hFFFF : ~fold_udp[15:0];
+              {hb[40], hb[41]} <= udp_check;
             build_state <= B_HEADER;
           end
         end
@@ -510,8 +537,8 @@ module pkt_engine #(
             ip_id       <= ip_id - 1'b1;
             build_state <= B_DISCARD;
           end else if (line_take) begin
-            line_count <= line_count + 1'b1;
-            line_final <= line_count + 16'd2 == line_total;
+            line_left  <= line_left - 1'b1;
+            line_final <= line_left == 16'd2;
             if (line_last) begin
               lines_sent  <= lines_sent + 1'b1;
               build_state <= B_IDLE;

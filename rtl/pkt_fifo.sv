@@ -114,20 +114,25 @@ module pkt_fifo #(
   // Read side
   // ==========================================================================
   // Each block RAM reads through its own output register, so its data
-  // arrives two cycles after the address and no logic follows the array.
+  // arrives two cycles after the address. It goes straight to the output
+  // register when the queue is empty and into the queue otherwise.
   logic [1:0]       req_sync;
   logic [8:0]       ram_q2;
   logic             ram_valid, ram_valid2;
   logic [3:0][8:0]  queue;
   logic [1:0]       head, tail;
-  logic [2:0]       queue_count, pending;
-  logic             issue, pop;
-  logic [PTR_W-1:0] rd_ptr_next;
+  logic [2:0]       queue_count;
+  logic             queue_empty, queue_room;
+  logic             out_valid, out_take, issue, pop, to_queue;
+  logic [8:0]       out_word;
 
-  assign pop         = (queue_count != 3'd0) && rd_ready;
-  assign pending     = queue_count - {2'b0, pop} + {2'b0, ram_valid} + {2'b0, ram_valid2};
-  assign issue       = !rd_side_rst && (rd_ptr != rd_limit) && (pending <= 3'd3);
-  assign rd_ptr_next = issue ? rd_ptr + 1'b1 : rd_ptr;
+  // The queue check leaves out this cycle's pop, so it can run from registers
+  assign queue_empty = queue_count == 3'd0;
+  assign queue_room  = {1'b0, queue_count} + {3'd0, ram_valid} + {3'd0, ram_valid2} <= 4'd3;
+  assign issue       = !rd_side_rst && (rd_ptr != rd_limit) && queue_room;
+  assign out_take    = !out_valid || rd_ready;
+  assign pop         = out_take && !queue_empty;
+  assign to_queue    = ram_valid2 && !(out_take && queue_empty);
 
   // ---- Block RAM banks ----
   // One bank per DP16KD, so the bank select follows the output registers
@@ -175,6 +180,8 @@ module pkt_fifo #(
 
   assign ram_q2 = bank_q[bank_sel2];
 
+  // The Gray copy follows the read pointer one cycle late. The write side
+  // then sees less room, never more.
   always_ff @(posedge rd_clk or posedge rd_side_rst) begin
     if (rd_side_rst) begin
       rd_ptr      <= '0;
@@ -188,6 +195,8 @@ module pkt_fifo #(
       head        <= '0;
       tail        <= '0;
       queue_count <= '0;
+      out_valid   <= 1'b0;
+      out_word    <= '0;
     end else begin
       req_sync <= {req_sync[0], req_toggle};
       if (req_sync[1] != ack_toggle) begin
@@ -195,27 +204,27 @@ module pkt_fifo #(
         ack_toggle <= req_sync[1];
       end
 
-      rd_ptr     <= rd_ptr_next;
-      rd_gray_q  <= PTR_W'(bin2gray(16'(rd_ptr_next)));
+      if (issue) rd_ptr <= rd_ptr + 1'b1;
+      rd_gray_q  <= PTR_W'(bin2gray(16'(rd_ptr)));
       ram_valid  <= issue;
       ram_valid2 <= ram_valid;
 
-      // Output queue
-      if (ram_valid2) begin
+      // Output register and queue
+      if (out_take) begin
+        out_valid <= !queue_empty || ram_valid2;
+        out_word  <= queue_empty ? ram_q2 : queue[head];
+      end
+      if (to_queue) begin
         queue[tail] <= ram_q2;
         tail        <= tail + 1'b1;
       end
       if (pop) head <= head + 1'b1;
-      queue_count <= queue_count - {2'b0, pop} + {2'b0, ram_valid2};
+      queue_count <= queue_count - {2'b0, pop} + {2'b0, to_queue};
     end
   end
 
-  assign rd_valid = queue_count != 3'd0;
-  logic [8:0] queue_head;
-
-  always_comb queue_head = queue[head];
-
-  assign rd_data  = queue_head[7:0];
-  assign rd_last  = queue_head[8];
+  assign rd_valid = out_valid;
+  assign rd_data  = out_word[7:0];
+  assign rd_last  = out_word[8];
 
 endmodule

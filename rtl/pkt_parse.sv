@@ -43,17 +43,18 @@ module pkt_parse (
 
   localparam int MAX_REQUEST = 1024;
 
-  typedef enum logic [2:0] {S_FRAME, S_SUM, S_PSEUDO, S_CHECK, S_JOB} state_t;
+  typedef enum logic [2:0] {S_FRAME, S_DRAIN, S_SUM, S_PSEUDO, S_CHECK, S_DECIDE, S_JOB} state_t;
   state_t state;
 
   logic [41:6][7:0] hdr;
   logic [10:0]      pos;
-  logic [15:0]      ip_end;
-  logic [10:0]      body_start;
+  logic [15:0]      ip_end, ip_last;
+  logic [10:0]      body_start, header_end;
   logic [31:0]      sum_ip, sum_l4, sum_tail, sum_pseudo, sum_addr, sum_udp, sum_icmp;
   logic             accept;
   logic             in_ip, in_l4, in_tail, in_body;
-  logic [15:0]      next_pos;
+  logic             add_ip, add_l4, add_tail;
+  logic [15:0]      add_word;
 
   // ---- Header fields ----
   logic [15:0] eth_type, ip_total, ip_frag, udp_length, udp_checksum, udp_dst;
@@ -77,7 +78,6 @@ module pkt_parse (
   logic [10:0] body_offset;
 
   assign body_offset = pos - body_start;
-  assign next_pos    = {5'd0, pos} + 16'd1;
   assign buf_wr_en   = accept && in_body;
   assign buf_wr_addr = body_offset;
   assign buf_wr_data = rx_data;
@@ -86,7 +86,83 @@ module pkt_parse (
   // Byte intake and checks
   // ==========================================================================
   logic arp_ok, ip_ok, icmp_ok, udp_ok;
-  logic [15:0] fold_ip, fold_icmp, fold_udp;
+  logic take_arp, take_icmp, take_udp;
+  logic [15:0] fold_ip, fold_icmp, fold_udp, fold_tail;
+
+  // ---- Header field checks ----
+  // The header is complete from the cycle after its last byte, so the field
+  // compares run every cycle in register stages of at most 32 inputs. The
+  // longest takes three cycles, and S_DECIDE reads them four cycles after
+  // the last byte.
+  logic [7:0]  arp_field;
+  logic [6:0]  ip_field;
+  logic [4:0]  udp_field;
+  logic [15:0] ip_udp_length;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      arp_field     <= '0;
+      ip_field      <= '0;
+      udp_field     <= '0;
+      ip_udp_length <= '0;
+      arp_ok        <= 1'b0;
+      ip_ok         <= 1'b0;
+      icmp_ok       <= 1'b0;
+      udp_ok        <= 1'b0;
+    end else begin
+      arp_field[0]  <= eth_type == 16'h0806;
+      arp_field[1]  <= {hdr[14], hdr[15]} == 16'h0001;
+      arp_field[2]  <= {hdr[16], hdr[17]} == 16'h0800;
+      arp_field[3]  <= {hdr[18], hdr[19]} == 16'h0604;
+      arp_field[4]  <= {hdr[20], hdr[21]} == 16'h0001;
+      arp_field[5]  <= arp_tpa[31:16] == head_ip[31:16];
+      arp_field[6]  <= arp_tpa[15:0] == head_ip[15:0];
+      arp_field[7]  <= pos >= 11'd42;
+
+      ip_field[0]   <= eth_type == 16'h0800;
+      ip_field[1]   <= hdr[14] == 8'h45;
+      ip_field[2]   <= (ip_frag & 16'h3FFF) == 16'd0;
+      ip_field[3]   <= ip_dst[31:16] == head_ip[31:16];
+      ip_field[4]   <= ip_dst[15:0] == head_ip[15:0];
+      ip_field[5]   <= ip_total >= 16'd28;
+      ip_field[6]   <= ip_end <= {5'd0, pos};
+
+      ip_udp_length <= ip_total - 16'd20;
+      udp_field[0]  <= ip_proto == 8'd17;
+      udp_field[1]  <= udp_dst == reg_port;
+      udp_field[2]  <= udp_length > 16'd8;
+      udp_field[3]  <= udp_length <= 16'(MAX_REQUEST + 8);
+      udp_field[4]  <= udp_length == ip_udp_length;
+
+      arp_ok  <= &arp_field;
+      ip_ok   <= &ip_field;
+      icmp_ok <= (ip_proto == 8'd1) && (hdr[34] == 8'd8) && (hdr[35] == 8'd0);
+      udp_ok  <= &udp_field;
+    end
+  end
+
+  // ---- Ones' complement sums ----
+  // Each byte is added one cycle after it is taken, from registered flags.
+  // A flush or a new frame clears the sums ahead of any pending add.
+  logic clear_sums;
+
+  assign clear_sums = (state == S_FRAME && rx_flush) || (state == S_JOB && !job_valid);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sum_ip   <= '0;
+      sum_l4   <= '0;
+      sum_tail <= '0;
+    end else if (clear_sums) begin
+      sum_ip   <= '0;
+      sum_l4   <= '0;
+      sum_tail <= '0;
+    end else begin
+      if (add_ip)   sum_ip   <= sum_ip + {16'd0, add_word};
+      if (add_l4)   sum_l4   <= sum_l4 + {16'd0, add_word};
+      if (add_tail) sum_tail <= sum_tail + {16'd0, add_word};
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -94,14 +170,17 @@ module pkt_parse (
       hdr          <= '0;
       pos          <= '0;
       ip_end       <= '0;
+      ip_last      <= '0;
       body_start   <= 11'd42;
-      sum_ip       <= '0;
-      sum_l4       <= '0;
-      sum_tail     <= '0;
+      header_end   <= 11'd41;
       in_ip        <= 1'b0;
       in_l4        <= 1'b0;
       in_tail      <= 1'b0;
       in_body      <= 1'b0;
+      add_ip       <= 1'b0;
+      add_l4       <= 1'b0;
+      add_tail     <= 1'b0;
+      add_word     <= '0;
       sum_pseudo   <= '0;
       sum_addr     <= '0;
       sum_udp      <= '0;
@@ -109,10 +188,10 @@ module pkt_parse (
       fold_ip      <= '0;
       fold_icmp    <= '0;
       fold_udp     <= '0;
-      arp_ok       <= 1'b0;
-      ip_ok        <= 1'b0;
-      icmp_ok      <= 1'b0;
-      udp_ok       <= 1'b0;
+      fold_tail    <= '0;
+      take_arp     <= 1'b0;
+      take_icmp    <= 1'b0;
+      take_udp     <= 1'b0;
       job_valid    <= 1'b0;
       job_kind     <= '0;
       job_mac      <= '0;
@@ -122,6 +201,10 @@ module pkt_parse (
       job_length   <= '0;
       job_checksum <= '0;
     end else begin
+      add_ip   <= 1'b0;
+      add_l4   <= 1'b0;
+      add_tail <= 1'b0;
+
       case (state)
         S_FRAME:
           if (rx_flush) begin
@@ -130,29 +213,37 @@ module pkt_parse (
             in_l4    <= 1'b0;
             in_tail  <= 1'b0;
             in_body  <= 1'b0;
-            sum_ip   <= '0;
-            sum_l4   <= '0;
-            sum_tail <= '0;
           end else if (accept) begin
             if (pos >= 11'd6 && pos < 11'd42) hdr[pos[5:0]] <= rx_data;
             if (pos != 11'h7FF) pos <= pos + 1'b1;
 
-            if (pos == 11'd18) ip_end <= ip_total + 16'd14;
-            if (pos == 11'd24) body_start <= (ip_proto == 8'd1) ? 11'd38 : 11'd42;
+            if (pos == 11'd18) begin
+              ip_end  <= ip_total + 16'd14;
+              ip_last <= ip_total + 16'd13;
+            end
+            if (pos == 11'd24) begin
+              body_start <= (ip_proto == 8'd1) ? 11'd38 : 11'd42;
+              header_end <= (ip_proto == 8'd1) ? 11'd37 : 11'd41;
+            end
 
             // Byte ranges of the next byte, registered ahead of use
-            in_ip   <= (next_pos >= 16'd14) && (next_pos < 16'd34);
-            in_l4   <= (next_pos >= 16'd34) && (next_pos < ip_end);
-            in_tail <= (next_pos >= 16'd38) && (next_pos < ip_end);
-            in_body <= (next_pos >= 16'd38) && (next_pos >= {5'd0, body_start}) && (next_pos < ip_end);
+            in_ip   <= (pos >= 11'd13) && (pos < 11'd33);
+            in_l4   <= (pos >= 11'd33) && ({5'd0, pos} < ip_last);
+            in_tail <= (pos >= 11'd37) && ({5'd0, pos} < ip_last);
+            in_body <= (pos >= 11'd37) && (pos >= header_end) && ({5'd0, pos} < ip_last);
 
-            // Ones' complement sums, even offsets are high bytes
-            if (in_ip)   sum_ip   <= sum_ip + (pos[0] ? {24'd0, rx_data} : {16'd0, rx_data, 8'd0});
-            if (in_l4)   sum_l4   <= sum_l4 + (pos[0] ? {24'd0, rx_data} : {16'd0, rx_data, 8'd0});
-            if (in_tail) sum_tail <= sum_tail + (pos[0] ? {24'd0, rx_data} : {16'd0, rx_data, 8'd0});
+            // Even offsets are high bytes
+            add_word <= pos[0] ? {8'd0, rx_data} : {rx_data, 8'd0};
+            add_ip   <= in_ip;
+            add_l4   <= in_l4;
+            add_tail <= in_tail;
 
-            if (rx_last) state <= S_SUM;
+            if (rx_last) state <= S_DRAIN;
           end
+
+        // Last byte into the sums
+        S_DRAIN:
+          state <= S_SUM;
 
         // Pseudo header and folds
         S_SUM: begin
@@ -161,26 +252,27 @@ module pkt_parse (
           sum_udp    <= sum_l4 + {16'd0, udp_length} + 32'd17;
           sum_icmp   <= sum_tail + {16'd0, hdr[34], hdr[35]} + {16'd0, hdr[36], hdr[37]};
           fold_ip    <= csum_fold(sum_ip);
-          arp_ok     <= (eth_type == 16'h0806) && ({hdr[14], hdr[15], hdr[16], hdr[17]} == 32'h0001_0800) &&
-                        ({hdr[18], hdr[19], hdr[20], hdr[21]} == 32'h0604_0001) &&
-                        (arp_tpa == head_ip) && (pos >= 11'd42);
-          ip_ok      <= (eth_type == 16'h0800) && (hdr[14] == 8'h45) && ((ip_frag & 16'h3FFF) == 16'd0) &&
-                        (ip_dst == head_ip) && (ip_total >= 16'd28) && (ip_end <= {5'd0, pos});
           state      <= S_PSEUDO;
         end
 
         S_PSEUDO: begin
           sum_pseudo <= sum_addr + sum_udp;
           fold_icmp  <= csum_fold(sum_icmp);
+          fold_tail  <= csum_fold(sum_tail);
           state      <= S_CHECK;
         end
 
         S_CHECK: begin
           fold_udp <= csum_fold(sum_pseudo);
-          icmp_ok  <= (ip_proto == 8'd1) && (hdr[34] == 8'd8) && (hdr[35] == 8'd0);
-          udp_ok   <= (ip_proto == 8'd17) && (udp_dst == reg_port) && (udp_length == ip_total - 16'd20) &&
-                      (udp_length > 16'd8) && (udp_length <= 16'(MAX_REQUEST + 8));
-          state    <= S_JOB;
+          state    <= S_DECIDE;
+        end
+
+        S_DECIDE: begin
+          take_arp  <= arp_ok;
+          take_icmp <= ip_ok && fold_ip == 16'hFFFF && icmp_ok && fold_icmp == 16'hFFFF;
+          take_udp  <= ip_ok && fold_ip == 16'hFFFF && udp_ok &&
+                       (udp_checksum == 16'd0 || fold_udp == 16'hFFFF);
+          state     <= S_JOB;
         end
 
         S_JOB:
@@ -189,18 +281,17 @@ module pkt_parse (
             job_ip       <= {hdr[26], hdr[27], hdr[28], hdr[29]};
             job_src_port <= {hdr[34], hdr[35]};
             job_dst_port <= udp_dst;
-            job_checksum <= ~csum_fold(sum_tail);
-            if (arp_ok) begin
+            job_checksum <= ~fold_tail;
+            if (take_arp) begin
               job_valid <= 1'b1;
               job_kind  <= JOB_ARP;
               job_mac   <= {hdr[22], hdr[23], hdr[24], hdr[25], hdr[26], hdr[27]};
               job_ip    <= {hdr[28], hdr[29], hdr[30], hdr[31]};
-            end else if (ip_ok && fold_ip == 16'hFFFF && icmp_ok && fold_icmp == 16'hFFFF) begin
+            end else if (take_icmp) begin
               job_valid  <= 1'b1;
               job_kind   <= JOB_ICMP;
               job_length <= 11'(ip_total - 16'd24);
-            end else if (ip_ok && fold_ip == 16'hFFFF && udp_ok &&
-                         (udp_checksum == 16'd0 || fold_udp == 16'hFFFF)) begin
+            end else if (take_udp) begin
               job_valid  <= 1'b1;
               job_kind   <= JOB_UDP;
               job_length <= 11'(udp_length - 16'd8);
@@ -212,9 +303,6 @@ module pkt_parse (
             in_l4    <= 1'b0;
             in_tail  <= 1'b0;
             in_body  <= 1'b0;
-            sum_ip   <= '0;
-            sum_l4   <= '0;
-            sum_tail <= '0;
           end else if (job_done) begin
             job_valid <= 1'b0;
             state     <= S_FRAME;

@@ -117,3 +117,60 @@ length and UDP length formed from the job length) into the header word
 registers, 8.00 ns. The margin of 0.4 MHz that seed 2 had on 53d77d7 is gone.
 Forming the lengths a cycle before the header is loaded is the fix; it was not
 made. Seeds 1 and 3 were not run.
+
+## 6 Logic Depth
+
+`make ooc-eth` was run on the change that follows 138cd41, which removes the
+deep control logic of the Ethernet core. report.json is now the nextpnr report
+of eth_core on seed 2 of that change. The Ethernet RTL of 138cd41 is that of
+f36593e, and its seed 2 gave the figures of section 5 again. The following
+table gives them beside the figures of the change on seeds 1 to 3.
+
+| Unit          | Clock      | Target  | 138cd41, seed 2 | Seed 1     | Seed 2     | Seed 3     |
+|---------------|------------|---------|-----------------|------------|------------|------------|
+| eth_core      | clk_proc   | 133 MHz | 124.98 MHz      | 164.80 MHz | 169.58 MHz | 162.21 MHz |
+| eth_core      | clk_eth_rx | 166 MHz | 171.23 MHz      | 179.24 MHz | 185.05 MHz | 191.17 MHz |
+| eth_core      | clk_eth_tx | 166 MHz | 188.93 MHz      | 219.88 MHz | 211.01 MHz | 205.09 MHz |
+| mdio_phy_init | clk        | 133 MHz | 349.16 MHz      |            | 349.16 MHz |            |
+| spi_flash     | clk        | 133 MHz | 360.62 MHz      |            | 360.62 MHz |            |
+
+    Info: Max frequency for clock 'clk_eth_tx': 211.01 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock 'clk_eth_rx': 185.05 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock   'clk_proc': 169.58 MHz (PASS at 133.01 MHz)
+    Info: Max delay posedge clk_proc   -> posedge clk_eth_rx: 1.39 ns
+    Info: Max delay posedge clk_proc   -> posedge clk_eth_tx: 1.31 ns
+
+The following table gives the LUT levels between registers that flow/depth.py
+counts in the synthesized eth_core netlist of each commit.
+
+| Clock      | 138cd41, at 6 or more | 138cd41, worst | Change, at 6 or more | Change, worst |
+|------------|-----------------------|----------------|----------------------|---------------|
+| clk_proc   | 249                   | 8.25           | 0                    | 5.00          |
+| clk_eth_rx | 5                     | 7.00           | 0                    | 5.00          |
+| clk_eth_tx | 36                    | 7.00           | 0                    | 5.00          |
+
+The deepest clk_proc paths ran from the output multiplexer of the receive FIFO
+into the three checksum adders of the parser, and from the parser's header
+registers through whole-field compares into its accept decision. Both packet
+FIFOs and the payload buffer now present a registered output word with the
+4-entry queue behind it, and they issue RAM reads from registered counts only.
+The Gray copy of the FIFO read pointer follows the pointer one cycle late, so
+the write side sees less room, never more. The parser adds each byte to its
+sums one cycle after it takes it, compares header fields in register stages of
+at most 32 inputs and registers its accept decision, which costs two cycles per
+frame.
+
+In the packet engine the IP and UDP lengths were formed inside the header
+template and the checksum words passed a 10-way select. The lengths are now
+registered ahead of the header load, the words are copied into shift registers
+when the sums start, the reply sum folds in two registered steps, and the
+checksums are inverted a cycle before they enter the header. The pending-reply
+decision is registered, which starts a reply one cycle later, and the last-byte
+flag of a line comes from a down counter. The receive MAC compares each
+destination byte with a shifted copy of the head address instead of selecting
+it by the byte count, and the Gray decode of the frame counts takes two
+registered steps. The synthesized core grows from 2504 to 3075 flip-flops and
+from 2963 to 3005 LUTs.
+
+The whole image was not placed and routed with this change, so the effect on
+run N is not known. mdio_phy_init and spi_flash were run on seed 2 only.
