@@ -43,7 +43,7 @@ module detect
 
   localparam logic [15:0] SHIFT_ADDR = 16'h3201;
   localparam int ENERGY_W = 41;
-  localparam int STAGES   = 6;
+  localparam int STAGES   = 7;
 
   // ==========================================================================
   // Shift table
@@ -148,11 +148,11 @@ module detect
   // ==========================================================================
 
   logic [STAGES-1:0]      valid_d;
-  logic [3:0]             start_d;
+  logic [4:0]             start_d;
   logic [STAGES-1:0]      end_d;
   logic [STAGES-1:0]      last_d;
   logic [STAGES-1:0][6:0] beam_d;
-  logic [4:0][3:0]        shift_d;
+  logic [5:0][3:0]        shift_d;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,17 +160,21 @@ module detect
     end else begin
       valid_d <= {valid_d[STAGES-2:0], beam_valid};
     end
-    start_d <= {start_d[2:0], beam_j == '0};
+    start_d <= {start_d[3:0], beam_j == '0};
     end_d   <= {end_d[STAGES-2:0], beam_j == 5'(NB - 1)};
     last_d  <= {last_d[STAGES-2:0], beam_last};
     beam_d  <= {beam_d[STAGES-2:0], beam_index};
-    shift_d <= {shift_d[3:0], shift_bank[active_next]};
+    shift_d <= {shift_d[4:0], shift_bank[active_next]};
   end
 
   // ==========================================================================
   // Rescale, square and sum
   // ==========================================================================
 
+  logic [17:0]              trunc_re;
+  logic [17:0]              trunc_im;
+  logic                     round_re;
+  logic                     round_im;
   logic signed [17:0]       re_0;
   logic signed [17:0]       im_0;
   logic signed [35:0]       square_re;
@@ -179,24 +183,27 @@ module detect
   logic [ENERGY_W-1:0]      energy;
   logic [ENERGY_W-1:0]      shifted;
 
-  function automatic logic signed [17:0] rescale(input logic signed [BEAM_W-1:0] value);
-    logic signed [BEAM_W:0]   biased;
-    logic signed [BEAM_W-6:0] rounded;
-    biased  = (BEAM_W+1)'(value) + (BEAM_W+1)'(32);
-    rounded = (BEAM_W-5)'(biased >>> 6);
-    if (rounded > 19'sd131071) begin
-      return 18'sd131071;
-    end else if (rounded < -19'sd131072) begin
-      return -18'sd131072;
-    end
-    return 18'(rounded);
+  // sat_18((B + 2^5) >>> 6) is B[23:6] rounded up by B[5], except at code
+  // 0x1FFFF, which keeps B[23:6]. The rounding decision and the add take a
+  // stage each, so the compare and the carry chain never share a cycle.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic round_up(input logic [BEAM_W-1:0] value);
+    return value[5] && value[BEAM_W-1:5] != {1'b0, {(BEAM_W-6){1'b1}}};
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
-  // Rescale one stage early, so that the DSP input registers take the
-  // place of the rescaled operands and see no logic in front of them.
   always_ff @(posedge clk) begin
-    re_0 <= rescale(beam_re);
-    im_0 <= rescale(beam_im);
+    trunc_re <= beam_re[BEAM_W-1:6];
+    trunc_im <= beam_im[BEAM_W-1:6];
+    round_re <= round_up(beam_re);
+    round_im <= round_up(beam_im);
+  end
+
+  // The rescaled operands are registered ahead of the DSP input registers,
+  // which then see no logic in front of them.
+  always_ff @(posedge clk) begin
+    re_0 <= trunc_re + 18'(round_re);
+    im_0 <= trunc_im + 18'(round_im);
   end
 
   dsp_mult18 u_square_re (.clk(clk), .a(re_0), .b(re_0), .p(square_re));
@@ -210,20 +217,20 @@ module detect
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (valid_d[3]) begin
-      energy <= start_d[3] ? ENERGY_W'(square_sum) : energy + ENERGY_W'(square_sum);
+    if (valid_d[4]) begin
+      energy <= start_d[4] ? ENERGY_W'(square_sum) : energy + ENERGY_W'(square_sum);
     end
-    shifted <= energy >> shift_d[4];
+    shifted <= energy >> shift_d[5];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pwr_valid <= 1'b0;
     end else begin
-      pwr_valid <= valid_d[5] && end_d[5];
+      pwr_valid <= valid_d[6] && end_d[6];
     end
-    pwr_beam <= beam_d[5];
-    pwr_last <= last_d[5];
+    pwr_beam <= beam_d[6];
+    pwr_last <= last_d[6];
     pwr_clip <= shifted[ENERGY_W-1:POWER_W] != '0;
     pwr_word <= (shifted[ENERGY_W-1:POWER_W] != '0) ? '1 : shifted[POWER_W-1:0];
   end
