@@ -515,7 +515,9 @@ ping-start flag and does not count as a ping. Lines P to P + 4 after it carry
 the transition flag. The clear starts one cycle after the reset ends and runs
 for at least 8 cycles and until every owner's swap-busy is low. After a
 processing reset, delay-bank samples and frame-buffer entries not written since
-the reset read as zero. A table read during the clear returns zero or the
+the reset read as zero. The delay-bank write enables take a registered copy of
+the reset, so a sample taken in the cycle before the reset can still be written
+in the first reset cycle, and it reads as zero like every older sample. A table read during the clear returns zero or the
 entry's value from before the reset. Register
 writes to tables and commits are rejected while the clear runs.
 

@@ -131,21 +131,23 @@ module corner_turn
   assign hop_retire = &hop_done;
   assign ready      = not_empty & (~hop_done | {NUM_FFT_UNITS{hop_retire}});
 
+  // Pop decode
   // The pop is decoded straight from the ready units, as it ends in the hop
-  // end flag of every FIFO.
+  // end flag of every FIFO. Unit u waits for unit u - 1 unless u - 1 was
+  // served last, and for unit u + 1 if u itself was served last.
   always_comb begin
-    pop = '0;
-    for (int step = 2; step >= 0; step--) begin
-      logic [1:0] unit;
-      unit = 2'((int'(last_unit) + 1 + step) % NUM_FFT_UNITS);
-      if (ready[unit]) begin
-        pop       = '0;
-        pop[unit] = 1'b1;
-      end
+    for (int u = 0; u < NUM_FFT_UNITS; u++) begin
+      logic [1:0] previous;
+      logic [1:0] following;
+      previous  = 2'((u + NUM_FFT_UNITS - 1) % NUM_FFT_UNITS);
+      following = 2'((u + 1) % NUM_FFT_UNITS);
+      pop[u] = ready[u]
+               && !(ready[previous] && last_unit != previous)
+               && !(ready[following] && last_unit == 2'(u));
     end
   end
 
-  assign pick_valid = |pop;
+  assign pick_valid = |ready;
   assign pick       = {pop[2], pop[1]};
 
   always_ff @(posedge clk) begin
@@ -307,15 +309,33 @@ module corner_turn
     product_lane <= mult_lane;
   end
 
+  // Round and saturate
+  // The value is the upper product bits plus the rounding bit, and the range
+  // test reads the product bits directly, so it runs beside the increment
+  // and not behind it. The result equals saturating (product + 32768) >>> 16
+  // to 18 bits.
+  localparam int ROUND_LSB = 16;
+
   function automatic logic [SHADE_W-1:0] round_sat(input logic signed [FFT_W+SHADE_W-1:0] product);
-    logic signed [FFT_W+SHADE_W:0] rounded;
-    rounded = ($signed({product[FFT_W+SHADE_W-1], product}) + 37'sd32768) >>> 16;
-    if (rounded > 37'sd131071)
+    localparam int TOP = FFT_W + SHADE_W - 1;
+
+    logic               edge_ones;
+    logic               above;
+    logic               below;
+    logic [SHADE_W-1:0] value;
+
+    edge_ones = &product[ROUND_LSB+SHADE_W-2:ROUND_LSB-1];
+    above     = !product[TOP] && (|product[TOP-1:ROUND_LSB+SHADE_W-1] || edge_ones);
+    below     = product[TOP] && !(&product[TOP-1:ROUND_LSB+SHADE_W-1])
+                && !(&product[TOP-1:ROUND_LSB+SHADE_W] && !product[ROUND_LSB+SHADE_W-1] && edge_ones);
+    value     = product[ROUND_LSB+SHADE_W-1:ROUND_LSB] + SHADE_W'(product[ROUND_LSB-1]);
+
+    if (above)
       round_sat = 18'h1FFFF;
-    else if (rounded < -37'sd131072)
+    else if (below)
       round_sat = 18'h20000;
     else
-      round_sat = rounded[SHADE_W-1:0];
+      round_sat = value;
   endfunction
 
   // Lane write and hop end

@@ -77,15 +77,34 @@ module corner_turn_fifo
   logic [9:0] write_ptr;
   logic [9:0] read_ptr;
   logic [9:0] occupancy;
+  logic [9:0] occupancy_up;
+  logic [9:0] occupancy_down;
+  logic [9:0] occupancy_held;
+  logic [9:0] occupancy_held_down;
+  logic [9:0] occupancy_next;
+  logic       near_full;
   logic       full;
   logic       accept;
   logic       drop;
 
   // The FIFO holds one entry less than the RAM, because a write into the slot
   // popped one cycle earlier would meet that slot's read on the RAM port.
-  assign full      = occupancy >= 10'(DEPTH - 1);
+  // The full flag is a register of its own, equal to occupancy >= DEPTH - 1,
+  // which keeps the occupancy compare off the accept path.
+  assign near_full = occupancy == 10'(DEPTH - 2);
   assign accept    = in_valid && !full;
   assign drop      = in_valid && full;
+
+  // Next occupancy
+  // Both neighbours are formed from the register and the accept selects
+  // first, so the late pop only picks one of two prepared values. The selects
+  // are AND-OR terms, because Yosys would otherwise share one adder behind a
+  // multiplexer and put the pop in front of the carry chain.
+  assign occupancy_up        = occupancy + 10'd1;
+  assign occupancy_down      = occupancy - 10'd1;
+  assign occupancy_held      = ({10{accept}} & occupancy_up) | ({10{!accept}} & occupancy);
+  assign occupancy_held_down = ({10{accept}} & occupancy) | ({10{!accept}} & occupancy_down);
+  assign occupancy_next      = pop ? occupancy_held_down : occupancy_held;
 
   // Value and tags are kept in separate block RAMs, as 36 bits of value
   // already fill the widest DP16KD port at this depth. Collision logic is
@@ -106,12 +125,14 @@ module corner_turn_fifo
     if (rst) begin
       write_ptr      <= '0;
       occupancy      <= '0;
+      full           <= 1'b0;
       not_empty      <= 1'b0;
       peak_occupancy <= '0;
     end else begin
       if (accept)
         write_ptr <= write_ptr + 10'd1;
-      occupancy <= occupancy + 10'(accept) - 10'(pop);
+      occupancy <= occupancy_next;
+      full      <= (full || (near_full && accept)) && !pop;
       not_empty <= accept || occupancy > 10'd1 || (occupancy != '0 && !pop);
       if (occupancy > peak_occupancy)
         peak_occupancy <= occupancy;
@@ -122,6 +143,8 @@ module corner_turn_fifo
   always @(posedge clk) begin
     if (!rst && drop)
       $error("corner_turn_fifo: full, bin of hop %0d dropped", in_hop);
+    if (!rst && full != (occupancy >= 10'(DEPTH - 1)))
+      $error("corner_turn_fifo: full flag %0d at occupancy %0d", full, occupancy);
   end
 `endif
 
@@ -132,7 +155,6 @@ module corner_turn_fifo
   logic [QUEUE_LEN-1:0][31:0] queue_hop;
   logic [QUEUE_LEN-1:0]       queue_token;
   logic [QUEUE_LEN-1:0]       queue_overflow;
-  logic [QUEUE_LEN-1:0][9:0]  queue_end;
   logic [1:0]                 queue_head;
   logic [1:0]                 queue_tail;
   logic [2:0]                 queue_count;
@@ -167,7 +189,6 @@ module corner_turn_fifo
       queue_hop[queue_tail]      <= in_hop;
       queue_token[queue_tail]    <= sticky_token | in_token;
       queue_overflow[queue_tail] <= sticky_overflow | drop;
-      queue_end[queue_tail]      <= accept ? write_ptr + 10'd1 : write_ptr;
     end
   end
 
@@ -179,46 +200,63 @@ module corner_turn_fifo
 `endif
 
   // Hop end reached
-  // The flag is registered because the pop of every unit waits on it. Both
-  // possible read pointers are compared with the two oldest hop ends, and the
-  // retire and the pop only select the result. A hop pushed in this cycle is
-  // never complete in the next, because its last value is written now or was
-  // dropped from a full FIFO.
-  logic [9:0] read_step;
-  logic [9:0] new_end;
-  logic [1:0] head_next;
-  logic [9:0] end_head;
-  logic [9:0] end_second;
-  logic       stay_head;
-  logic       step_head;
-  logic       stay_second;
-  logic       step_second;
-  logic       done_stay;
-  logic       done_step;
+  // The flag is registered because the pop of every unit waits on it. Each
+  // queued hop keeps the count of its values not yet popped, in queue order
+  // from the oldest, so the flag compares the two oldest counts with 0 and 1
+  // and the retire and the pop only select the result. A hop pushed in this
+  // cycle is never complete in the next, because its last value is written
+  // now or was dropped from a full FIFO.
+  logic [QUEUE_LEN-1:0][9:0] hop_left;
+  logic [QUEUE_LEN-1:0][9:0] hop_left_now;
+  logic [QUEUE_LEN:0]        count_at;
+  logic [9:0]                read_step;
+  logic                      popped;
+  logic                      stay_head;
+  logic                      step_head;
+  logic                      stay_second;
+  logic                      step_second;
+  logic                      done_stay;
+  logic                      done_step;
 
-  // Oldest hop ends
-  // The two oldest hop ends are kept in registers of their own, which follow
-  // every push and retire, so the head select is off the path into the flag.
-  // Only ends of queued hops are ever compared, so their reset is left out.
-  assign new_end   = accept ? write_ptr + 10'd1 : write_ptr;
-  assign head_next = hop_retire ? queue_head + 2'd1 : queue_head;
-
+  // Values left per hop
+  // The counts take the pop one cycle late, so the pop stays off their
+  // inputs. A count holds the values left after the previous cycle's pop
+  // plus that pop, and the registered pop is taken off where it is read.
+  // A pushed hop starts with the occupancy after this cycle's write, as its
+  // end is the next write pointer. Only counts of queued hops are ever
+  // compared, so their reset is left out.
   always_ff @(posedge clk) begin
-    if (push && queue_tail == head_next)
-      end_head <= new_end;
-    else if (hop_retire)
-      end_head <= end_second;
-
-    if (push && queue_tail == head_next + 2'd1)
-      end_second <= new_end;
-    else if (hop_retire)
-      end_second <= queue_end[queue_head + 2'd2];
+    if (rst)
+      popped <= 1'b0;
+    else
+      popped <= pop;
   end
 
-  assign stay_head   = queue_count != '0 && read_ptr == end_head;
-  assign step_head   = queue_count != '0 && read_step == end_head;
-  assign stay_second = queue_count > 3'd1 && read_ptr == end_second;
-  assign step_second = queue_count > 3'd1 && read_step == end_second;
+  for (genvar q = 0; q <= QUEUE_LEN; q++) begin : g_count
+    assign count_at[q] = queue_count == 3'(q);
+  end
+
+  for (genvar q = 0; q < QUEUE_LEN; q++) begin : g_left
+    localparam int NEXT = q + 1 < QUEUE_LEN ? q + 1 : q;
+
+    logic push_at;
+
+    assign hop_left_now[q] = hop_left[q] - 10'(popped);
+    assign push_at         = push && (hop_retire ? count_at[q + 1] : count_at[q]);
+
+    always_ff @(posedge clk) begin
+      if (push_at)
+        hop_left[q] <= occupancy_held;
+      else
+        hop_left[q] <= ({10{hop_retire}} & hop_left_now[NEXT])
+                     | ({10{!hop_retire}} & hop_left_now[q]);
+    end
+  end
+
+  assign stay_head   = !count_at[0] && hop_left[0] == 10'(popped);
+  assign step_head   = !count_at[0] && hop_left[0] == 10'(popped) + 10'd1;
+  assign stay_second = !count_at[0] && !count_at[1] && hop_left[1] == 10'(popped);
+  assign step_second = !count_at[0] && !count_at[1] && hop_left[1] == 10'(popped) + 10'd1;
   assign done_stay   = hop_retire ? stay_second : stay_head;
   assign done_step   = hop_retire ? step_second : step_head;
 
@@ -228,6 +266,32 @@ module corner_turn_fifo
     else
       hop_done <= pop ? done_step : done_stay;
   end
+
+`ifndef SYNTHESIS
+  // Hop end pointers, kept for the check of the counts only. Each FIFO
+  // reports its first mismatch alone, so a wrong count cannot flood the log.
+  logic [QUEUE_LEN-1:0][9:0] check_end;
+  logic                      check_failed;
+
+  always @(posedge clk) begin
+    if (rst)
+      check_failed <= 1'b0;
+    if (push)
+      check_end[queue_tail] <= accept ? write_ptr + 10'd1 : write_ptr;
+    if (!rst && !check_failed && queue_count != '0
+        && hop_left_now[0] != check_end[queue_head] - read_ptr) begin
+      check_failed <= 1'b1;
+      $error("corner_turn_fifo: oldest hop count %0d, end %0d, read pointer %0d",
+             hop_left_now[0], check_end[queue_head], read_ptr);
+    end
+    if (!rst && !check_failed && queue_count > 3'd1
+        && hop_left_now[1] != check_end[queue_head + 2'd1] - read_ptr) begin
+      check_failed <= 1'b1;
+      $error("corner_turn_fifo: second hop count %0d, end %0d, read pointer %0d",
+             hop_left_now[1], check_end[queue_head + 2'd1], read_ptr);
+    end
+  end
+`endif
 
   // Descriptor head copies
   // The hop number, token and overflow select with two copies of the head of

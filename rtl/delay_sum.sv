@@ -108,6 +108,21 @@ module delay_sum
     end
   end
 
+  // Bank reset copies
+  // Each board's banks take a registered copy of the reset, which keeps rst
+  // off the 32 bank write enables. The copy is a cycle late at both ends. At
+  // the release this changes nothing, because the board copies of the
+  // stream valid are still low from the reset. At the start it lets one
+  // write of a sample taken before the reset land, which the history clamp
+  // reads as zero.
+  logic [NUM_BOARDS-1:0] bank_rst;
+
+  for (genvar b = 0; b < NUM_BOARDS; b++) begin : g_bank_rst
+    (* keep *)
+    always_ff @(posedge clk)
+      bank_rst[b] <= rst;
+  end
+
   logic [NUM_BANKS-1:0]                  bank_write_en;
   logic [NUM_BANKS-1:0][9:0]             bank_write_addr;
   logic [NUM_BANKS-1:0][ELEM_W-1:0]      bank_write_data;
@@ -119,7 +134,7 @@ module delay_sum
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (rst)
+      if (bank_rst[BOARD])
         bank_write_en[i] <= 1'b0;
       else
         bank_write_en[i] <= board_valid[BOARD] && board_elem[BOARD][4:2] == 3'(i % GROUP_BANKS);
@@ -221,7 +236,9 @@ module delay_sum
     history_span <= (read_start ? in_sample : read_sample) - (history_load ? in_sample : history_first);
   end
 
-  assign read_age = history_span > 32'd255 ? 9'd256 : 9'(history_span);
+  // The clamp tests the upper span bits as a plain OR, not as a compare,
+  // because Yosys builds a carry chain for the compare.
+  assign read_age = history_span[31:8] != '0 ? 9'd256 : 9'(history_span);
 
   // ==========================================================================
   // Delay tables
@@ -582,24 +599,26 @@ module delay_sum
   logic        r_summed;
   logic [1:0]  r_summed_slot;
   logic [3:0]  r_emit_k;
+  logic        r_emit_last;
   logic        r_finish;
   logic [NUM_SUBARRAYS-1:0][DELAY_W+1:0] r_quad;
   logic [NUM_SUBARRAYS-1:0][RSUM_W-1:0]  r_accum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_busy     <= 1'b0;
-      r_reading  <= 1'b0;
-      r_emitting <= 1'b0;
-      r_sector   <= '0;
-      r_slot     <= '0;
-      r_wait     <= '0;
-      r_issued   <= 1'b0;
-      r_summed   <= 1'b0;
-      r_emit_k   <= '0;
-      r_finish   <= 1'b0;
-      r_wr_en    <= 1'b0;
-      r_done     <= 1'b0;
+      r_busy      <= 1'b0;
+      r_reading   <= 1'b0;
+      r_emitting  <= 1'b0;
+      r_sector    <= '0;
+      r_slot      <= '0;
+      r_wait      <= '0;
+      r_issued    <= 1'b0;
+      r_summed    <= 1'b0;
+      r_emit_k    <= '0;
+      r_emit_last <= 1'b0;
+      r_finish    <= 1'b0;
+      r_wr_en     <= 1'b0;
+      r_done      <= 1'b0;
     end else begin
       r_wait   <= {r_wait[1:0], aux_r};
       r_issued <= r_wait[2];
@@ -623,12 +642,16 @@ module delay_sum
       end
 
       // Emit the 15 sums of the sector
+      // The last emit cycle is flagged a cycle ahead, which keeps the count
+      // compare off the read restart.
+      r_emit_last <= 1'b0;
       if (r_summed && r_summed_slot == 2'd3) begin
         r_emitting <= 1'b1;
         r_emit_k   <= '0;
       end else if (r_emitting) begin
-        r_emit_k <= r_emit_k + 4'd1;
-        if (r_emit_k == 4'd14) begin
+        r_emit_k    <= r_emit_k + 4'd1;
+        r_emit_last <= r_emit_k == 4'd13;
+        if (r_emit_last) begin
           r_emitting <= 1'b0;
           if (r_sector == 3'd5) begin
             r_busy   <= 1'b0;

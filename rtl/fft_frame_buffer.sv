@@ -148,25 +148,44 @@ module fft_frame_buffer #(
   // they read as zero until 256 samples have been written.
   logic        started;
   logic        primed;
+  logic        first_load;
   logic [31:0] first_sample;
+  logic [31:0] capture_span;
+  logic [31:0] row_span;
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] written_span;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign written_span = row_sample - first_sample;
+  assign first_load = capture && !started && dsum_sector == SECTOR_RE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= 1'b0;
       primed  <= 1'b0;
     end else begin
-      if (capture && !started && dsum_sector == SECTOR_RE) begin
+      if (first_load) begin
         started      <= 1'b1;
         first_sample <= dsum_sample;
       end
       if (started && row_busy && !written_span[31] && written_span[30:8] != '0)
         primed <= 1'b1;
     end
+  end
+
+  // Written span
+  // The span of the row sample from the first sample is registered from the
+  // next values of both, as the carry chain and the wide test would not fit
+  // one cycle. Both differences are formed from registers and the capture
+  // only selects. Wherever primed reads it, the register equals
+  // row_sample - first_sample.
+  assign capture_span = dsum_sample - first_sample;
+  assign row_span     = row_sample - first_sample;
+
+  always_ff @(posedge clk) begin
+    if (first_load)
+      written_span <= '0;
+    else
+      written_span <= capture ? capture_span : row_span;
   end
 
   // ---------------------------------------------------------------------------

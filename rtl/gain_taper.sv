@@ -81,6 +81,7 @@ module gain_taper
   logic              clear_write_next;
   logic [5:0]        clear_index_next;
   logic              host_accept_next;
+  logic              copy_active;
   logic              write_bank;
   logic              live_bank_next;
   logic [1:0]        read_board;
@@ -128,7 +129,7 @@ module gain_taper
     .active_bank      (active_bank),
     .active_next      (active_next),
     .idle_index       (cfg_addr[4:0]),
-    .copy_active      (),
+    .copy_active      (copy_active),
     .aux_copy         (),
     .aux_bank         (),
     .aux_index        (aux_index),
@@ -173,6 +174,8 @@ module gain_taper
       logic             clear_end;
       logic             issue_copy;
       logic             clear_select;
+      logic             host_write;
+      logic             write_next;
 
       // The power-up value keeps Yosys from pulling the read address
       // registers into the memory ports, where the copies would be merged.
@@ -184,6 +187,19 @@ module gain_taper
       // Own copies of the clear and copy-back state drive the write selects.
       // Reset clears only the enable, which keeps rst off the data selects.
       assign clear_select = tbl_clear || (clear_copy && !clear_end);
+
+      // Host write accept
+      // The controller's next-state accept passes the host read through the
+      // copy-back state, a deep path from the table bus. Its busy term never
+      // depends on a host read, so it is formed here from the own copies
+      // (clear_copy, clear_end and issue_copy follow the controller's clear
+      // and aux copy registers) and copy_active. Once the clear and copy terms
+      // are out, busy is left as a copy start or a running copy-back outside
+      // the last clear word. The check below holds it to the controller.
+      assign host_write = cfg_req && cfg_we && table_page && cfg_addr[6:5] == 2'(b)
+                          && !(tbl_lock || stream_swap_next)
+                          && (clear_copy || !(swap_now || copy_active));
+      assign write_next = clear_select || issue_copy || host_write;
 
       // The write port is loaded from the next state, so a write still lands
       // at the same edge as the bus cycle that decides it.
@@ -199,7 +215,7 @@ module gain_taper
         if (rst)
           write_en <= 1'b0;
         else
-          write_en <= clear_select || issue_copy || (host_accept_next && cfg_addr[6:5] == 2'(b));
+          write_en <= write_next;
         if (clear_select) begin
           write_addr <= clear_index_next;
           write_data <= '0;
@@ -211,6 +227,15 @@ module gain_taper
           write_data <= cfg_wdata[LSB +: WIDTH];
         end
       end
+
+`ifndef SYNTHESIS
+      always @(posedge clk) begin
+        if (!rst && write_next
+            != (clear_select || issue_copy || (host_accept_next && cfg_addr[6:5] == 2'(b))))
+          $error("gain_taper: board %0d write enable %0d against the controller's accept", b,
+                 write_next);
+      end
+`endif
 
       always_ff @(posedge clk) begin
         if (write_en)
@@ -294,16 +319,32 @@ module gain_taper
       gain_data[b] <= round_sat(s2_product[b]);
   end
 
-  function automatic logic [ELEM_W-1:0] round_sat(input logic [ADC_W+GAIN_W-1:0] product);
-    logic signed [ADC_W+GAIN_W:0] rounded;
-    rounded = ($signed({product[ADC_W+GAIN_W-1], product}) + 31'sd512) >>> 10;
+  // The value is the upper product bits plus the rounding bit, and the range
+  // test reads the product bits directly, because a second carry chain after
+  // the DSP output would set the clock. The result equals saturating
+  // (product + 512) >>> 10 to 16 bits.
+  localparam int ROUND_LSB = 10;
 
-    // The range test looks at the sign bits alone, because a second carry
-    // chain after the DSP output would set the clock.
-    if (rounded[ADC_W+GAIN_W:ELEM_W-1] == '0 || rounded[ADC_W+GAIN_W:ELEM_W-1] == '1)
-      round_sat = rounded[ELEM_W-1:0];
+  function automatic logic [ELEM_W-1:0] round_sat(input logic [ADC_W+GAIN_W-1:0] product);
+    localparam int TOP = ADC_W + GAIN_W - 1;
+
+    logic              edge_ones;
+    logic              above;
+    logic              below;
+    logic [ELEM_W-1:0] value;
+
+    edge_ones = &product[ROUND_LSB+ELEM_W-2:ROUND_LSB-1];
+    above     = !product[TOP] && (|product[TOP-1:ROUND_LSB+ELEM_W-1] || edge_ones);
+    below     = product[TOP] && !(&product[TOP-1:ROUND_LSB+ELEM_W-1])
+                && !(&product[TOP-1:ROUND_LSB+ELEM_W] && !product[ROUND_LSB+ELEM_W-1] && edge_ones);
+    value     = product[ROUND_LSB+ELEM_W-1:ROUND_LSB] + ELEM_W'(product[ROUND_LSB-1]);
+
+    if (above)
+      round_sat = 16'h7FFF;
+    else if (below)
+      round_sat = 16'h8000;
     else
-      round_sat = rounded[ADC_W+GAIN_W] ? 16'h8000 : 16'h7FFF;
+      round_sat = value;
   endfunction
 
 endmodule

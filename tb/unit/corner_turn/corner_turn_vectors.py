@@ -530,7 +530,7 @@ def check_assertions(tally, run_log):
     chains = [line for line in text.splitlines() if "corner_turn_fifo: full" in line
               and ("g_turn[0]" in line or "g_turn[1]" in line)]
     tally.check(not chains, "overflow assertion fired in a chain: %r" % chains[:1])
-    for message in ("units ended different hops", "descriptor queue overrun"):
+    for message in ("units ended different hops", "descriptor queue overrun", "hop count", "full flag"):
         tally.check(message not in text, "assertion fired: %s" % message)
     return len(full)
 
