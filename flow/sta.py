@@ -34,7 +34,7 @@ SETUP = {
 IO_DELAY_PORTS = {"LOADN", "MOVE", "DIRECTION"}
 
 
-def comb_arc(cell_type, port, output):
+def comb_arc(cell_type, port, output, upper):
     """Delay from an input pin to an output pin of a combinational cell."""
     if cell_type == "TRELLIS_RAMW":
         return 0.0
@@ -44,7 +44,7 @@ def comb_arc(cell_type, port, output):
         if port in LUT_INPUTS:
             return 0.208
         if port == "FCI":
-            return 0.412
+            return 0.412 if upper else 0.385
         return None
     if output == "OFX":
         if port in LUT_INPUTS:
@@ -58,7 +58,7 @@ def comb_arc(cell_type, port, output):
         if port in LUT_INPUTS:
             return 0.401
         if port == "FCI":
-            return 0.063
+            return 0.0 if upper else 0.063
         return None
     if output.startswith("WDO") or output.startswith("WADO"):
         return 0.0
@@ -156,7 +156,8 @@ def report(args, cells, driver_of_pin, inputs, clock_nets, clock_name):
             for in_port in inputs.get(cell_name, ()):
                 if in_port in CLOCK_PORTS:
                     continue
-                arc = comb_arc(cell_type, in_port, out_port)
+                # The upper half of a carry cell passes the carry within its slice
+                arc = comb_arc(cell_type, in_port, out_port, cell_name.endswith("COMB1"))
                 if arc is None or (cell_name, in_port) not in driver_of_pin:
                     continue
                 source, source_port, route, _ = driver_of_pin[(cell_name, in_port)]
