@@ -153,6 +153,21 @@ L3   Medium   nextpnr-ecp5 0.11 gives both right-side  The split stays, with one
               ECLKSYNCB on ECLK1 while its IDDRX2F     Bank Plan, 2.2).
               cells run on ECLK0, and the tools do not
               time the phase between the two.
+L4   High     With the sigma table on the shared table A host read or copy read due in the cycle test-unit-table-bank, sigma parameter set with    Passes
+              bank controller, a host read or copy     before a head fetch waits. The chain     aux_hold at random (reads waiting for the port and
+              read issued in the cycle before a head   raises aux_hold a cycle ahead of every   copy reads held in every run), faults
+              fetch takes the RAM port in the fetch    fetch and the controller issues nothing  hold_does_not_stop_copy_read, held_read_dropped,
+              cycle. The fetch has priority, so the    in a held cycle (Specification, 5.5,     held_read_takes_new_index and
+              host gets sigma(beta) of the active      rule 8).                                 read_issued_under_hold caught. test-unit-beam with
+              bank, or the copy-back writes it into                                             the collision checker on the sigma RAM, fault
+              the wrong shadow entry.                                                           chain_fetch_hold_ignored caught.
+L5   Medium   The R table on the shared controller     The R controller has its tbl_lock input  test-unit-beam, R written with tbl_lock high as    Passes
+              with the bus's tbl_lock rejects every R  tied low. No swap, copy-back or clear    the table controller holds it, and one commit that
+              write, because tbl_lock is high for the  falls within an R computation            rewrites three sums only, so that the others come
+              whole R computation, and the lanes keep  (Specification, 5.2 and 5.5).            from the lanes' copy-back. Faults
+              the R of the previous commit.                                                     chain_r_write_rejected_by_lock,
+                                                                                                chain_r_copy_ignored and lane_rsum_no_copy_back
+                                                                                                caught.
 ==== ======== ======================================== ======================================== ================================================== ==============
 
 2 Test Results

@@ -411,6 +411,9 @@ Shadow table write while commit-busy or while the    Status 1, the shadow bank i
 clear runs
 Table read while commit-busy                         Returns the shadow bank, which holds the previous
                                                      tables between a stage's swap and its copy-back
+Sigma read that meets the lanes' sigma fetch or the  The fetch keeps the RAM port and the read waits one
+copy-back on the sigma RAM                           cycle. The read goes ahead of the copy-back, which
+                                                     waits. The answer is the shadow entry either way
 Write and read of one address in one request         Executed in request order, so the read returns the
                                                      written value
 Commit while the tables are invalid                  Once armed, taken at the next hop boundary without a

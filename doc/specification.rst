@@ -395,6 +395,11 @@ delay plus its share of the beam steering, so the coarse and fine delays are
 applied from one table. R is computed from the delays that the delay stage uses
 for the same hop (section 5.2), so the two cannot disagree.
 
+Each lane, with the register stage that passes writes and table controls to
+it, takes the unit reset from a flip-flop of its own, one cycle after the head
+of the chain. The head holds every lane input idle in the first cycle after
+the reset, so no transfer is lost or taken early.
+
 4.8 Detection
 -------------
 
@@ -522,37 +527,70 @@ writes to tables and commits are rejected while the clear runs.
 5.5 Table Bank Controller
 -------------------------
 
-The gain, delay and shading tables keep both banks in one memory per copy and
-share a second read port (the aux port) between host reads and the copy-back.
-Their bank select, copy-back, clear and bus answer are one module, table_bank.
-The memory stays in its owner, which decodes the bus, drives the aux and write
-ports from the controller's outputs, and returns the aux read data. The first
-bin (in every FFT unit) and the detection shift use the same module with one
-entry, and hold both banks in registers. Such an owner ignores the aux read of
-the copy-back, copies the active register into the shadow register on
-copy_write, and zeroes both registers on clear_write and on rst. Both register
-their bus decode, tbl_lock and (first bin) tbl_clear before the controller,
-because the table bus crosses the die, so their controller sees a request one
-cycle after cfg_req, with the lock of the cfg_req cycle, and their answers
-come one cycle later than the rules below give. A write accepted there lands
-one cycle after the lanes' own first-bin copy takes it. The sigma and R tables share their read port with the chain and
-keep their own control.
+Every table owner uses one module, table_bank, for its bank select,
+copy-back, clear and bus answer. The gain, delay, shading and sigma tables
+keep both banks in one memory per copy and share a second read port (the aux
+port) between host reads and the copy-back. The memory stays in its owner,
+which decodes the bus, drives the aux and write ports from the controller's
+outputs, and returns the aux read data. The first bin (in every FFT unit) and
+the detection shift use the same module with one entry, and hold both banks in
+registers. Such an owner ignores the aux read of the copy-back, copies the
+active register into the shadow register on copy_write, and zeroes both
+registers on clear_write and on rst. These two owners and the sigma table
+register their bus decode and tbl_lock before the controller because the table
+bus crosses the die, and the first-bin and sigma owners register tbl_clear as
+well. Their controller therefore sees a request one cycle after cfg_req,
+with the lock of the cfg_req cycle, and their answers come one cycle later
+than the rules below give. A first-bin write accepted there lands one cycle
+after the lanes' own first-bin copy takes it.
+
+The sigma RAM also feeds the head of the lane chain, which reads the sigma of
+each beam from the active bank in the cycle of its first bin. The chain
+raises aux_hold in the cycle before each such read (the cycle of a hop start
+and the last bin of every beam but the last), so host reads and copy reads
+take the port in the other cycles. Head reads are NB cycles apart, so a host
+read waits at most one cycle. A sigma read is answered 5 or 6 cycles after
+cfg_req, and a sigma write 4 cycles after it.
+
+The R table holds six sums per bank in every lane, in registers. Its
+controller sits at the head of the chain with the entry index 8k + s for lane
+k and sector s. The R writes of the delay stage are its host writes, and an
+s above 5 counts as out of range. Its tbl_lock input is tied low, because
+tbl_lock is high for the whole R computation (section 5.2), and its bus
+answer is not connected. The chain passes the accepted write (host_accept,
+write_index and the sum), copy_write with copy_index, clear_write with
+clear_index and the shadow bank down the lanes, one register per lane. Lane k
+applies them one cycle after they reach it, as follows.
+
+================ ======================================================
+Event            Lane k
+================ ======================================================
+Accepted write   Writes the sum into shadow entry s if write_index is
+                 8k + s
+copy_write       Copies active entry copy_index into shadow entry
+                 copy_index
+clear_write      Zeroes register clear_index, which holds bank b, sector
+                 s at 8b + s
+================ ======================================================
+
+No swap, copy-back or clear falls within an R computation, so the controller
+never rejects an R write in operation.
 
 The parameters are listed in the following table.
 
-============= ====== ====== ====== ====== ====== ====================================
-Parameter     Gain   Delay  Shade  Bin    Shift  Meaning
-============= ====== ====== ====== ====== ====== ====================================
-INDEX_W       5      5      7      1      1      Width of an entry index
-COPY_WORDS    32     24     90     1      1      Entries copied after a swap
-CLEAR_W       6      6      8      1      1      Width of a clear address
-CLEAR_WORDS   64     48     256    1      1      Memory words cleared, both banks
-DATA_W        18     8      18     6      4      Width of an entry
-DATA_SIGNED   1      0      1      0      0      Sign-extend read data to 32 bits
-READ_LATENCY  2      6      3      1      1      Cycles from a host read to its data
-COPY_LATENCY  1      2      2      1      1      Cycles from an aux copy read to its write
-WRITE_LANDING 0      1      0      0      0      Copy and clear writes land a cycle late
-============= ====== ====== ====== ====== ====== ====================================
+============= ===== ===== ===== ===== ===== ===== ===== ====================================
+Parameter     Gain  Delay Shade Bin   Shift Sigma R     Meaning
+============= ===== ===== ===== ===== ===== ===== ===== ====================================
+INDEX_W       5     5     7     1     1     7     7     Width of an entry index
+COPY_WORDS    32    24    90    1     1     96    6     Entries copied after a swap
+CLEAR_W       6     6     8     1     1     8     4     Width of a clear address
+CLEAR_WORDS   64    48    256   1     1     256   16    Memory words cleared, both banks
+DATA_W        18    8     18    6     4     24    12    Width of an entry
+DATA_SIGNED   1     0     1     0     0     1     0     Sign-extend read data to 32 bits
+READ_LATENCY  2     6     3     1     1     3     2     Cycles from an issued host read to its data
+COPY_LATENCY  1     2     2     1     1     2     1     Cycles from an aux copy read to its write
+WRITE_LANDING 0     1     0     0     0     0     0     Copy and clear writes land a cycle late
+============= ===== ===== ===== ===== ===== ===== ===== ====================================
 
 The ports are listed in the following table. Every output whose name ends in
 _next carries the value that the output of the same name takes at the next
@@ -574,6 +612,7 @@ swap_busy        out    Swap-busy level to the table controller
 swap             in     Bank swap in this cycle
 swap_next        in     Value of swap in the next cycle (for host_accept_next only)
 copy_start       in     Start of the copy-back
+aux_hold         in     The owner takes the aux port in the next cycle
 idle_index       in     Aux index while neither a host read nor a copy uses the port
 active_bank      out    Active bank, the shadow bank is its complement
 active_next      out    Next active bank
@@ -602,19 +641,23 @@ given below, with the request in cycle t.
    high in cycle t, host_accept is high in cycle t + 1 and the owner writes the
    entry into the shadow bank. cfg_ack is high in cycle t + 3 with rdata zero
    and status 1 when rejected, 3 when out of range, and 0 otherwise.
-3. Read. host_read in cycle t drives aux_bank to the shadow bank and
-   aux_index to host_index in cycle t + 1. read_data is taken in cycle
-   t + READ_LATENCY and answered in cycle t + READ_LATENCY + 1 with status 0.
-   A host read has priority over the copy-back.
+3. Read. host_read in cycle t is issued in the first cycle i at or after t
+   with aux_hold low, and host_index is kept until then. The issued read
+   drives aux_bank to the shadow bank and aux_index to the entry in cycle
+   i + 1. read_data is taken in cycle i + READ_LATENCY and answered in cycle
+   i + READ_LATENCY + 1 with status 0. A host read has priority over the
+   copy-back. The host keeps one request outstanding, so a second host_read
+   never meets a read that waits.
 4. Copy-back. copy_start in cycle s sets copy_active from cycle s + 1 with
-   entry 0. In every cycle c with copy_active high, host_read low and no clear,
-   the current entry is issued: aux_copy is high in cycle c + 1 with aux_bank
-   the active bank and aux_index the entry, and copy_write is high in cycle
-   c + 1 + COPY_LATENCY with copy_index the entry. copy_active falls after
-   entry COPY_WORDS - 1 is issued. A host read in cycle c holds the entry for
-   a cycle, and a copy_start during a copy-back restarts it at entry 0.
-   Without host reads the last copy write falls COPY_WORDS + 1 + COPY_LATENCY
-   cycles after copy_start.
+   entry 0. In every cycle c with copy_active high, no host read issued,
+   aux_hold low and no clear, the current entry is issued: aux_copy is high in
+   cycle c + 1 with aux_bank the active bank and aux_index the entry, and
+   copy_write is high in cycle c + 1 + COPY_LATENCY with copy_index the entry.
+   copy_active falls after entry COPY_WORDS - 1 is issued. An issued host read
+   or aux_hold in cycle c holds the entry for a cycle, and a copy_start during
+   a copy-back restarts it at entry 0. The last copy write falls
+   COPY_WORDS + 1 + COPY_LATENCY cycles after copy_start, plus one for every
+   held cycle.
 5. Clear. tbl_clear in cycle t raises clear_write in cycles t + 1 to
    t + CLEAR_WORDS with clear_index 0 to CLEAR_WORDS - 1, and a second
    tbl_clear restarts it. tbl_clear or a running clear stops a copy-back,
@@ -625,8 +668,11 @@ given below, with the request in cycle t.
    A write requested in the cycle before a reset is written in the reset
    cycle and never answered, so the host sees status 2. The clear that
    follows every processing reset then zeroes the entry.
-7. Idle. With no host read and no copy-back, aux_bank is the shadow bank and
-   aux_index is idle_index. The delay stage computes R through this path.
+7. Idle. With no host read issued and no copy-back, aux_bank is the shadow
+   bank and aux_index is idle_index. The delay stage computes R through this
+   path.
+8. Hold. aux_hold high in cycle c reserves the aux port of cycle c + 1 for the
+   owner. The aux outputs of that cycle carry no read, and aux_copy is low.
 
 6 Line Datagram
 ===============

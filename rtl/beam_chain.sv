@@ -68,38 +68,56 @@ module beam_chain
   // Input registers
   // ==========================================================================
 
-  logic              wr_en_q;
-  logic [3:0]        wr_k_q;
-  logic [8:0]        wr_addr_q;
-  logic [35:0]       wr_data_q;
-  logic              r_wr_en_q;
-  logic [3:0]        r_wr_k_q;
-  logic [2:0]        r_wr_s_q;
-  logic [RSUM_W-1:0] r_wr_data_q;
-  logic              hop_ready_q;
-  logic [31:0]       hop_q;
-  logic              hop_token_q;
-  logic              hop_overflow_q;
-  logic              cfg_req_q;
-  logic              cfg_we_q;
-  logic [15:0]       cfg_addr_q;
-  logic [31:0]       cfg_wdata_q;
-  logic              tbl_lock_q;
-  logic              tbl_clear_q;
+  logic               wr_en_q;
+  logic [3:0]         wr_k_q;
+  logic [8:0]         wr_addr_q;
+  logic [35:0]        wr_data_q;
+  logic               r_wr_en_q;
+  logic [3:0]         r_wr_k_q;
+  logic [2:0]         r_wr_s_q;
+  logic [RSUM_W-1:0]  r_wr_data_q;
+  logic               hop_ready_q;
+  logic [31:0]        hop_q;
+  logic               hop_token_q;
+  logic               hop_overflow_q;
+  logic               sigma_read_q;
+  logic               sigma_write_q;
+  logic               b0_select_q;
+  logic               b0_range_q;
+  logic               b0_write;
+  logic [6:0]         cfg_entry_q;
+  logic [SIGMA_W-1:0] cfg_wdata_q;
+  logic               tbl_lock_q;
+  logic               tbl_clear_q;
+  logic               sigma_hit;
+  logic               b0_select;
+  logic               b0_range;
+
+  // The bus is decoded ahead of its registers, so the decisions that use it
+  // start from one flip-flop each.
+  assign sigma_hit = cfg_req && cfg_addr[15:7] == SIGMA_BASE[15:7] && cfg_addr[6:0] < 7'(SIGMA_ENTRIES);
+
+  // FFT unit 0 answers 0x3200, so the lanes only copy a write that it accepts
+  assign b0_select = cfg_req && cfg_we && cfg_addr == B0_ADDR && !tbl_lock;
+  assign b0_range  = cfg_wdata[31:6] == '0 && cfg_wdata[5:0] != '0 && cfg_wdata[5:0] <= B0_MAX;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_en_q     <= 1'b0;
-      r_wr_en_q   <= 1'b0;
-      hop_ready_q <= 1'b0;
-      cfg_req_q   <= 1'b0;
-      tbl_clear_q <= 1'b0;
+      wr_en_q       <= 1'b0;
+      r_wr_en_q     <= 1'b0;
+      hop_ready_q   <= 1'b0;
+      sigma_read_q  <= 1'b0;
+      sigma_write_q <= 1'b0;
+      b0_select_q   <= 1'b0;
+      tbl_clear_q   <= 1'b0;
     end else begin
-      wr_en_q     <= ct_wr_en;
-      r_wr_en_q   <= r_wr_en;
-      hop_ready_q <= ct_hop_ready;
-      cfg_req_q   <= cfg_req;
-      tbl_clear_q <= tbl_clear;
+      wr_en_q       <= ct_wr_en;
+      r_wr_en_q     <= r_wr_en;
+      hop_ready_q   <= ct_hop_ready;
+      sigma_read_q  <= sigma_hit && !cfg_we;
+      sigma_write_q <= sigma_hit && cfg_we;
+      b0_select_q   <= b0_select;
+      tbl_clear_q   <= tbl_clear;
     end
     wr_k_q         <= ct_wr_k;
     wr_addr_q      <= ct_wr_addr;
@@ -110,11 +128,12 @@ module beam_chain
     hop_q          <= ct_hop;
     hop_token_q    <= ct_hop_token;
     hop_overflow_q <= ct_hop_overflow;
-    cfg_we_q       <= cfg_we;
-    cfg_addr_q     <= cfg_addr;
-    cfg_wdata_q    <= cfg_wdata;
+    b0_range_q     <= b0_range;
+    cfg_entry_q    <= cfg_addr[6:0];
+    cfg_wdata_q    <= cfg_wdata[SIGMA_W-1:0];
     tbl_lock_q     <= tbl_lock;
   end
+
 
   // ==========================================================================
   // Hop queue
@@ -203,24 +222,19 @@ module beam_chain
   // ==========================================================================
 
   logic            active_bank;
+  logic            r_active_bank;
   logic [1:0][5:0] b0_bank;
+  logic            swap;
   logic            table_copy;
-  logic            clearing;
-  logic            b0_snoop;
 
-  // FFT unit 0 answers 0x3200, so the lanes only copy a write that it accepts
-  assign b0_snoop = cfg_req_q && cfg_we_q && cfg_addr_q == B0_ADDR && !tbl_lock_q &&
-                    cfg_wdata_q >= 32'd1 && cfg_wdata_q <= 32'(B0_MAX);
+  assign swap     = start && start_token;
+  assign b0_write = b0_select_q && b0_range_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active_bank <= 1'b0;
-      table_copy  <= 1'b0;
+      table_copy <= 1'b0;
     end else begin
-      table_copy <= start && start_token;
-      if (start && start_token) begin
-        active_bank <= ~active_bank;
-      end
+      table_copy <= swap;
     end
   end
 
@@ -229,7 +243,7 @@ module beam_chain
       b0_bank <= '0;
     end else if (table_copy) begin
       b0_bank[~active_bank] <= b0_bank[active_bank];
-    end else if (b0_snoop) begin
+    end else if (b0_write) begin
       b0_bank[~active_bank] <= cfg_wdata_q[5:0];
     end
   end
@@ -242,13 +256,16 @@ module beam_chain
   logic [3:0] beam;
   logic [4:0] bin;
   logic       bin_zero;
+  logic       bin_last;
   logic [6:0] beta;
+  logic       beta_last;
+  logic       fetch_soon;
   logic [7:0] sector_base;
   logic       parity;
   logic       slot;
   logic [5:0] hop_b0;
 
-  assign last_item = running && beta == 7'(NUM_BEAMS - 1) && bin == 5'(NB - 1);
+  assign last_item = running && beta_last && bin_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -269,30 +286,40 @@ module beam_chain
     end
   end
 
-  // bin_zero mirrors bin == 0, so the sigma fetch needs no compare
+  // bin_zero, bin_last and beta_last mirror compares of bin and beta, so the
+  // sigma fetch and the end of a hop need none. fetch_soon is high in the last
+  // bin of every beam but the last.
   always_ff @(posedge clk) begin
     if (start) begin
       sector      <= '0;
       beam        <= '0;
       bin         <= '0;
       bin_zero    <= 1'b1;
+      bin_last    <= 1'b0;
       beta        <= '0;
+      beta_last   <= 1'b0;
+      fetch_soon  <= 1'b0;
       sector_base <= '0;
       parity      <= start_hop[0];
       hop_b0      <= start_token ? b0_bank[~active_bank] : b0_bank[active_bank];
     end else if (running) begin
-      if (bin == 5'(NB - 1)) begin
-        bin      <= '0;
-        bin_zero <= 1'b1;
-        beta     <= beta + 1'b1;
-        beam <= beam + 1'b1;
+      if (bin_last) begin
+        bin        <= '0;
+        bin_zero   <= 1'b1;
+        bin_last   <= 1'b0;
+        fetch_soon <= 1'b0;
+        beta       <= beta + 1'b1;
+        beta_last  <= beta == 7'(NUM_BEAMS - 2);
+        beam       <= beam + 1'b1;
         if (beam == 4'(BEAMS_PER_SECTOR - 1)) begin
           sector      <= sector + 1'b1;
           sector_base <= sector_base + 8'(NB);
         end
       end else begin
-        bin      <= bin + 1'b1;
-        bin_zero <= 1'b0;
+        bin        <= bin + 1'b1;
+        bin_zero   <= 1'b0;
+        bin_last   <= bin == 5'(NB - 2);
+        fetch_soon <= bin == 5'(NB - 2) && !beta_last;
       end
     end
   end
@@ -341,135 +368,103 @@ module beam_chain
   (* no_rw_check *)
   logic [SIGMA_W-1:0] sigma_mem [0:255];
   logic               head_fetch;
-  logic               sigma_hit;
-  logic [6:0]         sigma_entry;
-  logic               host_write;
-  logic [1:0]         host_write_status;
-  logic               host_read_pending;
-  logic [6:0]         host_read_entry;
-  logic               copy_active;
-  logic [6:0]         copy_read_entry;
-  logic               read_host;
-  logic               read_copy;
-  logic [7:0]         read_addr;
-  logic [1:0]         read_host_d;
-  logic [1:0]         read_copy_d;
-  logic [6:0]         copy_entry_1;
-  logic [6:0]         copy_entry_2;
+  logic               fetch_next;
   logic [SIGMA_W-1:0] sigma_raw;
   logic [SIGMA_W-1:0] sigma_q;
-  logic [7:0]         clear_addr;
+  logic [SIGMA_W-1:0] sigma_wdata;
+  logic [7:0]         read_addr;
   logic               write_en;
   logic [7:0]         write_addr;
   logic [SIGMA_W-1:0] write_data;
-  logic               copy_done;
+  logic               sigma_busy;
+  logic               aux_bank;
+  logic [6:0]         aux_index;
+  logic               copy_write;
+  logic [6:0]         copy_index;
+  logic               clear_write;
+  logic [7:0]         clear_index;
+  logic               host_accept;
+  logic [6:0]         write_index;
 
-  assign head_fetch  = running && bin_zero;
-  assign sigma_entry = cfg_addr_q[6:0];
-  assign sigma_hit   = cfg_req_q && cfg_addr_q[15:7] == SIGMA_BASE[15:7] &&
-                       sigma_entry < 7'(SIGMA_ENTRIES);
-  assign host_write  = sigma_hit && cfg_we_q && host_write_status == 2'd0;
+  // The head fetch owns the read port once per beam. The controller is told
+  // a cycle ahead, so its host reads and copy reads wait for the next cycle.
+  assign head_fetch = running && bin_zero;
+  assign fetch_next = start || (running && fetch_soon);
 
-  assign host_write_status = (tbl_lock_q || copy_active || clearing || (start && start_token)) ?
-                             2'd1 : 2'd0;
+  /* verilator lint_off PINCONNECTEMPTY */
+  table_bank #(
+    .INDEX_W       (7),
+    .COPY_WORDS    (SIGMA_ENTRIES),
+    .CLEAR_W       (8),
+    .CLEAR_WORDS   (256),
+    .DATA_W        (SIGMA_W),
+    .DATA_SIGNED   (1'b1),
+    .READ_LATENCY  (3),
+    .COPY_LATENCY  (2),
+    .WRITE_LANDING (1'b0)
+  ) u_sigma_bank (
+    .clk              (clk),
+    .rst              (rst),
+    .host_read        (sigma_read_q),
+    .host_write       (sigma_write_q),
+    .host_index       (cfg_entry_q),
+    .host_bad         (1'b0),
+    .read_data        (sigma_q),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .cfg_status       (cfg_status),
+    .tbl_lock         (tbl_lock_q),
+    .tbl_clear        (tbl_clear_q),
+    .swap_busy        (sigma_busy),
+    .swap             (swap),
+    .swap_next        (1'b0),
+    .copy_start       (swap),
+    .active_bank      (active_bank),
+    .active_next      (),
+    .aux_hold         (fetch_next),
+    .idle_index       (7'd0),
+    .copy_active      (),
+    .aux_copy         (),
+    .aux_bank         (aux_bank),
+    .aux_index        (aux_index),
+    .aux_copy_next    (),
+    .aux_bank_next    (),
+    .aux_index_next   (),
+    .copy_write       (copy_write),
+    .copy_index       (copy_index),
+    .clear_write      (clear_write),
+    .clear_index      (clear_index),
+    .clear_write_next (),
+    .clear_index_next (),
+    .host_accept      (host_accept),
+    .host_accept_next (),
+    .write_index      (write_index)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ---- Read port, sequencer first ----
-  assign read_host = !head_fetch && host_read_pending;
-  assign read_copy = !head_fetch && !host_read_pending && copy_active &&
-                     copy_read_entry < 7'(SIGMA_ENTRIES);
-
-  always_comb begin
-    if (head_fetch) begin
-      read_addr = {active_bank, beta};
-    end else if (host_read_pending) begin
-      read_addr = {~active_bank, host_read_entry};
-    end else begin
-      read_addr = {active_bank, copy_read_entry};
-    end
-  end
+  assign read_addr = head_fetch ? {active_bank, beta} : {aux_bank, aux_index};
 
   always_ff @(posedge clk) begin
     sigma_raw <= sigma_mem[read_addr];
     sigma_q   <= sigma_raw;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_host_d <= '0;
-      read_copy_d <= '0;
-    end else begin
-      read_host_d <= {read_host_d[0], read_host};
-      read_copy_d <= {read_copy_d[0], read_copy};
-    end
-    copy_entry_1 <= copy_read_entry;
-    copy_entry_2 <= copy_entry_1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      host_read_pending <= 1'b0;
-    end else if (sigma_hit && !cfg_we_q) begin
-      host_read_pending <= 1'b1;
-    end else if (read_host) begin
-      host_read_pending <= 1'b0;
-    end
-    if (sigma_hit && !cfg_we_q) begin
-      host_read_entry <= sigma_entry;
-    end
-  end
-
-  // ---- Copy-back and clear ----
-  assign copy_done = read_copy_d[1] && copy_entry_2 == 7'(SIGMA_ENTRIES - 1);
-
-  always_ff @(posedge clk) begin
-    if (rst || tbl_clear_q) begin
-      copy_active     <= 1'b0;
-      copy_read_entry <= '0;
-    end else if (start && start_token) begin
-      copy_active     <= 1'b1;
-      copy_read_entry <= '0;
-    end else begin
-      if (read_copy) begin
-        copy_read_entry <= copy_read_entry + 1'b1;
-      end
-      if (copy_done) begin
-        copy_active <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      clearing   <= 1'b0;
-      clear_addr <= '0;
-    end else if (tbl_clear_q) begin
-      clearing   <= 1'b1;
-      clear_addr <= '0;
-    end else if (clearing) begin
-      clear_addr <= clear_addr + 1'b1;
-      if (clear_addr == 8'hFF) begin
-        clearing <= 1'b0;
-      end
-    end
-  end
-
-  assign swap_busy = copy_active || clearing;
-
   // ---- Write port ----
+  always_ff @(posedge clk) begin
+    sigma_wdata <= cfg_wdata_q;
+  end
+
   always_comb begin
-    write_en   = 1'b0;
-    write_addr = {~active_bank, sigma_entry};
-    write_data = cfg_wdata_q[SIGMA_W-1:0];
-    if (clearing) begin
-      write_en   = 1'b1;
-      write_addr = clear_addr;
+    write_en   = clear_write || copy_write || host_accept;
+    write_addr = {~active_bank, write_index};
+    write_data = sigma_wdata;
+    if (clear_write) begin
+      write_addr = clear_index;
       write_data = '0;
-    end else if (copy_active) begin
-      write_en   = read_copy_d[1];
-      write_addr = {~active_bank, copy_entry_2};
+    end else if (copy_write) begin
+      write_addr = {~active_bank, copy_index};
       write_data = sigma_q;
-    end else if (host_write) begin
-      write_en   = 1'b1;
     end
   end
 
@@ -479,26 +474,81 @@ module beam_chain
     end
   end
 
-  // ---- Answers ----
+  // ==========================================================================
+  // R table, six sums per lane and bank in the lanes
+  // ==========================================================================
+
+  // The delay stage is the only writer, during the R computation of a commit.
+  // tbl_lock is high for all of it, so the controller here leaves it out.
+  logic              r_busy;
+  logic [RSUM_W-1:0] r_data;
+  logic              r_copy_write;
+  // Copy-back entries stay below 6
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]        r_copy_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic              r_clear_write;
+  logic [3:0]        r_clear_index;
+  logic              r_accept;
+  logic [6:0]        r_index;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cfg_ack    <= 1'b0;
-      cfg_rdata  <= '0;
-      cfg_status <= '0;
-    end else if (sigma_hit && cfg_we_q) begin
-      cfg_ack    <= 1'b1;
-      cfg_rdata  <= '0;
-      cfg_status <= host_write_status;
-    end else if (read_host_d[1]) begin
-      cfg_ack    <= 1'b1;
-      cfg_rdata  <= 32'($signed(sigma_q));
-      cfg_status <= 2'd0;
-    end else begin
-      cfg_ack    <= 1'b0;
-      cfg_rdata  <= '0;
-      cfg_status <= '0;
-    end
+    r_data <= r_wr_data_q;
   end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  table_bank #(
+    .INDEX_W       (7),
+    .COPY_WORDS    (6),
+    .CLEAR_W       (4),
+    .CLEAR_WORDS   (16),
+    .DATA_W        (RSUM_W),
+    .DATA_SIGNED   (1'b0),
+    .READ_LATENCY  (2),
+    .COPY_LATENCY  (1),
+    .WRITE_LANDING (1'b0)
+  ) u_r_bank (
+    .clk              (clk),
+    .rst              (rst),
+    .host_read        (1'b0),
+    .host_write       (r_wr_en_q),
+    .host_index       ({r_wr_k_q, r_wr_s_q}),
+    .host_bad         (r_wr_s_q > 3'd5),
+    .read_data        ('0),
+    .cfg_ack          (),
+    .cfg_rdata        (),
+    .cfg_status       (),
+    .tbl_lock         (1'b0),
+    .tbl_clear        (tbl_clear_q),
+    .swap_busy        (r_busy),
+    .swap             (swap),
+    .swap_next        (1'b0),
+    .copy_start       (swap),
+    .active_bank      (r_active_bank),
+    .active_next      (),
+    .aux_hold         (1'b0),
+    .idle_index       (7'd0),
+    .copy_active      (),
+    .aux_copy         (),
+    .aux_bank         (),
+    .aux_index        (),
+    .aux_copy_next    (),
+    .aux_bank_next    (),
+    .aux_index_next   (),
+    .copy_write       (r_copy_write),
+    .copy_index       (r_copy_index),
+    .clear_write      (r_clear_write),
+    .clear_index      (r_clear_index),
+    .clear_write_next (),
+    .clear_index_next (),
+    .host_accept      (r_accept),
+    .host_accept_next (),
+    .write_index      (r_index)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign swap_busy = sigma_busy || r_busy;
+
 
   // ==========================================================================
   // Head pipeline, sigma read and b0 sigma
@@ -527,7 +577,7 @@ module beam_chain
     first_h     <= {first_h[HEAD_DEPTH-2:0], bin == '0};
     hop_first_h <= {hop_first_h[HEAD_DEPTH-2:0], beta == '0 && bin == '0};
     hop_last_h  <= {hop_last_h[HEAD_DEPTH-2:0], last_item};
-    bank_h      <= {bank_h[HEAD_DEPTH-2:0], active_bank};
+    bank_h      <= {bank_h[HEAD_DEPTH-2:0], r_active_bank};
     slot_h      <= {slot_h[HEAD_DEPTH-2:0], slot};
     sector_h    <= {sector_h[HEAD_DEPTH-2:0], sector};
     beta_h      <= {beta_h[HEAD_DEPTH-2:0], beta};
@@ -614,6 +664,23 @@ module beam_chain
   assign lane_im[0] = '0;
 
   // ==========================================================================
+  // Lane resets
+  // ==========================================================================
+
+  // Every lane and its write stage take the reset a cycle late from a kept
+  // copy of their own, so the reset net reaches 15 flip-flops instead of
+  // every lane. Nothing is lost, because in the first cycle after a reset the
+  // lane inputs still come from head registers at their reset values.
+  logic [LANES-1:0] lane_rst;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_rst[k] <= rst;
+    end
+  end
+
+  // ==========================================================================
   // Table and buffer writes, one register per lane
   // ==========================================================================
 
@@ -624,75 +691,91 @@ module beam_chain
   logic [LANES-1:1][3:0]          pipe_wr_k;
   logic [LANES-1:1][8:0]          pipe_wr_addr;
   logic [LANES-1:1][35:0]         pipe_wr_data;
-  logic [LANES-1:1]               pipe_r_wr_en;
-  logic [LANES-1:1][3:0]          pipe_r_wr_k;
-  logic [LANES-1:1][2:0]          pipe_r_wr_s;
-  logic [LANES-1:1][RSUM_W-1:0]   pipe_r_wr_data;
+  logic [LANES-1:1]               pipe_r_accept;
+  logic [LANES-1:1][6:0]          pipe_r_index;
+  logic [LANES-1:1][RSUM_W-1:0]   pipe_r_data;
   logic [LANES-1:1]               pipe_shadow;
   logic [LANES-1:1]               pipe_copy;
+  logic [LANES-1:1][2:0]          pipe_copy_sector;
   logic [LANES-1:1]               pipe_clear;
+  logic [LANES-1:1][3:0]          pipe_clear_word;
   logic [LANES-1:0]               lane_wr_en;
   logic [LANES-1:0][3:0]          lane_wr_k;
   logic [LANES-1:0][8:0]          lane_wr_addr;
   logic [LANES-1:0][35:0]         lane_wr_data;
-  logic [LANES-1:0]               lane_r_wr_en;
-  logic [LANES-1:0][3:0]          lane_r_wr_k;
-  logic [LANES-1:0][2:0]          lane_r_wr_s;
-  logic [LANES-1:0][RSUM_W-1:0]   lane_r_wr_data;
+  logic [LANES-1:0]               lane_r_accept;
+  logic [LANES-1:0][6:0]          lane_r_index;
+  logic [LANES-1:0][RSUM_W-1:0]   lane_r_data;
   logic [LANES-1:0]               lane_shadow;
   logic [LANES-1:0]               lane_copy;
+  logic [LANES-1:0][2:0]          lane_copy_sector;
   logic [LANES-1:0]               lane_clear;
+  logic [LANES-1:0][3:0]          lane_clear_word;
 
-  assign lane_wr_en     = {pipe_wr_en, wr_en_q};
-  assign lane_wr_k      = {pipe_wr_k, wr_k_q};
-  assign lane_wr_addr   = {pipe_wr_addr, wr_addr_q};
-  assign lane_wr_data   = {pipe_wr_data, wr_data_q};
-  assign lane_r_wr_en   = {pipe_r_wr_en, r_wr_en_q};
-  assign lane_r_wr_k    = {pipe_r_wr_k, r_wr_k_q};
-  assign lane_r_wr_s    = {pipe_r_wr_s, r_wr_s_q};
-  assign lane_r_wr_data = {pipe_r_wr_data, r_wr_data_q};
-  assign lane_shadow    = {pipe_shadow, ~active_bank};
-  assign lane_copy      = {pipe_copy, table_copy};
-  assign lane_clear     = {pipe_clear, tbl_clear_q};
+  assign lane_wr_en       = {pipe_wr_en, wr_en_q};
+  assign lane_wr_k        = {pipe_wr_k, wr_k_q};
+  assign lane_wr_addr     = {pipe_wr_addr, wr_addr_q};
+  assign lane_wr_data     = {pipe_wr_data, wr_data_q};
+  assign lane_r_accept    = {pipe_r_accept, r_accept};
+  assign lane_r_index     = {pipe_r_index, r_index};
+  assign lane_r_data      = {pipe_r_data, r_data};
+  assign lane_shadow      = {pipe_shadow, ~r_active_bank};
+  assign lane_copy        = {pipe_copy, r_copy_write};
+  assign lane_copy_sector = {pipe_copy_sector, r_copy_index[2:0]};
+  assign lane_clear       = {pipe_clear, r_clear_write};
+  assign lane_clear_word  = {pipe_clear_word, r_clear_index};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pipe_wr_en     <= '0;
-      pipe_r_wr_en   <= '0;
-      pipe_copy      <= '0;
-      pipe_clear     <= '0;
-    end else begin
-      pipe_wr_en     <= lane_wr_en[LANES-2:0];
-      pipe_r_wr_en   <= lane_r_wr_en[LANES-2:0];
-      pipe_copy      <= lane_copy[LANES-2:0];
-      pipe_clear     <= lane_clear[LANES-2:0];
+  for (genvar k = 1; k < LANES; k++) begin : g_pipe
+    always_ff @(posedge clk) begin
+      if (lane_rst[k]) begin
+        pipe_wr_en[k]    <= 1'b0;
+        pipe_r_accept[k] <= 1'b0;
+        pipe_copy[k]     <= 1'b0;
+        pipe_clear[k]    <= 1'b0;
+      end else begin
+        pipe_wr_en[k]    <= lane_wr_en[k-1];
+        pipe_r_accept[k] <= lane_r_accept[k-1];
+        pipe_copy[k]     <= lane_copy[k-1];
+        pipe_clear[k]    <= lane_clear[k-1];
+      end
+      pipe_wr_k[k]        <= lane_wr_k[k-1];
+      pipe_wr_addr[k]     <= lane_wr_addr[k-1];
+      pipe_wr_data[k]     <= lane_wr_data[k-1];
+      pipe_r_index[k]     <= lane_r_index[k-1];
+      pipe_r_data[k]      <= lane_r_data[k-1];
+      pipe_shadow[k]      <= lane_shadow[k-1];
+      pipe_copy_sector[k] <= lane_copy_sector[k-1];
+      pipe_clear_word[k]  <= lane_clear_word[k-1];
     end
-    pipe_wr_k        <= lane_wr_k[LANES-2:0];
-    pipe_wr_addr     <= lane_wr_addr[LANES-2:0];
-    pipe_wr_data     <= lane_wr_data[LANES-2:0];
-    pipe_r_wr_k      <= lane_r_wr_k[LANES-2:0];
-    pipe_r_wr_s      <= lane_r_wr_s[LANES-2:0];
-    pipe_r_wr_data   <= lane_r_wr_data[LANES-2:0];
-    pipe_shadow      <= lane_shadow[LANES-2:0];
   end
+
+  // Each lane selects its R sum from the bank and sector one stage ahead
+  logic [LANES-1:0]      pre_bank;
+  logic [LANES-1:0][2:0] pre_sector;
+
+  assign pre_bank   = {lane_bank[LANES-2:0], bank_h[4]};
+  assign pre_sector = {lane_sector[LANES-2:0], sector_h[4]};
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     beam_lane #(
       .LANE (k)
     ) u_lane (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (lane_rst[k]),
       .wr_en          (lane_wr_en[k]),
       .wr_k           (lane_wr_k[k]),
       .wr_addr        (lane_wr_addr[k]),
       .wr_data        (lane_wr_data[k]),
-      .r_wr_en        (lane_r_wr_en[k]),
-      .r_wr_k         (lane_r_wr_k[k]),
-      .r_wr_s         (lane_r_wr_s[k]),
-      .r_wr_data      (lane_r_wr_data[k]),
+      .r_accept       (lane_r_accept[k]),
+      .r_index        (lane_r_index[k]),
+      .r_data         (lane_r_data[k]),
       .shadow_bank    (lane_shadow[k]),
       .table_copy     (lane_copy[k]),
+      .copy_sector    (lane_copy_sector[k]),
       .table_clear    (lane_clear[k]),
+      .clear_word     (lane_clear_word[k]),
+      .pre_bank       (pre_bank[k]),
+      .pre_sector     (pre_sector[k]),
       .in_valid       (lane_valid[k]),
       .in_first       (lane_first[k]),
       .in_bank        (lane_bank[k]),

@@ -16,14 +16,18 @@ module beam_lane
   input  logic [8:0]         wr_addr,
   input  logic [35:0]        wr_data,
 
-  input  logic               r_wr_en,
-  input  logic [3:0]         r_wr_k,
-  input  logic [2:0]         r_wr_s,
-  input  logic [RSUM_W-1:0]  r_wr_data,
+  input  logic               r_accept,
+  input  logic [6:0]         r_index,
+  input  logic [RSUM_W-1:0]  r_data,
 
   input  logic               shadow_bank,
   input  logic               table_copy,
+  input  logic [2:0]         copy_sector,
   input  logic               table_clear,
+  input  logic [3:0]         clear_word,
+
+  input  logic               pre_bank,
+  input  logic [2:0]         pre_sector,
 
   input  logic               in_valid,
   input  logic               in_first,
@@ -125,40 +129,38 @@ module beam_lane
   // ==========================================================================
 
   logic [RSUM_W-1:0] rsum [16];
-  logic              shadow_q;
-  logic              copy_q;
-  logic              clear_q;
-  logic              r_write;
-  logic [2:0]        r_sector;
-  logic [RSUM_W-1:0] r_data;
+  logic [15:0]       clear_hit;
+  logic [15:0]       copy_hit;
+  logic [15:0]       write_hit;
+  logic [RSUM_W-1:0] write_data;
 
-  // Local copies of the table controls keep their fanout inside the lane
+  // The table controller in the chain steps the copy-back and the clear one
+  // word at a time. Each lane decodes the words into one-hot enables.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      copy_q  <= 1'b0;
-      clear_q <= 1'b0;
-      r_write <= 1'b0;
-    end else begin
-      copy_q  <= table_copy;
-      clear_q <= table_clear;
-      r_write <= r_wr_en && r_wr_k == 4'(LANE) && r_wr_s < 3'd6;
+    for (int i = 0; i < 16; i++) begin
+      if (rst) begin
+        clear_hit[i] <= 1'b0;
+        copy_hit[i]  <= 1'b0;
+        write_hit[i] <= 1'b0;
+      end else begin
+        clear_hit[i] <= table_clear && clear_word == 4'(i);
+        copy_hit[i]  <= table_copy && {shadow_bank, copy_sector} == 4'(i);
+        write_hit[i] <= r_accept && r_index == {4'(LANE), 3'(i)} && shadow_bank == i[3];
+      end
     end
-    shadow_q <= shadow_bank;
-    r_sector <= r_wr_s;
-    r_data   <= r_wr_data;
+    write_data <= r_data;
   end
 
+  // A copy writes entry s of the shadow bank from entry s of the active bank
   always_ff @(posedge clk) begin
-    if (clear_q) begin
-      for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 16; i++) begin
+      if (clear_hit[i]) begin
         rsum[i] <= '0;
+      end else if (copy_hit[i]) begin
+        rsum[i] <= rsum[i ^ 8];
+      end else if (write_hit[i]) begin
+        rsum[i] <= write_data;
       end
-    end else if (copy_q) begin
-      for (int i = 0; i < 6; i++) begin
-        rsum[{shadow_q, 3'(i)}] <= rsum[{~shadow_q, 3'(i)}];
-      end
-    end else if (r_write) begin
-      rsum[{shadow_q, r_sector}] <= r_data;
     end
   end
 
@@ -174,8 +176,12 @@ module beam_lane
   logic [3:1]          valid_d;
   logic [PHASE_W-13:0] rsum_low;
 
-  // Only the low 11 bits of the sum survive the shift by 12 modulo 2^23
-  assign rsum_low = rsum[{in_bank, in_sector}][PHASE_W-13:0];
+  // Only the low 11 bits of the sum survive the shift by 12 modulo 2^23. The
+  // sum is selected a cycle early with the bank and sector at the inputs of
+  // the lane before, so the step adder starts from a register.
+  always_ff @(posedge clk) begin
+    rsum_low <= rsum[{pre_bank, pre_sector}][PHASE_W-13:0];
+  end
 
   always_ff @(posedge clk) begin
     step_1     <= in_ksigma + {rsum_low, 12'd0};

@@ -387,6 +387,7 @@ module corner_turn
     .copy_start       (swap_now),
     .active_bank      (active_bank),
     .active_next      (),
+    .aux_hold         (1'b0),
     .idle_index       (cfg_addr[6:0]),
     .copy_active      (),
     .aux_copy         (),

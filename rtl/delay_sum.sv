@@ -512,6 +512,7 @@ module delay_sum
     .copy_start       (swap_now),
     .active_bank      (active_bank),
     .active_next      (active_next),
+    .aux_hold         (1'b0),
     .idle_index       ({r_sector, r_slot}),
     .copy_active      (copy_active),
     .aux_copy         (),

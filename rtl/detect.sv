@@ -113,6 +113,7 @@ module detect
     .copy_start       (swap_now),
     .active_bank      (active_bank),
     .active_next      (active_next),
+    .aux_hold         (1'b0),
     .idle_index       (1'b0),
     .copy_active      (),
     .aux_copy         (),

@@ -104,6 +104,7 @@ module fft_first_bin #(
     .copy_start       (swap),
     .active_bank      (active_bank),
     .active_next      (),
+    .aux_hold         (1'b0),
     .idle_index       (1'b0),
     .copy_active      (),
     .aux_copy         (),

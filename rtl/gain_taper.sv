@@ -127,6 +127,7 @@ module gain_taper
     .copy_start       (swap_now),
     .active_bank      (active_bank),
     .active_next      (active_next),
+    .aux_hold         (1'b0),
     .idle_index       (cfg_addr[4:0]),
     .copy_active      (),
     .aux_copy         (),

@@ -40,6 +40,7 @@ module table_bank #(
   output logic               active_next,
 
   // ---- Aux read port ----
+  input  logic               aux_hold,
   input  logic [INDEX_W-1:0] idle_index,
   output logic               copy_active,
   output logic               aux_copy,
@@ -67,6 +68,8 @@ module table_bank #(
 
   logic                                   lock_q;
   logic                                   request_q;
+  logic                                   read_wait;
+  logic [INDEX_W-1:0]                     read_wait_index;
   logic                                   bad_q;
   logic                                   aux_shadow;
   logic [INDEX_W-1:0]                     copy_entry;
@@ -78,6 +81,9 @@ module table_bank #(
   logic [1:0]                             write_status;
 
   logic                                   request_next;
+  logic                                   read_issue;
+  logic                                   read_wait_next;
+  logic [INDEX_W-1:0]                     read_index;
   logic                                   copy_active_next;
   logic [INDEX_W-1:0]                     copy_entry_next;
   logic                                   aux_shadow_next;
@@ -85,12 +91,18 @@ module table_bank #(
   logic                                   busy_next;
   logic                                   write_reject;
 
+  // A read that meets aux_hold waits in read_wait. Owners without a hold
+  // tie it low, and the wait register then reduces to a constant.
   always_comb begin
+    read_issue       = (host_read || read_wait) && !aux_hold;
+    read_wait_next   = (host_read || read_wait) && aux_hold;
+    read_index       = read_wait ? read_wait_index : host_index;
+
     active_next      = active_bank ^ swap;
     request_next     = host_write;
-    aux_copy_next    = copy_active && !host_read && !tbl_clear && !clear_write;
-    aux_shadow_next  = host_read || !copy_active;
-    aux_index_next   = host_read ? host_index : copy_active ? copy_entry : idle_index;
+    aux_copy_next    = copy_active && !read_issue && !aux_hold && !tbl_clear && !clear_write;
+    aux_shadow_next  = read_issue || !copy_active;
+    aux_index_next   = read_issue ? read_index : copy_active ? copy_entry : idle_index;
     landing_next     = WRITE_LANDING && (clear_write || copy_write);
 
     copy_active_next = copy_active;
@@ -100,7 +112,7 @@ module table_bank #(
     end else if (copy_start) begin
       copy_active_next = 1'b1;
       copy_entry_next  = '0;
-    end else if (copy_active && !host_read) begin
+    end else if (copy_active && !read_issue && !aux_hold) begin
       copy_entry_next = copy_entry + 1'b1;
       if (copy_entry == INDEX_W'(COPY_WORDS - 1))
         copy_active_next = 1'b0;
@@ -120,6 +132,7 @@ module table_bank #(
     if (rst) begin
       active_next      = 1'b0;
       request_next     = 1'b0;
+      read_wait_next   = 1'b0;
       aux_copy_next    = 1'b0;
       landing_next     = 1'b0;
       copy_active_next = 1'b0;
@@ -157,6 +170,7 @@ module table_bank #(
   always_ff @(posedge clk) begin
     active_bank <= active_next;
     request_q   <= request_next;
+    read_wait   <= read_wait_next;
     aux_copy    <= aux_copy_next;
     landing     <= landing_next;
     copy_active <= copy_active_next;
@@ -172,7 +186,7 @@ module table_bank #(
       copy_pipe[1] <= aux_copy;
       for (int i = 2; i <= COPY_LATENCY; i++)
         copy_pipe[i] <= copy_pipe[i-1];
-      read_pipe[0] <= host_read;
+      read_pipe[0] <= read_issue;
       for (int i = 1; i < READ_LATENCY; i++)
         read_pipe[i] <= read_pipe[i-1];
       write_ack <= request_q;
@@ -187,6 +201,8 @@ module table_bank #(
     aux_shadow   <= aux_shadow_next;
     aux_index    <= aux_index_next;
     write_index  <= host_index;
+    if (host_read)
+      read_wait_index <= host_index;
     write_status <= write_reject ? 2'd1 : bad_q ? 2'd3 : 2'd0;
   end
 

@@ -183,9 +183,18 @@ class Bench:
     def rsum_write_all(self, rsum):
         order = [(k, s) for k in range(bx.NUM_SUBARRAYS) for s in range(bx.NUM_SECTORS)]
         self.rng.shuffle(order)
-        for k, s in order:
+        self.rsum_write_some(rsum, order)
+
+    # The table controller holds tbl_lock high for the whole R computation.
+    # The delay stage always writes all 90 sums, so only this bench writes
+    # some of them, to see the lanes' copy-back carry the others.
+    def rsum_write_some(self, rsum, entries):
+        locked = self.locked
+        self.lock(1)
+        for k, s in entries:
             self.emit("R %d %d %03x" % (k, s, rsum[k, s]))
             self.shadow.rsum[k, s] = rsum[k, s]
+        self.lock(int(locked))
 
     # ---- hop data ----
 
@@ -405,9 +414,13 @@ def scenario(bench):
 
     def ops_third_load():
         third = bench.random_tables(base=bench.shadow, edits=6)
+        r_edits = ((0, 0), (7, 3), (14, 5))
+        third.rsum = bench.shadow.rsum.copy()
+        for k, s in r_edits:
+            third.rsum[k, s] = int(rng.integers(0, 4065))
         for beta in bench.changed_entries(third):
             bench.sigma_write(beta, int(third.sigma[beta]))
-        bench.rsum_write_all(third.rsum)
+        bench.rsum_write_some(third.rsum, r_edits)
         bench.b0_write(third.b0)
         bench.shift_write(third.shift)
 

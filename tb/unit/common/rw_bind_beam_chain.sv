@@ -55,11 +55,11 @@ endmodule
 
 bind beam_chain rw_beam_sigma u_rw_sigma (
   .clk        (clk),
-  .read_en    (head_fetch || read_host || read_copy),
+  .read_en    (head_fetch || u_sigma_bank.aux_copy || u_sigma_bank.read_pipe[0]),
   .read_addr  (read_addr),
   .write_en   (write_en),
   .write_addr (write_addr),
-  .clearing   (clearing)
+  .clearing   (clear_write)
 );
 
 bind beam_lane rw_beam_lane #(.DELAY(ADDR_DELAY)) u_rw_lane (

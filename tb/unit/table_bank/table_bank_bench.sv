@@ -16,6 +16,7 @@ module table_bank_bench #(
   parameter int    READ_LATENCY  = 2,
   parameter int    COPY_LATENCY  = 1,
   parameter bit    WRITE_LANDING = 1'b0,
+  parameter bit    HOLD          = 1'b0,
   parameter int    RANDOM_CYCLES = 6000,
   parameter int    SEED          = 1
 ) (
@@ -41,6 +42,9 @@ module table_bank_bench #(
   logic               tbl_lock    = 1'b0;
   logic               tbl_clear   = 1'b0;
   logic [INDEX_W-1:0] idle_index  = '0;
+  logic               aux_hold    = 1'b0;
+  bit                 hold_enable = 1'b1;
+  int                 hold_run    = 0;
   logic [15:0]        swap_plan   = '0;
   logic [15:0]        copy_plan   = '0;
 
@@ -95,7 +99,7 @@ module table_bank_bench #(
     .cfg_ack, .cfg_rdata, .cfg_status,
     .tbl_lock, .tbl_clear, .swap_busy,
     .swap, .swap_next, .copy_start, .active_bank, .active_next,
-    .idle_index, .copy_active, .aux_copy, .aux_bank, .aux_index,
+    .aux_hold, .idle_index, .copy_active, .aux_copy, .aux_bank, .aux_index,
     .aux_copy_next, .aux_bank_next, .aux_index_next,
     .copy_write, .copy_index, .clear_write, .clear_index,
     .clear_write_next, .clear_index_next,
@@ -158,6 +162,8 @@ module table_bank_bench #(
   int                 model_write_index     = 0;
   aux_kind_t          model_aux_kind        = AUX_NONE;
   int                 model_aux_index       = 0;
+  logic               model_read_wait       = 1'b0;
+  int                 model_read_index      = 0;
 
   // Scheduled events by cycle modulo RING
   bit                 ring_copy_write [RING];
@@ -185,6 +191,8 @@ module table_bank_bench #(
   int copy_writes     = 0;
   int clear_writes    = 0;
   int holds           = 0;
+  int reads_waited    = 0;
+  int port_holds      = 0;
   int resets          = 0;
 
   function automatic logic [31:0] extend(logic [DATA_W-1:0] value);
@@ -210,6 +218,8 @@ module table_bank_bench #(
     bit  issue;
     bit  pending;
     bit  copy_now;
+    bit  read_now;
+    int  read_index;
 
     now = cycle % RING;
     copy_now = ring_copy_write[now];
@@ -284,10 +294,16 @@ module table_bank_bench #(
     if (model_clear_on)
       clear_writes++;
 
-    // Next state
-    issue = model_copy_active && !host_read && !tbl_clear && !model_clear_on;
-    if (model_copy_active && host_read)
+    // Next state, with a read that meets aux_hold waiting for the port
+    read_now   = (host_read || model_read_wait) && !aux_hold;
+    read_index = model_read_wait ? model_read_index : host_index;
+    issue = model_copy_active && !read_now && !aux_hold && !tbl_clear && !model_clear_on;
+    if (model_copy_active && read_now)
       holds++;
+    if (model_copy_active && aux_hold)
+      port_holds++;
+    if (model_read_wait && read_now)
+      reads_waited++;
 
     if (rst) begin
       resets += (model_active || model_copy_active || model_clear_on) ? 1 : 0;
@@ -298,6 +314,7 @@ module table_bank_bench #(
       model_clear_index   = 0;
       model_landing       = 1'b0;
       model_write_pending = 1'b0;
+      model_read_wait     = 1'b0;
       model_aux_kind      = AUX_NONE;
       for (int k = 0; k < RING; k++) begin
         ring_copy_write[k] = 1'b0;
@@ -328,13 +345,16 @@ module table_bank_bench #(
         reads_answered++;
       end
       ring_read_take[now] = 1'b0;
-      if (host_read)
+      if (read_now)
         ring_read_take[(cycle + READ_LATENCY) % RING] = 1'b1;
+      if (host_read)
+        model_read_index = host_index;
+      model_read_wait = (host_read || model_read_wait) && aux_hold;
 
       // Aux port owner of the next cycle
-      if (host_read) begin
+      if (read_now) begin
         model_aux_kind  = AUX_HOST;
-        model_aux_index = host_index;
+        model_aux_index = read_index;
       end else if (issue) begin
         model_aux_kind  = AUX_COPY;
         model_aux_index = model_entry;
@@ -449,8 +469,9 @@ module table_bank_bench #(
   // ==========================================================================
 
   bit copy_watch       = 1'b0;
+  bit read_waiting     = 1'b0;
   bit copy_clean       = 1'b0;
-  bit copy_held        = 1'b0;
+  int copy_held        = 0;
   int copy_started     = 0;
   int copy_last_write  = 0;
   int bank_checks      = 0;
@@ -460,8 +481,9 @@ module table_bank_bench #(
   always @(negedge clk) begin : memory_checks
     if (copy_write)
       copy_last_write = cycle;
-    if (copy_active && host_read)
-      copy_held = 1'b1;
+    if (copy_active && (host_read || aux_hold || read_waiting))
+      copy_held++;
+    read_waiting = (host_read || read_waiting) && aux_hold && !rst;
 
     // Copy-back result
     if (copy_watch && cycle > copy_started && !swap_busy) begin
@@ -470,11 +492,9 @@ module table_bank_bench #(
         for (int e = 0; e < COPY_WORDS; e++)
           expect_equal($sformatf("bank 1 entry %0d after copy-back", e),
                        memory[word_of(1'b1, e)], memory[word_of(1'b0, e)]);
-        if (!copy_held) begin
-          length_checks++;
-          expect_equal("cycles from copy_start to last copy_write",
-                       copy_last_write - copy_started, COPY_WORDS + 1 + COPY_LATENCY);
-        end
+        length_checks++;
+        expect_equal("cycles from copy_start to last copy_write",
+                     copy_last_write - copy_started, COPY_WORDS + 1 + COPY_LATENCY + copy_held);
       end
       copy_watch = 1'b0;
     end
@@ -483,7 +503,7 @@ module table_bank_bench #(
     if (copy_start && !rst && !tbl_clear && !clear_write) begin
       copy_watch   = 1'b1;
       copy_clean   = 1'b1;
-      copy_held    = 1'b0;
+      copy_held    = 0;
       copy_started = cycle;
     end
 
@@ -518,6 +538,17 @@ module table_bank_bench #(
     swap_plan  = swap_plan >> 1;
     copy_plan  = copy_plan >> 1;
     idle_index = INDEX_W'(draw());
+    host_index = INDEX_W'(draw());
+
+    // Holds come in runs of up to three cycles, as a head fetch would
+    // leave the port
+    if (HOLD && hold_enable && !rst && hold_run < 3 && draw() % 100 < 15) begin
+      aux_hold = 1'b1;
+      hold_run++;
+    end else begin
+      aux_hold = 1'b0;
+      hold_run = 0;
+    end
   endtask
 
   task automatic plan_swap(int delay, bit with_copy);
@@ -536,7 +567,7 @@ module table_bank_bench #(
   task automatic read_entry(int index);
     host_read  = 1'b1;
     host_index = INDEX_W'(index);
-    repeat (READ_LATENCY + 2) tick();
+    repeat (READ_LATENCY + 2 + (HOLD ? 4 : 0)) tick();
   endtask
 
   task automatic wait_idle();
@@ -649,7 +680,10 @@ module table_bank_bench #(
     copy_plan[9] = 1'b1;
     wait_idle();
 
-    // Read in the swap cycle and a read every cycle of the aux port
+    // Read in the swap cycle and a read every cycle of the aux port. Holds
+    // stay off, because a read that waits must be the only one outstanding.
+    hold_enable = 1'b0;
+    tick();
     plan_swap(1, 1'b1);
     tick();
     host_read  = 1'b1;
@@ -661,6 +695,7 @@ module table_bank_bench #(
       tick();
     end
     wait_idle();
+    hold_enable = 1'b1;
 
     // Clear during a copy-back, host access and a restart during the clear
     plan_swap(1, 1'b1);
@@ -737,7 +772,7 @@ module table_bank_bench #(
             free_at    = cycle + 4;
           end else begin
             host_read  = 1'b1;
-            free_at    = cycle + READ_LATENCY + 2;
+            free_at    = cycle + READ_LATENCY + 2 + (HOLD ? 4 : 0);
           end
           after_reset = 1'b0;
         end
@@ -771,10 +806,16 @@ module table_bank_bench #(
     expect_true("copy lengths",       length_checks >= 3);
     expect_true("clear compares",     clear_checks >= 3);
     expect_true("resets in traffic",  resets >= 2);
+    if (HOLD) begin
+      expect_true("reads held",        reads_waited > 10);
+      expect_true("copy reads held by the owner", port_holds > 5);
+    end
 
     $display("table_bank %s: %0d cycles, %0d checks, %0d failed", NAME, cycle, checks, failures);
     $display("table_bank %s: writes %0d accepted %0d rejected %0d out of range, %0d reads, %0d holds",
              NAME, writes_accepted, writes_rejected, writes_bad, reads_answered, holds);
+    $display("table_bank %s: %0d reads waited for the port, %0d copy reads held by aux_hold",
+             NAME, reads_waited, port_holds);
     $display("table_bank %s: %0d copy writes, %0d clear writes, %0d copy-backs, %0d clears compared, %0d resets",
              NAME, copy_writes, clear_writes, bank_checks, clear_checks, resets);
     done = 1'b1;

@@ -7,7 +7,7 @@
 
 module tb_table_bank;
 
-  localparam int BENCHES = 4;
+  localparam int BENCHES = 6;
 
   logic clk = 1'b0;
 
@@ -19,6 +19,18 @@ module tb_table_bank;
   // ==========================================================================
   // Parameter sets
   // ==========================================================================
+
+  table_bank_bench #(
+    .NAME ("sigma"), .INDEX_W (7), .COPY_WORDS (96), .CLEAR_W (8), .CLEAR_WORDS (256),
+    .DATA_W (24), .DATA_SIGNED (1'b1), .READ_LATENCY (3), .COPY_LATENCY (2),
+    .WRITE_LANDING (1'b0), .HOLD (1'b1), .SEED (53)
+  ) sigma_bench (.clk, .done (done[4]), .failures (failures[4]));
+
+  table_bank_bench #(
+    .NAME ("rsum"),  .INDEX_W (7), .COPY_WORDS (6), .CLEAR_W (4), .CLEAR_WORDS (16),
+    .DATA_W (12), .DATA_SIGNED (1'b0), .READ_LATENCY (2), .COPY_LATENCY (1),
+    .WRITE_LANDING (1'b0), .SEED (61)
+  ) rsum_bench (.clk, .done (done[5]), .failures (failures[5]));
 
   // The last set is no owner's. It fills the index range, lands late with
   // signed data and has the longest copy pipeline.

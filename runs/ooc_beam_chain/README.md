@@ -265,3 +265,37 @@ Every run passes 133 MHz with no hold violation. The run of 2f1df7e is the
 last tree of the beam unit that was timed out of context, and its margin is
 0.9 %. The later change of line assembly (complex-bin compare a cycle later)
 was not timed out of context.
+
+## 8 Table Controllers and Head Decisions
+
+On 138cd41 the unit missed 133 MHz on seed 1. The limit was the hop-end
+compare of the sequencer (beta and bin against their last values) into the
+start decision, and flow/depth.py found the first-bin copy at 7.25 LUT levels
+from the bus registers and every lane's step adder at 5.75 behind the
+16-way R select.
+
+```
+    8.48 ns  posedge clk -> posedge clk
+             u_chain.bin_TRELLIS_FF_Q_2
+             u_chain.start_TRELLIS_FF_Q
+```
+
+The sigma and R tables now use the shared table controller, the sequencer
+keeps bin_last, beta_last and fetch_soon as registers beside bin_zero, the
+bus decode of the chain is registered before any decision uses it, and each
+lane selects its R sum a cycle early from the bank and sector of the lane
+before. Every lane and its write stage take the reset from a kept flip-flop
+of their own. The following table gives the runs (seed 1, static placer) and
+the flow/depth.py summary of each netlist at 5 levels and more.
+
+| Tree | Fmax (MHz) | Critical path | Worst level in the chain, lanes and controllers | Endpoints at 5 or more (whole unit) |
+|------|-----------:|---------------|------------------------------------------------:|------------------------------------:|
+| 138cd41 | 117.92 | u_chain.bin into u_chain.start, 8.48 ns | 7.25 | 268 |
+| 138cd41, sigma and R on table_bank | 135.50 | u_line.gen_slot into bins_mem, 7.38 ns | 6.25 | 54 |
+| 138cd41, sigma and R on table_bank, first-bin decode split | 150.85 | u_line.gen_slot into bins_mem, 6.63 ns | 5.00 | 73 |
+
+In the last netlist the worst endpoints of the chain, the lanes and their
+controllers are at 5.00 levels: the first-bin range register (from the bus
+port), the R write enables of lane 0, the start decision and the sigma
+copy-back entry. Line assembly keeps 44 endpoints at 6 to 7 levels and sets
+the critical path. No hold violation was reported. Seeds 2 and 3 were not run.
