@@ -922,7 +922,10 @@ accepted. A reply not begun within 100,000 cycles is abandoned.
 --------------
 
 The register engine reaches every table owner over one bus (prefix cfg_): req
-(1 cycle), we, addr (16), wdata (32). The selected owner answers within 16
+(1 cycle), we, addr (16), wdata (32). The engine sets we and addr at least 16
+cycles and wdata at least one cycle before req, and holds all three until the
+answer or the time-out, so an owner can decode the address in the cycles
+before req. The selected owner answers within 16
 cycles with one cycle of ack, rdata (32) and status (2, as the operation status
 of section 7.2). An access that no owner acknowledges within 18 cycles gets
 status 2. Owners drive zero when not selected, so the answers are ORed. FFT unit 0

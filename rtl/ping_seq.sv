@@ -119,6 +119,8 @@ module ping_seq
   logic [31:0] hop_ping;
   logic [15:0] hop_range;
   logic [25:0] hop_distance;
+  logic [25:0] hop_distance_q;
+  logic        range_load;
 
   // Hop numbers wrap at 2^26, so the range cell is taken modulo 2^26.
   assign hop_distance = sample_start_n[31:6] - ping_hop;
@@ -139,11 +141,14 @@ module ping_seq
       hop_ping_start  <= 1'b0;
       hop_ping        <= '0;
       hop_range       <= '0;
+      hop_distance_q  <= '0;
+      range_load      <= 1'b0;
       token_seen      <= 1'b0;
       hop_invalid     <= 1'b1;
     end else begin
       sync_level_q <= sync_level;
       internal_q   <= ctrl_internal;
+      range_load   <= boundary;
 
       // ---- External request ----
       // An edge in the boundary cycle is kept for the following boundary.
@@ -157,6 +162,12 @@ module ping_seq
         hops_since_ping <= 16'hFFFF;
       else if (boundary && hops_since_ping != 16'hFFFF)
         hops_since_ping <= hops_since_ping + 16'd1;
+
+      // ---- Range cell, saturated a cycle after the boundary ----
+      // The descriptor of a hop takes hop_range at its last element, which
+      // leaves in cycle 31 of a sample period, far from the boundary cycle 39.
+      if (range_load)
+        hop_range <= (hop_distance_q[25:16] != 10'd0) ? 16'hFFFF : hop_distance_q[15:0];
 
       // ---- Trigger for the sample period of n_P ----
       if (trigger_count != 6'd0) begin
@@ -173,10 +184,10 @@ module ping_seq
           ping_hop        <= sample_start_n[31:6];
           ping_number     <= ping_number + 32'd1;
           hop_ping        <= ping_number + 32'd1;
-          hop_range       <= '0;
+          hop_distance_q  <= '0;
         end else begin
-          hop_ping  <= ping_number;
-          hop_range <= (hop_distance[25:16] != 10'd0) ? 16'hFFFF : hop_distance[15:0];
+          hop_ping       <= ping_number;
+          hop_distance_q <= hop_distance;
         end
 
         // ---- Hops before the first token after reset are invalid ----

@@ -130,36 +130,35 @@ module reg_engine #(
   // reset cannot bring back a session that the host may still be using.
   logic [15:0] session       = '0;
   logic [15:0] session_count = '0;
-  logic [15:0] session_next;
-
-  assign session_next = (session_count == session) ? session_count + 16'd1 : session_count;
-
+  logic [15:0] session_next  = '0;
 
   // ==========================================================================
   // Request state machine
   // ==========================================================================
 
   typedef enum logic [3:0] {
-    S_IDLE, S_RECEIVE, S_CHECK, S_DECIDE, S_FETCH, S_EXECUTE, S_PLAIN, S_BUS,
+    S_IDLE, S_RECEIVE, S_CHECK, S_DECIDE, S_FETCH, S_DECODE, S_EXECUTE, S_PLAIN, S_BUS,
     S_STORE, S_FINISH, S_HEADER_WRITE, S_SEND_STORED, S_SEND_HEADER
   } state_t;
 
   state_t      state;
   logic        out_of_reset;
   logic        stored_half;
-  logic [9:0]  stored_length;
+  logic [9:0]  stored_last;
   logic        last_valid;
   logic [15:0] last_seq;
 
   logic [10:0] byte_count;
+  logic [7:1]  header_byte;
   logic [15:0] req_magic;
   logic        req_open;
   logic [7:0]  req_ops;
+  logic [8:0]  req_words;
   logic [15:0] req_session;
   logic [15:0] req_seq;
   logic [15:0] seq_delta;
 
-  logic [6:0]  op_index;
+  logic [6:0]  op_slot;
   logic [2:0]  op_byte;
   logic [1:0]  ram_wait;
   logic [7:0]  op_code;
@@ -173,14 +172,141 @@ module reg_engine #(
 
   logic [2:0]  header_step;
   logic [7:0]  header_status;
+  logic [63:0] reply_header;
   logic [9:0]  send_index;
   logic        send_hold;
+  logic        send_at_last;
 
   logic [9:0]  op_base;
 
-  assign seq_delta    = req_seq - last_seq;
-  assign op_base      = 10'd8 + {op_index[6:0], 3'd0};
-  assign req_ready    = out_of_reset && (state == S_IDLE || state == S_RECEIVE);
+  assign seq_delta = req_seq - last_seq;
+  assign op_base   = {op_slot, 3'd0};
+  assign req_ready = out_of_reset && (state == S_IDLE || state == S_RECEIVE);
+
+  // ==========================================================================
+  // Request checks
+  // ==========================================================================
+
+  // The header fields and the session state hold still in S_CHECK, so the
+  // compares are registered there and S_DECIDE sees flags only.
+  logic header_ok;
+  logic length_ok;
+  logic request_ok;
+  logic session_match;
+  logic seq_same;
+  logic seq_ahead;
+  logic ops_zero;
+  logic last_op;
+  logic bus_expired;
+
+  always_ff @(posedge clk) begin
+    header_ok     <= req_magic == REQUEST_MAGIC && req_ops <= 8'd64
+                     && !(req_open && req_ops != 8'd0);
+    length_ok     <= {1'b0, byte_count} == {req_words, 3'd0};
+    session_match <= req_session == session;
+    seq_same      <= req_seq == last_seq;
+    seq_ahead     <= seq_delta < 16'h8000;
+    ops_zero      <= req_ops == 8'd0;
+  end
+
+  assign request_ok = header_ok && length_ok;
+
+  // ---- Counter compares ----
+  // op_slot and send_index settle at least three cycles before their flags
+  // are used. The time-out flag is taken a cycle ahead, from the count of 17
+  // in S_BUS, and is high exactly when the count of 18 would be.
+  always_ff @(posedge clk) begin
+    last_op      <= {1'b0, op_slot} == req_ops;
+    send_at_last <= send_index == stored_last;
+    bus_expired  <= state == S_BUS && bus_wait == 5'(CFG_TIMEOUT + 1);
+  end
+
+  // ==========================================================================
+  // Operation decode
+  // ==========================================================================
+
+  // The operation fields are final from S_DECODE on. The decode runs in two
+  // registered stages, the first valid in S_EXECUTE, the second in S_PLAIN.
+  logic       op_write;
+  logic       op_known;
+  logic       op_on_bus;
+  logic [5:0] addr_index;
+  logic       period_bad;
+  logic       commit_bad;
+  logic [3:0] select_bad;
+
+  always_ff @(posedge clk) begin
+    op_write   <= op_code == 8'd2;
+    op_known   <= op_code == 8'd1 || op_code == 8'd2;
+    op_on_bus  <= op_addr >= 16'h1000;
+    addr_index <= (op_addr[15:6] == 10'd0) ? op_addr[5:0] : 6'h3F;
+    period_bad <= op_data < 32'd8 || op_data > 32'd65535;
+    commit_bad <= op_data != 32'd1;
+
+    // Selection bytes from 96 to 254
+    for (int i = 0; i < 4; i++)
+      select_bad[i] <= op_data[8*i +: 8] >= 8'd96 && op_data[8*i +: 8] != 8'hFF;
+  end
+
+  // ---- Second stage ----
+  logic no_address;
+  logic bad_value;
+  logic check_lock;
+  logic check_mdio;
+  logic check_flash;
+  logic write_control;
+  logic write_period;
+  logic write_commit;
+  logic write_selection;
+  logic write_links;
+  logic write_head_mac_high;
+  logic write_head_mac_low;
+  logic write_head_ip;
+  logic write_line_mac_high;
+  logic write_line_mac_low;
+  logic write_line_ip;
+  logic write_line_port;
+  logic write_mdio;
+  logic write_phy;
+  logic write_flash;
+
+  always_ff @(posedge clk) begin
+    case (addr_index)
+      6'h00, 6'h01, 6'h06, 6'h07, 6'h09, 6'h0A, 6'h0B, 6'h0C, 6'h18, 6'h19:
+        no_address <= op_write;
+      6'h04:
+        no_address <= !op_write;
+      6'h02, 6'h03, 6'h05, 6'h08, 6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16,
+      6'h20, 6'h21, 6'h30:
+        no_address <= 1'b0;
+      default:
+        no_address <= 1'b1;
+    endcase
+
+    bad_value <= op_write && ((addr_index == 6'h03 && period_bad)
+                              || (addr_index == 6'h04 && commit_bad)
+                              || (addr_index == 6'h05 && select_bad != 4'd0));
+
+    check_lock  <= op_write && addr_index == 6'h04;
+    check_mdio  <= op_write && addr_index == 6'h20;
+    check_flash <= op_write && addr_index == 6'h30;
+
+    write_control       <= op_write && addr_index == 6'h02;
+    write_period        <= op_write && addr_index == 6'h03 && !period_bad;
+    write_commit        <= op_write && addr_index == 6'h04 && !commit_bad;
+    write_selection     <= op_write && addr_index == 6'h05 && select_bad == 4'd0;
+    write_links         <= op_write && addr_index == 6'h08;
+    write_head_mac_high <= op_write && addr_index == 6'h10;
+    write_head_mac_low  <= op_write && addr_index == 6'h11;
+    write_head_ip       <= op_write && addr_index == 6'h12;
+    write_line_mac_high <= op_write && addr_index == 6'h13;
+    write_line_mac_low  <= op_write && addr_index == 6'h14;
+    write_line_ip       <= op_write && addr_index == 6'h15;
+    write_line_port     <= op_write && addr_index == 6'h16;
+    write_mdio          <= op_write && addr_index == 6'h20;
+    write_phy           <= op_write && addr_index == 6'h21;
+    write_flash         <= op_write && addr_index == 6'h30;
+  end
 
   // ==========================================================================
   // Plain register access
@@ -189,23 +315,12 @@ module reg_engine #(
   logic [15:0] ping_period_reg;
   logic [2:0]  control_reg;
   logic [1:0]  plain_status;
-  logic [31:0] plain_rdata;
-  logic [1:0]  plain_status_q;
-  logic [31:0] plain_rdata_q;
-  logic        op_write;
-  logic        op_known;
-  logic        select_bad;
-  logic [1:0]  board_index;
-  logic [5:0]  addr_index;
+  logic        plain_busy;
   logic [15:0] head_mac_high, line_mac_high;
   logic [31:0] head_mac_low, line_mac_low;
 
-  assign board_index  = op_addr[1:0] - 2'd1;
   assign head_mac     = {head_mac_high, head_mac_low};
   assign line_dst_mac = {line_mac_high, line_mac_low};
-
-  assign op_write = op_code == 8'd2;
-  assign op_known = op_code == 8'd1 || op_code == 8'd2;
 
   // Status read back
   // The status words come from units across the die, so they are taken into
@@ -227,53 +342,51 @@ module reg_engine #(
     lines_sent_q   <= lines_sent;
   end
 
-  // ---- Selection bytes from 96 to 254 ----
-  always_comb begin
-    select_bad = 1'b0;
-    for (int i = 0; i < 4; i++)
-      if (op_data[8*i +: 8] >= 8'd96 && op_data[8*i +: 8] != 8'hFF) select_bad = 1'b1;
+  // ---- Read multiplexer ----
+  // Each group of eight addresses is selected and registered, and the second
+  // stage picks the group. The sources are sampled in S_DECODE and the read
+  // data is valid in S_PLAIN.
+  logic [7:0][31:0] status_sources;
+  logic [7:0][31:0] link_sources;
+  logic [7:0][31:0] network_sources;
+  logic [1:0][31:0] count_sources;
+  logic [1:0][31:0] phy_sources;
+  logic [7:0][31:0] read_group;
+  logic [31:0]      plain_rdata_q;
+
+  assign status_sources  = {hop_number_q, ping_number_q, beam_select, 32'd0,
+                            {16'd0, ping_period_reg}, {29'd0, control_reg}, status_word_q, IDENTITY};
+  assign link_sources    = {96'd0, board_status_q, {28'd0, link_force}};
+  assign network_sources = {32'd0, {16'd0, line_dst_port}, line_dst_ip, line_mac_low,
+                            {16'd0, line_mac_high}, head_ip, head_mac_low, {16'd0, head_mac_high}};
+  assign count_sources   = {lines_sent_q, frame_counts_q};
+  assign phy_sources     = {{22'd0, phy_init_failed, phy_init_done, 8'd0},
+                            {mdio_busy, 15'd0, mdio_rdata}};
+
+  always_ff @(posedge clk) begin
+    read_group[0] <= status_sources[addr_index[2:0]];
+    read_group[1] <= link_sources[addr_index[2:0]];
+    read_group[2] <= network_sources[addr_index[2:0]];
+    read_group[3] <= count_sources[addr_index[0]];
+    read_group[4] <= phy_sources[addr_index[0]];
+    read_group[5] <= '0;
+    read_group[6] <= {23'd0, flash_select, flash_rdata};
+    read_group[7] <= '0;
+    plain_rdata_q <= read_group[addr_index[5:3]];
   end
+
+  // ---- Status ----
+  // Only the busy inputs are live here, every other term is a decode flag. The
+  // write selects already exclude a bad value, so a register is written only
+  // with status done.
+  assign plain_busy = (check_lock && tbl_lock)
+                      || (check_mdio && mdio_busy) || (check_flash && flash_busy);
 
   always_comb begin
     plain_status = OP_DONE;
-    plain_rdata  = '0;
-    case (addr_index)
-      6'h00: if (op_write) plain_status = OP_NO_ADDR; else plain_rdata = IDENTITY;
-      6'h01: if (op_write) plain_status = OP_NO_ADDR;
-                else plain_rdata = status_word_q;
-      6'h02: plain_rdata = {29'd0, control_reg};
-      6'h03: if (op_write && (op_data < 32'd8 || op_data > 32'd65535)) plain_status = OP_BAD;
-                else plain_rdata = {16'd0, ping_period_reg};
-      6'h04: if (!op_write)              plain_status = OP_NO_ADDR;
-                else if (op_data != 32'd1)  plain_status = OP_BAD;
-                else if (tbl_lock)          plain_status = OP_BUSY;
-      6'h05: plain_rdata = beam_select;
-      6'h06: if (op_write) plain_status = OP_NO_ADDR; else plain_rdata = ping_number_q;
-      6'h07: if (op_write) plain_status = OP_NO_ADDR; else plain_rdata = hop_number_q;
-      6'h08: plain_rdata = {28'd0, link_force};
-      6'h09, 6'h0A, 6'h0B, 6'h0C:
-                if (op_write) plain_status = OP_NO_ADDR;
-                else plain_rdata = board_status_q[board_index];
-      6'h10: plain_rdata = {16'd0, head_mac_high};
-      6'h11: plain_rdata = head_mac_low;
-      6'h12: plain_rdata = head_ip;
-      6'h13: plain_rdata = {16'd0, line_mac_high};
-      6'h14: plain_rdata = line_mac_low;
-      6'h15: plain_rdata = line_dst_ip;
-      6'h16: plain_rdata = {16'd0, line_dst_port};
-      6'h18: if (op_write) plain_status = OP_NO_ADDR; else plain_rdata = frame_counts_q;
-      6'h19: if (op_write) plain_status = OP_NO_ADDR; else plain_rdata = lines_sent_q;
-      6'h20: if (op_write && mdio_busy) plain_status = OP_BUSY;
-                else plain_rdata = {mdio_busy, 15'd0, mdio_rdata};
-      6'h21: plain_rdata = {22'd0, phy_init_failed, phy_init_done, 8'd0};
-      6'h30: if (op_write && flash_busy) plain_status = OP_BUSY;
-                else plain_rdata = {23'd0, flash_select, flash_rdata};
-      default:  plain_status = OP_NO_ADDR;
-    endcase
-
-    // Kept outside the case, because inside it synthesis rebuilds the read
-    // data multiplexer about 230 LUTs larger.
-    if (addr_index == 6'h05 && op_write && select_bad) plain_status = OP_BAD;
+    if (no_address)      plain_status = OP_NO_ADDR;
+    else if (bad_value)  plain_status = OP_BAD;
+    else if (plain_busy) plain_status = OP_BUSY;
   end
 
   assign ctrl_internal = control_reg[0];
@@ -290,16 +403,18 @@ module reg_engine #(
       state         <= S_IDLE;
       out_of_reset  <= 1'b0;
       stored_half   <= 1'b0;
-      stored_length <= '0;
+      stored_last   <= '0;
       last_valid    <= 1'b0;
       last_seq      <= '0;
       byte_count    <= '0;
+      header_byte   <= '0;
       req_magic     <= '0;
       req_open      <= 1'b0;
       req_ops       <= '0;
+      req_words     <= 9'd1;
       req_session   <= '0;
       req_seq       <= '0;
-      op_index      <= '0;
+      op_slot       <= 7'd1;
       op_byte       <= '0;
       ram_wait      <= '0;
       op_code       <= '0;
@@ -307,14 +422,12 @@ module reg_engine #(
       op_data       <= '0;
       op_status     <= '0;
       op_rdata      <= '0;
-      addr_index     <= 6'h3F;
-      plain_status_q <= '0;
-      plain_rdata_q  <= '0;
       store_step    <= '0;
       any_failed    <= 1'b0;
       bus_wait      <= '0;
       header_step   <= '0;
       header_status <= '0;
+      reply_header  <= '0;
       send_index    <= '0;
       send_hold     <= 1'b0;
       ram_we        <= 1'b0;
@@ -358,9 +471,11 @@ module reg_engine #(
       flash_wr      <= 1'b0;
       if (ram_wait != 2'd0) ram_wait <= ram_wait - 2'd1;
 
-      // Plain registers all lie below 0x0040. The address settles while the
-      // data bytes are fetched, so its decode is registered ahead of use.
-      addr_index <= (op_addr[15:6] == 10'd0) ? op_addr[5:0] : 6'h3F;
+      // The bus fields follow the operation, so they are stable well before
+      // cfg_req and until the answer.
+      cfg_we    <= op_write;
+      cfg_addr  <= op_addr;
+      cfg_wdata <= op_data;
 
       case (state)
 
@@ -376,56 +491,53 @@ module reg_engine #(
               ram_wdata <= req_data;
             end
 
-            if (state == S_IDLE) req_magic[15:8] <= req_data;
-            else case (byte_count)
-              11'd1: req_magic[7:0]    <= req_data;
-              11'd2: req_open          <= req_data[0];
-              11'd3: req_ops           <= req_data;
-              11'd4: req_session[15:8] <= req_data;
-              11'd5: req_session[7:0]  <= req_data;
-              11'd6: req_seq[15:8]     <= req_data;
-              11'd7: req_seq[7:0]      <= req_data;
-              default: ;
-            endcase
+            // Header bytes 1 to 7 by a one-hot position
+            header_byte <= (state == S_IDLE) ? 7'd1 : {header_byte[6:1], 1'b0};
+            if (state == S_IDLE) req_magic[15:8]   <= req_data;
+            if (header_byte[1])  req_magic[7:0]    <= req_data;
+            if (header_byte[2])  req_open          <= req_data[0];
+            if (header_byte[3])  req_ops           <= req_data;
+            if (header_byte[3])  req_words         <= 9'(req_data) + 9'd1;
+            if (header_byte[4])  req_session[15:8] <= req_data;
+            if (header_byte[5])  req_session[7:0]  <= req_data;
+            if (header_byte[6])  req_seq[15:8]     <= req_data;
+            if (header_byte[7])  req_seq[7:0]      <= req_data;
 
             if (req_last) state <= S_CHECK;
             else          state <= S_RECEIVE;
           end
 
-        // ---- Malformed requests are dropped without a reply ----
+        // ---- Header compares settle ----
         S_CHECK:
-          if (req_magic != REQUEST_MAGIC || req_ops > 8'd64
-              || byte_count != 11'd8 + {req_ops[7:0], 3'd0}
-              || (req_open && req_ops != 8'd0))
-            state <= S_IDLE;
-          else
-            state <= S_DECIDE;
+          state <= S_DECIDE;
 
-        // ---- Request rules ----
+        // ---- Request rules, malformed requests dropped without a reply ----
         S_DECIDE:
-          if (req_open) begin
+          if (!request_ok) begin
+            state <= S_IDLE;
+          end else if (req_open) begin
             last_seq      <= req_seq;
             last_valid    <= 1'b1;
             header_status <= 8'd0;
             header_step   <= '0;
             state         <= S_HEADER_WRITE;
-          end else if (!last_valid || req_session != session) begin
-            header_status <= STATUS_NO_SESSION;
+          end else if (!last_valid || !session_match) begin
+            reply_header  <= {REPLY_MAGIC_HI, REPLY_MAGIC_LO, STATUS_NO_SESSION, 8'd0, session, req_seq};
             send_index    <= '0;
             send_hold     <= 1'b0;
             state         <= S_SEND_HEADER;
-          end else if (req_seq == last_seq) begin
+          end else if (seq_same) begin
             send_index <= '0;
             send_hold  <= 1'b0;
             state      <= S_SEND_STORED;
-          end else if (seq_delta != 16'd0 && !seq_delta[15]) begin
-            op_index   <= '0;
+          end else if (seq_ahead) begin
+            op_slot    <= 7'd1;
             op_byte    <= '0;
             any_failed <= 1'b0;
-            if (req_ops == 8'd0) state <= S_FINISH;
-            else                 state <= S_FETCH;
+            if (ops_zero) state <= S_FINISH;
+            else          state <= S_FETCH;
           end else begin
-            header_status <= STATUS_STALE;
+            reply_header  <= {REPLY_MAGIC_HI, REPLY_MAGIC_LO, STATUS_STALE, 8'd0, session, req_seq};
             send_index    <= '0;
             send_hold     <= 1'b0;
             state         <= S_SEND_HEADER;
@@ -434,7 +546,7 @@ module reg_engine #(
         // ---- Operation bytes, one RAM read each ----
         S_FETCH:
           if (ram_wait == 2'd0 && !send_hold) begin
-            ram_raddr <= {!stored_half, op_base + 10'(op_byte)};
+            ram_raddr <= {!stored_half, op_slot, op_byte};
             ram_wait  <= 2'd3;
             send_hold <= 1'b1;
           end else if (ram_wait == 2'd1) begin
@@ -450,67 +562,56 @@ module reg_engine #(
               default: ;
             endcase
             op_byte <= op_byte + 3'd1;
-            if (op_byte == 3'd7) state <= S_EXECUTE;
+            if (op_byte == 3'd7) state <= S_DECODE;
           end
 
+        // ---- First decode stage settles ----
+        S_DECODE:
+          state <= S_EXECUTE;
+
         // ---- One operation ----
-        S_EXECUTE: begin
-          op_rdata <= op_data;
+        S_EXECUTE:
           if (!op_known) begin
             op_status <= OP_BAD;
             state     <= S_STORE;
-          end else if (op_addr >= 16'h1000) begin
-            cfg_req   <= 1'b1;
-            cfg_we    <= op_write;
-            cfg_addr  <= op_addr;
-            cfg_wdata <= op_data;
-            bus_wait  <= '0;
-            state     <= S_BUS;
+          end else if (op_on_bus) begin
+            cfg_req  <= 1'b1;
+            bus_wait <= '0;
+            state    <= S_BUS;
           end else begin
-            plain_status_q <= plain_status;
-            plain_rdata_q  <= plain_rdata;
-            state          <= S_PLAIN;
+            state <= S_PLAIN;
           end
-        end
 
-        // ---- Plain register, decoded a cycle earlier ----
+        // ---- Plain register ----
         S_PLAIN: begin
-          op_status <= plain_status_q;
-          if (!op_write) op_rdata <= plain_rdata_q;
-          if (op_write && plain_status_q == OP_DONE) begin
-            case (addr_index)
-              6'h02: control_reg     <= op_data[2:0];
-              6'h03: ping_period_reg <= op_data[15:0];
-              6'h04: commit_req      <= 1'b1;
-              6'h05: beam_select     <= op_data;
-              6'h08: link_force      <= op_data[3:0];
-              6'h10: head_mac_high   <= op_data[15:0];
-              6'h11: head_mac_low    <= op_data;
-              6'h12: head_ip         <= op_data;
-              6'h13: line_mac_high   <= op_data[15:0];
-              6'h14: line_mac_low    <= op_data;
-              6'h15: line_dst_ip     <= op_data;
-              6'h16: line_dst_port   <= op_data[15:0];
-              6'h20:
-                if (mdio_busy) begin
-                  op_status <= OP_BUSY;
-                end else if (op_data[31]) begin
-                  mdio_go    <= 1'b1;
-                  mdio_write <= op_data[30];
-                  mdio_phy   <= op_data[25:21];
-                  mdio_reg   <= op_data[20:16];
-                  mdio_wdata <= op_data[15:0];
-                end
-              6'h21: phy_reset_req <= op_data[0];
-              6'h30:
-                if (flash_busy) begin
-                  op_status <= OP_BUSY;
-                end else begin
-                  flash_wr    <= 1'b1;
-                  flash_wdata <= op_data[8:0];
-                end
-              default: ;
-            endcase
+          op_status <= plain_status;
+          op_rdata  <= plain_rdata_q;
+
+          if (write_control)       control_reg     <= op_data[2:0];
+          if (write_period)        ping_period_reg <= op_data[15:0];
+          if (write_selection)     beam_select     <= op_data;
+          if (write_links)         link_force      <= op_data[3:0];
+          if (write_head_mac_high) head_mac_high   <= op_data[15:0];
+          if (write_head_mac_low)  head_mac_low    <= op_data;
+          if (write_head_ip)       head_ip         <= op_data;
+          if (write_line_mac_high) line_mac_high   <= op_data[15:0];
+          if (write_line_mac_low)  line_mac_low    <= op_data;
+          if (write_line_ip)       line_dst_ip     <= op_data;
+          if (write_line_port)     line_dst_port   <= op_data[15:0];
+          if (write_phy)           phy_reset_req   <= op_data[0];
+
+          // Registers with a busy rule
+          if (write_commit && !plain_busy) commit_req <= 1'b1;
+          if (write_mdio && !plain_busy && op_data[31]) begin
+            mdio_go    <= 1'b1;
+            mdio_write <= op_data[30];
+            mdio_phy   <= op_data[25:21];
+            mdio_reg   <= op_data[20:16];
+            mdio_wdata <= op_data[15:0];
+          end
+          if (write_flash && !plain_busy) begin
+            flash_wr    <= 1'b1;
+            flash_wdata <= op_data[8:0];
           end
           state <= S_STORE;
         end
@@ -519,9 +620,9 @@ module reg_engine #(
         S_BUS:
           if (cfg_ack) begin
             op_status <= cfg_status;
-            if (!cfg_we) op_rdata <= cfg_rdata;
-            state <= S_STORE;
-          end else if (bus_wait == 5'(CFG_TIMEOUT + 2)) begin
+            op_rdata  <= cfg_rdata;
+            state     <= S_STORE;
+          end else if (bus_expired) begin
             op_status <= OP_NO_ADDR;
             state     <= S_STORE;
           end else begin
@@ -529,8 +630,11 @@ module reg_engine #(
           end
 
         // ---- Status byte, then read data, back into the request ----
+        // The read data is shifted up a byte per step, so every data byte
+        // leaves from bits 31:24.
         S_STORE: begin
           ram_we <= 1'b1;
+          if (store_step != 3'd0) op_rdata <= {op_rdata[23:0], 8'd0};
           case (store_step)
             3'd0: begin
               ram_waddr <= {!stored_half, op_base + 10'd1};
@@ -542,15 +646,15 @@ module reg_engine #(
             end
             3'd2: begin
               ram_waddr <= {!stored_half, op_base + 10'd5};
-              ram_wdata <= op_rdata[23:16];
+              ram_wdata <= op_rdata[31:24];
             end
             3'd3: begin
               ram_waddr <= {!stored_half, op_base + 10'd6};
-              ram_wdata <= op_rdata[15:8];
+              ram_wdata <= op_rdata[31:24];
             end
             default: begin
               ram_waddr <= {!stored_half, op_base + 10'd7};
-              ram_wdata <= op_rdata[7:0];
+              ram_wdata <= op_rdata[31:24];
             end
           endcase
 
@@ -558,9 +662,9 @@ module reg_engine #(
             store_step <= '0;
             any_failed <= any_failed || op_status != OP_DONE;
             op_byte    <= '0;
-            op_index   <= op_index + 7'd1;
-            if (8'(op_index) + 8'd1 == req_ops) state <= S_FINISH;
-            else                                state <= S_FETCH;
+            op_slot    <= op_slot + 7'd1;
+            if (last_op) state <= S_FINISH;
+            else         state <= S_FETCH;
           end else begin
             store_step <= store_step + 3'd1;
           end
@@ -585,11 +689,11 @@ module reg_engine #(
           endcase
           header_step <= header_step + 3'd1;
           if (header_step == 3'd4) begin
-            stored_half   <= !stored_half;
-            stored_length <= 10'd8 + {req_ops[6:0], 3'd0};
-            send_index    <= '0;
-            send_hold     <= 1'b0;
-            state         <= S_SEND_STORED;
+            stored_half <= !stored_half;
+            stored_last <= {req_ops[6:0], 3'd7};
+            send_index  <= '0;
+            send_hold   <= 1'b0;
+            state       <= S_SEND_STORED;
           end
         end
 
@@ -610,7 +714,7 @@ module reg_engine #(
           end else if (ram_wait == 2'd1) begin
             rep_valid <= 1'b1;
             rep_data  <= ram_rdata;
-            rep_last  <= send_index == stored_length - 10'd1;
+            rep_last  <= send_at_last;
           end
 
         // ---- Header-only reply for rejected requests ----
@@ -622,19 +726,11 @@ module reg_engine #(
             rep_last  <= 1'b0;
             state     <= S_IDLE;
           end else begin
-            rep_valid <= 1'b1;
-            rep_last  <= send_index == 10'd7;
-            case (send_index[2:0])
-              3'd0: rep_data <= REPLY_MAGIC_HI;
-              3'd1: rep_data <= REPLY_MAGIC_LO;
-              3'd2: rep_data <= header_status;
-              3'd3: rep_data <= 8'd0;
-              3'd4: rep_data <= session[15:8];
-              3'd5: rep_data <= session[7:0];
-              3'd6: rep_data <= req_seq[15:8];
-              default: rep_data <= req_seq[7:0];
-            endcase
-            send_index <= send_index + 10'd1;
+            rep_valid    <= 1'b1;
+            rep_last     <= send_index[2:0] == 3'd7;
+            rep_data     <= reply_header[63:56];
+            reply_header <= {reply_header[55:0], 8'd0};
+            send_index   <= send_index + 10'd1;
           end
 
         default: state <= S_IDLE;
@@ -646,9 +742,12 @@ module reg_engine #(
   // Session draw
   // ==========================================================================
 
+  // The candidate is the counter of the cycle before, registered, with its
+  // low bit flipped where it equals the current session.
   always_ff @(posedge clk) begin
     session_count <= session_count + 16'd1;
-    if (state == S_DECIDE && req_open) session <= session_next;
+    session_next  <= {session_count[15:1], session_count[0] ^ (session_count == session)};
+    if (state == S_DECIDE && request_ok && req_open) session <= session_next;
   end
 
 endmodule

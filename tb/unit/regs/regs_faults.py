@@ -20,26 +20,29 @@ SOURCES = ("fls_pkg.sv", "sync_bit.sv", "reg_engine.sv", "table_ctrl.sv", "ping_
 
 FAULTS = [
     ("window_rule", "reg_engine.sv",
-     "end else if (seq_delta != 16'd0 && !seq_delta[15]) begin",
-     "end else if (seq_delta != 16'd0) begin"),
+     "seq_ahead     <= seq_delta < 16'h8000;",
+     "seq_ahead     <= 1'b1;"),
     ("repeat_not_stored", "reg_engine.sv",
-     "          end else if (req_seq == last_seq) begin\n            send_index <= '0;\n"
+     "          end else if (seq_same) begin\n            send_index <= '0;\n"
      "            send_hold  <= 1'b0;\n            state      <= S_SEND_STORED;",
-     "          end else if (req_seq == last_seq) begin\n            send_index <= '0;\n"
+     "          end else if (seq_same) begin\n            send_index <= '0;\n"
      "            send_hold  <= 1'b0;\n            state      <= S_SEND_HEADER;"),
     ("valid_kept_in_reset", "reg_engine.sv",
      "      last_valid    <= 1'b0;", "      last_valid    <= 1'b1;"),
     ("length_unchecked", "reg_engine.sv",
-     "          || byte_count != 11'd8 + {req_ops[7:0], 3'd0}\n", "\n"),
+     "length_ok     <= {1'b0, byte_count} == {req_words, 3'd0};", "length_ok     <= 1'b1;"),
     ("open_with_ops", "reg_engine.sv",
-     "              || (req_open && req_ops != 8'd0))", "              )"),
+     "\n                     && !(req_open && req_ops != 8'd0);", ";"),
     ("session_not_drawn", "reg_engine.sv",
      "session <= session_next;", "session <= session;"),
     ("commit_lock_ignored", "reg_engine.sv",
-     "                else if (tbl_lock)          plain_status = OP_BUSY;", ""),
+     "assign plain_busy = (check_lock && tbl_lock)\n                      || ",
+     "assign plain_busy = "),
     ("timeout_done", "reg_engine.sv",
      "            op_status <= OP_NO_ADDR;\n            state     <= S_STORE;",
      "            op_status <= OP_DONE;\n            state     <= S_STORE;"),
+    ("bus_address_late", "reg_engine.sv",
+     "      cfg_addr  <= op_addr;", "      if (state == S_EXECUTE) cfg_addr <= op_addr;"),
     ("status_not_failed", "reg_engine.sv",
      "header_status <= any_failed ? STATUS_FAILED : 8'd0;", "header_status <= 8'd0;"),
     ("stored_reply_hangs", "reg_engine.sv",

@@ -545,6 +545,30 @@ module tb_regs_unit;
     end
   end
 
+  // ---- Bus fields settle ahead of cfg_req ----
+  // Address and write flag must hold for 16 cycles before cfg_req and the
+  // write data for one, and all three until the answer.
+  longint      fields_changed = 0;
+  longint      wdata_changed  = 0;
+  logic [16:0] fields_last    = '0;
+  logic [31:0] wdata_last     = '0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if ({cfg_we, cfg_addr} !== fields_last) fields_changed = cycle;
+      if (cfg_wdata !== wdata_last)           wdata_changed  = cycle;
+      if (cfg_req) begin
+        monitor(cycle - fields_changed >= 16, "cfg_addr or cfg_we moved within 16 cycles of cfg_req");
+        monitor(cycle - wdata_changed >= 1, "cfg_wdata moved in the cycle of cfg_req");
+      end else if (bus_pending) begin
+        monitor(fields_changed != cycle && wdata_changed != cycle,
+                "bus fields moved while an access is unanswered");
+      end
+    end
+    fields_last = {cfg_we, cfg_addr};
+    wdata_last  = cfg_wdata;
+  end
+
   // ==========================================================================
   // Commit and ping reference
   // ==========================================================================
