@@ -20,7 +20,7 @@ FLOW_CLOCKS := 'clk_proc:100' 'clk_eth_tx:125' 'clk_eth_rx|rgmii_rxc.*:125' \
 
 FLOW_TOOLS := $(shell command -v nextpnr-ecp5) $(shell command -v ecppack)
 FLOW_PNR_INPUTS = $(addprefix --input ,$(1) $(FLOW_LPF) flow/pnr.sh flow/floorplan.py flow/report.py flow/place_map.py \
-                  flow/route_nets.py flow/place_png.py $(FLOW_TOOLS))
+                  flow/route_nets.py flow/sta.py flow/place_png.py $(FLOW_TOOLS))
 
 RESULT_TARGETS += pnr
 TEST_TARGETS   += pack-io-shell pack

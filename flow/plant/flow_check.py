@@ -70,6 +70,7 @@ def fingerprint(run, seed):
         "pack_result": pack_result,
         "io_sites": io_sites(os.path.join(seed_dir, "placement.csv")),
         "bitstream": os.path.exists(bitstream) and os.path.getsize(bitstream) > 0,
+        "bitstream_bytes": os.path.getsize(bitstream) if os.path.exists(bitstream) else 0,
     }
 
 
@@ -91,6 +92,10 @@ def compare(found, reference):
         faults.append(f"packing report result {found['pack_result']}")
     if not found["bitstream"]:
         faults.append("no bitstream")
+    # The routing is deterministic on one thread, so the packed size shows a
+    # change of packing options
+    if found["bitstream_bytes"] != reference.get("bitstream_bytes"):
+        faults.append(f"bitstream {found['bitstream_bytes']} bytes, reference {reference.get('bitstream_bytes')}")
     return faults
 
 
