@@ -278,6 +278,7 @@ def main(out_dir):
         return report(out_dir, failures, figures)
 
     compared = mismatched = skipped_flagged = with_signal = 0
+    excused_hops = set()
     model_pairs = []
     worst = 0.0
     figures["epochs"] = []
@@ -305,6 +306,7 @@ def main(out_dir):
             if before and after:
                 excused += [h for h in missing if max(before) < h < min(after)]
         missing = [h for h in missing if h not in excused]
+        excused_hops.update(excused)
         if missing:
             failures.append(label + "missing lines for hops %s" % missing[:10])
 
@@ -380,9 +382,12 @@ def main(out_dir):
 
     if compared == 0:
         failures.append("no unflagged line to compare")
-    if case["targets"] and with_signal < len(case["targets"]):
-        failures.append("only %d committed lines carry a target, %d targets placed" %
-                        (with_signal, len(case["targets"])))
+    # A target whose line was lost while the PHY had lost its delays is not
+    # expected in any line
+    expected = [t for t in case["targets"] if t.get("hop") not in excused_hops]
+    if expected and with_signal < len(expected):
+        failures.append("only %d committed lines carry a target, %d targets placed outside excused hops" %
+                        (with_signal, len(expected)))
     if worst > LATENCY_LIMIT_US:
         failures.append("line latency %.1f us exceeds %.0f us" % (worst, LATENCY_LIMIT_US))
 

@@ -34,6 +34,7 @@ folders. The following table lists the runs that decided something.
 | N | f36593e (M plus the registered first-bin and shift decode, status words at the register engine, forced relock and complex-bin compare) | static, router2 | 1 to 4 | Every seed routed (63 to 85 iterations); clk_proc 62.77 to 88.90 MHz, clk_eth_tx missed on seed 1; the release tree |
 | J | netlist of run I | static, router2 with congestion heatmaps | 2 | Heatmaps of router iterations 1 to 9 written; stopped while still routing |
 | O | netlist of run N (f36593e) | static, router2 with timing-driven rip-up | 1 to 5 | clk_proc 99.52, 98.64 and 99.69 MHz on seeds 1 to 3, every other clock met; seeds 4 and 5 stopped after 1,132 and 352 router iterations with 2 and 12 connections still failing |
+| P | d7d843d (N plus the one-hot link manager) | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 99.58, 99.25 and 99.38 MHz on seeds 1, 3 and 4, two to three endpoints failing on each; seed 2 routed again without the rip-up after its 50-minute limit |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -562,3 +563,27 @@ Each of the limiting paths of runs L to O is among them, so the next round
 takes every endpoint at six levels or more rather than the one path per
 clock that nextpnr prints. Each routed run now also writes its timing graph,
 and flow/sta.py lists the slack of every endpoint from it.
+
+## 14 Run P, the Link Manager Without Deep Logic
+
+Run P takes the link manager rewritten as a one-hot state machine with its
+tests registered a cycle ahead (d7d843d, 32,964 LUT4, 6,467 CCU2C and
+48,313 flip-flops), routed with the timing-driven rip-up. The netlist has 673
+clk_proc endpoints at six LUT levels or more against 1,018 in run N, and none
+of them in the link manager's state machine. flow/sta.py times every
+endpoint of the routed graph. Its worst clk_proc path equals nextpnr's to
+0.01 ns on seeds 3 and 4 and is 0.03 ns longer on seed 1. The following table
+gives the result.
+
+| Seed | clk_proc (nextpnr) | Failing endpoints (sta.py) | Units of the failing endpoints |
+|-----:|-------------------:|---------------------------:|--------------------------------|
+| 1 | 99.58 | 3 | beam chain (lane 10 sector into lane 11 R sum and phase step) |
+| 3 | 99.25 | 3 | register engine, gain write enable |
+| 4 | 99.38 | 2 | gain write enable, register engine |
+
+Every other clock meets its target on the three seeds (clk_eth_tx 134.17 to
+155.74 MHz, rgmii_rxc 135.14 to 143.47, link clocks 106.94 to 145.16 MHz), and
+none has a hold violation. With the period lowered to 9.5 ns, sta.py finds 19
+to 41 endpoints, in the register engine, the gain and delay table writes,
+line assembly, the packet engine, the transmit FIFO, FFT frame-buffer capture
+and the lanes. These are the units of the next round (section 15).
