@@ -284,3 +284,36 @@ because the CRC register holds different values after character 13. The I/O
 cells and the edge clock tree are timed only in the full placed design. Seeds
 3 and 4 were not run on the netlists of runs 5 to 7, and nextpnr reports setup
 only, so hold was not checked here.
+
+## 6 Run 8, the Link Manager Without Deep Logic
+
+On the whole device the link manager, which runs on clk_proc, limited clk_proc
+after the timing-driven rip-up (run O of the place-and-route record). Its
+state machine tested timer expiries, counter compares and the beat and
+observation flags in the cycle that used them, nine LUT levels deep at worst
+(flow/depth.py). It is now one-hot with twelve states, and every test is a
+register set a cycle ahead. A RECORD state takes a tap's result a cycle after
+its observation window, which adds about 1.28 us to a scan. The alignment
+reader decodes its issue cycle from a lookup on the timebase cycle a cycle
+ahead. The following table compares run 7 with run 8 (commit d7d843d, seed 1
+and seed 2).
+
+| Netlist | Endpoints at 6 levels or more | Worst levels | Manager Fmax, seed 1 / 2 | Reader with receiver, clk and clk_link, seed 1 |
+|---------|------------------------------:|-------------:|--------------------------|-----------------------------------------------|
+| Run 7 | 28 | 10.00 | 164.10 / 159.59 MHz | 148.39 / 159.87 MHz |
+| Run 8 | 0 | 5.00 | 205.09 / 200.64 MHz | 148.50 / 165.45 MHz |
+
+`link_core` is unchanged at 151.77 MHz (clk_proc) and 159.49 MHz (clk_link)
+on seed 1. The manager takes 480 LUT4 and 348 flip-flops against 489 and 302.
+The link testbench passes its 18 checks, with power-up lock in 1.856 ms and
+relocks in 1.848 ms. The same figures come from `make ooc-link` on the release
+tree.
+
+Two faults of the old manager were found in the rewrite and fixed. Entering
+the I/O reset state from the sync wait, the count check or a dead clock during
+the scan did not clear the timer, so the reset pulse could be skipped or stay
+high until a later failed scan. The sync attempt count was not cleared on a
+restart, so every relock after the first allowed four failed checks instead of
+three. The loss paths of four bad tags and of a forced relock, which now pass
+one more register, are not driven by the link testbench or the CI top-level
+cases.
