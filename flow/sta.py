@@ -18,7 +18,8 @@ CLOCK_PORTS = {"CLK", "CLK0", "CLK1", "CLK2", "CLK3", "CLKA", "CLKB", "WCK", "SC
 LUT_INPUTS = {"A", "B", "C", "D"}
 FF_CLOCK_TO_Q = 0.460
 RAM_WCK_TO_F = 0.823
-BRAM_CLOCK_TO_OUT = {"OUTREG": 0.837, "NOREG": 4.854}
+BRAM_CLOCK_TO_OUT = {("A", "OUTREG"): 0.856, ("A", "NOREG"): 4.854,
+                     ("B", "OUTREG"): 0.837, ("B", "NOREG"): 5.046}
 MULT_CLOCK_TO_OUT = 0.656
 IOLOGIC_CLOCK_TO_OUT = 0.318
 ALU_CLOCK_TO_OUT = 0.656
@@ -123,7 +124,7 @@ def report(args, cells, driver_of_pin, inputs, clock_nets, clock_name):
             side = "A" if port.startswith("DOA") else "B"
             clock = clocks.get("CLK" + side)
             mode = params.get("REGMODE_" + side, "NOREG")
-            return (BRAM_CLOCK_TO_OUT.get(mode, 4.854), clock) if clock else None
+            return (BRAM_CLOCK_TO_OUT.get((side, mode), 5.046), clock) if clock else None
         if cell_type == "MULT18X18D":
             return (MULT_CLOCK_TO_OUT, clocks.get("CLK0")) if clocks.get("CLK0") else None
         if cell_type in ("IOLOGIC", "SIOLOGIC"):

@@ -53,6 +53,14 @@ pnr: $(FLOW_DIR)/fls_top.json
 	$(PYTHON) flow/seeds.py --dir $(FLOW_DIR) --committed $(PNR_SEED) $(SEEDS)
 	cp $(FLOW_DIR)/seed$(PNR_SEED)/fls.bit $(FLOW_DIR)/fls_top.bit
 
+# ---- Logic levels between clk_proc registers ----
+RESULT_TARGETS += depth
+.PHONY: depth
+
+depth: $(FLOW_DIR)/fls_top.json
+	$(PYTHON) flow/depth.py $< --clock clk_proc --threshold 6 --list 20 > $(FLOW_DIR)/depth.txt
+	tail -n 21 $(FLOW_DIR)/depth.txt | head -n 1
+
 picture: $(FLOW_DIR)/seed$(PNR_SEED)/placed.svg
 	flow/picture.sh $< $(FLOW_DIR)/placement.png
 

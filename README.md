@@ -129,15 +129,15 @@ The following table lists what is met, with the run that shows it.
 | Relock within 10 ms | 1.887 ms with the full tap scan at top level (f36593e), 1.746 to 1.848 ms in the link testbench | top_relock_fullscan, test-link-tb |
 | Corner-turn FIFO at 20 and 22 bins | peak 27 and 49 of 511 entries | test-unit-corner-turn |
 | No read and write of one address in one cycle | 53 collision checkers at top level and every unit checker clean | test-top, unit testbenches |
-| Shared table controller | gain, delay, shading, first bin and shift on table_bank, its own testbench from the specification (12 planted faults caught) | test-unit-table-bank |
+| Shared table controller | all seven owners on table_bank (gain, delay, shading, first bin, detection shift, lane sigma with its head-fetch hold, lane R), its own testbench from the specification in six parameter sets (17 planted faults caught) | test-unit-table-bank, faults-unit-table-bank |
 | Protocol models | register protocol 1.25 M states, commit pipeline 23 k states, no error | runs/murphi |
 | Broadside and sector-edge target in every sector | 13 targets, every line equal to the model | top_sectors |
 | Delays 0 and 254 on elements 0, 31, 96 and 127, sectors 0 and 5 | equal to the model, 255 rejected | top_delay_extremes, test-unit-gain-delay |
 | Delay-bank slot schedule | writes in cycles 0 to 31, reads in 32 to 55 of every sample | test-delay-schedule |
 | Boards at divider phases 0 to 3 and different cable delays | every line equal to the model | top_board_phases |
 | Sound-speed commit between pings | transition flags on P to P + 4 only, lines equal to the model | top_sound_speed |
-| Beam unit out of context at 133 MHz | 134.26 MHz (seed 1, 2f1df7e); 140.98 and 137.06 MHz on seeds 1 and 2 of 58d942b | runs/ooc_beam_chain |
-| Other units out of context at 133 MHz | FFT 141.20 and 142.37 MHz (58d942b), 137.55 MHz (first bin on table_bank); gain 171.67, delay-and-sum 162.31 (table_bank); corner turn 138.93 (850e627); link receiver 159.49 and 166.36, receiver with reader 159.87 and 156.79, manager 164.10 and 159.59 MHz; register engine 147.08, ping sequencer 185.25, table controller 346.14 MHz (f36593e) | runs/ooc_* |
+| Beam unit out of context at 133 MHz | 149.68 MHz (seed 1, release tree) | runs/ooc_beam_chain, make ooc-beam |
+| Other units out of context at 133 MHz | FFT 139.00 MHz; gain 193.01, delay-and-sum 163.91, corner turn 142.65; link receiver 151.77 (clk_proc) and 159.49 (clk_link), reader with receiver 148.50 and 165.45, manager 205.09; register engine 158.28, ping sequencer 176.43; Ethernet core clk_proc 169.58, clk_eth_rx 185.05 and clk_eth_tx 211.01 MHz against 166 (seed 2); all seed 1 unless named, release tree | make ooc-fft, ooc-gain-taper, ooc-delay-sum, ooc-corner-turn, ooc-link, ooc-regs, ooc-eth |
 
 ### Known Issues
 
@@ -148,7 +148,6 @@ here, once.
 |---|---|---|
 | 100 MHz on the whole device | Not met after three attempts. Best routed 92.52 MHz (run M, seed 3, tree of 2f1df7e); release tree 88.90 MHz (run N, seed 3) | runs/pnr, section 12. The three attempts (paths and fan-out copies, narrow lane products with the multiplier floorplan, registers on the paths between units) each removed the paths they addressed. The remaining limits are control paths of three to six LUT levels spread over 20 to 40 tiles with 7.5 to 10 ns of routing: the register engine's read multiplexer, the packet engine's header words, and on one seed lane controls detoured through the crowded top rows. nextpnr reports one path per clock, so each round of four seeds shows at most four of them. The next round would pipeline the read multiplexer, form the header lengths a cycle early and move the gain multipliers and lanes 7 to 14 away from the control units |
 | clk_eth_tx on seed 1 of run N | 122.07 MHz against 125 | The transmit FIFO's read pointer through its RAM-valid logic, with one hop of 2.91 ns. The other three seeds meet it |
-| Ethernet core out of context | clk_proc 124.98 MHz against 133 (seed 2, f36593e) | The packet engine's header template forms the IP and UDP lengths in the cycle that loads the header words (runs/ooc_eth, section 5) |
 | Link clock constraints by net name | Ignored | The FREQUENCY NET lines of clk_link0 to 3 in the frozen LPF name nets that the synthesized design does not keep, and nextpnr ignores them with a warning. The link clocks are still timed at 100 MHz, which nextpnr derives through CLKDIVF from the 200 MHz constraints of fe_clk_p, and flow/report.py checks each of them at 100 MHz |
 | Bitstream of a closed run | None | nextpnr stops without a configuration when timing fails, so `make pnr` packs no bitstream. A separate routing of the release tree with `--timing-allow-fail`, made only to show that the routed result packs, is recorded in runs/pnr; it is not a timing result |
 | Board 3 edge clock | Bounded by routed wires only | A single ECLKSYNCB on ECLKSYNC1_BK3 driving both the IDDRX2F and the CLKDIVF of board 3 does not pack: nextpnr gives each bank's I/O logic the first free edge clock and ignores the BEL attribute ("failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI"). The split sync stays. From the routed I/O shell the divider input of board 3 arrives 0.15 ns after its edge clock, but nextpnr shows edge-clock spines and the clock tree as zero delay and leaves out the sync and divider cells, so the bound covers routed wires only (clock and reset plan) |
@@ -158,7 +157,6 @@ here, once.
 | PHY delay registers | Assumed | The PHY part is not named. Register 20, bits 7 and 1, at MDIO address 0 are build parameters (specification, section 11) |
 | ABC inside Yosys | Aborts in &mfs | ABC9's &mfs step stops on an assertion after the mapped netlist was written, and Yosys goes on with that netlist. The netlist smoke test (runs/netlist_smoke) simulates that netlist, synthesized with the testbench's timer parameters, not the netlist of `make synth` |
 | Power clip | Unreachable from the ports | With gain and shading at their maximum and a full-scale tone the largest power word is 0.38 of 2^32 - 1 (top_power_strong), so the saturation flag is never set at top level. The clip is kept as a guard |
-| Table protocol in one module | Five of seven owners | Gain, delay, shading, first bin and detection shift use table_bank. The lane sigma table shares its RAM port with the sequencer's head fetch, whose priority makes its answer time variable, and R is six register sums per lane written by the delay stage, stepped from lane to lane; neither fits the shared controller without a net to all 15 lanes |
 | Sigma read against a clear | Not exercised | The collision check allows exactly a sigma read meeting a clear write, but no testbench drives one |
 | Pending-hop start | One-cycle delay not caught | A fault that delays a start from the pending registers by one cycle passes, because the line checks do not time the start to the cycle |
 | Commit in an exact cycle at top level | Not driven | The host cannot place a request on a given cycle, so the ping-start-cycle commits are covered by the register unit testbench only |
@@ -170,9 +168,17 @@ here, once.
 | Reference during a processing reset | Boards relock | The sampling reference is held high through a processing reset, so every board loses its clock and relocks |
 | Flash access | Slow, no busy bit | One byte per register request (about 12 us), and a second flash write in one request gets status 1 |
 | Host MDIO | During PHY reset | Host MDIO commands run during the PHY reset and settle time, and a PHY that does not answer is not reported to the host |
+| Minimum-frame floods | Not tested | The receive parser takes 66 clk_proc cycles for a 60-byte frame against 67.2 cycles of wire time for back-to-back minimum frames, so it keeps up with little margin. No test sends minimum frames at line rate |
+| Receive address filter | Takes the address at frame start | The receive MAC compares the destination with the head address as it stood when the frame's data began, so a change during a frame applies from the next frame |
+| R copy-back | Seen in the unit testbench only | Every commit of the delay stage rewrites all 90 R sums, so the copy-back of R into the shadow bank has no visible effect in operation. The beam testbench rewrites three sums in one commit to show it |
+| Gain write accept | Copy of the controller rule | The gain memories compute their host-write accept from local copies rather than from table_bank, and an assertion holds the two equal. The gain unit testbench never writes while the table is busy, so a change of the rule in table_bank would be seen only in the top-level cases that commit during traffic |
+| Register reply RAM | Inferred | The register engine's reply RAM is inferred by Yosys rather than built on bram_sdp, and its output register now sets the engine's critical path out of context (6.32 ns) |
+| Fault scripts outside make | Crash counted as caught | regs_faults.py run without the make recipe's PYTHONPATH crashes in every copy, and each fault is then reported caught. Only the clean-copy run fails the script as a whole |
+| Link loss paths | Not driven | The loss of four bad tags and the forced relock pass one more register in the one-hot link manager, and neither the link testbench nor a CI top-level case drives them |
+| Logic depth left | Six LUT levels at most on clk_proc | flow/depth.py finds the configuration-bus decode of the table owners (gain write enable, the table_bank host ports of corner turn and delay, detection's bus strobes) and the PHY management timer at six levels, which ABC9 forms partly from PFUMX and L6MUX21 cells that the count treats as levels. The count moves by tens of endpoints between syntheses of unchanged units |
 | CI time | Near the budget | top_ci_stress takes 200 to 250 s of simulation; the whole test command took 12 minutes 17 seconds on b0ad11b and up to 17 minutes 2 seconds on a machine shared with the place-and-route runs |
 | check-flow | Flaky once | One of four CI runs of identical inputs routed the I/O shell differently (clk_link1 294.99 against 317.56 MHz) and failed the flow-settings check; twelve reruns, three of them from scratch and eight side by side, gave the recorded result. The check now runs nextpnr on one thread, which gives the same result, but the cause was not found |
-| check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, so a tool upgrade fails it until the reference is recorded again, and settings that matter only on the whole device pass it. Row P09 fails on a missing argument rather than on a flow result |
+| check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, including the packed bitstream size, so a tool upgrade fails it until the reference is recorded again, and settings that matter only on the whole device pass it. Row P09 fails on a missing argument rather than on a flow result. Row P16 (ecppack without --compress) is equivalent, because this ecppack writes the same bytes either way |
 | LUT estimates | Exceeded | Link receiver 1,976 LUT4 against 1,200 (the writer's 32-way sample select about 311 and the manager about 650 LUT4 equivalents); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |
 | Sampling skew between boards | No limit | The requirements set none, and the model assumes zero |
 | 22-bin image | Not built | The RTL is parameterized (NB), the unit testbenches and the model acceptance run at 22 bins and the corner turn at 22 bins peaks at 49 of 511, but no image or top-level case uses 22 bins |

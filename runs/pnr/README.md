@@ -34,7 +34,8 @@ folders. The following table lists the runs that decided something.
 | N | f36593e (M plus the registered first-bin and shift decode, status words at the register engine, forced relock and complex-bin compare) | static, router2 | 1 to 4 | Every seed routed (63 to 85 iterations); clk_proc 62.77 to 88.90 MHz, clk_eth_tx missed on seed 1; the release tree |
 | J | netlist of run I | static, router2 with congestion heatmaps | 2 | Heatmaps of router iterations 1 to 9 written; stopped while still routing |
 | O | netlist of run N (f36593e) | static, router2 with timing-driven rip-up | 1 to 5 | clk_proc 99.52, 98.64 and 99.69 MHz on seeds 1 to 3, every other clock met; seeds 4 and 5 stopped after 1,132 and 352 router iterations with 2 and 12 connections still failing |
-| P | d7d843d (N plus the one-hot link manager) | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 99.58, 99.25 and 99.38 MHz on seeds 1, 3 and 4, two to three endpoints failing on each; seed 2 routed again without the rip-up after its 50-minute limit |
+| P | d7d843d (N plus the one-hot link manager) | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 99.58, 99.25 and 99.38 MHz on seeds 1, 3 and 4, two to three endpoints failing on each; seed 2 routed again without the rip-up after its 50-minute limit, 82.95 MHz |
+| Q | 9ea73e5 (P plus no clk_proc endpoint at six LUT levels in the register engine, Ethernet core, line assembly and detection, lanes and tables, with every table owner on table_bank) | static, router2 with timing-driven rip-up | 1 to 4 | Every clock met on all four seeds with no hold violation: clk_proc 100.48, 106.83, 102.13 and 100.54 MHz; the release run |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -491,14 +492,18 @@ reset plan, section 3).
 
 ## 12 Closure of clk_proc
 
-clk_proc does not meet 100 MHz on the whole device. Three different
-attempts were made, each on its own cause, and each moved the figure.
+Up to run N, clk_proc did not meet 100 MHz on the whole device. Three
+different attempts were made, each on its own cause, and each moved the
+figure. Two more, the timing-driven rip-up (section 13) and the removal of
+deep logic (sections 14 and 15), closed it.
 
 | Attempt | Runs | Cause addressed | Best clk_proc | Routed seeds |
 |---------|------|-----------------|--------------:|-------------:|
 | Paths and high-fanout nets found in the routed runs, kept copies | D to I | Single paths and nets of 100 to 1,400 loads | 80.24 MHz (G, seed 1) | 3 of 19 |
 | Narrow lane products and the multiplier floorplan | L | Router overuse around the DSP rows | 84.45 MHz (L, seed 2) | 4 of 4 |
 | Registers on the paths between units | M, N | Combinational paths between control units placed far apart | 92.52 MHz (M, seed 3) | 8 of 8 |
+| Timing-driven rip-up in router2 | O | Critical connections detoured around congestion | 99.69 MHz (O, seed 3) | 3 of 5 finished |
+| No clk_proc endpoint at six LUT levels or more | P, Q | Deep control logic, found in the netlist with flow/depth.py | 106.83 MHz (Q, seed 2), every clock met on three seeds | 4 of 4 |
 
 The data path is not what limits the clock. Its longest routed nets in
 runs L to N are register-to-register hops of 6 to 7.8 ns (lane products,
@@ -511,13 +516,12 @@ path of five levels leaves about 8.5 ns for routing at 100 MHz, so each of
 these paths needs a register in the middle or logic placed closer. The fixes of the last two rounds
 removed every path that was reported, but nextpnr reports one path per clock,
 so each run of four seeds shows at most four new paths, and the number of
-such paths left is not known. This is a matter of further rounds rather than
-of the architecture, so no change of the architecture is proposed. The
-next round would pipeline the register read multiplexer in two stages,
-register the packet engine's header words a cycle before their checksum, and
-move the gain multipliers out of the middle DSP row and lanes 7 to 14 away
-from the top rows shared with the Ethernet core and the register engine.
-
+such paths left was not known. This was a matter of further rounds rather
+than of the architecture, so no change of the architecture was proposed.
+Sections 13 to 15 take both causes at once: the router reroutes every failing
+connection, and every endpoint deeper than five levels is removed from the
+netlist, counted by flow/depth.py rather than found one path at a time. The
+gain multipliers and lanes 7 to 14 kept their groups.
 
 ## 13 Run O, Timing-Driven Rip-Up
 
@@ -581,9 +585,59 @@ gives the result.
 | 3 | 99.25 | 3 | register engine, gain write enable |
 | 4 | 99.38 | 2 | gain write enable, register engine |
 
+Seed 2 still had two failing connections after 50 minutes of rip-up, and the
+route without it gave 82.95 MHz.
+
 Every other clock meets its target on the three seeds (clk_eth_tx 134.17 to
 155.74 MHz, rgmii_rxc 135.14 to 143.47, link clocks 106.94 to 145.16 MHz), and
 none has a hold violation. With the period lowered to 9.5 ns, sta.py finds 19
 to 41 endpoints, in the register engine, the gain and delay table writes,
 line assembly, the packet engine, the transmit FIFO, FFT frame-buffer capture
 and the lanes. These are the units of the next round (section 15).
+
+## 15 Run Q, the Release Run
+
+Run Q takes the netlist of 9ea73e5, in which no clk_proc endpoint of the
+register engine, the Ethernet core, line assembly, detection, the lanes or
+the table controllers is at six LUT levels or more. The units were reworked
+by registering decisions a cycle earlier (one-hot states, precomputed
+compares, two-stage read and header multiplexers, registered FIFO outputs),
+and the lane sigma and R tables moved onto table_bank. flow/depth.py finds 42
+clk_proc endpoints at six levels or more (worst 6.65, the PHY management
+timer) against 1,018 (worst 9) in run N. Synthesis gives 33,148 LUT4, 6,438
+CCU2C, 50,415 flip-flops, 120 DP16KD and 110 MULT18X18D. The following
+table gives the routed figures in MHz.
+
+| Seed | clk_proc | clk_eth_tx | rgmii_rxc | clk_link0 | clk_link1 | clk_link2 | clk_link3 | Hold | Iterations |
+|-----:|---------:|-----------:|----------:|----------:|----------:|----------:|----------:|-----:|-----------:|
+| 1 (committed) | **100.48** | 157.26 | 153.66 | 115.93 | 144.09 | 133.19 | 146.22 | none | 74 |
+| 2 | **106.83** | 156.42 | 142.98 | 133.26 | 140.39 | 119.03 | 145.88 | none | 61 |
+| 3 | **102.13** | 137.87 | 130.63 | 132.61 | 129.17 | 136.69 | 142.05 | none | 83 |
+| 4 | **100.54** | 164.93 | 131.48 | 109.81 | 145.16 | 143.10 | 127.24 | none | 64 |
+
+Every clock meets its target, setup and hold, on all four seeds, the
+committed seed 1 included, with no allow-fail or allow-unconstrained option,
+so nextpnr writes the configuration and ecppack packs it (1,513,393 bytes for
+seed 1, copied to fls_top.bit by `make pnr`). Every seed finished its
+timing-driven rip-up within the time limit, in 61 to 83 router iterations.
+flow/sta.py agrees with nextpnr's clk_proc figure to 0.01 ns on seeds 1, 3
+and 4 and is 0.17 ns pessimistic on seed 2, and it finds no failing endpoint
+on any of them.
+
+The worst clk_proc path of seed 1 leaves an FFT frame-buffer block RAM
+without its output register (5.05 ns clock-to-output) through one LUT into
+the bank register, 9.95 ns. On seed 3 it is a lane path of the beam chain.
+With the period lowered to 9.7 ns, sta.py finds two, none and one failing
+endpoints on seeds 1 to 3, so the margin is small (0.05 ns on seeds 1 and 4)
+but rests on few paths.
+
+```
+seed 1  9.95 ns  g_fft[0].u_fft.u_frame_buffer.g_bank[3].ram_im DOB2 (5.05 ns) -> bank_im_q
+```
+
+The placement of seed 1 is shown in placement_run_q.png. The hold figures
+come from nextpnr's own hold check after routing. nextpnr does not time the
+MULT18X18D and DP16KD internal paths, the edge-clock paths of the IDDRX2F,
+the phase between the two edge clocks of board 3, any pad against an
+external clock or the paths between clocks, which it lists but does not
+constrain (clock and reset plan, section 3).
