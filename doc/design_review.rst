@@ -17,15 +17,11 @@ The status column takes the following values.
 ================== ===========================================================
 Status             Meaning
 ================== ===========================================================
-Passes             Every named test passes on a444716. The Murphi models are
-                   the files of their last run.
-Passed on 5c1a64d  The named top-level cases and whole-image runs passed on
-                   the RTL of 5c1a64d, and every named unit test passes on
-                   a444716. On a444716 the top-level cases stop at the
-                   collision summary (section 2).
-Fails              A named test fails on a444716.
-Partial            The named tests leave part of the failing case undriven
-                   (section 3).
+Passes             Every named test passes on the release tree (RTL of
+                   9ea73e5, section 2). The Murphi models are the files of
+                   their last run.
+Partial            The named tests pass, but leave part of the failing case
+                   undriven (section 3).
 Bound only         A figure from one run, with no check that fails on it.
 ================== ===========================================================
 
@@ -34,8 +30,8 @@ The following table lists the findings on the first plan.
 ==== ======== ======================================== ======================================== ================================================== ==============
 ID   Severity Failing case                             Fix                                      Test or run                                        Status
 ==== ======== ======================================== ======================================== ================================================== ==============
-R1   High     Sync cleared the board counters but not  Sync restarts the divider and the        test-model (test_required_divider_phase.py, phases Passed on
-              the divide-by-4 ADC dividers. A board    counter on a named reference rising      0 to 3). test-link-tb, four boards at phases 0 to  5c1a64d,
+R1   High     Sync cleared the board counters but not  Sync restarts the divider and the        test-model (test_required_divider_phase.py, phases Passes
+              the divide-by-4 ADC dividers. A board    counter on a named reference rising      0 to 3). test-link-tb, four boards at phases 0 to
               one reference edge late samples 100 to   edge, is one reference period wide and   3 with sync cable skews up to 27 ns, a lane fault  partial
               300 ns off with matching counters. At    is launched on the falling edge. Relock  on board 2 and a forwarded-clock loss on board 1,
               300 ns the bearing moves by 0.6 beam     ends with a sync after the link clock is each relocked. With the sync launched on a rising
@@ -46,35 +42,35 @@ R1   High     Sync cleared the board counters but not  Sync restarts the divider
                                                                                                 mid-ping). test-top-all cases top_relock and
                                                                                                 top_relock_fullscan (power loss mid-ping, targets
                                                                                                 after relock within 0.013 beam spacing).
-R2   High     R read from the delay stage's active     R computed at commit from the shadow     test-model (test_required_sound_speed_commit.py).  Passed on
-              bank while the lanes run two hops        delays into the lanes' own               test-unit-regs, R checked against the delay        5c1a64d
+R2   High     R read from the delay stage's active     R computed at commit from the shadow     test-model (test_required_sound_speed_commit.py).  Passes
+              bank while the lanes run two hops        delays into the lanes' own               test-unit-regs, R checked against the delay
               behind. After a 1500 to 1450 m/s commit  double-buffered R table, swapped with    version of every hop. test-top-all case
               the last lines of the old ping use new R sigma at the lanes' token                top_sound_speed, sector-5 targets on hops 74 to
               with old delays, a sector-5 bearing      (Specification, 4.7 and 5.2).            105 with the commit taken at hop 86. The
               error of 1.46 beam spacings, unflagged.                                           comparison fails when the model takes the new R
                                                                                                 two hops early (top-faults).
-R3   High     Shadow and active swapped at every       Swap latched into a token at ping start, make model, commit pipeline (WRITE_LOCK,           Passed on
-              commit, so a one-entry update after two  commit-busy until the token leaves line  COMMIT_LOCK and COPY_BACK variants fail as they    5c1a64d,
+R3   High     Shadow and active swapped at every       Swap latched into a token at ping start, make model, commit pipeline (WRITE_LOCK,           Passes
+              commit, so a one-entry update after two  commit-busy until the token leaves line  COMMIT_LOCK and COPY_BACK variants fail as they
               full commits revived the older table. A  assembly and the copy-back is done,      must). test-unit-regs tests copy_back (full A,     partial
               commit while the token travelled left    writes and commits rejected while busy   full B, one entry), write_lock (writes in the
               stages on different commits.             (Specification, 5.2).                    commit's own request and 20 us after it),
                                                                                                 commit_lock and arm_after_r (commits 0, 1 and 10
                                                                                                 cycles before a ping start). test-top-all case
                                                                                                 top_commit_busy.
-R4   Medium   No slot schedule serves both delay 0 and Writes in cycles 0 to 31, reads in 32 to test-model (test_required_delay_extremes.py,       Passed on
-              delay 255 in a 256-sample bank.          55, delays 0 to 254, 255 rejected        delays 0 and 254 with ramp data).                  5c1a64d
+R4   Medium   No slot schedule serves both delay 0 and Writes in cycles 0 to 31, reads in 32 to test-model (test_required_delay_extremes.py,       Passes
+              delay 255 in a 256-sample bank.          55, delays 0 to 254, 255 rejected        delays 0 and 254 with ramp data).
                                                        (Specification, 4.3).                    test-delay-schedule. test-unit-gain-delay cases
                                                                                                 gain_delay and gain_delay_age (tables written
                                                                                                 before the restart, so delays meet the bank age).
                                                                                                 test-top-all case top_delay_extremes (elements 0,
                                                                                                 31, 96 and 127, sectors 0 and 5, 255 rejected).
-R5   Medium   Bins from the three FFT units reach the  Each unit has its own FIFO of 512 words, test-unit-corner-turn case corner_turn, real FFT   Fails, partial
+R5   Medium   Bins from the three FFT units reach the  Each unit has its own FIFO of 512 words, test-unit-corner-turn case corner_turn, real FFT   Partial
               shading path at 94 % and 103 % of its    full at 511 entries (finding L1), and    units at 20 and 22 bins for nine hops, overflow
               rate in bursts and are lost.             the shading path reads the three in turn assertion and peak occupancy (27 at 20 bins, 48,
                                                        (Specification, 4.6 and case S5).        48 and 49 at 22 bins). full-rate case
                                                                                                 top_full_ping, one ping at 20 bins (peaks 27).
-R6   Medium   Only the last sequence number was        Newer-than-last within half the number   make model, register protocol (WINDOW_RULE and     Passed on
-              suppressed, so a delayed request 41 ran  space, stored reply for an exact repeat, FIFO_RESET_BOTH variants fail as they must).       5c1a64d
+R6   Medium   Only the last sequence number was        Newer-than-last within half the number   make model, register protocol (WINDOW_RULE and     Passes
+              suppressed, so a delayed request 41 ran  space, stored reply for an exact repeat, FIFO_RESET_BOTH variants fail as they must).
               again after 42. A receive reset          valid bit cleared by reset, both FIFO    test-unit-regs tests window_rule and
               mid-packet replayed stale requests.      pointers reset (Specification, 7.2 and   reset_mid_request. test-unit-eth, a receive reset
                                                        8).                                      mid-request with the next frame in the first cycle
@@ -82,8 +78,8 @@ R6   Medium   Only the last sequence number was        Newer-than-last within ha
                                                                                                 test-top case top_ci_stress and test-top-all case
                                                                                                 top_reset_eth (receive reset alone, one reply to a
                                                                                                 request sent inside it and at its release).
-R7   Low      One sin/cos ROM shared by two lanes      One quarter-wave ROM per lane, cos on    Synthesis cell count of the netlist smoke test run Passed on
-              needs 72 bits per cycle from two 18-bit  one port and sin on the other            (120 DP16KD of 208, 15 of them lane ROMs).         5c1a64d
+R7   Low      One sin/cos ROM shared by two lanes      One quarter-wave ROM per lane, cos on    Synthesis cell count of the netlist smoke test run Passes
+              needs 72 bits per cycle from two 18-bit  one port and sin on the other            (120 DP16KD of 208, 15 of them lane ROMs).
               ports.                                   (Specification, 4.7).                    model-accept, bearing and sidelobes with 18-bit
                                                                                                 weights (worst 0.115 beam spacing, 0.04 dB).
 ==== ======== ======================================== ======================================== ================================================== ==============
@@ -99,8 +95,8 @@ S1   High     A commit 10 cycles before a ping start   A commit is armed only af
               being computed, so the lanes used a      first ping start after arming            arm_after_r, commits 0, 1 and 10 cycles before a
               mixed R table without a flag.            (Specification, 5.2).                    ping start and R done in and one cycle before the
                                                                                                 ping-start cycle.
-S2   High     The PHY clock delays could be set only   A management sequencer writes and reads  Every top-level case, because the PHY model starts Passed on
-              over the Ethernet link that needs them.  back the delay settings after every PHY  with its delays off and corrupts data until they   5c1a64d
+S2   High     The PHY clock delays could be set only   A management sequencer writes and reads  Every top-level case, because the PHY model starts Passes
+              over the Ethernet link that needs them.  back the delay settings after every PHY  with its delays off and corrupts data until they
               A PHY leaving reset with its delays off  reset before traffic is enabled, and     are set. test-top-all cases top_phy_reset (delays
               locked the head out.                     rechecks them every 100 ms               lost) and top_reset_eth (PHY reset requested by
                                                        (Specification, 7.4).                    the host).
@@ -108,12 +104,12 @@ S3   High     A host that restarted its numbering had  Open-session requests, se
               requests rejected, or a new request 1    the head, requests of another session    (FRESH_OPEN_SEQ variant fails as it must).
               answered with the stored reply of the    rejected (Specification, 7.2).           test-unit-regs, two opens and requests of the
               old request 1 without executing it.                                               earlier session.
-S4   Medium   A processing reset returned the bank     A processing reset clears every table,   make model, commit pipeline. test-unit-regs, reset Passed on
-              selects to bank 0 and activated a        blocks pings and flags lines until the   with a partial update in the shadow banks.         5c1a64d
+S4   Medium   A processing reset returned the bank     A processing reset clears every table,   make model, commit pipeline. test-unit-regs, reset Passes
+              selects to bank 0 and activated a        blocks pings and flags lines until the   with a partial update in the shadow banks.
               half-written delay table with an R table first commit takes effect                test-top-all cases top_reset and top_reset_proc
               not computed from it.                    (Specification, 5.4).                    (tables-invalid flag until the new commit, request
                                                                                                 at the release answered with status 2).
-S5   Medium   One corner-turn FIFO accepts one value   One FIFO per FFT unit behind its         test-unit-corner-turn cases corner_turn (20 and 22 Fails
+S5   Medium   One corner-turn FIFO accepts one value   One FIFO per FFT unit behind its         test-unit-corner-turn cases corner_turn (20 and 22 Passes
               per cycle, so 22 bins (1980 values in    separation, 44 values per 128 cycles     bins with the real FFT units) and
               1920 cycles) overflow it at any depth.   each (Specification, 4.6).               corner_turn_queue (three hop ends in one unit's
                                                                                                 queue). test-unit-corner-turn-uneven (one unit
@@ -130,15 +126,15 @@ way. The following table lists the faults that they showed.
 ==== ======== ======================================== ======================================== ================================================== ==============
 ID   Severity Failing case                             Fix                                      Test or run                                        Status
 ==== ======== ======================================== ======================================== ================================================== ==============
-L1   Medium   A corner-turn FIFO full at 512 entries   The FIFO is full at 511 entries          test-unit-corner-turn case corner_turn, overflow   Fails
+L1   Medium   A corner-turn FIFO full at 512 entries   The FIFO is full at 511 entries          test-unit-corner-turn case corner_turn, overflow   Passes
               accepts a write into the slot popped in  (Specification, 4.6).                    hop 100, with a collision checker on every FIFO
               the cycle before, and that write meets                                            RAM (peak 511, no collision). With the full flag
               the read of the same slot on the RAM                                              moved back to 512 entries the checkers report 78
               port, which the memory leaves undefined.                                          collisions per FIFO and the case fails on its peak
               The overflow hop of case corner_turn                                              of 512.
               gives 78 such collisions in each FIFO.
-L2   Low      The power clip cannot be reached from    None. The clip and the flag stay as      test-top-all case top_power_strong (every word and Passed on
-              the ports. With gain and shading at      specified (Specification, 4.8). The clip flag equal to the model at the top of the          5c1a64d,
+L2   Low      The power clip cannot be reached from    None. The clip and the flag stay as      test-top-all case top_power_strong (every word and Passes
+              the ports. With gain and shading at      specified (Specification, 4.8). The clip flag equal to the model at the top of the
               131071 everywhere and a full-scale tone  is one compare, and the flag keeps its   reachable range). test-unit-beam, full-scale bins  partial
               the largest power word is 1,647,929,058, place in the line format. The clip is    with 7 saturated lines at 20 bins and 8 at 22 bins
               which is 0.38 of 2^32 - 1 (4.2 dB below  driven from the inputs of the beam unit. against the model.
@@ -173,39 +169,38 @@ L5   Medium   The R table on the shared controller     The R controller has its 
 2 Test Results
 ==============
 
-The results on a444716 were measured on that tree. The others are taken from
-the run record named, on the tree given.
+The results were measured on the release tree, the RTL of 9ea73e5 with the
+testbenches and flow of the release commit, except where the table names
+another tree.
 
 ================================== ========== ======================================================================================
 Target and case                    Tree       Result
 ================================== ========== ======================================================================================
-test-model                         a444716    Pass, 134 tests.
-test-delay-schedule                a444716    Pass, 32 collision checkers clean.
-test-unit-gain-delay               a444716    Pass on both cases (300,693 checks each), 32 collision checkers clean in each.
-test-unit-corner-turn              a444716    Fail. Both cases pass their own checks (123,498 and 73,699) and the FIFO checkers see
-                                              no collision, but the collision summary fails on the checker of the shading table's
-                                              auxiliary port, which sees 0 reads. Its bind names aux_host and aux_copy, which the
-                                              corner turn no longer has since it uses the shared table bank controller.
-test-unit-corner-turn-uneven       a444716    Fail, same cause.
-test-unit-regs                     a444716    Pass, 1608 checks.
-test-unit-eth                      a444716    Pass, 382 checks.
-test-unit-fft                      a444716    Pass, 122,598 checks.
-test-unit-beam                     a444716    Pass, 6858 checks, two hops started from the pending registers at each width, 32
+test-model                         9ea73e5    Pass, 134 tests.
+test-delay-schedule                9ea73e5    Pass, 32 collision checkers clean.
+test-unit-gain-delay               9ea73e5    Pass on both cases (300,693 checks each).
+test-unit-corner-turn              9ea73e5    Pass on both cases (123,500 and 73,701 checks), FIFO peaks 27 and 49 of 511.
+test-unit-corner-turn-uneven       9ea73e5    Pass on both cases (72,783 and 73,701 checks).
+test-unit-regs                     9ea73e5    Pass, 1608 checks.
+test-unit-eth                      9ea73e5    Pass, 382 checks.
+test-unit-fft                      9ea73e5    Pass, 122,598 checks.
+test-unit-beam                     9ea73e5    Pass, 6858 checks, two hops started from the pending registers at each width, 32
                                               collision checkers clean.
-test-link-tb                       a444716    Pass, 18 checks, power-up lock in 1.856 ms, relock in 1.848 ms (clock loss) and 1.746
-                                              ms (lane fault). With the sync launched at cycle 30 of the sample period, on a
-                                              reference rising edge, 4 checks fail (23,133 and 28,001 wrong samples on boards 1 and
-                                              3, board 1 never relocks).
-test-top, top_sectors              a444716    Fail. All 50 lines equal the model (worst latency 67.0 us), then the collision summary
-                                              fails on the same corner-turn checker. The summary runs in every top-level case.
-Other top-level cases              5c1a64d    Pass on the RTL of 5c1a64d (Top-Level Testbench Runs, sections 7, 8.2, 9.2 and 9.7).
-                                              Not run on a444716.
-top-faults                         5c1a64d    35 planted result faults caught.
-full-rate, top_full_ping           5c1a64d    Pass, 104 lines equal to the model, FIFO peaks 27 (Full-Length Rate Run).
+test-unit-table-bank               9ea73e5    Pass, six parameter sets (gain, delay, shading, wide, sigma with random holds, R sums).
+test-link-tb                       9ea73e5    Pass, 18 checks, power-up lock in 1.856 ms, relock in 1.848 ms after a clock loss and
+                                              after a lane fault.
+test-top, three CI cases           9ea73e5    Pass, every compared line equal to the model, 53 collision checkers clean.
+Top-level cases in coverage build  9ea73e5    18 cases pass their comparison with the model (Line Coverage run).
+TOPALL
+TOPFAULTS
+full-rate, top_full_ping           9ea73e5    Pass, 64 lines in one ping, latency 69.9 to 70.3 us, FIFO peaks 27 (Full-Length Rate
+                                              Run).
+Unit planted faults                9ea73e5    Front end 32 caught, Ethernet 24, registers 28, beam 40, table_bank 17; none missed.
 make model                         8d4d6d5    Pass, every variant gives its counterexample (Murphi Model Runs). The models have not
                                               changed since.
-model-accept                       a444716    Pass, 18 targets, worst bearing error 0.115 beam spacing, sidelobes within 0.04 dB.
-Netlist synthesis                  5c1a64d    120 DP16KD (Netlist Smoke Test).
+model-accept                       a444716    Pass, 18 targets, worst bearing error 0.115 beam spacing, sidelobes within 0.04 dB. The
+                                              arithmetic has not changed since.
+Netlist synthesis                  9ea73e5    120 DP16KD (synthesis of the whole image, run Q).
 pnr-io-shell with the hook         5c1a64d    0.15 ns routed-wire bound for board 3 (I/O Shell Place and Route).
 ================================== ========== ======================================================================================
 

@@ -227,7 +227,7 @@ netlist-smoke: tests/cases/$(NET_CASE).json $(NET_DIR)/obj/Vtb_top tb/top/scenar
 # power memory address tied low was not caught, because the 12 lines never
 # use that address bit.
 NET_PLANT     := $(NET_DIR)/plant
-NET_PLANT_LUT := u_beam\.u_detect\.energy_TRELLIS_FF_Q_DI_CCU2C_S1_S0_LUT4_D_Z_LUT4_Z
+NET_PLANT_LUT := u_beam\.u_detect\.energy_TRELLIS_FF_Q_DI_CCU2C_S1(_[0-9]+)?_S0_LUT4_D_Z_LUT4_Z
 NET_PLANT_INIT := ffff
 
 RESULT_TARGETS += netlist-smoke-plant

@@ -61,7 +61,8 @@ Full-size runs are separate targets, run outside CI:
 | Target | Run |
 |---|---|
 | `make results` | Every full-size result below, place and route on seeds 1 to 4 |
-| `make pnr SEEDS="1 2 3 4"` | Place and route of the whole device, four seeds side by side |
+| `make pnr SEEDS="1 2 3 4"` | Place and route of the whole device, four seeds side by side; each seed also writes the slack of every endpoint (sta.txt) |
+| `make depth` | LUT levels between clk_proc registers in the synthesized netlist |
 | `make test-top-all` | Every top-level case in tests/cases/top_*.json |
 | `make top-faults` | Planted faults in copies of finished top-level results |
 | `make coverage`, `make unit-coverage` | Line coverage of the RTL by the top-level and unit testbenches |
@@ -78,42 +79,39 @@ changes.
 
 ## Status
 
-Every figure below names the run it comes from. The release tree is commit
-f36593e, the last commit that changed RTL or testbenches; later commits change
-only release-check recipes, the flow-settings check and documents. The test
-command passed on a fresh clone of b0ad11b, the last commit that changed a
-file the test command uses, in 12 minutes 17 seconds (25 targets), on f36593e
-in 17 minutes 2 seconds and on 2f1df7e in 13 minutes 45 seconds (the last two
-on a machine shared with the place-and-route runs).
+Every figure below names the run it comes from. The release RTL is that of
+commit 9ea73e5; later commits change testbenches, fault lists, flow checks
+and documents, not RTL. CI_LINE
 
 ### Release 1.0
 
-Release 1.0 is commit f36593e. Its figures come from the runs in the
-following table, all made on that tree unless the table names another. The
-whole set is rebuilt from a clean checkout by `make results`. 100 MHz on
-clk_proc is not met (see the known issues), so the release does not close
-the device clock.
+Release 1.0 is the RTL of commit 9ea73e5 with the testbenches and flow of
+commit RELEASE_COMMIT. Its figures come from the runs in the following table,
+all made on that tree unless the table names another. The whole set is
+rebuilt from a clean checkout by `make results`. Every clock of the full
+image meets its target, setup and hold, on all four place-and-route seeds.
 
 | Result | Figure | Run |
 |---|---|---|
-| clk_proc, routed | 88.90 MHz best (seeds 1 to 4: 88.41, 62.77, 88.90, 86.96) against 100 MHz; not met | runs/pnr, run N |
-| clk_proc, best routed of any tree | 92.52 MHz | runs/pnr, run M, seed 3, tree of 2f1df7e |
-| Link clocks, routed | clk_link0 to 3 at 107.04 to 145.56 MHz against 100 MHz on every seed | runs/pnr, run N |
-| Ethernet clocks, routed | rgmii_rxc 139.70 to 146.99 MHz against 125 on every seed; clk_eth_tx 134.17 to 154.51 MHz on seeds 2 to 4, 122.07 MHz on seed 1 | runs/pnr, run N |
-| Hold | No violation on any seed (nextpnr's hold check after routing) | runs/pnr, run N |
-| Routing | Every seed routed, 63 to 85 router2 iterations | runs/pnr, run N |
-| Clock crossings | Every crossing of the clock and reset plan within its bound; worst routed pair clk_eth_rx to clk_proc at 6.05 ns against 8 ns (committed seed 1) | doc/clock_reset_plan.rst, run N |
-| Bitstream | The routed release tree (seed 3, 88.90 MHz, same routing as run N) packs with ecppack to 1,489,412 bytes when nextpnr is allowed to write a failing result; a separate run, not a timing result | runs/pnr, section 11 |
-| Resources | 32,619 LUT4, 6,502 CCU2C, 48,108 flip-flops, 120 DP16KD, 110 MULT18X18D (Yosys) | runs/pnr, run N |
+| clk_proc, routed | 100.48 MHz on the committed seed 1; seeds 2 to 4 at 106.83, 102.13 and 100.54 MHz; target 100 MHz | runs/pnr, run Q |
+| Link clocks, routed | clk_link0 to 3 at 109.81 to 146.22 MHz against 100 MHz on every seed | runs/pnr, run Q |
+| Ethernet clocks, routed | clk_eth_tx 137.87 to 164.93 MHz and rgmii_rxc 130.63 to 153.66 MHz against 125 MHz on every seed | runs/pnr, run Q |
+| Hold | No violation on any seed (nextpnr's hold check after routing) | runs/pnr, run Q |
+| Routing | Every seed routed with the timing-driven rip-up within its time limit, 61 to 83 router2 iterations | runs/pnr, run Q |
+| Every endpoint timed | No failing clk_proc endpoint on any seed from the routed graph (flow/sta.py), within 0.01 ns of nextpnr on seeds 1, 3 and 4 | runs/pnr, run Q |
+| Clock crossings | Every crossing of the clock and reset plan within its bound; worst routed pair clk_eth_rx to clk_proc at 4.62 ns against 8 ns (seed 1), 5.76 ns or less on the other seeds | doc/clock_reset_plan.rst, run Q |
+| Bitstream | Packed by ecppack from the routed result of seed 1, 1,513,393 bytes, written by `make pnr` as fls_top.bit (not committed) | runs/pnr, run Q |
+| Logic depth | 42 clk_proc endpoints at six LUT levels or more, worst 6.65, against 1,018 (worst 9) in run N | make depth, run Q |
+| Resources | 33,148 LUT4, 6,438 CCU2C, 50,415 flip-flops, 120 DP16KD, 110 MULT18X18D (Yosys) | runs/pnr, run Q |
 | Frozen pinout | 51 ports on their banks and pairs with their I/O standards, 8 planted LPF faults rejected | check-pins |
-| RTL lines equal to the bit-exact model | 19 top-level cases, 1,404 lines, 1,248 compared, 0 mismatches; every flagged line checked for its flags | runs/top_level, section 10 |
-| Line latency under 500 us | worst 77.3 us (a line behind a 1514-byte echo reply) | runs/top_level, top_arp_icmp |
-| Planted faults in top-level results | 52 caught, 0 missed | make top-faults |
-| Netlist smoke test | 12 lines of the synthesized netlist equal to the model (netlist synthesized with the testbench's timer parameters); a LUT of the energy path tied high fails every line | runs/netlist_smoke |
-| Line coverage, top level | 93.0 % (3,443 of 3,703 lines, 18 cases); unit testbenches 95.5 % on 5c1a64d | runs/coverage, tree of 2f1df7e |
-| Four-state run | 41 control signals known from edge 4, none unknown after reset, first line out at 162.46 us | runs/four_state, tree of 2f1df7e |
-| Full-length rates | one ping of 64 lines, every line present, latency 69.9 to 75.0 us, lines 344.4 Mb/s, replies 50.4 Mb/s, FIFO peaks 27 of 511 | runs/full_rate, tree of 2f1df7e |
-| Planted faults in CI | 10 live rows (RTL, Ethernet, registers, link, beam, constraints, flow settings), every one caught; 5 rows equivalent or line gone | test-plant |
+| RTL lines equal to the bit-exact model | TOPALL_FIG | runs/top_level, make test-top-all |
+| Line latency under 500 us | worst LATENCY_FIG | make test-top-all |
+| Planted faults in top-level results | TOPFAULTS_FIG | make top-faults |
+| Netlist smoke test | 12 lines of the synthesized netlist equal to the model (netlist synthesized with the testbench's timer parameters); a LUT of the energy path tied high is caught NETPLANT_FIG | runs/netlist_smoke |
+| Line coverage, top level | 94.4 % (3,728 of 3,949 lines, 18 cases); unit testbenches 96.5 % | runs/coverage |
+| Four-state run | 41 control signals known after reset, none unknown, first line out at 162.48 us | runs/four_state |
+| Full-length rates | one ping of 64 lines, every line present, latency 69.9 to 70.3 us, lines 344.4 Mb/s, replies 50.4 Mb/s, FIFO peaks 27 of 511 | runs/full_rate |
+| Planted faults in CI | 10 live rows (RTL, Ethernet, registers, link, beam, constraints, flow settings), every one caught; 7 rows equivalent or line gone | test-plant |
 
 ### Met
 
@@ -146,10 +144,10 @@ here, once.
 
 | Item | State | Cause and what follows |
 |---|---|---|
-| 100 MHz on the whole device | Not met after three attempts. Best routed 92.52 MHz (run M, seed 3, tree of 2f1df7e); release tree 88.90 MHz (run N, seed 3) | runs/pnr, section 12. The three attempts (paths and fan-out copies, narrow lane products with the multiplier floorplan, registers on the paths between units) each removed the paths they addressed. The remaining limits are control paths of three to six LUT levels spread over 20 to 40 tiles with 7.5 to 10 ns of routing: the register engine's read multiplexer, the packet engine's header words, and on one seed lane controls detoured through the crowded top rows. nextpnr reports one path per clock, so each round of four seeds shows at most four of them. The next round would pipeline the read multiplexer, form the header lengths a cycle early and move the gain multipliers and lanes 7 to 14 away from the control units |
-| clk_eth_tx on seed 1 of run N | 122.07 MHz against 125 | The transmit FIFO's read pointer through its RAM-valid logic, with one hop of 2.91 ns. The other three seeds meet it |
+| clk_proc margin | 0.05 ns on seeds 1 and 4 | Run Q meets 100 MHz on every seed, with 0.05, 0.64, 0.21 and 0.05 ns of slack. The worst paths leave an FFT frame-buffer block RAM without its output register (5.05 ns clock-to-output) and run through the lane chain, so a change of the RTL or the tools can lose closure. At 9.7 ns sta.py finds two, none, one and two failing endpoints on seeds 1 to 4 |
+| Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails, which on two seeds of earlier netlists went past 1,000 iterations. flow/pnr.sh stops it after 50 minutes and routes the seed again without it; no seed of run Q needed that |
+| Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
 | Link clock constraints by net name | Ignored | The FREQUENCY NET lines of clk_link0 to 3 in the frozen LPF name nets that the synthesized design does not keep, and nextpnr ignores them with a warning. The link clocks are still timed at 100 MHz, which nextpnr derives through CLKDIVF from the 200 MHz constraints of fe_clk_p, and flow/report.py checks each of them at 100 MHz |
-| Bitstream of a closed run | None | nextpnr stops without a configuration when timing fails, so `make pnr` packs no bitstream. A separate routing of the release tree with `--timing-allow-fail`, made only to show that the routed result packs, is recorded in runs/pnr; it is not a timing result |
 | Board 3 edge clock | Bounded by routed wires only | A single ECLKSYNCB on ECLKSYNC1_BK3 driving both the IDDRX2F and the CLKDIVF of board 3 does not pack: nextpnr gives each bank's I/O logic the first free edge clock and ignores the BEL attribute ("failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI"). The split sync stays. From the routed I/O shell the divider input of board 3 arrives 0.15 ns after its edge clock, but nextpnr shows edge-clock spines and the clock tree as zero delay and leaves out the sync and divider cells, so the bound covers routed wires only (clock and reset plan) |
 | ECP5 primitive models | Unverified | The models in sim/ecp5 were written without the vendor's primitive description pages, which the reference search did not return. The DP16KD model and its wrapper are checked against Yosys's own block RAM mapping, not against the device. The ODDRX1F model passes zero-width pulses at the falling clock edge when D1 changes, so an event-driven observer of its outputs sees extra edges |
 | Paths inside the DSP and block RAM | Not timed | nextpnr does not time a MULT18X18D from its input to its output register (the array delay, 3.50 ns unregistered). The low-half output register of the 36-bit mode of bram_sdp is timed from the read clock, which is not checked against the device; no unit uses that mode |

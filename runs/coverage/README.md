@@ -22,17 +22,19 @@ The unit testbenches that run in Verilator are measured the same way by `make un
 
 ## 2 Results
 
-The top-level run was made on the tree of commit 2f1df7e and covers every case in tests/cases/top_*.json except top_relock_fullscan, which needs its own image with the full tap observation (18 cases). Every case passed its comparison with the bit-exact model in the coverage build. The unit run was made on the working tree of commit 5c1a64d and was not repeated. The following table gives the totals. A line is partly covered when some of its points were reached and others not, mostly an `if` whose condition ran but whose branch did not, or a branch on a parameter that is constant in every instance (the width selection in bram_sdp.sv). Such lines are counted as not covered.
+The top-level run was made on the RTL of commit 9ea73e5, the release tree, and covers every case in tests/cases/top_*.json except top_relock_fullscan, which needs its own image with the full tap observation (18 cases). Every case passed its comparison with the bit-exact model in the coverage build. The unit run was made on the same tree. The following table gives the totals, with the earlier runs beside them. A line is partly covered when some of its points were reached and others not, mostly an `if` whose condition ran but whose branch did not, or a branch on a parameter that is constant in every instance (the width selection in bram_sdp.sv). Such lines are counted as not covered.
 
 | Testbenches              | Tree    | Files with points | Lines | Covered | Partly | Line coverage | Reached at all | Target |
 |--------------------------|---------|------------------:|------:|--------:|-------:|--------------:|---------------:|-------:|
+| Top level, 18 cases      | 9ea73e5 | 46                | 3949  | 3728    | 77     | 94.4 %        | 96.4 %         | 90 %   |
+| Unit testbenches, 6 units | 9ea73e5 | 30               | 2975  | 2872    | 61     | 96.5 %        | 98.6 %         | none   |
 | Top level, 18 cases      | 2f1df7e | 46                | 3703  | 3443    | 80     | 93.0 %        | 95.1 %         | 90 %   |
 | Unit testbenches, 6 units | 5c1a64d | 29               | 2982  | 2847    | 50     | 95.5 %        | 97.1 %         | none   |
 
 `make coverage` ends with:
 
 ```
-line coverage 93.0 % (3443 of 3703 lines), 95.1 % reached in part
+line coverage 94.4 % (3728 of 3949 lines), 96.4 % reached in part
 ```
 
 The 8b/10b decoder (link_decoder.sv) is now written as constant lookup tables, one line per code word, so only the code words that the board models send are covered (16.2 %). The earlier run on the nine cases of 5c1a64d gave 91.7 % (3523 of 3842 lines).
@@ -49,7 +51,7 @@ The unit figure was measured on the testbenches of the FFT unit, gain and delay,
 
 ## 3 Uncovered Lines
 
-Every run of uncovered lines of the top-level run is listed in coverage_table.md, which is that of 2f1df7e. The groups of the following table were drawn from the run on 5c1a64d, each with the top-level stimulus that would reach it. The cases added since (ARP and ICMP, flash, host MDIO, external ping, complex bins and the domain resets) drive part of these groups, and the table of 2f1df7e gives what is still uncovered.
+Every run of uncovered lines of the top-level run is listed in coverage_table.md, which is that of 9ea73e5. The groups of the following table were drawn from the run on 5c1a64d, each with the top-level stimulus that would reach it. The cases added since (ARP and ICMP, flash, host MDIO, external ping, complex bins and the domain resets) drive part of these groups, and the table of 9ea73e5 gives what is still uncovered.
 
 | Group | Files | Lines | Stimulus that would cover it |
 |-------|-------|------:|------------------------------|

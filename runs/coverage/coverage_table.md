@@ -29,53 +29,53 @@ The following table gives the line coverage of every RTL file, merged over those
 
 | File | Lines | Covered | Partly | Line coverage | Reached |
 |---|---:|---:|---:|---:|---:|
-| beam_chain.sv | 305 | 297 | 5 | 97.4 % | 99.0 % |
+| beam_chain.sv | 253 | 245 | 5 | 96.8 % | 98.8 % |
 | beam_lane.sv | 122 | 122 | 0 | 100.0 % | 100.0 % |
 | bram_sdp.sv | 7 | 3 | 4 | 42.9 % | 100.0 % |
-| corner_turn.sv | 107 | 103 | 1 | 96.3 % | 97.2 % |
-| corner_turn_fifo.sv | 97 | 94 | 1 | 96.9 % | 97.9 % |
-| delay_sum.sv | 225 | 224 | 1 | 99.6 % | 100.0 % |
+| corner_turn.sv | 115 | 111 | 1 | 96.5 % | 97.4 % |
+| corner_turn_fifo.sv | 106 | 105 | 1 | 99.1 % | 100.0 % |
+| delay_sum.sv | 231 | 230 | 1 | 99.6 % | 100.0 % |
 | delay_sum_bank.sv | 5 | 5 | 0 | 100.0 % | 100.0 % |
-| detect.sv | 46 | 41 | 2 | 89.1 % | 93.5 % |
-| eth_core.sv | 15 | 15 | 0 | 100.0 % | 100.0 % |
-| eth_mac_rx.sv | 85 | 73 | 5 | 85.9 % | 91.8 % |
+| detect.sv | 53 | 52 | 1 | 98.1 % | 100.0 % |
+| eth_core.sv | 26 | 26 | 0 | 100.0 % | 100.0 % |
+| eth_mac_rx.sv | 89 | 77 | 5 | 86.5 % | 92.1 % |
 | eth_mac_tx.sv | 62 | 56 | 1 | 90.3 % | 91.9 % |
 | fft_butterfly.sv | 28 | 25 | 3 | 89.3 % | 100.0 % |
 | fft_delay.sv | 19 | 17 | 2 | 89.5 % | 100.0 % |
-| fft_first_bin.sv | 10 | 8 | 2 | 80.0 % | 100.0 % |
-| fft_frame_buffer.sv | 90 | 90 | 0 | 100.0 % | 100.0 % |
+| fft_first_bin.sv | 21 | 19 | 2 | 90.5 % | 100.0 % |
+| fft_frame_buffer.sv | 94 | 94 | 0 | 100.0 % | 100.0 % |
 | fft_separate.sv | 102 | 102 | 0 | 100.0 % | 100.0 % |
 | fft_twiddle.sv | 24 | 21 | 0 | 87.5 % | 87.5 % |
 | fft_unit.sv | 42 | 42 | 0 | 100.0 % | 100.0 % |
 | fft_window.sv | 13 | 13 | 0 | 100.0 % | 100.0 % |
 | fls_io_shell.sv | 19 | 19 | 0 | 100.0 % | 100.0 % |
 | fls_top.sv | 36 | 36 | 0 | 100.0 % | 100.0 % |
-| gain_taper.sv | 65 | 65 | 0 | 100.0 % | 100.0 % |
+| gain_taper.sv | 77 | 77 | 0 | 100.0 % | 100.0 % |
 | io_bit_sync.sv | 7 | 7 | 0 | 100.0 % | 100.0 % |
 | io_reset_sync.sv | 4 | 4 | 0 | 100.0 % | 100.0 % |
-| line_assembly.sv | 280 | 267 | 5 | 95.4 % | 97.1 % |
-| link_align_read.sv | 85 | 85 | 0 | 100.0 % | 100.0 % |
+| line_assembly.sv | 328 | 315 | 5 | 96.0 % | 97.6 % |
+| link_align_read.sv | 107 | 107 | 0 | 100.0 % | 100.0 % |
 | link_core.sv | 122 | 122 | 0 | 100.0 % | 100.0 % |
 | link_decoder.sv | 80 | 13 | 0 | 16.2 % | 16.2 % |
 | link_lane.sv | 86 | 86 | 0 | 100.0 % | 100.0 % |
-| link_manager.sv | 201 | 179 | 9 | 89.1 % | 93.5 % |
+| link_manager.sv | 256 | 243 | 3 | 94.9 % | 96.1 % |
 | mdio_master.sv | 47 | 46 | 1 | 97.9 % | 100.0 % |
 | mdio_phy_init.sv | 118 | 113 | 4 | 95.8 % | 99.2 % |
-| ping_seq.sv | 92 | 91 | 1 | 98.9 % | 100.0 % |
-| pkt_buffer.sv | 34 | 34 | 0 | 100.0 % | 100.0 % |
-| pkt_engine.sv | 270 | 238 | 7 | 88.1 % | 90.7 % |
-| pkt_fifo.sv | 72 | 69 | 1 | 95.8 % | 97.2 % |
-| pkt_parse.sv | 114 | 112 | 1 | 98.2 % | 99.1 % |
-| reg_engine.sv | 339 | 292 | 10 | 86.1 % | 89.1 % |
+| ping_seq.sv | 97 | 96 | 1 | 99.0 % | 100.0 % |
+| pkt_buffer.sv | 39 | 39 | 0 | 100.0 % | 100.0 % |
+| pkt_engine.sv | 281 | 258 | 8 | 91.8 % | 94.7 % |
+| pkt_fifo.sv | 75 | 72 | 1 | 96.0 % | 97.3 % |
+| pkt_parse.sv | 168 | 166 | 1 | 98.8 % | 99.4 % |
+| reg_engine.sv | 355 | 326 | 10 | 91.8 % | 94.6 % |
 | spi_flash.sv | 34 | 34 | 0 | 100.0 % | 100.0 % |
 | stream_slice.sv | 14 | 14 | 0 | 100.0 % | 100.0 % |
 | sync_bit.sv | 7 | 7 | 0 | 100.0 % | 100.0 % |
 | sync_gray.sv | 17 | 17 | 0 | 100.0 % | 100.0 % |
 | sync_reset.sv | 3 | 3 | 0 | 100.0 % | 100.0 % |
-| table_bank.sv | 86 | 72 | 14 | 83.7 % | 100.0 % |
+| table_bank.sv | 93 | 76 | 17 | 81.7 % | 100.0 % |
 | table_ctrl.sv | 43 | 43 | 0 | 100.0 % | 100.0 % |
 | timebase.sv | 24 | 24 | 0 | 100.0 % | 100.0 % |
-| **Total** | **3703** | **3443** | **80** | **93.0 %** | **95.1 %** |
+| **Total** | **3949** | **3728** | **77** | **94.4 %** | **96.4 %** |
 
 Files without line points, being packages, wiring or not compiled: beam_unit.sv, dsp_mult18.sv, eth_pkg.sv, fls_pkg.sv, link_io.sv, link_rx.sv.
 
@@ -83,55 +83,43 @@ The following table lists every run of lines of which no point was reached.
 
 | File | Lines | Count | First line |
 |---|---|---:|---|
-| beam_chain.sv | 158 | 1 | `pending_next = 1'b1;` |
-| beam_chain.sv | 175 | 1 | `start_token <= hop_ready_q ? hop_token_q : pending_token;` |
-| beam_chain.sv | 190 | 1 | `pending_valid <= 1'b1;` |
-| corner_turn.sv | 313-314 | 2 | `if (rounded > 37'sd131071)` |
-| corner_turn.sv | 316 | 1 | `round_sat = 18'h20000;` |
-| corner_turn_fifo.sv | 212-213 | 2 | `if (push && queue_tail == head_next + 2'd1)` |
-| detect.sv | 167-168 | 2 | `if (rounded > 19'sd131071) begin` |
-| detect.sv | 170 | 1 | `return -18'sd131072;` |
-| eth_mac_rx.sv | 140-141 | 2 | `else if (byte_in == 8'hD5) state <= S_DATA;` |
-| eth_mac_rx.sv | 145 | 1 | `if (!dv)                   state <= S_IDLE;` |
-| eth_mac_rx.sv | 179-181 | 3 | `end else begin` |
-| eth_mac_rx.sv | 185 | 1 | `default: state <= S_WAIT;` |
+| beam_chain.sv | 177 | 1 | `pending_next = 1'b1;` |
+| beam_chain.sv | 194 | 1 | `start_token <= hop_ready_q ? hop_token_q : pending_token;` |
+| beam_chain.sv | 209 | 1 | `pending_valid <= 1'b1;` |
+| corner_turn.sv | 333-334 | 2 | `if (above)` |
+| corner_turn.sv | 336 | 1 | `round_sat = 18'h20000;` |
+| eth_mac_rx.sv | 150-151 | 2 | `else if (byte_in == 8'hD5) state <= S_DATA;` |
+| eth_mac_rx.sv | 155 | 1 | `if (!dv)                   state <= S_IDLE;` |
+| eth_mac_rx.sv | 189-191 | 3 | `end else begin` |
+| eth_mac_rx.sv | 195 | 1 | `default: state <= S_WAIT;` |
 | eth_mac_tx.sv | 78-81 | 4 | `tx_en <= 1'b1;` |
 | eth_mac_tx.sv | 120 | 1 | `default: state <= S_IDLE;` |
 | fft_twiddle.sv | 115-118 | 3 | `if (value[19:17] == 3'b000 \|\| value[19:17] == 3'b111)` |
-| line_assembly.sv | 83 | 1 | `return 3'(i);` |
-| line_assembly.sv | 93 | 1 | `return 2'(i);` |
-| line_assembly.sv | 257 | 1 | `buf_state[pending_buf] <= FREE;` |
-| line_assembly.sv | 277 | 1 | `buf_saturated[fill_buf] <= 1'b1;` |
-| line_assembly.sv | 387-388 | 2 | `if (reader_drop) begin` |
-| line_assembly.sv | 391-392 | 2 | `end else begin` |
+| line_assembly.sv | 84 | 1 | `return 3'(i);` |
+| line_assembly.sv | 94 | 1 | `return 2'(i);` |
+| line_assembly.sv | 316 | 1 | `buf_state[i] <= FREE;` |
+| line_assembly.sv | 340 | 1 | `buf_saturated[i] <= 1'b1;` |
+| line_assembly.sv | 457-458 | 2 | `if (reader_drop) begin` |
+| line_assembly.sv | 461-462 | 2 | `end else begin` |
 | link_decoder.sv | 33-81 | 46 | `function automatic logic [6:0] decode6(input logic [5:0] group);` |
 | link_decoder.sv | 89-107 | 17 | `function automatic logic [3:0] decode4(input logic [3:0] group);` |
 | link_decoder.sv | 118-123 | 4 | `function automatic logic [64*7-1:0] build6();` |
-| link_manager.sv | 104-110 | 7 | `function automatic int longest_wait();` |
-| link_manager.sv | 378-380 | 3 | `end else begin` |
-| link_manager.sv | 392 | 1 | `if (check_tag_bad_q)     tag_bad_run <= tag_bad_run + 3'd1;` |
-| link_manager.sv | 407 | 1 | `default: state <= S_IO_RESET;` |
-| link_manager.sv | 412 | 1 | `state <= S_IO_RESET;` |
+| link_manager.sv | 127-133 | 7 | `function automatic int longest_wait();` |
+| link_manager.sv | 521-522 | 2 | `end else begin` |
+| link_manager.sv | 533 | 1 | `if (check_bad)     tag_bad_run <= tag_bad_run + 3'd1;` |
 | mdio_phy_init.sv | 254 | 1 | `default: state <= S_RESET;` |
-| pkt_engine.sv | 205 | 1 | `job_state <= J_DONE;` |
-| pkt_engine.sv | 226 | 1 | `default: job_state <= J_IDLE;` |
-| pkt_engine.sv | 262-271 | 10 | `4'd0:    return {h[26], h[27]};` |
-| pkt_engine.sv | 488-491 | 4 | `if (tx_flush) begin` |
-| pkt_engine.sv | 507-511 | 5 | `if (tx_flush) begin` |
-| pkt_engine.sv | 522-524 | 3 | `if (tx_flush) begin` |
-| pkt_engine.sv | 533 | 1 | `default: build_state <= B_IDLE;` |
+| pkt_engine.sv | 207 | 1 | `job_state <= J_DONE;` |
+| pkt_engine.sv | 228 | 1 | `default: job_state <= J_IDLE;` |
+| pkt_engine.sv | 515-518 | 4 | `if (tx_flush) begin` |
+| pkt_engine.sv | 534-538 | 5 | `if (tx_flush) begin` |
+| pkt_engine.sv | 549-551 | 3 | `if (tx_flush) begin` |
+| pkt_engine.sv | 560 | 1 | `default: build_state <= B_IDLE;` |
 | pkt_fifo.sv | 96-97 | 2 | `if (wr_drop) begin` |
-| pkt_parse.sv | 223 | 1 | `default: state <= S_FRAME;` |
-| reg_engine.sv | 232-240 | 9 | `6'h06: if (op_write) plain_status = OP_NO_ADDR; else plain_rdata = pin` |
-| reg_engine.sv | 245-246 | 2 | `6'h18: if (op_write) plain_status = OP_NO_ADDR; else plain_rdata = fra` |
-| reg_engine.sv | 381 | 1 | `state <= S_IDLE;` |
-| reg_engine.sv | 398-401 | 4 | `end else if (req_seq == last_seq) begin` |
-| reg_engine.sv | 408-412 | 5 | `end else begin` |
-| reg_engine.sv | 440-442 | 3 | `if (!op_known) begin` |
-| reg_engine.sv | 467-470 | 4 | `6'h08: link_force      <= op_data[3:0];` |
-| reg_engine.sv | 476-477 | 2 | `if (mdio_busy) begin` |
-| reg_engine.sv | 488 | 1 | `op_status <= OP_BUSY;` |
-| reg_engine.sv | 493 | 1 | `default: ;` |
-| reg_engine.sv | 506-507 | 2 | `op_status <= OP_NO_ADDR;` |
-| reg_engine.sv | 599-600 | 2 | `if (rep_valid && !rep_ready) begin` |
-| reg_engine.sv | 621 | 1 | `default: state <= S_IDLE;` |
+| pkt_parse.sv | 311 | 1 | `default: state <= S_FRAME;` |
+| reg_engine.sv | 516-517 | 2 | `if (!request_ok) begin` |
+| reg_engine.sv | 529-532 | 4 | `end else if (seq_same) begin` |
+| reg_engine.sv | 539-543 | 5 | `end else begin` |
+| reg_engine.sv | 574-576 | 3 | `if (!op_known) begin` |
+| reg_engine.sv | 626-627 | 2 | `op_status <= OP_NO_ADDR;` |
+| reg_engine.sv | 722-723 | 2 | `if (rep_valid && !rep_ready) begin` |
+| reg_engine.sv | 736 | 1 | `default: state <= S_IDLE;` |

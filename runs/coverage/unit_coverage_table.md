@@ -11,72 +11,61 @@ The following table gives the line coverage of every RTL file, merged over those
 
 | File | Lines | Covered | Partly | Line coverage | Reached |
 |---|---:|---:|---:|---:|---:|
-| beam_chain.sv | 305 | 297 | 5 | 97.4 % | 99.0 % |
-| beam_lane.sv | 117 | 117 | 0 | 100.0 % | 100.0 % |
+| beam_chain.sv | 253 | 253 | 0 | 100.0 % | 100.0 % |
+| beam_lane.sv | 122 | 122 | 0 | 100.0 % | 100.0 % |
 | bram_sdp.sv | 7 | 3 | 4 | 42.9 % | 100.0 % |
-| corner_turn.sv | 186 | 182 | 4 | 97.8 % | 100.0 % |
-| corner_turn_fifo.sv | 97 | 95 | 0 | 97.9 % | 97.9 % |
-| delay_sum.sv | 298 | 298 | 0 | 100.0 % | 100.0 % |
+| corner_turn.sv | 115 | 111 | 4 | 96.5 % | 100.0 % |
+| corner_turn_fifo.sv | 106 | 106 | 0 | 100.0 % | 100.0 % |
+| delay_sum.sv | 231 | 231 | 0 | 100.0 % | 100.0 % |
 | delay_sum_bank.sv | 5 | 5 | 0 | 100.0 % | 100.0 % |
-| detect.sv | 75 | 71 | 1 | 94.7 % | 96.0 % |
-| eth_core.sv | 15 | 15 | 0 | 100.0 % | 100.0 % |
-| eth_mac_rx.sv | 80 | 72 | 3 | 90.0 % | 93.8 % |
+| detect.sv | 53 | 53 | 0 | 100.0 % | 100.0 % |
+| eth_core.sv | 26 | 26 | 0 | 100.0 % | 100.0 % |
+| eth_mac_rx.sv | 89 | 81 | 3 | 91.0 % | 94.4 % |
 | eth_mac_tx.sv | 62 | 52 | 2 | 83.9 % | 87.1 % |
 | fft_butterfly.sv | 28 | 25 | 3 | 89.3 % | 100.0 % |
 | fft_delay.sv | 19 | 17 | 2 | 89.5 % | 100.0 % |
-| fft_first_bin.sv | 33 | 24 | 9 | 72.7 % | 100.0 % |
-| fft_frame_buffer.sv | 90 | 90 | 0 | 100.0 % | 100.0 % |
+| fft_first_bin.sv | 21 | 19 | 2 | 90.5 % | 100.0 % |
+| fft_frame_buffer.sv | 94 | 94 | 0 | 100.0 % | 100.0 % |
 | fft_separate.sv | 102 | 102 | 0 | 100.0 % | 100.0 % |
-| fft_twiddle.sv | 22 | 19 | 0 | 86.4 % | 86.4 % |
+| fft_twiddle.sv | 24 | 21 | 0 | 87.5 % | 87.5 % |
 | fft_unit.sv | 42 | 40 | 2 | 95.2 % | 100.0 % |
 | fft_window.sv | 13 | 13 | 0 | 100.0 % | 100.0 % |
-| gain_taper.sv | 142 | 142 | 0 | 100.0 % | 100.0 % |
-| line_assembly.sv | 280 | 276 | 2 | 98.6 % | 99.3 % |
-| ping_seq.sv | 88 | 88 | 0 | 100.0 % | 100.0 % |
-| pkt_buffer.sv | 34 | 34 | 0 | 100.0 % | 100.0 % |
-| pkt_engine.sv | 267 | 237 | 5 | 88.8 % | 90.6 % |
-| pkt_fifo.sv | 72 | 71 | 1 | 98.6 % | 100.0 % |
-| pkt_parse.sv | 114 | 112 | 1 | 98.2 % | 99.1 % |
-| reg_engine.sv | 339 | 300 | 6 | 88.5 % | 90.3 % |
+| gain_taper.sv | 77 | 77 | 0 | 100.0 % | 100.0 % |
+| line_assembly.sv | 328 | 324 | 2 | 98.8 % | 99.4 % |
+| ping_seq.sv | 97 | 97 | 0 | 100.0 % | 100.0 % |
+| pkt_buffer.sv | 39 | 39 | 0 | 100.0 % | 100.0 % |
+| pkt_engine.sv | 281 | 260 | 6 | 92.5 % | 94.7 % |
+| pkt_fifo.sv | 75 | 74 | 1 | 98.7 % | 100.0 % |
+| pkt_parse.sv | 168 | 166 | 1 | 98.8 % | 99.4 % |
+| reg_engine.sv | 355 | 335 | 12 | 94.4 % | 97.7 % |
 | sync_bit.sv | 7 | 7 | 0 | 100.0 % | 100.0 % |
+| table_bank.sv | 93 | 76 | 17 | 81.7 % | 100.0 % |
 | table_ctrl.sv | 43 | 43 | 0 | 100.0 % | 100.0 % |
-| **Total** | **2982** | **2847** | **50** | **95.5 %** | **97.1 %** |
+| **Total** | **2975** | **2872** | **61** | **96.5 %** | **98.6 %** |
 
-Files without line points, being packages, wiring or not compiled: beam_unit.sv, dsp_mult18.sv, eth_pkg.sv, fls_io_shell.sv, fls_pkg.sv, fls_top.sv, io_bit_sync.sv, io_reset_sync.sv, link_align_read.sv, link_core.sv, link_decoder.sv, link_io.sv, link_lane.sv, link_manager.sv, link_rx.sv, mdio_master.sv, mdio_phy_init.sv, spi_flash.sv, sync_gray.sv, sync_reset.sv, timebase.sv.
+Files without line points, being packages, wiring or not compiled: beam_unit.sv, dsp_mult18.sv, eth_pkg.sv, fls_io_shell.sv, fls_pkg.sv, fls_top.sv, io_bit_sync.sv, io_reset_sync.sv, link_align_read.sv, link_core.sv, link_decoder.sv, link_io.sv, link_lane.sv, link_manager.sv, link_rx.sv, mdio_master.sv, mdio_phy_init.sv, spi_flash.sv, stream_slice.sv, sync_gray.sv, sync_reset.sv, timebase.sv.
 
 The following table lists every run of lines of which no point was reached.
 
 | File | Lines | Count | First line |
 |---|---|---:|---|
-| beam_chain.sv | 158 | 1 | `pending_next = 1'b1;` |
-| beam_chain.sv | 175 | 1 | `start_token <= hop_ready_q ? hop_token_q : pending_token;` |
-| beam_chain.sv | 190 | 1 | `pending_valid <= 1'b1;` |
-| corner_turn_fifo.sv | 210-211 | 2 | `if (push && queue_tail == head_next + 2'd1)` |
-| detect.sv | 153-154 | 2 | `if (rounded > 19'sd131071) begin` |
-| detect.sv | 156 | 1 | `return -18'sd131072;` |
-| eth_mac_rx.sv | 121 | 1 | `if (!enable_sync[1]) state <= S_WAIT;` |
-| eth_mac_rx.sv | 132-133 | 2 | `else if (byte_in == 8'hD5) state <= S_DATA;` |
-| eth_mac_rx.sv | 137 | 1 | `if (!dv)                   state <= S_IDLE;` |
-| eth_mac_rx.sv | 177 | 1 | `default: state <= S_WAIT;` |
+| eth_mac_rx.sv | 139 | 1 | `if (!enable_sync[1]) state <= S_WAIT;` |
+| eth_mac_rx.sv | 150-151 | 2 | `else if (byte_in == 8'hD5) state <= S_DATA;` |
+| eth_mac_rx.sv | 155 | 1 | `if (!dv)                   state <= S_IDLE;` |
+| eth_mac_rx.sv | 195 | 1 | `default: state <= S_WAIT;` |
 | eth_mac_tx.sv | 65 | 1 | `else                state <= S_DISCARD;` |
 | eth_mac_tx.sv | 78-81 | 4 | `tx_en <= 1'b1;` |
 | eth_mac_tx.sv | 117-120 | 3 | `S_DISCARD:` |
-| fft_twiddle.sv | 90-93 | 3 | `if (value[20:17] == 4'b0000 \|\| value[20:17] == 4'b1111)` |
-| line_assembly.sv | 83 | 1 | `return 3'(i);` |
-| line_assembly.sv | 93 | 1 | `return 2'(i);` |
-| pkt_engine.sv | 205 | 1 | `job_state <= J_DONE;` |
-| pkt_engine.sv | 226 | 1 | `default: job_state <= J_IDLE;` |
-| pkt_engine.sv | 259-268 | 10 | `4'd0:    return {h[26], h[27]};` |
-| pkt_engine.sv | 483-486 | 4 | `if (tx_flush) begin` |
-| pkt_engine.sv | 502-506 | 5 | `if (tx_flush) begin` |
-| pkt_engine.sv | 516-518 | 3 | `if (tx_flush) begin` |
-| pkt_engine.sv | 527 | 1 | `default: build_state <= B_IDLE;` |
-| pkt_parse.sv | 223 | 1 | `default: state <= S_FRAME;` |
-| reg_engine.sv | 238-239 | 2 | `6'h10: plain_rdata = {16'd0, head_mac_high};` |
-| reg_engine.sv | 241-243 | 3 | `6'h13: plain_rdata = {16'd0, line_mac_high};` |
-| reg_engine.sv | 247-248 | 2 | `6'h20: if (op_write && mdio_busy) plain_status = OP_BUSY;` |
-| reg_engine.sv | 250-251 | 2 | `6'h30: if (op_write && flash_busy) plain_status = OP_BUSY;` |
-| reg_engine.sv | 467-469 | 3 | `6'h08: link_force      <= op_data[3:0];` |
-| reg_engine.sv | 471-473 | 3 | `6'h13: line_mac_high   <= op_data[15:0];` |
-| reg_engine.sv | 475-493 | 17 | `6'h20:` |
-| reg_engine.sv | 621 | 1 | `default: state <= S_IDLE;` |
+| fft_twiddle.sv | 115-118 | 3 | `if (value[19:17] == 3'b000 \|\| value[19:17] == 3'b111)` |
+| line_assembly.sv | 84 | 1 | `return 3'(i);` |
+| line_assembly.sv | 94 | 1 | `return 2'(i);` |
+| pkt_engine.sv | 207 | 1 | `job_state <= J_DONE;` |
+| pkt_engine.sv | 228 | 1 | `default: job_state <= J_IDLE;` |
+| pkt_engine.sv | 515-518 | 4 | `if (tx_flush) begin` |
+| pkt_engine.sv | 534-538 | 5 | `if (tx_flush) begin` |
+| pkt_engine.sv | 549-551 | 3 | `if (tx_flush) begin` |
+| pkt_engine.sv | 560 | 1 | `default: build_state <= B_IDLE;` |
+| pkt_parse.sv | 311 | 1 | `default: state <= S_FRAME;` |
+| reg_engine.sv | 606-610 | 5 | `mdio_go    <= 1'b1;` |
+| reg_engine.sv | 613-614 | 2 | `flash_wr    <= 1'b1;` |
+| reg_engine.sv | 736 | 1 | `default: state <= S_IDLE;` |

@@ -627,9 +627,9 @@ on any of them.
 The worst clk_proc path of seed 1 leaves an FFT frame-buffer block RAM
 without its output register (5.05 ns clock-to-output) through one LUT into
 the bank register, 9.95 ns. On seed 3 it is a lane path of the beam chain.
-With the period lowered to 9.7 ns, sta.py finds two, none and one failing
-endpoints on seeds 1 to 3, so the margin is small (0.05 ns on seeds 1 and 4)
-but rests on few paths.
+With the period lowered to 9.7 ns, sta.py finds two, none, one and two
+failing endpoints on seeds 1 to 4, so the margin is small (0.05 ns on seeds 1
+and 4) but rests on few paths.
 
 ```
 seed 1  9.95 ns  g_fft[0].u_fft.u_frame_buffer.g_bank[3].ram_im DOB2 (5.05 ns) -> bank_im_q
