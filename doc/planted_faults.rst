@@ -64,7 +64,12 @@ link receiver testbench runs for four to seven minutes, which makes P15 the
 longest row of the run. Row P12, the reset value of a byte error flag, is
 equivalent, because the flag is read only inside a frame, which starts on a
 comma after its first update. Row P05 is marked line gone, because its clear
-flag moved into table_bank.sv with the shared table controller.
+flag moved into table_bank.sv with the shared table controller, and row P11,
+because the nextpnr call of flow/pnr.sh moved into a function with its
+arguments indented one level deeper. Of the two flow rows drawn after it, P16
+(ecppack without ``--compress``) is equivalent, because this ecppack writes
+the same bytes either way, and P17 (no placement picture) is caught. The flow
+check compares the packed bitstream size with its reference since P16.
 
 Declarations of ports, nets and variables are not drawn, because a changed
 width there mostly fails to build or changes nothing. Parameters, statements

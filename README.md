@@ -81,12 +81,14 @@ changes.
 
 Every figure below names the run it comes from. The release RTL is that of
 commit 9ea73e5; later commits change testbenches, fault lists, flow checks
-and documents, not RTL. CI_LINE
+and documents, not RTL. The test command passed on a fresh clone of 358508f,
+the last commit that changed a file the test command uses, in 13 minutes 15
+seconds (25 targets), on a machine shared with other runs.
 
 ### Release 1.0
 
 Release 1.0 is the RTL of commit 9ea73e5 with the testbenches and flow of
-commit RELEASE_COMMIT. Its figures come from the runs in the following table,
+commit 358508f. Its figures come from the runs in the following table,
 all made on that tree unless the table names another. The whole set is
 rebuilt from a clean checkout by `make results`. Every clock of the full
 image meets its target, setup and hold, on all four place-and-route seeds.
@@ -104,10 +106,10 @@ image meets its target, setup and hold, on all four place-and-route seeds.
 | Logic depth | 42 clk_proc endpoints at six LUT levels or more, worst 6.65, against 1,018 (worst 9) in run N | make depth, run Q |
 | Resources | 33,148 LUT4, 6,438 CCU2C, 50,415 flip-flops, 120 DP16KD, 110 MULT18X18D (Yosys) | runs/pnr, run Q |
 | Frozen pinout | 51 ports on their banks and pairs with their I/O standards, 8 planted LPF faults rejected | check-pins |
-| RTL lines equal to the bit-exact model | TOPALL_FIG | runs/top_level, make test-top-all |
-| Line latency under 500 us | worst LATENCY_FIG | make test-top-all |
-| Planted faults in top-level results | TOPFAULTS_FIG | make top-faults |
-| Netlist smoke test | 12 lines of the synthesized netlist equal to the model (netlist synthesized with the testbench's timer parameters); a LUT of the energy path tied high is caught NETPLANT_FIG | runs/netlist_smoke |
+| RTL lines equal to the bit-exact model | 19 top-level cases, 1,402 lines, 1,246 compared, 0 mismatches; every flagged line checked for its flags | runs/top_level, section 11 |
+| Line latency under 500 us | worst 74.8 us (top_reset_eth) | runs/top_level, section 11 |
+| Planted faults in top-level results | 52 caught, 0 missed | make top-faults |
+| Netlist smoke test | 12 lines of the synthesized netlist equal to the model (netlist synthesized with the testbench's timer parameters); a LUT of the energy path tied high fails every line | runs/netlist_smoke |
 | Line coverage, top level | 94.4 % (3,728 of 3,949 lines, 18 cases); unit testbenches 96.5 % | runs/coverage |
 | Four-state run | 41 control signals known after reset, none unknown, first line out at 162.48 us | runs/four_state |
 | Full-length rates | one ping of 64 lines, every line present, latency 69.9 to 70.3 us, lines 344.4 Mb/s, replies 50.4 Mb/s, FIFO peaks 27 of 511 | runs/full_rate |
@@ -124,7 +126,7 @@ The following table lists what is met, with the run that shows it.
 | CI top-level cases | top_sectors, top_board_phases and top_ci_stress (drift, bit error, power loss and relock, processing reset, queued replies) | test-top |
 | Every domain reset alone in mid-traffic | processing, link, Ethernet receive and transmit and PHY resets; access in the first cycle after the processing and receive resets | runs/top_level, sections 9 and 10 |
 | Interfaces at top level | ARP and ICMP echo, SPI flash identity and page, host MDIO, external ping sync, complex bins of four beams (15,240 values equal to the model) | runs/top_level, sections 8 and 10 |
-| Relock within 10 ms | 1.887 ms with the full tap scan at top level (f36593e), 1.746 to 1.848 ms in the link testbench | top_relock_fullscan, test-link-tb |
+| Relock within 10 ms | 1.887 ms with the full tap scan at top level, 1.848 ms in the link testbench, both on the release RTL | top_relock_fullscan, test-link-tb |
 | Corner-turn FIFO at 20 and 22 bins | peak 27 and 49 of 511 entries | test-unit-corner-turn |
 | No read and write of one address in one cycle | 53 collision checkers at top level and every unit checker clean | test-top, unit testbenches |
 | Shared table controller | all seven owners on table_bank (gain, delay, shading, first bin, detection shift, lane sigma with its head-fetch hold, lane R), its own testbench from the specification in six parameter sets (17 planted faults caught) | test-unit-table-bank, faults-unit-table-bank |
@@ -147,6 +149,7 @@ here, once.
 | clk_proc margin | 0.05 ns on seeds 1 and 4 | Run Q meets 100 MHz on every seed, with 0.05, 0.64, 0.21 and 0.05 ns of slack. The worst paths leave an FFT frame-buffer block RAM without its output register (5.05 ns clock-to-output) and run through the lane chain, so a change of the RTL or the tools can lose closure. At 9.7 ns sta.py finds two, none, one and two failing endpoints on seeds 1 to 4 |
 | Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails, which on two seeds of earlier netlists went past 1,000 iterations. flow/pnr.sh stops it after 50 minutes and routes the seed again without it; no seed of run Q needed that |
 | Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
+| Commit pipeline model | Not extended | The Murphi model of the commit pipeline predates the sigma head-fetch hold (aux_hold) and the R controller on table_bank, which the table_bank testbench and the beam testbench cover instead |
 | Link clock constraints by net name | Ignored | The FREQUENCY NET lines of clk_link0 to 3 in the frozen LPF name nets that the synthesized design does not keep, and nextpnr ignores them with a warning. The link clocks are still timed at 100 MHz, which nextpnr derives through CLKDIVF from the 200 MHz constraints of fe_clk_p, and flow/report.py checks each of them at 100 MHz |
 | Board 3 edge clock | Bounded by routed wires only | A single ECLKSYNCB on ECLKSYNC1_BK3 driving both the IDDRX2F and the CLKDIVF of board 3 does not pack: nextpnr gives each bank's I/O logic the first free edge clock and ignores the BEL attribute ("failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI"). The split sync stays. From the routed I/O shell the divider input of board 3 arrives 0.15 ns after its edge clock, but nextpnr shows edge-clock spines and the clock tree as zero delay and leaves out the sync and divider cells, so the bound covers routed wires only (clock and reset plan) |
 | ECP5 primitive models | Unverified | The models in sim/ecp5 were written without the vendor's primitive description pages, which the reference search did not return. The DP16KD model and its wrapper are checked against Yosys's own block RAM mapping, not against the device. The ODDRX1F model passes zero-width pulses at the falling clock edge when D1 changes, so an event-driven observer of its outputs sees extra edges |
@@ -174,7 +177,7 @@ here, once.
 | Fault scripts outside make | Crash counted as caught | regs_faults.py run without the make recipe's PYTHONPATH crashes in every copy, and each fault is then reported caught. Only the clean-copy run fails the script as a whole |
 | Link loss paths | Not driven | The loss of four bad tags and the forced relock pass one more register in the one-hot link manager, and neither the link testbench nor a CI top-level case drives them |
 | Logic depth left | Six LUT levels at most on clk_proc | flow/depth.py finds the configuration-bus decode of the table owners (gain write enable, the table_bank host ports of corner turn and delay, detection's bus strobes) and the PHY management timer at six levels, which ABC9 forms partly from PFUMX and L6MUX21 cells that the count treats as levels. The count moves by tens of endpoints between syntheses of unchanged units |
-| CI time | Near the budget | top_ci_stress takes 200 to 250 s of simulation; the whole test command took 12 minutes 17 seconds on b0ad11b and up to 17 minutes 2 seconds on a machine shared with the place-and-route runs |
+| CI time | Near the budget | top_ci_stress takes 200 to 250 s of simulation; the whole test command took 13 minutes 15 seconds on 358508f on a machine shared with other runs, and up to 17 minutes 2 seconds on earlier trees |
 | check-flow | Flaky once | One of four CI runs of identical inputs routed the I/O shell differently (clk_link1 294.99 against 317.56 MHz) and failed the flow-settings check; twelve reruns, three of them from scratch and eight side by side, gave the recorded result. The check now runs nextpnr on one thread, which gives the same result, but the cause was not found |
 | check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, including the packed bitstream size, so a tool upgrade fails it until the reference is recorded again, and settings that matter only on the whole device pass it. Row P09 fails on a missing argument rather than on a flow result. Row P16 (ecppack without --compress) is equivalent, because this ecppack writes the same bytes either way |
 | LUT estimates | Exceeded | Link receiver 1,976 LUT4 against 1,200 (the writer's 32-way sample select about 311 and the manager about 650 LUT4 equivalents); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |

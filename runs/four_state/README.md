@@ -23,7 +23,7 @@ The top-level testbench does not run in Icarus, because its board model keeps fr
 
 ## 2 Results
 
-The run was made on the tree of commit 2f1df7e and passes, as did the earlier run on 5c1a64d. reset_n rises at clk_proc edge 131, the internal resets are released at edge 137, and the line of hop 3 leaves at 162.46 us (162.44 us on 5c1a64d, before the line stream slice). The log ends with:
+The run was made on the release RTL of commit 9ea73e5 and passes, with the line of hop 3 out at 162.48 us; the figures below are those of the earlier run on 2f1df7e, which also passed, as did the run on 5c1a64d. reset_n rises at clk_proc edge 131, the internal resets are released at edge 137, and the line of hop 3 leaves at 162.46 us (162.44 us on 5c1a64d, before the line stream slice). The log ends with:
 
 ```
 tb_fourstate: line of hop 3 out at 162458 ns

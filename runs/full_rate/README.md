@@ -24,7 +24,7 @@ Traffic is counted over the span from the end of the line of the first ping star
 
 ## 2 Results
 
-The run was made on the tree of commit 2f1df7e (an earlier run on 5c1a64d gave the same figures except a worst latency of 74.9 us). The following table gives the figures.
+The run was made on the release RTL of commit 9ea73e5, with every figure below unchanged except the latency of the lines in the ping, 69.9 to 70.3 us. The table gives the figures of the earlier run on 2f1df7e (a run on 5c1a64d gave the same figures except a worst latency of 74.9 us). The following table gives the figures.
 
 | Quantity                         | Value                                      | Limit or rate     |
 |----------------------------------|--------------------------------------------|-------------------|

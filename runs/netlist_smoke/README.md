@@ -40,7 +40,7 @@ The netlist is synthesized with the testbench's timer parameters (`-G` on read_s
 
 ## 2 Results
 
-The smoke test passes on the netlist of commit f36593e, and passed before on that of the working tree of 5c1a64d (third run). On f36593e the netlist holds 32,453 LUT4, 48,068 flip-flops and 6,430 CCU2C, and the testbench leaves out its internal reset probes (NETLIST_VIEW), which the netlist does not have. All 12 lines (hops 55 to 66) equal the bit-exact model, the commit is taken at hop 59, the ping flag is set at hop 63, both target lines carry signal and the worst latency is 67.0 us, as in the RTL run of top_sectors. The run took 338 s of wall time for 2 ms (5.3 us/s, against about 20 us/s for the RTL).
+The smoke test passes on the netlist of the release RTL (9ea73e5, 32,909 LUT4, 50,375 flip-flops and 6,370 CCU2C): all 12 lines (hops 56 to 67) equal the bit-exact model, in 421 s of wall time, and with the planted energy-path LUT tied high (`make netlist-smoke-plant`, the LUT now named with a chain index) all 12 lines differ. It passed before on the netlist of commit f36593e, and on that of the working tree of 5c1a64d (third run). On f36593e the netlist holds 32,453 LUT4, 48,068 flip-flops and 6,430 CCU2C, and the testbench leaves out its internal reset probes (NETLIST_VIEW), which the netlist does not have. All 12 lines (hops 55 to 66) equal the bit-exact model, the commit is taken at hop 59, the ping flag is set at hop 63, both target lines carry signal and the worst latency is 67.0 us, as in the RTL run of top_sectors. The run took 338 s of wall time for 2 ms (5.3 us/s, against about 20 us/s for the RTL).
 
 ```
 figures: {"epochs": [{"first_hop": 55, "last_hop": 66, "lines": 12, "commit_hops": [59], "ping_hops": [63]}],
