@@ -52,17 +52,17 @@ routed wires only and is derived in the pin and bank plan, section 2.2.
 
 The I/O cells use the following clocks.
 
-================== ============ ====================================================
-Pins               Clock        Cell
-================== ============ ====================================================
-fe_ref_p, fe_sync_p clk_proc    ODDRX1F with D0 = D1, the output register of the PIO
-trigger_out        clk_proc     ODDRX1F with D0 = D1
-fe_lane_p          eclk_link,   DELAYF and IDDRX2F in the link receiver
-                   clk_link
-rgmii_rxd, rx_ctl  clk_eth_rx   IDDRX1F, Q0 rising edge, Q1 falling edge
-rgmii_txd, tx_ctl  clk_eth_tx   ODDRX1F, D0 rising half, D1 falling half
-rgmii_txc          clk_eth_tx   ODDRX1F with D0 = 1, D1 = 0
-================== ============ ====================================================
+=================== ============ ====================================================
+Pins                Clock        Cell
+=================== ============ ====================================================
+fe_ref_p, fe_sync_p clk_proc     ODDRX1F with D0 = D1, the output register of the PIO
+trigger_out         clk_proc     ODDRX1F with D0 = D1
+fe_lane_p           eclk_link,   DELAYF and IDDRX2F in the link receiver
+                    clk_link
+rgmii_rxd, rx_ctl   clk_eth_rx   IDDRX1F, Q0 rising edge, Q1 falling edge
+rgmii_txd, tx_ctl   clk_eth_tx   ODDRX1F, D0 rising half, D1 falling half
+rgmii_txc           clk_eth_tx   ODDRX1F with D0 = 1, D1 = 0
+=================== ============ ====================================================
 
 2 Resets
 ========

@@ -30,7 +30,7 @@ The following table lists the findings on the first plan.
 ==== ======== ======================================== ======================================== ================================================== ==============
 ID   Severity Failing case                             Fix                                      Test or run                                        Status
 ==== ======== ======================================== ======================================== ================================================== ==============
-R1   High     Sync cleared the board counters but not  Sync restarts the divider and the        test-model (test_required_divider_phase.py, phases Passes
+R1   High     Sync cleared the board counters but not  Sync restarts the divider and the        test-model (test_required_divider_phase.py, phases Partial
               the divide-by-4 ADC dividers. A board    counter on a named reference rising      0 to 3). test-link-tb, four boards at phases 0 to
               one reference edge late samples 100 to   edge, is one reference period wide and   3 with sync cable skews up to 27 ns, a lane fault  partial
               300 ns off with matching counters. At    is launched on the falling edge. Relock  on board 2 and a forwarded-clock loss on board 1,
@@ -49,7 +49,7 @@ R2   High     R read from the delay stage's active     R computed at commit from
               with old delays, a sector-5 bearing      (Specification, 4.7 and 5.2).            105 with the commit taken at hop 86. The
               error of 1.46 beam spacings, unflagged.                                           comparison fails when the model takes the new R
                                                                                                 two hops early (top-faults).
-R3   High     Shadow and active swapped at every       Swap latched into a token at ping start, make model, commit pipeline (WRITE_LOCK,           Passes
+R3   High     Shadow and active swapped at every       Swap latched into a token at ping start, make model, commit pipeline (WRITE_LOCK,           Partial
               commit, so a one-entry update after two  commit-busy until the token leaves line  COMMIT_LOCK and COPY_BACK variants fail as they
               full commits revived the older table. A  assembly and the copy-back is done,      must). test-unit-regs tests copy_back (full A,     partial
               commit while the token travelled left    writes and commits rejected while busy   full B, one entry), write_lock (writes in the
@@ -133,9 +133,9 @@ L1   Medium   A corner-turn FIFO full at 512 entries   The FIFO is full at 511 e
               port, which the memory leaves undefined.                                          collisions per FIFO and the case fails on its peak
               The overflow hop of case corner_turn                                              of 512.
               gives 78 such collisions in each FIFO.
-L2   Low      The power clip cannot be reached from    None. The clip and the flag stay as      test-top-all case top_power_strong (every word and Passes
+L2   Low      The power clip cannot be reached from    None. The clip and the flag stay as      test-top-all case top_power_strong (every word and Partial
               the ports. With gain and shading at      specified (Specification, 4.8). The clip flag equal to the model at the top of the
-              131071 everywhere and a full-scale tone  is one compare, and the flag keeps its   reachable range). test-unit-beam, full-scale bins  partial
+              131071 everywhere and a full-scale tone  is one compare, and the flag keeps its   reachable range). test-unit-beam, full-scale bins
               the largest power word is 1,647,929,058, place in the line format. The clip is    with 7 saturated lines at 20 bins and 8 at 22 bins
               which is 0.38 of 2^32 - 1 (4.2 dB below  driven from the inputs of the beam unit. against the model.
               the clip), so no top-level case can set
@@ -149,12 +149,12 @@ L3   Medium   nextpnr-ecp5 0.11 gives both right-side  The split stays, with one
               ECLKSYNCB on ECLK1 while its IDDRX2F     Bank Plan, 2.2).
               cells run on ECLK0, and the tools do not
               time the phase between the two.
-L4   High     With the sigma table on the shared table A host read or copy read due in the cycle test-unit-table-bank, sigma parameter set with    Passes
-              bank controller, a host read or copy     before a head fetch waits. The chain     aux_hold at random (reads waiting for the port and
-              read issued in the cycle before a head   raises aux_hold a cycle ahead of every   copy reads held in every run), faults
-              fetch takes the RAM port in the fetch    fetch and the controller issues nothing  hold_does_not_stop_copy_read, held_read_dropped,
-              cycle. The fetch has priority, so the    in a held cycle (Specification, 5.5,     held_read_takes_new_index and
-              host gets sigma(beta) of the active      rule 8).                                 read_issued_under_hold caught. test-unit-beam with
+L4   High     With the sigma table on the shared table A host read or copy read due in the      test-unit-table-bank, sigma parameter set with     Passes
+              bank controller, a host read or copy     cycle before a head fetch waits. The     aux_hold at random (reads waiting for the port and
+              read issued in the cycle before a head   chain raises aux_hold a cycle ahead of   copy reads held in every run), faults
+              fetch takes the RAM port in the fetch    every fetch and the controller issues    hold_does_not_stop_copy_read, held_read_dropped,
+              cycle. The fetch has priority, so the    nothing in a held cycle (Specification,  held_read_takes_new_index and
+              host gets sigma(beta) of the active      5.5, rule 8).                            read_issued_under_hold caught. test-unit-beam with
               bank, or the copy-back writes it into                                             the collision checker on the sigma RAM, fault
               the wrong shadow entry.                                                           chain_fetch_hold_ignored caught.
 L5   Medium   The R table on the shared controller     The R controller has its tbl_lock input  test-unit-beam, R written with tbl_lock high as    Passes

@@ -21,14 +21,14 @@ The LFE5U-85F has three DSP rows and four block RAM rows, each across the full
 width of the die. The following table gives the rows as nextpnr numbers them
 (row 0 is the top edge, next to banks 0 and 1).
 
-=========== ============== ===== ===================================================
-Resource    Tile rows      Sites Use in the plan
-=========== ============== ===== ===================================================
-MULT18X18D  10 (top)       52    Lanes 7 to 14, detection
-MULT18X18D  34 (middle)    52    Lanes 0 to 6, corner-turn shading, gain
-MULT18X18D  58 (bottom)    52    FFT units 0 to 2
+=========== ============== ======= =================================================
+Resource    Tile rows      Sites   Use in the plan
+=========== ============== ======= =================================================
+MULT18X18D  10 (top)       52      Lanes 7 to 14, detection
+MULT18X18D  34 (middle)    52      Lanes 0 to 6, corner-turn shading, gain
+MULT18X18D  58 (bottom)    52      FFT units 0 to 2
 DP16KD      22, 46, 70, 82 52 each Placed by the placer
-=========== ============== ===== ===================================================
+=========== ============== ======= =================================================
 
 The multipliers of one row sit in 13 groups of four sites, at tile columns
 4 + 9g to 9 + 9g for group g (0 to 12). A group is the smallest block whose

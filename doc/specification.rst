@@ -377,12 +377,12 @@ W = cos + j sin, and the lane product, with tr() as in section 4.4, is
   P_re = (tr(X_re W_re) - tr(X_im W_im) + 2) >>> 2
   P_im = (tr(X_re W_im) + tr(X_im W_re) + 2) >>> 2
 
-which fits 20 bits (|P| is at most 370,728). The beam value B(beta, j), the
+which fits 20 bits (``|P|`` is at most 370,728). The beam value B(beta, j), the
 sum of P over the 15 lanes, fits 24 bits, and stays below 5,561,000 in
 magnitude.
 
 The ROM words lie between 101 and 131,071, and the lane negates a word in 18
-bits, so |W| is at most 2^17 - 1. With |X| at most 2^17 every product is
+bits, so ``|W|`` is at most 2^17 - 1. With ``|X|`` at most 2^17 every product is
 smaller than 2^34 in magnitude, so bit 35 of the MULT18X18D output is a copy of
 bit 34 and only bits 34 to 14 leave the DSP (84 of the 144 product outputs of a
 lane). A simulation assertion in every lane and every twiddle stage reports a
@@ -897,7 +897,7 @@ sample n and hop numbers the 32-bit h.
 
 The alignment reader and the gain stage each deliver one element of every board
 per cycle, for 32 consecutive cycles per sample period, as the following table
-shows (prefix align_ or gain_).
+shows (prefix ``align_`` or ``gain_``).
 
 =========== ========== ============================================================
 Signal      Width      Meaning
@@ -917,13 +917,13 @@ token       1          With first of sample n_P when a swap token is latched
 
 The delay stage gives the 15 subarray sums of one sector per strobe, six strobes
 per sample period at least 4 cycles apart, sectors in order 0 to 5 (prefix
-dsum_): valid, sector (3), sample (32), data (15 x 18, subarray k in bits [k]),
+``dsum_``): valid, sector (3), sample (32), data (15 x 18, subarray k in bits [k]),
 token (with sector 0 of sample n_P).
 
 10.3 Separated Bins
 -------------------
 
-Each FFT unit writes into its corner-turn FIFO (prefix bin_): valid, k (4),
+Each FFT unit writes into its corner-turn FIFO (prefix ``bin_``): valid, k (4),
 sector (3, absolute), j (5), re (18), im (18), hop (32), last (with the unit's last
 value of the hop), token (with every value of hop P). A full FIFO sets the
 overflow flag of the hop instead of stalling the unit.
@@ -931,10 +931,10 @@ overflow flag of the hop instead of stalling the unit.
 10.4 Lane Buffers and Beam Stream
 ---------------------------------
 
-The corner turn writes lane buffers (prefix ct_): wr_en, wr_k (4), wr_addr (9,
+The corner turn writes lane buffers (prefix ``ct_``): wr_en, wr_k (4), wr_addr (9,
 {hop parity, s * NB + j}), wr_data (36, re in the upper 18 bits). When the last
 value of a hop is written it pulses ct_hop_ready with ct_hop (32), ct_hop_token
-and ct_hop_overflow. The last lane delivers the beam stream (prefix beam_):
+and ct_hop_overflow. The last lane delivers the beam stream (prefix ``beam_``):
 valid, index (7), j (5), re (24), im (24), first (with beam 0, j = 0 of the
 hop), last (with beam 95, j = NB - 1), hop (32), token and overflow (with every
 value of the hop), and b0 (6, the lanes' first kept bin of the hop). The chain
@@ -948,7 +948,7 @@ The ping sequencer pushes one hop descriptor per hop into line assembly when
 element block h is complete, hop 0 after a reset included, which line assembly
 drops because no line of hop 0 is formed. A descriptor holds hop (32), ping
 (32), range (16), table identity (16) and flags (16, bits 0 to 9 and 12 of section 6). Line assembly adds bits 10 and
-11 and streams the payload of section 6 to the packet engine (prefix line_):
+11 and streams the payload of section 6 to the packet engine (prefix ``line_``):
 valid, data (8), last, length (16), with ready from the packet engine. length
 is 408 + 8 c NB, valid with the first byte of a line until that byte is
 accepted. Line assembly never holds up the beam lanes. It matches descriptors to
@@ -960,16 +960,16 @@ a processing reset). The packet engine consumes and drops a line that arrives
 while line output is disabled or whose length is out of range.
 
 The packet engine hands a register request to the register engine (prefix
-req_): valid, data (8), last, with ready, and the requester's mac (48), ip (32)
+``req_``): valid, data (8), last, with ready, and the requester's mac (48), ip (32)
 and port (16), valid from a request's first byte until the next one's. The
-register engine answers each request with exactly one reply (prefix rep_):
+register engine answers each request with exactly one reply (prefix ``rep_``):
 valid, data (8), last, with ready, of 1 to 1023 bytes, begun after req_last is
 accepted. A reply not begun within 100,000 cycles is abandoned.
 
 10.6 Table Bus
 --------------
 
-The register engine reaches every table owner over one bus (prefix cfg_): req
+The register engine reaches every table owner over one bus (prefix ``cfg_``): req
 (1 cycle), we, addr (16), wdata (32). The engine sets we and addr at least 16
 cycles and wdata at least one cycle before req, and holds all three until the
 answer or the time-out, so an owner can decode the address in the cycles
