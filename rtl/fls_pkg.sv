@@ -16,7 +16,7 @@ package fls_pkg;
   localparam int BEAMS_PER_SECTOR  = 16;
   localparam int FFT_LEN           = 128;
   localparam int HOP_LEN           = 64;
-  localparam int NUM_BINS          = 20;
+  localparam int NUM_BINS          = 22;
 
   // ---- Timebase ----
   localparam int CYCLES_PER_SAMPLE = 40;

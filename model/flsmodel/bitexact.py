@@ -337,7 +337,7 @@ class Beamformer:
 
     HISTORY = 512
 
-    def __init__(self, nb=20, arm_latency=32, line_latency=164):
+    def __init__(self, nb=22, arm_latency=32, line_latency=164):
         if nb not in (20, 22):
             raise ValueError("NB must be 20 or 22")
         if arm_latency < 1:

@@ -59,7 +59,7 @@ def beams(x, sigma, delay_sums, first_bin, nb):
     return (x[:, sector, :] * weight).sum(axis=0)
 
 
-def hop(samples, design, hop_index, nb=20):
+def hop(samples, design, hop_index, nb=22):
     """Shaded bins, beams and powers of one hop, with fixed tables throughout."""
     frame = subarray_frame(samples, design, hop_index)
     separated = spectra(frame, design.first_bin, nb)

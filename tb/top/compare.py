@@ -163,7 +163,7 @@ def check_replies(out_dir, replies, failures):
 
 def run_model(case, samples, table_sets, epoch, steps, taken, failures):
     """Bit-exact lines of one epoch, with each commit replayed one hop before its hop P."""
-    model = bitexact.Beamformer(nb=case.get("nb", 20))
+    model = bitexact.Beamformer(nb=case.get("nb", 22))
     model.write_register(0x0003, case["ping_period"])
     model.write_register(0x0002, 0x2)
     commit_hops = {hop: taken[i] for i, (hop, _, _) in enumerate(steps) if i < len(taken)}
