@@ -17,12 +17,16 @@ The status column takes the following values.
 ================== ===========================================================
 Status             Meaning
 ================== ===========================================================
-Passes             Every named test passes on the release tree (RTL of
-                   9ea73e5, section 2). The Murphi models are the files of
-                   their last run.
+Passes             Every named test passes on the tree that section 2 gives
+                   for it, the release tree (RTL of 9ea73e5) unless another
+                   is named. The Murphi models are the files of their last
+                   run.
 Partial            The named tests pass, but leave part of the failing case
                    undriven (section 3).
 Bound only         A figure from one run, with no check that fails on it.
+Derived            The figure is derived in the specification. The named runs
+                   of the 22-bin image are still to be made, and tests that
+                   have run are named with their result.
 ================== ===========================================================
 
 The following table lists the findings on the first plan.
@@ -81,7 +85,8 @@ R6   Medium   Only the last sequence number was        Newer-than-last within ha
 R7   Low      One sin/cos ROM shared by two lanes      One quarter-wave ROM per lane, cos on    Synthesis cell count of the netlist smoke test run Passes
               needs 72 bits per cycle from two 18-bit  one port and sin on the other            (120 DP16KD of 208, 15 of them lane ROMs).
               ports.                                   (Specification, 4.7).                    model-accept, bearing and sidelobes with 18-bit
-                                                                                                weights (worst 0.115 beam spacing, 0.04 dB).
+                                                                                                weights (worst 0.114 beam spacing and 0.04 dB at
+                                                                                                22 bins, 0.117 at 20 bins).
 ==== ======== ======================================== ======================================== ================================================== ==============
 
 The following table lists the further cases worked through the plan. Each
@@ -166,6 +171,70 @@ L5   Medium   The R table on the shared controller     The R controller has its 
                                                                                                 caught.
 ==== ======== ======================================== ======================================== ================================================== ==============
 
+The move from 20 to 22 kept bins was reviewed the same way, from the
+requirements, the specification, the Ports and Registers document and the RTL
+sizes of release 1.0. No fault was found that appears at 22 bins and not at
+20. The packet queueing ahead of a line was wrong at both widths (N10), and so
+were two figures that the recomputation of the review showed, the hop start
+spacing (N1) and one hop of the latency budget (N8). The following table lists
+every area that depends on the number of bins, with its figure at 22 bins and
+the test or run that covers it.
+
+==== ====================== ================================================== ================================================== ========
+ID   Area                   Figure at 22 bins                                  Test or run                                        Status
+==== ====================== ================================================== ================================================== ========
+N1   Lane cycles per hop    6 x 16 x 22 = 2112 items, 82.5 % of the 2560       full-rate case top_full_ping at 22 bins (lane busy Derived
+                            cycles of a hop. Hops start at least 2157 cycles   cycles per hop). test-unit-beam, hops started from
+                            apart, the 44-cycle gap and the start cycle after  the pending registers at 20 and 22 bins.
+                            the last item. The specification gave 96 NB + 43
+                            and now gives 96 NB + 45 (Specification, 4.7).
+N2   Lane buffer half reuse With hop h retired in cycle R, lane k reads its    full-rate (reuse margin). test-top-all, every case Derived
+                            last value of hop h in cycle R + 2134 + k, and the (reuse margin per case).
+                            earliest write of hop h + 2 into the same half
+                            reaches it in cycle R + 2571 + k. The margin is
+                            437 cycles, or 629 at 20 bins (Specification,
+                            4.7).
+N3   Shading path           1980 of 2560 cycles on average, and 132 values per test-unit-corner-turn case corner_turn, real FFT   Derived
+                            128 cycles (103 %) while the three units           units at 22 bins for nine hops (peaks 48, 48 and
+                            transform. The backlog peaks at about 48 entries   49). full-rate (shading-path load and FIFO peaks).
+                            per FIFO against 511 (Specification, 4.6 and 9.1). test-top-all (FIFO peaks per case).
+N4   Sizes and widths       Lane buffer 264 of 512 words, highest address 131  test-unit-corner-turn at 22 bins. test-top-all,    Derived
+                            in each half, bin index j 0 to 21 in 5 bits,       every case at 22 bins.
+                            separation read step 0 to 43 in 6 bits
+                            (Specification, 4.5 and 4.6).
+N5   First kept bin         1 to 42, so the highest kept bin is 63. FFT unit 0 test-top-all cases top_first_bin_low (first kept   Derived
+                            answers a write of 43 with status 3 and the lanes  bin 1) and top_first_bin_high (42, and 43
+                            do not copy it, so the two range checks agree      rejected). test-model, range at 20 and 22 bins.
+                            (Specification, 4.5, and Ports and Registers, 6).
+N6   Power sum              At most 22 x 2^35, below 2^40, in the 41-bit       test-model, largest power sum at 22 bins.          Passes
+                            accumulator. The detection shift and the clip are  test-unit-beam, full-scale bins with 8 saturated
+                            unchanged (Specification, 4.8).                    lines at 22 bins.
+N7   Line datagram          1112-byte payload and 1158-byte frame with four    test-model, layout at 20 and 22 bins. full-rate    Derived
+                            complex beams, 368 Mb/s on the wire with preamble  (line traffic at the PHY).
+                            and gap (Specification, 6 and 9.1).
+N8   Latency                About 89 us from sample 64h + 63 with an echo      full-rate (latency of every line). test-top-all    Derived
+                            reply ahead and about 73 us without. With the      (worst latency per case).
+                            smallest coarse delay added, about 190 us against
+                            500 us. The first estimate of the review, about
+                            113 us (215 us), counted a hop of waiting before
+                            the lanes start, but the chain starts in the cycle
+                            after ct_hop_ready (Specification, 9.2).
+N9   Commit, copy and ping  None depends on NB. Copy-back and clear lengths,   test-top-all cases top_commit_busy and             Derived
+     windows                the R computation, the arming rule and the token   top_sound_speed at 22 bins. make model, commit
+                            path are the same at both widths (Specification,   pipeline. test-model.
+                            5).
+N10  Packet queueing ahead  Wrong at both widths. The specification allowed 35 test-top-all case top_arp_icmp (worst latency,     Derived
+     of a line              us, but a 1514-byte echo reply whose write has     behind the echo reply). full-rate.
+                            just begun delays the line by 36.8 us (36.3 us at
+                            20 bins). The budget now names that case with its
+                            arithmetic, and the total holds (Specification,
+                            9.2).
+N11  Bearing and sidelobes  Worst bearing error 0.114 beam spacing, peak       model-accept at 22 bins.                           Passes
+                            sidelobes within 0.04 dB of the floating-point
+                            model, 18 targets across every sector (Model
+                            Acceptance Run, section 4).
+==== ====================== ================================================== ================================================== ========
+
 2 Test Results
 ==============
 
@@ -177,6 +246,8 @@ another tree.
 Target and case                    Tree       Result
 ================================== ========== ======================================================================================
 test-model                         9ea73e5    Pass, 134 tests.
+test-model at 22 bins              f5d576e    Pass, 144 tests, with the model tests at 22 bins and those that depend on the
+                                              width at 20 and 22 bins.
 test-delay-schedule                9ea73e5    Pass, 32 collision checkers clean.
 test-unit-gain-delay               9ea73e5    Pass on both cases (300,693 checks each).
 test-unit-corner-turn              9ea73e5    Pass on both cases (123,500 and 73,701 checks), FIFO peaks 27 and 49 of 511.
@@ -191,15 +262,17 @@ test-link-tb                       9ea73e5    Pass, 18 checks, power-up lock in 
                                               after a lane fault.
 test-top, three CI cases           9ea73e5    Pass, every compared line equal to the model, 53 collision checkers clean.
 Top-level cases in coverage build  9ea73e5    18 cases pass their comparison with the model (Line Coverage run).
-TOPALL
-TOPFAULTS
+test-top-all, 19 cases             9ea73e5    1,402 lines, 1,246 compared with the model, none differs, worst latency 74.8 us, 53
+                                              collision checkers clean (Top-Level Testbench Runs, section 11).
+top-faults                         9ea73e5    52 planted result faults caught, none missed.
 full-rate, top_full_ping           9ea73e5    Pass, 64 lines in one ping, latency 69.9 to 70.3 us, FIFO peaks 27 (Full-Length Rate
                                               Run).
 Unit planted faults                9ea73e5    Front end 32 caught, Ethernet 24, registers 28, beam 40, table_bank 17; none missed.
 make model                         8d4d6d5    Pass, every variant gives its counterexample (Murphi Model Runs). The models have not
                                               changed since.
-model-accept                       a444716    Pass, 18 targets, worst bearing error 0.115 beam spacing, sidelobes within 0.04 dB. The
-                                              arithmetic has not changed since.
+model-accept                       f5d576e    Pass at 22 bins, 18 targets, worst bearing error 0.114 beam spacing, sidelobes within
+                                              0.04 dB. At 20 bins the same tree gives 0.117 beam spacing and 0.04 dB, the figures of
+                                              release 1.0 (Model Acceptance Run).
 Netlist synthesis                  9ea73e5    120 DP16KD (synthesis of the whole image, run Q).
 pnr-io-shell with the hook         5c1a64d    0.15 ns routed-wire bound for board 3 (I/O Shell Place and Route).
 ================================== ========== ======================================================================================
@@ -218,6 +291,9 @@ The following parts of the failing cases have no test.
 * R5. No full-length run at 22 bins exists, because no image or top-level case
   uses 22 bins. The corner-turn testbench covers nine hops per chain at 22 bins
   and the full-rate run one ping at 20 bins.
+* N1 to N10. The full-rate run, the top-level cases and the corner-turn
+  testbench have not yet been run on the 22-bin image, so the figures of rows
+  marked Derived come from the specification.
 * L2. The saturation flag is never set at the top level, because no port input
   reaches the clip.
 * L3. The phase between the two edge clocks of board 3 is not timed by the

@@ -345,7 +345,9 @@ Address       Entry                   Bits   Read     Write check
 0x3000-0x305F Sigma(beta)             24     Signed   Low 24 bits kept
 0x3100-0x3159 Shading S(k, s) at      18     Signed   Low 18 bits kept
               0x3100 + 15s + k
-0x3200        First kept bin b0       6      Unsigned Outside 1 to 64 - NB gets status 3
+0x3200        First kept bin b0       6      Unsigned Outside 1 to 64 - NB, which is 1 to
+                                                      42 at 22 bins (1 to 44 in release
+                                                      1.0), gets status 3
 0x3201        Detection shift         4      Unsigned Above 15 gets status 3
 ============= ======================= ====== ======== ===================================
 

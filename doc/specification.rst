@@ -11,7 +11,7 @@ and 12 bits and stream them over four 8b/10b LVDS lanes per board. Inside the
 FPGA every element is scaled by its gain and taper, 15 half-overlapping
 16-element subarrays are summed toward 6 coarse sectors with integer-sample
 delays, and each of the 90 subarray streams is windowed into 128-point
-transforms that hop every 64 samples. Twenty kept bins per stream feed 15
+transforms that hop every 64 samples. Twenty-two kept bins per stream feed 15
 phase-shift beam lanes that form 16 fine beams per sector. The power of every
 beam, summed over the kept bins, gives one range cell per beam every 25.6 us.
 Each hop leaves as one UDP datagram on an RGMII gigabit PHY, which also carries
@@ -20,6 +20,11 @@ register access.
 The processing clock is 100 MHz. One sample period is exactly 40 cycles and one
 hop (64 samples) is exactly 2560 cycles. Every schedule in this document is
 derived from these two numbers.
+
+The RTL and both models take the number of kept bins (NB) as a parameter.
+Release 1.0 kept 20 bins, and the product image keeps 22. Every figure that
+depends on NB is given at 22 bins, followed by the release 1.0 figure in
+parentheses where the two differ.
 
 The following table gives the main sizes.
 
@@ -32,7 +37,7 @@ Sectors                        6
 Subarray streams               90        15 x 6
 Transform length               128
 Hop                            64        samples, 25.6 us
-Kept bins (NB)                 20        22 in the second release
+Kept bins (NB)                 22        20 in release 1.0
 Beams                          96        16 per sector
 FFT units                      3         unit u owns sectors 2u and 2u + 1
 Beam lanes                     15        lane k owns subarray k
@@ -310,14 +315,18 @@ not yet written since the reset read as zero.
 --------------
 
 The kept bins are b = b0 to b0 + NB - 1, with the first kept bin b0 between 1 and
-64 - NB. Each bin is paired with its mirror 128 - b, and the two streams are
+64 - NB, which is 1 to 42 (1 to 44). The highest kept bin is therefore at most
+63, and every mirror lies above bin 64. Each bin is paired with its mirror
+128 - b, and the two streams are
 
   A_re = rnd1(Z_re(b) + Z_re(128 - b))    A_im = rnd1(Z_im(b) - Z_im(128 - b))
   C_re = rnd1(Z_im(b) + Z_im(128 - b))    C_im = rnd1(Z_re(128 - b) - Z_re(b))
 
 A is the spectrum of sector 2u and C that of sector 2u + 1. Each unit emits 2 NB
-values per transform, tagged with subarray, sector and bin index j = b - b0. The
-order of emission is free.
+values per transform, tagged with subarray, sector and bin index j = b - b0,
+which runs from 0 to 21 (0 to 19) in 5 bits. The order of emission is free. The unit reads a bin and its
+mirror in alternate cycles, so one transform takes 2 NB reads, counted from 0 to
+43 (39) in a 6-bit step.
 
 4.6 Corner Turn and Shading
 ---------------------------
@@ -340,18 +349,28 @@ its oldest hop is not read again until the hop retires, and its next hop may
 start in the retiring cycle. The three units may therefore deliver a hop in any
 order and with any skew, as long as each unit delivers the whole hop. Each FIFO
 holds the ends of four hops, so a unit may finish at most three hops beyond the
-oldest unretired one. A unit delivers
-2 NB values per 128 cycles (40 or 44), so its FIFO is written at 31 % or 34 % of
-the cycles, and the shading path runs at 1800 of 2560 cycles (70 %), or 1980
-(77 %) with 22 bins. Each lane buffer is one DP16KD holding 2 hops by 6 sectors
-by NB bins of 36-bit values.
+oldest unretired one.
+
+The three units transform in step, and each emits its 2 NB values of a
+transform in one burst of 2 NB cycles. During a burst 6 NB values arrive and
+2 NB leave, so the backlog of the three FIFOs grows by 4 NB (88). Over the 128
+cycles of a transform 6 NB values arrive and up to 128 leave, so 6 NB - 128 = 4
+entries remain after every transform at 22 bins. The backlog therefore peaks
+in the burst of the fifteenth transform at 88 + 14 x 4 = 144 entries, about 48
+per FIFO against 511. At 20 bins every burst drains before the next (120 of
+128), and the peak is about 27 per FIFO.
+
+Each lane buffer is one DP16KD of 512 words holding 2 hops by 6 sectors by NB
+bins of 36-bit values, at the address {hop parity, NB s + j}. Each half uses
+words 0 to 131 (119) of its 256, so 264 (240) of the 512 words are used.
 
 4.7 Phase-Shift Beam Lanes
 --------------------------
 
 Lane k adds its product to the partial beam from lane k - 1. The order is sector
-s, beam m within the sector, then bin index j, so a hop takes 6 x 16 x NB cycles.
-Beam beta = 16s + m. The steering phase of bin b = b0 + j in lane k is
+s, beam m within the sector, then bin index j, so a hop takes 6 x 16 x NB = 2112
+(1920) cycles. Beam beta = 16s + m. The steering phase of bin b = b0 + j in
+lane k is
 
   psi = b t(k, beta) / 128 cycles,  t = (k - 7) sigma(beta) + R(k, s)
 
@@ -395,6 +414,21 @@ delay plus its share of the beam steering, so the coarse and fine delays are
 applied from one table. R is computed from the delays that the delay stage uses
 for the same hop (section 5.2), so the two cannot disagree.
 
+The chain starts a hop in the cycle after ct_hop_ready when it is idle. After
+the last item of a hop it waits 44 cycles, so that the last values clear every
+lane before the next table copy, and the next start comes one cycle later at
+the earliest. Hop starts are therefore at least 96 NB + 45 = 2157 (1965) cycles
+apart, against 2560 cycles per hop.
+
+The corner turn writes hop h + 2 into the lane-buffer half that the lanes read
+for hop h. Let hop h retire in cycle R. ct_hop_ready follows in cycle R + 9, and
+lane k reads its last value of hop h in cycle R + 2134 + k (R + 1942 + k). In
+steady operation hop h + 1 retires in cycle R + 2560, and a value of hop h + 2
+popped in that cycle, the earliest that the corner turn allows, is written into
+lane k in cycle R + 2571 + k. The margin is 2549 - 96 NB = 437 (629) cycles. In
+operation the units transform hop h + 2 only after that, so the margin is
+larger.
+
 Each lane, with the register stage that passes writes and table controls to
 it, takes the unit reset from a flip-flop of its own, one cycle after the head
 of the chain. The head holds every lane input idle in the first cycle after
@@ -408,8 +442,10 @@ the power of beam beta is
 
   E(beta) = sum over j of (B'_re^2 + B'_im^2)
 
-which fits 41 bits. The line word is min(E >> shift, 2^32 - 1), with shift from 0
-to 15 taken from the tables. A clipped word sets the saturation flag of the line.
+Each term is at most 2 x (2^17)^2 = 2^35, so E is at most NB x 2^35 = 22 x 2^35,
+which lies below 2^40 and fits the 41-bit accumulator. The line word is
+min(E >> shift, 2^32 - 1), with shift from 0 to 15 taken from the tables. A
+clipped word sets the saturation flag of the line.
 
 5 Tables, Commit and Ping
 =========================
@@ -702,8 +738,26 @@ Offset  Bytes  Field
                B_re then B_im sign-extended to 32 bits
 ======= ====== ==============================================================
 
-The datagram is 1048 bytes with 20 bins and four complex beams. The flags are
-listed in the following table.
+The payload is 408 + 8 c NB bytes, and the complex bins of the i-th selected
+beam (i = 0 to c - 1) start at offset 408 + 8 NB i. A frame adds 42 bytes of
+Ethernet, IPv4 and UDP headers and the 4-byte FCS. The sizes at 22 bins are
+given in the following table.
+
+==== ======== ===================== ========================
+c    Payload  Frame with FCS        Complex bins of beam i at
+==== ======== ===================== ========================
+0    408      454
+1    584      630                   408
+2    760      806                   408, 584
+3    936      982                   408, 584, 760
+4    1112     1158                  408, 584, 760, 936
+==== ======== ===================== ========================
+
+With four complex beams the last word starts at offset 1108. At 20 bins the
+payload with four complex beams is 1048 bytes and its frame 1094 bytes. Every
+payload lies within the 1472 bytes that the packet engine accepts for a line.
+
+The flags are listed in the following table.
 
 ===== =================================================================
 Bit   Meaning
@@ -864,26 +918,66 @@ behind it is in reset.
 9 Rates and Latency
 ===================
 
+9.1 Rates
+---------
+
 The following table derives every rate from the processing clock.
 
-======================= ========= ========= =================================
+======================= ========= ========= ==========================================
 Quantity                Per hop   Per cycle Load
-======================= ========= ========= =================================
+======================= ========= ========= ==========================================
 Element samples         8192      3.2       80 % of 4 multipliers
 Delay RAM reads         49,152    19.2      24 of 40 cycles per bank port
 FFT points              5760      2.25      75 % of 3 units
-Shaded bins             1800      0.70      70 % of 1 path (77 % at 22 bins)
-Complex products        28,800    11.25     75 % of 15 lanes (83 % at 22)
-Line datagram           1048 B              about 330 Mb/s of 1 Gb/s
-======================= ========= ========= =================================
+Shaded bins             1980      0.77      77 % of 1 path, 132 per 128 cycles (103 %)
+                                            in bursts (section 4.6)
+Complex products        31,680    12.375    82.5 % of 15 lanes
+Line frame              1158 B              368 Mb/s of 1 Gb/s
+======================= ========= ========= ==========================================
 
-A line must leave within 500 us of the last sample of its hop. The path is 6.4
-us of alignment, one sample period of gain and delay, about 23 us of transforms
-(15 in series per unit, plus pipeline and separation), one hop (25.6 us) until
-the lanes start on the buffer, 19.2 us of lane work, under 1 us of detection and
-up to 35 us of packet queueing (a maximum-size reply ahead of the line, then
-the line itself). That is about 111 us, plus the smallest coarse delay in the
-table, at most 254 samples (101.6 us), or about 213 us in the worst case. The top-level testbench measures it.
+At 20 bins the shaded bins are 1800 per hop (70 %, and 120 per 128 cycles in
+bursts), the complex products 28,800 (75 %) and the line frame 1094 bytes
+(348 Mb/s). The line rate counts the frame with its FCS, the 8-byte preamble
+and the 12-byte minimum gap, 1178 (1114) bytes every 25.6 us.
+
+9.2 Latency
+-----------
+
+A line must leave within 500 us of the last sample of its hop. The following
+table gives the path from the conversion of sample 64h + 63 until the line of
+hop h has left, which is what the top-level testbench measures.
+
+============================================ ================ ===============
+Stage                                        22 bins          20 bins
+============================================ ================ ===============
+Alignment (L = 16 samples)                   6.4 us           6.4 us
+Gain and delay-and-sum, one sample period    0.4 us           0.4 us
+15 transforms in series per unit, with       about 23 us      about 23 us
+separation and corner turn
+Lanes, 6 x 16 x NB cycles                    21.1 us          19.2 us
+Detection and line assembly                  under 1 us       under 1 us
+Line write and transmission behind an ICMP   36.8 us          36.3 us
+echo reply
+Total                                        about 89 us      about 86 us
+============================================ ================ ===============
+
+The packet engine writes a frame into the transmit FIFO at one byte per cycle,
+and the FIFO starts a frame on the wire only when it is complete. The largest
+frame that can be ahead of a line is an ICMP echo reply of 1514 bytes without
+FCS (1472 bytes of echo payload). In the worst case its write begins one cycle
+before the line is ready, because line priority acts only at frame
+boundaries. The line then waits 15.14 us for that write. The reply takes
+12.21 us on the wire (preamble, frame and FCS, 1526 bytes) and 0.10 us of gap,
+so the line, written meanwhile in 11.54 us (1154 bytes), starts at 27.44 us.
+It takes 9.33 us on the wire (1166 bytes with preamble and FCS) and has left
+36.8 us after it was ready. At 20 bins the line takes 8.82 us (1102 bytes),
+which gives 36.3 us. With no reply ahead, the write and transmission of the
+line take 20.9 us (19.7 us).
+
+Measured from the newest sample that the line contains, rather than from
+sample 64h + 63, the smallest coarse delay of the table is added, at most
+254 samples (101.6 us). The worst case is then about 190 us (188 us) against
+the limit of 500 us.
 
 10 Unit Interfaces
 ==================
@@ -938,8 +1032,8 @@ and ct_hop_overflow. The last lane delivers the beam stream (prefix ``beam_``):
 valid, index (7), j (5), re (24), im (24), first (with beam 0, j = 0 of the
 hop), last (with beam 95, j = NB - 1), hop (32), token and overflow (with every
 value of the hop), and b0 (6, the lanes' first kept bin of the hop). The chain
-reads buffer half ct_hop[0]. Hops start at least 6 x 16 x NB + 43 cycles apart,
-and one further ct_hop_ready is held while a hop runs.
+reads buffer half ct_hop[0]. Hops start at least 96 NB + 45 cycles apart
+(section 4.7), and one further ct_hop_ready is held while a hop runs.
 
 10.5 Hop Descriptors and Line Payload
 -------------------------------------

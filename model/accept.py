@@ -30,7 +30,16 @@ def run_bitexact(samples, table_set, nb):
     line = lines[EVAL_HOP]
     if line.flags:
         raise RuntimeError("line of hop %d carries flags 0x%04x" % (EVAL_HOP, line.flags))
+    if line.nb != nb or model.last_hop["b"][0].shape != (bitexact.NUM_BEAMS, nb):
+        raise RuntimeError("bit-exact line has %d bins, not %d" % (line.nb, nb))
     return line.powers
+
+
+def run_float(samples, design, nb):
+    _, beams, powers = floatmodel.hop(samples, design, EVAL_HOP, nb)
+    if beams.shape != (bitexact.NUM_BEAMS, nb):
+        raise RuntimeError("floating-point beams have %d bins, not %d" % (beams.shape[1], nb))
+    return powers
 
 
 def measure(bearing, seed, table_set, design, nb):
@@ -39,7 +48,7 @@ def measure(bearing, seed, table_set, design, nb):
                                      seed=seed, noise_rms=NOISE_RMS)
     results = {}
     for name, powers in (("bitexact", run_bitexact(samples, table_set, nb)),
-                         ("float", floatmodel.hop(samples, design, EVAL_HOP, nb)[2])):
+                         ("float", run_float(samples, design, nb))):
         estimate, peak = evaluate.bearing(powers)
         results[name] = {
             "error": (estimate - bearing) / tables.BEAM_SPACING,
@@ -51,13 +60,16 @@ def measure(bearing, seed, table_set, design, nb):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bins", type=int, default=20, choices=(20, 22))
+    parser.add_argument("--bins", type=int, default=22, choices=(20, 22))
     parser.add_argument("--out", help="also write the table to this file")
     args = parser.parse_args()
 
     table_set = tables.nominal()
     design = tables.nominal_design()
     half = tables.SECTOR_WIDTH / 2.0
+    setup = "nb %d, kept bins %d to %d" % (args.bins, table_set.first_bin,
+                                           table_set.first_bin + args.bins - 1)
+    print(setup)
 
     # sector boundaries are shared, so each bearing is simulated once
     bearings = sorted({round(float(tables.sector_centre(s)) + side, 9)
@@ -89,7 +101,7 @@ def main():
     print(summary)
     if args.out:
         with open(args.out, "w") as handle:
-            handle.write(text + "\n\n" + summary + "\n")
+            handle.write(setup + "\n\n" + text + "\n\n" + summary + "\n")
     return 1 if misses else 0
 
 

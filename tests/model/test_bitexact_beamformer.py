@@ -24,9 +24,9 @@ def noise(count, seed=0):
     return np.random.default_rng(seed).integers(-600, 600, (128, count))
 
 
-def started(table_set=None, seed=0):
+def started(table_set=None, seed=0, nb=22):
     """Model after one sample, tables loaded and committed, swap at hop 1."""
-    model = bx.Beamformer(arm_latency=ARM, line_latency=LINE)
+    model = bx.Beamformer(nb=nb, arm_latency=ARM, line_latency=LINE)
     model.process(noise(1, seed))
     assert model.load(table_set or tables.nominal()) == 0
     assert model.commit() == 0
@@ -53,11 +53,12 @@ def other_tables():
 # ----------------------------------------------------------------------------
 
 
+@pytest.mark.parametrize("nb", [20, 22])
 @pytest.mark.parametrize("extra_delay", [0, 180])
-def test_line_matches_stage_functions(extra_delay):
+def test_line_matches_stage_functions(extra_delay, nb):
     table_set = tables.nominal()
     table_set.delays += extra_delay
-    model = started(table_set, seed=9)
+    model = started(table_set, seed=9, nb=nb)
     data = np.concatenate((noise(1, 9), noise(40 * 64, 10)[:, 1:]), axis=1)
     lines = {}
     for start in range(1, data.shape[1], 100):
@@ -67,10 +68,11 @@ def test_line_matches_stage_functions(extra_delay):
     xg = bx.gain(data, table_set.gain[:, None])
     for hop in range(6, 40):
         y = bx.delay_sum_block(xg, table_set.delays, 64 * (hop - 1), 128)
-        _, _, words, _ = bx.hop_chain(y, table_set.first_bin, 20, table_set.shading,
+        _, _, words, _ = bx.hop_chain(y, table_set.first_bin, nb, table_set.shading,
                                       table_set.sigma, bx.rsum(table_set.delays), table_set.shift)
         assert np.array_equal(lines[hop].powers, words), hop
         assert lines[hop].flags == 0
+        assert lines[hop].nb == nb
 
 
 def test_twenty_hops_run_fast():
@@ -87,16 +89,24 @@ def test_twenty_hops_run_fast():
 # ----------------------------------------------------------------------------
 
 
-def test_delay_range_and_sign_extension():
-    model = bx.Beamformer()
+def test_product_width_is_22_bins():
+    assert bx.Beamformer().nb == 22
+
+
+@pytest.mark.parametrize("nb,top_first_bin", [(20, 44), (22, 42)])
+def test_delay_range_and_sign_extension(nb, top_first_bin):
+    model = bx.Beamformer(nb=nb)
     model.process(noise(1))
     assert model.write_register(rp.delay_address(5, 2), 255) == 3
     assert model.write_register(rp.delay_address(5, 2), 254) == 0
     assert model.read_register(rp.delay_address(5, 2)) == (0, 254)
     assert model.write_register(rp.gain_address(3), 0x3FFFF) == 0
     assert model.read_register(rp.gain_address(3)) == (0, 0xFFFFFFFF)
-    assert model.write_register(rp.FIRST_BIN_ADDR, 45) == 3
-    assert model.write_register(rp.FIRST_BIN_ADDR, 44) == 0
+    assert model.write_register(rp.FIRST_BIN_ADDR, 0) == 3
+    assert model.write_register(rp.FIRST_BIN_ADDR, 1) == 0
+    assert model.write_register(rp.FIRST_BIN_ADDR, top_first_bin + 1) == 3
+    assert model.write_register(rp.FIRST_BIN_ADDR, top_first_bin) == 0
+    assert model.read_register(rp.FIRST_BIN_ADDR) == (0, top_first_bin)
     assert model.write_register(rp.SHIFT_ADDR, 16) == 3
     assert model.write_register(rp.REG_BEAM_SELECT, 0x60FFFFFF) == 3
     assert model.write_register(0x0100, 1) == 2
@@ -229,7 +239,7 @@ def test_swap_points_per_stage():
                             bx.delay_sum_block(xg, table_b.delays, max(start, n_swap),
                                                128 - max(0, min(128, n_swap - start)))), axis=2)
         hop_tables = table_b if hop >= swap else table_a
-        _, _, words, _ = bx.hop_chain(y, hop_tables.first_bin, 20, hop_tables.shading,
+        _, _, words, _ = bx.hop_chain(y, hop_tables.first_bin, model.nb, hop_tables.shading,
                                       hop_tables.sigma, bx.rsum(hop_tables.delays),
                                       hop_tables.shift)
         assert np.array_equal(lines[hop].powers, words), hop

@@ -17,7 +17,7 @@ from flsmodel import datagram as dg
 from flsmodel import tables
 
 
-def sample_line(nb=20, selection=(7, 0, 95, 40)):
+def sample_line(nb=22, selection=(7, 0, 95, 40)):
     rng = np.random.default_rng(11)
     used = [beam for beam in selection if beam != 0xFF]
     bins = [(rng.integers(-(1 << 23), 1 << 23, nb), rng.integers(-(1 << 23), 1 << 23, nb))
@@ -27,11 +27,12 @@ def sample_line(nb=20, selection=(7, 0, 95, 40)):
                    powers=rng.integers(0, 1 << 32, 96), complex_bins=bins)
 
 
-def test_layout_at_fixed_offsets():
-    line = sample_line()
+@pytest.mark.parametrize("nb,length", [(22, 1112), (20, 1048)])
+def test_layout_at_fixed_offsets(nb, length):
+    line = sample_line(nb)
     payload = dg.encode(line)
-    assert len(payload) == 1048
-    assert payload[0:4] == bytes([0x4C, 0x4E, 0x01, 20])
+    assert len(payload) == length
+    assert payload[0:4] == bytes([0x4C, 0x4E, 0x01, nb])
     assert payload[4:8] == bytes([1, 2, 3, 4])
     assert payload[8:12] == bytes([0xA0, 0xB0, 0xC0, 0xD0])
     assert payload[12:20] == bytes([0xFF, 0xFF, 0xBE, 0xEF, 0x1F, 0x0F, 20, 4])
@@ -39,8 +40,10 @@ def test_layout_at_fixed_offsets():
     assert struct.unpack_from(">I", payload, 24 + 4 * 95)[0] == line.powers[95]
     first_re, first_im = struct.unpack_from(">ii", payload, 408)
     assert (first_re, first_im) == (line.complex_bins[0][0][0], line.complex_bins[0][1][0])
-    last_im = struct.unpack_from(">i", payload, 1044)[0]
-    assert last_im == line.complex_bins[3][1][19]
+    third_re = struct.unpack_from(">i", payload, 408 + 2 * 8 * nb)[0]
+    assert third_re == line.complex_bins[2][0][0]
+    last_im = struct.unpack_from(">i", payload, length - 4)[0]
+    assert last_im == line.complex_bins[3][1][nb - 1]
 
 
 @pytest.mark.parametrize("nb,selection,length", [(20, (0xFF,) * 4, 408),

@@ -251,7 +251,7 @@ def test_complex_product_error_bound():
 
 def test_beams_steer_plane_wave():
     # bins of a wave whose phase advances by 2 pi b t0 / 128 per subarray
-    nb, b0 = 20, 20
+    nb, b0 = 22, 20
     t0 = 1.75
     k = np.arange(15)[:, None, None]
     b = b0 + np.arange(nb)[None, None, :]
@@ -269,16 +269,30 @@ def test_beams_steer_plane_wave():
 # ----------------------------------------------------------------------------
 
 
-def test_detect_rounding_and_shift():
-    b = (np.full((96, 20), 64 * 100 + 32), np.full((96, 20), -64 * 100 - 33))
+@pytest.mark.parametrize("nb", [20, 22])
+def test_detect_rounding_and_shift(nb):
+    b = (np.full((96, nb), 64 * 100 + 32), np.full((96, nb), -64 * 100 - 33))
     words, saturated = bx.detect(b, 3)
-    assert np.all(words == (20 * (101 * 101 + 101 * 101)) >> 3)
+    assert np.all(words == (nb * (101 * 101 + 101 * 101)) >> 3)
     assert not saturated
+
+
+def test_largest_power_sum_fits_41_bits():
+    # both components of every bin at -2^17 after the rescale, 22 bins
+    b = (np.full((96, 22), -(1 << 23)), np.full((96, 22), -(1 << 23)))
+    assert fixed.sat(fixed.round_shift(b[0], 6), 18).min() == -(1 << 17)
+    energy = 22 * 2 * (1 << 34)
+    assert energy == 22 * (1 << 35) < 1 << 40
+    assert fixed.fits(energy, 41)
+    words, saturated = bx.detect(b, 7)
+    assert saturated and np.all(words == (1 << 32) - 1)
+    words, saturated = bx.detect(b, 8)
+    assert not saturated and np.all(words == energy >> 8)
 
 
 @pytest.mark.parametrize("shift,expected", [(0, True), (8, False)])
 def test_detect_saturation(shift, expected):
-    b = (np.full((96, 20), 1 << 23 - 1), np.zeros((96, 20), np.int64))
+    b = (np.full((96, 22), 1 << 23 - 1), np.zeros((96, 22), np.int64))
     words, saturated = bx.detect(b, shift)
     assert saturated == expected
     assert words.max() <= (1 << 32) - 1

@@ -32,7 +32,7 @@ B_ABSOLUTE = 15 * (2 * X_ABSOLUTE + 0.71)
 B_RELATIVE = 2 * (7.9e-4 + X_RELATIVE)
 
 
-def both_models(bearing, amplitude=1000.0, seed=1, nb=20):
+def both_models(bearing, amplitude=1000.0, seed=1, nb=22):
     table_set = tables.nominal()
     design = tables.nominal_design()
     target = scene.Target(bearing, scene.arrival_for_hop(HOP), amplitude)
@@ -44,9 +44,10 @@ def both_models(bearing, amplitude=1000.0, seed=1, nb=20):
     return exact, floatmodel.hop(samples, design, HOP, nb)
 
 
+@pytest.mark.parametrize("nb", [20, 22])
 @pytest.mark.parametrize("bearing,amplitude", [(-0.3, 1000.0), (0.0625, 2000.0), (0.37, 1500.0)])
-def test_bins_and_beams_within_budget(bearing, amplitude):
-    (x, b, words, _), (x_float, b_float, powers_float) = both_models(bearing, amplitude)
+def test_bins_and_beams_within_budget(bearing, amplitude, nb):
+    (x, b, words, _), (x_float, b_float, powers_float) = both_models(bearing, amplitude, nb=nb)
     x_error = np.abs(x[0] + 1j * x[1] - x_float)
     assert np.all(x_error <= X_ABSOLUTE + X_RELATIVE * np.abs(x_float))
 

@@ -1,5 +1,7 @@
 # Model Acceptance Run
 
+Sections 1 to 3 are the record of release 1.0, at 20 kept bins. Section 4 is the run at 22 kept bins, the width of the product image.
+
 ## 1 Run
 
 The run checks bearing accuracy and peak sidelobes of the bit-exact model against the floating-point model of the same beamformer, with 20 kept bins (first bin 20) and the nominal tables at 1500 m/s.
@@ -57,3 +59,50 @@ Note that the peak sidelobes (-15.8 to -23.7 dB) lie well above the -30 dB of th
 ## 3 Not Checked
 
 The run uses one noise seed per target, one amplitude and the tables of 1500 m/s with a scene at the same sound speed. Targets between sector centre and boundary, several targets in one frame, and boards sampling at a different divider phase were not part of this run. The RTL is not involved here.
+
+## 4 Run at 22 Kept Bins
+
+The product image keeps 22 bins, so `make model-accept` now runs at 22 bins by default (`--bins 20` repeats the release 1.0 run). The script prints the width and kept bins first and stops with an error when a bit-exact line or the floating-point beams carry another number of bins. Targets, noise seeds, tables and the pass rule are those of section 1. The kept bins are 20 to 41, so the lowest kept bin and with it the six-beam main lobe of the sidelobe search are unchanged.
+
+| Item | Value |
+|---|---|
+| Command | `make model-accept` |
+| Tree | f5d576e with the 22-bin acceptance script and model tests |
+| Python, NumPy | 3.11.7, 2.4.6 |
+| Run time | about 2 s |
+
+The script begins with `nb 22, kept bins 20 to 41` and ends with `22 kept bins, 18 targets, 0 misses`. The following table gives the figures per sector.
+
+| Sector | Target | Bearing | Peak beam | Error, bit-exact | Error, float | PSL bit-exact (dB) | PSL float (dB) | PSL difference (dB) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 0 | lower edge |  -0.3750 |    0 | +0.114 | +0.112 | -19.79 | -19.80 | +0.00 | pass |
+| 0 | centre     |  -0.3125 |    8 | +0.001 | +0.001 | -19.95 | -19.90 | -0.04 | pass |
+| 0 | upper edge |  -0.2500 |   16 | +0.094 | +0.092 | -15.82 | -15.84 | +0.02 | pass |
+| 1 | lower edge |  -0.2500 |   16 | +0.094 | +0.092 | -15.82 | -15.84 | +0.02 | pass |
+| 1 | centre     |  -0.1875 |   24 | +0.012 | +0.012 | -16.80 | -16.80 | +0.00 | pass |
+| 1 | upper edge |  -0.1250 |   32 | +0.074 | +0.076 | -16.54 | -16.57 | +0.03 | pass |
+| 2 | lower edge |  -0.1250 |   32 | +0.074 | +0.076 | -16.54 | -16.57 | +0.03 | pass |
+| 2 | centre     |  -0.0625 |   39 | -0.003 | -0.003 | -23.60 | -23.60 | -0.00 | pass |
+| 2 | upper edge |  +0.0000 |   48 | +0.001 | +0.000 | -23.71 | -23.69 | -0.02 | pass |
+| 3 | lower edge |  +0.0000 |   48 | +0.001 | +0.000 | -23.71 | -23.69 | -0.02 | pass |
+| 3 | centre     |  +0.0625 |   56 | +0.002 | +0.003 | -23.58 | -23.59 | +0.01 | pass |
+| 3 | upper edge |  +0.1250 |   63 | -0.075 | -0.076 | -16.55 | -16.57 | +0.01 | pass |
+| 4 | lower edge |  +0.1250 |   63 | -0.075 | -0.076 | -16.55 | -16.57 | +0.01 | pass |
+| 4 | centre     |  +0.1875 |   71 | -0.013 | -0.012 | -16.80 | -16.80 | +0.00 | pass |
+| 4 | upper edge |  +0.2500 |   79 | -0.092 | -0.091 | -15.83 | -15.84 | +0.01 | pass |
+| 5 | lower edge |  +0.2500 |   79 | -0.092 | -0.091 | -15.83 | -15.84 | +0.01 | pass |
+| 5 | centre     |  +0.3125 |   87 | -0.000 | -0.001 | -19.94 | -19.90 | -0.04 | pass |
+| 5 | upper edge |  +0.3750 |   95 | -0.112 | -0.112 | -19.83 | -19.81 | -0.02 | pass |
+
+The largest bearing error is 0.114 beam spacing, again at the lower end of the fan, and the largest sidelobe difference is 0.04 dB. Every peak beam is the same as at 20 bins. The following table compares the two widths on the same targets.
+
+| Figure | 20 bins, release 1.0 | 22 bins | Limit |
+|---|---|---|---|
+| Largest bearing error (beam spacing) | 0.117 | 0.114 | 0.25 |
+| Largest sidelobe difference (dB) | 0.04 | 0.04 | 1.0 |
+| Peak sidelobe, bit-exact (dB) | -15.80 to -23.68 | -15.82 to -23.71 | |
+| Misses | 0 | 0 | 0 |
+
+The 20-bin run on the same tree gives the table of section 2 digit for digit, and the script of f5d576e run with `--bins 22` gives the table above, because the model arithmetic is the same. Two checks of the script were seen to fail on planted inputs in a copy of the tree. With the bit-exact model built at 20 bins while the script asked for 22, it stopped with `bit-exact line has 20 bins, not 22` and exit status 1. With every sigma entry scaled by 1.3, it reported `22 kept bins, 18 targets, 18 misses` and exit status 1.
+
+Section 3 applies unchanged. The RTL is not involved here, so the 22-bin image itself is left to the top-level cases and the full-rate run, which this record does not cover.
