@@ -9,7 +9,8 @@
 // Port A reads only below 36 bits and without its output register. Initial
 // values are loaded at 18 and 36 bits, where synthesis places ROMs. Resets,
 // chip selects and write modes are left out because the design does not use
-// them.
+// them. A port B write, a reset or two port widths stop the simulation rather
+// than being ignored.
 module DP16KD #(
   parameter DATA_WIDTH_A        = 18,
   parameter DATA_WIDTH_B        = 18,
@@ -229,7 +230,16 @@ module DP16KD #(
       $fatal(1, "DP16KD: initial values modelled only at 18 and 36 bits");
     if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
       $fatal(1, "DP16KD: inverted clocks not modelled");
+    if (DATA_WIDTH_A != DATA_WIDTH_B)
+      $fatal(1, "DP16KD: different port widths not modelled");
   end
+
+  // Unmodelled use
+  always @(posedge CLKB)
+    if (CEB && WEB) $fatal(1, "DP16KD: port B write not modelled");
+
+  always @(posedge RSTA or posedge RSTB)
+    $fatal(1, "DP16KD: output reset not modelled");
 
   // Write port
   always @(posedge CLKA)

@@ -50,6 +50,8 @@ module MULT18X18D #(
   reg  [35:0] out_q;
 
   initial begin
+    if (RESETMODE != "SYNC")
+      $fatal(1, "MULT18X18D: only RESETMODE \"SYNC\" is modelled");
     a_q      = 18'd0;
     b_q      = 18'd0;
     sign_a_q = 1'b0;

@@ -15,33 +15,31 @@ module ODDRX1F #(
   output Q
 );
 
-  reg d0_q;
   reg d1_q;
-  reg d1_hold;
+  reg q_q;
 
   initial begin
-    d0_q    = 1'b0;
-    d1_q    = 1'b0;
-    d1_hold = 1'b0;
+    d1_q = 1'b0;
+    q_q  = 1'b0;
   end
 
   // Both inputs are taken on the rising edge. D0 drives the pad while SCLK is
-  // high and D1 while it is low.
-  always @(posedge SCLK or posedge RST) begin
+  // high and D1 while it is low. The pad is a register written once on each
+  // SCLK edge, because a mux on SCLK in front of the registers shows their old
+  // value for one delta cycle, which an event-driven observer sees as a
+  // zero-width pulse.
+  always @(posedge SCLK or negedge SCLK or posedge RST) begin
     if (RST) begin
-      d0_q <= 1'b0;
       d1_q <= 1'b0;
-    end else begin
-      d0_q <= D0;
+      q_q  <= 1'b0;
+    end else if (SCLK) begin
       d1_q <= D1;
+      q_q  <= D0;
+    end else begin
+      q_q  <= d1_q;
     end
   end
 
-  always @(negedge SCLK or posedge RST) begin
-    if (RST) d1_hold <= 1'b0;
-    else     d1_hold <= d1_q;
-  end
-
-  assign Q = SCLK ? d0_q : d1_hold;
+  assign Q = q_q;
 
 endmodule
