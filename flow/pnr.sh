@@ -39,27 +39,51 @@ extra="${PNR_EXTRA:-}"
 # router1 still left about 198,000 wires overused after an hour on the full
 # image, so router2 is used. Its timing-driven rip-up reroutes the critical
 # connections around congestion, but it keeps iterating for as long as a
-# connection fails (over 1,000 iterations on run O seed 4), so it gets a time
-# limit, after which the seed is routed again without the rip-up.
-ripup_limit="${PNR_RIPUP_MINUTES:-50}m"
+# connection fails (over 1,000 iterations on run O seed 4), so routing gets a
+# time limit, after which the seed is routed again without the rip-up.
+# The limit counts from the pre-route hook's placement map, because placement
+# alone took over 35 minutes on a loaded machine (run R).
+ripup_minutes="${PNR_RIPUP_MINUTES:-50}"
 route() {
-    $1 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    rm -f "$PLACE_MAP" "$ROUTE_NETS" "$outdir/ripup_stopped"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
         --json "$netlist" --lpf "$lpf" \
-        --placer static --router router2 $2 --seed "$seed" \
+        --placer static --router router2 $1 --seed "$seed" \
         $floorplan $threads $extra \
         --pre-route "$here/place_map.py" \
         --post-route "$here/route_nets.py" \
         --report "$outdir/report.json" \
         --placed-svg "$outdir/placed.svg" \
         --textcfg "$outdir/fls.config" \
-        --log "$outdir/nextpnr.log" -q
+        --log "$outdir/nextpnr.log" -q &
+    pid=$!
+    if [ -n "$1" ]; then
+        (
+            while kill -0 $pid 2>/dev/null; do
+                sleep 20
+                [ -f "$PLACE_MAP" ] || continue
+                [ -f "$ROUTE_NETS" ] && break
+                started=$(stat -c %Y "$PLACE_MAP")
+                if [ $(( $(date +%s) - started )) -gt $(( ripup_minutes * 60 )) ]; then
+                    touch "$outdir/ripup_stopped"
+                    kill $pid
+                    break
+                fi
+            done
+        ) &
+        watchdog=$!
+    fi
+    wait $pid
+    result=$?
+    [ -n "$1" ] && kill $watchdog 2>/dev/null
+    return $result
 }
 rm -f "$outdir/nextpnr_ripup.log"
-route "timeout $ripup_limit" --tmg-ripup
+route --tmg-ripup
 status=$?
-if [ $status -eq 124 ]; then
+if [ -f "$outdir/ripup_stopped" ]; then
     mv "$outdir/nextpnr.log" "$outdir/nextpnr_ripup.log"
-    route "" ""
+    route ""
     status=$?
 fi
 
@@ -78,7 +102,7 @@ python3 "$here/report.py" --report "$outdir/report.json" --log "$outdir/nextpnr.
 report_status=$?
 [ $status -eq 0 ] && status=$report_status
 if [ -f "$outdir/nextpnr_ripup.log" ]; then
-    echo "Router: timing-driven rip-up stopped after $ripup_limit, figures are from a route without it" >> "$outdir/summary.txt"
+    echo "Router: timing-driven rip-up stopped after $ripup_minutes minutes of routing, figures are from a route without it" >> "$outdir/summary.txt"
 fi
 
 # ---- Every endpoint of each clock, from the routed graph ----
