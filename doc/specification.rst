@@ -938,7 +938,7 @@ and ct_hop_overflow. The last lane delivers the beam stream (prefix ``beam_``):
 valid, index (7), j (5), re (24), im (24), first (with beam 0, j = 0 of the
 hop), last (with beam 95, j = NB - 1), hop (32), token and overflow (with every
 value of the hop), and b0 (6, the lanes' first kept bin of the hop). The chain
-reads buffer half ct_hop[0]. Hops start at least 6 x 16 x NB + 43 cycles apart,
+reads buffer half ct_hop[0]. Hops start at least 6 x 16 x NB + 44 cycles apart,
 and one further ct_hop_ready is held while a hop runs.
 
 10.5 Hop Descriptors and Line Payload

@@ -61,6 +61,15 @@ depth: $(FLOW_DIR)/fls_top.json
 	$(PYTHON) flow/depth.py $< --clock clk_proc --threshold 6 --list 20 > $(FLOW_DIR)/depth.txt
 	tail -n 21 $(FLOW_DIR)/depth.txt | head -n 1
 
+# ---- Block RAM reads into logic without the output register ----
+RESULT_TARGETS += check-bram-paths
+TEST_TARGETS   += check-bram-paths
+.PHONY: check-bram-paths
+
+check-bram-paths: $(FLOW_DIR)/fls_top.json flow/bram_paths.py
+	$(PYTHON) flow/bram_paths.py $< --clock clk_proc > $(FLOW_DIR)/bram_paths.txt; \
+	    status=$$?; cat $(FLOW_DIR)/bram_paths.txt; exit $$status
+
 picture: $(FLOW_DIR)/seed$(PNR_SEED)/placed.svg
 	flow/picture.sh $< $(FLOW_DIR)/placement.png
 

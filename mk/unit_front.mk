@@ -20,8 +20,8 @@ TEST_TARGETS += test-unit-fft test-unit-gain-delay test-unit-corner-turn
 
 UNIT_FFT_BUILD := $(UNIT_FRONT_BUILD)/fft
 UNIT_FFT_RTL   := $(addprefix $(UNIT_FRONT_RTL)/,fls_pkg.sv dsp_mult18.sv fft_delay.sv fft_butterfly.sv \
-                  fft_twiddle.sv fft_window.sv fft_frame_buffer.sv table_bank.sv fft_first_bin.sv \
-                  fft_separate.sv fft_unit.sv) sim/ecp5/MULT18X18D.v
+                  fft_twiddle.sv fft_window.sv bram_sdp.sv fft_frame_buffer.sv table_bank.sv fft_first_bin.sv \
+                  fft_separate.sv fft_unit.sv) sim/ecp5/MULT18X18D.v sim/ecp5/DP16KD.v
 
 test-unit-fft:
 	mkdir -p $(UNIT_FFT_BUILD)

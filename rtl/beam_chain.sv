@@ -54,7 +54,7 @@ module beam_chain
 );
 
   localparam int LANES         = NUM_SUBARRAYS;
-  localparam int LANE_LATENCY  = 14;
+  localparam int LANE_LATENCY  = 15;
   localparam int TAIL_DELAY    = LANES - 1 + LANE_LATENCY;
   // Hops start at least this far apart, so the last values of a hop clear
   // every lane before the next table copy and reach line assembly first.

@@ -324,6 +324,10 @@ module beam_lane
   logic signed [34-LSB:0] product_ii_q;
   logic signed [34-LSB:0] product_ri_q;
   logic signed [34-LSB:0] product_ir_q;
+  logic signed [34-LSB:0] product_rr_d;
+  logic signed [34-LSB:0] product_ii_d;
+  logic signed [34-LSB:0] product_ri_d;
+  logic signed [34-LSB:0] product_ir_d;
   logic signed [35-LSB:0] sum_re;
   logic signed [35-LSB:0] sum_im;
 
@@ -341,16 +345,22 @@ module beam_lane
   dsp_mult18 u_mult_ri (.clk(clk), .a(x_re), .b(w_im), .p(product_ri));
   dsp_mult18 u_mult_ir (.clk(clk), .a(x_im), .b(w_re), .p(product_ir));
 
+  // Products pass two fabric registers, so the route from the DSP column to
+  // the adders of the lane is split over two cycles.
   always_ff @(posedge clk) begin
     product_rr_q <= product_rr[34:LSB];
     product_ii_q <= product_ii[34:LSB];
     product_ri_q <= product_ri[34:LSB];
     product_ir_q <= product_ir[34:LSB];
+    product_rr_d <= product_rr_q;
+    product_ii_d <= product_ii_q;
+    product_ri_d <= product_ri_q;
+    product_ir_d <= product_ir_q;
   end
 
   always_ff @(posedge clk) begin
-    sum_re <= (36-LSB)'(product_rr_q) - (36-LSB)'(product_ii_q);
-    sum_im <= (36-LSB)'(product_ri_q) + (36-LSB)'(product_ir_q);
+    sum_re <= (36-LSB)'(product_rr_d) - (36-LSB)'(product_ii_d);
+    sum_im <= (36-LSB)'(product_ri_d) + (36-LSB)'(product_ir_d);
   end
 
 `ifndef SYNTHESIS

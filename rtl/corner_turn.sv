@@ -59,9 +59,9 @@ module corner_turn
   localparam int NUM_SHADES = NUM_SUBARRAYS * NUM_SECTORS;
 
   // Pipeline stages after the pop: block RAM address, block RAM output, FIFO
-  // output, selected head, shading address, shading output, multiplier
-  // inputs, products.
-  localparam int STAGES    = 8;
+  // output, selected head, shading address, shading read, shading output,
+  // multiplier inputs, products.
+  localparam int STAGES    = 9;
   localparam int ST_HEAD   = 2;
   localparam int ST_SELECT = 3;
   localparam int ST_LAST   = STAGES - 1;
@@ -256,7 +256,7 @@ module corner_turn
   logic               table_write_en;
   logic [SHADE_W-1:0] table_write_data;
   logic [7:0]         aux_addr;
-  logic [SHADE_W-1:0] shade_live;
+  logic [SHADE_W-1:0] shade_q;
   logic [SHADE_W-1:0] shade_aux;
   logic [SHADE_W-1:0] aux_data;
   // Collision logic is left out. Writes go to the shadow bank, reads use the
@@ -269,26 +269,43 @@ module corner_turn
       shade_mem[table_write_addr] <= table_write_data;
   end
 
-  assign shade_live = shade_mem[shade_addr];
-  assign shade_aux  = shade_mem[aux_addr];
+  assign shade_aux = shade_mem[aux_addr];
 
   always_ff @(posedge clk)
     aux_data <= shade_aux;
 
-  // A second register follows the shading read, because Yosys absorbs the
-  // first into the block RAM and its slow output would reach the multiplier.
-  logic [SHADE_W-1:0] shade_q;
-  logic [FFT_W-1:0]   shade_re;
-  logic [FFT_W-1:0]   shade_im;
-  logic [3:0]         shade_k;
-  logic [8:0]         shade_lane;
+  // The live port is a copy of the table with the block RAM output register
+  // in use, so the multiplier input sees a short clock-to-output. It takes
+  // the same writes as the inferred copy behind the auxiliary port.
+  bram_sdp #(.WIDTH(SHADE_W), .ADDR_W(8)) u_shade_live (
+    .wr_clk  (clk),
+    .wr_en   (table_write_en),
+    .wr_addr (table_write_addr),
+    .wr_data (table_write_data),
+    .rd_clk  (clk),
+    .rd_addr (shade_addr),
+    .rd_data (shade_q)
+  );
+
+  // Operands wait for the two cycles of the shading read
+  logic [FFT_W-1:0] read_re;
+  logic [FFT_W-1:0] read_im;
+  logic [3:0]       read_k;
+  logic [8:0]       read_lane;
+  logic [FFT_W-1:0] shade_re;
+  logic [FFT_W-1:0] shade_im;
+  logic [3:0]       shade_k;
+  logic [8:0]       shade_lane;
 
   always_ff @(posedge clk) begin
-    shade_q    <= shade_live;
-    shade_re   <= addr_re;
-    shade_im   <= addr_im;
-    shade_k    <= addr_k;
-    shade_lane <= addr_lane;
+    read_re    <= addr_re;
+    read_im    <= addr_im;
+    read_k     <= addr_k;
+    read_lane  <= addr_lane;
+    shade_re   <= read_re;
+    shade_im   <= read_im;
+    shade_k    <= read_k;
+    shade_lane <= read_lane;
   end
 
   // Multiply

@@ -45,7 +45,9 @@ module fft_delay #(
     logic [WIDTH-1:0]  out_q;
 
     if (LENGTH >= 63) begin : g_block
-      (* ram_style = "block" *)
+      // The read address trails the write address by LENGTH - 3 entries, so
+      // the two never meet and no collision bypass is needed before out_q.
+      (* ram_style = "block", no_rw_check *)
       logic [WIDTH-1:0] ring [0:(1<<ADDR_W)-1];
 
       always_ff @(posedge clk) begin

@@ -32,6 +32,24 @@ module fft_frame_buffer #(
   localparam logic [2:0] SECTOR_IM = 3'(2 * UNIT + 1);
 
   // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+
+  // The sums bus comes from the delay stage across the die, so it is
+  // registered here before any decode or arithmetic uses it.
+  logic              in_valid;
+  logic [2:0]        in_sector;
+  logic [31:0]       in_sample;
+  logic [14:0][17:0] in_data;
+
+  always_ff @(posedge clk) begin
+    in_valid  <= !rst && dsum_valid;
+    in_sector <= dsum_sector;
+    in_sample <= dsum_sample;
+    in_data   <= dsum_data;
+  end
+
+  // ---------------------------------------------------------------------------
   // Row capture
   // ---------------------------------------------------------------------------
 
@@ -44,7 +62,7 @@ module fft_frame_buffer #(
   logic              capture;
   logic [14:0][17:0] sums_q;
 
-  assign capture = dsum_valid && (dsum_sector == SECTOR_RE || dsum_sector == SECTOR_IM);
+  assign capture = in_valid && (in_sector == SECTOR_RE || in_sector == SECTOR_IM);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,15 +79,15 @@ module fft_frame_buffer #(
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      row_imag   <= (dsum_sector == SECTOR_IM);
-      row_sample <= dsum_sample;
+      row_imag   <= (in_sector == SECTOR_IM);
+      row_sample <= in_sample;
     end
   end
 
   // The sums are registered every cycle so that the row enable can come from
   // registers. Subarrays 0 to 3 are written straight from this register.
   always_ff @(posedge clk)
-    sums_q <= dsum_data;
+    sums_q <= in_data;
 
   // ---------------------------------------------------------------------------
   // Bank write registers
@@ -150,13 +168,12 @@ module fft_frame_buffer #(
   logic        primed;
   logic        first_load;
   logic [31:0] first_sample;
-  logic [31:0] capture_span;
   logic [31:0] row_span;
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] written_span;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign first_load = capture && !started && dsum_sector == SECTOR_RE;
+  assign first_load = capture && !started && in_sector == SECTOR_RE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -165,7 +182,7 @@ module fft_frame_buffer #(
     end else begin
       if (first_load) begin
         started      <= 1'b1;
-        first_sample <= dsum_sample;
+        first_sample <= in_sample;
       end
       if (started && row_busy && !written_span[31] && written_span[30:8] != '0)
         primed <= 1'b1;
@@ -173,19 +190,18 @@ module fft_frame_buffer #(
   end
 
   // Written span
-  // The span of the row sample from the first sample is registered from the
-  // next values of both, as the carry chain and the wide test would not fit
-  // one cycle. Both differences are formed from registers and the capture
-  // only selects. Wherever primed reads it, the register equals
-  // row_sample - first_sample.
-  assign capture_span = dsum_sample - first_sample;
-  assign row_span     = row_sample - first_sample;
+  // The span is registered from row_sample and first_sample only, because the
+  // sample bus arrives from the delay stage across the die and has no time
+  // left for the carry chain. In the first cycle of a row the register still
+  // holds the span of the row before, which primed has already seen, so the
+  // mask opens at most one cycle later.
+  assign row_span = row_sample - first_sample;
 
   always_ff @(posedge clk) begin
     if (first_load)
       written_span <= '0;
     else
-      written_span <= capture ? capture_span : row_span;
+      written_span <= row_span;
   end
 
   // ---------------------------------------------------------------------------
@@ -214,18 +230,28 @@ module fft_frame_buffer #(
   logic [3:0][17:0] bank_re;
   logic [3:0][17:0] bank_im;
 
+  // The banks are instantiated with the block RAM output register, because
+  // the inferred read leaves the 5 ns array access in front of the bank select.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [17:0] ram_re [0:1023];
-    logic [17:0] ram_im [0:1023];
+    bram_sdp #(.WIDTH(18), .ADDR_W(10)) u_ram_re (
+      .wr_clk  (clk),
+      .wr_en   (write_re[b]),
+      .wr_addr (write_addr),
+      .wr_data (write_data[b]),
+      .rd_clk  (clk),
+      .rd_addr (read_addr_q),
+      .rd_data (bank_re[b])
+    );
 
-    always_ff @(posedge clk) begin
-      if (write_re[b])
-        ram_re[write_addr] <= write_data[b];
-      if (write_im[b])
-        ram_im[write_addr] <= write_data[b];
-      bank_re[b] <= ram_re[read_addr_q];
-      bank_im[b] <= ram_im[read_addr_q];
-    end
+    bram_sdp #(.WIDTH(18), .ADDR_W(10)) u_ram_im (
+      .wr_clk  (clk),
+      .wr_en   (write_im[b]),
+      .wr_addr (write_addr),
+      .wr_data (write_data[b]),
+      .rd_clk  (clk),
+      .rd_addr (read_addr_q),
+      .rd_data (bank_im[b])
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -240,8 +266,6 @@ module fft_frame_buffer #(
   logic [1:0]       bank_d2;
   logic             zero_d1;
   logic             zero_d2;
-  logic [3:0][17:0] bank_re_q;
-  logic [3:0][17:0] bank_im_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -260,10 +284,8 @@ module fft_frame_buffer #(
     bank_d2   <= bank_d1;
     zero_d1   <= read_zero_q;
     zero_d2   <= zero_d1;
-    bank_re_q <= bank_re;
-    bank_im_q <= bank_im;
-    data_re   <= zero_d2 ? 18'd0 : bank_re_q[bank_d2];
-    data_im   <= zero_d2 ? 18'd0 : bank_im_q[bank_d2];
+    data_re   <= zero_d2 ? 18'd0 : bank_re[bank_d2];
+    data_im   <= zero_d2 ? 18'd0 : bank_im[bank_d2];
   end
 
 endmodule

@@ -75,6 +75,9 @@ module fft_separate #(
     ready_k    <= write_k;
   end
 
+  // A half is read only after its transform is complete and is written again
+  // a transform later, so the ports never meet on one address.
+  (* no_rw_check *)
   logic [35:0] spectrum [0:255];
   logic [7:0]  read_addr;
   logic [35:0] read_data;

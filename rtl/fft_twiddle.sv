@@ -21,7 +21,7 @@ module fft_twiddle #(
 );
 
   localparam int ADDR_W  = $clog2(BLOCK);
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
 
   // ---------------------------------------------------------------------------
   // Twiddle ROM and data delay
@@ -37,14 +37,22 @@ module fft_twiddle #(
     initial $readmemh("rtl/rom/twiddle8.hex", rom);
   end
 
+  // The ROM word passes a fabric register before the DSP input registers,
+  // because the 128-entry ROM is a block RAM with 5 ns clock-to-output.
   logic [35:0] rom_q;
+  logic [35:0] rom_d;
+  logic [17:0] data_re_q;
+  logic [17:0] data_im_q;
   logic [17:0] data_re_d;
   logic [17:0] data_im_d;
 
   always_ff @(posedge clk) begin
     rom_q     <= rom[in_pos[ADDR_W-1:0]];
-    data_re_d <= in_re;
-    data_im_d <= in_im;
+    rom_d     <= rom_q;
+    data_re_q <= in_re;
+    data_im_q <= in_im;
+    data_re_d <= data_re_q;
+    data_im_d <= data_im_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -62,8 +70,8 @@ module fft_twiddle #(
   logic signed [35:0] product_ir;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign w_re = rom_q[35:18];
-  assign w_im = rom_q[17:0];
+  assign w_re = rom_d[35:18];
+  assign w_im = rom_d[17:0];
   assign x_re = data_re_d;
   assign x_im = data_im_d;
 

@@ -47,13 +47,19 @@ module fft_unit #(
   // ---------------------------------------------------------------------------
 
   logic       swap;
+  logic       swap_strobe;
   logic [5:0] active_bin;
 
+  // The token strobe passes one more register, as the sums do at the input of
+  // the frame buffer, so the swap keeps its place against hop_ready.
   always_ff @(posedge clk) begin
-    if (rst)
-      swap <= 1'b0;
-    else
-      swap <= dsum_valid && dsum_sector == 3'd0 && dsum_token;
+    if (rst) begin
+      swap_strobe <= 1'b0;
+      swap        <= 1'b0;
+    end else begin
+      swap_strobe <= dsum_valid && dsum_sector == 3'd0 && dsum_token;
+      swap        <= swap_strobe;
+    end
   end
 
   fft_first_bin #(.NB(NB), .TABLE_ANSWER(TABLE_ANSWER)) u_first_bin (

@@ -18,7 +18,7 @@ module fft_window (
   output logic [17:0] out_im
 );
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
 
   // ---------------------------------------------------------------------------
   // Window ROM and data delay
@@ -28,14 +28,22 @@ module fft_window (
 
   initial $readmemh("rtl/rom/window.hex", rom);
 
+  // The ROM word passes a fabric register before the DSP input register,
+  // because the block RAM clock-to-output alone takes 5 ns.
   logic [17:0] rom_q;
+  logic [17:0] rom_d;
+  logic [17:0] data_re_q;
+  logic [17:0] data_im_q;
   logic [17:0] data_re_d;
   logic [17:0] data_im_d;
 
   always_ff @(posedge clk) begin
     rom_q     <= rom[in_pos];
-    data_re_d <= in_re;
-    data_im_d <= in_im;
+    rom_d     <= rom_q;
+    data_re_q <= in_re;
+    data_im_q <= in_im;
+    data_re_d <= data_re_q;
+    data_im_d <= data_im_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -49,8 +57,8 @@ module fft_window (
 
   // The operand registers are the DSP input registers, so the array delay
   // never lies between two fabric registers.
-  dsp_mult18 u_mult_re (.clk(clk), .a(data_re_d), .b(rom_q), .p(product_re));
-  dsp_mult18 u_mult_im (.clk(clk), .a(data_im_d), .b(rom_q), .p(product_im));
+  dsp_mult18 u_mult_re (.clk(clk), .a(data_re_d), .b(rom_d), .p(product_re));
+  dsp_mult18 u_mult_im (.clk(clk), .a(data_im_d), .b(rom_d), .p(product_im));
 
   // The window never exceeds 2^17 - 1, so the rounded product always fits.
   // verilator lint_off UNUSEDSIGNAL

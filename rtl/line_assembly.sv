@@ -153,7 +153,11 @@ module line_assembly
   logic [BUFFERS-1:0][5:0]  buf_b0;
   logic [BUFFERS-1:0][31:0] buf_select;
 
+  // Collision logic is left out. Reads use the buffer in SEND, which is never
+  // written, and a read of any other buffer is not used.
+  (* no_rw_check *)
   logic [POWER_W-1:0]       power_mem [0:511];
+  (* no_rw_check *)
   logic [2*BEAM_W-1:0]      bins_mem [0:511];
 
   // ---- Writer ----

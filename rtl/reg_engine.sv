@@ -108,6 +108,9 @@ module reg_engine #(
 
   // Two halves of 1024 bytes: one holds the stored reply, the other takes the
   // next request and becomes the stored reply once that request executes.
+  // Collision logic is left out, because every read whose data is used falls
+  // in a cycle without a write.
+  (* no_rw_check *)
   logic [7:0]  ram [0:2047];
   logic        ram_we;
   logic [10:0] ram_waddr;

@@ -299,3 +299,31 @@ controllers are at 5.00 levels: the first-bin range register (from the bus
 port), the R write enables of lane 0, the start decision and the sigma
 copy-back entry. Line assembly keeps 44 endpoints at 6 to 7 levels and sets
 the critical path. No hold violation was reported. Seeds 2 and 3 were not run.
+
+## 9 Product Register and Line Buffers Without Bypass
+
+On seeds 3 and 4 of the release place and route the worst clk_proc path ran
+from a lane product at the MULT18X18D output register to its fabric register,
+9.79 and 9.95 ns and almost all of it routing. Each lane product now passes a
+second fabric register before the difference and sum, so the placer can split
+the route from the DSP column to the lane adders over two cycles. The lane
+latency rises from 14 to 15, which the tail tags and the hop gap of the chain
+follow. Hops now start at least 6 x 16 x NB + 44 cycles apart, and the beam
+testbench shows starts 2158 cycles apart at 22 bins (2157 before) and 1966 at
+20 bins (1965). The power and complex-bin RAMs of line assembly carry
+`no_rw_check`, because their reads use only the buffer in SEND, which is never
+written. Their read-during-write bypass LUTs are gone, and flow/bram_paths.py
+lists no read port of the unit.
+
+Both runs used `make ooc-beam` (static placer, seed 1), as given in the
+following table.
+
+| Tree                  | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | Worst path                           |
+|-----------------------|-----------:|-------------:|-----------:|--------------------------------------|
+| f5d576e               | 147.49     | 15529        | 18313      | Lane 0 ROM read into sin_q, 6.78 ns  |
+| f5d576e, this section | 151.68     | 15401        | 19407      | Lane 0 ROM read into sin_q, 6.59 ns  |
+
+No hold violation was reported on either run. test-unit-beam passes on the
+changed tree (6858 checks, 32 collision checkers clean). Seeds 2 and 3 were
+not run, and the product route is limited by the placement of the full
+device, which this run does not show.

@@ -96,3 +96,32 @@ Info: Max frequency for clock 'clk': 138.93 MHz (PASS at 133.00 MHz)
 
 The figure comes from the make target, so it is not comparable with the
 static-placer figures of section 4. Seeds 2 to 4 were not run.
+
+## 6 Shading Read With the Output Register
+
+On commit f5d576e (NB 22) flow/bram_paths.py lists the shading table: its
+live read left the block RAM without the output register and went straight
+into the B inputs of both shading multipliers, 6.98 ns out of context and
+9.36 ns on seed 2 of the release place and route. The live port is now a
+`bram_sdp` copy of the table with REGMODE OUTREG, written with the inferred
+copy behind the auxiliary port, so the block RAM count stays at 8. The
+output register adds one cycle, which the data operands, the lane address
+and the hop marks follow (9 pipeline stages after the pop), so ct_wr_en and
+ct_hop_ready both leave one cycle later and keep their relation. Both runs
+used `make ooc-corner-turn` (seed 1), as listed in the following table.
+
+| Tree                  | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | Ports listed | Worst path                                     |
+|-----------------------|-----------:|-------------:|-----------:|-------------:|------------------------------------------------|
+| f5d576e               | 143.25     | 1394         | 1505       | 1            | Shading read into the multiplier B input, 6.98 ns |
+| f5d576e, this section | 153.47     | 1350         | 1590       | 0            | Auxiliary shading read into aux_q, 6.52 ns     |
+
+```
+Info:   clk-to-q  5.05  5.05 Source shade_mem.0.0.DOB2
+Info:    routing  1.47  6.52 Net aux_data[2] (40,22) -> (40,6)
+Info:      setup  0.00  6.52 Source aux_q_TRELLIS_FF_Q_2.M
+Info: Max frequency for clock 'clk': 153.47 MHz (PASS at 133.00 MHz)
+```
+
+test-unit-corner-turn and test-unit-corner-turn-uneven pass on the changed
+tree with 15 collision checkers clean and FIFO peaks of 27 (20 bins) and 49
+(22 bins). Seeds 2 to 4 and hold were not checked.

@@ -197,3 +197,56 @@ testbench (122,598 checks) and every top-level case pass on the same RTL.
 Hold time, seeds 3 and 4 and the placement of the narrowed buses in the full
 device were not checked.
 
+
+## 6 Block RAM Reads Without Logic Behind Them
+
+Run 7 is commit f5d576e (NB 22 in the package) with the changes of this
+section, against run 6b, the unchanged f5d576e. Both were made with
+`make ooc-fft` (seed 1). On f5d576e flow/bram_paths.py lists 15 read ports
+of the unit whose outputs reach a LUT or a multiplier input without the
+DP16KD output register. The eight frame-buffer banks and the spectrum buffer
+passed a read-during-write bypass LUT, which Yosys builds for an inferred RAM
+without `no_rw_check`, the 64-deep feedback delay did the same, and the
+twiddle ROM (both halves of its 36-bit word) and the window ROM fed the DSP
+input registers directly.
+
+The frame-buffer banks are now `bram_sdp` instances with REGMODE OUTREG, whose
+output register takes the place of the fabric register behind the read, so
+the read latency is unchanged. The spectrum buffer and the feedback delay
+carry `no_rw_check`, because their read and write addresses never meet. Each
+ROM word passes one fabric register before the DSP, with the data operands
+delayed to match, so the window latency is 5 and the twiddle latency 6. The
+twiddle stages of 32 and 8 entries, whose ROMs are LUTs, take the register
+too, so the three stages stay alike.
+
+Seed 2 of the baseline place and route of f5d576e (nextpnr log of the
+timing-driven rip-up, 101.26 MHz) ended on the sample bus of the delay stage,
+6.86 ns of routing into the 32-bit subtraction of the start-up mask of unit 0,
+9.88 ns in all. The frame buffer now registers the sums bus on entry and
+forms the written span from its own registers, and the token strobe of the
+unit passes one more register so that the first-bin swap keeps its place
+against hop_ready. The unit output moves 5 cycles later, and the frame
+schedule and bin tags are carried by the stage tags as before.
+
+The results are given in the following table.
+
+| Run | Tree                     | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | LUT4 (Yosys) | Ports listed | Worst path                                   |
+|-----|--------------------------|-----------:|-------------:|-----------:|-------------:|-------------:|----------------------------------------------|
+| 6b  | f5d576e                  | 143.74     | 4006         | 3783       | 2530         | 15           | Twiddle ROM into the DSP B input, 6.96 ns    |
+| 7   | f5d576e, this section    | 163.56     | 3702         | 3892       | 2262         | 0            | Feedback delay read into out_q, 6.11 ns      |
+
+```
+Info:   clk-to-q  5.05  5.05 Source g_pair[0].u_bf2i.u_feedback.g_ram.g_block.ring.0.0.DOB11
+Info:    routing  1.07  6.11 Net g_pair[0].u_bf2i.u_feedback.g_ram.read_data[29] (22,22) -> (22,21)
+Info:      setup  0.00  6.11 Source g_pair[0].u_bf2i.u_feedback.g_ram.out_q_TRELLIS_FF_Q_8.M
+Info: Max frequency for clock 'clk': 163.56 MHz (PASS at 133.00 MHz)
+```
+
+The ROM stages add 270 flip-flops and the input registers 307, while the bank
+registers behind the frame-buffer reads and the delayed write of every bypass
+are gone. The unit testbench passes on run 7 (122,550 checks, 48 fewer than
+before because fewer bins leave before the reset of its reset case). A copy
+with the written span raised by 250 fails it with 3,639 errors, so the
+start-up mask is covered. Seeds 2 to 4 and hold were not checked, and the
+block RAM internal path from the address to the output register is not
+timed by nextpnr.

@@ -104,3 +104,23 @@ patterns moved to the new code and one new fault that loads cfg_addr only in
 S_EXECUTE, were run with two jobs: the clean copy passed and 28 of 28 faults
 were caught. No place and route of the whole device was
 made, so the effect on the routed clk_proc is not known.
+
+## 3 Reply RAM Without the Collision Bypass
+
+On commit f5d576e flow/bram_paths.py lists the reply RAM of the register
+engine: its read passed the read-during-write bypass LUT that Yosys builds for
+an inferred RAM, between the block RAM output and ram_rdata. Every read whose
+data is used falls in a cycle without a write (fetch and stored-reply states
+write nothing, and the receive, store and header states do not use the read),
+so the RAM now carries `no_rw_check`. The register engine was run alone with
+flow/ooc.sh (static placer, seed 1, 133 MHz) on f5d576e and on the same tree
+with the change, as given in the following table (LUT4 as reported by
+flow/ooc.sh).
+
+| Tree                | Fmax (MHz) | LUT4  | Flip-flops | Critical path                          |
+|---------------------|-----------:|------:|-----------:|----------------------------------------|
+| f5d576e             |     158.28 | 1,167 |      1,270 | Reply RAM read into ram_rdata, 6.32 ns |
+| f5d576e, no bypass  |     165.37 | 1,152 |      1,241 | Reply RAM read into ram_rdata, 6.05 ns |
+
+`make test-unit-regs` passed (1,608 checks) on the changed tree. No hold
+violation was reported. The register faults and seeds 2 to 4 were not run.
