@@ -79,9 +79,10 @@ clk_proc     rst_proc     reset_n low, PLL not locked        Whole processing ch
                                                              tables (cleared), read sides of the
                                                              alignment buffers, register engine
 clk_eth_tx   rst_eth_tx   reset_n low, PLL not locked,       MAC transmit and the read side of the
-                          eth_tx_reset_req                   transmit packet FIFO
+                          eth_tx_reset_req (PHY control      transmit packet FIFO
+                          bit 2)
 clk_eth_rx   rst_eth_rx   reset_n low, eth_rx_reset_req      MAC receive and the write side of the
-                                                             receive packet FIFO
+                          (PHY control bit 1)                receive packet FIFO
 clk_link0-3  link reset   Link manager (clk_proc), per       That board's receiver and the write
                           board, on loss or forced relock    side of its alignment buffer
 ============ ============ ================================== ======================================
@@ -128,8 +129,10 @@ No  Signal                    From           To             Method              
 9   Packet FIFO resets        clk_eth_rx,    clk_proc,      Asynchronous assert, release     8 ns       4.62 ns
                               clk_eth_tx     clk_eth_rx,    after three flip-flops
                                              clk_eth_tx
-10  eth_rx_reset_req,         clk_proc       clk_eth_rx,    Asynchronous assert, release     8 ns       3.92 ns
-    eth_tx_reset_req                         clk_eth_tx     after three flip-flops
+10  eth_rx_reset_req,         clk_proc       clk_eth_rx,    One-cycle pulse from a register  8 ns       --
+    eth_tx_reset_req                         clk_eth_tx     engine flip-flop, asynchronous
+                                                            assert, release after three
+                                                            flip-flops
 11  reset_n, PLL lock         Pad, PLL       All domains    Asynchronous assert, release     --         --
                                                             after three flip-flops
 12  ping_sync_in              Pad            clk_proc       Two flip-flops in the I/O shell, --         --
@@ -159,4 +162,5 @@ record (tree of commit 9ea73e5), as flow/crossings.py reads it from the log.
 nextpnr prints one path per pair of clocks, so the figure bounds every
 crossing of the row. Every row is within its bound in that run, and in seeds
 2 to 4 of run Q the worst pair is clk_eth_rx to clk_proc at 5.76 ns or
-less. No multicycle or false path is declared inside any clock.
+less. The request pulses of row 10 were tied low in run Q, so that row has no
+routed figure yet. No multicycle or false path is declared inside any clock.

@@ -125,6 +125,16 @@ The acceptance rules for received frames (length, FCS, address, IP options,
 UDP checksum) are those of the design specification, section 7.1. Frames sent
 carry TTL 64, DF set and an identification that increments per frame.
 
+Received frames wait in a receive FIFO of 4,096 bytes and are read at one byte
+per clk_proc cycle. The first six bytes of a frame are read while the previous
+frame is still being checked, so a 60-byte frame takes 60 cycles of the reader
+against 67.2 cycles on the wire when minimum frames arrive back to back, a
+margin of 10.7 %. An ARP request for the head leaves the reader free while its
+reply waits for the transmit side. A register request or an echo request holds
+the reader until its reply is queued, which takes up to about 12 us while a
+line is being queued, and the frames behind it wait in the FIFO. A frame that
+finds the FIFO full is dropped and counted (section 5.5).
+
 4 Register Access
 =================
 
@@ -270,8 +280,9 @@ scan, so a board reads 0x00000002 until it locks.
 
 Bits 31:16 count the frames received and bits 15:0 the frames dropped by the
 receive MAC (design specification, section 7.1). Both are 16-bit counts that
-wrap, kept in clk_eth_rx and cleared only by a receive reset, so a processing
-reset alone leaves them.
+wrap, kept in clk_eth_rx and cleared only by a receive reset (section 7), so a
+processing reset alone leaves them. A count includes the frame of the request
+that reads it.
 
 5.6 MDIO Command (0x0020)
 -------------------------
@@ -306,6 +317,10 @@ Bit    Access  Field
 0      W       Reset request. Writing 1 holds the PHY in reset for 10 ms,
                disables traffic and restarts the management sequence.
                Reads as 0
+1      W       Receive reset request. Writing 1 resets the receive MAC and
+               the receive FIFO (section 7). Reads as 0
+2      W       Transmit reset request. Writing 1 resets the transmit MAC and
+               the transmit FIFO (section 7). Reads as 0
 8      R       Init done, the delay settings read back correctly
 9      R       Init failed, the last readback did not match
 ====== ======= ===========================================================
@@ -359,9 +374,11 @@ a read returns zero or the entry's value from before the reset.
 
 Each domain reset and what the host and the boards see of it are given in the
 following table. reset_n asserts the processing and both Ethernet resets
-together. The Ethernet resets have their own request inputs, which this image
-ties low, so neither is asserted alone except by the PLL losing lock (transmit
-only).
+together. The host asserts either Ethernet reset alone with bit 1 or 2 of PHY
+control (0x0021). The register write gives a one-cycle request, and the domain
+stays in reset until the third edge of its own clock after it. Neither the PHY
+nor the processing chain is touched, so the host can restart the Ethernet side
+without losing the tables, the board links or the PHY link.
 
 =============== ===================== =====================================================
 Reset           Asserted by           Seen at the ports and registers
@@ -375,13 +392,15 @@ Processing      reset_n low, PLL not  Registers return to their reset values and
                                       is disabled until the host enables it. The first
                                       line formed is that of hop 1, flagged tables
                                       invalid
-Receive         reset_n low           A frame already on the wire at the release is
-                                      ignored, and one whose preamble starts after the
+Receive         reset_n low, PHY      A frame already on the wire at the release is
+                control bit 1         ignored, and one whose preamble starts after the
                                       release is taken. Both pointers of the receive
-                                      packet FIFO are reset, and a partial request is
-                                      discarded
+                                      packet FIFO are reset, frames queued in it are
+                                      lost and a partial request is discarded. The
+                                      frame counts are cleared
 Transmit        reset_n low, PLL not  TXD and TX_CTL go low, a frame on the wire is cut
-                locked                and fails its FCS, and queued frames are lost
+                locked, PHY control   and fails its FCS, and queued frames are lost,
+                bit 2                 lines included
 Link of board b Link manager, on loss The board reads as lost and its elements are blanked
                 or forced relock      until it relocks. Lines that contain its blanked
                                       samples carry its blank flag
@@ -530,5 +549,19 @@ processing reset                                     request is executed. Table 
                                                      the clear of 256 cycles has ended
 Frame in the first cycle after a receive reset       Taken if its preamble starts after the reset is
                                                      released, otherwise dropped
+Receive or transmit reset requested by the host      The request is executed and its reply is sent
+                                                     after the reset. Requests queued behind it in the
+                                                     receive FIFO are lost (receive reset)
+Frame ready at the transmit FIFO read side in the    Started two cycles after the first cycle out of
+first cycle after a transmit reset                   reset, when the read side of the FIFO leaves its
+                                                     own reset
+Frame sent while traffic is disabled after a PHY     Ignored and not counted
+reset
+Frame after traffic is enabled again                 Taken if its preamble reaches the receive MAC no
+                                                     earlier than the first cycle in which the MAC sees
+                                                     the enable through its two synchronizer stages
+Management sequencer after a PHY reset               Its first MDIO frame starts in the first cycle
+                                                     after the settle time, counted from the cycle in
+                                                     which phy_reset_n is released
 Forced relock while the board relocks                Ignored, the relock in progress goes on
 ==================================================== =====================================================

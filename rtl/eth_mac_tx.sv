@@ -38,10 +38,13 @@ module eth_mac_tx (
 
   assign fifo_ready = (state == S_DATA) || (state == S_DISCARD);
 
+  // Kept out of the reset, so that a frame offered as soon as the FIFO read
+  // side leaves its reset is sent rather than discarded
+  always_ff @(posedge clk) enable_sync <= {enable_sync[0], eth_enable};
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= S_IDLE;
-      enable_sync <= 2'b00;
       count       <= '0;
       crc         <= '1;
       fcs_index   <= '0;
@@ -49,7 +52,6 @@ module eth_mac_tx (
       tx_er       <= 1'b0;
       tx_byte     <= 8'd0;
     end else begin
-      enable_sync <= {enable_sync[0], eth_enable};
       tx_en       <= 1'b0;
       tx_er       <= 1'b0;
       tx_byte     <= 8'd0;

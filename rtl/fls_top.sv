@@ -60,6 +60,7 @@ module fls_top
   logic        mgmt_phy_reset_n, mgmt_phy_int;
   logic        spi_cs_n, spi_mosi, spi_miso;
 
+  logic        eth_rx_reset_req, eth_tx_reset_req;
   logic [3:0]  board_ref, board_sync;
   logic [5:0]  tb_cycle;
   logic [31:0] tb_n_rt;
@@ -95,8 +96,8 @@ module fls_top
     .clk_eth_rx       (clk_eth_rx),
     .rst_eth_rx       (rst_eth_rx),
     .pll_locked       (pll_locked),
-    .eth_tx_reset_req (1'b0),
-    .eth_rx_reset_req (1'b0),
+    .eth_tx_reset_req (eth_tx_reset_req),
+    .eth_rx_reset_req (eth_rx_reset_req),
     .link_clk_pad     (link_clk_pad),
     .link_lane_pad    (link_lane_pad),
     .fe_ref           (board_ref),
@@ -754,6 +755,8 @@ module fls_top
     .mdio_busy       (mdio_busy),
     .mdio_rdata      (mdio_rdata),
     .phy_reset_req   (phy_reset_req),
+    .eth_rx_reset_req (eth_rx_reset_req),
+    .eth_tx_reset_req (eth_tx_reset_req),
     .phy_init_done   (phy_init_done),
     .phy_init_failed (phy_init_failed),
     .flash_wr        (flash_wr),

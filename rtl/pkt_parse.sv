@@ -47,11 +47,11 @@ module pkt_parse (
   state_t state;
 
   logic [41:6][7:0] hdr;
-  logic [10:0]      pos;
+  logic [10:0]      pos, frame_bytes;
   logic [15:0]      ip_end, ip_last;
   logic [10:0]      body_start, header_end;
   logic [31:0]      sum_ip, sum_l4, sum_tail, sum_pseudo, sum_addr, sum_udp, sum_icmp;
-  logic             accept;
+  logic             accept, job_buffer;
   logic             in_ip, in_l4, in_tail, in_body;
   logic             add_ip, add_l4, add_tail;
   logic [15:0]      add_word;
@@ -71,7 +71,13 @@ module pkt_parse (
   assign udp_length   = {hdr[38], hdr[39]};
   assign udp_checksum = {hdr[40], hdr[41]};
 
-  assign rx_ready = (state == S_FRAME);
+  // The first six bytes of a frame (its destination) are stored nowhere, so
+  // they are taken while the previous frame is still being judged. A
+  // minimum frame then costs 60 cycles against 67.2 cycles on the wire.
+  // head_open is pos < 6, registered to keep the compare off the FIFO pop.
+  logic head_open;
+
+  assign rx_ready = (state == S_FRAME) || (head_open && !rx_last);
   assign accept   = rx_valid && rx_ready;
 
   // ---- Buffer write ----
@@ -117,7 +123,7 @@ module pkt_parse (
       arp_field[4]  <= {hdr[20], hdr[21]} == 16'h0001;
       arp_field[5]  <= arp_tpa[31:16] == head_ip[31:16];
       arp_field[6]  <= arp_tpa[15:0] == head_ip[15:0];
-      arp_field[7]  <= pos >= 11'd42;
+      arp_field[7]  <= frame_bytes >= 11'd42;
 
       ip_field[0]   <= eth_type == 16'h0800;
       ip_field[1]   <= hdr[14] == 8'h45;
@@ -125,7 +131,7 @@ module pkt_parse (
       ip_field[3]   <= ip_dst[31:16] == head_ip[31:16];
       ip_field[4]   <= ip_dst[15:0] == head_ip[15:0];
       ip_field[5]   <= ip_total >= 16'd28;
-      ip_field[6]   <= ip_end <= {5'd0, pos};
+      ip_field[6]   <= ip_end <= {5'd0, frame_bytes};
 
       ip_udp_length <= ip_total - 16'd20;
       udp_field[0]  <= ip_proto == 8'd17;
@@ -143,10 +149,11 @@ module pkt_parse (
 
   // ---- Ones' complement sums ----
   // Each byte is added one cycle after it is taken, from registered flags.
-  // A flush or a new frame clears the sums ahead of any pending add.
+  // A flush clears the sums ahead of any pending add, and S_DECIDE clears
+  // them once their folds are registered.
   logic clear_sums;
 
-  assign clear_sums = (state == S_FRAME && rx_flush) || (state == S_JOB && !job_valid);
+  assign clear_sums = (state == S_FRAME && rx_flush) || (state == S_DECIDE);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -169,6 +176,8 @@ module pkt_parse (
       state        <= S_FRAME;
       hdr          <= '0;
       pos          <= '0;
+      head_open    <= 1'b1;
+      frame_bytes  <= '0;
       ip_end       <= '0;
       ip_last      <= '0;
       body_start   <= 11'd42;
@@ -193,6 +202,7 @@ module pkt_parse (
       take_icmp    <= 1'b0;
       take_udp     <= 1'b0;
       job_valid    <= 1'b0;
+      job_buffer   <= 1'b0;
       job_kind     <= '0;
       job_mac      <= '0;
       job_ip       <= '0;
@@ -205,41 +215,58 @@ module pkt_parse (
       add_l4   <= 1'b0;
       add_tail <= 1'b0;
 
+      // ---- Byte intake ----
+      if (rx_flush) begin
+        pos       <= '0;
+        head_open <= 1'b1;
+        in_ip     <= 1'b0;
+        in_l4     <= 1'b0;
+        in_tail   <= 1'b0;
+        in_body   <= 1'b0;
+      end else if (accept) begin
+        if (pos >= 11'd6 && pos < 11'd42) hdr[pos[5:0]] <= rx_data;
+
+        if (pos == 11'd18) begin
+          ip_end  <= ip_total + 16'd14;
+          ip_last <= ip_total + 16'd13;
+        end
+        if (pos == 11'd24) begin
+          body_start <= (ip_proto == 8'd1) ? 11'd38 : 11'd42;
+          header_end <= (ip_proto == 8'd1) ? 11'd37 : 11'd41;
+        end
+
+        // Even offsets are high bytes
+        add_word <= pos[0] ? {8'd0, rx_data} : {rx_data, 8'd0};
+        add_ip   <= in_ip;
+        add_l4   <= in_l4;
+        add_tail <= in_tail;
+
+        // Byte ranges of the next byte, registered ahead of use
+        if (rx_last) begin
+          pos         <= '0;
+          head_open   <= 1'b1;
+          frame_bytes <= (pos == 11'h7FF) ? pos : pos + 1'b1;
+          in_ip       <= 1'b0;
+          in_l4       <= 1'b0;
+          in_tail     <= 1'b0;
+          in_body     <= 1'b0;
+        end else begin
+          if (pos != 11'h7FF) pos <= pos + 1'b1;
+          head_open <= pos < 11'd5;
+          in_ip     <= (pos >= 11'd13) && (pos < 11'd33);
+          in_l4     <= (pos >= 11'd33) && ({5'd0, pos} < ip_last);
+          in_tail   <= (pos >= 11'd37) && ({5'd0, pos} < ip_last);
+          in_body   <= (pos >= 11'd37) && (pos >= header_end) && ({5'd0, pos} < ip_last);
+        end
+      end
+
+      // A finished job is released in any state, so an ARP reply can end
+      // while the next frame is read
+      if (job_done) job_valid <= 1'b0;
+
       case (state)
         S_FRAME:
-          if (rx_flush) begin
-            pos      <= '0;
-            in_ip    <= 1'b0;
-            in_l4    <= 1'b0;
-            in_tail  <= 1'b0;
-            in_body  <= 1'b0;
-          end else if (accept) begin
-            if (pos >= 11'd6 && pos < 11'd42) hdr[pos[5:0]] <= rx_data;
-            if (pos != 11'h7FF) pos <= pos + 1'b1;
-
-            if (pos == 11'd18) begin
-              ip_end  <= ip_total + 16'd14;
-              ip_last <= ip_total + 16'd13;
-            end
-            if (pos == 11'd24) begin
-              body_start <= (ip_proto == 8'd1) ? 11'd38 : 11'd42;
-              header_end <= (ip_proto == 8'd1) ? 11'd37 : 11'd41;
-            end
-
-            // Byte ranges of the next byte, registered ahead of use
-            in_ip   <= (pos >= 11'd13) && (pos < 11'd33);
-            in_l4   <= (pos >= 11'd33) && ({5'd0, pos} < ip_last);
-            in_tail <= (pos >= 11'd37) && ({5'd0, pos} < ip_last);
-            in_body <= (pos >= 11'd37) && (pos >= header_end) && ({5'd0, pos} < ip_last);
-
-            // Even offsets are high bytes
-            add_word <= pos[0] ? {8'd0, rx_data} : {rx_data, 8'd0};
-            add_ip   <= in_ip;
-            add_l4   <= in_l4;
-            add_tail <= in_tail;
-
-            if (rx_last) state <= S_DRAIN;
-          end
+          if (!rx_flush && accept && rx_last) state <= S_DRAIN;
 
         // Last byte into the sums
         S_DRAIN:
@@ -275,37 +302,38 @@ module pkt_parse (
           state     <= S_JOB;
         end
 
+        // An ARP reply needs no payload, so the parser goes on to the next
+        // frame while it waits. A job that reads the payload buffer holds
+        // the parser until it is done.
         S_JOB:
-          if (!job_valid) begin
+          if (!take_arp && !take_icmp && !take_udp) begin
+            state <= S_FRAME;
+          end else if (!job_valid) begin
             job_mac      <= {hdr[6], hdr[7], hdr[8], hdr[9], hdr[10], hdr[11]};
             job_ip       <= {hdr[26], hdr[27], hdr[28], hdr[29]};
             job_src_port <= {hdr[34], hdr[35]};
             job_dst_port <= udp_dst;
             job_checksum <= ~fold_tail;
+            job_buffer   <= 1'b0;
             if (take_arp) begin
               job_valid <= 1'b1;
               job_kind  <= JOB_ARP;
               job_mac   <= {hdr[22], hdr[23], hdr[24], hdr[25], hdr[26], hdr[27]};
               job_ip    <= {hdr[28], hdr[29], hdr[30], hdr[31]};
+              state     <= S_FRAME;
             end else if (take_icmp) begin
               job_valid  <= 1'b1;
               job_kind   <= JOB_ICMP;
               job_length <= 11'(ip_total - 16'd24);
+              job_buffer <= 1'b1;
             end else if (take_udp) begin
               job_valid  <= 1'b1;
               job_kind   <= JOB_UDP;
               job_length <= 11'(udp_length - 16'd8);
-            end else begin
-              state <= S_FRAME;
+              job_buffer <= 1'b1;
             end
-            pos      <= '0;
-            in_ip    <= 1'b0;
-            in_l4    <= 1'b0;
-            in_tail  <= 1'b0;
-            in_body  <= 1'b0;
-          end else if (job_done) begin
-            job_valid <= 1'b0;
-            state     <= S_FRAME;
+          end else if (job_done && job_buffer) begin
+            state <= S_FRAME;
           end
 
         default: state <= S_FRAME;

@@ -77,6 +77,8 @@ module reg_engine #(
   input  logic             mdio_busy,
   input  logic [15:0]      mdio_rdata,
   output logic             phy_reset_req,
+  output logic             eth_rx_reset_req,
+  output logic             eth_tx_reset_req,
   input  logic             phy_init_done,
   input  logic             phy_init_failed,
 
@@ -459,16 +461,20 @@ module reg_engine #(
       mdio_reg        <= '0;
       mdio_wdata      <= '0;
       phy_reset_req   <= 1'b0;
+      eth_rx_reset_req <= 1'b0;
+      eth_tx_reset_req <= 1'b0;
       flash_wr        <= 1'b0;
       flash_wdata     <= '0;
     end else begin
-      out_of_reset  <= 1'b1;
-      ram_we        <= 1'b0;
-      cfg_req       <= 1'b0;
-      commit_req    <= 1'b0;
-      mdio_go       <= 1'b0;
-      phy_reset_req <= 1'b0;
-      flash_wr      <= 1'b0;
+      out_of_reset     <= 1'b1;
+      ram_we           <= 1'b0;
+      cfg_req          <= 1'b0;
+      commit_req       <= 1'b0;
+      mdio_go          <= 1'b0;
+      phy_reset_req    <= 1'b0;
+      eth_rx_reset_req <= 1'b0;
+      eth_tx_reset_req <= 1'b0;
+      flash_wr         <= 1'b0;
       if (ram_wait != 2'd0) ram_wait <= ram_wait - 2'd1;
 
       // The bus fields follow the operation, so they are stable well before
@@ -599,6 +605,13 @@ module reg_engine #(
           if (write_line_ip)       line_dst_ip     <= op_data;
           if (write_line_port)     line_dst_port   <= op_data[15:0];
           if (write_phy)           phy_reset_req   <= op_data[0];
+
+          // One-cycle pulses straight from flip-flops, because they drive
+          // the asynchronous inputs of the Ethernet reset synchronizers
+          if (write_phy) begin
+            eth_rx_reset_req <= op_data[1];
+            eth_tx_reset_req <= op_data[2];
+          end
 
           // Registers with a busy rule
           if (write_commit && !plain_busy) commit_req <= 1'b1;

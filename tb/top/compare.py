@@ -27,6 +27,7 @@ RELOCK_LIMIT_MS = 10.0
 ALIGN_LATENCY = 16
 BLANK_MARGIN = 6
 LOSS_DETECT_PS = 1000000
+MIN_GAP_CYCLES = 12
 
 
 def read_capture(path):
@@ -398,6 +399,11 @@ def main(out_dir):
     check_host_interfaces(case, out_dir, frames, replies, timeline, model_pairs, failures, figures)
     check_domain_resets(case, timeline, failures, figures)
     first_frames_after_resets(figures, frames, bad_times)
+    check_receive_counts(out_dir, frames, replies, timeline, failures, figures)
+    if any(step["do"] == "flood" for step in case.get("steps", [])) and \
+            figures.get("rx_gap_min_cycles") != MIN_GAP_CYCLES:
+        failures.append("shortest gap between received frames %s cycles, a flood needs %d" %
+                        (figures.get("rx_gap_min_cycles"), MIN_GAP_CYCLES))
 
     figures.update({"lines": sum(len(e.lines) for e in epochs), "compared": compared,
                     "mismatched": mismatched, "skipped_flagged": skipped_flagged,
@@ -822,12 +828,19 @@ def check_domain_resets(case, timeline, failures, figures):
                     entry["access_ns"] = presented / 1000.0
                     if domain == "proc":
                         entry["accepted_ns"] = accesses[0][2] / 1000.0
-                    else:
+                    elif domain == "eth_tx":
+                        entry["started_cycles"] = accesses[0][2]
+                    elif domain == "phy":
+                        entry["frame_while_closed_ns"] = accesses[0][2] / 1000.0
+                        if not release_ps < accesses[0][2] < presented:
+                            failures.append("PHY closed-window frame at %d ns not between the release and "
+                                            "the access" % (accesses[0][2] // 1000))
+                    elif accesses[0][2] >= 0:
                         entry["frame_in_reset_ns"] = accesses[0][2] / 1000.0
                         if not assert_ps < accesses[0][2] < release_ps:
                             failures.append("receive frame at %d ns not inside the reset" %
                                             (accesses[0][2] // 1000))
-                    if presented != release_ps:
+                    if presented != release_ps and domain != "phy":
                         failures.append("%s access presented %d ps after the first cycle out of reset" %
                                         (domain, presented - release_ps))
                     if domain == "proc":
@@ -850,7 +863,41 @@ def first_frames_after_resets(figures, frames, bad_times):
 
 LEAK_ALLOWED = {"proc": ("phy", "link0", "link1", "link2", "link3"), "phy": ()}
 LEAK_SLACK_PS = 50000000
-ACCESS_DOMAINS = ("proc", "eth_rx")
+ACCESS_DOMAINS = ("proc", "eth_rx", "eth_tx", "phy")
+
+
+def check_receive_counts(out_dir, frames, replies, timeline, failures, figures):
+    """Frame count steps read by the host, and the frame offered after a transmit reset."""
+    with open(os.path.join(out_dir, "expected_host.json")) as handle:
+        expected = json.load(handle)
+    by_sequence = {reply["sequence"]: reply for reply in replies}
+    for step in expected.get("frame_counts", []):
+        got = [by_sequence.get(step[key]) for key in ("before", "after")]
+        if None in got or not all(reply["operations"] for reply in got):
+            failures.append("frame counts not read back around request %d" % step["after"])
+            continue
+        before, after = (reply["operations"][0][3] for reply in got)
+        received = ((after >> 16) - (before >> 16)) & 0xFFFF
+        dropped = ((after & 0xFFFF) - (before & 0xFFFF)) & 0xFFFF
+        figures.setdefault("frame_counts", []).append(
+            {"received": received, "dropped": dropped,
+             "sent_received": step["received"], "sent_dropped": step["dropped"]})
+        if (received, dropped) != (step["received"], step["dropped"]):
+            failures.append("frame counts rose by %d received and %d dropped, %d and %d sent" %
+                            (received, dropped, step["received"], step["dropped"]))
+    if expected.get("tx_access"):
+        copies = sum(1 for _, frame in frames if frame.hex() == expected["tx_access"])
+        figures["tx_access_frames"] = copies
+        if copies != 1:
+            failures.append("frame offered after the transmit reset captured %d times" % copies)
+    peaks = [record[1] for record in timeline.get("RXPEAK", [])]
+    if peaks:
+        figures["rx_fifo_peak_bytes"] = max(peaks)
+    gaps = [record[1] for record in timeline.get("RXGAP", [])]
+    if gaps:
+        figures["rx_gap_min_cycles"] = min(gaps)
+    for record in timeline.get("MDIOFIRST", []):
+        figures["mdio_first_after_settle_cycles"] = record[1]
 
 
 def domain_records(timeline):

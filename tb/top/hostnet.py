@@ -96,6 +96,14 @@ def parse_reply(payload):
 # ============================================================================
 
 BROADCAST_MAC = b"\xff" * 6
+OTHER_MAC = bytes.fromhex("020000009999")
+
+
+def counted_as(frame):
+    """How the receive MAC counts a well-formed frame, by its destination."""
+    if frame[0:6] == HEAD_MAC or frame[0] & 1:
+        return "received"
+    return "dropped"
 
 
 def arp_request(target_ip, src_mac=HOST_MAC, src_ip=HOST_IP):

@@ -144,10 +144,18 @@ module rgmii_phy_model #(
   logic rxc_internal;
   logic [7:0] rx_byte;
   logic rx_valid;
+  int rxc_period_ps;
 
+  // An odd period from the plusarg is split into unequal halves, so 7999 ps
+  // runs the host 125 ppm fast. The default keeps two equal halves of
+  // RXC_PERIOD_PS / 2, which is 8000 ps for the parameter's 8001.
   initial begin
+    if (!$value$plusargs("rxc_period_ps=%d", rxc_period_ps)) rxc_period_ps = 2 * (RXC_PERIOD_PS / 2);
     rxc_internal = 1'b0;
-    forever #(RXC_PERIOD_PS / 2) rxc_internal = ~rxc_internal;
+    forever begin
+      #(rxc_period_ps - rxc_period_ps / 2) rxc_internal = 1'b1;
+      #(rxc_period_ps / 2) rxc_internal = 1'b0;
+    end
   end
 
   // RGMII-ID shifts the clock 2 ns behind the data; without it the edges coincide
@@ -183,8 +191,9 @@ module rgmii_phy_model #(
 
   logic [15:0] head_session;
 
-  // Frames come without FCS; the session of the last reply is patched in on request
-  task automatic send_frame(input string hex, input logic patch_session);
+  // Frames come without FCS; the session of the last reply is patched in on
+  // request. A frame that follows another starts after exactly 12 idle bytes.
+  task automatic send_frame(input string hex, input logic patch_session, input logic follow = 1'b0);
     logic [7:0] body [$];
     logic [31:0] crc;
     for (int i = 0; i < hex.len() / 2; i++) body.push_back(8'(hex.substr(2 * i, 2 * i + 1).atohex()));
@@ -195,7 +204,7 @@ module rgmii_phy_model #(
     crc = crc32(body);
     for (int i = 0; i < 4; i++) body.push_back(crc[8 * i +: 8]);
 
-    @(posedge rxc_internal);
+    if (!follow) @(posedge rxc_internal);
     #100;
     for (int i = 0; i < 7; i++) begin
       rx_byte = 8'h55;
@@ -214,6 +223,25 @@ module rgmii_phy_model #(
     rx_valid = 1'b0;
     rx_byte = 8'h00;
     repeat (12) @(posedge rxc_internal);
+  endtask
+
+  // Frames of a burst are read first, so none waits on the script file
+  task automatic send_burst(input int handle, input int count);
+    string frames [$];
+    logic  patches [$];
+    string hex;
+    int    patch, status;
+    for (int i = 0; i < count; i++) begin
+      status = $fscanf(handle, "%d %s", patch, hex);
+      if (status != 2) begin
+        $display("phy: burst of %0d frames ends after %0d", count, i);
+        failed = 1'b1;
+        return;
+      end
+      frames.push_back(hex);
+      patches.push_back(patch != 0);
+    end
+    foreach (frames[i]) send_frame(frames[i], patches[i], i > 0);
   endtask
 
   initial begin
@@ -352,6 +380,9 @@ module rgmii_phy_model #(
         if (command == "send" || command == "send_session") begin
           status = $fscanf(handle, "%s", argument);
           send_frame(argument, command == "send_session");
+        end else if (command == "burst") begin
+          status = $fscanf(handle, "%d", target);
+          send_burst(handle, target);
         end else if (command == "wait_init") begin
           status = $fscanf(handle, "%d", timeout_ns);
           deadline = $time / 1000 + timeout_ns;

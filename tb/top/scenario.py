@@ -136,14 +136,19 @@ class HostScript:
         self.expectations = []
         self.network = []
         self.mdio = []
+        self.sent = []
+        self.count_reads = []
+        self.tx_access = None
 
     def request(self, operations, expect=None, open_session=False):
         self.ident += 1
         self.sequence += 1
         command = "send " if open_session else "send_session "
-        self.lines.append(command + hostnet.udp_frame(
+        frame = hostnet.udp_frame(
             hostnet.register_request(0, self.sequence, operations, open_session=open_session),
-            ident=self.ident).hex())
+            ident=self.ident)
+        self.lines.append(command + frame.hex())
+        self.sent.append(frame)
         self.replies += 1
         self.lines.append("wait_replies %d 200000" % self.replies)
         expected = {"sequence": self.sequence & 0xFFFF, "status": 0,
@@ -157,8 +162,9 @@ class HostScript:
         """A request whose reply is lost to a reset, or may be."""
         self.ident += 1
         self.sequence += 1
-        self.lines.append("send_session " + hostnet.udp_frame(
-            hostnet.register_request(0, self.sequence, operations), ident=self.ident).hex())
+        frame = hostnet.udp_frame(hostnet.register_request(0, self.sequence, operations), ident=self.ident)
+        self.lines.append("send_session " + frame.hex())
+        self.sent.append(frame)
         self.expectations.append({"sequence": self.sequence & 0xFFFF, "replies": replies, "open": False,
                                   "status": 0, "operations": [[0, None, 0] for _ in operations]})
 
@@ -180,6 +186,57 @@ class HostScript:
     def requests(self, operations):
         for i in range(0, len(operations), OPERATIONS_PER_REQUEST):
             self.request(operations[i:i + OPERATIONS_PER_REQUEST])
+
+    def frame_counts(self):
+        """Receive and drop count steps between successive reads of the frame counts."""
+        steps = []
+        for (before, start), (after, end) in zip(self.count_reads, self.count_reads[1:]):
+            kinds = [hostnet.counted_as(frame) for frame in self.sent[start:end]]
+            steps.append({"before": before & 0xFFFF, "after": after & 0xFFFF,
+                          "received": kinds.count("received"), "dropped": kinds.count("dropped")})
+        return steps
+
+
+# ============================================================================
+# Minimum-frame flood
+# ============================================================================
+
+FRAME_COUNTS_REGISTER = 0x0018
+IDENTITY = 0x464C5301
+
+
+def flood(host, step):
+    """Back-to-back minimum frames at line rate, then register requests in the same burst."""
+    frames = []
+    for _ in range(step["repeat"]):
+        for symbol in step["pattern"]:
+            if symbol in "HO":
+                target = hostnet.HEAD_IP if symbol == "H" else bytes([192, 168, 1, 100 + len(frames) % 100])
+                frames.append((0, hostnet.arp_request(target)))
+                host.network.append({"kind": "arp", "target_ip": list(target), "answered": symbol == "H"})
+            elif symbol == "F":
+                host.ident += 1
+                payload = hostnet.register_request(0, len(frames), [(hostnet.OP_READ, 0, 0)])
+                frames.append((0, hostnet.udp_frame(payload, ident=host.ident, dst_mac=hostnet.OTHER_MAC)))
+            else:
+                raise ValueError("unknown flood symbol %s" % symbol)
+    for _ in range(step.get("requests", 0)):
+        host.ident += 1
+        host.sequence += 1
+        payload = hostnet.register_request(0, host.sequence, [(hostnet.OP_READ, 0x0000, 0)])
+        frames.append((1, hostnet.udp_frame(payload, ident=host.ident)))
+        host.replies += 1
+        host.expectations.append({"sequence": host.sequence & 0xFFFF, "status": 0, "open": False,
+                                  "operations": [[0, IDENTITY, 0xFFFFFFFF]]})
+    if any(len(frame) != 60 for _, frame in frames):
+        raise ValueError("flood frame other than 60 bytes")
+    host.lines.append("burst %d %s" % (len(frames), " ".join("%d %s" % (patch, frame.hex())
+                                                             for patch, frame in frames)))
+    host.sent += [frame for _, frame in frames]
+    answered = sum(1 for item in host.network if item["answered"])
+    timeout = step.get("timeout_ns", 2000000)
+    host.lines.append("wait_network %d %d" % (answered, timeout))
+    host.lines.append("wait_replies %d %d" % (host.replies, timeout))
 
 
 # ============================================================================
@@ -218,15 +275,17 @@ def host_interface_step(host, step):
     if action == "arp":
         target = bytes(step["target_ip"])
         host.lines.append("send " + hostnet.arp_request(target).hex())
+        host.sent.append(hostnet.arp_request(target))
         host.network.append({"kind": "arp", "target_ip": list(target),
                              "answered": target == hostnet.HEAD_IP})
     elif action == "icmp":
         destination = bytes(step.get("dst_ip", list(hostnet.HEAD_IP)))
         payload = bytes((7 * i + step["sequence"]) & 0xFF for i in range(step["length"]))
         host.ident += 1
-        host.lines.append("send " + hostnet.icmp_echo_request(
-            step["identifier"], step["sequence"], payload, dst_ip=destination,
-            ident=host.ident).hex())
+        frame = hostnet.icmp_echo_request(step["identifier"], step["sequence"], payload,
+                                          dst_ip=destination, ident=host.ident)
+        host.lines.append("send " + frame.hex())
+        host.sent.append(frame)
         host.network.append({"kind": "icmp", "identifier": step["identifier"],
                              "sequence": step["sequence"], "payload": payload.hex(),
                              "answered": destination == hostnet.HEAD_IP})
@@ -283,13 +342,33 @@ def default_steps(case):
 def injected_access(host, step, out_dir):
     """Bytes of a request driven in the first cycle after a domain reset."""
     action = step["do"]
-    operations = [tuple(operation) for operation in step["operations"]]
+    operations = [tuple(operation) for operation in step.get("operations", [])]
     path = os.path.join(out_dir, action + ".hex")
     if action == "proc_access":
         # Straight onto the register engine, so the reply never reaches the
         # wire while the PHY is held in reset after the processing reset
         payload, _ = host.injected(operations, step.get("expect"), answered=False)
         data = payload
+    elif action == "phy_access":
+        # One copy while traffic is still held off after the PHY reset, which
+        # must go unanswered, then one in the first cycle the MAC takes
+        _, closed = host.injected(operations, {"status": 0})
+        host.expectations[-1]["replies"] = 0
+        closed_path = os.path.join(out_dir, "phy_access_closed.hex")
+        with open(closed_path, "w") as handle:
+            handle.write("\n".join("%02x" % byte for byte in closed) + "\n")
+        _, data = host.injected(operations, step.get("expect"))
+        host.replies += 1
+        host.lines.append("wait_replies %d %d" % (host.replies, step.get("timeout_ns", 3000000)))
+        with open(path, "w") as handle:
+            handle.write("\n".join("%02x" % byte for byte in data) + "\n")
+        return ["+phy_access=%s" % path, "+phy_access_closed=%s" % closed_path]
+    elif action == "eth_tx_access":
+        # A frame of the head's own, offered at the transmit FIFO read side
+        data = hostnet.udp_frame(b"TX" + bytes(range(14)), src_port=hostnet.REGISTER_PORT,
+                                 dst_port=hostnet.HOST_PORT, src_mac=hostnet.HEAD_MAC,
+                                 dst_mac=hostnet.HOST_MAC, src_ip=hostnet.HEAD_IP, dst_ip=hostnet.HOST_IP)
+        host.tx_access = data.hex()
     else:
         _, data = host.injected(operations, step.get("expect"))
         host.replies += 1
@@ -336,8 +415,13 @@ def build(case_path, out_dir):
             host.request([(hostnet.OP_READ, step["address"] + i, 0) for i in range(step["count"])])
         elif action == "unanswered":
             host.unanswered([tuple(operation) for operation in step["operations"]], step.get("replies", 0))
-        elif action in ("proc_access", "eth_rx_access"):
+        elif action in ("proc_access", "eth_rx_access", "eth_rx_request_access", "eth_tx_access", "phy_access"):
             plusargs += injected_access(host, step, out_dir)
+        elif action == "counts":
+            host.request([(hostnet.OP_READ, FRAME_COUNTS_REGISTER, 0)])
+            host.count_reads.append((host.sequence, len(host.sent)))
+        elif action == "flood":
+            flood(host, step)
         elif host_interface_step(host, step):
             pass
         else:
@@ -348,7 +432,8 @@ def build(case_path, out_dir):
     with open(os.path.join(out_dir, "expected_replies.json"), "w") as handle:
         json.dump(host.expectations, handle, indent=1)
     with open(os.path.join(out_dir, "expected_host.json"), "w") as handle:
-        json.dump({"network": host.network, "mdio": host.mdio}, handle, indent=1)
+        json.dump({"network": host.network, "mdio": host.mdio, "frame_counts": host.frame_counts(),
+                   "tx_access": host.tx_access}, handle, indent=1)
 
     plusargs += ["+script=%s" % os.path.join(out_dir, "script.txt"),
                  "+capture=%s" % os.path.join(out_dir, "capture.txt"),

@@ -459,6 +459,218 @@ module tb_top #(
     end
   end
 
+  // ==========================================================================
+  // Ethernet floods and first accesses after Ethernet and PHY resets
+  // ==========================================================================
+
+  task automatic read_hex(input string path, ref logic [7:0] bytes [$]);
+    int handle;
+    int value;
+    bytes.delete();
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("tb_top: cannot open %s", path);
+      port_violations++;
+      return;
+    end
+    while ($fscanf(handle, "%x", value) == 1) bytes.push_back(8'(value));
+    $fclose(handle);
+  endtask
+
+  // A failed access check fails the run the way a port violation does
+  task automatic access_failure(input string text);
+    port_violations++;
+    $display("tb_top: %0d ns %s", $time / 1000, text);
+  endtask
+
+  // Wire bytes of a register request with the host's session and its FCS
+  task automatic request_wire(input logic [7:0] body [$], ref logic [7:0] wire_out [$]);
+    logic [31:0] crc;
+    body[46] = u_phy.head_session[15:8];
+    body[47] = u_phy.head_session[7:0];
+    crc = frame_crc(body);
+    wire_out.delete();
+    repeat (7) wire_out.push_back(8'h55);
+    wire_out.push_back(8'hD5);
+    foreach (body[i]) wire_out.push_back(body[i]);
+    for (int i = 0; i < 4; i++) wire_out.push_back(crc[8 * i +: 8]);
+  endtask
+
+  // ---- Shortest gap between frames at the receive MAC ----
+  int rx_idle_run = 0;
+  int rx_gap_min = 1 << 30;
+
+  always @(posedge dut.clk_eth_rx) begin
+    if (dut.eth_rx_dv) begin
+      if (rx_idle_run > 0 && rx_idle_run < rx_gap_min && $time > 2000000) begin
+        rx_gap_min = rx_idle_run;
+        $fdisplay(timeline_handle, "RXGAP %0d %0d", $time, rx_gap_min);
+      end
+      rx_idle_run = 0;
+    end else begin
+      rx_idle_run++;
+    end
+  end
+
+  // ---- Receive FIFO peak, in bytes held ----
+  int rx_fifo_peak = 0;
+
+  always @(posedge dut.clk_eth_rx) begin
+    int held;
+    held = int'(dut.u_eth.rx_fifo.wr_ptr - dut.u_eth.rx_fifo.rd_ptr_seen) & 13'h1FFF;
+    if (!dut.rst_eth_rx && held > rx_fifo_peak) begin
+      rx_fifo_peak = held;
+      $fdisplay(timeline_handle, "RXPEAK %0d %0d", $time, held);
+    end
+  end
+
+  // ---- Receive reset requested by the host ----
+  // A register request frame goes onto the MAC input from the first cycle
+  // after the reset that a register write asked for.
+  initial begin
+    string path;
+    logic [7:0] body [$];
+    longint presented;
+    if ($value$plusargs("eth_rx_request_access=%s", path)) begin
+      read_hex(path, body);
+      wait (dut.eth_enable === 1'b1);
+      @(posedge dut.rst_eth_rx);
+      request_wire(body, wire_bytes);
+      @(negedge dut.rst_eth_rx);
+      drive_frame(presented);
+      $fdisplay(timeline_handle, "ACCESS eth_rx %0d -1 -", presented);
+      $display("tb_top: %0d ns frame presented in the first cycle after the requested receive reset",
+               presented / 1000);
+    end
+  end
+
+  // ---- Transmit reset ----
+  // A frame is offered at the transmit FIFO read port from inside the reset.
+  // The MAC must start it exactly when the FIFO read side leaves its own
+  // reset, two cycles after the first cycle out of the domain reset. The
+  // FIFO must hold nothing of its own meanwhile, or its frame would be lost.
+  initial begin
+    string path;
+    logic [7:0] body [$];
+    longint presented, started;
+    int index, cycles;
+    logic ready, queued;
+    if ($value$plusargs("eth_tx_access=%s", path)) begin
+      read_hex(path, body);
+      wait (dut.eth_enable === 1'b1);
+      @(posedge dut.rst_eth_tx);
+      #1;
+      force dut.u_eth.txr_valid = 1'b1;
+      force dut.u_eth.txr_data = body[0];
+      force dut.u_eth.txr_last = 1'b0;
+      @(negedge dut.rst_eth_tx);
+      @(posedge dut.clk_eth_tx);
+      presented = $time;
+      #1;
+      started = (dut.u_eth.mac_tx.state != 0) ? 0 : -1;
+      cycles = 0;
+      index = 0;
+      queued = 1'b0;
+      while (index < body.size()) begin
+        @(negedge dut.clk_eth_tx);
+        ready = dut.u_eth.txr_ready;
+        if (dut.u_eth.tx_fifo.rd_ptr != dut.u_eth.tx_fifo.rd_limit) queued = 1'b1;
+        @(posedge dut.clk_eth_tx);
+        cycles++;
+        #1;
+        if (started < 0 && dut.u_eth.mac_tx.state != 0) started = cycles;
+        if (ready) begin
+          index++;
+          if (index < body.size()) begin
+            force dut.u_eth.txr_data = body[index];
+            force dut.u_eth.txr_last = index == body.size() - 1;
+          end
+        end
+        if (cycles > 200) begin
+          access_failure("transmit access not taken within 200 cycles");
+          break;
+        end
+      end
+      release dut.u_eth.txr_valid;
+      release dut.u_eth.txr_data;
+      release dut.u_eth.txr_last;
+      if (started != 2)
+        access_failure($sformatf("frame at the transmit FIFO started %0d cycles after the first cycle out of reset, expected 2",
+                                 started));
+      if (queued) access_failure("transmit FIFO held a frame of its own during the offered frame");
+      $fdisplay(timeline_handle, "ACCESS eth_tx %0d %0d -", presented, started);
+      $display("tb_top: %0d ns frame offered in the first cycle after the transmit reset, started %0d cycles later",
+               presented / 1000, started);
+    end
+  end
+
+  // ---- PHY reset ----
+  // The sequencer's first MDIO frame must start in the first cycle after the
+  // settle time. A request frame sent while traffic is held off must be
+  // ignored, and one whose preamble starts in the first cycle the receive
+  // MAC takes after traffic is enabled must be answered.
+  initial begin
+    string path, closed_path;
+    logic [7:0] body [$];
+    logic [7:0] closed_body [$];
+    longint presented, closed_at;
+    int settle, writes_before;
+    if ($value$plusargs("phy_access=%s", path) && $value$plusargs("phy_access_closed=%s", closed_path)) begin
+      read_hex(path, body);
+      read_hex(closed_path, closed_body);
+      wait (dut.eth_enable === 1'b1);
+      @(negedge dut.mgmt_phy_reset_n);
+      @(posedge dut.mgmt_phy_reset_n);
+
+      fork
+        begin
+          settle = 0;
+          @(negedge dut.clk_proc);
+          while (!(dut.u_phy_init.start && dut.u_phy_init.seq_request) && settle <= dut.PHY_SETTLE_CYCLES) begin
+            @(negedge dut.clk_proc);
+            settle++;
+          end
+          if (settle != dut.PHY_SETTLE_CYCLES)
+            access_failure($sformatf("first sequencer MDIO frame %0d cycles after the PHY reset, settle time %0d",
+                                     settle, dut.PHY_SETTLE_CYCLES));
+          $fdisplay(timeline_handle, "MDIOFIRST %0d %0d", $time, settle);
+        end
+        begin
+          @(posedge dut.clk_eth_rx);
+          #1;
+          writes_before = dut.u_eth.mac_rx.good_count + dut.u_eth.mac_rx.drop_count;
+          request_wire(closed_body, wire_bytes);
+          drive_frame(closed_at);
+          if (dut.eth_enable !== 1'b0) access_failure("closed frame ended after traffic was enabled");
+          if (dut.u_eth.mac_rx.good_count + dut.u_eth.mac_rx.drop_count != writes_before)
+            access_failure("frame sent while traffic was held off was counted");
+        end
+      join
+
+      // The receive MAC leaves its wait state at the first edge that sees the
+      // synchronized enable with an idle cycle before it, so the preamble
+      // may reach its input at that very edge
+      wait (dut.eth_enable === 1'b1);
+      do begin
+        @(posedge dut.clk_eth_rx);
+        #1;
+      end while (dut.u_eth.mac_rx.enable_sync[1] !== 1'b1);
+      request_wire(body, wire_bytes);
+      fork
+        drive_frame(presented);
+        begin
+          repeat (2) @(posedge dut.clk_eth_rx);
+          #1;
+          if (dut.u_eth.mac_rx.state != 2)
+            access_failure("frame after traffic returned not taken in the first cycle the receive MAC accepts");
+        end
+      join
+      $fdisplay(timeline_handle, "ACCESS phy %0d %0d -", presented, closed_at);
+      $display("tb_top: %0d ns frame presented in the first receive cycle after traffic returned, one at %0d ns before",
+               presented / 1000, closed_at / 1000);
+    end
+  end
+
 `endif
 
   // Progress log

@@ -272,6 +272,19 @@ def main():
     results.check(count(got, "line_disabled")[2] == 6, "line_disabled not counted as sent",
                   str(count(got, "line_disabled")))
 
+    # Minimum frames queued behind a held request
+    got = phase("flood")
+    check_requests(results, "flood", got["req"], [(frames["req_flood"], *host)])
+    if expect_count(results, "flood", got["tx"], 5):
+        check_reply(results, "flood reply", got["tx"][0], frames["req_flood"], *host)
+        check_arp(results, "flood arp", got["tx"][1])
+        check_line(results, "flood held line", got["tx"][2], 8, 1048)
+        check_arp(results, "flood arp behind the line", got["tx"][3])
+        check_arp(results, "flood second arp behind the line", got["tx"][4])
+    before, after = count(got, "flood_before"), count(got, "flood_after")
+    results.check(after[:2] == (before[0] + ef.FLOOD_FRAMES + 20, before[1]), "flood every frame counted",
+                  f"{before[:2]} before, {after[:2]} after {ef.FLOOD_FRAMES + 20} frames")
+
     # Receive reset
     got = phase("rx_reset")
     check_requests(results, "rx_reset", got["req"],

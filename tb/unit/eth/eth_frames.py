@@ -92,6 +92,9 @@ def echo_reply(payload):
 
 ICMP_SIZES = (0, 32, 33, 1472)
 
+# Minimum frames queued behind a held request, 2,880 bytes of the receive FIFO
+FLOOD_FRAMES = 48
+
 
 def build():
     frames = {}
@@ -132,6 +135,7 @@ def build():
     add("icmp_tx_queued", icmp_echo(0x1251, 21, b""))
     add("arp_tx_first", arp_request(HEAD_IP))
     add("req_tx_next", udp(request(17, 2)))
+    add("req_flood", udp(request(18, 1)))
     return frames
 
 
@@ -151,6 +155,7 @@ def write(out):
             entry["start"] = address
             address += len(wire)
         header.write(f"localparam int FRAME_COUNT = {len(frames)};\n")
+        header.write(f"localparam int FLOOD_FRAMES = {FLOOD_FRAMES};\n")
         header.write(f"localparam int WIRE_WORDS = {address};\n")
     with open(os.path.join(out, "rx_index.mem"), "w") as index_file:
         for entry in frames.values():

@@ -333,6 +333,24 @@ module tb_eth_unit;
     end
 
   // ==========================================================================
+  // Parser rate on a queued burst
+  // ==========================================================================
+  longint proc_cycle = 0;
+  longint flood_first = 0;
+  longint flood_end = 0;
+  int     flood_lasts = 0;
+  bit     flood_watch = 1'b0;
+
+  always @(posedge clk_proc) begin
+    proc_cycle++;
+    if (flood_watch && dut.engine.parse.accept && dut.engine.parse.rx_last) begin
+      if (flood_lasts == 0) flood_first = proc_cycle;
+      flood_end = proc_cycle;
+      flood_lasts++;
+    end
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   int limit;
@@ -440,6 +458,46 @@ module tb_eth_unit;
     counts("line_disabled");
     proc_edge();
     line_enable = 1'b1;
+
+    // Back-to-back minimum frames queue behind a request that the register
+    // engine holds, then drain at the parser's own rate
+    start_phase("flood");
+    counts("flood_before");
+    req_hold = 1'b1;
+    send(F_REQ_FLOOD);
+    for (int k = 0; k < FLOOD_FRAMES; k++) send(F_ARP_OTHER);
+    send(F_ARP_HEAD);
+    repeat (4) proc_edge();
+    flood_watch = 1'b1;
+    req_hold = 1'b0;
+    wait_tx_quiet();
+    flood_watch = 1'b0;
+    check(flood_lasts == FLOOD_FRAMES + 1, $sformatf("flood frames parsed after release (%0d of %0d)",
+                                                     flood_lasts, FLOOD_FRAMES + 1));
+    check(flood_end - flood_first <= 60 * FLOOD_FRAMES,
+          $sformatf("parser takes at most 60 cycles per minimum frame (%0d cycles for %0d frames)",
+                    flood_end - flood_first, FLOOD_FRAMES));
+
+    // ARP replies wait behind a line held in the builder, and the frames
+    // after the first request are read meanwhile
+    line_resume = 0;
+    fork
+      send_line(8, 1048, 300);
+      begin
+        repeat (600) proc_edge();
+        flood_lasts = 0;
+        flood_watch = 1'b1;
+        send(F_ARP_HEAD);
+        for (int k = 0; k < 16; k++) send(F_ARP_OTHER);
+        send(F_ARP_HEAD);
+        repeat (200) proc_edge();
+        flood_watch = 1'b0;
+        check(flood_lasts == 18, $sformatf("frames behind a waiting ARP reply are read (%0d of 18)", flood_lasts));
+        line_resume = 1;
+      end
+    join
+    wait_tx_quiet();
+    counts("flood_after");
 
     // Receive reset in the middle of a request, the next frame's preamble
     // in the first cycle after release

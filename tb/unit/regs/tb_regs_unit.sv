@@ -191,6 +191,7 @@ module tb_regs_unit;
   logic [15:0]      line_dst_port;
 
   logic             mdio_go, mdio_write, phy_reset_req, flash_wr;
+  logic             eth_rx_reset_req, eth_tx_reset_req;
   logic [4:0]       mdio_phy, mdio_reg;
   logic [15:0]      mdio_wdata;
   logic [8:0]       flash_wdata;
@@ -251,6 +252,8 @@ module tb_regs_unit;
     .mdio_busy       (1'b0),
     .mdio_rdata      (16'hBEEF),
     .phy_reset_req   (phy_reset_req),
+    .eth_rx_reset_req (eth_rx_reset_req),
+    .eth_tx_reset_req (eth_tx_reset_req),
     .phy_init_done   (1'b1),
     .phy_init_failed (1'b0),
     .flash_wr        (flash_wr),
@@ -1354,6 +1357,31 @@ module tb_regs_unit;
     check(op_data_of(0) == 32'd0, "cut request left the entry unwritten");
   endtask
 
+  // Reset request pulses, counted in cycles high
+  int rx_reset_cycles = 0;
+  int tx_reset_cycles = 0;
+  int phy_reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (eth_rx_reset_req) rx_reset_cycles++;
+    if (eth_tx_reset_req) tx_reset_cycles++;
+    if (phy_reset_req)    phy_reset_cycles++;
+  end
+
+  task automatic expect_reset_pulses(input logic [31:0] data, input int rx, input int tx, input int phy);
+    int rx_before, tx_before, phy_before;
+    rx_before  = rx_reset_cycles;
+    tx_before  = tx_reset_cycles;
+    phy_before = phy_reset_cycles;
+    expect_write(16'h0021, data, 2'd0, $sformatf("PHY control 0x%0h", data));
+    wait_cycles(4);
+    check(rx_reset_cycles - rx_before == rx && tx_reset_cycles - tx_before == tx &&
+          phy_reset_cycles - phy_before == phy,
+          $sformatf("PHY control 0x%0h: receive, transmit and PHY requests high %0d, %0d and %0d cycles, expected %0d, %0d and %0d",
+                    data, rx_reset_cycles - rx_before, tx_reset_cycles - tx_before,
+                    phy_reset_cycles - phy_before, rx, tx, phy));
+  endtask
+
   task automatic test_operations();
     logic [1:0] status;
     begin_test("operations");
@@ -1413,6 +1441,12 @@ module tb_regs_unit;
     check(line_dst_port == 16'h1771, "line port output");
     expect_write(ADDR_CONTROL, 32'hFFFF_FFF8, 2'd0, "control with unused bits");
     expect_read(ADDR_CONTROL, 32'd0, "control keeps bits 2:0");
+
+    // Ethernet reset requests, each a single cycle
+    expect_reset_pulses(32'h0000_0002, 1, 0, 0);
+    expect_reset_pulses(32'h0000_0004, 0, 1, 0);
+    expect_reset_pulses(32'hFFFF_FFF6, 1, 1, 0);
+    expect_read(16'h0021, 32'h0000_0100, "PHY control reads back no request");
 
     // Full request of 64 operations
     ops_clear();

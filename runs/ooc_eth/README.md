@@ -174,3 +174,36 @@ from 2963 to 3005 LUTs.
 
 The whole image was not placed and routed with this change, so the effect on
 run N is not known. mdio_phy_init and spi_flash were run on seed 2 only.
+
+## 7 Receive Parser Overlap
+
+The receive parser now takes the first six bytes of a frame while the previous
+frame is still being checked, and an ARP request for the head no longer holds
+it while the reply waits for the transmit side. The host also gained two
+Ethernet reset requests in the register engine. `make ooc-eth` was run on the
+working tree of that change on top of commit f5d576e, and eth_core was placed
+again on seeds 1 and 3. The release RTL of eth_core was synthesized and placed
+with the same tools on seeds 1 to 3 for the comparison in the following table.
+
+| Clock      | Target  | Release, seed 1 | Seed 2     | Seed 3     | Change, seed 1 | Seed 2     | Seed 3     |
+|------------|---------|-----------------|------------|------------|----------------|------------|------------|
+| clk_proc   | 133 MHz | 164.80 MHz      | 169.58 MHz | 162.21 MHz | 173.70 MHz     | 155.79 MHz | 162.60 MHz |
+| clk_eth_rx | 166 MHz | 179.24 MHz      | 185.05 MHz | 191.17 MHz | 181.13 MHz     | 174.89 MHz | 184.06 MHz |
+| clk_eth_tx | 166 MHz | 219.88 MHz      | 211.01 MHz | 205.09 MHz | 209.56 MHz     | 219.97 MHz | 190.73 MHz |
+
+    Info: Max frequency for clock 'clk_eth_tx': 219.97 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock 'clk_eth_rx': 174.89 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock   'clk_proc': 155.79 MHz (PASS at 133.01 MHz)
+    Info: Max delay posedge clk_eth_rx -> posedge clk_proc  : 1.31 ns
+
+The first version of the change compared the byte position with 6 in the ready
+term of the parser. On seed 3 that compare, as a carry chain, fed the pop of
+the receive FIFO and set clk_proc to 143.53 MHz (6.97 ns). The compare is now
+registered one byte ahead, and the worst clk_proc path of seed 2 runs from the
+reply side of the packet engine, 1.79 ns of logic and 4.63 ns of routing.
+mdio_phy_init and spi_flash gave 176.06 and 360.62 MHz on seed 2.
+
+Synthesis gives 3024 LUT4, 598 CCU2C and 3088 flip-flops, against 3005, 583
+and 3075 for the release RTL. flow/depth.py finds no path of six LUT levels or
+more in any of the three clocks, worst 5.00, as before. report.json was not
+replaced, and the whole image was not placed and routed with this change.
