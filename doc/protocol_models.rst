@@ -9,17 +9,18 @@ Two Murphi models check the protocols of the head that have ordering and
 replay rules. The register request model follows the messages of the register
 request protocol (Design Specification, section 7.2) over a channel that loses,
 duplicates and reorders them. The commit pipeline model follows the table
-commit, the ping token and the bank selects of every stage (Design
-Specification, section 5) edge by edge. Both are run by ``make model``, which
-is not part of CI. Every model runs with rumur, its C compiled with ``-O2
--mcx16``, and must finish within 300 s.
+commit, the ping token, the bank selects of every stage and the sigma port
+at the head of the lane chain (Design Specification, section 5) edge by edge.
+Both are run by ``make model``, which is not part of CI. Every model runs with
+rumur, its C compiled with ``-O2 -mcx16``, and must finish within 300 s. The
+verifier uses every hardware thread unless ``MURPHI_THREADS`` gives a count.
 
 A model is sized at the smallest configuration in which requests collide.
 Fields that hold no value in a state (an empty channel slot, the number of a
-closed host) are undefined, so that such states are not counted twice. Each
-model carries design switches. A switch set to false removes one rule of the
-design, and ``make model`` requires a counterexample from every such variant
-(section 4).
+closed host, an idle sigma port) are undefined, so that such states are not
+counted twice. Each model carries design switches. A switch set to false
+removes one rule of the design, and ``make model`` requires a counterexample
+from every such variant (section 4.1).
 
 2 Register Request Model
 ========================
@@ -156,12 +157,14 @@ text for section 7.2 of the Design Specification.
 ------------
 
 The model (``murphi/commit_pipeline.m``) is synchronous. One rule is one clock
-edge, at which the host action, the end of the R computation and a ping request
-are free inputs. A hop has two edges. The first is the hop boundary, at which
-pings start and the hops advance, and the second lies inside the hop. Quiet
-cycles are folded away, so two events are in the same cycle, one edge apart,
-or at least a hop apart. The hops in flight are held at three positions, as the
-following table shows.
+edge, at which the host action, an R write, the end of the R computation and
+a ping request are free inputs. A hop has six edges. The first is the hop
+boundary, at which pings start, the hops advance and the lanes start the hop
+that has reached them. Edges 1 to 4 carry the items of that hop, and edge 5
+is the gap before the next start. Quiet cycles between hop boundaries are
+folded away, so events of the front and middle stages are in the same cycle,
+one edge apart, or at least a hop apart. The hops in flight are held at three
+positions, as the following table shows.
 
 ========== =================================== ================================
 Position   Stages                              Tables
@@ -179,14 +182,41 @@ to two hops behind the delay stage. Every table has a select and two banks, and
 each bank holds the version of the commit whose data it contains and an edited
 bit. Versions are the table identity modulo 3, which is enough because at most
 two commits are in the pipeline at once. A processing reset sets every select
-to bank 0 and every bank to version 0, and the clear runs on the next edge.
+to bank 0 and every bank to version 0, and the clear runs for the next two
+edges.
 
-The host can write a shadow table or commit at any edge. A write of the first
-bin edits the FFT and lane copies together. A commit checks that every shadow
-bank derives from the current tables, labels the shadow banks with the next
-version and starts R. R ends at any later edge, writes the delay shadow's
-version into the lanes' shadow R bank and arms the commit. A stage swaps when
-the token hop reaches it, and its copy-back ends on the next edge.
+The host can write a shadow table, read sigma or commit at any edge. A write
+of the first bin edits the FFT and lane copies together. A commit checks that
+every shadow bank derives from the current tables, labels the shadow banks
+with the next version and starts R. While R runs, each R write is a host write
+of the lanes' R bank, whose tbl_lock input is tied low. The end of R writes
+the delay shadow's version into the lanes' shadow R bank and arms the commit.
+A stage swaps when the token hop reaches it. Every copy-back but that of sigma
+ends on the next edge.
+
+The chain head is modelled cycle by cycle at the sizes in the following
+table. Two bins are the fewest that keep the design's spacing of aux_hold,
+which is never high in two consecutive cycles, and two beams the fewest that
+give a hold inside the hop. At these sizes the head fetch, a host read and the
+copy-back all meet on the sigma port.
+
+=================== ======== =================================================
+Item                Model    Design
+=================== ======== =================================================
+Beams per hop       2        96
+Bins per beam       2        20 or 22
+Sigma entries       2        96, copied after a swap
+Gap after a hop     1 edge   44 cycles
+Copy latency        2        2 (COPY_LATENCY of the sigma owner)
+=================== ======== =================================================
+
+The sigma port follows rules 3, 4 and 8 of the table bank controller (Design
+Specification, section 5.5). The head fetch reads the active bank at bin 0 of
+every beam, and aux_hold is high at the hop start and at the last bin of every
+beam but the last. A host read is issued in the first cycle without aux_hold
+and reads the shadow bank in the next cycle. The copy-back issues one entry in
+every cycle with no hold and no issued host read, and writes it to the shadow
+bank two cycles after its aux read. A clear stops it.
 
 3.2 Checks
 ----------
@@ -199,13 +229,19 @@ Property         Check
 ================ ==============================================================
 Ownership        A stage swaps only to a shadow bank labelled with the token's
                  version and never edited after the commit. An active bank is
-                 never edited.
+                 never edited. The head fetch and an aux read never fall in one
+                 cycle of the sigma port.
 Data             The middle and back stages of every line used one commit, and
                  a line without the tables-invalid flag used its table
                  identity. The gain and delay versions equal that identity
-                 unless the line carries the transition flag.
+                 unless the line carries the transition flag. Both head
+                 fetches of a hop read the sigma version of its line.
+Sigma port       A host read never meets a copy-back write of its own entry,
+                 and it is never held by aux_hold in two consecutive cycles.
+                 The sigma copy-back writes every entry before it ends.
 R                The R version of every line equals the delay version applied
-                 to the same hop.
+                 to the same hop. The lanes accept every R write, and no R
+                 write falls in a copy-back of the delay table.
 First bin        The FFT and the lanes used the same first kept bin for every
                  line.
 Transition flag  A line whose gain or delay data mixes two commits carries the
@@ -218,22 +254,45 @@ Order            The table identity of successive lines is equal or one higher.
 Invalid tables   No hop carries a ping start while the tables are invalid.
 Progress         From every reachable state a state without commit-busy and
                  without a clear is reachable.
-Coverage         Six cases must be reached: a ping start while R is computed, a
-                 shadow edit while the tables are invalid, a forced boundary
+Coverage         Nine cases must be reached: a ping start while R is computed,
+                 a shadow edit while the tables are invalid, a forced boundary
                  after a reset, a token line with valid tables, a transition
-                 line with valid tables, and a wrap of the identity.
+                 line with valid tables, a wrap of the identity, a host read
+                 held for a head fetch, a host read between two copy-back
+                 reads, and a host read during the clear.
 ================ ==============================================================
 
 3.3 What It Leaves Out
 ----------------------
 
-Stages that share a position swap on the same edge. In the hardware the delay
-stage swaps a few cycles after the gain stage and detection after the lanes,
-but host access is locked for the whole time, so their order within a position
-cannot be observed. Copy-back takes one edge, because every table copies within
-a few hundred cycles, well inside a hop. Table contents, the ping period, the
-ping number and the range cell are not modelled. Pings can start at any hop
-boundary, which covers the external ping input and every period.
+The model leaves out the items in the following table.
+
+=========================== ===================================================
+Item                        Reason
+=========================== ===================================================
+Order within a position     Stages that share a position swap on the same
+                            edge. Host writes and commits are locked for the
+                            whole time, so the order cannot be observed.
+Copy-back length            Every copy-back but sigma takes one edge, because
+                            every table copies within a few hundred cycles,
+                            well inside a hop.
+Host reads of other tables  Gain, delay and shading share their aux port the
+                            same way, but only the sigma port is modelled.
+Lane stagger                The R writes, copies and clears step down the 15
+                            lanes with the samples, so every lane sees them in
+                            the order that lane 0 does. One lane stands for all.
+R read path                 The R engine's use of the delay aux port is reduced
+                            to the check that no delay copy-back runs.
+Range and timing            Table contents, the ping period, the ping number,
+                            the range cell and the hop spacing are not
+                            modelled. Pings can start at any hop boundary,
+                            which covers the external ping input and every
+                            period.
+Read latency                Answers are not modelled, only the cycle in which
+                            a host read uses the port. The host keeps one read
+                            outstanding and can issue the next one two cycles
+                            after the last.
+=========================== ===================================================
 
 3.4 Decisions
 -------------
@@ -251,14 +310,23 @@ text for section 5 of the Design Specification.
    hops P to P + 2 are pushed before the line of hop P has left line assembly.
 4. A commit taken at a forced boundary while the tables are invalid raises no
    trigger and sets no ping-start flag.
+5. A host read of sigma must not read a shadow entry in the cycle in which the
+   copy-back writes it (section 4.2). The switch READ_ANY_CYCLE set to false
+   holds such a read for one cycle, after which it can meet aux_hold, so a
+   host read then waits up to two cycles.
 
 4 Counterexamples and Tests
 ===========================
 
+4.1 Fault Variants
+------------------
+
 Every variant below removed one rule and the models found the counterexample in
-the following table. Trace lengths are those of one run, because the
-multi-threaded search can return a different shortest-found trace each time. Each is a test for the unit testbenches of the register
-engine and the table controller.
+the following table. The commit variants run with READ_ANY_CYCLE false as well
+(section 4.2), so that each fails on its own rule. Trace lengths are those of
+one run, because the multi-threaded search can return a different
+shortest-found trace each time. Each is a test for the unit testbenches of the
+register engine, the table controller and the beam unit.
 
 ======================= ===================================== ===============================================
 Variant                 Counterexample                        Test and expected outcome
@@ -266,7 +334,7 @@ Variant                 Counterexample                        Test and expected 
 No window rule          Write r executes, its retransmission  Open, write A (seq s + 1) and B (s + 2), then
 (WINDOW_RULE)           is delayed, r + 1 executes, the       replay A. A's replay gets status 1 and the
                         delayed copy of r executes again      register keeps B's value.
-                        (16 steps).
+                        (18 steps).
 FIFO pointers reset     The head opens a session, an          Ethernet receive reset alone while idle and in
 on one side             Ethernet receive reset clears the     mid-packet, then a request in the first cycle
 (FIFO_RESET_BOTH)       write pointer only, and the read      after the reset. Exactly one reply per request
@@ -275,44 +343,93 @@ on one side             Ethernet receive reset clears the     mid-packet, then a
 Operations run while    A write starts, an Ethernet receive   A two-operation request whose stream is cut
 streaming               reset drops the packet, the host      after its first write. Nothing is executed and
 (EXECUTE_AT_LAST)       retransmits and the write runs        there is no reply. The retransmission runs the
-                        again (16 steps).                     write once.
+                        again (14 steps).                     write once.
 Open number reused      An old host instance and its          Opens with numbers q and q' from two sources.
 (FRESH_OPEN_SEQ)        restart both open with 0. The old     Each reply carries its own open number and the
                         open is served and the restarted      new session. A request of the earlier session
-                        host adopts that session (13 steps).  gets status 2.
+                        host adopts that session (10 steps).  gets status 2.
 Writes accepted while   A shadow write between the commit     Shadow write to sigma in the commit cycle, one
 busy (WRITE_LOCK)       and the lanes' swap goes live at      cycle after it and 20 us after it. Status 1,
-                        the lanes without a commit (6 steps). and the lines carry the committed sigma.
+                        the lanes without a commit (8 steps). and the lines carry the committed sigma.
 Commits accepted while  A second commit relabels shadow       A second commit while commit-busy is set gets
 busy (COMMIT_LOCK)      banks that hold the first commit      status 1, and the identity rises by one only.
                         instead of the current tables
-                        (4 steps).
+                        (5 steps).
 No copy-back            After commits of tables A and B a     Full gain table A, commit, full table B, commit,
 (COPY_BACK)             one-entry update is made on top of    one-entry write, commit. Every entry reads back
-                        A (13 steps).                         as B with that one entry changed.
+                        A (27 steps).                         as B with that one entry changed.
 Armed at commit, not    A ping starts while R is computed     Commit 0, 1 and 10 cycles before a ping start.
 after R (ARM_AFTER_R)   and the lanes swap to an R bank       That ping keeps the old tables and the next takes
-                        without the new sums (6 steps).       the commit. Every line's R matches its delays.
+                        without the new sums (14 steps).      the commit. Every line's R matches its delays.
+Head fetch not          A host read of sigma is issued in     Beam unit fault chain_fetch_hold_ignored. Sigma
+announced               the cycle before a head fetch, and    reads while hops run return the shadow entry,
+(FETCH_HOLD)            both use the sigma port in one        and every line matches the model.
+                        cycle (21 steps).
+R bank locked by        The first R write of a commit is      Beam unit fault chain_r_write_rejected_by_lock.
+tbl_lock                rejected by the lanes (5 steps).      R written under tbl_lock reaches every lane
+(R_LOCK_LOW)                                                  and the lines use it.
 ======================= ===================================== ===============================================
+
+4.2 Counterexample on the Design
+--------------------------------
+
+The commit model of the design as it stands fails with the counterexample in
+the following table. A host read is not held off the sigma copy-back, and a
+host read has priority over it, so the read of a shadow entry can fall in the
+cycle in which the copy-back writes that entry. The read and the write then
+meet on one address of the sigma RAM, which carries no_rw_check, so the read
+data of that cycle is undefined. The collision check of the beam unit testbench allows only a read
+that meets a clear write, and the Design Specification states no outcome for
+this meeting.
+
+======== ================================================================
+Cycle    Event, with the lanes' start of token hop P in cycle s
+======== ================================================================
+s        swap, copy_start and aux_hold
+s + 1    head fetch of beam 0, copy-back issues entry 0
+s + 2    aux read of active entry 0 for the copy-back, aux_hold
+s + 3    head fetch of beam 1, host read of entry 0 issued
+s + 4    host read of shadow entry 0 meets the copy write of entry 0
+======== ================================================================
+
+The test is ``make test-unit-beam-copy-read``, which is not part of CI. It
+requests a read of sigma entry 0 two cycles after ct_hop_ready of the first
+token hop. The read is issued in cycle s + 3 at both widths, because the
+first hold of a beam falls at bin NB - 1. The run fails today on the collision
+check, with one forbidden meeting at each width. The answer itself is the old
+or the new entry in simulation. The model passes with READ_ANY_CYCLE set to
+false, which holds such a read for one cycle (section 3.4).
+
+4.3 Review Cases
+----------------
 
 The review cases are also tests. A processing reset during a partial table
 write must leave every table reading zero, the tables invalid and no trigger
 until a commit, whose token is taken at the next hop boundary without a
 trigger. A commit that changes the first kept bin must change it in the FFT and
-the lanes on the same hop P, which the line header shows.
+the lanes on the same hop P, which the line header shows. A sigma read that
+meets the clear write of its word after a processing reset is answered with
+status 0 and the entry's value from before the clear or zero, and
+``make test-unit-beam`` requires one such meeting at each width.
 
 5 Results
 =========
 
-The results of ``make model`` are given in the following table. The machine has
-15 hardware threads, which the verifiers use.
+The results of the ``make model`` targets are given in the following table.
+Every run used 3 verifier threads (``MURPHI_THREADS=3``) except the
+commit model of the design as it stands, whose figures are those of one
+thread. A search with several threads stops at the first error it meets, so
+its state count changes between runs (341 to 1,194 states with three).
 
-============================== =========== ============ ===========
-Model                          States      Rules fired  Time
-============================== =========== ============ ===========
-register_protocol.m            1,250,799   11,107,206   52 to 69 s
-commit_pipeline.m              22,950      310,285      under 1 s
-============================== =========== ============ ===========
+================================= =========== ============ ========== ==========================
+Model                             States      Rules fired  Time       Result
+================================= =========== ============ ========== ==========================
+register_protocol.m               1,250,799   11,107,206   61 to 69 s pass, 4 cases reached
+commit_pipeline.m                 3,807       41,999       under 1 s  counterexample, 24 steps
+commit_pipeline.m, READ_ANY_CYCLE 264,408     3,155,970    13 to 16 s pass, 9 cases reached
+false
+================================= =========== ============ ========== ==========================
 
-Every fault variant gives its counterexample within a second. ``make model``
-takes about three minutes, most of it compiling the register model.
+Every fault variant gives its counterexample within a few seconds. ``make
+model`` takes 3.0 to 3.6 min with three verifier threads and stops at
+``model-commit``, which runs last.

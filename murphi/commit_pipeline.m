@@ -1,6 +1,6 @@
 -- ============================================================================
 -- commit_pipeline.m
--- Table commit, ping token and per-stage banks
+-- Table commit, ping token, bank selects and chain head
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
@@ -8,25 +8,40 @@
 -- ----------------------------------------------------------------------------
 
 const
-  HOP_EDGES        : 2;
   NUM_VERSIONS     : 3;
   TRANSITION_HOPS  : 5;
+  BEAMS            : 2;
+  BINS             : 2;
+  GAP_EDGES        : 1;
+  HOP_EDGES        : 1 + BEAMS * BINS + GAP_EDGES;
+  CLEAR_EDGES      : 2;
+  COPY_LATENCY     : 2;
 
   -- Each switch set to false gives a known-bad design for the fault runs.
   WRITE_LOCK       : true;
   COMMIT_LOCK      : true;
   COPY_BACK        : true;
   ARM_AFTER_R      : true;
+  FETCH_HOLD       : true;
+  R_LOCK_LOW       : true;
+
+  -- The RTL issues a host read in any cycle without a hold. Set false, the
+  -- read waits a cycle when the copy-back writes its entry in its read cycle.
+  READ_ANY_CYCLE   : true;
 
 type
   edge_t     : 0..HOP_EDGES-1;
   version_t  : 0..NUM_VERSIONS-1;
   bank_t     : 0..1;
   age_t      : 0..TRANSITION_HOPS;
+  clear_t    : 0..CLEAR_EDGES;
+  entry_t    : 0..BEAMS-1;
+  latency_t  : 1..COPY_LATENCY;
   table_t    : enum { GAIN, DELAY, B0_FFT, SHADE, SIGMA, R, B0_LANE, SHIFT };
   stage_t    : enum { FRONT, MIDDLE, BACK };
   action_t   : enum { NOTHING, COMMIT, WRITE_GAIN, WRITE_DELAY, WRITE_B0,
-                      WRITE_SHADE, WRITE_SIGMA, WRITE_SHIFT };
+                      WRITE_SHADE, WRITE_SIGMA, WRITE_SHIFT, READ_SIGMA };
+  aux_t      : enum { AUX_NONE, AUX_HOST, AUX_COPY };
 
   bank_content_t : record
     version : version_t;
@@ -59,6 +74,24 @@ type
     ping_start   : boolean;
   end;
 
+  copy_slot_t : record
+    valid : boolean;
+    entry : entry_t;
+  end;
+
+  -- Aux port of the sigma table_bank, which the head fetch preempts
+  sigma_port_t : record
+    read_wait    : boolean;
+    read_entry   : entry_t;
+    read_held    : boolean;
+    aux          : aux_t;
+    aux_entry    : entry_t;
+    copy_active  : boolean;
+    copy_entry   : entry_t;
+    copy_pipe    : array [latency_t] of copy_slot_t;
+    copied       : array [entry_t] of boolean;
+  end;
+
 -- ----------------------------------------------------------------------------
 -- State
 -- ----------------------------------------------------------------------------
@@ -66,13 +99,15 @@ type
 var
   edge             : edge_t;
   tables           : array [table_t] of table_state_t;
+  port             : sigma_port_t;
 
-  clearing         : boolean;
+  clear_left       : clear_t;
   tables_valid     : boolean;
   identity         : version_t;
 
   commit_busy      : boolean;
   r_running        : boolean;
+  r_written        : boolean;
   armed            : boolean;
   token_version    : version_t;
   token_done       : boolean;
@@ -113,6 +148,33 @@ begin
   return exists t: table_t do tables[t].copy_busy endexists;
 end;
 
+function clearing(): boolean;
+begin
+  return clear_left > 0;
+end;
+
+-- Item n of a hop runs in edge n + 1, beam by beam and bin by bin.
+function item_running(e: edge_t): boolean;
+begin
+  return pipe[BACK].full & e >= 1 & e <= BEAMS * BINS;
+end;
+
+function head_fetch(e: edge_t): boolean;
+begin
+  return item_running(e) & (e - 1) % BINS = 0;
+end;
+
+function fetch_soon(e: edge_t): boolean;
+begin
+  return item_running(e) & (e - 1) % BINS = BINS - 1 & (e - 1) / BINS < BEAMS - 1;
+end;
+
+function sigma_busy(): boolean;
+begin
+  return port.copy_active | port.aux = AUX_COPY
+         | exists i: latency_t do port.copy_pipe[i].valid endexists;
+end;
+
 procedure clear_hop(var h: hop_t);
 begin
   h.full := false;
@@ -133,6 +195,22 @@ begin
   undefine h.ping_start;
 end;
 
+procedure clear_port();
+begin
+  port.read_wait := false;
+  undefine port.read_entry;
+  undefine port.read_held;
+  port.aux := AUX_NONE;
+  undefine port.aux_entry;
+  port.copy_active := false;
+  undefine port.copy_entry;
+  for i: latency_t do
+    port.copy_pipe[i].valid := false;
+    undefine port.copy_pipe[i].entry;
+  endfor;
+  undefine port.copied;
+end;
+
 -- A stage swap makes the committed shadow live and starts its copy-back.
 procedure swap_stage(s: stage_t);
 var b: bank_t;
@@ -148,10 +226,11 @@ begin
   endfor;
 end;
 
+-- Every copy-back but that of sigma ends on the edge after its swap.
 procedure finish_copies();
 begin
   for t: table_t do
-    if tables[t].copy_busy then
+    if t != SIGMA & tables[t].copy_busy then
       if COPY_BACK then
         tables[t].banks[shadow(t)] := tables[t].banks[tables[t].select];
       endif;
@@ -182,7 +261,7 @@ end;
 -- Initial state and processing reset
 -- ----------------------------------------------------------------------------
 
--- Selects clear first and the clear of both banks follows on the next edge.
+-- Selects clear first and the clear of both banks follows on the next edges.
 procedure processing_reset();
 begin
   edge := 0;
@@ -194,13 +273,15 @@ begin
       tables[t].banks[b].edited := false;
     endfor;
   endfor;
+  clear_port();
 
-  clearing := true;
+  clear_left := CLEAR_EDGES;
   tables_valid := false;
   identity := 0;
 
   commit_busy := false;
   r_running := false;
+  undefine r_written;
   armed := false;
   undefine token_version;
   token_done := false;
@@ -221,7 +302,7 @@ begin
 end;
 
 rule "processing reset"
-  !clearing
+  !clearing()
 ==>
 begin
   processing_reset();
@@ -231,28 +312,125 @@ end;
 -- Clock edge
 -- ----------------------------------------------------------------------------
 
-ruleset action: action_t; r_done: boolean; ping_request: boolean do
+ruleset action: action_t; entry: entry_t; r_write: boolean; r_done: boolean;
+        ping_request: boolean do
   rule "clock"
-    (r_done -> r_running) & (ping_request -> edge = 0)
+    (r_write -> r_running) & (r_done -> r_running & r_written)
+    & (ping_request -> edge = 0)
+    & ((action = READ_SIGMA) -> !port.read_wait & port.aux != AUX_HOST)
+    & ((action != READ_SIGMA) -> entry = 0)
   ==>
   var write_locked: boolean;
   var commit_locked: boolean;
   var take: boolean;
   var trigger: boolean;
   var boundary: boolean;
+  var starting: boolean;
+  var back_swap: boolean;
+  var hold: boolean;
+  var host_read: boolean;
+  var read_issue: boolean;
+  var copy_start: boolean;
   var leaving: hop_t;
+  var fetched: version_t;
   begin
-    write_locked := clearing | (WRITE_LOCK & commit_busy);
-    commit_locked := clearing | (COMMIT_LOCK & commit_busy);
+    write_locked := clearing() | (WRITE_LOCK & commit_busy);
+    commit_locked := clearing() | (COMMIT_LOCK & commit_busy);
     boundary := edge = 0;
+    starting := boundary & !clearing() & pipe[MIDDLE].full;
+    back_swap := starting & pipe[MIDDLE].token;
 
     -- Copy-backs started on the previous edge
     finish_copies();
 
+    -- Sigma port in this cycle
+    if head_fetch(edge) then
+      assert port.aux = AUX_NONE "aux read and head fetch on one sigma port";
+      fetched := active_version(SIGMA);
+      assert fetched = pipe[BACK].sigma "beams of one hop fetched sigma of different commits";
+    endif;
+    if port.copy_pipe[COPY_LATENCY].valid then
+      assert !(port.aux = AUX_HOST & port.aux_entry = port.copy_pipe[COPY_LATENCY].entry)
+             "host read meets a copy-back write of its entry";
+      port.copied[port.copy_pipe[COPY_LATENCY].entry] := true;
+    endif;
+
+    -- Sigma port next state, with the hold of this cycle
+    hold := FETCH_HOLD & (starting | fetch_soon(edge));
+    if FETCH_HOLD & port.read_wait then
+      assert !(hold & port.read_held) "host read held twice";
+    endif;
+    host_read := action = READ_SIGMA;
+    read_issue := (host_read | port.read_wait) & !hold;
+    if !READ_ANY_CYCLE & port.copy_pipe[COPY_LATENCY - 1].valid then
+      if port.read_wait then
+        read_issue := read_issue & port.copy_pipe[COPY_LATENCY - 1].entry != port.read_entry;
+      else
+        read_issue := read_issue & port.copy_pipe[COPY_LATENCY - 1].entry != entry;
+      endif;
+    endif;
+    copy_start := back_swap;
+
+    for i: latency_t do
+      if i > 1 then
+        port.copy_pipe[COPY_LATENCY + 2 - i] := port.copy_pipe[COPY_LATENCY + 1 - i];
+      endif;
+    endfor;
+    if port.aux = AUX_COPY then
+      port.copy_pipe[1].valid := true;
+      port.copy_pipe[1].entry := port.aux_entry;
+    else
+      port.copy_pipe[1].valid := false;
+      undefine port.copy_pipe[1].entry;
+    endif;
+
+    if read_issue then
+      port.aux := AUX_HOST;
+      if port.read_wait then
+        port.aux_entry := port.read_entry;
+      else
+        port.aux_entry := entry;
+      endif;
+    elsif port.copy_active & !hold & !clearing() then
+      port.aux := AUX_COPY;
+      port.aux_entry := port.copy_entry;
+    else
+      port.aux := AUX_NONE;
+      undefine port.aux_entry;
+    endif;
+
+    if host_read & !read_issue then
+      port.read_wait := true;
+      port.read_entry := entry;
+      port.read_held := hold;
+    elsif port.read_wait & !read_issue then
+      port.read_held := hold;
+    elsif read_issue then
+      port.read_wait := false;
+      undefine port.read_entry;
+      undefine port.read_held;
+    endif;
+
+    if clearing() then
+      port.copy_active := false;
+      undefine port.copy_entry;
+    elsif copy_start then
+      port.copy_active := true;
+      port.copy_entry := 0;
+      for e: entry_t do port.copied[e] := false; endfor;
+    elsif port.copy_active & !read_issue & !hold then
+      if port.copy_entry = BEAMS - 1 then
+        port.copy_active := false;
+        undefine port.copy_entry;
+      else
+        port.copy_entry := port.copy_entry + 1;
+      endif;
+    endif;
+
     -- Ping start and token latch, using the armed state before this edge
     take := false;
     trigger := false;
-    if boundary & !clearing then
+    if boundary & !clearing() then
       if tables_valid then
         trigger := ping_request;
         take := ping_request & armed;
@@ -277,10 +455,9 @@ ruleset action: action_t; r_done: boolean; ping_request: boolean do
           endfor;
           commit_busy := true;
           token_done := false;
-          if ARM_AFTER_R then
-            r_running := true;
-          else
-            r_running := true;
+          r_running := true;
+          r_written := false;
+          if !ARM_AFTER_R then
             armed := true;
           endif;
         endif;
@@ -302,16 +479,25 @@ ruleset action: action_t; r_done: boolean; ping_request: boolean do
     else
     endswitch;
 
-    -- R sums land in the lanes' shadow R bank
+    -- R writes are host writes of the lanes' R bank, whose lock is tied low.
+    if r_write then
+      assert !((!R_LOCK_LOW & (clearing() | commit_busy)) | clearing()
+               | tables[R].copy_busy | back_swap) "R write rejected by the lanes";
+      assert !tables[DELAY].copy_busy "R read from a delay bank under copy-back";
+      r_written := true;
+    endif;
+
+    -- Last R sum written, commit armed
     if r_done then
       tables[R].banks[shadow(R)].version := tables[DELAY].banks[shadow(DELAY)].version;
       tables[R].banks[shadow(R)].edited := false;
       r_running := false;
+      undefine r_written;
       armed := true;
     endif;
 
     -- Hops advance one stage per hop boundary
-    if boundary & !clearing then
+    if boundary & !clearing() then
       leaving := pipe[BACK];
       if leaving.full then
         check_line(leaving);
@@ -373,6 +559,16 @@ ruleset action: action_t; r_done: boolean; ping_request: boolean do
       endif;
     endif;
 
+    -- Sigma copy-back ends with its last copy write
+    if tables[SIGMA].copy_busy & !sigma_busy() then
+      assert forall e: entry_t do port.copied[e] endforall "sigma copy-back skipped an entry";
+      if COPY_BACK then
+        tables[SIGMA].banks[shadow(SIGMA)] := tables[SIGMA].banks[tables[SIGMA].select];
+      endif;
+      tables[SIGMA].copy_busy := false;
+      undefine port.copied;
+    endif;
+
     -- Commit-busy ends after the token's line and every copy-back
     if commit_busy & token_done & !any_copy_busy() & !r_running & !armed then
       commit_busy := false;
@@ -380,8 +576,8 @@ ruleset action: action_t; r_done: boolean; ping_request: boolean do
       undefine token_version;
     endif;
 
-    if clearing then
-      clearing := false;
+    if clearing() then
+      clear_left := clear_left - 1;
     endif;
 
     edge := (edge + 1) % HOP_EDGES;
@@ -404,14 +600,14 @@ invariant "one commit in flight"
   (armed | r_running) -> commit_busy;
 
 liveness "commit completes"
-  !commit_busy & !clearing;
+  !commit_busy & !clearing();
 
 -- Review cases that the search must reach
 cover "ping start while R is computed"
   edge = 1 & pipe[FRONT].full & pipe[FRONT].ping_start & r_running;
 
 cover "shadow edited while tables are invalid"
-  !tables_valid & !clearing & exists t: table_t do tables[t].banks[shadow(t)].edited endexists;
+  !tables_valid & !clearing() & exists t: table_t do tables[t].banks[shadow(t)].edited endexists;
 
 cover "forced boundary after a reset"
   pipe[FRONT].full & pipe[FRONT].token & !pipe[FRONT].ping_start;
@@ -424,3 +620,12 @@ cover "transition line with valid tables"
 
 cover "identity wraps"
   identity = 0 & tables_valid & last_identity = NUM_VERSIONS - 1;
+
+cover "host read waits for a head fetch"
+  port.read_wait & head_fetch(edge);
+
+cover "host read between two copy-back reads"
+  port.aux = AUX_HOST & port.copy_active & port.copy_entry != 0;
+
+cover "host read during the clear"
+  clearing() & port.aux = AUX_HOST;

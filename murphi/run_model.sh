@@ -6,15 +6,17 @@
 
 set -u
 
-if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: run_model.sh MODEL OUTDIR [SWITCH]" >&2
+if [ $# -lt 2 ] || [ $# -gt 4 ]; then
+  echo "usage: run_model.sh MODEL OUTDIR [SWITCH[,SWITCH...] [pass]]" >&2
   exit 1
 fi
 
 model=$1
 outdir=$2
 switch=${3:-}
+expect=${4:-error}
 limit=300
+case $expect in error|pass) ;; *) echo "run_model: the fourth argument must be pass" >&2; exit 1 ;; esac
 
 fail() {
   echo "run_model: $(basename "$model") ${switch:+($switch false) }FAIL: $*" >&2
@@ -32,15 +34,19 @@ mkdir -p "$outdir" || fail "cannot create $outdir"
 name=$(basename "$model" .m)
 source=$model
 if [ -n "$switch" ]; then
-  name=${name}_${switch}
+  name=${name}_${switch//,/_}
   source=$outdir/$name.m
-  sed -E "s/^( *$switch *: *)true;/\1false;/" "$model" > "$source"
-  [ "$(grep -cE "^ *$switch *: *false;" "$source")" = 1 ] || fail "switch not found"
+  cp "$model" "$source"
+  for one in ${switch//,/ }; do
+    sed -i -E "s/^( *$one *: *)true;/\1false;/" "$source"
+    [ "$(grep -cE "^ *$one *: *false;" "$source")" = 1 ] || fail "switch $one not found"
+  done
 fi
 
 # ---- Build ------------------------------------------------------------------
 
-rumur --quiet --output "$outdir/$name.c" "$source" || fail "rumur failed"
+threads=${MURPHI_THREADS:-0}
+rumur --quiet --threads "$threads" --output "$outdir/$name.c" "$source" || fail "rumur failed"
 cc -O2 -mcx16 -o "$outdir/$name" "$outdir/$name.c" -lpthread || fail "cc failed"
 
 # ---- Run --------------------------------------------------------------------
@@ -59,13 +65,13 @@ explored=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' "$log" | tai
 
 # ---- Verdict ----------------------------------------------------------------
 
-if [ -z "$switch" ]; then
+if [ -z "$switch" ] || [ "$expect" = pass ]; then
   missed=$(grep -E '^[[:space:]]*cover ".*" not hit' "$log" | sed 's/^[[:space:]]*//' | paste -sd ' ')
   [ -z "$missed" ] || fail "case not reached: $missed"
   [ "$status" = "No error found." ] || fail "$status ($(grep -A2 'error trace for' "$log" | sed -n 3p | sed 's/^[[:space:]]*//'))"
   [ $code = 0 ] || fail "verifier exit code $code"
   covers=$(grep -cE '^[[:space:]]*cover ".*" hit [0-9]+ times' "$log")
-  echo "$(basename "$model"): pass, $explored, $covers cases reached, wall $seconds s"
+  echo "$(basename "$model")${switch:+ with $switch false}: pass, $explored, $covers cases reached, wall $seconds s"
 else
   case $status in
     *"error(s) found."*) ;;

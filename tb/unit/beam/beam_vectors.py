@@ -29,6 +29,16 @@ TOKEN_LIMIT = 16
 BIN_LIMIT   = (1 << 17) - 1
 BUS_WIDTHS  = (20, 22)
 
+# The tail shows beam 0 of a hop 37 cycles after ct_hop_ready on an idle
+# chain. A pending hop starts 6 x 16 x NB + 45 cycles after the one before it
+# (the 44-cycle gap and the registered start), and 43 is the specified least.
+READY_START = 37
+PENDING_GAP = 45
+SPEC_GAP    = 43
+
+# From tbl_clear to the sigma read that meets the clear of shadow word 145
+CLEAR_MEET  = 144
+
 OP_DONE = 0
 OP_BUSY = 1
 OP_BAD  = 3
@@ -74,6 +84,7 @@ class Bench:
         self.waits = 0
         self.shadow = Tables()
         self.active = Tables()
+        self.retired = Tables()
         self.locked = False
         self.selection = 0xFFFFFFFF
         self.bins = {}
@@ -218,6 +229,7 @@ class Bench:
 
     def hop(self, hop, token=False, overflow=False, kind="must"):
         if token:
+            self.retired = self.active
             self.active = self.shadow.copy()
             self.tokens.append(hop & 0xFFFFFFFF)
         self.emit("H %08x %d %d" % (hop & 0xFFFFFFFF, int(token), int(overflow)))
@@ -463,9 +475,14 @@ def scenario(bench):
         bench.reset(0)
         bench.sigma_write(17, 0x00012345)
         bench.clear()
-        bench.idle(3)
+
+        # read meeting the clear of its word
+        bench.idle(CLEAR_MEET)
+        bench.cfg(False, SIGMA_BASE + 17, status=OP_DONE, rdata=[0, 0x00012345])
         bench.wait_busy(0)
         bench.idle(4)
+        bench.sigma_read(17)
+
         for hop in (1, 2, 3):
             bench.write_bins(hop, bench.random_bins() if hop != 2 else bench.target_bins())
             bench.desc(hop)
@@ -489,6 +506,15 @@ def scenario(bench):
     def ops_pending_gap():
         bench.idle(250)
 
+    # The chain starts the token hop in the cycle after ct_hop_ready and copies
+    # sigma entry 0 into the shadow bank four cycles later. A read of entry 0
+    # requested two cycles after ct_hop_ready is read in that cycle.
+    def ops_copy_read():
+        bench.idle(2)
+        bench.cfg(False, SIGMA_BASE, status=OP_DONE,
+                  rdata=[int(bench.retired.sigma[0]) & 0xFFFFFFFF,
+                         int(bench.active.sigma[0]) & 0xFFFFFFFF])
+
     def ops_corner_load():
         bench.load(corner)
         bench.lock(1)
@@ -497,7 +523,8 @@ def scenario(bench):
     period(select=selection_value([0, 17, 95, 40]), ops=ops_first_half)
     period(ops=ops_first_rest)
     period(data="target")
-    period(token=True, ops=ops_after_first, select=selection_value([5, 0xFF, 64, 0xFF]))
+    period(token=True, ops=ops_after_first, select=selection_value([5, 0xFF, 64, 0xFF]),
+           early=ops_copy_read if bench.case.get("copy_read") else None)
     period(data="target", select=selection_value([0xFF, 0xFF, 0xFF, 33]))
     period(ops=ops_second_load, select=selection_value([80, 81, 82, 83]))
     period(token=True, ops=ops_after_second_stale)
@@ -750,6 +777,27 @@ def check_one(expected, records, tally, corrupt):
         ok = key in hop_cycles and key in starts and 0 < starts[key] - hop_cycles[key] <= limit
         tally.check(ok, "%s: beam stream of hop %08x did not start within %d cycles"
                     % (tag, entry["hop"], START_LIMIT))
+    # ---- start cycle ----
+    # A hop starts at once on an idle chain, otherwise exactly when the gap
+    # after the hop before it ends. START is logged at the tail.
+    spacing = 6 * 16 * nb + PENDING_GAP
+    previous = None
+    for hop, cycle in records["START"]:
+        cycle = int(cycle)
+        key = (epoch_of(cycle), int(hop, 16))
+        if previous is not None and previous[0] != key[0]:
+            previous = None
+        if key in hop_cycles:
+            want = hop_cycles[key] + READY_START
+            if previous is not None:
+                tally.check(cycle - previous[1] >= 6 * 16 * nb + SPEC_GAP,
+                            "%s: hop %s started %d cycles after the one before it"
+                            % (tag, hop, cycle - previous[1]))
+                want = max(want, previous[1] + spacing)
+            tally.check(cycle == want, "%s: hop %s started in cycle %d, expected %d"
+                        % (tag, hop, cycle, want))
+        previous = (key[0], cycle)
+
     tally.check(len(records["HOP"]) == len(expected["lines"]),
                 "%s: %d hops offered for %d planned" % (tag, len(records["HOP"]), len(expected["lines"])))
     in_flight = sum(1 for entry in cut_hops if (entry["epoch"], entry["hop"]) not in starts)
@@ -804,8 +852,9 @@ def check_one(expected, records, tally, corrupt):
         tally.check(0 < cycle - requests[ident] <= ACK_LIMIT, name + " answered late")
         tally.check(status == want["status"], name + " status %d, expected %d" % (status, want["status"]))
         if want["rdata"] is not None:
-            tally.check(rdata == want["rdata"],
-                        name + " rdata %08x, expected %08x" % (rdata, want["rdata"]))
+            allowed = want["rdata"] if isinstance(want["rdata"], list) else [want["rdata"]]
+            tally.check(rdata in allowed, name + " rdata %08x, expected %s"
+                        % (rdata, " or ".join("%08x" % value for value in allowed)))
 
 
 def check(out, corrupt):
@@ -831,10 +880,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--corrupt", type=int, default=None,
                         help="flip bit 0 of this byte of the first expected line")
+    parser.add_argument("--copy-read", action="store_true",
+                        help="read sigma entry 0 as the copy-back writes it")
     args = parser.parse_args()
     if args.mode == "gen":
         with open(args.case) as handle:
-            generate(json.load(handle), args.out)
+            case = json.load(handle)
+        case["copy_read"] = args.copy_read
+        generate(case, args.out)
         return 0
     return check(args.out, args.corrupt)
 

@@ -1,23 +1,85 @@
 # Murphi model runs
 
-Both models are run by `make model` with rumur v2025.02.02 (Debian package) on a
-15-thread machine, each verifier compiled with `cc -O2 -mcx16`. The final runs
-pass, reach every coverage case, and every fault variant gives its
-counterexample.
+Both models are run by `make model` with rumur v2025.02.02 (Debian package),
+each verifier compiled with `cc -O2 -mcx16`. The commit model was brought to
+the current chain head on tree f5d576e with the changes of this record, and
+`make model` was run there with `MURPHI_THREADS=3`. The commit model fails on
+the design as it stands, with the counterexample below, and passes with the
+read held off the copy-back write. The register model is unchanged.
 
 ## Final results
 
 The following table gives the final figures.
 
-| Model                  | States    | Rules fired | Verifier time | Result                 |
-|------------------------|-----------|-------------|---------------|------------------------|
-| register_protocol.m    | 1,250,799 | 11,107,206  | 52 to 69 s    | pass, 4 cases reached  |
-| commit_pipeline.m      | 22,950    | 310,285     | under 1 s     | pass, 6 cases reached  |
+| Model                                   | States    | Rules fired | Verifier time | Result                       |
+|-----------------------------------------|-----------|-------------|---------------|------------------------------|
+| register_protocol.m                     | 1,250,799 | 11,107,206  | 61 to 69 s    | pass, 4 cases reached        |
+| commit_pipeline.m (one thread)          | 3,807     | 41,999      | under 1 s     | counterexample, 24 steps     |
+| commit_pipeline.m, READ_ANY_CYCLE false | 264,408   | 3,155,970   | 13 to 16 s    | pass, 9 cases reached        |
 
 ```
-register_protocol.m: pass, 1250799 states, 11107206 rules fired in 61s., 4 cases reached, wall 61 s
-commit_pipeline.m: pass, 22950 states, 310285 rules fired in 1s., 6 cases reached, wall 1 s
+commit_pipeline.m with READ_ANY_CYCLE false: pass, 264408 states, 3155970 rules fired in 14s., 9 cases reached, wall 14 s
+run_model: commit_pipeline.m FAIL: 1 error(s) found. (Assertion failed: murphi/commit_pipeline.m:353.7-354.61: host read meets a copy-back write of its entry)
 ```
+
+`make model` took 3 min 2 s and 3 min 36 s of wall time in two runs and
+stopped at `model-commit`, which runs last. With three threads the search of the design as it stands
+stops after 341 to 1,194 states, because it ends at the first error found.
+
+## Commit model brought to the chain head
+
+The first commit model had two edges per hop and no sigma port. It predated
+the head-fetch hold of the sigma table (aux_hold) and the lanes' R tables on
+table_bank. A hop now has six edges, in which the lanes start the hop, run
+two beams of two bins and keep a one-edge gap. The sigma port follows the
+table_bank rules for host reads, the copy-back and aux_hold, and every R
+write is a host write of the lanes' R bank with tbl_lock tied low. The model
+grew as the following table shows.
+
+| Model                         | Edges per hop | States  | Rules fired | Time      | Result                   |
+|-------------------------------|---------------|---------|-------------|-----------|--------------------------|
+| Before (commit 8d4d6d5 model) | 2             | 22,950  | 310,285     | under 1 s | pass, 6 cases reached    |
+| Design as it stands           | 6             | 3,807   | 41,999      | under 1 s | counterexample, 24 steps |
+| Read held off the copy write  | 6             | 264,408 | 3,155,970   | 13 s      | pass, 9 cases reached    |
+
+The counterexample ends at the start of the first token hop in the lanes. The
+copy-back issues sigma entry 0 in the cycle after the swap, aux_hold is high
+in the next cycle, and a host read of entry 0 is issued in the cycle after
+that. The read then takes the shadow entry in the cycle in which the copy
+write of that entry lands. The beam unit case `make test-unit-beam-copy-read`
+drives the same cycles and fails on the collision check at both widths:
+
+```
+%Error: rw_check.sv:35: Assertion failed in tb_beam_unit.u_nb20.dut.u_chain.u_rw_sigma.u_check: rw_check tb_beam_unit.u_nb20.dut.u_chain.u_rw_sigma.u_check: read and write of address 0 in one cycle at 107475000
+rw_summary: FAIL tb_beam_unit.u_nb20.dut.u_chain.u_rw_sigma.u_check: 1 reads met a write of their address
+rw_summary: FAIL tb_beam_unit.u_nb22.dut.u_chain.u_rw_sigma.u_check: 1 reads met a write of their address
+```
+
+The RTL is unchanged. The switch READ_ANY_CYCLE set to false holds the read
+for one cycle, which is one possible fix, and the model passes with it.
+
+## Planted checks
+
+The hold was switched off (FETCH_HOLD false) and the model printed the
+following line after 21 steps.
+
+```
+commit_pipeline.m with READ_ANY_CYCLE,FETCH_HOLD false: counterexample, 21 steps: aux read and head fetch on one sigma port
+```
+
+The new properties were each seen to fail once on a copy of the model, as the
+following table shows.
+
+| Change in the copy                          | Failed property                                      |
+|---------------------------------------------|------------------------------------------------------|
+| Copy entry advances during aux_hold         | sigma copy-back skipped an entry                     |
+| One bin per beam (BINS 1)                   | host read held twice                                 |
+| Head fetch takes the shadow bank's version  | beams of one hop fetched sigma of different commits  |
+| R bank lock connected (R_LOCK_LOW false)    | R write rejected by the lanes                        |
+
+The check that no R write falls in a delay copy-back was not seen to fail. A
+copy that let a commit start during that copy-back failed on another property
+first (stage swapped to a bank of another commit).
 
 ## Register model cut down
 
@@ -44,26 +106,36 @@ the window rule is in the Protocol Models document, section 2.3.
 
 ## Fault variants
 
-Each design switch set to false must give a counterexample. The following table
-gives the steps of each trace in the first run and the property that failed.
-The verifier searches with several threads, so the trace it returns changes
-between runs (a later run gave 27, 10, 14 and 10 steps for the register
-variants).
+Each design switch set to false must give a counterexample. The following
+table gives the steps of each trace in the first run of this record and
+the property that failed. The commit variants run with READ_ANY_CYCLE false as
+well. The verifier searches with several threads, so the trace it returns
+changes between runs.
 
 | Model    | Switch off        | Steps | Failed property                                      |
 |----------|-------------------|-------|------------------------------------------------------|
-| register | WINDOW_RULE       | 16    | execution out of host issue order                    |
+| register | WINDOW_RULE       | 18    | execution out of host issue order                    |
 | register | FIFO_RESET_BOTH   | 6     | stale fifo entry replayed                            |
-| register | EXECUTE_AT_LAST   | 16    | request executed twice                               |
-| register | FRESH_OPEN_SEQ    | 13    | request executed in a session another host opened    |
-| commit   | WRITE_LOCK        | 6     | shadow write went live without a commit              |
-| commit   | COMMIT_LOCK       | 4     | partial update does not edit the current table       |
-| commit   | COPY_BACK         | 13    | partial update does not edit the current table       |
-| commit   | ARM_AFTER_R       | 6     | stage swapped to a bank of another commit            |
+| register | EXECUTE_AT_LAST   | 14    | request executed twice                               |
+| register | FRESH_OPEN_SEQ    | 10    | request executed in a session another host opened    |
+| commit   | WRITE_LOCK        | 8     | shadow write went live without a commit              |
+| commit   | COMMIT_LOCK       | 5     | partial update does not edit the current table       |
+| commit   | COPY_BACK         | 27    | partial update does not edit the current table       |
+| commit   | ARM_AFTER_R       | 14    | stage swapped to a bank of another commit            |
+| commit   | FETCH_HOLD        | 21    | aux read and head fetch on one sigma port            |
+| commit   | R_LOCK_LOW        | 5     | R write rejected by the lanes                        |
 
-The runner was also checked on a copy of the commit model with an added
+The runner was first checked on a copy of the commit model with an added
 invariant that fails and with an added coverage case that cannot be reached.
-It failed on both.
+It failed on both. Since it takes a list of switches and a pass mode, it was
+checked again with an unreachable coverage case in the pass mode, an unknown
+switch name and a fourth argument other than pass. It failed on each:
+
+```
+run_model: cover.m (READ_ANY_CYCLE false) FAIL: case not reached: cover "unreachable" not hit
+run_model: commit_pipeline.m (READ_ANY_CYCLE,NO_SUCH_SWITCH false) FAIL: switch NO_SUCH_SWITCH not found
+run_model: the fourth argument must be pass
+```
 
 ## Tables-invalid flag
 
@@ -75,7 +147,10 @@ gives 22,950 states in place of 22,959, and still passes.
 
 ## Not checked
 
-The commit model has no counterexample on the correct design, so none of its
-properties has been seen to fail there. The register model assumes that a host
-draws a fresh open number and that sessions do not recur within a packet
-lifetime. A second concurrently active host is not modelled.
+Only the sigma port is modelled cycle by cycle. The gain, delay and shading
+owners share their aux port with host reads in the same way and may meet a
+copy write too, which no model or testbench has tried. The check that no R
+write falls in a delay copy-back has not been seen to fail. The register
+model assumes that a host draws a fresh open number and that sessions do not
+recur within a packet lifetime. A second concurrently active host is not
+modelled.
