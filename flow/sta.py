@@ -252,6 +252,10 @@ def report(args, cells, driver_of_pin, inputs, clock_nets, clock_name):
     lines.append(f"clock {clock_name}, period {args.period:.3f} ns, endpoints {len(results)}, "
                  f"failing {len(failing)}, worst slack {results[0][0]:.3f} ns "
                  f"({1000.0 / results[0][3]:.2f} MHz)")
+    bounds = (0.3, 0.5, 1.0)
+    counts = [sum(1 for row in results if row[0] < bound) for bound in bounds]
+    lines.append("slack histogram: " + ", ".join(f"{count} under {bound:.1f} ns"
+                                                for count, bound in zip(counts, bounds)))
     lines.append(f"{'Endpoint unit':48s} {'Failing':>7s} {'Worst':>7s}")
     for unit, (count, worst) in sorted(summary.items(), key=lambda item: item[1][1]):
         lines.append(f"{unit:48s} {count:7d} {worst:7.3f}")
