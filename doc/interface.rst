@@ -531,4 +531,10 @@ processing reset                                     request is executed. Table 
 Frame in the first cycle after a receive reset       Taken if its preamble starts after the reset is
                                                      released, otherwise dropped
 Forced relock while the board relocks                Ignored, the relock in progress goes on
+Frame whose comma reaches the gearing outputs in the Written to the alignment buffer at its own slot.
+first clk_link cycle after a link reset              With the writer idle, its first entry is written on
+                                                     clk_link edge 48, where edge 1 takes the comma's
+                                                     first nibble
+Frame whose comma starts in the last clk_link cycle  Dropped. The nibble taken in reset is lost, and the
+of a link reset                                      lane finds no comma in the rest of the frame
 ==================================================== =====================================================

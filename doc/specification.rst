@@ -147,7 +147,11 @@ written with its CRC-good bit clear, at the slot and tag of the lane's previous
 counter plus one, because its own counter cannot be trusted. Before the lane's
 first good frame after a link reset it is dropped. The link side publishes a Gray-coded
 complete pointer, the counter of the newest sample that all four lanes have
-written plus one, which is synchronized into clk_proc with two flip-flops.
+written plus one, which is synchronized into clk_proc with two flip-flops. The
+published pointer moves toward that value by one per clk_link cycle, upward
+only. After a counter jump, such as a frame whose tag is wrong, it passes
+through the values in between, and samples read while it stands 128 or more
+ahead of them read as not written.
 
 The processing side reads sample n of all four boards in the sample period that
 starts at cycle 0 of n_rt = n + L, one element of each board per cycle in cycles
@@ -178,7 +182,11 @@ A board is declared lost on any of the following conditions.
   which covers four consecutive frames without a comma in character 0 or with a
   bad CRC.
 * Four consecutive samples read from the alignment buffer have a tag that
-  disagrees with n while the complete pointer shows them written.
+  disagrees with n while the complete pointer shows them written. The board is
+  lost before the next sample is read.
+* Bit b of link control changes from 0 to 1 (interface specification, section
+  5.4). The board is lost three clk_proc cycles after the change, and every
+  entry read from then on is invalid, even within the sample in delivery.
 
 A lost board's 32 elements read as zero with their blank bits set. The link
 manager then resets that board's link domain alone and relocks it: ECLKSYNCB
@@ -188,11 +196,12 @@ for 16 consecutive samples, starting with the first sample read with counter 0.
 A failed check waits for the following sync, and three failed checks restart
 the relock. Nothing outside that board's receiver is reset.
 
-Relock must complete within 10 ms of a valid link signal returning. The tap scan
-takes 128 taps per lane, all four lanes in parallel, with 32 frames (12.8 us) of
-observation per tap, or 1.64 ms. Comma and frame lock take under 10 us, the wait
-for the next sync at most 102.4 us, and the counter check 6.4 us. The total is
-about 1.8 ms, which leaves a factor of 5 to the limit.
+Relock must complete within 10 ms of a valid link signal returning, or of the
+loss where the signal stays valid, as after a tag loss or a forced relock. The
+tap scan takes 128 taps per lane, all four lanes in parallel, with 32 frames
+(12.8 us) of observation per tap, or 1.64 ms. Comma and frame lock take under
+10 us, the wait for the next sync at most 102.4 us, and the counter check
+6.4 us. The total is about 1.8 ms, which leaves a factor of 5 to the limit.
 
 4 Processing Chain
 ==================

@@ -53,7 +53,7 @@ endef
 
 TOP_CASE_DEPS := tb/top/scenario.py tb/top/compare.py tb/top/hostnet.py
 
-TOP_CASES_FULLSCAN := top_relock_fullscan
+TOP_CASES_FULLSCAN := top_relock_fullscan top_link_loss
 
 $(TOP_CASES_FULLSCAN:%=$(TOP_BUILD)/%/result.json): $(TOP_BUILD)/%/result.json: tests/cases/%.json \
     $(TOP_BUILD)/obj_full/Vtb_top $(TOP_CASE_DEPS)

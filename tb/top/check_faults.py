@@ -224,6 +224,10 @@ def faults(figures):
          lambda d: edit_line_datagram(d + "/capture.txt", (blank_first + blank_last) // 2,
                                       flip_flags(0x2)),
          "blanks another board"),
+        ("top_relock", "lost board's entries delivered unzeroed",
+         lambda d: edit_lines(d + "/timeline.txt", lambda line: line.replace(" 2 4294967295 0", " 2 1 0")
+                              if line.startswith("ALIGN") else line),
+         "powers differ"),
         ("top_relock", "power loss without a relock check",
          lambda d: edit_json(d + "/case.json", lambda c: c.pop("relock_board")),
          "lost power without a relock check"),

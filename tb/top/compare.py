@@ -27,6 +27,7 @@ RELOCK_LIMIT_MS = 10.0
 ALIGN_LATENCY = 16
 BLANK_MARGIN = 6
 LOSS_DETECT_PS = 1000000
+BAD_TAG_MARGIN = 16
 
 
 def read_capture(path):
@@ -161,8 +162,32 @@ def check_replies(out_dir, replies, failures):
             failures.append("reply to unknown request %d" % reply["sequence"])
 
 
-def run_model(case, samples, table_sets, epoch, steps, taken, failures):
-    """Bit-exact lines of one epoch, with each commit replayed one hop before its hop P."""
+def probe_flags(timeline, epoch, count):
+    """Board flags and invalid entries of samples 0 to count - 1 from the alignment probe.
+
+    Returns None when the run has no probe, as the netlist view has none.
+    """
+    if "PROBE" not in timeline:
+        return None
+    blank = np.zeros((4, count), bool)
+    crc = np.zeros((4, count), bool)
+    invalid = np.zeros((128, count), bool)
+    for time_ps, n, board, invalid_mask, crc_mask in timeline.get("ALIGN", []):
+        if not epoch.start_ps <= time_ps < epoch.end_ps or not 0 <= n < count:
+            continue
+        bits = (invalid_mask >> np.arange(32)) & 1
+        invalid[32 * board:32 * board + 32, n] = bits.astype(bool)
+        blank[board, n] = invalid_mask != 0
+        crc[board, n] = crc_mask != 0
+    return blank, crc, invalid
+
+
+def run_model(case, samples, table_sets, epoch, steps, taken, failures, flags=None):
+    """Bit-exact lines of one epoch, with each commit replayed one hop before its hop P.
+
+    flags, from probe_flags, blanks the model's entries as the alignment
+    reader did, so flagged lines can be compared as well.
+    """
     model = bitexact.Beamformer(nb=case.get("nb", 22))
     model.write_register(0x0003, case["ping_period"])
     model.write_register(0x0002, 0x2)
@@ -198,7 +223,13 @@ def run_model(case, samples, table_sets, epoch, steps, taken, failures):
         if n % 64 == 0 and hop in selection_writes:
             model.write_register(0x0005, selection_writes[hop])
         step = 1 if hop + 1 in commit_hops and n % 64 == 0 else 64 - n % 64
-        for line in model.process(samples[:, n:n + step]):
+        if flags is None:
+            produced = model.process(samples[:, n:n + step])
+        else:
+            part = slice(n, n + step)
+            produced = model.process(samples[:, part], flags[0][:, part], flags[1][:, part],
+                                     element_invalid=flags[2][:, part])
+        for line in produced:
             model_lines[line.hop] = line
         n += step
     return model_lines
@@ -277,7 +308,8 @@ def main(out_dir):
                         (len(epochs), len(taken)))
         return report(out_dir, failures, figures)
 
-    compared = mismatched = skipped_flagged = with_signal = 0
+    compared = mismatched = compared_flagged = with_signal = 0
+    unpredictable = []
     excused_hops = set()
     model_pairs = []
     worst = 0.0
@@ -344,7 +376,7 @@ def main(out_dir):
                             (len(early), early[0] // 1000))
 
         # Blank flags need a board loss or a bad CRC to explain them
-        if "relock_board" not in case:
+        if "relock_board" not in case and "link_loss" not in case:
             for hop in hops:
                 flags = lines[hop].flags
                 if flags & 0xF & ~(flags >> 4):
@@ -352,17 +384,20 @@ def main(out_dir):
                                     (hop, flags))
                     break
 
-        model_lines = run_model(case, samples, table_sets, epoch, steps, taken[index], failures)
+        probe = probe_flags(timeline, epoch, min(samples.shape[1], 64 * (hops[-1] + 1)))
+        model_lines = run_model(case, samples, table_sets, epoch, steps, taken[index], failures, probe)
         model_pairs.append((epoch, model_lines))
         for hop in hops:
             dut = lines[hop]
-            if dut.flags & FLAG_BLANK_CRC:
-                skipped_flagged += 1
+            flagged = bool(dut.flags & FLAG_BLANK_CRC)
+            if flagged and probe is None:
+                unpredictable.append([index, hop, "no alignment probe in this run"])
                 continue
             if hop not in model_lines:
                 failures.append(label + "hop %d has no model line" % hop)
                 continue
             compared += 1
+            compared_flagged += flagged
             if datagram.encode(model_lines[hop]) != datagram.encode(dut):
                 mismatched += 1
                 if mismatched <= 5:
@@ -381,7 +416,7 @@ def main(out_dir):
                                   "excused_missing": len(excused)})
 
     if compared == 0:
-        failures.append("no unflagged line to compare")
+        failures.append("no line compared")
     # A target whose line was lost while the PHY had lost its delays is not
     # expected in any line
     expected = [t for t in case["targets"] if t.get("hop") not in excused_hops]
@@ -393,14 +428,18 @@ def main(out_dir):
 
     last = epochs[-1]
     check_relock(case, timeline, last, failures, figures)
+    check_link_loss(case, timeline, last, failures, figures)
     check_bit_error(timeline, last, failures, figures)
     check_bearings(case, last, failures, figures)
     check_host_interfaces(case, out_dir, frames, replies, timeline, model_pairs, failures, figures)
     check_domain_resets(case, timeline, failures, figures)
     first_frames_after_resets(figures, frames, bad_times)
 
+    for epoch_index, hop, reason in unpredictable:
+        print("unpredictable: epoch %d hop %d, %s" % (epoch_index, hop, reason))
     figures.update({"lines": sum(len(e.lines) for e in epochs), "compared": compared,
-                    "mismatched": mismatched, "skipped_flagged": skipped_flagged,
+                    "mismatched": mismatched, "compared_flagged": compared_flagged,
+                    "unpredictable": len(unpredictable), "unpredictable_lines": unpredictable,
                     "worst_latency_us": round(worst, 1), "replies": len(replies),
                     "lines_with_signal": with_signal})
     return report(out_dir, failures, figures)
@@ -462,6 +501,194 @@ def check_relock(case, timeline, epoch, failures, figures):
         if others & ~(line.flags >> 4):
             failures.append("hop %d blanks another board, flags 0x%04x" % (hop, line.flags))
     figures["blank_hops"] = [min(flagged), max(flagged)] if flagged else []
+
+
+def rises(records, board, after_ps):
+    """Times after after_ps at which bit board of a mask record goes high."""
+    times = []
+    previous = None
+    for time_ps, mask in records:
+        bit = mask >> board & 1
+        if bit and previous == 0 and time_ps > after_ps:
+            times.append(time_ps)
+        previous = bit
+    return times
+
+
+def check_link_loss(case, timeline, epoch, failures, figures):
+    """Tag loss and forced relock with the link clock running."""
+    if "link_loss" not in case:
+        return
+    spec = case["link_loss"]
+    settled = [time for time, mask in timeline.get("LOCKED", []) if mask == 0xF]
+    if not settled:
+        failures.append("the four boards never locked")
+        return
+    start_ps = settled[0]
+    invalid = {}
+    for time_ps, n, board, invalid_mask, _ in timeline.get("ALIGN", []):
+        if epoch.start_ps <= time_ps < epoch.end_ps and time_ps > start_ps:
+            invalid.setdefault(board, {})[n] = invalid_mask
+    if "PROBE" not in timeline:
+        failures.append("no alignment probe for the link loss checks")
+        return
+
+    # Where each loss is specified
+    causes = {}
+    badtag = [r for r in timeline.get("BADTAG", []) if r[0] == spec["bad_tag_board"]]
+    if len(badtag) != 1 or badtag[0][2] != spec["bad_tag_sample"] or badtag[0][3] != 4:
+        failures.append("board %d did not send four bad tags from sample %d: %s" %
+                        (spec["bad_tag_board"], spec["bad_tag_sample"], badtag))
+        return
+    causes[spec["bad_tag_board"]] = ("bad tags", badtag[0][1], spec["bad_tag_sample"])
+    forced = rises(timeline.get("FORCE", []), spec["forced_board"], start_ps)
+    if len(forced) != 1:
+        failures.append("board %d forced %d times through link control" % (spec["forced_board"], len(forced)))
+        return
+    causes[spec["forced_board"]] = ("forced", forced[0], None)
+
+    entries = []
+    first_hops = {}
+    for board, (kind, cause_ps, sample) in sorted(causes.items()):
+        entry = {"board": board, "cause": kind, "cause_ns": cause_ps / 1000.0}
+        entries.append(entry)
+        lost = rises(timeline.get("LOST", []), board, start_ps)
+        if len(lost) != 1:
+            failures.append("board %d declared lost %d times after start-up" % (board, len(lost)))
+            continue
+        entry["lost_ns"] = lost[0] / 1000.0
+        locked = [time for time in rises(timeline.get("LOCKED", []), board, lost[0])]
+        if not locked:
+            failures.append("board %d never relocked" % board)
+            continue
+        relock_ms = (locked[0] - lost[0]) / 1.0e9
+        entry["relock_ms"] = round(relock_ms, 3)
+        if relock_ms > RELOCK_LIMIT_MS:
+            failures.append("board %d relocked %.3f ms after its loss, limit %.0f ms" %
+                            (board, relock_ms, RELOCK_LIMIT_MS))
+        scans = [r for r in timeline.get("SCAN", []) if r[0] == board and lost[0] < r[1] < locked[0]]
+        entry["scan"] = [[r[2], r[3]] for r in scans]
+        if len(scans) != 1 or scans[0][2] != 128 or scans[0][3] != 1280:
+            failures.append("board %d relock without one full tap scan of 128 taps at 1280 cycles: %s" %
+                            (board, entry["scan"]))
+
+        # The reader blanks the whole board from the loss to the relock
+        samples = invalid.get(board, {})
+        after = sorted(n for n in samples if epoch.sample_time(n + ALIGN_LATENCY) > cause_ps - LOSS_DETECT_PS)
+        if not after:
+            failures.append("board %d never blanked after its loss" % board)
+            continue
+        first = after[0]
+        lost_at = int(math.floor(epoch.sample_at(lost[0]))) - ALIGN_LATENCY
+        relocked_at = int(math.floor(epoch.sample_at(locked[0]))) - ALIGN_LATENCY
+        entry["first_invalid_sample"] = first
+        entry["last_invalid_sample"] = after[-1]
+        whole = [n for n in range(lost_at + 2, relocked_at - 1) if samples.get(n) != 0xFFFFFFFF]
+        if whole:
+            failures.append("board %d not blanked whole on samples %s while lost" % (board, whole[:5]))
+        if after[-1] > relocked_at + 2:
+            failures.append("board %d still blanked at sample %d after its relock at %d" %
+                            (board, after[-1], relocked_at))
+        if kind == "bad tags":
+            # Lost once the fourth bad tag has been read, and the bad-tag
+            # samples themselves fail their tag check. The complete pointer
+            # steps through a whole turn after the bad counters, so a few
+            # samples just before them read as unwritten.
+            if first < sample - BAD_TAG_MARGIN:
+                failures.append("board %d blanked from sample %d, bad tags from %d" % (board, first, sample))
+            if not sample + 3 <= lost_at <= sample + 4:
+                failures.append("board %d lost while sample %d was read, fourth bad tag is sample %d" %
+                                (board, lost_at, sample + 3))
+            if any(samples.get(n) != 0xFFFFFFFF for n in range(sample, sample + 4)):
+                failures.append("board %d bad-tag samples %d to %d not blanked" % (board, sample, sample + 3))
+            specified = sample // 64
+        else:
+            if lost[0] - cause_ps > LOSS_DETECT_PS:
+                failures.append("board %d lost %d ns after its forced relock" %
+                                (board, (lost[0] - cause_ps) // 1000))
+            if not lost_at - 1 <= first <= lost_at + 1:
+                failures.append("board %d first blanked sample %d, lost while sample %d was read" %
+                                (board, first, lost_at))
+            specified = lost_at // 64
+        entry["specified_hop"] = specified
+
+        flagged = sorted(h for h, line in epoch.lines.items() if line.flags >> board & 1)
+        entry["flagged_hops"] = [flagged[0], flagged[-1]] if flagged else []
+        first_hops[board] = flagged[0] if flagged else None
+        if not flagged or flagged[0] != specified:
+            failures.append("board %d flagged from hop %s, loss specified in hop %d" %
+                            (board, flagged[0] if flagged else None, specified))
+        last_blank_hop = after[-1] // 64 + 5
+        late = [h for h in flagged if h > last_blank_hop]
+        if late:
+            failures.append("board %d flagged on hops %s after its relock" % (board, late[:5]))
+        if not any(h > last_blank_hop for h in epoch.lines):
+            failures.append("no line of board %d after its relock" % board)
+
+    # No blanking outside the losses
+    for board in range(4):
+        if board in causes and "first_invalid_sample" not in [e for e in entries if e["board"] == board][0]:
+            continue
+        window = []
+        for entry in entries:
+            if entry["board"] == board:
+                first = entry["first_invalid_sample"]
+                if entry["cause"] == "bad tags":
+                    first = max(first, spec["bad_tag_sample"] - BAD_TAG_MARGIN)
+                window = [first, entry["last_invalid_sample"]]
+        stray = [n for n in invalid.get(board, {}) if not window or not window[0] <= n <= window[1]]
+        if stray:
+            failures.append("board %d blanked on samples %s outside its loss" % (board, sorted(stray)[:5]))
+
+    hop_bad = first_hops.get(spec["bad_tag_board"])
+    hop_forced = first_hops.get(spec["forced_board"])
+    if hop_bad is not None and hop_forced is not None and \
+            hop_forced - hop_bad != spec.get("forced_hops_after", 1):
+        failures.append("forced relock flags from hop %d, %d hops after the tag loss, case names %d" %
+                        (hop_forced, hop_forced - hop_bad, spec.get("forced_hops_after", 1)))
+
+    # Nothing else resets: relock counts of the other boards and the
+    # Ethernet frame counts run on through both losses
+    counts = [r for r in timeline.get("COUNTS", []) if r[0] >= start_ps]
+    if len(counts) < 2:
+        failures.append("no relock and frame counts logged around the losses")
+    else:
+        for board in range(4):
+            values = [r[1 + board] for r in counts]
+            step = 1 if board in causes else 0
+            if values[-1] - values[0] != step or values != sorted(values):
+                failures.append("board %d relock count went %s, expected a rise of %d" %
+                                (board, sorted(set(values)), step))
+        received = [r[5] for r in counts]
+        if any((b - a) & 0xFFFF >= 0x8000 for a, b in zip(received, received[1:])):
+            failures.append("receive frame count fell during the link losses: %s" % received)
+        figures["frames_received_at_counts"] = received
+    for domain in ("proc", "eth_rx", "eth_tx", "phy"):
+        windows = [w for w in domain_records(timeline).get(domain, []) if w[0] > start_ps]
+        if windows:
+            failures.append("%s reset at %d ns during the link loss case" % (domain, windows[0][0] // 1000))
+
+    # Frame in the first cycle after each link reset
+    for board in spec.get("access", []):
+        records = [r for r in timeline.get("LINKACCESS", []) if r[0] == board]
+        if len(records) != 1:
+            failures.append("board %d: %d first-cycle link accesses, expected 1" % (board, len(records)))
+            continue
+        _, release_ps, first_write, lane0, lane1, lane2, lane3, wrong, expected_write = records[0]
+        entry = [e for e in entries if e["board"] == board]
+        if entry:
+            entry[0]["access"] = {"release_ns": release_ps / 1000.0, "first_write_cycle": first_write,
+                                  "writes": [lane0, lane1, lane2, lane3], "wrong": wrong}
+        releases = [w[1] for w in domain_records(timeline).get("link%d" % board, [])
+                    if w[0] > start_ps and w[1] is not None]
+        if release_ps not in releases:
+            failures.append("board %d first-cycle access at %d ps, link reset released at %s" %
+                            (board, release_ps, releases))
+        if (first_write, lane0, lane1, lane2, lane3, wrong) != (expected_write, 8, 8, 0, 0, 0):
+            failures.append("board %d first-cycle access: first write in cycle %d (expected %d), "
+                            "writes %s, %d wrong" % (board, first_write, expected_write,
+                                                     [lane0, lane1, lane2, lane3], wrong))
+    figures["link_loss"] = entries
 
 
 def check_bit_error(timeline, epoch, failures, figures):
@@ -790,6 +1017,7 @@ def check_domain_resets(case, timeline, failures, figures):
     settled = [time for time, mask in timeline.get("LOCKED", []) if mask == 0xF]
     start_ps = settled[0] if settled else 0
     figures_resets = []
+    relocking = set(case.get("link_loss", {}).get("boards", [])) | {case.get("relock_board")}
     for domain in expected:
         windows = [w for w in resets.get(domain, []) if w[0] > start_ps]
         if not windows:
@@ -806,7 +1034,7 @@ def check_domain_resets(case, timeline, failures, figures):
             allowed = LEAK_ALLOWED.get(domain, ())
             for other, other_windows in resets.items():
                 if other == domain or other in allowed or other.startswith("link") and \
-                        other[4:].isdigit() and int(other[4:]) == case.get("relock_board"):
+                        other[4:].isdigit() and int(other[4:]) in relocking:
                     continue
                 for other_assert, _ in other_windows:
                     if assert_ps <= other_assert <= release_ps + LEAK_SLACK_PS:

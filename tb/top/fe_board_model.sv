@@ -38,6 +38,11 @@ module fe_board_model #(
   logic biterr_done;
   longint biterr_sample;
   int biterr_char;
+  longint bad_tag_sample;
+  int bad_tag_count;
+  int bad_tag_offset;
+  int bad_tags_sent;
+  longint bad_tag_first_ns;
   string sample_file;
 
   localparam int MAX_SAMPLES = 16384;
@@ -61,6 +66,11 @@ module fe_board_model #(
     biterr_done = 1'b0;
     biterr_sample = -1;
     biterr_char = -1;
+    bad_tag_sample = -1;
+    bad_tag_count = 4;
+    bad_tag_offset = 32;
+    bad_tags_sent = 0;
+    bad_tag_first_ns = -1;
     for (int lane = 0; lane < 4; lane++) skew_ps[lane] = 150 * lane + 70 * BOARD;
 
     void'($value$plusargs($sformatf("b%0d_cable_ps=%%d", BOARD), cable_ps));
@@ -70,6 +80,9 @@ module fe_board_model #(
     void'($value$plusargs($sformatf("b%0d_loss_end_ns=%%d", BOARD), loss_end_ns));
     void'($value$plusargs($sformatf("b%0d_biterr_ns=%%d", BOARD), biterr_ns));
     void'($value$plusargs($sformatf("b%0d_biterr_lane=%%d", BOARD), biterr_lane));
+    void'($value$plusargs($sformatf("b%0d_bad_tag_sample=%%d", BOARD), bad_tag_sample));
+    void'($value$plusargs($sformatf("b%0d_bad_tags=%%d", BOARD), bad_tag_count));
+    void'($value$plusargs($sformatf("b%0d_bad_tag_offset=%%d", BOARD), bad_tag_offset));
     void'($value$plusargs("jitter_ps=%d", jitter_ps));
     void'($value$plusargs("drift_ps=%d", drift_ps));
     void'($value$plusargs($sformatf("b%0d_ppm=%%f", BOARD), ppm));
@@ -170,13 +183,14 @@ module fe_board_model #(
 
   initial for (int lane = 0; lane < 4; lane++) lane_rd[lane] = 1'b0;
 
-  task automatic push_frame(input int lane, input logic [7:0] counter,
-                            input logic [95:0] payload, input longint start_slot,
-                            input longint sample_index);
+  // Line bits of one frame, bit 0 first on the wire
+  function automatic logic [160:0] frame_code(input logic [7:0] counter, input logic [95:0] payload,
+                                             input logic rd_start);
     logic [7:0] chars [16];
     logic [15:0] crc;
     logic [159:0] bits;
     logic [10:0] coded;
+    logic rd;
 
     chars[0] = 8'hBC;
     chars[1] = counter;
@@ -186,12 +200,23 @@ module fe_board_model #(
     chars[14] = crc[15:8];
     chars[15] = crc[7:0];
 
+    rd = rd_start;
     for (int c = 0; c < 16; c++) begin
-      coded = encode(chars[c], c == 0, lane_rd[lane]);
-      lane_rd[lane] = coded[10];
+      coded = encode(chars[c], c == 0, rd);
+      rd = coded[10];
       for (int i = 0; i < 10; i++) bits[10 * c + i] = coded[9 - i];
     end
-    frame_bits[lane].push_back(bits);
+    return {rd, bits};
+  endfunction
+
+  task automatic push_frame(input int lane, input logic [7:0] counter,
+                            input logic [95:0] payload, input longint start_slot,
+                            input longint sample_index);
+    logic [160:0] coded;
+
+    coded = frame_code(counter, payload, lane_rd[lane]);
+    lane_rd[lane] = coded[160];
+    frame_bits[lane].push_back(coded[159:0]);
     frame_start[lane].push_back(start_slot);
     frame_sample[lane].push_back(sample_index);
   endtask
@@ -234,18 +259,28 @@ module fe_board_model #(
     longint index;
     logic [383:0] word;
     longint start;
+    logic [7:0] sent;
+    sent = counter;
     if (synced) begin
       index = sample_base + conversions_since_sync;
       word = (index >= 0 && index < MAX_SAMPLES) ? samples[index] : '0;
     end else begin
       word = '0;
     end
+
+    // Bad tags: a good CRC over a counter moved by whole buffer turns
+    if (synced && bad_tag_sample >= 0 && index >= bad_tag_sample && bad_tags_sent < bad_tag_count) begin
+      sent = counter + 8'(bad_tag_offset);
+      if (bad_tags_sent == 0) bad_tag_first_ns = $time / 1000;
+      bad_tags_sent++;
+    end
+
     // Keep frames back to back unless the divider phase moved
     start = slot + latency_slots;
     if (start >= last_start + 158 && start <= last_start + 162) start = last_start + 160;
     last_start = start;
     for (int lane = 0; lane < 4; lane++)
-      push_frame(lane, counter, word[96 * lane +: 96], start, synced ? index : -1);
+      push_frame(lane, sent, word[96 * lane +: 96], start, synced ? index : -1);
   endtask
 
   always @(posedge ref_delayed) begin

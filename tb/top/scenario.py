@@ -299,6 +299,26 @@ def injected_access(host, step, out_dir):
     return ["+%s=%s" % (action, path)]
 
 
+# ============================================================================
+# Link loss steps
+# ============================================================================
+
+LINK_CONTROL = 0x0008
+BOARD_STATUS = 0x0009
+BOARD_STATUS_MASK = 0x0000FF03
+
+
+def link_loss_plusargs(case):
+    """Bad tags from one board and the first-cycle frame after each relock."""
+    if "link_loss" not in case:
+        return []
+    spec = case["link_loss"]
+    plusargs = ["+b%d_bad_tag_sample=%d" % (spec["bad_tag_board"], spec["bad_tag_sample"])]
+    if spec.get("access"):
+        plusargs.append("+link_access=%d" % sum(1 << board for board in spec["access"]))
+    return plusargs
+
+
 def build(case_path, out_dir):
     case = load_case(case_path)
     os.makedirs(out_dir, exist_ok=True)
@@ -338,6 +358,12 @@ def build(case_path, out_dir):
             host.unanswered([tuple(operation) for operation in step["operations"]], step.get("replies", 0))
         elif action in ("proc_access", "eth_rx_access"):
             plusargs += injected_access(host, step, out_dir)
+        elif action == "force_relock":
+            host.request([(hostnet.OP_WRITE, LINK_CONTROL, 1 << step["board"])])
+        elif action == "board_status":
+            expected = [[0, value, BOARD_STATUS_MASK] for value in step["expect"]]
+            host.request([(hostnet.OP_READ, BOARD_STATUS + board, 0) for board in range(4)],
+                         {"status": 0, "operations": expected})
         elif host_interface_step(host, step):
             pass
         else:
@@ -356,6 +382,7 @@ def build(case_path, out_dir):
                  "+timeout_ns=%d" % case.get("timeout_ns", 20000000)]
     for board in range(4):
         plusargs.append("+b%d_samples=%s" % (board, os.path.join(out_dir, "board%d.hex" % board)))
+    plusargs += link_loss_plusargs(case)
     plusargs += case["plusargs"]
     plusargs.append("+mdio_log=%s" % os.path.join(out_dir, "mdio.txt"))
     if "ping_edges_ns" in case:

@@ -573,4 +573,169 @@ module tb_top #(
   end
 `endif
 
+`ifndef NETLIST_VIEW
+  // ==========================================================================
+  // Link loss, relock and first access after a link reset
+  // ==========================================================================
+
+  // Alignment reader output, one record per sample and board with an invalid
+  // or CRC-flagged entry. compare.py takes the board flags of its model from
+  // these records.
+  logic [3:0][31:0] probe_invalid, probe_crc;
+  logic             probe_started;
+
+  initial probe_started = 1'b0;
+
+  always @(posedge dut.clk_proc) begin
+    if (!probe_started) begin
+      $fdisplay(timeline_handle, "PROBE %0d", $time);
+      probe_started = 1'b1;
+    end
+    if (dut.align_valid) begin
+      for (int board = 0; board < 4; board++) begin
+        if (dut.align_elem == 5'd0) begin
+          probe_invalid[board] = '0;
+          probe_crc[board] = '0;
+        end
+        probe_invalid[board][dut.align_elem] = dut.align_blank[board];
+        probe_crc[board][dut.align_elem] = dut.align_crc[board];
+        if (dut.align_elem == 5'd31 && (probe_invalid[board] != 0 || probe_crc[board] != 0))
+          $fdisplay(timeline_handle, "ALIGN %0d %0d %0d %0d %0d", $time, $signed(dut.align_sample),
+                    board, probe_invalid[board], probe_crc[board]);
+      end
+    end
+  end
+
+  // Loss, forced relock, counts and the tap scan of each relock
+  task automatic log_counts();
+    $fdisplay(timeline_handle, "COUNTS %0d %0d %0d %0d %0d %0d %0d", $time,
+              dut.link_relock_count[0], dut.link_relock_count[1], dut.link_relock_count[2],
+              dut.link_relock_count[3], dut.frames_received, dut.frames_dropped);
+  endtask
+
+  always @(dut.link_lost) begin
+    $fdisplay(timeline_handle, "LOST %0d %0d", $time, dut.link_lost);
+    log_counts();
+  end
+
+  always @(dut.link_force_relock)
+    $fdisplay(timeline_handle, "FORCE %0d %0d", $time, dut.link_force_relock);
+
+  final log_counts();
+
+  for (genvar board = 0; board < 4; board++) begin : g_link_scan
+    always @(posedge dut.g_link[board].u_manager.state[7])
+      $fdisplay(timeline_handle, "SCAN %0d %0d %0d %0d", board, $time,
+                dut.g_link[board].u_manager.tap + 1, LINK_OBSERVE_CYCLES);
+    always @(g_board[board].u_board.bad_tags_sent)
+      if (g_board[board].u_board.bad_tags_sent == g_board[board].u_board.bad_tag_count)
+        $fdisplay(timeline_handle, "BADTAG %0d %0d %0d %0d", board,
+                  g_board[board].u_board.bad_tag_first_ns * 1000,
+                  g_board[board].u_board.bad_tag_sample, g_board[board].u_board.bad_tag_count);
+  end
+
+  // A frame is put on the gearing outputs of lanes 0 and 1 so that its comma
+  // enters in the first clk_link cycle after a relock's link reset, and one
+  // cycle earlier on lanes 2 and 3, where its first nibble meets the reset.
+  // The first must be written to the alignment buffer, the second never.
+  // The frame is forced behind IDDRX2F rather than sent from the board,
+  // because the DELAYF tap is not yet scanned in the clock wait and pad bits
+  // may be sampled on an edge.
+  localparam int ACCESS_CYCLES = 40;
+  localparam int ACCESS_WATCH  = 70;
+
+  // The last nibble of the frame is taken at edge 40, and the lane and the
+  // buffer writer add 8 cycles. Lane 1 is granted first.
+  localparam int ACCESS_FIRST_WRITE = 48;
+
+  int link_access_mask;
+
+  initial if (!$value$plusargs("link_access=%d", link_access_mask)) link_access_mask = 0;
+
+  for (genvar board = 0; board < 4; board++) begin : g_link_access
+    initial begin
+      logic [160:0] code;
+      logic [159:0] frame [4];
+      logic [7:0]   counter;
+      logic [95:0]  payload [4];
+      logic [3:0][3:0] nibbles;
+      int           first_write, refused, wrong;
+      int           written [4];
+      longint       release_ps;
+
+      wait (link_access_mask != 0);
+      if (link_access_mask[board]) forever begin
+        // A relock: the board was locked and is lost again
+        wait (dut.link_locked[board] === 1'b1);
+        wait (dut.link_lost[board] === 1'b1);
+
+        // Last clk_link cycle in reset: its first edge takes the chain to 10
+        do begin
+          @(posedge dut.g_link[board].u_rx.clk_link);
+          #1;
+        end while (dut.g_link[board].u_rx.link_reset.chain !== 2'b10);
+
+        counter = g_board[board].u_board.counter;
+        for (int lane = 0; lane < 4; lane++)
+          for (int i = 0; i < 8; i++)
+            payload[lane][12 * i +: 12] = 12'(12'h5A0 + 16 * board + 8 * lane + i);
+        for (int lane = 0; lane < 4; lane++) begin
+          code = g_board[board].u_board.frame_code(counter, payload[lane], 1'b0);
+          frame[lane] = code[159:0];
+        end
+
+        // Cycle -1 holds the refused frame's first nibble, cycles 0 to 39 the
+        // accepted frame, then zeros until the watch ends
+        for (int cycle = -1; cycle < ACCESS_WATCH; cycle++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            int index;
+            index = (lane < 2) ? cycle : cycle + 1;
+            nibbles[lane] = (index >= 0 && index < ACCESS_CYCLES) ? frame[lane][4 * index +: 4] : 4'h0;
+          end
+          force dut.g_link[board].u_rx.lane_bits = nibbles;
+          if (cycle == 0) begin
+            if (dut.g_link[board].u_rx.link_rst !== 1'b0)
+              $display("tb_top: link %0d reset not released at the expected edge", board);
+            first_write = -1;
+            refused = 0;
+            wrong = 0;
+            for (int lane = 0; lane < 4; lane++) written[lane] = 0;
+          end
+          @(posedge dut.g_link[board].u_rx.clk_link);
+          if (cycle == 0)
+            release_ps = dut.g_link[board].u_rx.link_rst === 1'b0 ? $time : -1;
+
+          // Writes of this edge, counted from the first edge out of reset (1)
+          if (cycle >= 0 && dut.g_link[board].u_rx.core.wr_en) begin
+            logic [9:0]  address;
+            logic [17:0] data;
+            int          lane;
+            int          element;
+            address = dut.g_link[board].u_rx.core.wr_addr;
+            data = dut.g_link[board].u_rx.core.wr_data;
+            lane = address[4:3];
+            element = address[2:0];
+            if (first_write < 0) first_write = cycle + 1;
+            written[lane]++;
+            if (lane >= 2) refused++;
+            else if (address[9:5] != counter[4:0] ||
+                     data != {3'b001, counter[7:5], payload[lane][12 * element +: 12]})
+              wrong++;
+          end
+          #1;
+        end
+        release dut.g_link[board].u_rx.lane_bits;
+
+        $fdisplay(timeline_handle, "LINKACCESS %0d %0d %0d %0d %0d %0d %0d %0d %0d", board, release_ps,
+                  first_write, written[0], written[1], written[2], written[3], wrong, ACCESS_FIRST_WRITE);
+        $display("tb_top: link %0d frame in the first cycle after the link reset, first write in cycle %0d, writes %0d %0d %0d %0d",
+                 board, first_write, written[0], written[1], written[2], written[3]);
+        if (first_write != ACCESS_FIRST_WRITE || written[0] != 8 || written[1] != 8 || wrong != 0)
+          $display("tb_top: link %0d frame after the link reset not written as sent", board);
+        if (refused != 0) port_violation($sformatf("alignment_write%0d_from_reset", board));
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -30,6 +30,7 @@ module link_board_model #(
   input  longint      error_stamp,
   input  int          error_lane,
   input  int          error_bit,
+  input  longint      bad_tag_stamp,
 
   output logic        pad_clk,
   output logic [3:0]  pad_lane
@@ -237,8 +238,13 @@ module link_board_model #(
       end
       sync_seen = sync_board;
 
+      // Four conversions from bad_tag_stamp carry a counter one buffer turn
+      // ahead, under a good CRC
       if (divider == 0) begin
-        for (int lane = 0; lane < 4; lane++) send_frame(lane, counter, stamp);
+        logic [7:0] sent;
+        sent = (bad_tag_stamp >= 0 && stamp >= bad_tag_stamp && stamp < bad_tag_stamp + 16)
+             ? counter + 8'd32 : counter;
+        for (int lane = 0; lane < 4; lane++) send_frame(lane, sent, stamp);
         counter     = counter + 8'd1;
         conversions = conversions + 1;
       end

@@ -17,6 +17,10 @@ module tb_link_rx;
   localparam int     ERROR_AFTER  = 100;
   localparam int     OUTAGE_AFTER = 250;
   localparam int     TAIL_SAMPLES = 400;
+  localparam int     TAG_BOARD    = 0;
+  localparam int     FORCE_BOARD  = 3;
+  localparam int     TAG_AFTER    = 100;
+  localparam int     FORCE_AFTER  = 64;
 
   // ==========================================================================
   // Processing clock, reset and timebase
@@ -71,6 +75,8 @@ module tb_link_rx;
   longint           error_stamp [4];
   int               error_lane  [4];
   int               error_bit   [4];
+  longint           bad_tag_stamp [4];
+  logic [3:0]       force_relock;
 
   logic [3:0]       pad_clk;
   logic [3:0][3:0]  pad_lane;
@@ -98,7 +104,9 @@ module tb_link_rx;
       error_stamp[b] = -1;
       error_lane[b]  = 0;
       error_bit[b]   = 0;
+      bad_tag_stamp[b] = -1;
     end
+    force_relock = '0;
   end
 
   // Divider phases 0 to 3, cables 3 to 27 ns with sync skew up to 27 ns,
@@ -108,28 +116,28 @@ module tb_link_rx;
                      .JITTER_PS(60), .WANDER_PS(300), .SEED(11))
     board0 (.ref_in(tb_ref), .sync_in(tb_sync), .edge0_ps(edge0_ps), .link_fault(link_fault[0]),
             .clock_fault(clock_fault[0]), .error_stamp(error_stamp[0]), .error_lane(error_lane[0]),
-            .error_bit(error_bit[0]), .pad_clk(pad_clk[0]), .pad_lane(pad_lane[0]));
+            .error_bit(error_bit[0]), .bad_tag_stamp(bad_tag_stamp[0]), .pad_clk(pad_clk[0]), .pad_lane(pad_lane[0]));
 
   link_board_model #(.BOARD(1), .DIVIDER_PHASE(0), .CABLE_REF_PS(11000), .CABLE_SYNC_PS(2000),
                      .CLOCK_PHASE_PS(4300), .SKEW0_PS(1900), .SKEW1_PS(0), .SKEW2_PS(600), .SKEW3_PS(2300),
                      .JITTER_PS(60), .WANDER_PS(300), .SEED(23))
     board1 (.ref_in(tb_ref), .sync_in(tb_sync), .edge0_ps(edge0_ps), .link_fault(link_fault[1]),
             .clock_fault(clock_fault[1]), .error_stamp(error_stamp[1]), .error_lane(error_lane[1]),
-            .error_bit(error_bit[1]), .pad_clk(pad_clk[1]), .pad_lane(pad_lane[1]));
+            .error_bit(error_bit[1]), .bad_tag_stamp(bad_tag_stamp[1]), .pad_clk(pad_clk[1]), .pad_lane(pad_lane[1]));
 
   link_board_model #(.BOARD(2), .DIVIDER_PHASE(3), .CABLE_REF_PS(19000), .CABLE_SYNC_PS(25000),
                      .CLOCK_PHASE_PS(9900), .SKEW0_PS(5200), .SKEW1_PS(4100), .SKEW2_PS(0), .SKEW3_PS(1300),
                      .JITTER_PS(60), .WANDER_PS(300), .SEED(37))
     board2 (.ref_in(tb_ref), .sync_in(tb_sync), .edge0_ps(edge0_ps), .link_fault(link_fault[2]),
             .clock_fault(clock_fault[2]), .error_stamp(error_stamp[2]), .error_lane(error_lane[2]),
-            .error_bit(error_bit[2]), .pad_clk(pad_clk[2]), .pad_lane(pad_lane[2]));
+            .error_bit(error_bit[2]), .bad_tag_stamp(bad_tag_stamp[2]), .pad_clk(pad_clk[2]), .pad_lane(pad_lane[2]));
 
   link_board_model #(.BOARD(3), .DIVIDER_PHASE(1), .CABLE_REF_PS(27000), .CABLE_SYNC_PS(8000),
                      .CLOCK_PHASE_PS(2600), .SKEW0_PS(300), .SKEW1_PS(2800), .SKEW2_PS(1700), .SKEW3_PS(0),
                      .JITTER_PS(60), .WANDER_PS(300), .SEED(41))
     board3 (.ref_in(tb_ref), .sync_in(tb_sync), .edge0_ps(edge0_ps), .link_fault(link_fault[3]),
             .clock_fault(clock_fault[3]), .error_stamp(error_stamp[3]), .error_lane(error_lane[3]),
-            .error_bit(error_bit[3]), .pad_clk(pad_clk[3]), .pad_lane(pad_lane[3]));
+            .error_bit(error_bit[3]), .bad_tag_stamp(bad_tag_stamp[3]), .pad_clk(pad_clk[3]), .pad_lane(pad_lane[3]));
 
   for (genvar b = 0; b < 4; b++) begin : g_board
     link_rx receiver (
@@ -163,7 +171,7 @@ module tb_link_rx;
       .check_tag_ok    (check_tag_ok[b]),
       .check_tag_bad   (check_tag_bad[b]),
       .tb_sync         (tb_sync),
-      .force_relock    (1'b0),
+      .force_relock    (force_relock[b]),
       .eclk_stop       (eclk_stop[b]),
       .io_rst          (io_rst[b]),
       .link_rst_req    (link_rst_req[b]),
@@ -260,6 +268,18 @@ module tb_link_rx;
   logic [3:0]  error_seen_blank, error_seen_crc;
   longint      error_lane_wrong [4];
   longint      outage_clean [4];
+
+  // Bad tags and forced relock
+  event            outage_started;
+  logic            tag_armed;
+  logic            tag_done;
+  logic [3:0]      lost_prev;
+  longint          lost_rise_ps [4];
+  longint          lost_rise_sample [4];
+  longint          first_blank_sample [4];
+  longint          tag_sample;
+  longint          force_ps;
+  logic [3:0][7:0] counts_before;
 
   initial begin
     stream_samples    = 0;
@@ -416,13 +436,15 @@ module tb_link_rx;
     error_bit[3]    = 87;
     error_stamp[3]  = 4 * error_sample[3];
 
-    // Loss of link on board 2 and of the forwarded clock on board 1
+    // Loss of link on board 2 and of the forwarded clock on board 1, with
+    // bad tags on board 0 and a forced relock of board 3 during the outage
     wait_sample(all_locked_sample + OUTAGE_AFTER);
     start_ps = $time;
     outage_start_sample[LOST_BOARD]  = longint'(align_sample);
     outage_start_sample[CLOCK_BOARD] = longint'(align_sample);
     link_fault[LOST_BOARD]   = 1'b1;
     clock_fault[CLOCK_BOARD] = 1'b1;
+    -> outage_started;
     lost_detect_ps = -1;
     fork
       begin
@@ -450,9 +472,108 @@ module tb_link_rx;
             relock_ps[b] < 0 ? "never relocked"
                              : $sformatf("%0.3f ms after the signal returned, sample %0d",
                                          real'(relock_ps[b] - outage_end_ps[b]) / 1.0e9, relock_sample[b]));
-    if (relock_ps[1] >= 0 && relock_ps[2] >= 0)
+    fork
+      wait (tag_done);
+      #(RELOCK_PS + MS_PS);
+    join_any
+    disable fork;
+    check("relock counts, one per board", relock_count[0] == counts_before[0] + 8'd1
+          && relock_count[1] == counts_before[1] + 8'd1 && relock_count[2] == counts_before[2] + 8'd1
+          && relock_count[3] == counts_before[3] + 8'd1,
+          $sformatf("%0d %0d %0d %0d, before %0d %0d %0d %0d", relock_count[0], relock_count[1],
+                    relock_count[2], relock_count[3], counts_before[0], counts_before[1],
+                    counts_before[2], counts_before[3]));
+    if (relock_ps[1] >= 0 && relock_ps[2] >= 0 && tag_done)
       wait_sample(longint'(align_sample) + TAIL_SAMPLES);
     finish_run();
+  end
+
+  // ==========================================================================
+  // Bad tags and forced relock, clocks running
+  // ==========================================================================
+
+  // Both come during the outage of boards 1 and 2, so the four relocks
+  // overlap. The published complete pointer steps through a whole turn after
+  // the bad counters, so a few samples before the first bad tag read as
+  // unwritten.
+  localparam int TAG_MARGIN = 16;
+
+  initial begin
+    tag_armed = 1'b0;
+    tag_done  = 1'b0;
+    lost_prev = '1;
+    for (int b = 0; b < 4; b++) begin
+      lost_rise_ps[b]       = -1;
+      lost_rise_sample[b]   = -1;
+      first_blank_sample[b] = -1;
+    end
+  end
+
+  always @(posedge clk_proc) begin
+    for (int b = 0; b < 4; b += 3) begin
+      if (tag_armed && lost[b] && !lost_prev[b] && lost_rise_ps[b] < 0) begin
+        lost_rise_ps[b]     = $time;
+        lost_rise_sample[b] = longint'($signed(align_sample));
+      end
+      if (tag_armed && align_valid && align_blank[b] && first_blank_sample[b] < 0)
+        first_blank_sample[b] = longint'($signed(align_sample));
+    end
+    lost_prev = lost;
+  end
+
+  initial begin
+    @(outage_started);
+    counts_before = relock_count;
+    tag_armed = 1'b1;
+
+    // Bad tags on one board
+    tag_sample = longint'(align_sample) + TAG_AFTER;
+    outage_start_sample[TAG_BOARD] = tag_sample - TAG_MARGIN;
+    bad_tag_stamp[TAG_BOARD] = 4 * tag_sample;
+
+    // Forced relock of another a hop later
+    wait_sample(tag_sample + FORCE_AFTER);
+    outage_start_sample[FORCE_BOARD] = longint'(align_sample);
+    force_ps = $time;
+    force_relock[FORCE_BOARD] = 1'b1;
+    fork
+      wait (lost_rise_ps[FORCE_BOARD] >= 0);
+      #(MS_PS);
+    join_any
+    disable fork;
+
+    // The signal stays valid, so relock is timed from the loss, and the
+    // first clean sample after it must lie beyond the sample in delivery
+    for (int b = 0; b < 4; b += 3)
+      if (lost_rise_ps[b] >= 0) outage_end_ps[b] = lost_rise_ps[b] + 2 * 400000;
+    check("loss on the fourth bad tag", lost_rise_ps[TAG_BOARD] >= 0 && lost_rise_sample[TAG_BOARD] == tag_sample + 3,
+          lost_rise_ps[TAG_BOARD] < 0 ? "never lost"
+          : $sformatf("board %0d lost while sample %0d was delivered, bad tags on %0d to %0d, first blank %0d",
+                      TAG_BOARD, lost_rise_sample[TAG_BOARD], tag_sample, tag_sample + 3,
+                      first_blank_sample[TAG_BOARD]));
+    check("loss on the forced relock", lost_rise_ps[FORCE_BOARD] >= force_ps
+          && lost_rise_ps[FORCE_BOARD] - force_ps <= 10 * 10000,
+          lost_rise_ps[FORCE_BOARD] < 0 ? "never lost"
+          : $sformatf("board %0d lost %0d ns after the force while sample %0d was delivered",
+                      FORCE_BOARD, (lost_rise_ps[FORCE_BOARD] - force_ps) / 1000,
+                      lost_rise_sample[FORCE_BOARD]));
+
+    fork
+      wait (relock_ps[TAG_BOARD] >= 0 && relock_ps[FORCE_BOARD] >= 0);
+      #(RELOCK_PS + MS_PS);
+    join_any
+    disable fork;
+    check("forced board blanked from the loss", first_blank_sample[FORCE_BOARD] >= lost_rise_sample[FORCE_BOARD]
+          && first_blank_sample[FORCE_BOARD] <= lost_rise_sample[FORCE_BOARD] + 1,
+          $sformatf("first blank sample %0d, lost while %0d was delivered", first_blank_sample[FORCE_BOARD],
+                    lost_rise_sample[FORCE_BOARD]));
+    for (int b = 0; b < 4; b += 3)
+      check($sformatf("board %0d relock time", b),
+            relock_ps[b] >= 0 && lost_rise_ps[b] >= 0 && relock_ps[b] - lost_rise_ps[b] < RELOCK_PS,
+            relock_ps[b] < 0 ? "never relocked"
+                             : $sformatf("%0.3f ms after the loss, sample %0d",
+                                         real'(relock_ps[b] - lost_rise_ps[b]) / 1.0e9, relock_sample[b]));
+    tag_done = 1'b1;
   end
 
   // Neither wait above can exceed the relock limit, so this only catches a
@@ -481,7 +602,7 @@ module tb_link_rx;
       check($sformatf("board %0d bit error flagged", b),
             error_sample[b] >= 0 && error_seen_blank[b] && error_seen_crc[b] && error_lane_wrong[b] == 0,
             $sformatf("sample %0d blank %0b CRC %0b", error_sample[b], error_seen_blank[b], error_seen_crc[b]));
-    for (int b = 1; b <= 2; b++)
+    for (int b = 0; b < 4; b++)
       check($sformatf("board %0d blank until relock", b), outage_clean[b] == 0,
             $sformatf("%0d unblanked samples inside the outage", outage_clean[b]));
     for (int b = 0; b < 4; b++)
