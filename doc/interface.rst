@@ -566,4 +566,10 @@ Management sequencer after a PHY reset               Its first MDIO frame starts
                                                      after the settle time, counted from the cycle in
                                                      which phy_reset_n is released
 Forced relock while the board relocks                Ignored, the relock in progress goes on
+Frame whose comma reaches the gearing outputs in the Written to the alignment buffer at its own slot.
+first clk_link cycle after a link reset              With the writer idle, its first entry is written on
+                                                     clk_link edge 48, where edge 1 takes the comma's
+                                                     first nibble
+Frame whose comma starts in the last clk_link cycle  Dropped. The nibble taken in reset is lost, and the
+of a link reset                                      lane finds no comma in the rest of the frame
 ==================================================== =====================================================
