@@ -424,9 +424,9 @@ applied from one table. R is computed from the delays that the delay stage uses
 for the same hop (section 5.2), so the two cannot disagree.
 
 The chain starts a hop in the cycle after ct_hop_ready when it is idle. After
-the last item of a hop it waits 44 cycles, so that the last values clear every
+the last item of a hop it waits 45 cycles, so that the last values clear every
 lane before the next table copy, and the next start comes one cycle later at
-the earliest. Hop starts are therefore at least 96 NB + 45 = 2157 (1965) cycles
+the earliest. Hop starts are therefore at least 96 NB + 46 = 2158 (1966) cycles
 apart, against 2560 cycles per hop.
 
 The corner turn writes hop h + 2 into the lane-buffer half that the lanes read
@@ -1041,7 +1041,7 @@ and ct_hop_overflow. The last lane delivers the beam stream (prefix ``beam_``):
 valid, index (7), j (5), re (24), im (24), first (with beam 0, j = 0 of the
 hop), last (with beam 95, j = NB - 1), hop (32), token and overflow (with every
 value of the hop), and b0 (6, the lanes' first kept bin of the hop). The chain
-reads buffer half ct_hop[0]. Hops start at least 96 NB + 45 cycles apart
+reads buffer half ct_hop[0]. Hops start at least 96 NB + 46 cycles apart
 (section 4.7), and one further ct_hop_ready is held while a hop runs.
 
 10.5 Hop Descriptors and Line Payload

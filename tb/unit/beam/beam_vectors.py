@@ -29,12 +29,12 @@ TOKEN_LIMIT = 16
 BIN_LIMIT   = (1 << 17) - 1
 BUS_WIDTHS  = (20, 22)
 
-# The tail shows beam 0 of a hop 37 cycles after ct_hop_ready on an idle
-# chain. A pending hop starts 6 x 16 x NB + 45 cycles after the one before it
-# (the 44-cycle gap and the registered start), and 43 is the specified least.
-READY_START = 37
-PENDING_GAP = 45
-SPEC_GAP    = 43
+# The tail shows beam 0 of a hop 38 cycles after ct_hop_ready on an idle
+# chain. A pending hop starts 6 x 16 x NB + 46 cycles after the one before it
+# (the 45-cycle gap and the registered start), as specified.
+READY_START = 38
+PENDING_GAP = 46
+SPEC_GAP    = 46
 
 # From tbl_clear to the sigma read that meets the clear of shadow word 145
 CLEAR_MEET  = 144
