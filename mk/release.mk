@@ -57,12 +57,14 @@ coverage: $(COV_DIR)/merged.dat runs/coverage/coverage_table.py
 # Full-length rates over one ping
 # ============================================================================
 
-# The rate case runs in the coverage build, which adds the FIFO peak report
+# The rate case runs in the coverage build, whose rule keeps a failed case
+# for the rate check to report
 full-rate: $(COV_DIR)/top_full_ping/coverage.dat runs/full_rate/rates.py
 	$(PYTHON) runs/full_rate/rates.py $(COV_DIR)/top_full_ping --out $(REL_BUILD)/full_rate.json
 
-# Copies of the rate run lose one line of the ping and the FIFO report, and
-# the rate check must reject each
+# Copies of the rate run lose one line of the ping, the FIFO report, the
+# reuse margin and the lane report of hop 90, and the rate check must reject
+# each
 full-rate-plant: $(COV_DIR)/top_full_ping/coverage.dat runs/full_rate/rates.py
 	rm -rf $(REL_BUILD)/rate_plant
 	mkdir -p $(REL_BUILD)/rate_plant
@@ -75,7 +77,15 @@ full-rate-plant: $(COV_DIR)/top_full_ping/coverage.dat runs/full_rate/rates.py
 	grep -v "corner-turn FIFO peak" $(COV_DIR)/top_full_ping/sim.log > $(REL_BUILD)/rate_plant/fifo/sim.log
 	! $(PYTHON) runs/full_rate/rates.py $(REL_BUILD)/rate_plant/fifo --out $(REL_BUILD)/rate_plant/fifo.json
 	grep -q "no corner-turn FIFO peak" $(REL_BUILD)/rate_plant/fifo.json
-	@echo "full-rate-plant: both planted faults rejected"
+	cp -r $(COV_DIR)/top_full_ping $(REL_BUILD)/rate_plant/margin
+	grep -v "lane buffer reuse margin" $(COV_DIR)/top_full_ping/sim.log > $(REL_BUILD)/rate_plant/margin/sim.log
+	! $(PYTHON) runs/full_rate/rates.py $(REL_BUILD)/rate_plant/margin --out $(REL_BUILD)/rate_plant/margin.json
+	grep -q "no lane buffer reuse margin" $(REL_BUILD)/rate_plant/margin.json
+	cp -r $(COV_DIR)/top_full_ping $(REL_BUILD)/rate_plant/busy
+	grep -v "lane hop 90 busy" $(COV_DIR)/top_full_ping/sim.log > $(REL_BUILD)/rate_plant/busy/sim.log
+	! $(PYTHON) runs/full_rate/rates.py $(REL_BUILD)/rate_plant/busy --out $(REL_BUILD)/rate_plant/busy.json
+	grep -q "no lane busy line for hops \[90\]" $(REL_BUILD)/rate_plant/busy.json
+	@echo "full-rate-plant: all four planted faults rejected"
 
 # ============================================================================
 # Four-state run in Icarus, power-up to the first line

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # rates.py
-# Line rate, latency, PHY traffic and FIFO peaks of one ping
+# Line rate, latency, PHY traffic and lane loads of one ping
 # ============================================================================
 
 import argparse
@@ -19,13 +19,26 @@ import hostnet  # noqa: E402
 from flsmodel import datagram  # noqa: E402
 
 HOP_US = 25.6
+HOP_CYCLES = 2560
 LATENCY_LIMIT_US = 500.0
-FIFO_DEPTH = 512
+FIFO_CAPACITY = 511
 # Preamble with start delimiter, FCS and the minimum inter-frame gap
 PREAMBLE_BYTES = 8
 FCS_BYTES = 4
 GAP_BYTES = 12
-FIFO_PATTERN = re.compile(r"tb_release: corner-turn FIFO peak (\d+) (\d+) (\d+)")
+
+# Monitor lines of the top-level testbench
+FIFO_PATTERN = re.compile(r"^tb_top: corner-turn FIFO peak (\d+) (\d+) (\d+)$")
+LANE_HOP_PATTERN = re.compile(r"^tb_top: lane hop (\d+) busy (\d+) of (\d+) cycles, "
+                              r"started (\d+) after the previous$")
+SHADING_HOP_PATTERN = re.compile(r"^tb_top: shading hop (\d+) values (\d+), "
+                                 r"peak (\d+) values per (\d+) cycles$")
+LANE_SUMMARY_PATTERN = re.compile(r"^tb_top: lane busy per hop min (\d+) max (\d+) of (\d+) cycles "
+                                  r"over (\d+) hops$")
+SHADING_SUMMARY_PATTERN = re.compile(r"^tb_top: shading path values per hop min (\d+) max (\d+) over (\d+) hops, "
+                                     r"peak (\d+) values per (\d+) cycles$")
+MARGIN_PATTERN = re.compile(r"^tb_top: lane buffer reuse margin min (-?\d+) cycles over (\d+) reuses, "
+                            r"lane (\d+) at cycle (\d+), (\d+) bad reads$")
 
 
 def main():
@@ -103,19 +116,88 @@ def main():
     if figures["line"]["frames"] != args.period:
         failures.append("%d line frames in the ping span" % figures["line"]["frames"])
 
-    # Corner-turn FIFO peaks, printed by the testbench at the end
-    peaks = None
+    # Monitor lines of the simulation log
+    peaks = margin = lane_summary = shading_summary = None
+    lane_hops = {}
+    shading_hops = {}
     with open(os.path.join(args.run, "sim.log")) as handle:
         for text in handle:
-            match = FIFO_PATTERN.search(text)
-            if match:
+            text = text.rstrip("\n")
+            if (match := FIFO_PATTERN.match(text)):
                 peaks = [int(value) for value in match.groups()]
+            elif (match := LANE_HOP_PATTERN.match(text)):
+                hop, busy, cycles, interval = (int(value) for value in match.groups())
+                lane_hops[hop] = (busy, cycles, interval)
+            elif (match := SHADING_HOP_PATTERN.match(text)):
+                hop, values, peak, window = (int(value) for value in match.groups())
+                shading_hops[hop] = (values, peak, window)
+            elif (match := MARGIN_PATTERN.match(text)):
+                margin = [int(value) for value in match.groups()]
+            elif (match := LANE_SUMMARY_PATTERN.match(text)):
+                lane_summary = [int(value) for value in match.groups()]
+            elif (match := SHADING_SUMMARY_PATTERN.match(text)):
+                shading_summary = [int(value) for value in match.groups()]
+            elif text.startswith("tb_top: lane ") or text.startswith("tb_top: shading ") \
+                    or "corner-turn FIFO" in text:
+                failures.append("unparsed monitor line: %s" % text)
+
+    # Summaries over the whole run
+    if lane_summary is None:
+        failures.append("no lane busy summary in the simulation log")
+    else:
+        figures["lane_busy_run"] = {"min": lane_summary[0], "max": lane_summary[1], "hops": lane_summary[3]}
+    if shading_summary is None:
+        failures.append("no shading path summary in the simulation log")
+    else:
+        figures["shading_run"] = {"values_per_hop": shading_summary[:2], "hops": shading_summary[2],
+                                  "peak_per_window": shading_summary[3]}
+
+    # Lane busy cycles of every hop of the ping
+    missing = [hop for hop in hops if hop not in lane_hops]
+    if missing:
+        failures.append("no lane busy line for hops %s" % missing[:10])
+    else:
+        busy = [lane_hops[hop][0] for hop in hops]
+        intervals = [lane_hops[hop][2] for hop in hops]
+        figures["lane_busy"] = {"min": min(busy), "max": max(busy), "of": HOP_CYCLES,
+                                "load_percent": round(100.0 * max(busy) / HOP_CYCLES, 1),
+                                "start_interval": [min(intervals), max(intervals)]}
+        if any(lane_hops[hop][1] != HOP_CYCLES for hop in hops):
+            failures.append("lane busy lines name a hop other than %d cycles" % HOP_CYCLES)
+        if max(busy) > HOP_CYCLES:
+            failures.append("lanes busy %d cycles in a hop of %d" % (max(busy), HOP_CYCLES))
+
+    # Shading path of every hop of the ping
+    missing = [hop for hop in hops if hop not in shading_hops]
+    if missing:
+        failures.append("no shading path line for hops %s" % missing[:10])
+    else:
+        values = [shading_hops[hop][0] for hop in hops]
+        peak = max(shading_hops[hop][1] for hop in hops)
+        window = shading_hops[first][2]
+        figures["shading"] = {"values_per_hop": [min(values), max(values)],
+                              "mean_load_percent": round(100.0 * max(values) / HOP_CYCLES, 1),
+                              "peak_per_window": peak, "window": window,
+                              "peak_load_percent": round(100.0 * peak / window, 1)}
+
+    # Lane buffer reuse margin over the run
+    if margin is None:
+        failures.append("no lane buffer reuse margin in the simulation log")
+    else:
+        figures["reuse_margin"] = {"min_cycles": margin[0], "reuses": margin[1], "lane": margin[2],
+                                   "bad_reads": margin[4]}
+        if margin[1] == 0:
+            failures.append("no lane buffer half was reused")
+        if margin[0] < 0 or margin[4] > 0:
+            failures.append("lane buffer reused %d cycles early, %d bad reads" % (-margin[0], margin[4]))
+
+    # Corner-turn FIFO peaks over the run
     if peaks is None:
         failures.append("no corner-turn FIFO peak in the simulation log")
     else:
         figures["fifo_peaks"] = peaks
-        if max(peaks) >= FIFO_DEPTH:
-            failures.append("corner-turn FIFO reached its depth (%d)" % max(peaks))
+        if max(peaks) >= FIFO_CAPACITY:
+            failures.append("corner-turn FIFO reached its capacity (%d)" % max(peaks))
     return finish(args.out, failures, figures)
 
 

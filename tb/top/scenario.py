@@ -69,7 +69,7 @@ def case_samples(case):
     targets = []
     for target in case["targets"]:
         arrival = scene.arrival_for_hop(target["hop"]) if "hop" in target else target["arrival"]
-        options = {"bandwidth": target["bandwidth"]} if "bandwidth" in target else {}
+        options = {key: target[key] for key in ("bandwidth", "frequency") if key in target}
         targets.append(scene.Target(bearing=target["bearing"], arrival=arrival,
                                     amplitude=target.get("amplitude", 800.0), **options))
     samples = scene.element_samples(targets, case["n_samples"], seed=case["seed"],

@@ -573,4 +573,261 @@ module tb_top #(
   end
 `endif
 
+`ifndef NETLIST_VIEW
+  // ==========================================================================
+  // Lane, shading and corner-turn monitors
+  // ==========================================================================
+
+  localparam int KEPT_BINS     = fls_pkg::NUM_BINS;
+  localparam int LANES         = fls_pkg::NUM_SUBARRAYS;
+  localparam int HOP_CYCLES    = 2560;
+  localparam int HOP_ITEMS     = fls_pkg::NUM_BEAMS * KEPT_BINS;
+  localparam int HOP_VALUES    = LANES * fls_pkg::NUM_SECTORS * KEPT_BINS;
+  localparam int LANE_FILL     = fls_pkg::NUM_SECTORS * KEPT_BINS;
+  localparam int LOAD_WINDOW   = 128;
+  localparam int FIFO_CAPACITY = 511;
+  // A lane reads its buffer six cycles after the item enters it (ADDR_DELAY
+  // in beam_lane), so the read is dated from a delayed copy of in_valid.
+  localparam int READ_DELAY    = 6;
+
+  // ---- Lane buffer ports ----
+  logic [LANES-1:0]      lane_write;
+  logic [LANES-1:0][8:0] lane_write_addr;
+  logic [LANES-1:0][8:0] lane_read_addr;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_probe
+    assign lane_write[k]      = dut.u_beam.u_chain.g_lane[k].u_lane.buffer_we;
+    assign lane_write_addr[k] = dut.u_beam.u_chain.g_lane[k].u_lane.buffer_wa;
+    assign lane_read_addr[k]  = dut.u_beam.u_chain.g_lane[k].u_lane.addr_pipe[READ_DELAY-1];
+  end
+
+  // ---- Monitor state ----
+  longint                monitor_cycle;
+
+  logic                  busy_open;
+  longint                busy_hop, busy_cycles, busy_start, busy_previous;
+  longint                busy_min, busy_max, busy_hops;
+
+  longint                reading_hop;
+  logic [READ_DELAY-1:0] read_pipe         [LANES];
+  longint                entry_written     [LANES][512];
+  longint                phase_hop         [LANES][2];
+  longint                phase_first       [LANES][2];
+  longint                phase_previous    [LANES][2];
+  longint                phase_last_read   [LANES][2];
+  longint                phase_first_write [LANES][2];
+  longint                phase_writes      [LANES][2];
+  longint                margin_min, margin_count, margin_lane, margin_cycle;
+  longint                bad_reads;
+
+  int                    arrivals [LOAD_WINDOW];
+  longint                window_sum, window_peak, hop_window_peak;
+  longint                shading_values, shading_hops, shading_min, shading_max;
+  longint                fifo_peak [3];
+
+  task automatic monitor_report();
+    if (busy_hops > 0)
+      $display("tb_top: lane busy per hop min %0d max %0d of %0d cycles over %0d hops",
+               busy_min, busy_max, HOP_CYCLES, busy_hops);
+    else
+      $display("tb_top: lane busy per hop: no hop finished");
+    if (margin_count > 0)
+      $display("tb_top: lane buffer reuse margin min %0d cycles over %0d reuses, lane %0d at cycle %0d, %0d bad reads",
+               margin_min, margin_count, margin_lane, margin_cycle, bad_reads);
+    else
+      $display("tb_top: lane buffer reuse margin: no half reused");
+    if (shading_hops > 0)
+      $display("tb_top: shading path values per hop min %0d max %0d over %0d hops, peak %0d values per %0d cycles",
+               shading_min, shading_max, shading_hops, window_peak, LOAD_WINDOW);
+    else
+      $display("tb_top: shading path: no hop finished");
+    $display("tb_top: corner-turn FIFO peak %0d %0d %0d", fifo_peak[0], fifo_peak[1], fifo_peak[2]);
+  endtask
+
+  task automatic monitor_fail(input string text);
+    $display("tb_top: %0d ns %s", $time / 1000, text);
+    monitor_report();
+    $display("tb_top: FAILED");
+    $fatal(1);
+  endtask
+
+  initial begin
+    monitor_cycle = 0;
+    busy_open = 1'b0;
+    busy_previous = -1;
+    busy_min = -1;
+    busy_max = 0;
+    busy_hops = 0;
+    reading_hop = -1;
+    margin_min = -1;
+    margin_count = 0;
+    bad_reads = 0;
+    window_sum = 0;
+    window_peak = 0;
+    hop_window_peak = 0;
+    shading_values = 0;
+    shading_hops = 0;
+    shading_min = -1;
+    shading_max = 0;
+    foreach (arrivals[i]) arrivals[i] = 0;
+    foreach (fifo_peak[u]) fifo_peak[u] = 0;
+    for (int k = 0; k < LANES; k++) begin
+      read_pipe[k] = '0;
+      for (int a = 0; a < 512; a++) entry_written[k][a] = -1;
+      for (int p = 0; p < 2; p++) begin
+        phase_hop[k][p] = -1;
+        phase_first[k][p] = -1;
+        phase_previous[k][p] = -1;
+        phase_last_read[k][p] = -1;
+        phase_first_write[k][p] = -1;
+        phase_writes[k][p] = 0;
+      end
+    end
+  end
+
+  // Every figure is taken in one block, so all of them count the same cycle
+  always @(posedge dut.clk_proc) begin
+    monitor_cycle++;
+
+    // ---- Lane busy cycles per hop ----
+    if (dut.u_beam.u_chain.rst) begin
+      busy_open = 1'b0;
+      busy_previous = -1;
+      reading_hop = -1;
+    end else begin
+      if (dut.u_beam.u_chain.hop_ready_q && dut.u_beam.u_chain.pending_valid && !dut.u_beam.u_chain.start)
+        monitor_fail($sformatf("lane hop %0d lost, a hop was still pending", dut.u_beam.u_chain.hop_q));
+      if (dut.u_beam.u_chain.start) begin
+        busy_open = 1'b1;
+        busy_hop = dut.u_beam.u_chain.start_hop;
+        busy_cycles = 0;
+        busy_start = monitor_cycle;
+        reading_hop = dut.u_beam.u_chain.start_hop;
+      end
+      if (dut.u_beam.u_chain.running && busy_open) busy_cycles++;
+      if (dut.u_beam.u_chain.last_item && busy_open) begin
+        $display("tb_top: lane hop %0d busy %0d of %0d cycles, started %0d after the previous",
+                 busy_hop, busy_cycles, HOP_CYCLES, busy_previous < 0 ? 0 : busy_start - busy_previous);
+        busy_min = busy_min < 0 || busy_cycles < busy_min ? busy_cycles : busy_min;
+        busy_max = busy_cycles > busy_max ? busy_cycles : busy_max;
+        busy_hops++;
+        busy_open = 1'b0;
+        busy_previous = busy_start;
+        if (busy_cycles != HOP_ITEMS || busy_cycles > HOP_CYCLES)
+          monitor_fail($sformatf("lane hop %0d busy %0d cycles, %0d items expected", busy_hop, busy_cycles,
+                                 HOP_ITEMS));
+      end
+    end
+
+    // ---- Lane buffer reuse ----
+    for (int k = 0; k < LANES; k++) begin
+      if (dut.u_beam.u_chain.rst || dut.u_beam.u_chain.lane_rst[k]) begin
+        read_pipe[k] = '0;
+        for (int p = 0; p < 2; p++) begin
+          phase_hop[k][p] = -1;
+          phase_first[k][p] = -1;
+          phase_previous[k][p] = -1;
+          phase_first_write[k][p] = -1;
+          phase_writes[k][p] = 0;
+        end
+        continue;
+      end
+
+      // Read in this cycle, of the hop that started last
+      if (read_pipe[k][READ_DELAY-1]) begin
+        automatic int address = lane_read_addr[k];
+        automatic int half = address >> 8;
+        if (reading_hop < 0 || half != (reading_hop & 1))
+          monitor_fail($sformatf("lane %0d read half %0d, hop %0d", k, half, reading_hop));
+
+        // First read of a hop closes the reuse of its half
+        if (reading_hop != phase_hop[k][half]) begin
+          if (phase_first[k][half] >= 0) begin
+            if (phase_first_write[k][half] >= 0) begin
+              automatic longint margin = phase_first_write[k][half] - phase_last_read[k][half];
+              if (margin_min < 0 || margin < margin_min) begin
+                margin_min = margin;
+                margin_lane = k;
+                margin_cycle = phase_first_write[k][half];
+              end
+              margin_count++;
+              if (margin < 0)
+                monitor_fail($sformatf("lane %0d half %0d written %0d cycles before its last read",
+                                       k, half, -margin));
+            end
+            if (phase_writes[k][half] != LANE_FILL)
+              monitor_fail($sformatf("lane %0d half %0d filled by %0d writes before hop %0d, %0d expected",
+                                     k, half, phase_writes[k][half], reading_hop, LANE_FILL));
+          end
+          phase_hop[k][half] = reading_hop;
+          phase_previous[k][half] = phase_first[k][half];
+          phase_first[k][half] = monitor_cycle;
+          phase_first_write[k][half] = -1;
+          phase_writes[k][half] = 0;
+        end
+
+        // The entry must hold this hop's value, written after the half's
+        // previous hop began reading and before this one began
+        if (entry_written[k][address] < 0 || entry_written[k][address] >= phase_first[k][half]
+            || entry_written[k][address] <= phase_previous[k][half]) begin
+          bad_reads++;
+          monitor_fail($sformatf("lane %0d hop %0d read entry %0d written at cycle %0d, outside cycles %0d to %0d",
+                                 k, reading_hop, address, entry_written[k][address],
+                                 phase_previous[k][half], phase_first[k][half]));
+        end
+        phase_last_read[k][half] = monitor_cycle;
+      end
+      read_pipe[k] = {read_pipe[k][READ_DELAY-2:0], dut.u_beam.u_chain.lane_valid[k]};
+
+      // Write in this cycle
+      if (lane_write[k]) begin
+        automatic int address = lane_write_addr[k];
+        automatic int half = address >> 8;
+        entry_written[k][address] = monitor_cycle;
+        phase_writes[k][half]++;
+        if (phase_first[k][half] >= 0 && phase_first_write[k][half] < 0)
+          phase_first_write[k][half] = monitor_cycle;
+      end
+    end
+
+    // ---- Shading path load ----
+    window_sum -= arrivals[monitor_cycle % LOAD_WINDOW];
+    arrivals[monitor_cycle % LOAD_WINDOW] = $countones(dut.u_corner.bin_valid);
+    window_sum += arrivals[monitor_cycle % LOAD_WINDOW];
+    if (window_sum > window_peak) window_peak = window_sum;
+    if (window_sum > hop_window_peak) hop_window_peak = window_sum;
+
+    if (dut.u_corner.rst) begin
+      shading_values = 0;
+    end else begin
+      if (dut.u_corner.ct_hop_ready) begin
+        $display("tb_top: shading hop %0d values %0d, peak %0d values per %0d cycles",
+                 dut.u_corner.ct_hop, shading_values, hop_window_peak, LOAD_WINDOW);
+        shading_min = shading_min < 0 || shading_values < shading_min ? shading_values : shading_min;
+        shading_max = shading_values > shading_max ? shading_values : shading_max;
+        shading_hops++;
+        if (shading_values != HOP_VALUES)
+          monitor_fail($sformatf("shading hop %0d wrote %0d values, %0d expected", dut.u_corner.ct_hop,
+                                 shading_values, HOP_VALUES));
+        shading_values = 0;
+        hop_window_peak = 0;
+      end
+      if (dut.u_corner.ct_wr_en) shading_values++;
+    end
+
+    // ---- Corner-turn FIFOs ----
+    if (dut.u_corner.g_unit[0].u_fifo.occupancy > fifo_peak[0]) fifo_peak[0] = dut.u_corner.g_unit[0].u_fifo.occupancy;
+    if (dut.u_corner.g_unit[1].u_fifo.occupancy > fifo_peak[1]) fifo_peak[1] = dut.u_corner.g_unit[1].u_fifo.occupancy;
+    if (dut.u_corner.g_unit[2].u_fifo.occupancy > fifo_peak[2]) fifo_peak[2] = dut.u_corner.g_unit[2].u_fifo.occupancy;
+    // A FIFO one entry short of full fails here, a cycle before the FIFO's
+    // own drop assertion would stop the run without the report
+    if (fifo_peak[0] >= FIFO_CAPACITY - 1 || fifo_peak[1] >= FIFO_CAPACITY - 1
+        || fifo_peak[2] >= FIFO_CAPACITY - 1)
+      monitor_fail($sformatf("corner-turn FIFO full, peaks %0d %0d %0d of %0d", fifo_peak[0], fifo_peak[1],
+                             fifo_peak[2], FIFO_CAPACITY));
+  end
+
+  final monitor_report();
+`endif
+
 endmodule
