@@ -311,9 +311,9 @@ text for section 5 of the Design Specification.
 4. A commit taken at a forced boundary while the tables are invalid raises no
    trigger and sets no ping-start flag.
 5. A host read of sigma must not read a shadow entry in the cycle in which the
-   copy-back writes it (section 4.2). The switch READ_ANY_CYCLE set to false
-   holds such a read for one cycle, after which it can meet aux_hold, so a
-   host read then waits up to two cycles.
+   copy-back writes it (section 4.2). The table controller holds such a read
+   for one cycle, after which it can meet aux_hold, so a host read then waits
+   up to two cycles. The switch READ_COPY_HOLD models this hold.
 
 4 Counterexamples and Tests
 ===========================
@@ -322,8 +322,7 @@ text for section 5 of the Design Specification.
 ------------------
 
 Every variant below removed one rule and the models found the counterexample in
-the following table. The commit variants run with READ_ANY_CYCLE false as well
-(section 4.2), so that each fails on its own rule. Trace lengths are those of
+the following table. Trace lengths are those of
 one run, because the multi-threaded search can return a different
 shortest-found trace each time. Each is a test for the unit testbenches of the
 register engine, the table controller and the beam unit.
@@ -368,19 +367,22 @@ announced               the cycle before a head fetch, and    reads while hops r
 R bank locked by        The first R write of a commit is      Beam unit fault chain_r_write_rejected_by_lock.
 tbl_lock                rejected by the lanes (5 steps).      R written under tbl_lock reaches every lane
 (R_LOCK_LOW)                                                  and the lines use it.
+Read not held off the   A host read of sigma meets the copy   ``make test-unit-beam-copy-read`` and table
+copy write              write of its entry (section 4.2).     controller fault read_issued_on_copy_write. The
+(READ_COPY_HOLD)                                              read is held a cycle and returns the copied
+                                                              entry, with no forbidden meeting.
 ======================= ===================================== ===============================================
 
-4.2 Counterexample on the Design
---------------------------------
+4.2 Host Read and Copy Write
+----------------------------
 
-The commit model of the design as it stands fails with the counterexample in
-the following table. A host read is not held off the sigma copy-back, and a
-host read has priority over it, so the read of a shadow entry can fall in the
-cycle in which the copy-back writes that entry. The read and the write then
-meet on one address of the sigma RAM, which carries no_rw_check, so the read
-data of that cycle is undefined. The collision check of the beam unit testbench allows only a read
-that meets a clear write, and the Design Specification states no outcome for
-this meeting.
+A host read has priority over the copy-back, so without a further rule the
+read of a shadow entry can fall in the cycle in which the copy-back writes
+that entry. The read and the write then meet on one address of the sigma RAM,
+which carries no_rw_check, so the read data of that cycle is undefined. The
+table controller therefore holds such a read for one cycle. With the hold
+removed (READ_COPY_HOLD false), the commit model fails with the
+counterexample in the following table.
 
 ======== ================================================================
 Cycle    Event, with the lanes' start of token hop P in cycle s
@@ -394,11 +396,11 @@ s + 4    host read of shadow entry 0 meets the copy write of entry 0
 
 The test is ``make test-unit-beam-copy-read``, which is not part of CI. It
 requests a read of sigma entry 0 two cycles after ct_hop_ready of the first
-token hop. The read is issued in cycle s + 3 at both widths, because the
-first hold of a beam falls at bin NB - 1. The run fails today on the collision
-check, with one forbidden meeting at each width. The answer itself is the old
-or the new entry in simulation. The model passes with READ_ANY_CYCLE set to
-false, which holds such a read for one cycle (section 3.4).
+token hop, which would be issued in cycle s + 3 at both widths, because the
+first hold of a beam falls at bin NB - 1. The read is held to cycle s + 4,
+takes the port in cycle s + 5 and must return the copied entry. The collision
+check must report no forbidden meeting at either width. Without the hold the
+run fails on the collision check, with one forbidden meeting at each width.
 
 4.3 Review Cases
 ----------------
@@ -415,21 +417,20 @@ status 0 and the entry's value from before the clear or zero, and
 5 Results
 =========
 
-The results of the ``make model`` targets are given in the following table.
-Every run used 3 verifier threads (``MURPHI_THREADS=3``) except the
-commit model of the design as it stands, whose figures are those of one
-thread. A search with several threads stops at the first error it meets, so
-its state count changes between runs (341 to 1,194 states with three).
+The results of ``make model`` on tree f6b1582 with the read held off the
+copy write in table_bank are given in the following table. The run used two
+verifier threads (``MURPHI_THREADS=2``). A search with several threads stops
+at the first error it meets, so the state count of a failing variant changes
+between runs.
 
 ================================= =========== ============ ========== ==========================
 Model                             States      Rules fired  Time       Result
 ================================= =========== ============ ========== ==========================
-register_protocol.m               1,250,799   11,107,206   61 to 69 s pass, 4 cases reached
-commit_pipeline.m                 3,807       41,999       under 1 s  counterexample, 24 steps
-commit_pipeline.m, READ_ANY_CYCLE 264,408     3,155,970    13 to 16 s pass, 9 cases reached
+register_protocol.m               1,250,799   11,107,206   107 s      pass, 4 cases reached
+commit_pipeline.m                 264,408     3,155,970    25 s       pass, 9 cases reached
+commit_pipeline.m, READ_COPY_HOLD 327         1,949        under 1 s  counterexample, 24 steps
 false
 ================================= =========== ============ ========== ==========================
 
-Every fault variant gives its counterexample within a few seconds. ``make
-model`` takes 3.0 to 3.6 min with three verifier threads and stops at
-``model-commit``, which runs last.
+Every fault variant gives its counterexample within a few seconds, and
+``make model`` took 4.8 min with two verifier threads.

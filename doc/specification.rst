@@ -587,8 +587,9 @@ each beam from the active bank in the cycle of its first bin. The chain
 raises aux_hold in the cycle before each such read (the cycle of a hop start
 and the last bin of every beam but the last), so host reads and copy reads
 take the port in the other cycles. Head reads are NB cycles apart, so a host
-read waits at most one cycle. A sigma read is answered 5 or 6 cycles after
-cfg_req, and a sigma write 4 cycles after it.
+read waits at most one cycle for aux_hold and at most one more for a copy
+write of its entry (rule 3 below). A sigma read is answered 5 to 7 cycles
+after cfg_req, and a sigma write 4 cycles after it.
 
 The R table holds six sums per bank in every lane, in registers. Its
 controller sits at the head of the chain with the entry index 8k + s for lane
@@ -680,12 +681,19 @@ given below, with the request in cycle t.
    entry into the shadow bank. cfg_ack is high in cycle t + 3 with rdata zero
    and status 1 when rejected, 3 when out of range, and 0 otherwise.
 3. Read. host_read in cycle t is issued in the first cycle i at or after t
-   with aux_hold low, and host_index is kept until then. The issued read
-   drives aux_bank to the shadow bank and aux_index to the entry in cycle
-   i + 1. read_data is taken in cycle i + READ_LATENCY and answered in cycle
-   i + READ_LATENCY + 1 with status 0. A host read has priority over the
-   copy-back. The host keeps one request outstanding, so a second host_read
-   never meets a read that waits.
+   with aux_hold low and no copy write of the requested entry in cycle i + 1,
+   and host_index is kept until then. The issued read drives aux_bank to the
+   shadow bank and aux_index to the entry in cycle i + 1. read_data is taken
+   in cycle i + READ_LATENCY and answered in cycle i + READ_LATENCY + 1 with
+   status 0. A host read has priority over the copy-back, but it never shares
+   its aux cycle with the copy write of its own entry, because the sigma and
+   shading block RAMs give no defined read data then. Such a read is held one
+   cycle and returns the copied entry. The copy-back writes an entry once after every copy_start,
+   so i is at most t + 1 for an owner without aux_hold, and at most t + 2 for
+   the sigma owner. A clear write may still meet a read of its word, which
+   then returns zero or the value from before the clear (section 5.4). The
+   host keeps one request outstanding, so a second host_read never meets a
+   read that waits.
 4. Copy-back. copy_start in cycle s sets copy_active from cycle s + 1 with
    entry 0. In every cycle c with copy_active high, no host read issued,
    aux_hold low and no clear, the current entry is issued: aux_copy is high in

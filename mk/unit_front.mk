@@ -40,7 +40,9 @@ test-unit-fft:
 UNIT_GD_BUILD := $(UNIT_FRONT_BUILD)/gain_delay
 UNIT_GD_RTL   := $(addprefix $(UNIT_FRONT_RTL)/,fls_pkg.sv dsp_mult18.sv table_bank.sv gain_taper.sv \
                  delay_sum_bank.sv delay_sum.sv) sim/ecp5/MULT18X18D.v
-UNIT_GD_RW    := tb/unit/common/rw_check.sv tb/unit/common/rw_bind_delay_sum.sv
+UNIT_GD_RW    := tb/unit/common/rw_check.sv tb/unit/common/rw_bind_delay_sum.sv \
+                 tb/unit/gain_delay/rw_bind_tables.sv
+UNIT_GD_RW_COUNT := 68
 
 # Both stages are linted with -Wall before they are simulated. The second case
 # writes its tables before the restart, so delays meet the bank age.
@@ -56,14 +58,14 @@ test-unit-gain-delay:
 	$(UNIT_FRONT_TIME) $(UNIT_GD_BUILD)/obj/tb_gain_delay +stim=$(UNIT_GD_BUILD)/stimulus.txt \
 	  +log=$(UNIT_GD_BUILD)/sim.log $(UNIT_FRONT_SIMARGS) > $(UNIT_GD_BUILD)/run.log
 	$(PYTHON) tb/unit/gain_delay/gain_delay_vectors.py check --out $(UNIT_GD_BUILD) --log $(UNIT_GD_BUILD)/sim.log
-	$(UNIT_FRONT_RW) --log $(UNIT_GD_BUILD)/run.log --count 32
+	$(UNIT_FRONT_RW) --log $(UNIT_GD_BUILD)/run.log --count $(UNIT_GD_RW_COUNT)
 	mkdir -p $(UNIT_GD_BUILD)/age
 	$(PYTHON) tb/unit/gain_delay/gain_delay_vectors.py gen --case tests/cases/gain_delay_age.json --out $(UNIT_GD_BUILD)/age
 	rm -f $(UNIT_GD_BUILD)/age/sim.log
 	$(UNIT_FRONT_TIME) $(UNIT_GD_BUILD)/obj/tb_gain_delay +stim=$(UNIT_GD_BUILD)/age/stimulus.txt \
 	  +log=$(UNIT_GD_BUILD)/age/sim.log $(UNIT_FRONT_SIMARGS) > $(UNIT_GD_BUILD)/age/run.log
 	$(PYTHON) tb/unit/gain_delay/gain_delay_vectors.py check --out $(UNIT_GD_BUILD)/age --log $(UNIT_GD_BUILD)/age/sim.log
-	$(UNIT_FRONT_RW) --log $(UNIT_GD_BUILD)/age/run.log --count 32
+	$(UNIT_FRONT_RW) --log $(UNIT_GD_BUILD)/age/run.log --count $(UNIT_GD_RW_COUNT)
 
 # ============================================================================
 # Corner turn

@@ -25,9 +25,9 @@ const
   FETCH_HOLD       : true;
   R_LOCK_LOW       : true;
 
-  -- The RTL issues a host read in any cycle without a hold. Set false, the
-  -- read waits a cycle when the copy-back writes its entry in its read cycle.
-  READ_ANY_CYCLE   : true;
+  -- A host read waits a cycle when the copy-back writes its entry in its read
+  -- cycle. Set false, it is issued in any cycle without a hold.
+  READ_COPY_HOLD   : true;
 
 type
   edge_t     : 0..HOP_EDGES-1;
@@ -362,7 +362,7 @@ ruleset action: action_t; entry: entry_t; r_write: boolean; r_done: boolean;
     endif;
     host_read := action = READ_SIGMA;
     read_issue := (host_read | port.read_wait) & !hold;
-    if !READ_ANY_CYCLE & port.copy_pipe[COPY_LATENCY - 1].valid then
+    if READ_COPY_HOLD & port.copy_pipe[COPY_LATENCY - 1].valid then
       if port.read_wait then
         read_issue := read_issue & port.copy_pipe[COPY_LATENCY - 1].entry != port.read_entry;
       else

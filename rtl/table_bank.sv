@@ -91,11 +91,33 @@ module table_bank #(
   logic                                   busy_next;
   logic                                   write_reject;
 
-  // A read that meets aux_hold waits in read_wait. Owners without a hold
-  // tie it low, and the wait register then reduces to a constant.
+  // Copy write of the next cycle
+  logic               copy_soon;
+  logic [INDEX_W-1:0] copy_soon_index;
+  logic               host_meets_copy;
+  logic               wait_meets_copy;
+  logic               read_meets_copy;
+
+  if (COPY_LATENCY > 1) begin : g_copy_soon
+    assign copy_soon       = copy_pipe[COPY_LATENCY-1];
+    assign copy_soon_index = copy_pipe_index[COPY_LATENCY-1];
+  end else begin : g_copy_soon
+    assign copy_soon       = aux_copy;
+    assign copy_soon_index = aux_index;
+  end
+
+  // A read whose entry the copy-back writes in its aux cycle waits one cycle,
+  // because the sigma and shading block RAMs have no read-write check and
+  // would return undefined data. Both compares start from registers.
+  assign host_meets_copy = copy_soon && host_index == copy_soon_index;
+  assign wait_meets_copy = copy_soon && read_wait_index == copy_soon_index;
+  assign read_meets_copy = read_wait ? wait_meets_copy : host_meets_copy;
+
+  // A read that meets aux_hold or the copy write of its entry waits in
+  // read_wait.
   always_comb begin
-    read_issue       = (host_read || read_wait) && !aux_hold;
-    read_wait_next   = (host_read || read_wait) && aux_hold;
+    read_issue       = (host_read || read_wait) && !aux_hold && !read_meets_copy;
+    read_wait_next   = (host_read || read_wait) && (aux_hold || read_meets_copy);
     read_index       = read_wait ? read_wait_index : host_index;
 
     active_next      = active_bank ^ swap;

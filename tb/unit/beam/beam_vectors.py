@@ -508,12 +508,12 @@ def scenario(bench):
 
     # The chain starts the token hop in the cycle after ct_hop_ready and copies
     # sigma entry 0 into the shadow bank four cycles later. A read of entry 0
-    # requested two cycles after ct_hop_ready is read in that cycle.
+    # requested two cycles after ct_hop_ready would be read in that cycle, so
+    # it is held a cycle and returns the copied entry.
     def ops_copy_read():
         bench.idle(2)
         bench.cfg(False, SIGMA_BASE, status=OP_DONE,
-                  rdata=[int(bench.retired.sigma[0]) & 0xFFFFFFFF,
-                         int(bench.active.sigma[0]) & 0xFFFFFFFF])
+                  rdata=int(bench.active.sigma[0]) & 0xFFFFFFFF)
 
     def ops_corner_load():
         bench.load(corner)

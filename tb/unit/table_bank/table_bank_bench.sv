@@ -193,6 +193,9 @@ module table_bank_bench #(
   int holds           = 0;
   int reads_waited    = 0;
   int port_holds      = 0;
+  int reads_met       = 0;
+  int waits_met       = 0;
+  int copy_held       = 0;
   int resets          = 0;
 
   function automatic logic [31:0] extend(logic [DATA_W-1:0] value);
@@ -219,6 +222,7 @@ module table_bank_bench #(
     bit  pending;
     bit  copy_now;
     bit  read_now;
+    bit  read_meets;
     int  read_index;
 
     now = cycle % RING;
@@ -248,6 +252,8 @@ module table_bank_bench #(
       default: ;
     endcase
     expect_equal("copy_write", copy_write, ring_copy_write[now]);
+    if (model_aux_kind == AUX_HOST && ring_copy_write[now] && ring_copy_index[now] == model_aux_index)
+      expect_true("host read apart from the copy write of its entry", 1'b0);
     if (ring_copy_write[now])
       expect_equal("copy_index", copy_index, ring_copy_index[now]);
     expect_equal("clear_write", clear_write, model_clear_on);
@@ -294,9 +300,16 @@ module table_bank_bench #(
     if (model_clear_on)
       clear_writes++;
 
-    // Next state, with a read that meets aux_hold waiting for the port
-    read_now   = (host_read || model_read_wait) && !aux_hold;
+    // Next state, with a read that meets aux_hold or the copy write of its
+    // entry waiting for the port
     read_index = model_read_wait ? model_read_index : host_index;
+    read_meets = ring_copy_write[(cycle + 1) % RING] && ring_copy_index[(cycle + 1) % RING] == read_index;
+    read_now   = (host_read || model_read_wait) && !aux_hold && !read_meets;
+    if ((host_read || model_read_wait) && read_meets && !rst) begin
+      reads_met++;
+      if (model_read_wait)
+        waits_met++;
+    end
     issue = model_copy_active && !read_now && !aux_hold && !tbl_clear && !model_clear_on;
     if (model_copy_active && read_now)
       holds++;
@@ -304,6 +317,12 @@ module table_bank_bench #(
       port_holds++;
     if (model_read_wait && read_now)
       reads_waited++;
+
+    // Held copy cycles since the last copy_start
+    if (copy_start && !rst && !tbl_clear && !model_clear_on)
+      copy_held = 0;
+    else if (model_copy_active && (read_now || aux_hold))
+      copy_held++;
 
     if (rst) begin
       resets += (model_active || model_copy_active || model_clear_on) ? 1 : 0;
@@ -349,7 +368,7 @@ module table_bank_bench #(
         ring_read_take[(cycle + READ_LATENCY) % RING] = 1'b1;
       if (host_read)
         model_read_index = host_index;
-      model_read_wait = (host_read || model_read_wait) && aux_hold;
+      model_read_wait = (host_read || model_read_wait) && (aux_hold || read_meets);
 
       // Aux port owner of the next cycle
       if (read_now) begin
@@ -469,9 +488,7 @@ module table_bank_bench #(
   // ==========================================================================
 
   bit copy_watch       = 1'b0;
-  bit read_waiting     = 1'b0;
   bit copy_clean       = 1'b0;
-  int copy_held        = 0;
   int copy_started     = 0;
   int copy_last_write  = 0;
   int bank_checks      = 0;
@@ -481,9 +498,6 @@ module table_bank_bench #(
   always @(negedge clk) begin : memory_checks
     if (copy_write)
       copy_last_write = cycle;
-    if (copy_active && (host_read || aux_hold || read_waiting))
-      copy_held++;
-    read_waiting = (host_read || read_waiting) && aux_hold && !rst;
 
     // Copy-back result
     if (copy_watch && cycle > copy_started && !swap_busy) begin
@@ -503,7 +517,6 @@ module table_bank_bench #(
     if (copy_start && !rst && !tbl_clear && !clear_write) begin
       copy_watch   = 1'b1;
       copy_clean   = 1'b1;
-      copy_held    = 0;
       copy_started = cycle;
     end
 
@@ -697,6 +710,41 @@ module table_bank_bench #(
     wait_idle();
     hold_enable = 1'b1;
 
+    // Reads that meet the copy write of their entry, the first right after
+    // copy_start. A read issued in cycle s + 1 + e + COPY_LATENCY after the
+    // swap would take the aux port as entry e is written.
+    hold_enable = 1'b0;
+    for (int e = 0; e < 3; e++) begin
+      plan_swap(1, 1'b1);
+      tick();
+      repeat (1 + e + COPY_LATENCY) tick();
+      read_entry(e);
+      wait_idle();
+    end
+
+    // A met read that then waits for aux_hold, and one the other way round
+    if (HOLD) begin
+      plan_swap(1, 1'b1);
+      tick();
+      repeat (2 + COPY_LATENCY) tick();
+      host_read  = 1'b1;
+      host_index = INDEX_W'(1);
+      tick();
+      aux_hold = 1'b1;
+      repeat (READ_LATENCY + 4) tick();
+      wait_idle();
+
+      plan_swap(1, 1'b1);
+      tick();
+      repeat (1 + COPY_LATENCY) tick();
+      host_read  = 1'b1;
+      host_index = INDEX_W'(1);
+      aux_hold   = 1'b1;
+      repeat (READ_LATENCY + 4) tick();
+      wait_idle();
+    end
+    hold_enable = 1'b1;
+
     // Clear during a copy-back, host access and a restart during the clear
     plan_swap(1, 1'b1);
     repeat (6) tick();
@@ -806,8 +854,10 @@ module table_bank_bench #(
     expect_true("copy lengths",       length_checks >= 3);
     expect_true("clear compares",     clear_checks >= 3);
     expect_true("resets in traffic",  resets >= 2);
+    expect_true("reads met a copy write", reads_met >= 3);
     if (HOLD) begin
       expect_true("reads held",        reads_waited > 10);
+      expect_true("held reads met a copy write", COPY_LATENCY < 2 || waits_met >= 1);
       expect_true("copy reads held by the owner", port_holds > 5);
     end
 
@@ -816,6 +866,8 @@ module table_bank_bench #(
              NAME, writes_accepted, writes_rejected, writes_bad, reads_answered, holds);
     $display("table_bank %s: %0d reads waited for the port, %0d copy reads held by aux_hold",
              NAME, reads_waited, port_holds);
+    $display("table_bank %s: %0d reads met a copy write, %0d of them after a wait",
+             NAME, reads_met, waits_met);
     $display("table_bank %s: %0d copy writes, %0d clear writes, %0d copy-backs, %0d clears compared, %0d resets",
              NAME, copy_writes, clear_writes, bank_checks, clear_checks, resets);
     done = 1'b1;

@@ -3,13 +3,14 @@
 Both models are run by `make model` with rumur v2025.02.02 (Debian package),
 each verifier compiled with `cc -O2 -mcx16`. The commit model was brought to
 the current chain head on tree f5d576e with the changes of this record, and
-`make model` was run there with `MURPHI_THREADS=3`. The commit model fails on
-the design as it stands, with the counterexample below, and passes with the
-read held off the copy-back write. The register model is unchanged.
+`make model` was run there with `MURPHI_THREADS=3`. The commit model failed on
+that design, with the counterexample below, and passed with the read held off
+the copy-back write. table_bank now holds that read, and the last section
+gives the run on it. The register model is unchanged.
 
-## Final results
+## Results on tree f5d576e
 
-The following table gives the final figures.
+The following table gives the figures of tree f5d576e, before the hold.
 
 | Model                                   | States    | Rules fired | Verifier time | Result                       |
 |-----------------------------------------|-----------|-------------|---------------|------------------------------|
@@ -55,8 +56,9 @@ rw_summary: FAIL tb_beam_unit.u_nb20.dut.u_chain.u_rw_sigma.u_check: 1 reads met
 rw_summary: FAIL tb_beam_unit.u_nb22.dut.u_chain.u_rw_sigma.u_check: 1 reads met a write of their address
 ```
 
-The RTL is unchanged. The switch READ_ANY_CYCLE set to false holds the read
-for one cycle, which is one possible fix, and the model passes with it.
+The RTL was unchanged in this run. The switch READ_ANY_CYCLE set to false
+held the read for one cycle, and the model passed with it. The switch is now
+READ_COPY_HOLD, true for the design (last section).
 
 ## Planted checks
 
@@ -148,9 +150,40 @@ gives 22,950 states in place of 22,959, and still passes.
 ## Not checked
 
 Only the sigma port is modelled cycle by cycle. The gain, delay and shading
-owners share their aux port with host reads in the same way and may meet a
-copy write too, which no model or testbench has tried. The check that no R
+owners share their aux port with host reads in the same way, and the table
+controller holds their reads by the same rule, which only its testbench
+checks. The check that no R
 write falls in a delay copy-back has not been seen to fail. The register
 model assumes that a host draws a fresh open number and that sessions do not
 recur within a packet lifetime. A second concurrently active host is not
 modelled.
+
+## Read held off the copy write
+
+table_bank now holds a host read for one cycle when the copy-back writes the
+read's entry in the cycle in which the read would take the aux port. The
+compare uses the copy stage one cycle ahead of copy_write (aux_copy with
+aux_index when COPY_LATENCY is 1). The model's switch READ_COPY_HOLD is true
+for this design, and its false setting, the old behaviour, is one of the
+fault variants. `make model` was run on tree f6b1582 with this change and
+`MURPHI_THREADS=2`. It passed in 4 min 48 s:
+
+```
+commit_pipeline.m: pass, 264408 states, 3155970 rules fired in 25s., 9 cases reached, wall 25 s
+commit_pipeline.m with READ_COPY_HOLD false: counterexample, 24 steps: host read meets a copy-back write of its entry
+make model: both models pass and every fault variant fails
+```
+
+The following table compares the runs.
+
+| Model                                 | f5d576e                  | f6b1582 with the hold  |
+|---------------------------------------|--------------------------|------------------------|
+| register_protocol.m                   | pass, 1,250,799 states   | pass, 1,250,799 states |
+| commit_pipeline.m                     | counterexample, 24 steps | pass, 264,408 states   |
+| commit_pipeline.m, hold switched off  | not run                  | counterexample, 24 steps |
+| Fault variants                        | 10 of 10 fail            | 11 of 11 fail          |
+
+The commit fault variants no longer need the held read switched on in
+`mk/murphi.mk`, because it is the default. Their trace lengths changed in
+this run (COPY_BACK 33 steps, WINDOW_RULE 15, EXECUTE_AT_LAST 15,
+FRESH_OPEN_SEQ 11), because the search is multi-threaded.

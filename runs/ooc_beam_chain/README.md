@@ -327,3 +327,20 @@ No hold violation was reported on either run. test-unit-beam passes on the
 changed tree (6858 checks, 32 collision checkers clean). Seeds 2 and 3 were
 not run, and the product route is limited by the placement of the full
 device, which this run does not show.
+
+## 10 Host Read Held Off the Copy Write
+
+table_bank now holds a host read for one cycle when the copy-back writes the
+read's entry in the read's aux cycle, which adds an index compare in front of
+the read issue of the sigma and R controllers. Both runs used `make ooc-beam`
+(static placer, seed 1) on tree f6b1582, once with the table_bank of that
+commit and once with the hold, as given in the following table.
+
+| Tree                 | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | Worst path                            |
+|----------------------|-----------:|-------------:|-----------:|---------------------------------------|
+| f6b1582              | 151.68     | 15401        | 19407      | Lane 0 ROM read into sin_q, 6.59 ns   |
+| f6b1582, with hold   | 148.46     | 15366        | 19413      | Lane 14 ROM read into sin_q, 6.74 ns  |
+
+The worst path stays in the lanes, so the controller change did not set it,
+and the difference is placement. No hold violation was reported. Seeds 2 and
+3 were not run.

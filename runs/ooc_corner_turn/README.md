@@ -125,3 +125,20 @@ Info: Max frequency for clock 'clk': 153.47 MHz (PASS at 133.00 MHz)
 test-unit-corner-turn and test-unit-corner-turn-uneven pass on the changed
 tree with 15 collision checkers clean and FIFO peaks of 27 (20 bins) and 49
 (22 bins). Seeds 2 to 4 and hold were not checked.
+
+## 7 Host Read Held Off the Copy Write
+
+table_bank now holds a host read for one cycle when the copy-back writes the
+read's entry in the read's aux cycle. The shading memory behind the aux port
+is a block RAM with `no_rw_check`, so before the hold such a read returned
+undefined data. Both runs used `make ooc-corner-turn` (seed 1) on tree
+f6b1582, as given in the following table.
+
+| Tree               | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | Worst path                        |
+|--------------------|-----------:|-------------:|-----------:|-----------------------------------|
+| f6b1582            | 153.47     | 1350         | 1590       | Auxiliary shading read into aux_q |
+| f6b1582, with hold | 160.85     | 1430         | 1598       | Auxiliary shading read into aux_q |
+
+The worst path is the block RAM output in both runs, so the difference is
+routing. test-unit-corner-turn passes on the tree with the hold. Seeds 2 to 4
+and hold were not checked.

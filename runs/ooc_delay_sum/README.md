@@ -110,3 +110,32 @@ Info: Max frequency for clock 'clk': 171.67 MHz (PASS at 133.00 MHz)
 ```
 
 The flip-flop count of delay_sum rose by 10, which was not traced register by register. The LUT4 rise of gain_taper is in the rounding and saturation of gain_data, whose RTL is unchanged. ABC mapped it this time into 180 L6MUX21 and 240 PFUMX instead of 60 PFUMX, while the memory port copies gained 16 PFUMX and 9 L6MUX21. Both units passed test-unit-gain-delay and test-delay-schedule on the same tree, and a lockstep simulation against the 5c1a64d RTL (unit stimulus and 300,000 random cycles) showed no difference at any port. nextpnr reported no hold violation in the four runs. Seeds 2 to 4 were not run on either tree.
+
+## 5 Host Read Held Off the Copy Write
+
+table_bank now holds a host read for one cycle when the copy-back writes the
+read's entry in the read's aux cycle. Both units were run with
+`make ooc-gain-taper` and `make ooc-delay-sum` (seed 1) on tree f6b1582, once
+with the table_bank of that commit and once with the hold. The results are
+given in the following table.
+
+| Unit       | Tree               | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | Critical path                                      |
+|------------|--------------------|-----------:|-------------:|-----------:|----------------------------------------------------|
+| gain_taper | f6b1582            |     193.01 |         1960 |        641 | Clear index through its carry chain, 5.18 ns       |
+| gain_taper | f6b1582, with hold |     186.25 |         1941 |        647 | aux_index through the read compare into aux_addr, 5.37 ns |
+| delay_sum  | f6b1582            |     163.91 |         8256 |       6607 | Bank block RAM output into read_q                  |
+| delay_sum  | f6b1582, with hold |     161.45 |         8303 |       6613 | Bank block RAM output into read_q                  |
+
+The new gain_taper path has four logic levels, two for the compare, one for
+the read issue and one for the aux index select:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_bank.aux_index_TRELLIS_FF_Q_2.Q
+Info:      logic  0.22  2.30 Source u_bank.read_issue_PFUMX_Z_C0_PFUMX_Z_BLUT_LUT4_Z.OFX
+Info:      logic  0.21  3.98 Source aux_index_next_LUT4_Z_2.F
+Info:      setup  0.00  5.37 Source g_board[1].g_half[0].aux_addr_TRELLIS_FF_Q_2.M
+Info: 1.60 ns logic, 3.77 ns routing
+```
+
+Both units passed test-unit-gain-delay on the tree with the hold. Seeds 2 to 4
+and hold were not checked.
