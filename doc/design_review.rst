@@ -169,6 +169,26 @@ L5   Medium   The R table on the shared controller     The R controller has its 
               the R of the previous commit.                                                     chain_r_write_rejected_by_lock,
                                                                                                 chain_r_copy_ignored and lane_rsum_no_copy_back
                                                                                                 caught.
+L6   High     A host table read issued two cycles      A read whose entry the copy-back writes  make model, commit model on the fixed design       Passes
+              after the copy-back issued the same      in its aux cycle waits one cycle and     (264,408 states) and the old rule as a fault
+              entry meets the copy write of that entry returns the copied entry. The test looks variant (24-step counterexample).
+              on the RAM port in one cycle. The sigma  one cycle ahead from registers, for      test-unit-beam-copy-read (fails on the old RTL
+              and shading RAMs have no read-write      every owner (Specification, 5.5, and     with one read meeting its write).
+              check, so the answer is undefined. The   Ports and Registers, 8.1).               test-unit-table-bank, the meeting driven for every
+              commit-pipeline model found it in 24                                              owner (20 of 20 planted faults caught).
+              steps once it carried the sigma hold.
+L7   Medium   Back-to-back minimum frames at line      The parser reads the first six bytes of  test-top-all case top_min_frame_flood, 464 frames  Passes
+              rate take 66 clk_proc cycles each in the a frame while the previous one is still  of 60 bytes at the 12-byte gap during a ping,
+              receive parser against 67.2 cycles on    checked, and an ARP reply waiting for    counters equal to the frames sent, every request
+              the wire, and an ARP reply waiting       the transmitter no longer holds it, so a answered (fails on the old parser with 40 frames
+              behind a line holds the parser, so a     minimum frame takes 60 cycles (Ports and dropped against 28 sent). test-unit-eth, 60
+              flood drops frames for the head.         Registers, 3).                           cycles per minimum frame.
+L8   Low      The Ethernet receive and transmit reset  Bits 1 and 2 of PHY control request each test-top-all case top_reset_eth_host, each reset   Passes
+              requests of the I/O shell are tied low,  reset alone, for one cycle (Ports and    requested alone in mid-traffic with a frame in the
+              so each reset is asserted alone only by  Registers, 5.7).                         first cycle after it. test-unit-regs, each request
+              the PLL losing lock, and the crossing                                             one cycle wide.
+              that the clock and reset plan lists for
+              them carries nothing.
 ==== ======== ======================================== ======================================== ================================================== ==============
 
 The move from 20 to 22 kept bins was reviewed the same way, from the
