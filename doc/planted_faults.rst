@@ -68,8 +68,16 @@ flag moved into table_bank.sv with the shared table controller, and row P11,
 because the nextpnr call of flow/pnr.sh moved into a function with its
 arguments indented one level deeper. Of the two flow rows drawn after it, P16
 (ecppack without ``--compress``) is equivalent, because this ecppack writes
-the same bytes either way, and P17 (no placement picture) is caught. The flow
-check compares the packed bitstream size with its reference since P16.
+the same bytes either way. The flow check compares the packed bitstream size
+with its reference since P16.
+
+Rows P09 (hashrun without ``--stamp``) and P17 (no placement picture) stop
+the flow of their copy before the flow check gives a verdict, so they are
+marked not built. Of the flow rows drawn after them, P18, P20, P21, P23 and
+P24 stop the flow or do not parse in the same way (P24 repeats P23), and P19,
+P22 and P25 leave the endpoint timing of ``flow/sta.py`` failed. The flow
+check looks for that failure since P19, because the place-and-route script
+goes on after it.
 
 Declarations of ports, nets and variables are not drawn, because a changed
 width there mostly fails to build or changes nothing. Parameters, statements
@@ -78,7 +86,9 @@ runs are drawn: the clock targets, the seed, the LPF and the I/O shell
 recipes. At least three live rows must exist, one of them in the constraints
 or flow pool, or the run fails.
 
-A row is drawn with the following command.
+A row is drawn with the following command. The table with the new row is
+written to ``$(BUILD)/plant/table.csv`` and replaces the committed table by a
+commit.
 
 .. code-block:: sh
 
@@ -139,13 +149,24 @@ pass ``sh -n``, a Python script must compile and the makefile must expand
 =========== ======== ==========================================================
 Verdict     Counts   Meaning
 =========== ======== ==========================================================
-caught      passed   The check fails on the mutant
+caught      passed   The check fails on the mutant with its own verdict
 NOT CAUGHT  failed   The check passes on the mutant
 LINE GONE   failed   The original text is no longer in the file
 NOT BUILT   failed   The mutant does not elaborate or parse
-NO CHECK    failed   The check fails on the clean copy, times out after 600 s
-                     or has no rule
+NO VERDICT  failed   The check fails on the mutant before its verdict, because
+                     the copy did not build, crashed or timed out
+NO CHECK    failed   The check fails on the clean copy or has no rule
 =========== ======== ==========================================================
+
+A failing check counts as a catch only when its judging step printed a
+failing verdict: the tally of a testbench checker with at least one failure,
+the read and write summary, a warning of the gain and delay lint, the pin
+check's fault count, or a FAIL of the flow check or of the report script. A Python traceback, a checker that turned its
+own exception into a one-failure tally, a missing simulation log, a time-out
+(600 s for the whole check, or the time-out of a simulation in its recipe) and
+a simulator killed by a signal give NO VERDICT, even where a checker then
+reports the missing output as a failure. A flow or constraints mutant that
+stops the flow before the check's verdict is marked ``not built``.
 
 A failure of ``check-pins`` counts as a catch only when the pin check reports
 faults in ``constraints/fls.lpf`` itself. The target goes on to plant faults of
@@ -181,21 +202,24 @@ following:
 * an Fmax more than 1 % away from the reference
 * a report result other than PASS, for the packing or the routed design
 * a missing bitstream
+* a missing endpoint timing report, or a clock for which ``flow/sta.py``
+  failed (the place-and-route script goes on after such a failure)
 * a report case whose exit code differs from its expected one
 
 The report cases hold a clock exactly at its target, one 0.01 MHz below it, a
 target above the LPF constraint, a missing clock, a hold violation, a device
 filled exactly and one cell over it, a tool error, a missing report section,
 a packing-only run and a malformed target. The reference is written by
-``flow/plant/flow_check.py`` itself (``make check-flow
-CHECK_FLOW_RECORD=--record``) and must be written again, and reviewed, after
-an intended change of the flow or of a tool version. A different tool version
+``flow/plant/flow_check.py`` itself (``make check-flow CHECK_FLOW_RECORD=1``)
+into ``$(BUILD)/check_flow/flow_io_demo.json``, and after an intended change
+of the flow or of a tool version it must be written again, reviewed and
+committed in place of the old one. A different tool version
 fails the check, because nextpnr results are compared exactly.
 
 6 Harness Self-Check
 ====================
 
-Every run also plants three bad rows built from the first live constraints
+Every run also plants four bad rows built from the first live constraints
 row. The run fails unless the harness gives each its verdict, as the following
 table shows.
 
@@ -205,6 +229,7 @@ Row  Input                                     Verdict
 H1   Mutated text equal to the original        NOT CAUGHT
 H2   Original text that is not in the file     LINE GONE
 H3   Mutated text that does not parse          NOT BUILT
+H4   H1 with a port elaboration that exits 3   NO VERDICT
 ==== ========================================= ==============
 
 7 Limits

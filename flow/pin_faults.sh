@@ -13,6 +13,7 @@ shift 2
 mkdir -p "$outdir"
 
 missed=0
+stopped=0
 plant() {
     name=$1
     expression=$2
@@ -24,11 +25,15 @@ plant() {
         missed=1
         return
     fi
+    # A check that stops before its fault count has not rejected the copy
     if "$@" "$copy" > "$outdir/$name.log" 2>&1; then
         echo "pin faults: $name passed the check"
         missed=1
+    elif grep -q -E "^check-pins: [0-9]+ fault\(s\) in " "$outdir/$name.log"; then
+        echo "pin faults: $name rejected: $(grep -m1 FAIL "$outdir/$name.log")"
     else
-        echo "pin faults: $name rejected: $(grep -m1 -E 'FAIL|cannot run' "$outdir/$name.log")"
+        echo "pin faults: $name ERROR, the check stopped before its verdict: $(tail -1 "$outdir/$name.log")"
+        stopped=1
     fi
 }
 
@@ -42,4 +47,5 @@ plant clock_no_pclk 's/"rgmii_rxc"     SITE "D13"/"rgmii_rxc"     SITE "B19"/'  
 plant duplicate     's/"flash_mosi"    SITE "AE2"/"flash_mosi"    SITE "AA2"/'    "$@"
 plant lvds_pair_n   's/"fe_lane_p\[5\]"  SITE "K3"/"fe_lane_p[5]"  SITE "L3"/'    "$@"
 
+[ $stopped -eq 0 ] || exit 2
 exit $missed

@@ -57,5 +57,4 @@ ooc-fft: $(FFT_RTL) $(FFT_SIM) | $(BUILD)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
 	    --json $(FFT_OOC)/fft_unit.json --freq 133 \
 	    --report $(FFT_OOC)/report.json -l $(FFT_OOC)/nextpnr.log
-	mkdir -p runs/ooc_fft
-	cp $(FFT_OOC)/report.json runs/ooc_fft/report.json
+	grep "Max frequency" $(FFT_OOC)/nextpnr.log | tail -1

@@ -23,8 +23,9 @@ test-plant:
 
 # The I/O shell goes through the same synthesis, place-and-route and report
 # steps as the whole device, and its result must equal the committed reference.
-# After an intended flow change the reference is written again with
-#   make check-flow CHECK_FLOW_RECORD=--record
+# After an intended flow change a new reference is written under the build
+# folder, and it replaces tests/cases/flow_io_demo.json by a commit:
+#   make check-flow CHECK_FLOW_RECORD=1
 CHECK_FLOW_RECORD ?=
 
 TEST_TARGETS += check-flow
@@ -33,7 +34,7 @@ TEST_TARGETS += check-flow
 check-flow: pack-io-shell pnr-io-shell
 	$(PYTHON) flow/plant/flow_check.py --run $(IO_DEMO_DIR) --seed $(PNR_SEED) \
 	  --reference tests/cases/flow_io_demo.json --cases tests/cases/flow_report.json \
-	  --work $(BUILD)/check_flow $(CHECK_FLOW_RECORD)
+	  --work $(BUILD)/check_flow $(if $(CHECK_FLOW_RECORD),--record $(BUILD)/check_flow/flow_io_demo.json)
 
 # ============================================================================
 # Drawing rows
@@ -42,11 +43,14 @@ check-flow: pack-io-shell pnr-io-shell
 # Appends rows, for example after a row has left the table:
 #   make plant-draw PLANT_POOL=eth PLANT_COUNT=1 PLANT_CHECK=test-unit-eth
 # PLANT_CHECK limits the clean runs, and the files drawn from, to one check.
+# The longer table is written under the build folder, and it replaces
+# tests/plant/table.csv by a commit.
 PLANT_POOL  ?= rtl
 PLANT_COUNT ?= 1
 PLANT_CHECK ?=
 
 plant-draw:
-	$(PYTHON) flow/plant/plant.py draw --table $(PLANT_TABLE) --work $(PLANT_BUILD)/draw \
+	$(PYTHON) flow/plant/plant.py draw --table $(PLANT_TABLE) --out $(PLANT_BUILD)/table.csv \
+	  --work $(PLANT_BUILD)/draw \
 	  --pool $(PLANT_POOL) --count $(PLANT_COUNT) --jobs $(PLANT_JOBS) \
 	  $(addprefix --check ,$(PLANT_CHECK))

@@ -99,7 +99,9 @@ four-state: $(FOUR_DIR)/fourstate.vvp
 	grep -q "^PASS tb_fourstate" $(FOUR_DIR)/run.log
 
 # The timebase sync register loses its reset in a copy of the RTL, so
-# fe_sync_p is unknown after reset and the run must fail on it
+# fe_sync_p is unknown after reset and the run must fail on it. A copy that
+# does not build or a run that stops before its verdict is an error (exit 2),
+# never a caught fault.
 FOUR_PLANT := $(FOUR_DIR)/plant
 
 four-state-plant: $(REL_RTL) $(REL_SIM) $(FOUR_TB)
@@ -107,13 +109,21 @@ four-state-plant: $(REL_RTL) $(REL_SIM) $(FOUR_TB)
 	mkdir -p $(FOUR_PLANT)
 	cp $(REL_RTL) $(FOUR_PLANT)/
 	sed -i '/if (rst) begin/,/end else begin/{/tb_sync   <= 1.b0;/d}' $(FOUR_PLANT)/timebase.sv
-	! cmp -s rtl/timebase.sv $(FOUR_PLANT)/timebase.sv
+	if cmp -s rtl/timebase.sv $(FOUR_PLANT)/timebase.sv; then \
+	    echo "four-state-plant: ERROR, the reset of tb_sync was not found"; exit 2; fi
 	iverilog -g2012 -s tb_fourstate -o $(FOUR_PLANT)/fourstate.vvp \
-	    $(addprefix $(FOUR_PLANT)/,$(notdir $(REL_RTL))) $(REL_SIM) $(FOUR_TB) 2> $(FOUR_PLANT)/iverilog.log
-	timeout 3600 vvp -n $(FOUR_PLANT)/fourstate.vvp $(FOUR_ARGS) +stop_at_release > $(FOUR_PLANT)/run.log 2>&1
-	grep "^FAIL\|unknown" $(FOUR_PLANT)/run.log
-	grep -q "^FAIL tb_fourstate" $(FOUR_PLANT)/run.log
-	grep -q "fe_sync_p unknown" $(FOUR_PLANT)/run.log
+	    $(addprefix $(FOUR_PLANT)/,$(notdir $(REL_RTL))) $(REL_SIM) $(FOUR_TB) 2> $(FOUR_PLANT)/iverilog.log \
+	    || { grep -v "constant selects" $(FOUR_PLANT)/iverilog.log | head -20; \
+	         echo "four-state-plant: ERROR, the planted copy did not build"; exit 2; }
+	timeout 3600 vvp -n $(FOUR_PLANT)/fourstate.vvp $(FOUR_ARGS) +stop_at_release > $(FOUR_PLANT)/run.log 2>&1 \
+	    || { status=$$?; tail -20 $(FOUR_PLANT)/run.log; \
+	         echo "four-state-plant: ERROR, the planted run stopped with exit $$status"; exit 2; }
+	grep -q "^tb_fourstate: stopped 200 cycles after reset release" $(FOUR_PLANT)/run.log \
+	    || { tail -20 $(FOUR_PLANT)/run.log; echo "four-state-plant: ERROR, the planted run did not reach its end"; exit 2; }
+	grep "^FAIL\|unknown" $(FOUR_PLANT)/run.log || true
+	grep -q "^FAIL tb_fourstate" $(FOUR_PLANT)/run.log && grep -q "fe_sync_p unknown" $(FOUR_PLANT)/run.log \
+	    || { echo "four-state-plant: MISSED, no failure on fe_sync_p"; exit 1; }
+	@echo "four-state-plant: planted fault caught on fe_sync_p"
 
 # ============================================================================
 # Line coverage of the unit testbenches, reported beside the top level
@@ -181,9 +191,9 @@ unit-coverage: $(foreach unit,$(UCOV_UNITS),$(UCOV_DIR)/$(unit).dat) runs/covera
 # Smoke test on the synthesized netlist
 # ============================================================================
 
-# The netlist is synthesized with the testbench's PHY and link timer values,
-# because the build values hold the PHY in reset for 10 ms and settle for
-# 50 ms. Nothing else differs from make synth.
+# The netlist comes from the script, sources and settings of make synth, and
+# only the PHY and link timer values are the testbench's, because the build
+# values hold the PHY in reset for 10 ms and settle for 50 ms.
 NET_DIR    := $(REL_BUILD)/netlist
 NET_PARAMS := -G PHY_RESET_CYCLES=2000 -G PHY_SETTLE_CYCLES=2000 -G PHY_CHECK_CYCLES=50000 \
               -G LINK_OBSERVE_CYCLES=320 -G LINK_PASS_FRAMES=6
@@ -194,8 +204,8 @@ NET_CASE   := netlist_smoke
 RESULT_TARGETS += netlist-smoke
 .PHONY: netlist-smoke
 
-$(NET_DIR)/fls_top.json: $(REL_RTL) $(REL_SIM) flow/synth.sh flow/synth_util.py
-	flow/synth.sh fls_top $(NET_DIR) $(NET_PARAMS) $(REL_RTL)
+$(NET_DIR)/fls_top.json: $(FLS_RTL) $(FLOW_MODELS) flow/synth.sh flow/synth_util.py
+	flow/synth.sh $(NET_PARAMS) fls_top $(NET_DIR) $(FLS_RTL)
 
 # The top of the netlist is renamed so that a view with the RTL's name and
 # the nets the testbench probes can wrap it
@@ -225,7 +235,9 @@ netlist-smoke: tests/cases/$(NET_CASE).json $(NET_DIR)/obj/Vtb_top tb/top/scenar
 # One LUT of the detection's energy path is tied high in a copy of the
 # netlist, and the smoke test must fail on it. A LUT of the line assembly's
 # power memory address tied low was not caught, because the 12 lines never
-# use that address bit.
+# use that address bit. A copy that does not build, a run that stops other
+# than by the testbench's own verdict and a compare without its tally are
+# errors (exit 2), never a caught fault.
 NET_PLANT     := $(NET_DIR)/plant
 NET_PLANT_LUT := u_beam\.u_detect\.energy_TRELLIS_FF_Q_DI_CCU2C_S1(_[0-9]+)?_S0_LUT4_D_Z_LUT4_Z
 NET_PLANT_INIT := ffff
@@ -236,12 +248,23 @@ RESULT_TARGETS += netlist-smoke-plant
 netlist-smoke-plant: tests/cases/$(NET_CASE).json $(NET_DIR)/obj/Vtb_top tb/netlist/plant_lut.py
 	rm -rf $(NET_PLANT)
 	mkdir -p $(NET_PLANT)
-	$(PYTHON) tb/netlist/plant_lut.py $(NET_DIR)/fls_top_sim.v $(NET_PLANT)/fls_top_sim.v '$(NET_PLANT_LUT)' $(NET_PLANT_INIT)
+	$(PYTHON) tb/netlist/plant_lut.py $(NET_DIR)/fls_top_sim.v $(NET_PLANT)/fls_top_sim.v '$(NET_PLANT_LUT)' $(NET_PLANT_INIT) \
+	    || { echo "netlist-smoke-plant: ERROR, the fault was not planted"; exit 2; }
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tb_top --Mdir $(NET_PLANT)/obj -o Vtb_top -j 4 -CFLAGS -O1 +define+NETLIST_VIEW \
-	    $(NET_CELLS) $(REL_SIM) $(NET_PLANT)/fls_top_sim.v $(NET_TB) > $(NET_PLANT)/build.log 2>&1
+	    $(NET_CELLS) $(REL_SIM) $(NET_PLANT)/fls_top_sim.v $(NET_TB) > $(NET_PLANT)/build.log 2>&1 \
+	    || { tail -30 $(NET_PLANT)/build.log; echo "netlist-smoke-plant: ERROR, the planted netlist did not build"; exit 2; }
 	$(PYTHON) tb/top/scenario.py $< $(NET_PLANT)/$(NET_CASE)
-	-$(NET_PLANT)/obj/Vtb_top $$(cat $(NET_PLANT)/$(NET_CASE)/plusargs.txt) > $(NET_PLANT)/$(NET_CASE)/sim.log 2>&1
-	-$(PYTHON) tb/top/compare.py $(NET_PLANT)/$(NET_CASE) > $(NET_PLANT)/$(NET_CASE)/compare.log 2>&1
+	$(NET_PLANT)/obj/Vtb_top $$(cat $(NET_PLANT)/$(NET_CASE)/plusargs.txt) > $(NET_PLANT)/$(NET_CASE)/sim.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && ! { [ $$status -eq 1 ] && grep -q "^tb_top: FAILED" $(NET_PLANT)/$(NET_CASE)/sim.log; }; then \
+	        tail -20 $(NET_PLANT)/$(NET_CASE)/sim.log; \
+	        echo "netlist-smoke-plant: ERROR, the planted run stopped with exit $$status"; exit 2; fi
+	$(PYTHON) tb/top/compare.py $(NET_PLANT)/$(NET_CASE) > $(NET_PLANT)/$(NET_CASE)/compare.log 2>&1; \
+	    tail -1 $(NET_PLANT)/$(NET_CASE)/compare.log | grep -q "^[0-9]* passed, [0-9]* failed$$" \
+	    || { tail -5 $(NET_PLANT)/$(NET_CASE)/compare.log; \
+	         echo "netlist-smoke-plant: ERROR, compare.py stopped before its tally"; exit 2; }
 	grep "^FAIL" $(NET_PLANT)/$(NET_CASE)/compare.log | head -3
-	grep -q "^0 passed, 1 failed" $(NET_PLANT)/$(NET_CASE)/compare.log
+	grep -q "^0 passed, 1 failed" $(NET_PLANT)/$(NET_CASE)/compare.log \
+	    || { echo "netlist-smoke-plant: MISSED, the planted netlist passes the smoke test"; exit 1; }
+	@echo "netlist-smoke-plant: planted LUT caught"

@@ -53,6 +53,14 @@ def io_sites(path):
     return sites
 
 
+def sta_failures(path):
+    """Clock targets for which flow/sta.py failed, or the missing report."""
+    if not os.path.exists(path):
+        return [f"no endpoint timing report {path}"]
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.startswith("sta: failed")]
+
+
 def fingerprint(run, seed):
     seed_dir = os.path.join(run, f"seed{seed}")
     with open(os.path.join(seed_dir, "report.json")) as handle:
@@ -71,6 +79,7 @@ def fingerprint(run, seed):
         "io_sites": io_sites(os.path.join(seed_dir, "placement.csv")),
         "bitstream": os.path.exists(bitstream) and os.path.getsize(bitstream) > 0,
         "bitstream_bytes": os.path.getsize(bitstream) if os.path.exists(bitstream) else 0,
+        "sta_failures": sta_failures(os.path.join(seed_dir, "sta.txt")),
     }
 
 
@@ -92,6 +101,9 @@ def compare(found, reference):
         faults.append(f"packing report result {found['pack_result']}")
     if not found["bitstream"]:
         faults.append("no bitstream")
+    # pnr.sh goes on when the endpoint timing fails, so the check looks for it
+    if found["sta_failures"]:
+        faults.append(f"endpoint timing: {'; '.join(found['sta_failures'][:2])}")
     # The routing is deterministic on one thread, so the packed size shows a
     # change of packing options
     if found["bitstream_bytes"] != reference.get("bitstream_bytes"):
@@ -136,7 +148,7 @@ def main():
     parser.add_argument("--reference", required=True)
     parser.add_argument("--cases", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--record", action="store_true", help="write the reference from this run")
+    parser.add_argument("--record", metavar="PATH", help="write a new reference from this run to PATH")
     args = parser.parse_args()
 
     try:
@@ -147,10 +159,11 @@ def main():
 
     if args.record:
         found["generator"] = "flow/plant/flow_check.py --record, from make check-flow"
-        with open(args.reference, "w") as handle:
+        os.makedirs(os.path.dirname(os.path.abspath(args.record)), exist_ok=True)
+        with open(args.record, "w") as handle:
             json.dump(found, handle, indent=1, sort_keys=True)
             handle.write("\n")
-        print(f"check-flow: reference written to {args.reference}")
+        print(f"check-flow: new reference written to {args.record}, to replace {args.reference}")
         return 0
 
     try:

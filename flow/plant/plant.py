@@ -80,6 +80,32 @@ def signature_of(target):
     return next((pattern for _, _, name, _, pattern in CHECKS if name == target and pattern), "")
 
 
+# A failing check counts only when its judging step printed a failing verdict.
+# Without one, the copy did not build, crashed or timed out.
+TALLY_FAILED = r"^\d+ passed, [1-9]\d* failed$"
+VERDICTS = {
+    "test-unit-fft":         r"^test-unit-fft: \d+ passed, [1-9]\d* failed$|^rw_summary: FAIL",
+    "test-unit-gain-delay":  r"^test-unit-gain-delay: \d+ passed, [1-9]\d* failed$|^rw_summary: FAIL"
+                             r"|^%Warning-",
+    "test-unit-corner-turn": r"^test-unit-corner-turn: \d+ passed, [1-9]\d* failed$|^rw_summary: FAIL",
+    "test-unit-eth":         TALLY_FAILED,
+    "test-unit-regs":        TALLY_FAILED,
+    "test-link-tb":          TALLY_FAILED,
+    "test-unit-beam":        r"^test-unit-beam: \d+ passed, [1-9]\d* failed$|^test-unit-beam: FAIL"
+                             r"|^rw_summary: FAIL",
+    "check-pins":            r"^check-pins: \d+ fault\(s\) in constraints/fls\.lpf$",
+    "check-flow":            r"^check-flow: FAIL (?!cannot)|^Result: FAIL$",
+}
+
+# Signs of a copy that stopped: a Python traceback, a checker that turned its
+# own exception into a one-failure tally, a missing simulation log, and a
+# simulator killed by its time-out or by a signal (make prints the exit code
+# even where the recipe ignores it).
+STOPPED = re.compile(r"Traceback \(most recent call last\)|^(?:test-unit-[a-z-]+: )?0 passed, 1 failed$"
+                     r"|FAIL checker stopped|FAIL missing log|check-flow: FAIL cannot"
+                     r"|Error (?:124|137|139)\b|Segmentation fault|^Killed$", re.M)
+
+
 # ============================================================================
 # SystemVerilog scanning
 # ============================================================================
@@ -642,7 +668,8 @@ def cmd_draw(args):
                "status": "open", "note": ""}
         rows.append(row)
         print(f"drawn   {row_id} {path}:{number} {operator} -> {target}")
-    write_table(args.table, rows)
+    write_table(args.out or args.table, rows)
+    print(f"table with the new rows written to {args.out or args.table}")
     return 0
 
 
@@ -833,15 +860,28 @@ def judge(row, source, work, clean):
     if not passed_clean:
         return False, "NO CHECK", f"{row['check']} does not pass on the clean tree ({clean_log})"
 
+    breakage = row.get("break")
+    if breakage:
+        with open(os.path.join(tree, breakage[0]), "w") as handle:
+            handle.write(breakage[1])
+
     log_path = os.path.join(tree, "plant.log")
     code, seconds = run_check(tree, row["check"], log_path)
     if code is None:
-        return False, "NO CHECK", f"{row['check']} timed out after {CHECK_TIMEOUT} s ({log_path})"
+        return False, "NO VERDICT", f"{row['check']} timed out after {CHECK_TIMEOUT} s ({log_path})"
     log = read_log(log_path)
     if "No rule to make target" in log:
         return False, "NO CHECK", f"{row['check']} has no rule in the copy"
     if code == 0:
         return False, "NOT CAUGHT", f"{row['check']} passed on the mutant ({seconds:.0f} s{moved})"
+    stopped = STOPPED.search(log)
+    if stopped:
+        return False, "NO VERDICT", (f"{row['check']} stopped ({stopped.group(0)!r}), not a verdict "
+                                     f"of the check ({log_path})")
+    if not re.search(VERDICTS.get(row["check"], r"(?!)"), log, re.M):
+        return False, "NO VERDICT", (f"{row['check']} failed with exit {code} before its verdict, so the "
+                                     f"copy did not build or run; if the mutant stops the build or flow, "
+                                     f"mark it not built and draw another ({log_path})")
     signature = signature_of(row["check"])
     if signature and not re.search(signature, log, re.M):
         return False, "NOT CAUGHT", (f"{row['check']} failed, but not in the step that judges "
@@ -863,7 +903,14 @@ def harness_rows(rows):
     gone = dict(base, id="H2", original=base["original"] + " plant-missing-text",
                 mutated=base["mutated"], operator="line_gone")
     broken = dict(base, id="H3", mutated=base["original"] + " ) ;", operator="unparsable")
-    return [(no_op, "NOT CAUGHT"), (gone, "LINE GONE"), (broken, "NOT BUILT")]
+    rows = [(no_op, "NOT CAUGHT"), (gone, "LINE GONE"), (broken, "NOT BUILT")]
+
+    # A copy whose port elaboration stops must give no verdict, never a catch
+    if base["check"] == "check-pins":
+        stopped = dict(no_op, id="H4", operator="stopped_copy",
+                       **{"break": ("flow/elaborate.sh", "#!/bin/sh\nexit 3\n")})
+        rows.append((stopped, "NO VERDICT"))
+    return rows
 
 
 def cmd_run(args):
@@ -928,6 +975,7 @@ def main():
 
     draw = sub.add_parser("draw", help="append rows drawn with the fixed seed")
     draw.add_argument("--table", required=True)
+    draw.add_argument("--out", help="write the longer table here instead of over --table")
     draw.add_argument("--work", required=True)
     draw.add_argument("--pool", choices=POOLS, required=True)
     draw.add_argument("--count", type=int, default=1)

@@ -459,10 +459,9 @@ def reset_faults():
     ]
 
 
-def run_fault(build, case, edit, expected):
-    source = os.path.join(build, case)
-    if not os.path.exists(os.path.join(source, "result.json")):
-        return "case %s has not been run" % case
+def compare_copy(source, edit):
+    """Exit status and failures of compare.py on an edited copy of a finished case."""
+    output = io.StringIO()
     with tempfile.TemporaryDirectory() as directory:
         for name in ("case.json", "capture.txt", "timeline.txt", "expected_replies.json"):
             shutil.copy(os.path.join(source, name), directory)
@@ -471,34 +470,64 @@ def run_fault(build, case, edit, expected):
                 shutil.copy(os.path.join(source, name), directory)
         os.symlink(os.path.abspath(os.path.join(source, "samples.npy")),
                    os.path.join(directory, "samples.npy"))
-        output = io.StringIO()
         with contextlib.redirect_stdout(output):
             if isinstance(edit, tuple):
                 with early_r(edit, 1450.0):
                     status = compare.main(directory)
             else:
-                edit(directory)
+                if edit is not None:
+                    edit(directory)
                 status = compare.main(directory)
-    failures = [line for line in output.getvalue().splitlines() if line.startswith("FAIL")]
+    return status, [line for line in output.getvalue().splitlines() if line.startswith("FAIL")]
+
+
+CLEAN = {}
+
+
+def run_fault(build, case, edit, expected):
+    """Verdict of one fault: caught, MISSED or ERROR, with the reason."""
+    source = os.path.join(build, case)
+    if not os.path.exists(os.path.join(source, "result.json")):
+        return "ERROR", "case %s has not been run" % case
+
+    # An edit or a compare that stops on an exception gives no verdict, and
+    # neither does a case that fails unedited
+    try:
+        if source not in CLEAN:
+            CLEAN[source] = compare_copy(source, None)
+        status, failures = CLEAN[source]
+        if status != 0:
+            return "ERROR", "unedited case does not pass: %s" % failures[:2]
+        status, failures = compare_copy(source, edit)
+    except Exception as error:  # noqa: BLE001
+        return "ERROR", "stopped: %r" % error
     if status == 0:
-        return "passed"
+        return "MISSED", "passed"
     if not any(expected in line for line in failures):
-        return "failed without '%s': %s" % (expected, failures[:2])
-    return None
+        return "MISSED", "failed without '%s': %s" % (expected, failures[:2])
+    return "caught", ""
 
 
 def main(build):
     figures = {}
     for case in ("top_sound_speed", "top_relock"):
-        with open(os.path.join(build, case, "result.json")) as handle:
+        path = os.path.join(build, case, "result.json")
+        if not os.path.exists(path):
+            print("check_faults: ERROR, case %s has not been run (%s)" % (case, path))
+            return 2
+        with open(path) as handle:
             figures[case] = json.load(handle)["figures"]
     fault_list = faults(figures) + host_interface_faults() + reset_faults()
-    missed = 0
+    missed = errors = 0
     for case, label, edit, expected in fault_list:
-        problem = run_fault(build, case, edit, expected)
-        print("%-16s %-48s %s" % (case, label, "caught" if problem is None else "MISSED, " + problem))
-        missed += problem is not None
-    print("%d caught, %d missed" % (len(fault_list) - missed, missed))
+        verdict, detail = run_fault(build, case, edit, expected)
+        print("%-16s %-48s %s" % (case, label, verdict + (", " + detail if detail else "")))
+        missed += verdict == "MISSED"
+        errors += verdict == "ERROR"
+    print("%d caught, %d missed, %d not judged" % (len(fault_list) - missed - errors, missed, errors))
+    if errors:
+        print("check_faults: ERROR, %d faults gave no verdict" % errors)
+        return 2
     return 1 if missed else 0
 
 

@@ -115,23 +115,32 @@ def main():
     os.makedirs(clean)
     baseline = run_make(clean, args.rtl)
     if not RESULT.search(baseline.stdout):
-        print("beam_faults: the clean run gave no result, see %s/make.log" % clean)
-        return 1
+        print("beam_faults: ERROR, the clean run gave no result, see %s/make.log" % clean)
+        return 2
     known = failures(baseline.stdout)
     print("clean run: %s passed, %s failed" % RESULT.findall(baseline.stdout)[-1])
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda fault: run_fault(fault, args.rtl, args.build, clean), faults))
 
+    # A copy that did not build, crashed or timed out gives no closing line,
+    # and that is an error of this script, never a caught fault
     width = max(len(fault["name"]) for fault in faults)
-    missed = 0
+    missed = errors = 0
     for fault, verdict, detail, messages in results:
         new = sorted(messages - known)
         if verdict == "ran":
             verdict = "caught" if new else "MISSED"
+        else:
+            verdict, detail = "ERROR", verdict.lower() + ", " + detail
         print("%-*s %-11s %-24s %s" % (width, fault["name"], verdict, detail, new[0].strip() if new else ""))
-        missed += verdict != "caught"
-    print("beam_faults: %d caught, %d not caught" % (len(results) - missed, missed))
+        missed += verdict == "MISSED"
+        errors += verdict == "ERROR"
+    caught = len(results) - missed - errors
+    print("beam_faults: %d caught, %d missed, %d not judged" % (caught, missed, errors))
+    if errors:
+        print("beam_faults: ERROR, %d copies gave no verdict" % errors)
+        return 2
     return 1 if missed else 0
 
 

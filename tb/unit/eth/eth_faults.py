@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -14,6 +15,8 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
 SOURCES = ("eth_pkg.sv", "pkt_fifo.sv", "pkt_buffer.sv", "pkt_parse.sv", "pkt_engine.sv",
            "eth_mac_rx.sv", "eth_mac_tx.sv", "eth_core.sv")
+TALLY = re.compile(r"^\d+ passed, \d+ failed$")
+IGNORED = re.compile(r"Error (\d+) \(ignored\)")
 
 # name, file, original text, replacement
 FAULTS = [
@@ -68,13 +71,27 @@ FAULTS = [
 
 
 def run(path, rtl, build):
-    command = ["make", "-s", "-C", ROOT, "test-unit-eth", f"UNIT_ETH_RTL={rtl}", f"UNIT_ETH_BUILD={build}"]
+    """Failures of one copy, its tally line, and the reason it cannot be judged, if any."""
+    command = ["make", "--no-print-directory", "--no-silent", "-C", ROOT, "test-unit-eth",
+               f"UNIT_ETH_RTL={rtl}", f"UNIT_ETH_BUILD={build}"]
     result = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(path, "make.log"), "w") as log:
         log.write(result.stdout + result.stderr)
-    failures = {line[5:].split(":")[0] for line in result.stdout.splitlines() if line.startswith("FAIL ")}
-    summary = [line for line in result.stdout.splitlines() if line.endswith(" failed")]
-    return failures, summary[-1] if summary else "no summary"
+    lines = result.stdout.splitlines()
+    failures = {line[5:].split(":")[0] for line in lines if line.startswith("FAIL ")}
+    summary = [line for line in lines if TALLY.match(line)]
+
+    # The recipe ignores the simulator's exit code, so make reports it here
+    stopped = IGNORED.search(result.stderr)
+    if not summary:
+        problem = "no tally from the checker, the copy did not build or the checker did not run"
+    elif stopped:
+        problem = f"simulation stopped with exit {stopped.group(1)}"
+    elif any(line.startswith(("FAIL checker stopped", "FAIL missing log")) for line in lines):
+        problem = next(line for line in lines if line.startswith("FAIL "))
+    else:
+        problem = ""
+    return failures, summary[-1] if summary else "no summary", problem
 
 
 def plant(out, fault):
@@ -87,10 +104,9 @@ def plant(out, fault):
     target = os.path.join(rtl, file_name)
     text = open(target).read()
     if text.count(original) != 1:
-        return name, None, "fault text not found once"
+        return name, None, "", "fault text not found once"
     open(target, "w").write(text.replace(original, replacement))
-    failures, summary = run(path, rtl, os.path.join(path, "build"))
-    return name, failures, summary
+    return (name,) + run(path, rtl, os.path.join(path, "build"))
 
 
 def main():
@@ -104,15 +120,20 @@ def main():
     # Failures of the unmodified RTL are subtracted from every fault's own
     base = os.path.join(out, "baseline")
     os.makedirs(base, exist_ok=True)
-    baseline, summary = run(base, os.path.join(ROOT, "rtl"), os.path.join(base, "build"))
-    print(f"{'baseline':28s} {summary}")
+    baseline, summary, problem = run(base, os.path.join(ROOT, "rtl"), os.path.join(base, "build"))
+    print(f"{'baseline':28s} {'ERROR ' + problem if problem else summary}")
+    if problem:
+        print("eth_faults: ERROR, the unmodified RTL gives no verdict, so no fault can be judged")
+        return 2
 
-    missed = 0
+    # A copy that did not build, crashed or timed out is an error of this
+    # script, never a caught fault
+    missed = errors = 0
     with ThreadPoolExecutor(args.jobs) as pool:
-        for name, failures, summary in pool.map(lambda fault: plant(out, fault), FAULTS):
-            if failures is None:
-                missed += 1
-                print(f"{name:28s} NOT PLANTED ({summary})")
+        for name, failures, summary, problem in pool.map(lambda fault: plant(out, fault), FAULTS):
+            if failures is None or problem:
+                errors += 1
+                print(f"{name:28s} ERROR   {problem}")
                 continue
             new = sorted(failures - baseline)
             if not new:
@@ -121,7 +142,10 @@ def main():
             print(f"{name:28s} {verdict:7s} {summary}")
             for failure in new[:4]:
                 print(f"{'':30s}{failure}")
-    print(f"{len(FAULTS) - missed} caught, {missed} missed")
+    print(f"{len(FAULTS) - missed - errors} caught, {missed} missed, {errors} not judged")
+    if errors:
+        print(f"eth_faults: ERROR, {errors} copies gave no verdict")
+        return 2
     return 1 if missed else 0
 
 

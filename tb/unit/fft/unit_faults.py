@@ -14,6 +14,7 @@ import subprocess
 import sys
 
 RESULT = re.compile(r"^(test-unit-[a-z-]+): (\d+) passed, (\d+) failed$", re.M)
+STOPPED = re.compile(r"^test-unit-[a-z-]+: FAIL (.*)\n(?=test-unit-[a-z-]+: 0 passed, 1 failed$)", re.M)
 
 
 def run_fault(fault, rtl, build):
@@ -28,7 +29,7 @@ def run_fault(fault, rtl, build):
         with open(path) as handle:
             text = handle.read()
         if fault["find"] not in text:
-            return fault, "NOT APPLIED", "pattern not found in %s" % fault["file"]
+            return fault, "ERROR", "pattern not found in %s" % fault["file"]
         with open(path, "w") as handle:
             handle.write(text.replace(fault["find"], fault["replace"]))
 
@@ -41,13 +42,18 @@ def run_fault(fault, rtl, build):
     with open(os.path.join(directory, "make.log"), "w") as handle:
         handle.write(result.stdout)
 
-    # A fault counts as caught only when the checker ran and reported failures.
+    # A fault counts as caught only when the checker ran to its end and reported
+    # failures. The checkers turn their own exceptions into a tally of 0 passed
+    # and 1 failed, so that tally is read as a checker that stopped.
     tallies = RESULT.findall(result.stdout)
-    if result.returncode == 0:
-        return fault, "MISSED", tallies[-1][1] + " passed" if tallies else "no result line"
     if not tallies:
-        return fault, "NO RESULT", "make failed before the check (see make.log)"
+        return fault, "ERROR", "no result line, the copy did not build or did not finish (see make.log)"
     name, passed, failed = tallies[-1]
+    if (passed, failed) == ("0", "1"):
+        reasons = STOPPED.findall(result.stdout)
+        return fault, "ERROR", "checker stopped: " + (reasons[-1] if reasons else "no reason printed")
+    if result.returncode == 0:
+        return fault, "MISSED", passed + " passed"
     return fault, "caught", "%s passed, %s failed" % (passed, failed)
 
 
@@ -69,12 +75,19 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda fault: run_fault(fault, args.rtl, args.build), faults))
 
+    # A copy that did not build, crashed or timed out is an error of this
+    # script, never a caught fault
     width = max(len(fault["name"]) for fault in faults)
-    missed = 0
+    missed = errors = 0
     for fault, verdict, detail in results:
         print("%-22s %-*s %-11s %s" % (fault["target"], width, fault["name"], verdict, detail))
-        missed += verdict != "caught"
-    print("unit_faults: %d caught, %d not caught" % (len(results) - missed, missed))
+        missed += verdict == "MISSED"
+        errors += verdict == "ERROR"
+    caught = len(results) - missed - errors
+    print("unit_faults: %d caught, %d missed, %d not judged" % (caught, missed, errors))
+    if errors:
+        print("unit_faults: ERROR, %d copies gave no verdict" % errors)
+        return 2
     return 1 if missed else 0
 
 

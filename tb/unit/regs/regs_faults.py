@@ -6,6 +6,7 @@
 
 import argparse
 import concurrent.futures
+import os
 import pathlib
 import re
 import shutil
@@ -13,6 +14,8 @@ import subprocess
 import sys
 
 SOURCES = ("fls_pkg.sv", "sync_bit.sv", "reg_engine.sv", "table_ctrl.sv", "ping_seq.sv")
+SIM_TIMEOUT = 300
+TALLY = re.compile(r"^\d+ passed, \d+ failed$")
 
 # ============================================================================
 # Faults
@@ -105,7 +108,15 @@ def plant(source_dir, target_dir, edits):
         path.write_text(text.replace(old, new))
 
 
+def environment(root):
+    variables = dict(os.environ)
+    variables["PYTHONPATH"] = os.pathsep.join(
+        [str(root / "model")] + [path for path in [os.environ.get("PYTHONPATH")] if path])
+    return variables
+
+
 def run(root, rtl_dir, out_dir, python):
+    """Checker verdict of one copy: (exit code, lines), or (None, reason) when it cannot be judged."""
     obj = out_dir / "obj"
     build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-CFLAGS", "-O0",
@@ -113,20 +124,27 @@ def run(root, rtl_dir, out_dir, python):
     build += [str(rtl_dir / name) for name in SOURCES] + [str(root / "tb/unit/regs/tb_regs_unit.sv")]
     with open(out_dir / "build.log", "w") as log:
         if subprocess.run(build, cwd=root, stdout=log, stderr=subprocess.STDOUT).returncode:
-            return None, "build failed"
+            return None, [f"did not build, see {out_dir / 'build.log'}"]
     with open(out_dir / "run.log", "w") as log:
         try:
-            subprocess.run([str(obj / "tb_regs_unit"), f"+log={out_dir / 'sim.log'}"], cwd=root,
-                           stdout=log, stderr=subprocess.STDOUT, timeout=300)
+            code = subprocess.run([str(obj / "tb_regs_unit"), f"+log={out_dir / 'sim.log'}"], cwd=root,
+                                  stdout=log, stderr=subprocess.STDOUT, timeout=SIM_TIMEOUT).returncode
         except subprocess.TimeoutExpired:
-            pass
+            return None, [f"simulation timed out after {SIM_TIMEOUT} s"]
+    if code != 0:
+        return None, [f"simulation stopped with exit {code}, see {out_dir / 'run.log'}"]
     return check(root, out_dir / "sim.log", out_dir / "run.log", python)
 
 
 def check(root, sim_log, run_log, python):
     result = subprocess.run([python, str(root / "tb/unit/regs/regs_check.py"), "--log", str(sim_log),
-                             "--run", str(run_log)], cwd=root, capture_output=True, text=True)
+                             "--run", str(run_log)], cwd=root, capture_output=True, text=True,
+                            env=environment(root))
     lines = result.stdout.splitlines()
+    # Only a tally line as the last output shows that the checker ran to its end
+    if result.returncode not in (0, 1) or not lines or not TALLY.match(lines[-1]):
+        reason = (result.stderr.strip().splitlines() or lines or ["no output"])[-1]
+        return None, [f"checker stopped with exit {result.returncode}: {reason}"]
     failures = [line for line in lines if line.startswith("FAIL")]
     return result.returncode, failures[:3] + lines[-1:]
 
@@ -151,43 +169,60 @@ def main():
         results = dict(zip([name for name, _ in jobs],
                            pool.map(lambda job: run(root, job[1] / "rtl", job[1], args.python), jobs)))
 
-    missed = []
+    # A copy that did not build, crashed or timed out is an error of this
+    # script, never a caught fault
+    missed, errors = [], []
     code, lines = results["clean"]
     print(f"clean copy     exit {code}: {lines[-1] if lines else ''}")
     if code != 0:
-        missed.append("clean copy does not pass")
+        errors.append("clean copy")
     for name, *_ in FAULTS:
         code, lines = results[name]
-        caught = code not in (0, None)
-        print(f"{name:24s} {'caught' if caught else 'MISSED'}")
+        verdict = "ERROR" if code is None else "caught" if code else "MISSED"
+        print(f"{name:24s} {verdict}")
         for line in lines:
             print(f"    {line}")
-        if not caught:
+        if code is None:
+            errors.append(name)
+        elif not code:
             missed.append(name)
 
     # Checker alone, on edited copies of the clean run's log
-    clean = (base / "sim.log").read_text().splitlines()
-    for name, pattern, replacement in LOG_FAULTS:
-        edited, done = [], False
-        for line in clean:
-            if not done and re.search(pattern, line):
-                line = re.sub(pattern, replacement, line)
-                done = True
-            edited.append(line)
-        path = out / f"log_{name}.log"
-        path.write_text("\n".join(edited) + "\n")
-        code, lines = check(root, path, base / "run.log", args.python)
-        caught = done and code != 0
-        print(f"log_{name:20s} {'caught' if caught else 'MISSED'}")
-        for line in lines:
-            print(f"    {line}")
-        if not caught:
-            missed.append(f"log_{name}")
+    if "clean copy" in errors:
+        print("log faults not run, because the clean copy gave no usable log")
+        errors += [f"log_{name}" for name, *_ in LOG_FAULTS]
+    else:
+        clean = (base / "sim.log").read_text().splitlines()
+        for name, pattern, replacement in LOG_FAULTS:
+            edited, done = [], False
+            for line in clean:
+                if not done and re.search(pattern, line):
+                    line = re.sub(pattern, replacement, line)
+                    done = True
+                edited.append(line)
+            path = out / f"log_{name}.log"
+            path.write_text("\n".join(edited) + "\n")
+            code, lines = check(root, path, base / "run.log", args.python)
+            if not done:
+                code, lines = None, [f"pattern {pattern!r} not found in the clean log"]
+            verdict = "ERROR" if code is None else "caught" if code else "MISSED"
+            print(f"log_{name:20s} {verdict}")
+            for line in lines:
+                print(f"    {line}")
+            if code is None:
+                errors.append(f"log_{name}")
+            elif not code:
+                missed.append(f"log_{name}")
 
-    print(f"{len(FAULTS) + len(LOG_FAULTS) - len([m for m in missed if m != 'clean copy does not pass'])}"
-          f" of {len(FAULTS) + len(LOG_FAULTS)} faults caught")
+    total = len(FAULTS) + len(LOG_FAULTS)
+    judged = total - len([name for name in errors if name != "clean copy"])
+    print(f"{judged - len(missed)} of {total} faults caught, {len(missed)} missed, "
+          f"{total - judged} not judged")
     if missed:
         print("not caught: " + ", ".join(missed))
+    if errors:
+        print("regs_faults: ERROR, no verdict for " + ", ".join(errors))
+        return 2
     return 1 if missed else 0
 
 

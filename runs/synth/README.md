@@ -1,0 +1,123 @@
+<!--
+============================================================================
+README.md
+LUT mapping setting of the whole-image synthesis
+============================================================================
+-->
+
+# Synthesis of the Whole Image
+
+## 1 Run
+
+The whole image (fls_top) is synthesized by flow/synth.sh, which `make synth`
+calls, with Yosys 0.69, yosys-slang (`read_slang`) and `synth_ecp5`. The LUT
+mapping inside `synth_ecp5` is ABC9 with a wire delay of 300 ps (`abc9 -W
+300`). Yosys runs ABC as a separate program (yosys-abc) on the whole flattened
+design at once. The figures below come from `make synth`, `make depth` and
+`make pack` on the working tree of f5d576e, before and after the change of
+section 3.
+
+## 2 Cause
+
+The default ABC9 script of Yosys 0.69 ends in `&mfs`, a don't-care-based
+resubstitution of the mapped LUT network. Yosys writes the mapping to
+output.aig once before `&mfs` and again after it, and closes with an
+equivalence check of the mapped network against its input (`&verify`). On
+fls_top, `&mfs` stops on an assertion and ABC aborts:
+
+```
+ABC: + &if -W 300 -v
+ABC: + &write -n <abc-temp-dir>/output.aig
+ABC: + &mfs
+ABC: yosys-abc: /.in/yosys/abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
+ABC: Aborted
+Warning: ABC: execution of command ""/usr/local/bin/yosys-abc" -s -f /tmp/yosys-abc-SoeUOU/abc.script 2>&1" failed: return code 134.
+```
+
+Yosys treats the failed command as a warning. It reads back the output.aig
+written before `&mfs`, which holds the `&if` mapping, and finishes with exit
+code 0. The netlists of `make synth` on this tree therefore came from an ABC
+run that failed, and their `&verify` never ran.
+
+The assertion was reproduced with yosys-abc alone on the ABC input that Yosys
+kept for fls_top (58,303 inputs, 51,422 outputs, 15,186 boxes). `&mfs` asserts
+with its default options and with white boxes preserved (`-b`), in the window
+of one mapped node. ABC also warns that 12 carry boxes of the boxed network
+have internal fanout. The cause inside `&mfs` was not isolated further.
+
+## 3 Fix
+
+flow/synth.sh sets the ABC9 script through the Yosys scratchpad
+(`abc9.script`) to the default steps without `&mfs`:
+
+```
+&scorr; &sweep; &dc2; &dch -f -r; &ps; &if {W} {D} {R} -v
+```
+
+Yosys still appends `&ps -l`, the final write and `&verify`. After synthesis,
+the script fails and removes the netlist when the log holds an ABC assertion,
+an ABC error, an aborted or failed ABC command, or when fewer ABC runs report
+"Networks are equivalent" than were started. The same check on the old
+setting (flow/synth.sh with the scratchpad line removed) fails as it must:
+
+```
+46824:ABC: yosys-abc: /.in/yosys/abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
+46825:ABC: Aborted
+46826:Warning: ABC: execution of command ""/usr/local/bin/yosys-abc" -s -f /tmp/yosys-abc-mkD8jo/abc.script 2>&1" failed: return code 134.
+synth.sh: an ABC step failed, see build/exp/old_setting/synth.log
+```
+
+## 4 Results
+
+The following table compares the two settings on the tree of f5d576e.
+
+| Figure                              | Default script (`&mfs`) | Without `&mfs` |
+|-------------------------------------|------------------------:|---------------:|
+| ABC exit code                       | 134 (assertion)         | 0              |
+| `&verify`                           | not run                 | equivalent     |
+| LUT4                                | 33,118                  | 33,118         |
+| CCU2C                               | 6,443                   | 6,443          |
+| TRELLIS_FF                          | 50,442                  | 50,442         |
+| PFUMX, L6MUX21                      | 3,478, 50               | 3,478, 50      |
+| TRELLIS_COMB after packing          | not packed              | 53,515         |
+| clk_proc endpoints at 6 levels or more (`make depth`) | 62    | 62             |
+| Deepest clk_proc endpoint (levels)  | 7.00                    | 7.00           |
+| `make pack`                         | not run                 | PASS           |
+| Synthesis time                      | 8 min 36 s              | 10 min 25 s    |
+
+The two netlists are identical byte for byte (fls_top.json, 102,678,000
+bytes), because the old setting already used the mapping written before
+`&mfs`. Place-and-route figures of netlists from the old setting therefore
+hold for the new one wherever `&mfs` failed in the same way. Whether it failed
+on the trees of the earlier runs was not checked. The synthesis times differ
+only by the load of the machine.
+
+## 5 I/O Shell
+
+On the I/O shell with its counter core (io_demo_top), `&mfs` completes, so
+leaving it out changes that netlist. It keeps its 44 LUTs from ABC and its
+cell counts, and the LUT sizes move (two-input LUTs 6 to 5, four-input LUTs 32
+to 33). The routed result differs as the following table shows, for seed 1 on
+one thread, as `make check-flow` runs it.
+
+| Clock              | Default script (MHz) | Without `&mfs` (MHz) |
+|--------------------|---------------------:|---------------------:|
+| clk_eth_tx         | 437.64               | 422.30               |
+| clk_link0          | 294.90               | 306.47               |
+| clk_link1          | 317.56               | 312.89               |
+| clk_link2          | 325.41               | 300.03               |
+| clk_link3          | 309.89               | 306.94               |
+| clk_proc           | 200.04               | 201.17               |
+| rgmii_rxc          | 389.26               | 464.25               |
+
+The bitstream shrinks from 284,811 to 284,769 bytes. The reference of
+`make check-flow` (tests/cases/flow_io_demo.json) was written again with
+`make check-flow CHECK_FLOW_RECORD=1`, and the check passes with it.
+
+## 6 Not Checked
+
+No place and route of the whole image was run for this record. The
+out-of-context runs that call Yosys directly (`make ooc-fft`, the gain, delay
+and corner-turn runs, the block RAM and link runs) still use the default
+script and do not check the ABC log, and whether `&mfs` asserts there was not
+checked. The runs of flow/ooc.sh and `make ooc-eth` go through flow/synth.sh.
