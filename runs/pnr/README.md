@@ -36,6 +36,8 @@ folders. The following table lists the runs that decided something.
 | O | netlist of run N (f36593e) | static, router2 with timing-driven rip-up | 1 to 5 | clk_proc 99.52, 98.64 and 99.69 MHz on seeds 1 to 3, every other clock met; seeds 4 and 5 stopped after 1,132 and 352 router iterations with 2 and 12 connections still failing |
 | P | d7d843d (N plus the one-hot link manager) | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 99.58, 99.25 and 99.38 MHz on seeds 1, 3 and 4, two to three endpoints failing on each; seed 2 routed again without the rip-up after its 50-minute limit, 82.95 MHz |
 | Q | 9ea73e5 (P plus no clk_proc endpoint at six LUT levels in the register engine, Ethernet core, line assembly and detection, lanes and tables, with every table owner on table_bank) | static, router2 with timing-driven rip-up | 1 to 4 | Every clock met on all four seeds with no hold violation: clk_proc 100.48, 106.83, 102.13 and 100.54 MHz; the release run |
+| R | f5d576e (release 1.0 RTL at 22 bins) | static, router2 with timing-driven rip-up | 1 to 4 | Every seed lost its rip-up route to the 50-minute limit, which then counted placement as well (over 35 minutes on a machine at load 25 to 30); seed 2 had routed at 101.26 MHz in 51 iterations and was stopped in its post-route step; stopped while rerouting without the rip-up |
+| S | 34b2aa4 (R plus block RAM reads through output registers, lane products a stage further, frame-buffer input registers, receive parser overlap, Ethernet reset requests) | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 101.36, 99.83 and 103.06 MHz on seeds 2 to 4, every other clock met, no hold violation; seed 1 stopped at router iteration 101 with 27 wires overused |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -641,3 +643,67 @@ MULT18X18D and DP16KD internal paths, the edge-clock paths of the IDDRX2F,
 the phase between the two edge clocks of board 3, any pad against an
 external clock or the paths between clocks, which it lists but does not
 constrain (clock and reset plan, section 3).
+
+## 16 Run R, the Release 1.0 RTL at 22 Bins
+
+Run R takes the release 1.0 RTL with the kept band widened to 22 bins
+(f5d576e). Synthesis gives 33,118 LUT4, 6,443 CCU2C, 50,442 flip-flops, 120
+DP16KD and 110 MULT18X18D. The placer's estimates of clk_proc were 83.74 to
+86.84 MHz.
+
+The four seeds ran side by side with eight other simulation jobs, and
+placement alone took over 35 minutes. The 50-minute limit of the
+timing-driven rip-up wrapped the whole nextpnr run, so it stopped every seed
+before or just after routing ended. Seed 2 had routed in 51 router
+iterations at 101.26 MHz (rgmii_rxc 144.13 MHz, every other clock met) and
+was stopped in its post-route step, so it wrote no report. Seeds 1, 3 and 4
+were at iterations 18 to 40 with 22 to 711 wires still overused. The runs
+were stopped while routing again without the rip-up.
+
+The limit now starts when the pre-route hook writes the placement map, and
+flow/pnr.sh stops the router only while the post-route hook has not yet run
+(a run with a zero limit on the I/O shell stopped after its placement and
+routed again without the rip-up, as intended). The worst path of seed 2 ran
+from a delay-and-sum output register to the written-span flag of an FFT frame
+buffer, which the frame buffer now registers on entry.
+
+## 17 Run S, Output Registers and Lane Stages
+
+Run S takes the tree of 34b2aa4. Every block RAM read on a clk_proc path goes
+through the DP16KD output register or straight into a flip-flop
+(flow/bram_paths.py lists none of 163 read ports, against 52 in run R), the
+lane products pass one more fabric register, the frame buffer registers the
+delay-and-sum bus on entry, and the receive parser overlaps frames. Synthesis
+gives 32,169 LUT4, 6,405 CCU2C, 51,318 flip-flops, 120 DP16KD and 110
+MULT18X18D. The following table gives the routed figures in MHz.
+
+| Seed | clk_proc | clk_eth_tx | rgmii_rxc | clk_link0 | clk_link1 | clk_link2 | clk_link3 | Hold | Iterations |
+|-----:|---------:|-----------:|----------:|----------:|----------:|----------:|----------:|-----:|-----------:|
+| 1 | stopped | | | | | | | | 101 |
+| 2 | **101.36** | 150.76 | 159.24 | 138.48 | 143.91 | 140.88 | 130.46 | none | 77 |
+| 3 | 99.83 | 158.03 | 142.80 | 128.40 | 135.41 | 132.50 | 136.43 | none | 68 |
+| 4 | **103.06** | 180.73 | 146.61 | 140.85 | 145.86 | 143.20 | 136.54 | none | 68 |
+
+Seed 1 was still in the rip-up at iteration 101 with 27 wires overused and
+was stopped to free the machine for the next run. The following table gives
+the clk_proc slack histogram of every endpoint (flow/sta.py) and the worst
+endpoint.
+
+| Seed | Under 0.3 ns | Under 0.5 ns | Under 1 ns | Worst endpoint |
+|-----:|-------------:|-------------:|-----------:|----------------|
+| 2 | 6 | 20 | 71 | delay-stage sample register from its block RAM, 0.134 ns |
+| 3 | 4 | 8 | 31 | lane 1 R sum, -0.017 ns |
+| 4 | 1 | 1 | 4 | gain aux address from the bus address, 0.297 ns |
+
+The failing path of seed 3 runs from a clear enable of the lane R table
+through one LUT, whose output reaches the R bits over a 7.91 ns route, to the
+bit's data LUT. The R bits now take their clear, load enable and copy select
+straight from flip-flops. The worst path of seed 4 runs from the bus address
+through the gain table decode and the read issue of table_bank to the aux
+address of the gain memories. The gain owner now registers its read decode,
+so that the copy-back compare added to the read issue (review finding L6) does
+not lengthen it. The other endpoints under 0.3 ns are delay-stage sample
+registers fed straight from block RAM, a lane output register and an FFT
+butterfly output register, all with over 6 ns of routing.
+
+The placement of seed 3 is shown in placement_run_s.png.
