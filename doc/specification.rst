@@ -589,9 +589,7 @@ bus crosses the die, and the first-bin and sigma owners register tbl_clear as
 well. Their controller therefore sees a request one cycle after cfg_req,
 with the lock of the cfg_req cycle, and their answers come one cycle later
 than the rules below give. A first-bin write accepted there lands one cycle
-after the lanes' own first-bin copy takes it. The gain owner registers its read
-decode only, so a gain read is answered one cycle later than the rules give
-and a gain write as they give.
+after the lanes' own first-bin copy takes it.
 
 The sigma RAM also feeds the head of the lane chain, which reads the sigma of
 each beam from the active bank in the cycle of its first bin. The chain

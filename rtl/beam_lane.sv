@@ -130,25 +130,22 @@ module beam_lane
 
   logic [RSUM_W-1:0] rsum [16];
   logic [15:0]       clear_hit;
-  logic [15:0]       load_hit;
-  logic [15:0]       copy_select;
+  logic [15:0]       copy_hit;
+  logic [15:0]       write_hit;
   logic [RSUM_W-1:0] write_data;
 
   // The table controller in the chain steps the copy-back and the clear one
-  // word at a time. Each lane decodes the words into one-hot enables, and the
-  // load enable and data select are registered whole so that every R bit
-  // takes its clear, enable and select straight from flip-flops.
+  // word at a time. Each lane decodes the words into one-hot enables.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (rst) begin
-        clear_hit[i]   <= 1'b0;
-        load_hit[i]    <= 1'b0;
-        copy_select[i] <= 1'b0;
+        clear_hit[i] <= 1'b0;
+        copy_hit[i]  <= 1'b0;
+        write_hit[i] <= 1'b0;
       end else begin
-        clear_hit[i]   <= table_clear && clear_word == 4'(i);
-        copy_select[i] <= table_copy && {shadow_bank, copy_sector} == 4'(i);
-        load_hit[i]    <= (table_copy && {shadow_bank, copy_sector} == 4'(i))
-                          || (r_accept && r_index == {4'(LANE), 3'(i)} && shadow_bank == i[3]);
+        clear_hit[i] <= table_clear && clear_word == 4'(i);
+        copy_hit[i]  <= table_copy && {shadow_bank, copy_sector} == 4'(i);
+        write_hit[i] <= r_accept && r_index == {4'(LANE), 3'(i)} && shadow_bank == i[3];
       end
     end
     write_data <= r_data;
@@ -157,10 +154,13 @@ module beam_lane
   // A copy writes entry s of the shadow bank from entry s of the active bank
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (clear_hit[i])
+      if (clear_hit[i]) begin
         rsum[i] <= '0;
-      else if (load_hit[i])
-        rsum[i] <= copy_select[i] ? rsum[i ^ 8] : write_data;
+      end else if (copy_hit[i]) begin
+        rsum[i] <= rsum[i ^ 8];
+      end else if (write_hit[i]) begin
+        rsum[i] <= write_data;
+      end
     end
   end
 

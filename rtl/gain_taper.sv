@@ -90,16 +90,7 @@ module gain_taper
   assign swap_now         = s0_valid && s0_first && s0_token;
   assign stream_swap_next = !rst && align_valid && align_first && align_token;
   assign table_page       = cfg_addr[15:7] == TABLE_PAGE;
-
-  // The read decode is registered before the controller, because the path
-  // from the bus address through the copy-back compare to the aux address
-  // set the unit's timing. The bus fields stay until the answer.
-  always_ff @(posedge clk) begin
-    if (rst)
-      host_read <= 1'b0;
-    else
-      host_read <= cfg_req && !cfg_we && table_page;
-  end
+  assign host_read        = cfg_req && !cfg_we && table_page;
 
   // No write follows a reset cycle, so the write bank leaves out rst.
   assign write_bank     = ~(active_bank ^ swap_now);
