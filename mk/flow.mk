@@ -10,9 +10,12 @@ FLOW_MODELS   := $(wildcard sim/ecp5/*.v)
 IO_DEMO_FILES := rtl/io_reset_sync.sv rtl/io_bit_sync.sv rtl/fls_io_shell.sv \
                  flow/demo/io_demo_link.sv flow/demo/io_demo_top.sv
 
-# Committed seed, and the seeds run side by side by make pnr
-PNR_SEED ?= 1
-SEEDS    ?= $(PNR_SEED)
+# Committed seeds of the whole image and of the I/O shell that the flow check
+# routes, and the seeds run side by side by make pnr. Seed 1 of the 22-bin
+# release tree did not finish routing (run T), so the image ships seed 2.
+DEVICE_SEED ?= 2
+PNR_SEED    ?= 1
+SEEDS       ?= $(DEVICE_SEED)
 
 # Clock targets in MHz, by net name after global promotion
 FLOW_CLOCKS := 'clk_proc:100' 'clk_eth_tx:125' 'clk_eth_rx|rgmii_rxc.*:125' \
@@ -50,8 +53,8 @@ pnr-seed-%: $(FLOW_DIR)/fls_top.json
 
 pnr: $(FLOW_DIR)/fls_top.json
 	-$(MAKE) -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
-	$(PYTHON) flow/seeds.py --dir $(FLOW_DIR) --committed $(PNR_SEED) $(SEEDS)
-	cp $(FLOW_DIR)/seed$(PNR_SEED)/fls.bit $(FLOW_DIR)/fls_top.bit
+	$(PYTHON) flow/seeds.py --dir $(FLOW_DIR) --committed $(DEVICE_SEED) $(SEEDS)
+	cp $(FLOW_DIR)/seed$(DEVICE_SEED)/fls.bit $(FLOW_DIR)/fls_top.bit
 
 # ---- Logic levels between clk_proc registers ----
 RESULT_TARGETS += depth
@@ -70,7 +73,7 @@ check-bram-paths: $(FLOW_DIR)/fls_top.json flow/bram_paths.py
 	$(PYTHON) flow/bram_paths.py $< --clock clk_proc > $(FLOW_DIR)/bram_paths.txt; \
 	    status=$$?; cat $(FLOW_DIR)/bram_paths.txt; exit $$status
 
-picture: $(FLOW_DIR)/seed$(PNR_SEED)/placed.svg
+picture: $(FLOW_DIR)/seed$(DEVICE_SEED)/placed.svg
 	flow/picture.sh $< $(FLOW_DIR)/placement.png
 
 # ============================================================================
