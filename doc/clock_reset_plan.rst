@@ -109,27 +109,27 @@ from the place and route report of the full design.
 === ========================= ============== ============== ================================ ========== =======
 No  Signal                    From           To             Method                           Bound      Routed
 === ========================= ============== ============== ================================ ========== =======
-1   Alignment buffer data     clk_link0-3    clk_proc       Dual-clock DP16KD. An entry is   10 ns      1.80 ns
+1   Alignment buffer data     clk_link0-3    clk_proc       Dual-clock DP16KD. An entry is   10 ns      1.94 ns
     (4 boards)                                              read only after the synchronized
                                                             complete pointer shows it, and
                                                             its tag is checked
-2   Complete pointer          clk_link0-3    clk_proc       Gray code, two flip-flops        10 ns      1.80 ns
-3   Link status (frame good,  clk_link0-3    clk_proc       Toggles, two flip-flops          10 ns      1.80 ns
+2   Complete pointer          clk_link0-3    clk_proc       Gray code, two flip-flops        10 ns      1.94 ns
+3   Link status (frame good,  clk_link0-3    clk_proc       Toggles, two flip-flops          10 ns      1.94 ns
     bad, published)
-4   Link clock watchdog       clk_link0-3    clk_proc       Toggle every 8 cycles, two       10 ns      1.80 ns
+4   Link clock watchdog       clk_link0-3    clk_proc       Toggle every 8 cycles, two       10 ns      1.94 ns
                                                             flip-flops
-5   Link reset                clk_proc       clk_link0-3    Asynchronous assert, release     10 ns      3.28 ns
+5   Link reset                clk_proc       clk_link0-3    Asynchronous assert, release     10 ns      2.36 ns
                                                             after three flip-flops
-6   ECLKSYNCB STOP, DELAYF    clk_proc       eclk_link0-3   Quasi-static, changed only while 10 ns      3.28 ns
+6   ECLKSYNCB STOP, DELAYF    clk_proc       eclk_link0-3   Quasi-static, changed only while 10 ns      2.36 ns
     LOADN, MOVE, DIRECTION                                  the link is in reset
-7   Receive packet FIFO       clk_eth_rx     clk_proc       Dual-clock RAM, committed        8 ns       4.62 ns
+7   Receive packet FIFO       clk_eth_rx     clk_proc       Dual-clock RAM, committed        8 ns       5.01 ns
                                                             pointer as bundled data under a
                                                             toggle handshake
-8   Transmit packet FIFO      clk_proc       clk_eth_tx     As row 7                         8 ns       3.92 ns
-9   Packet FIFO resets        clk_eth_rx,    clk_proc,      Asynchronous assert, release     8 ns       4.62 ns
+8   Transmit packet FIFO      clk_proc       clk_eth_tx     As row 7                         8 ns       3.27 ns
+9   Packet FIFO resets        clk_eth_rx,    clk_proc,      Asynchronous assert, release     8 ns       5.26 ns
                               clk_eth_tx     clk_eth_rx,    after three flip-flops
                                              clk_eth_tx
-10  eth_rx_reset_req,         clk_proc       clk_eth_rx,    One-cycle pulse from a register  8 ns       --
+10  eth_rx_reset_req,         clk_proc       clk_eth_rx,    One-cycle pulse from a register  8 ns       4.08 ns
     eth_tx_reset_req                         clk_eth_tx     engine flip-flop, asynchronous
                                                             assert, release after three
                                                             flip-flops
@@ -140,11 +140,11 @@ No  Signal                    From           To             Method              
 13  mdio, phy_int_n           Pad            clk_proc       Two flip-flops in the I/O shell, --         --
                                                             mdio two more in the MDIO
                                                             master, phy_int_n unused
-14  eth_enable                clk_proc       clk_eth_rx,    Two flip-flops each              8 ns       3.92 ns
+14  eth_enable                clk_proc       clk_eth_rx,    Two flip-flops each              8 ns       4.08 ns
                                              clk_eth_tx
-15  Head MAC address          clk_proc       clk_eth_rx     Quasi-static, two flip-flops,    8 ns       3.51 ns
+15  Head MAC address          clk_proc       clk_eth_rx     Quasi-static, two flip-flops,    8 ns       4.08 ns
                                                             taken when two samples agree
-16  Frames received and       clk_eth_rx     clk_proc       16-bit Gray counters, two        8 ns       4.62 ns
+16  Frames received and       clk_eth_rx     clk_proc       16-bit Gray counters, two        8 ns       5.01 ns
     dropped                                                 flip-flops
 17  flash_miso                Pad            clk_proc       Two flip-flops, sampled late in  --         --
                                                             the SCK high phase
@@ -157,10 +157,9 @@ need no bound. nextpnr does not constrain cross-domain paths, so the bounds are
 checked from its cross-domain path report.
 
 The routed column gives the worst path that nextpnr reports between the two
-clocks of the row in run Q, seed 1 (the committed seed), of the place-and-route
-record (tree of commit 9ea73e5), as flow/crossings.py reads it from the log.
-nextpnr prints one path per pair of clocks, so the figure bounds every
-crossing of the row. Every row is within its bound in that run, and in seeds
-2 to 4 of run Q the worst pair is clk_eth_rx to clk_proc at 5.76 ns or
-less. The request pulses of row 10 were tied low in run Q, so that row has no
-routed figure yet. No multicycle or false path is declared inside any clock.
+clocks of the row in run T, seed 2 (the committed seed), of the place-and-route
+record (RTL of 7e1daf0, the 22-bin release), as flow/crossings.py reads it
+from the log. nextpnr prints one path per pair of clocks, so the figure bounds
+every crossing of the row. Every row is within its bound in that run, and in
+seeds 3 and 4 of run T the worst pair is clk_proc to clk_eth_tx at 4.91 ns or
+less. No multicycle or false path is declared inside any clock.

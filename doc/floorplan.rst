@@ -84,14 +84,16 @@ static or the analytical placer, so regions are not used. The flow runs with
 5 Release Run
 =============
 
-The placement of the release tree (run Q, seed 1, in the place-and-route
-record) is drawn in runs/pnr/placement_run_q.png, one colour per unit. The
-lanes fill the top third of the die down to the middle DSP row, the FFT units
-and the delay-and-sum stage the bottom third, and the link receivers their
-edges. Every seed of runs L to Q routed with this floorplan, against none of
-the seeds of the same netlist without it, and run Q meets every clock on
-all four seeds with it unchanged. The top rows still hold lanes 7 to 14
-together with line assembly, the Ethernet core and the register engine. Run
-N detoured lane controls there by 14 ns. The timing-driven rip-up of the
-router and the removal of deep control logic (place-and-route record,
-sections 13 to 15) closed those paths without moving a multiplier group.
+The placement of the 22-bin release tree (run T, seed 2, the committed seed,
+in the place-and-route record) is drawn in runs/pnr/placement_run_t.png, one
+colour per unit, and that of release 1.0 (run Q, seed 1) in
+runs/pnr/placement_run_q.png. The lanes fill the top third of the die down to
+the middle DSP row, the FFT units and the delay-and-sum stage the bottom
+third, and the link receivers their edges. Every seed of runs L to T that
+finished routing did so with this floorplan, against none of the seeds of the
+same netlist without it in run L, and run T meets every clock on seeds 2 to 4
+with it unchanged. The top rows still hold lanes 7 to 14 together with line
+assembly, the Ethernet core and the register engine. Run N detoured lane
+controls there by 14 ns. The timing-driven rip-up of the router and the
+removal of deep control logic (place-and-route record, sections 13 to 15)
+closed those paths without moving a multiplier group.

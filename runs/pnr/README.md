@@ -38,6 +38,8 @@ folders. The following table lists the runs that decided something.
 | Q | 9ea73e5 (P plus no clk_proc endpoint at six LUT levels in the register engine, Ethernet core, line assembly and detection, lanes and tables, with every table owner on table_bank) | static, router2 with timing-driven rip-up | 1 to 4 | Every clock met on all four seeds with no hold violation: clk_proc 100.48, 106.83, 102.13 and 100.54 MHz; the release run |
 | R | f5d576e (release 1.0 RTL at 22 bins) | static, router2 with timing-driven rip-up | 1 to 4 | Every seed lost its rip-up route to the 50-minute limit, which then counted placement as well (over 35 minutes on a machine at load 25 to 30); seed 2 had routed at 101.26 MHz in 51 iterations and was stopped in its post-route step; stopped while rerouting without the rip-up |
 | S | 34b2aa4 (R plus block RAM reads through output registers, lane products a stage further, frame-buffer input registers, receive parser overlap, Ethernet reset requests) | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 101.36, 99.83 and 103.06 MHz on seeds 2 to 4, every other clock met, no hold violation; seed 1 stopped at router iteration 101 with 27 wires overused |
+| T | 7e1daf0 (S plus the table_bank read held off the copy-back write, the lane R select, link loss and test changes); the 22-bin release | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 107.81, 100.85 and 101.42 MHz on seeds 2 to 4, every clock met, no hold violation; seed 1 stopped at router iteration 36 with 506 wires overused; seed 2 committed |
+| U | 331cb1b (T plus the lane R enables from flip-flops and the registered gain read decode) | static, router2 with timing-driven rip-up | 1 to 4 | Placer estimates of clk_proc 52.52 to 79.48 MHz against 89.00 to 93.74 in run T; seed 2 met every clock (clk_proc 102.44 MHz), seeds 1, 3 and 4 stopped in the rip-up after 260 to 368 iterations with 12 to 43 connections failing; both changes taken out |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -707,3 +709,68 @@ registers fed straight from block RAM, a lane output register and an FFT
 butterfly output register, all with over 6 ns of routing.
 
 The placement of seed 3 is shown in placement_run_s.png.
+
+## 18 Run T, the 22-Bin Release
+
+Run T takes the tree of 7e1daf0, whose RTL is that of the 22-bin release.
+Against run S it holds a host table read for one cycle when the copy-back
+would write its entry in the read's cycle (review finding L6), selects the
+lane R sum from a register of the lane, and carries the link-loss, flood and
+monitor changes of the testbench. Synthesis gives 32,177 LUT4, 6,405 CCU2C,
+51,347 flip-flops, 120 DP16KD and 110 MULT18X18D, and flow/depth.py finds 317
+clk_proc endpoints at six LUT levels or more (worst 7.00, the copy-back
+compare in the corner-turn table bank). The following table gives the routed
+figures in MHz.
+
+| Seed | clk_proc | clk_eth_tx | rgmii_rxc | clk_link0 | clk_link1 | clk_link2 | clk_link3 | Hold | Iterations |
+|-----:|---------:|-----------:|----------:|----------:|----------:|----------:|----------:|-----:|-----------:|
+| 1 | stopped | | | | | | | | 36 |
+| 2 (committed) | **107.81** | 142.21 | 136.39 | 133.99 | 141.18 | 121.45 | 111.45 | none | 61 |
+| 3 | **100.85** | 152.95 | 148.96 | 123.82 | 141.62 | 117.86 | 136.99 | none | 108 |
+| 4 | **101.42** | 166.11 | 158.65 | 136.84 | 127.24 | 113.82 | 126.60 | none | 96 |
+
+Every clock meets its target, setup and hold, on seeds 2 to 4 with no
+allow-fail or allow-unconstrained option, and ecppack packs each of them
+(1,505,371, 1,509,931 and 1,508,735 bytes). Seed 1 was still in the rip-up at
+router iteration 36 with 506 wires overused and 63 connections failing when
+its run was stopped together with run U, so it has no result. The image ships
+seed 2 (DEVICE_SEED in mk/flow.mk), the seed with the most margin, and the
+flow check keeps seed 1 of the I/O shell. The frozen LPF is unchanged from
+the commit that froze it:
+
+```
+$ git diff 5719c0b -- constraints/fls.lpf
+$
+```
+
+The following table gives the clk_proc slack histogram of every endpoint
+(flow/sta.py) beside nextpnr's worst slack.
+
+| Seed | nextpnr worst slack | Under 0.3 ns | Under 0.5 ns | Under 1 ns | Worst endpoint |
+|-----:|--------------------:|-------------:|-------------:|-----------:|----------------|
+| 2 | 0.724 ns | 0 | 0 | 30 | transmit FIFO write pointer enable |
+| 3 | 0.084 ns | 2 | 6 | 29 | lane 9 R sum |
+| 4 | 0.140 ns | 17 | 24 | 96 | link 0 manager step counter reset |
+
+sta.py gives the same worst slack as nextpnr on each seed. The committed seed
+has 0.72 ns of margin, above the 0.3 ns aim. The other seeds are limited by
+routing, as in run S: the lane R update (seed 3, 8 ns of routing between two
+LUTs of one lane) and a link manager control with its reset fan-out (seed 4).
+The worst crossing of the committed seed is clk_eth_tx to clk_proc at 5.26 ns
+against 8 ns (clock and reset plan, section 5). The placement of seed 2 is
+shown in placement_run_t.png.
+
+## 19 Run U, Lane R Enables and the Gain Read Decode
+
+Run U takes the tree of 331cb1b: run T with the lane R bits loading from
+registered enables and selects, and the gain owner registering its read
+decode before the controller, the two fixes that run S pointed to. Synthesis
+gives 31,981 LUT4 and 51,348 flip-flops, and the placer's clk_proc estimates
+fell to 52.52, 79.48, 55.41 and 67.01 MHz (89.00 to 93.74 in run T), with
+about 35,000 more wires after the first router iterations. Seed 2 met every
+clock (clk_proc 102.44 MHz, worst slack 0.238 ns). Seeds 1, 3 and 4 had no
+overused wire left but stayed in the rip-up with 12 to 43 connections failing
+after 260 to 368 iterations, and were stopped. The cause of the worse
+placement was not found. Run T meets on three seeds without the two changes,
+so they were taken out again (commit after 0f957c4), and the 22-bin release is
+the RTL of run T.
