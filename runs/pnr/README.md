@@ -699,12 +699,11 @@ endpoint.
 
 The failing path of seed 3 runs from a clear enable of the lane R table
 through one LUT, whose output reaches the R bits over a 7.91 ns route, to the
-bit's data LUT. The R bits now take their clear, load enable and copy select
-straight from flip-flops. The worst path of seed 4 runs from the bus address
-through the gain table decode and the read issue of table_bank to the aux
-address of the gain memories. The gain owner now registers its read decode,
-so that the copy-back compare added to the read issue (review finding L6) does
-not lengthen it. The other endpoints under 0.3 ns are delay-stage sample
+bit's data LUT. The worst path of seed 4 runs from the bus address through
+the gain table decode and the read issue of table_bank to the aux address of
+the gain memories. Run U tried R bits that take their clear, load enable and
+copy select straight from flip-flops, and a gain owner that registers its
+read decode, and both were taken out again (section 19). The other endpoints under 0.3 ns are delay-stage sample
 registers fed straight from block RAM, a lane output register and an FFT
 butterfly output register, all with over 6 ns of routing.
 
@@ -757,7 +756,7 @@ has 0.72 ns of margin, above the 0.3 ns aim. The other seeds are limited by
 routing, as in run S: the lane R update (seed 3, 8 ns of routing between two
 LUTs of one lane) and a link manager control with its reset fan-out (seed 4).
 The worst crossing of the committed seed is clk_eth_tx to clk_proc at 5.26 ns
-against 8 ns (clock and reset plan, section 5). The placement of seed 2 is
+against 8 ns (clock and reset plan, section 3). The placement of seed 2 is
 shown in placement_run_t.png.
 
 ## 19 Run U, Lane R Enables and the Gain Read Decode
@@ -772,5 +771,5 @@ clock (clk_proc 102.44 MHz, worst slack 0.238 ns). Seeds 1, 3 and 4 had no
 overused wire left but stayed in the rip-up with 12 to 43 connections failing
 after 260 to 368 iterations, and were stopped. The cause of the worse
 placement was not found. Run T meets on three seeds without the two changes,
-so they were taken out again (commit after 0f957c4), and the 22-bin release is
+so they were taken out again (c5474e9), and the 22-bin release is
 the RTL of run T.
