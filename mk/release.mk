@@ -19,7 +19,10 @@ RESULT_TARGETS += coverage full-rate full-rate-plant
 COV_DIR  := $(REL_BUILD)/coverage
 COV_BIN  := $(COV_DIR)/obj/Vtb_release
 COV_TB   := tb/top/fe_board_model.sv tb/top/rgmii_phy_model.sv tb/top/spi_flash_model.sv \
-            tb/top/tb_top.sv tb/top/tb_release.sv
+            tb/top/tb_top.sv tb/top/tb_release.sv tb/unit/common/rw_check.sv \
+            tb/unit/common/rw_bind_delay_sum.sv tb/unit/common/rw_bind_corner_turn.sv \
+            tb/unit/common/rw_bind_beam_chain.sv tb/unit/common/rw_bind_fft.sv \
+            tb/unit/common/rw_bind_line_assembly.sv tb/unit/common/rw_bind_reg_engine.sv
 COV_CASES := $(filter-out top_relock_fullscan,$(REL_CASES))
 COV_GOAL  := 90
 
@@ -33,7 +36,8 @@ $(COV_BIN): $(REL_RTL) $(REL_SIM) $(COV_TB) tb/top/coverage.vlt
 	    > $(COV_DIR)/build.log 2>&1 || (tail -30 $(COV_DIR)/build.log; exit 1)
 
 # A case that fails still leaves its coverage and its verdict, and the
-# table lists the verdict beside the figures
+# table lists the verdict beside the figures. The collision summary is kept
+# as a third verdict line.
 $(COV_DIR)/%/coverage.dat: tests/cases/%.json $(COV_BIN) tb/top/scenario.py tb/top/compare.py tb/top/hostnet.py
 	rm -rf $(COV_DIR)/$*
 	$(PYTHON) tb/top/scenario.py $< $(COV_DIR)/$*
@@ -41,6 +45,8 @@ $(COV_DIR)/%/coverage.dat: tests/cases/%.json $(COV_BIN) tb/top/scenario.py tb/t
 	    > $(COV_DIR)/$*/sim.log 2>&1; echo "sim $$?" > $(COV_DIR)/$*/verdict.txt
 	-$(PYTHON) tb/top/compare.py $(COV_DIR)/$* > $(COV_DIR)/$*/compare.log 2>&1
 	tail -1 $(COV_DIR)/$*/compare.log >> $(COV_DIR)/$*/verdict.txt
+	-$(PYTHON) tb/unit/common/rw_summary.py --log $(COV_DIR)/$*/sim.log --count 62 > $(COV_DIR)/$*/rw.log 2>&1
+	tail -1 $(COV_DIR)/$*/rw.log >> $(COV_DIR)/$*/verdict.txt
 	test -s $(COV_DIR)/$*/coverage.run
 	mv $(COV_DIR)/$*/coverage.run $@
 

@@ -13,7 +13,7 @@ UNIT_BACK_VECTORS := tb/unit/beam/beam_vectors.py
 UNIT_BACK_CHECK   ?=
 UNIT_BACK_JOBS    ?= 4
 UNIT_BACK_RW      := tb/unit/common/rw_check.sv tb/unit/common/rw_bind_beam_chain.sv \
-                     tb/unit/beam/beam_pending.sv
+                     tb/unit/common/rw_bind_line_assembly.sv tb/unit/beam/beam_pending.sv
 
 TEST_TARGETS += test-unit-beam
 
@@ -32,7 +32,7 @@ test-unit-beam:
 	rm -f $(UNIT_BACK_BUILD)/sim_nb20.log $(UNIT_BACK_BUILD)/sim_nb22.log
 	timeout 300 $(UNIT_BACK_BUILD)/obj/tb_beam_unit +dir=$(UNIT_BACK_BUILD) > $(UNIT_BACK_BUILD)/run.log
 	$(PYTHON) $(UNIT_BACK_VECTORS) check --out $(UNIT_BACK_BUILD) $(UNIT_BACK_CHECK)
-	$(PYTHON) tb/unit/common/rw_summary.py --log $(UNIT_BACK_BUILD)/run.log --count 32
+	$(PYTHON) tb/unit/common/rw_summary.py --log $(UNIT_BACK_BUILD)/run.log --count 36
 	test "$$(grep -cE '^beam_pending .*: ([2-9]|[1-9][0-9]+) pending starts$$' $(UNIT_BACK_BUILD)/run.log)" = 2 \
 	  || { echo "test-unit-beam: FAIL fewer than two hops started from the pending registers"; exit 1; }
 	test "$$(grep -cE '^rw_check .*u_rw_sigma.*: [0-9]+ reads [0-9]+ writes [1-9][0-9]* allowed 0 forbidden$$' $(UNIT_BACK_BUILD)/run.log)" = 2 \
@@ -53,7 +53,7 @@ test-unit-beam-copy-read: test-unit-beam
 	timeout 300 $(UNIT_BACK_BUILD)/obj/tb_beam_unit +dir=$(UNIT_BACK_BUILD)/copy_read +verilator+error+limit+100 \
 	  > $(UNIT_BACK_BUILD)/copy_read/run.log 2>&1
 	$(PYTHON) $(UNIT_BACK_VECTORS) check --out $(UNIT_BACK_BUILD)/copy_read
-	$(PYTHON) tb/unit/common/rw_summary.py --log $(UNIT_BACK_BUILD)/copy_read/run.log --count 32
+	$(PYTHON) tb/unit/common/rw_summary.py --log $(UNIT_BACK_BUILD)/copy_read/run.log --count 36
 
 # ============================================================================
 # Icarus run, outside CI

@@ -22,16 +22,19 @@ UNIT_FFT_BUILD := $(UNIT_FRONT_BUILD)/fft
 UNIT_FFT_RTL   := $(addprefix $(UNIT_FRONT_RTL)/,fls_pkg.sv dsp_mult18.sv fft_delay.sv fft_butterfly.sv \
                   fft_twiddle.sv fft_window.sv bram_sdp.sv fft_frame_buffer.sv table_bank.sv fft_first_bin.sv \
                   fft_separate.sv fft_unit.sv) sim/ecp5/MULT18X18D.v sim/ecp5/DP16KD.v
+UNIT_FFT_RW    := tb/unit/common/rw_check.sv tb/unit/common/rw_bind_fft.sv
+UNIT_FFT_RW_COUNT := 12
 
 test-unit-fft:
 	mkdir -p $(UNIT_FFT_BUILD)
 	$(PYTHON) tb/unit/fft/fft_vectors.py gen --case tests/cases/fft_unit.json --out $(UNIT_FFT_BUILD)
 	$(UNIT_FRONT_VLT) --top-module tb_fft_unit -Mdir $(UNIT_FFT_BUILD)/obj -o tb_fft_unit \
-	  $(UNIT_FFT_RTL) tb/unit/fft/tb_fft_unit.sv > $(UNIT_FFT_BUILD)/build.log
+	  $(UNIT_FFT_RTL) tb/unit/fft/tb_fft_unit.sv $(UNIT_FFT_RW) > $(UNIT_FFT_BUILD)/build.log
 	rm -f $(UNIT_FFT_BUILD)/sim.log
 	$(UNIT_FRONT_TIME) $(UNIT_FFT_BUILD)/obj/tb_fft_unit +stim=$(UNIT_FFT_BUILD)/stimulus.txt \
 	  +log=$(UNIT_FFT_BUILD)/sim.log $(UNIT_FRONT_SIMARGS) > $(UNIT_FFT_BUILD)/run.log
 	$(PYTHON) tb/unit/fft/fft_vectors.py check --out $(UNIT_FFT_BUILD) --log $(UNIT_FFT_BUILD)/sim.log
+	$(UNIT_FRONT_RW) --log $(UNIT_FFT_BUILD)/run.log --count $(UNIT_FFT_RW_COUNT)
 
 # ============================================================================
 # Gain and delay-and-sum
