@@ -53,16 +53,20 @@ every unit, the unit testbenches, the top-level testbench on its three CI
 cases (top_sectors, top_board_phases and top_ci_stress, which has drifting
 board clocks, a bit error, a board power loss and relock, a processing reset
 in mid-traffic and register replies that queue lines), the pin check, the
-planted-fault check with the flow-settings check, synthesis of the whole
-design and the packing step.
+planted-fault check with the flow-settings check, the ODDRX1F edge check,
+synthesis of the whole design, the block RAM read check on its netlist and
+the packing step. Every case runs at 22 bins.
 
 Full-size runs are separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make results` | Every full-size result below, place and route on seeds 1 to 4 |
+| `make results` | Every full-size result of release 2.0 below, place and route on seeds 1 to 4 (the image ships seed 2) |
 | `make pnr SEEDS="1 2 3 4"` | Place and route of the whole device, four seeds side by side; each seed also writes the slack of every endpoint (sta.txt) |
 | `make depth` | LUT levels between clk_proc registers in the synthesized netlist |
+| `make check-bram-paths` | Block RAM reads on clk_proc that go through logic without the output register (also in CI) |
+| `make prim-netlist` | Yosys-mapped RAMs and multipliers on the project's DP16KD and MULT18X18D models |
+| `make prim-check` | The beam and FFT unit testbenches and top_sectors on Yosys's own DP16KD and MULT18X18D models; fails while Yosys ships them as black boxes, so it is not part of `make results` |
 | `make test-top-all` | Every top-level case in tests/cases/top_*.json |
 | `make top-faults` | Planted faults in copies of finished top-level results |
 | `make coverage`, `make unit-coverage` | Line coverage of the RTL by the top-level and unit testbenches |
@@ -146,43 +150,41 @@ here, once.
 
 | Item | State | Cause and what follows |
 |---|---|---|
-| clk_proc margin | 0.05 ns on seeds 1 and 4 | Run Q meets 100 MHz on every seed, with 0.05, 0.64, 0.21 and 0.05 ns of slack. The worst paths leave an FFT frame-buffer block RAM without its output register (5.05 ns clock-to-output) and run through the lane chain, so a change of the RTL or the tools can lose closure. At 9.7 ns sta.py finds two, none, one and two failing endpoints on seeds 1 to 4 |
-| Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails, which on two seeds of earlier netlists went past 1,000 iterations. flow/pnr.sh stops it after 50 minutes and routes the seed again without it; no seed of run Q needed that |
+| clk_proc margin | Seeds 3 and 4 below 0.3 ns | Run T meets 100 MHz on seeds 2 to 4 with 0.72, 0.08 and 0.14 ns of slack; the committed seed 2 has no endpoint under 0.5 ns. Seeds 3 and 4 are limited by routing inside a lane's R update and by a link manager reset fan-out, and seed 1 did not finish routing. flow/depth.py finds 317 clk_proc endpoints at six levels or more (worst 7.00), most of them in the FFT units and the table_bank copy-back compare |
+| Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails. flow/pnr.sh stops it 50 minutes after routing starts and routes the seed again without it. Seed 1 of run T and three seeds of run U were stopped by hand before that limit to free the machine |
 | Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
-| Commit pipeline model | Not extended | The Murphi model of the commit pipeline predates the sigma head-fetch hold (aux_hold) and the R controller on table_bank, which the table_bank testbench and the beam testbench cover instead |
+| Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 5). The check that no R write falls in a delay copy-back was not seen to fail on its own |
 | Link clock constraints by net name | Ignored | The FREQUENCY NET lines of clk_link0 to 3 in the frozen LPF name nets that the synthesized design does not keep, and nextpnr ignores them with a warning. The link clocks are still timed at 100 MHz, which nextpnr derives through CLKDIVF from the 200 MHz constraints of fe_clk_p, and flow/report.py checks each of them at 100 MHz |
 | Board 3 edge clock | Bounded by routed wires only | A single ECLKSYNCB on ECLKSYNC1_BK3 driving both the IDDRX2F and the CLKDIVF of board 3 does not pack: nextpnr gives each bank's I/O logic the first free edge clock and ignores the BEL attribute ("failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI"). The split sync stays. From the routed I/O shell the divider input of board 3 arrives 0.15 ns after its edge clock, but nextpnr shows edge-clock spines and the clock tree as zero delay and leaves out the sync and divider cells, so the bound covers routed wires only (clock and reset plan) |
-| ECP5 primitive models | Unverified | The models in sim/ecp5 were written without the vendor's primitive description pages, which the reference search did not return. The DP16KD model and its wrapper are checked against Yosys's own block RAM mapping, not against the device. The ODDRX1F model passes zero-width pulses at the falling clock edge when D1 changes, so an event-driven observer of its outputs sees extra edges |
+| ECP5 primitive models | Partly checked | The models in sim/ecp5 were written without the vendor's primitive description pages. `make prim-netlist` runs Yosys-mapped RAMs of widths 1 to 36, ROMs and multipliers on the project's DP16KD and MULT18X18D models against their source (runs/primitive_models), but the modes the design uses (DP16KD output register, MULT18X18D input and output registers, the 36-bit low-half register) are checked against nothing. `make prim-check`, which would run the beam and FFT unit testbenches and top_sectors on Yosys's own models of the two primitives, fails because Yosys 0.69 ships them as black boxes only, so it is not part of `make results`. IDDRX1F, IDDRX2F, DELAYF, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, EHXPLLL and USRMCLK are unverified. The ODDRX1F model no longer passes zero-width pulses (test-oddrx1f) |
 | Paths inside the DSP and block RAM | Not timed | nextpnr does not time a MULT18X18D from its input to its output register (the array delay, 3.50 ns unregistered). The low-half output register of the 36-bit mode of bram_sdp is timed from the read clock, which is not checked against the device; no unit uses that mode |
 | Interface budgets | Partly assumed | doc/io_timing.rst marks every figure of the PHY, boards, cables and flash as assumed, and several device figures (DELAYF tap step, GDDRX1 figures, USRMCLK delay) were not found and are marked too. The RGMII receive hold margin is the weakest and rests on an assumed 0.6 ns. Below a tap step of 19.5 ps the tap scan covers less than one unit interval. No budget is measured on a board |
 | PHY delay registers | Assumed | The PHY part is not named. Register 20, bits 7 and 1, at MDIO address 0 are build parameters (specification, section 11) |
-| ABC inside Yosys | Aborts in &mfs | ABC9's &mfs step stops on an assertion after the mapped netlist was written, and Yosys goes on with that netlist. The netlist smoke test (runs/netlist_smoke) simulates that netlist, synthesized with the testbench's timer parameters, not the netlist of `make synth` |
+| ABC in out-of-context runs | Unchecked | flow/synth.sh runs ABC9 without &mfs, which aborts on an assertion on fls_top, and fails on any ABC error (runs/synth). The out-of-context runs that call Yosys directly still run &mfs without that check |
 | Power clip | Unreachable from the ports | With gain and shading at their maximum and a full-scale tone the largest power word is 0.38 of 2^32 - 1 (top_power_strong), so the saturation flag is never set at top level. The clip is kept as a guard |
-| Sigma read against a clear | Not exercised | The collision check allows exactly a sigma read meeting a clear write, but no testbench drives one |
-| Pending-hop start | One-cycle delay not caught | A fault that delays a start from the pending registers by one cycle passes, because the line checks do not time the start to the cycle |
 | Commit in an exact cycle at top level | Not driven | The host cannot place a request on a given cycle, so the ping-start-cycle commits are covered by the register unit testbench only |
-| First access after the PHY and transmit resets | Not made at top level | The head keeps MDIO and traffic off for the settle time after a PHY reset, and the transmit FIFO is empty at the release of a transmit reset. The checks are that nothing is driven or accepted in reset and that traffic returns |
-| Link reset with a running clock | Not driven | A link reset is seen at top level only with its clock stopped; a forced relock through the link control register is not driven in a top-level case |
-| Ethernet resets alone | Testbench only | eth_rx_reset_req and eth_tx_reset_req are tied low in fls_top, so the Ethernet resets are asserted alone only by the PLL losing lock or by the testbench |
+| First access after the PHY and transmit resets | Forced at the FIFO port | The transmit reset also clears the transmit FIFO, so the frame of the first cycle after it is forced onto the FIFO read port through the hierarchy. Host MDIO may run during the PHY settle time, so only the sequencer's first frame is timed against it |
 | Clock drift model | Bounded phase | The board model's drift swings about zero, because the link has no idle characters to absorb a lasting offset |
+| Flagged-line compare | Probe-based | The top-level compare takes each board's blank and CRC bits from the alignment reader's own outputs, so a reader fault that flags and zeroes a valid entry is caught by the flag-window checks, not by the line compare. The link model does not step its pointer and would predict blanking 6 to 8 samples later than the RTL, which blanks 6 samples before the bad tags (specified). The netlist run has no probes, so its flagged lines would be listed as unpredictable |
 | Tracking after the tap scan | None | Drift beyond the eye is handled only by loss and relock, which blanks the board for about 1.9 ms |
 | Reference during a processing reset | Boards relock | The sampling reference is held high through a processing reset, so every board loses its clock and relocks |
 | Flash access | Slow, no busy bit | One byte per register request (about 12 us), and a second flash write in one request gets status 1 |
 | Host MDIO | During PHY reset | Host MDIO commands run during the PHY reset and settle time, and a PHY that does not answer is not reported to the host |
-| Minimum-frame floods | Not tested | The receive parser takes 66 clk_proc cycles for a 60-byte frame against 67.2 cycles of wire time for back-to-back minimum frames, so it keeps up with little margin. No test sends minimum frames at line rate |
+| Minimum-frame floods | Requests hold the parser | Back-to-back minimum frames are taken at 60 of 67.2 cycles (top_min_frame_flood). A register or echo request still holds the parser until its reply is queued, up to about 12 us behind a line, so a long line-rate burst of such requests can fill the 4 KB receive FIFO, and frames are then dropped and counted (Ports and Registers, 3) |
 | Receive address filter | Takes the address at frame start | The receive MAC compares the destination with the head address as it stood when the frame's data began, so a change during a frame applies from the next frame |
 | R copy-back | Seen in the unit testbench only | Every commit of the delay stage rewrites all 90 R sums, so the copy-back of R into the shadow bank has no visible effect in operation. The beam testbench rewrites three sums in one commit to show it |
 | Gain write accept | Copy of the controller rule | The gain memories compute their host-write accept from local copies rather than from table_bank, and an assertion holds the two equal. The gain unit testbench never writes while the table is busy, so a change of the rule in table_bank would be seen only in the top-level cases that commit during traffic |
+| Delay table read meeting the copy-back | Old value | The delay owner's copy writes land a cycle late, so a host read of the entry being copied meets it one cycle earlier than the table_bank hold expects. The memory is LUT RAM, so the read returns the value before the copy, which is defined, while the specification gives the copied value; no test places a read in that cycle |
+| Collision checkers | Partial | Every memory that carries no_rw_check has a checker at top level (62 in all). The line-assembly checkers copy the RTL's address expressions, and the FFT delay checker names one butterfly's path, so a change there needs the checker changed too. The gain and delay table checkers are bound in the unit testbench only, and the corner-turn testbench binds no FFT checker |
 | Register reply RAM | Inferred | The register engine's reply RAM is inferred by Yosys rather than built on bram_sdp, and its output register now sets the engine's critical path out of context (6.32 ns) |
-| Fault scripts outside make | Crash counted as caught | regs_faults.py run without the make recipe's PYTHONPATH crashes in every copy, and each fault is then reported caught. Only the clean-copy run fails the script as a whole |
-| Link loss paths | Not driven | The loss of four bad tags and the forced relock pass one more register in the one-hot link manager, and neither the link testbench nor a CI top-level case drives them |
-| Logic depth left | Six LUT levels at most on clk_proc | flow/depth.py finds the configuration-bus decode of the table owners (gain write enable, the table_bank host ports of corner turn and delay, detection's bus strobes) and the PHY management timer at six levels, which ABC9 forms partly from PFUMX and L6MUX21 cells that the count treats as levels. The count moves by tens of endpoints between syntheses of unchanged units |
+| Logic depth left | Six and seven LUT levels on clk_proc | flow/depth.py finds 317 endpoints at six levels or more on the release netlist (run T), 162 of them in the FFT units after the output-register changes and the rest mainly in the table_bank copy-back compare of the corner-turn, gain and delay tables (worst 7.00). ABC9 forms part of them from PFUMX and L6MUX21 cells that the count treats as levels |
 | CI time | Near the budget | top_ci_stress takes 200 to 250 s of simulation; the whole test command took 13 minutes 15 seconds on 358508f on a machine shared with other runs, and up to 17 minutes 2 seconds on earlier trees |
 | check-flow | Flaky once | One of four CI runs of identical inputs routed the I/O shell differently (clk_link1 294.99 against 317.56 MHz) and failed the flow-settings check; twelve reruns, three of them from scratch and eight side by side, gave the recorded result. The check now runs nextpnr on one thread, which gives the same result, but the cause was not found |
-| check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, including the packed bitstream size, so a tool upgrade fails it until the reference is recorded again, and settings that matter only on the whole device pass it. Row P09 fails on a missing argument rather than on a flow result. Row P16 (ecppack without --compress) is equivalent, because this ecppack writes the same bytes either way |
+| check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, including the packed bitstream size, so a tool upgrade fails it until the reference is recorded again, and settings that matter only on the whole device pass it. The reference was recorded again when synthesis dropped &mfs, which works on the I/O shell and changed its routed result. Rows P09, P17, P18, P20, P21, P23 and P24 stop the flow before a verdict and are marked not built. Row P16 (ecppack without --compress) is equivalent, because this ecppack writes the same bytes either way |
 | LUT estimates | Exceeded | Link receiver 1,976 LUT4 against 1,200 (the writer's 32-way sample select about 311 and the manager about 650 LUT4 equivalents); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |
 | Sampling skew between boards | No limit | The requirements set none, and the model assumes zero |
-| 22-bin image | Not built | The RTL is parameterized (NB), the unit testbenches and the model acceptance run at 22 bins and the corner turn at 22 bins peaks at 49 of 511, but no image or top-level case uses 22 bins |
-| Line queueing | 77.3 us worst | A line waits behind a 1514-byte echo reply (top_arp_icmp). Within the latency budget |
+| Line queueing | 85.3 us worst | A line waits behind a 1514-byte echo reply (top_arp_icmp), about 36.8 us at 22 bins (specification). Within the latency budget |
+| Lane buffer reuse margin | Measured, not bounded | The review bound is 437 cycles at 22 bins; every top-level case measures at least 1,017 cycles (lane 0), because the corner turn writes hop h + 2 later than the earliest cycle it allows. The monitors probe internal names and assume the lane read delay of 6 cycles. Three monitor branches (lost hop, read from the wrong half, busy above 2560) were not seen to fail |
 | Transmit reset | Frame cut without an error symbol | The frame fails its FCS at the receiver |
 | Verilator threads | Fixed in recipes | Some unit recipes pass -j 4 or -j 8 to Verilator regardless of the make job count |
+| Fault checks | Gaps | `make faults-bram` still counts any failure of a copy as caught. A fault that an RTL $error stops before the checker's tally counts as an error of the script, not as caught. Front-end checker crashes are recognised only by their tally |
