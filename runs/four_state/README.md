@@ -42,6 +42,22 @@ The following table lists the watched signals by the clk_proc edge, counted from
 
 Every top-level output port is watched, together with the internal valid, ready, enable, lock and busy signals of the processing chain, the table owners, the register path, the packet path and the PHY setup. Each signal is checked as a whole vector, so one unknown bit fails it.
 
+### 2.1 Release 2.0
+
+The run was repeated on the release 2.0 tree (RTL of 7e1daf0, 22 bins, tree
+of 80dc6e9) with `make four-state four-state-plant`. It passes: reset_n rises
+at clk_proc edge 131, the internal resets are released at edge 137, all 41
+watched signals are known from then on, and the line of hop 3 leaves at
+165.14 us. The line is longer by two bins, and the FFT, corner turn and lanes
+take more cycles than in release 1.0. The planted fault of section 3 was
+caught on the same tree.
+
+```
+tb_fourstate: line of hop 3 out at 165138 ns
+PASS tb_fourstate: 41 signals known after reset, first line out
+four-state-plant: planted fault caught on fe_sync_p
+```
+
 ## 3 Planted Fault
 
 `make four-state-plant` removes the reset of the timebase sync register (tb_sync) in a copy of the RTL and runs the same testbench until 200 edges after the release. The check fails as it must, on the fe_sync_p port:

@@ -67,7 +67,7 @@ The product image keeps 22 bins, so `make model-accept` now runs at 22 bins by d
 | Item | Value |
 |---|---|
 | Command | `make model-accept` |
-| Tree | f5d576e with the 22-bin acceptance script and model tests |
+| Tree | 581e1be (f5d576e with the 22-bin acceptance script and model tests) |
 | Python, NumPy | 3.11.7, 2.4.6 |
 | Run time | about 2 s |
 
