@@ -1096,7 +1096,11 @@ ACCESS_DOMAINS = ("proc", "eth_rx", "eth_tx", "phy")
 
 def check_receive_counts(out_dir, frames, replies, timeline, failures, figures):
     """Frame count steps read by the host, and the frame offered after a transmit reset."""
-    with open(os.path.join(out_dir, "expected_host.json")) as handle:
+    # A missing file is already a failure of check_host_interfaces
+    path = os.path.join(out_dir, "expected_host.json")
+    if not os.path.isfile(path):
+        return
+    with open(path) as handle:
         expected = json.load(handle)
     by_sequence = {reply["sequence"]: reply for reply in replies}
     for step in expected.get("frame_counts", []):
