@@ -23,7 +23,9 @@ COV_TB   := tb/top/fe_board_model.sv tb/top/rgmii_phy_model.sv tb/top/spi_flash_
             tb/unit/common/rw_bind_delay_sum.sv tb/unit/common/rw_bind_corner_turn.sv \
             tb/unit/common/rw_bind_beam_chain.sv tb/unit/common/rw_bind_fft.sv \
             tb/unit/common/rw_bind_line_assembly.sv tb/unit/common/rw_bind_reg_engine.sv
-COV_CASES := $(filter-out top_relock_fullscan,$(REL_CASES))
+# The full tap-scan cases need the build of TOP_CASES_FULLSCAN (mk/top.mk),
+# which this file is read before
+COV_CASES := $(filter-out top_relock_fullscan top_link_loss,$(REL_CASES))
 COV_GOAL  := 90
 
 coverage-build: $(COV_BIN)
