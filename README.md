@@ -83,11 +83,52 @@ changes.
 
 ## Status
 
-Every figure below names the run it comes from. The release RTL is that of
-commit 9ea73e5; later commits change testbenches, fault lists, flow checks
-and documents, not RTL. The test command passed on a fresh clone of 358508f,
-the last commit that changed a file the test command uses, in 13 minutes 15
-seconds (25 targets), on a machine shared with other runs.
+Every figure below names the run it comes from. The product image is release
+2.0, which keeps 22 bins. Its RTL is that of commit 7e1daf0, the tree of
+place-and-route run T, and later commits change testbenches, checks, flow
+settings and documents, not RTL. Release 1.0 (20 bins, RTL of 9ea73e5) is kept
+below with its own figures. The test command passed on fresh clones of the release tree in CI conditions (see the end of this section).
+
+### Release 2.0
+
+Release 2.0 is the RTL of commit 7e1daf0 with the testbenches and flow of
+commit 80dc6e9, the tree of the release runs. The band is widened to 22
+kept bins, which raises the lane load from 75 % to 83 % (2112 of 2560 cycles
+per hop). The figures come from the runs in the following table, made on that
+tree unless the table names another. `make results` is the one target that
+rebuilds the whole set. Here its targets were run one at a time on a fresh
+worktree of 80dc6e9, whose netlist is byte-identical to that of run T, so
+`make pnr` took the routed seeds 2 to 4 of run T as up to date and routed
+seed 1 again. Every clock of the full image meets its target, setup
+and hold, on the committed seed 2 and on seeds 3 and 4, and seed 1 did not
+finish routing.
+
+| Result | Figure | Run |
+|---|---|---|
+| clk_proc, routed | 107.81 MHz on the committed seed 2 (0.72 ns of slack); seeds 3 and 4 at 100.85 and 101.42 MHz; seed 1 SEED1TEXT; target 100 MHz | runs/pnr, run T |
+| clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 30 on seed 2, 2, 6 and 29 on seed 3, 17, 24 and 96 on seed 4 (flow/sta.py, equal to nextpnr's worst slack on each seed) | runs/pnr, run T |
+| Link clocks, routed | clk_link0 to 3 at 111.45 to 141.62 MHz against 100 MHz on seeds 2 to 4 | runs/pnr, run T |
+| Ethernet clocks, routed | clk_eth_tx 142.21 to 166.11 MHz and rgmii_rxc 136.39 to 158.65 MHz against 125 MHz on seeds 2 to 4 | runs/pnr, run T |
+| Hold | No violation on seeds 2 to 4 (nextpnr's hold check after routing) | runs/pnr, run T |
+| Frozen pinout | constraints/fls.lpf unchanged from 5719c0b (empty diff in the run record); 51 ports on their banks and pairs with their I/O standards, 8 planted LPF faults rejected | runs/pnr, run T; check-pins |
+| Clock crossings | Every crossing of the clock and reset plan within its bound; worst routed pair clk_eth_tx to clk_proc at 5.26 ns against 8 ns on seed 2, 4.91 ns or less on seeds 3 and 4 | doc/clock_reset_plan.rst, run T |
+| Bitstream | Packed by ecppack from the routed result of seed 2, 1,505,371 bytes, written by `make pnr` as fls_top.bit (not committed) | runs/pnr, run T |
+| Resources | 32,177 LUT4, 6,405 CCU2C, 51,347 flip-flops, 120 DP16KD, 110 MULT18X18D (Yosys, every ABC step completed) | runs/pnr, run T; runs/synth |
+| Logic depth | 317 clk_proc endpoints at six LUT levels or more, worst 7.00 | make depth, run T netlist |
+| Block RAM reads | None of 163 clk_proc read ports goes through logic without the DP16KD output register (52 in release 1.0) | make check-bram-paths |
+| RTL lines equal to the bit-exact model | 24 top-level cases at 22 bins, 1,723 lines, every one compared with the bit-exact model (236 of them flagged with a blank or CRC bit), none differs; lane busy 2112 of 2560 cycles per hop, lane-buffer reuse margin at least 1,017 cycles, shading path 132 values per 128 cycles at its peak, corner-turn FIFO peaks 48, 48 and 49 of 511 in every case | runs/top_level, section 12 |
+| Line latency under 500 us | worst 85.3 us (top_arp_icmp, a line behind a 1514-byte echo reply) | runs/top_level, section 12 |
+| First kept bin | 1 and 42 at top level with lines equal to the model; 43 and 0 rejected with status 3 and the old value kept | top_first_bin_low, top_first_bin_high |
+| Link loss at top level | Four bad tags on board 1 and a forced relock of board 2 in mid-ping, each blanked and flagged from the specified hop, relock in 1.891 and 1.863 ms with the full tap scan, other boards and Ethernet counters untouched | top_link_loss |
+| Minimum-frame flood | 464 frames of 60 bytes at the 12-byte gap during a ping, receive and drop counters equal to the frames sent, every request answered | top_min_frame_flood |
+| Planted faults in top-level results | 53 caught, 0 missed (with the compare fix of a4140b7; on 80dc6e9 itself one fault stopped the compare with an exception and was reported as an error) | make top-faults |
+| Netlist smoke test | 12 lines of the synthesized netlist equal to the model, netlist from flow/synth.sh with the settings of `make synth` and only the timer parameters changed; a LUT of the energy path tied high fails every line | runs/netlist_smoke |
+| Line coverage, top level | 94.5 % (3,762 of 3,980 lines, 22 cases, every case passing its comparison); the release run also merged top_link_loss, which needs the full tap-scan build and failed its comparison in the coverage build (94.6 % with it), and the coverage target now leaves it out | runs/coverage |
+| Four-state run | 41 control signals known after reset, none unknown, first line out at 165.14 us; planted fault caught | runs/four_state |
+| Full-length rates | one ping of 64 lines, every line present, latency 73.7 to 75.3 us, lines 364.4 Mb/s (368.1 on the wire), replies 50.4 Mb/s, lane busy 2112 of 2560 cycles per hop (82.5 %), shading path 77.3 % on average and 103.1 % at its peak, reuse margin 1,017 cycles, FIFO peaks 48, 48 and 49 of 511; four planted faults rejected | runs/full_rate |
+| Unit planted faults | front end 32, Ethernet 24, registers 28, beam 41, table_bank 20, every one caught, none missed or unjudged | faults-unit-* |
+| Protocol models | register protocol 1,250,799 states, commit pipeline 264,408 states with the sigma hold, the copy-back and the R writes, no error; every fault variant gives its counterexample (make model) | runs/murphi |
+| Model acceptance at 22 bins | worst bearing error 0.114 beam spacing, sidelobes within 0.04 dB of the floating-point model, in every sector | runs/model_acceptance, 581e1be |
 
 ### Release 1.0
 
@@ -121,27 +162,31 @@ image meets its target, setup and hold, on all four place-and-route seeds.
 
 ### Met
 
-The following table lists what is met, with the run that shows it.
+The following table lists what is met on the 22-bin release tree (RTL of
+7e1daf0, tree of 80dc6e9), with the run that shows it.
 
 | Item | Figure | Run |
 |---|---|---|
-| Bearing within a quarter beam spacing in every sector (model) | worst 0.117 beam spacing | runs/model_acceptance, lane products of 58d942b |
-| Peak sidelobes within 1 dB of the floating-point model | worst 0.04 dB | runs/model_acceptance, 58d942b |
-| CI top-level cases | top_sectors, top_board_phases and top_ci_stress (drift, bit error, power loss and relock, processing reset, queued replies) | test-top |
-| Every domain reset alone in mid-traffic | processing, link, Ethernet receive and transmit and PHY resets; access in the first cycle after the processing and receive resets | runs/top_level, sections 9 and 10 |
-| Interfaces at top level | ARP and ICMP echo, SPI flash identity and page, host MDIO, external ping sync, complex bins of four beams (15,240 values equal to the model) | runs/top_level, sections 8 and 10 |
-| Relock within 10 ms | 1.887 ms with the full tap scan at top level, 1.848 ms in the link testbench, both on the release RTL | top_relock_fullscan, test-link-tb |
-| Corner-turn FIFO at 20 and 22 bins | peak 27 and 49 of 511 entries | test-unit-corner-turn |
-| No read and write of one address in one cycle | 53 collision checkers at top level and every unit checker clean | test-top, unit testbenches |
-| Shared table controller | all seven owners on table_bank (gain, delay, shading, first bin, detection shift, lane sigma with its head-fetch hold, lane R), its own testbench from the specification in six parameter sets (17 planted faults caught) | test-unit-table-bank, faults-unit-table-bank |
-| Protocol models | register protocol 1.25 M states, commit pipeline 23 k states, no error | runs/murphi |
+| Bearing within a quarter beam spacing in every sector (model) | worst 0.114 beam spacing at 22 bins | runs/model_acceptance, 581e1be |
+| Peak sidelobes within 1 dB of the floating-point model | worst 0.04 dB at 22 bins | runs/model_acceptance, 581e1be |
+| CI top-level cases | top_sectors, top_board_phases and top_ci_stress at 22 bins (drift, bit error, power loss and relock, processing reset, queued replies), 62 collision checkers | test-top |
+| Every domain reset alone in mid-traffic | processing, link (clock stopped, four bad tags, forced relock), Ethernet receive and transmit (forced and requested by the host) and PHY resets, each with an access in the first cycle the port is specified to accept after it, and refused while the port is closed | runs/top_level, section 12 |
+| Interfaces at top level | ARP and ICMP echo, SPI flash identity and page, host MDIO, external ping sync, complex bins of four beams, minimum-frame flood at line rate | runs/top_level, section 12 |
+| Lost board blanked and flagged | flagged lines compared with the model, which takes each board's blank and CRC bits per sample (236 lines in four cases); a copy that delivers a lost board unzeroed fails 77 of 80 flagged lines | top_link_loss, top_relock, top_relock_fullscan, top_ci_stress |
+| Relock within 10 ms without resetting anything else | 1.887 ms (power loss), 1.891 ms (four bad tags) and 1.863 ms (forced relock) with the full tap scan at top level, other boards' relock counts and the Ethernet counters unchanged | top_relock_fullscan, top_link_loss |
+| Lane load at 22 bins | 2112 of 2560 cycles per hop (82.5 %) in every hop of every case; hops start 96 NB + 46 = 2158 cycles apart at the earliest, checked to the cycle in the beam testbench | test-top-all, full-rate, test-unit-beam |
+| Shading path and corner-turn FIFOs at 22 bins | 132 values per 128 cycles at the peak (103.1 %), FIFO peaks 48, 48 and 49 of 511 in every case and the full ping | test-top-all, full-rate |
+| Lane-buffer reuse | at least 1,017 cycles between the last read of a half and its next write, no bad read, against a bound of 437 cycles | test-top-all, full-rate |
+| First kept bin at both ends | 1 and 42, lines equal to the model; 43 and 0 rejected | top_first_bin_low, top_first_bin_high |
+| No read and write of one address in one cycle | 62 collision checkers at top level, every memory with no_rw_check among them, and every unit checker clean | test-top (cc2ef1e), unit testbenches |
+| Shared table controller | all seven owners on table_bank; a host read meeting the copy-back write of its entry is held one cycle; its own testbench from the specification drives the meeting for every owner (20 planted faults caught) | test-unit-table-bank, faults-unit-table-bank |
+| Beam-chain start cycle | every hop start checked to the cycle; a start one cycle late (chain_pending_start_late) is caught | test-unit-beam, faults-unit-beam |
 | Broadside and sector-edge target in every sector | 13 targets, every line equal to the model | top_sectors |
 | Delays 0 and 254 on elements 0, 31, 96 and 127, sectors 0 and 5 | equal to the model, 255 rejected | top_delay_extremes, test-unit-gain-delay |
 | Delay-bank slot schedule | writes in cycles 0 to 31, reads in 32 to 55 of every sample | test-delay-schedule |
 | Boards at divider phases 0 to 3 and different cable delays | every line equal to the model | top_board_phases |
 | Sound-speed commit between pings | transition flags on P to P + 4 only, lines equal to the model | top_sound_speed |
-| Beam unit out of context at 133 MHz | 149.68 MHz (seed 1, release tree) | runs/ooc_beam_chain, make ooc-beam |
-| Other units out of context at 133 MHz | FFT 139.00 MHz; gain 193.01, delay-and-sum 163.91, corner turn 142.65; link receiver 151.77 (clk_proc) and 159.49 (clk_link), reader with receiver 148.50 and 165.45, manager 205.09; register engine 158.28, ping sequencer 176.43; Ethernet core clk_proc 169.58, clk_eth_rx 185.05 and clk_eth_tx 211.01 MHz against 166 (seed 2); all seed 1 unless named, release tree | make ooc-fft, ooc-gain-taper, ooc-delay-sum, ooc-corner-turn, ooc-link, ooc-regs, ooc-eth |
+| Units out of context at 133 MHz | OOCFIGS | make ooc-fft, ooc-gain-taper, ooc-delay-sum, ooc-corner-turn, ooc-link, ooc-regs, ooc-eth |
 
 ### Known Issues
 
@@ -151,6 +196,7 @@ here, once.
 | Item | State | Cause and what follows |
 |---|---|---|
 | clk_proc margin | Seeds 3 and 4 below 0.3 ns | Run T meets 100 MHz on seeds 2 to 4 with 0.72, 0.08 and 0.14 ns of slack; the committed seed 2 has no endpoint under 0.5 ns. Seeds 3 and 4 are limited by routing inside a lane's R update and by a link manager reset fan-out, and seed 1 did not finish routing. flow/depth.py finds 317 clk_proc endpoints at six levels or more (worst 7.00), most of them in the FFT units and the table_bank copy-back compare |
+| Beam unit out of context | 128.88 MHz against 133 | On the release tree the beam unit alone reaches 128.88 MHz (seed 1, path from the chain's first-beam flag to the detection shift bank, 7.76 ns). The same RTL reached 148.46 MHz when synthesis still ran &mfs, which completes on the unit though it aborts on the whole image; the full image is not affected, because &mfs never completed on it. 133 MHz is the project's out-of-context margin for a 100 MHz clock, and run T meets 100 MHz on seeds 2 to 4 with the unit in place |
 | Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails. flow/pnr.sh stops it 50 minutes after routing starts and routes the seed again without it. Seed 1 of run T and three seeds of run U were stopped by hand before that limit to free the machine |
 | Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
 | Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 5). The check that no R write falls in a delay copy-back was not seen to fail on its own |
