@@ -134,9 +134,10 @@ finish routing.
 
 Release 1.0 is the RTL of commit 9ea73e5 with the testbenches and flow of
 commit 358508f. Its figures come from the runs in the following table,
-all made on that tree unless the table names another. The whole set is
-rebuilt from a clean checkout by `make results`. Every clock of the full
-image meets its target, setup and hold, on all four place-and-route seeds.
+all made on that tree unless the table names another, and a clean checkout
+of 358508f rebuilds the whole set with `make results`. It keeps 20 bins.
+Every clock of the full image meets its target, setup and hold, on all four
+place-and-route seeds.
 
 | Result | Figure | Run |
 |---|---|---|
