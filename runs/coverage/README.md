@@ -13,16 +13,16 @@ The top-level testbench is built in Verilator with line coverage (`--coverage-li
 
 The unit testbenches that run in Verilator are measured the same way by `make unit-coverage`, and their table is unit_coverage_table.md, generated the same way. The generated tables name the build folder their data came from. Their figure is given beside the top-level figure and is not added to it.
 
-| Item       | Value                                                              |
-|------------|--------------------------------------------------------------------|
-| Commands   | `make coverage`, `make unit-coverage`                              |
-| Cases      | every tests/cases/top_*.json, 9 cases in this run                  |
-| Simulator  | Verilator 5.046, `--coverage-line`, verilator_coverage `--annotate-all --annotate-min 1` |
-| Line       | a source line with at least one coverage point, covered when every point on it was reached |
+| Item      | Value                                                                                      |
+|-----------|--------------------------------------------------------------------------------------------|
+| Commands  | `make coverage`, `make unit-coverage`                                                      |
+| Cases     | every tests/cases/top_*.json except top_relock_fullscan, 23 cases in the release 2.0 run   |
+| Simulator | Verilator 5.046, `--coverage-line`, verilator_coverage `--annotate-all --annotate-min 1`   |
+| Line      | a source line with at least one coverage point, covered when every point on it was reached |
 
 ## 2 Results
 
-The top-level run was made on the RTL of commit 9ea73e5, the release tree, and covers every case in tests/cases/top_*.json except top_relock_fullscan, which needs its own image with the full tap observation (18 cases). Every case passed its comparison with the bit-exact model in the coverage build. The unit run was made on the same tree. The following table gives the totals, with the earlier runs beside them. A line is partly covered when some of its points were reached and others not, mostly an `if` whose condition ran but whose branch did not, or a branch on a parameter that is constant in every instance (the width selection in bram_sdp.sv). Such lines are counted as not covered.
+The top-level run was made on the RTL of commit 9ea73e5, the release 1.0 tree, and covers every case in tests/cases/top_*.json except top_relock_fullscan, which needs its own image with the full tap observation (18 cases). Every case passed its comparison with the bit-exact model in the coverage build. The unit run was made on the same tree. The following table gives the totals, with the earlier runs beside them. A line is partly covered when some of its points were reached and others not, mostly an `if` whose condition ran but whose branch did not, or a branch on a parameter that is constant in every instance (the width selection in bram_sdp.sv). Such lines are counted as not covered.
 
 | Testbenches              | Tree    | Files with points | Lines | Covered | Partly | Line coverage | Reached at all | Target |
 |--------------------------|---------|------------------:|------:|--------:|-------:|--------------:|---------------:|-------:|
@@ -51,7 +51,7 @@ The unit figure was measured on the testbenches of the FFT unit, gain and delay,
 
 ## 3 Uncovered Lines
 
-Every run of uncovered lines of the top-level run is listed in coverage_table.md, which is that of 9ea73e5. The groups of the following table were drawn from the run on 5c1a64d, each with the top-level stimulus that would reach it. The cases added since (ARP and ICMP, flash, host MDIO, external ping, complex bins and the domain resets) drive part of these groups, and the table of 9ea73e5 gives what is still uncovered.
+Every run of uncovered lines of the top-level run is listed in coverage_table.md, which is now that of the release 2.0 run (section 5). The groups of the following table were drawn from the run on 5c1a64d, each with the top-level stimulus that would reach it. The cases added since (ARP and ICMP, flash, host MDIO, external ping, complex bins and the domain resets) drive part of these groups, and coverage_table.md gives what is still uncovered.
 
 | Group | Files | Lines | Stimulus that would cover it |
 |-------|-------|------:|------------------------------|
@@ -71,3 +71,81 @@ The default arms of the state machines (8 lines) are counted in their groups. Th
 ## 4 Not Checked
 
 Line coverage does not show that a reached line was checked, only that it ran. Expression, toggle and branch coverage were not measured. The unit testbenches named above as not measured remain without a figure.
+
+## 5 Release 2.0
+
+`make coverage` was run on the tree of commit 80dc6e9, whose RTL is that of
+commit 7e1daf0, the 22-bin release. It merges 23 cases, every
+tests/cases/top_*.json except top_relock_fullscan, and gives 94.6 % against
+the target of 90 %:
+
+```
+Total coverage (3765/3980) 94.00%
+line coverage 94.6 % (3765 of 3980 lines), 96.5 % reached in part
+```
+
+verilator_coverage prints 94.00 % for the same 3765 of 3980 lines, whose
+ratio is 94.6 %, and the figure of coverage_table.py is the one recorded. The
+following table gives the cases
+and their verdicts in the coverage build, with Verilator's wall time.
+
+| Case                | Simulation | Comparison         | Wall time |
+|---------------------|------------|--------------------|----------:|
+| top_arp_icmp        | exit 0     | 1 passed, 0 failed |     312 s |
+| top_board_phases    | exit 0     | 1 passed, 0 failed |     202 s |
+| top_ci_stress       | exit 0     | 1 passed, 0 failed |     279 s |
+| top_commit_busy     | exit 0     | 1 passed, 0 failed |     302 s |
+| top_complex_bins    | exit 0     | 1 passed, 0 failed |     361 s |
+| top_delay_extremes  | exit 0     | 1 passed, 0 failed |     230 s |
+| top_first_bin_high  | exit 0     | 1 passed, 0 failed |     250 s |
+| top_first_bin_low   | exit 0     | 1 passed, 0 failed |     230 s |
+| top_flash           | exit 0     | 1 passed, 0 failed |    1002 s |
+| top_full_ping       | exit 0     | 1 passed, 0 failed |     786 s |
+| top_link_loss       | exit 0     | 0 passed, 1 failed |    1091 s |
+| top_mdio            | exit 0     | 1 passed, 0 failed |     653 s |
+| top_min_frame_flood | exit 0     | 1 passed, 0 failed |     415 s |
+| top_phy_reset       | exit 0     | 1 passed, 0 failed |     497 s |
+| top_ping_external   | exit 0     | 1 passed, 0 failed |     702 s |
+| top_power_strong    | exit 0     | 1 passed, 0 failed |     700 s |
+| top_relock          | exit 0     | 1 passed, 0 failed |     606 s |
+| top_reset           | exit 0     | 1 passed, 0 failed |     670 s |
+| top_reset_eth       | exit 0     | 1 passed, 0 failed |     398 s |
+| top_reset_eth_host  | exit 0     | 1 passed, 0 failed |     306 s |
+| top_reset_proc      | exit 0     | 1 passed, 0 failed |     464 s |
+| top_sectors         | exit 0     | 1 passed, 0 failed |     297 s |
+| top_sound_speed     | exit 0     | 1 passed, 0 failed |     291 s |
+
+The following table sets the totals beside those of section 2.
+
+| Testbenches         | Tree                  | Files with points | Lines | Covered | Partly | Line coverage | Reached at all | Target |
+|---------------------|-----------------------|------------------:|------:|--------:|-------:|--------------:|---------------:|-------:|
+| Top level, 23 cases | 80dc6e9 (RTL 7e1daf0) |                46 |  3980 |    3765 |     77 |        94.6 % |         96.5 % |   90 % |
+| Top level, 18 cases | 9ea73e5               |                46 |  3949 |    3728 |     77 |        94.4 % |         96.4 % |   90 % |
+
+top_link_loss fails its comparison in the coverage build:
+
+```
+FAIL: board 1 relock without one full tap scan of 128 taps at 1280 cycles: [[128, 320]]
+FAIL: board 2 relock without one full tap scan of 128 taps at 1280 cycles: [[128, 320]]
+0 passed, 1 failed
+```
+
+The coverage image is built with the shortened tap observation of 320 cycles,
+and the case requires the full scan of the link manager. `make test-top-all`
+runs it on the full-scan image, where it passes (runs/top_level, section 12).
+The coverage rule leaves out top_relock_fullscan for this reason but not
+top_link_loss, which came later, and `make coverage` does not fail on a
+failed verdict, so its points still count in the figure. The other 22 cases
+merged by hand with verilator_coverage and coverage_table.py give 94.5 %
+(3762 of 3980 lines), so the target is met without it. The fix is to leave
+top_link_loss out of the coverage cases as well, or to run both full-scan
+cases on a full-scan coverage image. It was not made on the release 2.0 tree.
+
+spi_flash.sv is now fully covered (41.2 % in section 2). The lowest files are
+link_decoder.sv (16.2 %, the constant tables of section 2), bram_sdp.sv
+(42.9 %, every line reached), table_bank.sv (80.9 %, 18 lines partly
+covered, every line reached) and the FFT twiddle, butterfly and delay
+(88.9 to 89.5 %). The coverage build of this tree binds no collision checker,
+so the release coverage runs say nothing about collisions, which the runs of
+`make test-top-all` check. The unit coverage (`make unit-coverage`) was not
+run on this tree.

@@ -12,15 +12,20 @@ The following table gives the cases that were merged and their verdicts.
 | top_commit_busy | exit 0 | 1 passed, 0 failed |
 | top_complex_bins | exit 0 | 1 passed, 0 failed |
 | top_delay_extremes | exit 0 | 1 passed, 0 failed |
+| top_first_bin_high | exit 0 | 1 passed, 0 failed |
+| top_first_bin_low | exit 0 | 1 passed, 0 failed |
 | top_flash | exit 0 | 1 passed, 0 failed |
 | top_full_ping | exit 0 | 1 passed, 0 failed |
+| top_link_loss | exit 0 | 0 passed, 1 failed |
 | top_mdio | exit 0 | 1 passed, 0 failed |
+| top_min_frame_flood | exit 0 | 1 passed, 0 failed |
 | top_phy_reset | exit 0 | 1 passed, 0 failed |
 | top_ping_external | exit 0 | 1 passed, 0 failed |
 | top_power_strong | exit 0 | 1 passed, 0 failed |
 | top_relock | exit 0 | 1 passed, 0 failed |
 | top_reset | exit 0 | 1 passed, 0 failed |
 | top_reset_eth | exit 0 | 1 passed, 0 failed |
+| top_reset_eth_host | exit 0 | 1 passed, 0 failed |
 | top_reset_proc | exit 0 | 1 passed, 0 failed |
 | top_sectors | exit 0 | 1 passed, 0 failed |
 | top_sound_speed | exit 0 | 1 passed, 0 failed |
@@ -30,24 +35,24 @@ The following table gives the line coverage of every RTL file, merged over those
 | File | Lines | Covered | Partly | Line coverage | Reached |
 |---|---:|---:|---:|---:|---:|
 | beam_chain.sv | 253 | 245 | 5 | 96.8 % | 98.8 % |
-| beam_lane.sv | 122 | 122 | 0 | 100.0 % | 100.0 % |
+| beam_lane.sv | 126 | 126 | 0 | 100.0 % | 100.0 % |
 | bram_sdp.sv | 7 | 3 | 4 | 42.9 % | 100.0 % |
-| corner_turn.sv | 115 | 111 | 1 | 96.5 % | 97.4 % |
+| corner_turn.sv | 118 | 114 | 1 | 96.6 % | 97.5 % |
 | corner_turn_fifo.sv | 106 | 105 | 1 | 99.1 % | 100.0 % |
 | delay_sum.sv | 231 | 230 | 1 | 99.6 % | 100.0 % |
 | delay_sum_bank.sv | 5 | 5 | 0 | 100.0 % | 100.0 % |
 | detect.sv | 53 | 52 | 1 | 98.1 % | 100.0 % |
 | eth_core.sv | 26 | 26 | 0 | 100.0 % | 100.0 % |
-| eth_mac_rx.sv | 89 | 77 | 5 | 86.5 % | 92.1 % |
-| eth_mac_tx.sv | 62 | 56 | 1 | 90.3 % | 91.9 % |
+| eth_mac_rx.sv | 89 | 81 | 4 | 91.0 % | 95.5 % |
+| eth_mac_tx.sv | 61 | 55 | 1 | 90.2 % | 91.8 % |
 | fft_butterfly.sv | 28 | 25 | 3 | 89.3 % | 100.0 % |
 | fft_delay.sv | 19 | 17 | 2 | 89.5 % | 100.0 % |
 | fft_first_bin.sv | 21 | 19 | 2 | 90.5 % | 100.0 % |
-| fft_frame_buffer.sv | 94 | 94 | 0 | 100.0 % | 100.0 % |
+| fft_frame_buffer.sv | 89 | 89 | 0 | 100.0 % | 100.0 % |
 | fft_separate.sv | 102 | 102 | 0 | 100.0 % | 100.0 % |
-| fft_twiddle.sv | 24 | 21 | 0 | 87.5 % | 87.5 % |
-| fft_unit.sv | 42 | 42 | 0 | 100.0 % | 100.0 % |
-| fft_window.sv | 13 | 13 | 0 | 100.0 % | 100.0 % |
+| fft_twiddle.sv | 27 | 24 | 0 | 88.9 % | 88.9 % |
+| fft_unit.sv | 45 | 45 | 0 | 100.0 % | 100.0 % |
+| fft_window.sv | 16 | 16 | 0 | 100.0 % | 100.0 % |
 | fls_io_shell.sv | 19 | 19 | 0 | 100.0 % | 100.0 % |
 | fls_top.sv | 36 | 36 | 0 | 100.0 % | 100.0 % |
 | gain_taper.sv | 77 | 77 | 0 | 100.0 % | 100.0 % |
@@ -58,24 +63,24 @@ The following table gives the line coverage of every RTL file, merged over those
 | link_core.sv | 122 | 122 | 0 | 100.0 % | 100.0 % |
 | link_decoder.sv | 80 | 13 | 0 | 16.2 % | 16.2 % |
 | link_lane.sv | 86 | 86 | 0 | 100.0 % | 100.0 % |
-| link_manager.sv | 256 | 243 | 3 | 94.9 % | 96.1 % |
+| link_manager.sv | 256 | 245 | 2 | 95.7 % | 96.5 % |
 | mdio_master.sv | 47 | 46 | 1 | 97.9 % | 100.0 % |
 | mdio_phy_init.sv | 118 | 113 | 4 | 95.8 % | 99.2 % |
 | ping_seq.sv | 97 | 96 | 1 | 99.0 % | 100.0 % |
 | pkt_buffer.sv | 39 | 39 | 0 | 100.0 % | 100.0 % |
 | pkt_engine.sv | 281 | 258 | 8 | 91.8 % | 94.7 % |
-| pkt_fifo.sv | 75 | 72 | 1 | 96.0 % | 97.3 % |
-| pkt_parse.sv | 168 | 166 | 1 | 98.8 % | 99.4 % |
-| reg_engine.sv | 355 | 326 | 10 | 91.8 % | 94.6 % |
+| pkt_fifo.sv | 75 | 74 | 1 | 98.7 % | 100.0 % |
+| pkt_parse.sv | 181 | 177 | 3 | 97.8 % | 99.4 % |
+| reg_engine.sv | 362 | 334 | 9 | 92.3 % | 94.8 % |
 | spi_flash.sv | 34 | 34 | 0 | 100.0 % | 100.0 % |
 | stream_slice.sv | 14 | 14 | 0 | 100.0 % | 100.0 % |
 | sync_bit.sv | 7 | 7 | 0 | 100.0 % | 100.0 % |
 | sync_gray.sv | 17 | 17 | 0 | 100.0 % | 100.0 % |
 | sync_reset.sv | 3 | 3 | 0 | 100.0 % | 100.0 % |
-| table_bank.sv | 93 | 76 | 17 | 81.7 % | 100.0 % |
+| table_bank.sv | 94 | 76 | 18 | 80.9 % | 100.0 % |
 | table_ctrl.sv | 43 | 43 | 0 | 100.0 % | 100.0 % |
 | timebase.sv | 24 | 24 | 0 | 100.0 % | 100.0 % |
-| **Total** | **3949** | **3728** | **77** | **94.4 %** | **96.4 %** |
+| **Total** | **3980** | **3765** | **77** | **94.6 %** | **96.5 %** |
 
 Files without line points, being packages, wiring or not compiled: beam_unit.sv, dsp_mult18.sv, eth_pkg.sv, fls_pkg.sv, link_io.sv, link_rx.sv.
 
@@ -86,27 +91,25 @@ The following table lists every run of lines of which no point was reached.
 | beam_chain.sv | 177 | 1 | `pending_next = 1'b1;` |
 | beam_chain.sv | 194 | 1 | `start_token <= hop_ready_q ? hop_token_q : pending_token;` |
 | beam_chain.sv | 209 | 1 | `pending_valid <= 1'b1;` |
-| corner_turn.sv | 333-334 | 2 | `if (above)` |
-| corner_turn.sv | 336 | 1 | `round_sat = 18'h20000;` |
+| corner_turn.sv | 350-351 | 2 | `if (above)` |
+| corner_turn.sv | 353 | 1 | `round_sat = 18'h20000;` |
 | eth_mac_rx.sv | 150-151 | 2 | `else if (byte_in == 8'hD5) state <= S_DATA;` |
 | eth_mac_rx.sv | 155 | 1 | `if (!dv)                   state <= S_IDLE;` |
-| eth_mac_rx.sv | 189-191 | 3 | `end else begin` |
 | eth_mac_rx.sv | 195 | 1 | `default: state <= S_WAIT;` |
-| eth_mac_tx.sv | 78-81 | 4 | `tx_en <= 1'b1;` |
-| eth_mac_tx.sv | 120 | 1 | `default: state <= S_IDLE;` |
-| fft_twiddle.sv | 115-118 | 3 | `if (value[19:17] == 3'b000 \|\| value[19:17] == 3'b111)` |
+| eth_mac_tx.sv | 80-83 | 4 | `tx_en <= 1'b1;` |
+| eth_mac_tx.sv | 122 | 1 | `default: state <= S_IDLE;` |
+| fft_twiddle.sv | 123-126 | 3 | `if (value[19:17] == 3'b000 \|\| value[19:17] == 3'b111)` |
 | line_assembly.sv | 84 | 1 | `return 3'(i);` |
 | line_assembly.sv | 94 | 1 | `return 2'(i);` |
-| line_assembly.sv | 316 | 1 | `buf_state[i] <= FREE;` |
-| line_assembly.sv | 340 | 1 | `buf_saturated[i] <= 1'b1;` |
-| line_assembly.sv | 457-458 | 2 | `if (reader_drop) begin` |
-| line_assembly.sv | 461-462 | 2 | `end else begin` |
+| line_assembly.sv | 320 | 1 | `buf_state[i] <= FREE;` |
+| line_assembly.sv | 344 | 1 | `buf_saturated[i] <= 1'b1;` |
+| line_assembly.sv | 461-462 | 2 | `if (reader_drop) begin` |
+| line_assembly.sv | 465-466 | 2 | `end else begin` |
 | link_decoder.sv | 33-81 | 46 | `function automatic logic [6:0] decode6(input logic [5:0] group);` |
 | link_decoder.sv | 89-107 | 17 | `function automatic logic [3:0] decode4(input logic [3:0] group);` |
 | link_decoder.sv | 118-123 | 4 | `function automatic logic [64*7-1:0] build6();` |
 | link_manager.sv | 127-133 | 7 | `function automatic int longest_wait();` |
 | link_manager.sv | 521-522 | 2 | `end else begin` |
-| link_manager.sv | 533 | 1 | `if (check_bad)     tag_bad_run <= tag_bad_run + 3'd1;` |
 | mdio_phy_init.sv | 254 | 1 | `default: state <= S_RESET;` |
 | pkt_engine.sv | 207 | 1 | `job_state <= J_DONE;` |
 | pkt_engine.sv | 228 | 1 | `default: job_state <= J_IDLE;` |
@@ -114,12 +117,11 @@ The following table lists every run of lines of which no point was reached.
 | pkt_engine.sv | 534-538 | 5 | `if (tx_flush) begin` |
 | pkt_engine.sv | 549-551 | 3 | `if (tx_flush) begin` |
 | pkt_engine.sv | 560 | 1 | `default: build_state <= B_IDLE;` |
-| pkt_fifo.sv | 96-97 | 2 | `if (wr_drop) begin` |
-| pkt_parse.sv | 311 | 1 | `default: state <= S_FRAME;` |
-| reg_engine.sv | 516-517 | 2 | `if (!request_ok) begin` |
-| reg_engine.sv | 529-532 | 4 | `end else if (seq_same) begin` |
-| reg_engine.sv | 539-543 | 5 | `end else begin` |
-| reg_engine.sv | 574-576 | 3 | `if (!op_known) begin` |
-| reg_engine.sv | 626-627 | 2 | `op_status <= OP_NO_ADDR;` |
-| reg_engine.sv | 722-723 | 2 | `if (rep_valid && !rep_ready) begin` |
-| reg_engine.sv | 736 | 1 | `default: state <= S_IDLE;` |
+| pkt_parse.sv | 339 | 1 | `default: state <= S_FRAME;` |
+| reg_engine.sv | 525-526 | 2 | `if (!request_ok) begin` |
+| reg_engine.sv | 538-541 | 4 | `end else if (seq_same) begin` |
+| reg_engine.sv | 548-552 | 5 | `end else begin` |
+| reg_engine.sv | 583-585 | 3 | `if (!op_known) begin` |
+| reg_engine.sv | 642-643 | 2 | `op_status <= OP_NO_ADDR;` |
+| reg_engine.sv | 738-739 | 2 | `if (rep_valid && !rep_ready) begin` |
+| reg_engine.sv | 752 | 1 | `default: state <= S_IDLE;` |

@@ -18,7 +18,7 @@ compare.py checks every line against the bit-exact model as in every top-level c
 | Command    | `make full-rate`, planted faults `make full-rate-plant`      |
 | Case       | tests/cases/top_full_ping.json                               |
 | Simulator  | Verilator 5.046 (`--binary --timing`), coverage build of the line coverage run |
-| Wall time  | 200 s of simulation for 4 ms at 20 bins, 262 s at 22 bins with the monitors on a machine shared with other runs (load average 15 to 23 on 15 cores) |
+| Wall time  | 200 s of simulation for 4 ms at 20 bins, 262 s at 22 bins with the monitors on a machine shared with other runs (load average 15 to 23 on 15 cores), 786 s in the release run (load average 25 to 32) |
 
 Traffic is counted over the span from the end of the line of the first ping start to the end of the line of the next. A frame counts its bytes from the destination address to the FCS plus the 8-byte preamble. The wire figure adds the 12-byte minimum inter-frame gap.
 
@@ -51,7 +51,7 @@ full-rate: passed
 
 ## 3 Results at 22 Kept Bins
 
-The product image keeps 22 bins (NUM_BINS in rtl/fls_pkg.sv). The lanes then work 6 x 16 x 22 = 2112 items in each hop of 2560 cycles (82.5 %), and the shading path writes 15 x 6 x 22 = 1980 values per hop. While the three FFT units emit at once, bins reach the single shading path faster than one per cycle and queue in the corner-turn FIFOs. The run was made with `make full-rate` on branch base f5d576e plus this change, which adds the testbench monitors and the new figures of rates.py.
+The product image keeps 22 bins (NUM_BINS in rtl/fls_pkg.sv). The lanes then work 6 x 16 x 22 = 2112 items in each hop of 2560 cycles (82.5 %), and the shading path writes 15 x 6 x 22 = 1980 values per hop. While the three FFT units emit at once, bins reach the single shading path faster than one per cycle and queue in the corner-turn FIFOs. The monitors and the new figures of rates.py were first run with `make full-rate` on branch base f5d576e plus the change that added them. The figures below are those of the release run, `make full-rate` and `make full-rate-plant` on the tree of 80dc6e9 (RTL of 7e1daf0). They equal those of the first run except the largest latency, 75.3 us against 75.2 us.
 
 The monitors probe the beam chain, the lane buffer ports and the corner turn by hierarchical name and print their lines in sim.log in every top-level case. A read is dated six cycles after its item enters the lane, where the lane buffer is read. The following table defines each figure and the condition that stops the run.
 
@@ -65,12 +65,12 @@ The monitors probe the beam chain, the lane buffer ports and the corner turn by 
 
 The following table sets the figures of the 22-bin run beside those of the 20-bin run of section 2, where the monitors did not yet exist.
 
-| Quantity                         | 20 bins (section 2)                    | 22 bins                                            | Limit or rate  |
+| Quantity                         | 20 bins (section 2)                    | 22 bins, 80dc6e9 (RTL of 7e1daf0)                  | Limit or rate  |
 |----------------------------------|----------------------------------------|----------------------------------------------------|----------------|
 | Lines compared with the model    | 104 of 104, 0 mismatched               | 104 of 104 (hops 56 to 159), 0 mismatched          | every line     |
 | Lines of the ping                | hops 63 to 127, all present            | hops 63 to 127, all present                        | one per hop    |
 | Mean line period                 | 25.600 us                              | 25.600 us                                          | 25.6 us        |
-| Line latency, min / median / max | 69.9 / 69.9 / 75.0 us                  | 73.7 / 73.7 / 75.2 us                              | 500 us         |
+| Line latency, min / median / max | 69.9 / 69.9 / 75.0 us                  | 73.7 / 73.7 / 75.3 us                              | 500 us         |
 | Line frames                      | 64 of 1090 bytes                       | 64 of 1154 bytes (1112-byte datagram)              |                |
 | Line traffic at the PHY          | 344.4 Mb/s, 348.1 Mb/s with gaps       | 364.4 Mb/s, 368.1 Mb/s with gaps                   | 1000 Mb/s      |
 | Reply traffic at the PHY         | 50.4 Mb/s, 51.5 Mb/s with gaps         | 50.4 Mb/s, 51.5 Mb/s with gaps                     |                |
@@ -84,7 +84,7 @@ The lane and shading figures hold in every one of the 161 hops of the run, not o
 
 ```
 figures: {"ping_hops": [63, 127], "ping": [63, 127], "lines_in_ping": 64, "line_period_us": 25.6,
- "latency_us": [73.7, 73.7, 75.2], "line": {"frames": 64, "frame_bytes": [1154], "mbps": 364.4,
+ "latency_us": [73.7, 73.7, 75.3], "line": {"frames": 64, "frame_bytes": [1154], "mbps": 364.4,
  "wire_mbps": 368.1}, "reply": {"frames": 18, "frame_bytes": [562], "mbps": 50.4, "wire_mbps": 51.5},
  "lane_busy_run": {"min": 2112, "max": 2112, "hops": 161}, "shading_run": {"values_per_hop": [1980, 1980],
  "hops": 162, "peak_per_window": 132}, "lane_busy": {"min": 2112, "max": 2112, "of": 2560,
@@ -94,11 +94,21 @@ figures: {"ping_hops": [63, 127], "ping": [63, 127], "lines_in_ping": 64, "line_
 full-rate: passed
 ```
 
-The Architecture Design Review (section 3, Review of the 22-Bin Change) estimates the reuse margin at 437 cycles, from a last read of hop h at R + 2134 + k and a first write of hop h + 2 at R + 2571 + k in lane k. The run measures more in every lane. A temporary copy of the testbench printed every reuse of lanes 0 and 14 in top_sectors on the same tree. Taking R as the cycle in which the corner turn reports hop h ready, lane k reads hop h from R + 14 + k to R + 2125 + k. The first write of hop h + 2 reaches lane 0 at R + 3142 and lane 14 at R + 5004, and lane k about 133 k cycles after lane 0. The margin therefore runs from 1017 cycles in lane 0 to 2865 in lane 14, and the estimate of 437 cycles is a lower bound that the RTL clears by 580 cycles.
+The Architecture Design Review (section 3, Review of the 22-Bin Change) estimates the reuse margin at 437 cycles, from a last read of hop h at R + 2134 + k and a first write of hop h + 2 at R + 2571 + k in lane k. The run measures more in every lane. A temporary copy of the testbench printed every reuse of lanes 0 and 14 in top_sectors on tree f5d576e. Taking R as the cycle in which the corner turn reports hop h ready, lane k reads hop h from R + 14 + k to R + 2125 + k. The first write of hop h + 2 reaches lane 0 at R + 3142 and lane 14 at R + 5004, and lane k about 133 k cycles after lane 0. The margin therefore runs from 1017 cycles in lane 0 to 2865 in lane 14, and the estimate of 437 cycles is a lower bound that the RTL clears by 580 cycles.
 
 ## 4 Planted Faults
 
-`make full-rate-plant` runs rates.py on four copies of the finished run. In the first, the twentieth line frame is deleted from the capture, and the check fails with `hops missing from the ping: [75]` (hop 74 at 20 bins). In the second, the FIFO report is deleted from the simulation log, and the check fails with `no corner-turn FIFO peak in the simulation log`. In the third, the reuse margin line is deleted, and the check fails with `no lane buffer reuse margin in the simulation log`. In the fourth, the lane busy line of hop 90 is deleted, and the check fails with `no lane busy line for hops [90]`. Each monitor of the testbench was shown to stop a run once. A temporary copy of tb/top/tb_top.sv (not committed) forced one fault from hop 20 of top_sectors on the 22-bin tree, and the following table gives what each run printed.
+`make full-rate-plant` runs rates.py on four copies of the finished run. In the first, the twentieth line frame is deleted from the capture, and the check fails with `hops missing from the ping: [75]` (hop 74 at 20 bins). In the second, the FIFO report is deleted from the simulation log, and the check fails with `no corner-turn FIFO peak in the simulation log`. In the third, the reuse margin line is deleted, and the check fails with `no lane buffer reuse margin in the simulation log`. In the fourth, the lane busy line of hop 90 is deleted, and the check fails with `no lane busy line for hops [90]`. On the release tree (80dc6e9) all four copies were rejected with the same messages:
+
+```
+FAIL: hops missing from the ping: [75]
+FAIL: no corner-turn FIFO peak in the simulation log
+FAIL: no lane buffer reuse margin in the simulation log
+FAIL: no lane busy line for hops [90]
+full-rate-plant: all four planted faults rejected
+```
+
+Each monitor of the testbench was shown to stop a run once. A temporary copy of tb/top/tb_top.sv (not committed) forced one fault from hop 20 of top_sectors on the 22-bin tree, and the following table gives what each run printed.
 
 | Fault forced                                                     | Monitor message                                                                     |
 |------------------------------------------------------------------|-------------------------------------------------------------------------------------|

@@ -95,3 +95,49 @@ Three things stopped the first builds.
 ## 4 Not Checked
 
 The runs cover one short case (22 bins on f5d576e, 20 bins before), with no reset, no board loss and no PHY reset. The netlist of `make synth`, with the build timer values, was not simulated. Timing is not modelled, so the run says nothing about paths or clock crossings. The cell models were written from the parameters in the netlist and were not checked against the device.
+
+## 5 Release 2.0
+
+`make netlist-smoke` and `make netlist-smoke-plant` were run on the tree of
+commit 80dc6e9, whose RTL is that of commit 7e1daf0, the 22-bin release.
+Synthesis with the testbench's timer parameters gives 32,170 LUT4, 51,307
+flip-flops, 6,337 CCU2C, 120 DP16KD and 110 MULT18X18D, and its single ABC
+run completed and was verified equivalent. The smoke test passes. All 12
+lines (hops 56 to 67) equal the bit-exact model, the commit is taken at hop
+59, the ping flag is set at hop 63, both target lines carry signal and the
+worst latency is 70.6 us.
+
+```
+figures: {"bad_frames_excused": 0, "epochs": [{"first_hop": 56, "last_hop": 67, "lines": 12, "commit_hops": [59], "ping_hops": [63], "excused_missing": 0}],
+ "lines": 12, "compared": 12, "mismatched": 0, "compared_flagged": 0, "unpredictable": 0, "unpredictable_lines": [], "worst_latency_us": 70.6, "replies": 20, "lines_with_signal": 2}
+1 passed, 0 failed
+```
+
+The following table gives the time of each step on a machine shared with the
+other release runs.
+
+| Step               | Time               |
+|--------------------|-------------------:|
+| Synthesis          |          7 min 7 s |
+| Verilator build    | 1782 s (4 threads) |
+| Simulation of 2 ms |              545 s |
+| Smoke test in all  |        46 min 21 s |
+
+For the planted fault, plant_lut.py tied the same energy-path LUT high in a
+copy of the netlist:
+
+```
+plant_lut: u_beam.u_detect.energy_TRELLIS_FF_Q_DI_CCU2C_S1_1_S0_LUT4_D_Z_LUT4_Z INIT cfc0 -> ffff
+```
+
+The copy built in 631 s and ran in 223 s, and its comparison fails as it
+must, with all 12 lines mismatched:
+
+```
+FAIL: hop 56 differs from the model: 96 powers differ, first beam 0: 16384 != 0
+0 passed, 1 failed
+netlist-smoke-plant: planted LUT caught
+```
+
+The collision checkers and monitors of the RTL runs are not part of the
+netlist run, and the case has no reset, board loss or flagged line.

@@ -344,3 +344,43 @@ commit and once with the hold, as given in the following table.
 The worst path stays in the lanes, so the controller change did not set it,
 and the difference is placement. No hold violation was reported. Seeds 2 and
 3 were not run.
+
+## 11 Release 2.0
+
+`make ooc-beam` (static placer, seed 1) was run on the tree of commit
+80dc6e9, whose RTL is that of the 22-bin release commit 7e1daf0, and it
+fails. The unit reaches 128.88 MHz against 133 MHz, as the following table
+shows beside the run with the hold of section 10.
+
+| Tree                  | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | Worst path                                                           | Result |
+|-----------------------|-----------:|-------------:|-----------:|----------------------------------------------------------------------|--------|
+| f6b1582, with hold    |     148.46 |        15366 |      19413 | Lane 14 ROM read into sin_q, 6.74 ns                                 | pass   |
+| 80dc6e9 (RTL 7e1daf0) |     128.88 |        15407 |      19413 | beam_first through the detection table bank into shift_bank, 7.76 ns | FAIL   |
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_chain.beam_first_TRELLIS_FF_Q.Q
+Info:    routing  2.96  4.24 Net u_chain.beam_first_LUT4_C_Z[1] (112,73) -> (74,59)
+Info:                          Sink u_detect.u_bank.swap_LUT4_Z.D
+Info:    routing  1.20  5.65 Net swap_busy_LUT4_Z_B[2] (74,59) -> (70,51)
+Info:                          Sink u_detect.u_bank.write_reject_LUT4_Z.D
+Info:      setup  0.00  7.76 Source u_detect.shift_bank_TRELLIS_FF_Q_4.CE
+Info: 1.50 ns logic, 6.26 ns routing
+ERROR: Max frequency for clock 'clk': 128.88 MHz (FAIL at 133.00 MHz)
+```
+
+The path leaves the chain head's beam_first register, passes the bank swap,
+the write reject and the request decode of the detection shift table
+(table_bank in detect) and ends on the clock enable of shift_bank. It has five
+LUT levels and 6.26 ns of routing, 2.96 ns of it on the one net from the chain
+head to the detection bank. The flip-flop count equals that of the run with
+the hold, while flow/synth.sh now maps LUTs without `&mfs`, and the netlist
+has 41 more TRELLIS_COMB and another placement. Routing makes up 6.26 of the
+7.76 ns, so the miss lies in the placement, but that was not confirmed on a
+second seed. No hold violation was reported, and the ABC run completed and was
+verified equivalent.
+
+A place and route of the same netlist on seed 2 (nextpnr with one thread,
+outside the make target) was stopped after 10 minutes of routing with 72,461
+arcs still to route, so no second seed is recorded. On the whole device the
+same RTL closes clk_proc at 100 MHz on seeds 2 to 4 of run T (runs/pnr,
+section 18), whose worst endpoints lie in other units.

@@ -142,3 +142,23 @@ f6b1582, as given in the following table.
 The worst path is the block RAM output in both runs, so the difference is
 routing. test-unit-corner-turn passes on the tree with the hold. Seeds 2 to 4
 and hold were not checked.
+
+## 8 Release 2.0
+
+`make ooc-corner-turn` (seed 1) was run on the tree of commit 80dc6e9, whose
+RTL is that of the 22-bin release commit 7e1daf0. The unit meets 133 MHz, as
+the following table shows.
+
+| Tree                  | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Worst path                                 |
+|-----------------------|-----------:|-------------:|-----------:|-------:|-----------:|--------------------------------------------|
+| 80dc6e9 (RTL 7e1daf0) |     160.85 |         1430 |       1598 |      8 |          2 | Auxiliary shading read into aux_q, 6.22 ns |
+
+```
+Info:   clk-to-q  5.05  5.05 Source shade_mem.0.0.DOB0
+Info:    routing  1.17  6.22 Net aux_data[0] (42,22) -> (42,12)
+Info: Max frequency for clock 'clk': 160.85 MHz (PASS at 133.00 MHz)
+```
+
+The figures equal those of the run with the hold in section 7. ABC ran with
+`&mfs`, completed and was verified equivalent. Seeds 2 to 4 and hold were not
+checked.

@@ -139,3 +139,27 @@ Info: 1.60 ns logic, 3.77 ns routing
 
 Both units passed test-unit-gain-delay on the tree with the hold. Seeds 2 to 4
 and hold were not checked.
+
+## 6 Release 2.0
+
+`make ooc-gain-taper` and `make ooc-delay-sum` (seed 1) were run on the tree
+of commit 80dc6e9, whose RTL is that of the 22-bin release commit 7e1daf0.
+Both units meet 133 MHz, as the following table shows.
+
+| Unit       | Tree                  | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | Critical path                                             |
+|------------|-----------------------|-----------:|-------------:|-----------:|-----------------------------------------------------------|
+| gain_taper | 80dc6e9 (RTL 7e1daf0) |     186.25 |         1941 |        647 | aux_index through the read compare into aux_addr, 5.37 ns |
+| delay_sum  | 80dc6e9 (RTL 7e1daf0) |     161.45 |         8303 |       6613 | Bank block RAM output into read_q, 6.19 ns                |
+
+```
+Info: 1.60 ns logic, 3.77 ns routing
+Info: Max frequency for clock 'clk': 186.25 MHz (PASS at 133.00 MHz)
+Info:   clk-to-q  5.05  5.05 Source g_bank[31].u_bank.sample_mem.0.0.DOB14
+Info:    routing  1.15  6.19 Net bank_read_data[510] (98,22) -> (98,17)
+Info: Max frequency for clock 'clk': 161.45 MHz (PASS at 133.00 MHz)
+```
+
+Every figure equals that of the runs with the hold in section 5, as the
+release carries that table_bank. Both targets call Yosys directly, so ABC
+runs with `&mfs`, and in both it completed and was verified equivalent. Seeds
+2 to 4 and hold were not checked.

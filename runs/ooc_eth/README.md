@@ -207,3 +207,32 @@ Synthesis gives 3024 LUT4, 598 CCU2C and 3088 flip-flops, against 3005, 583
 and 3075 for the release RTL. flow/depth.py finds no path of six LUT levels or
 more in any of the three clocks, worst 5.00, as before. report.json was not
 replaced, and the whole image was not placed and routed with this change.
+
+## 8 Release 2.0
+
+`make ooc-eth` (seed 2) was run on the tree of commit 80dc6e9, whose RTL is
+that of the 22-bin release commit 7e1daf0. Every clock of the three units
+meets its target, as the following table shows beside seed 2 of the change of
+section 7.
+
+| Unit          | Clock      | Target  | Section 7, seed 2 | Release 2.0, seed 2 | Worst path, release                                     |
+|---------------|------------|---------|-------------------|---------------------|---------------------------------------------------------|
+| eth_core      | clk_proc   | 133 MHz | 155.79 MHz        | 160.33 MHz          | Packet engine build state into the reply path, 6.24 ns  |
+| eth_core      | clk_eth_rx | 166 MHz | 174.89 MHz        | 176.90 MHz          | Receive MAC carry chain into fifo_last, 5.65 ns         |
+| eth_core      | clk_eth_tx | 166 MHz | 219.97 MHz        | 207.56 MHz          | Transmit enable logic, 4.82 ns                          |
+| mdio_phy_init | clk        | 133 MHz | 176.06 MHz        | 166.06 MHz          | Compare carry chain into the eth_enable logic, 6.02 ns  |
+| spi_flash     | clk        | 133 MHz | 360.62 MHz        | 360.62 MHz          | Write strobe through the sck enable into wdata, 2.77 ns |
+
+    Info: Max frequency for clock 'clk_eth_tx': 207.56 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock 'clk_eth_rx': 176.90 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock   'clk_proc': 160.33 MHz (PASS at 133.01 MHz)
+    Info: Max delay posedge clk_eth_rx -> posedge clk_proc  : 1.43 ns
+    Info: Max delay posedge clk_eth_tx -> posedge clk_proc  : 1.28 ns
+    Info: Max delay posedge clk_proc   -> posedge clk_eth_rx: 1.09 ns
+    Info: Max delay posedge clk_proc   -> posedge clk_eth_tx: 1.32 ns
+
+The clk_proc path has 1.29 ns of logic and 4.95 ns of routing. Synthesis by
+flow/synth.sh, now without `&mfs`, gives eth_core 3036 LUT4, 598 CCU2C and
+3088 flip-flops (3024, 598 and 3088 in section 7), and every ABC run of the
+three units completed and was verified equivalent. report.json beside this
+record was not replaced. Seeds 1 and 3 were not run.

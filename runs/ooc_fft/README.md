@@ -250,3 +250,29 @@ with the written span raised by 250 fails it with 3,639 errors, so the
 start-up mask is covered. Seeds 2 to 4 and hold were not checked, and the
 block RAM internal path from the address to the output register is not
 timed by nextpnr.
+
+## 7 Release 2.0
+
+`make ooc-fft` (seed 1) was run on the tree of commit 80dc6e9, whose RTL is
+that of the 22-bin release commit 7e1daf0. The unit meets 133 MHz, as the
+following table shows beside run 7 of section 6.
+
+| Run         | Tree                  | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | LUT4 (Yosys) | Worst path                                     |
+|-------------|-----------------------|-----------:|-------------:|-----------:|-------------:|------------------------------------------------|
+| 7           | f5d576e, section 6    |     163.56 |         3702 |       3892 |         2262 | Feedback delay read into out_q, 6.11 ns        |
+| Release 2.0 | 80dc6e9 (RTL 7e1daf0) |     156.30 |         3707 |       3893 |         2267 | Spectrum buffer read into loaded_data, 6.40 ns |
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_separate.spectrum.0.0.DOB14
+Info:    routing  1.35  6.40 Net u_separate.read_data[32] (55,22) -> (55,15)
+Info:      setup  0.00  6.40 Source u_separate.loaded_data_TRELLIS_FF_Q_31.M
+Info: Max frequency for clock 'clk': 156.30 MHz (PASS at 133.00 MHz)
+```
+
+Both worst paths are a block RAM clock-to-output delay and one route. No
+FFT source has changed since 2ad7d89, which carries the changes of run 7, but
+the DP16KD and MULT18X18D models that the target reads as black boxes have,
+and the netlist holds 5 more LUT4 and one more flip-flop. The difference was
+not traced. The target calls Yosys directly, so ABC runs with `&mfs`. It
+completed and was verified equivalent in this run. report.json beside this
+record is still that of run 6. Seeds 2 to 4 and hold were not checked.

@@ -317,3 +317,30 @@ restart, so every relock after the first allowed four failed checks instead of
 three. The loss paths of four bad tags and of a forced relock, which now pass
 one more register, are not driven by the link testbench or the CI top-level
 cases.
+
+## 7 Release 2.0
+
+`make ooc-link` (seed 1) was run on the tree of commit 80dc6e9, whose RTL is
+that of the 22-bin release commit 7e1daf0. Every clock of the three units
+meets 133 MHz, as the following table shows.
+
+| Unit          | Clock    | Fmax       | Worst path                                        |
+|---------------|----------|------------|---------------------------------------------------|
+| link_core     | clk_link | 159.49 MHz | Complete pointer carry chain into base_q, 6.27 ns |
+| link_core     | clk_proc | 151.77 MHz | Block RAM output into rd_data, 6.59 ns            |
+| link_read_ooc | clk_link | 165.45 MHz | Complete pointer carry chain into base_q, 6.04 ns |
+| link_read_ooc | clk      | 148.50 MHz | Block RAM output into rd_data, 6.73 ns            |
+| link_manager  | clk      | 205.09 MHz | Carry chain of the pass_next logic, 4.88 ns       |
+
+```
+Info: Max frequency for clock 'clk_proc': 151.77 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk_link': 159.49 MHz (PASS at 133.00 MHz)
+Info: Max delay posedge clk_link -> posedge clk_proc: 1.36 ns
+```
+
+Every figure and the cell counts of link_core (1342 LUT4, 52 CCU2C, 1477
+flip-flops) and of the manager (480 LUT4, 348 flip-flops) equal those of run 8.
+ABC stopped on its `&mfs` assertion again in link_core and link_read_ooc
+(return code 134), and Yosys went on with the mapping written before it, as
+in section 5. report.json was not replaced. Seeds 2 to 4 and hold were not
+checked.

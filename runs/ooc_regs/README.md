@@ -124,3 +124,28 @@ flow/ooc.sh).
 
 `make test-unit-regs` passed (1,608 checks) on the changed tree. No hold
 violation was reported. The register faults and seeds 2 to 4 were not run.
+
+## 4 Release 2.0
+
+`make ooc-regs` (static placer, seed 1, 133 MHz) was run on the tree of commit
+80dc6e9, whose RTL is that of the 22-bin release commit 7e1daf0. Every unit
+meets the target, as the following table shows (LUT4 as reported by
+flow/ooc.sh).
+
+| Unit       | Fmax (MHz) | LUT4  | Flip-flops | Critical path                                     |
+|------------|-----------:|------:|-----------:|---------------------------------------------------|
+| reg_engine |     167.06 | 1,144 |      1,243 | Reply RAM read into ram_rdata, 5.99 ns            |
+| ping_seq   |     196.50 |   246 |        313 | Two carry chains into a control register, 5.09 ns |
+| table_ctrl |     346.14 |    43 |         30 | commit_busy, 2.89 ns                              |
+
+```
+    5.99 ns  posedge clk -> posedge clk
+             ram.0.0
+             ram_rdata_TRELLIS_FF_Q_5
+Result: PASS
+```
+
+Against section 3 (165.37 MHz) the register engine also takes the Ethernet
+reset requests of register 0x0021, and flow/synth.sh now maps LUTs without
+`&mfs`. Every ABC run completed and was verified equivalent. No hold
+violation was reported. Seeds 2 to 4 were not run.

@@ -448,3 +448,167 @@ delivered lines equalled the model. The check now expects a target only at a
 hop whose line was not lost in the outage, and it still fails when a target
 is added at a delivered hop without signal. The planted result faults of
 `make top-faults` gave 52 caught and none missed.
+
+
+## 12 Release 2.0
+
+Every case in tests/cases/top_*.json was run with `make -k -j5 test-top-all`
+on the tree of commit 80dc6e9, whose RTL is that of commit 7e1daf0, the 22-bin
+release (release 2.0). Against section 11 the image keeps 22 bins and carries
+the timing and table changes made since release 1.0, and five cases were
+added: top_first_bin_low and top_first_bin_high (first kept bin 1 and 42 with
+targets in the band), top_link_loss (four bad tags on board 1 and a forced
+relock of board 2 with the full tap scan), top_min_frame_flood (back-to-back
+minimum frames at line rate) and top_reset_eth_host (receive and transmit
+resets requested by the host). compare.py now also compares the flagged lines
+with the model, with each board's blank and CRC bits taken from the alignment
+reader, so every line is compared. The run took about 50 minutes on a machine
+shared with the other release runs, and Verilator's wall time per case was
+192 s (top_board_phases) to 976 s (top_flash).
+
+### 12.1 Lines
+
+The following table gives the figures of every case. Latency is measured as
+in section 2.
+
+| Case                | Lines | Compared | Of them flagged | Mismatched | Worst latency | Result |
+|---------------------|------:|---------:|----------------:|-----------:|--------------:|--------|
+| top_arp_icmp        |    80 |       80 |               0 |          0 |       85.3 us | pass   |
+| top_board_phases    |    30 |       30 |               0 |          0 |       73.7 us | pass   |
+| top_ci_stress       |    58 |       58 |              36 |          0 |       78.2 us | pass   |
+| top_commit_busy     |    66 |       66 |               0 |          0 |       77.6 us | pass   |
+| top_complex_bins    |   104 |      104 |               0 |          0 |       73.7 us | pass   |
+| top_delay_extremes  |    45 |       45 |               0 |          0 |       70.6 us | pass   |
+| top_first_bin_high  |    50 |       50 |               0 |          0 |       70.6 us | pass   |
+| top_first_bin_low   |    50 |       50 |               0 |          0 |       70.6 us | pass   |
+| top_flash           |   164 |      164 |               0 |          0 |       70.6 us | pass   |
+| top_full_ping       |   104 |      104 |               0 |          0 |       75.3 us | pass   |
+| top_link_loss       |   146 |      146 |              80 |          0 |       73.7 us | pass   |
+| top_mdio            |    56 |       56 |               0 |          0 |       70.6 us | pass   |
+| top_min_frame_flood |    40 |       40 |               0 |          0 |       73.9 us | pass   |
+| top_phy_reset       |    48 |       48 |               0 |          0 |       73.7 us | pass   |
+| top_ping_external   |    92 |       92 |               0 |          0 |       70.6 us | pass   |
+| top_power_strong    |    90 |       90 |               0 |          0 |       70.6 us | pass   |
+| top_relock          |    72 |       72 |              38 |          0 |       73.7 us | pass   |
+| top_relock_fullscan |   140 |      140 |              82 |          0 |       73.7 us | pass   |
+| top_reset           |    44 |       44 |               0 |          0 |       73.7 us | pass   |
+| top_reset_eth       |    56 |       56 |               0 |          0 |       75.9 us | pass   |
+| top_reset_eth_host  |    36 |       36 |               0 |          0 |       74.0 us | pass   |
+| top_reset_proc      |    42 |       42 |               0 |          0 |       73.7 us | pass   |
+| top_sectors         |    50 |       50 |               0 |          0 |       70.6 us | pass   |
+| top_sound_speed     |    60 |       60 |               0 |          0 |       76.3 us | pass   |
+
+In all, 24 cases gave 1,723 lines, every one of them compared with the
+bit-exact model, 236 of them flagged, and none differed. The worst latency is
+85.3 us, that of a line queued behind the 1514-byte echo reply of
+top_arp_icmp. Without that case it is 78.2 us (top_ci_stress). The lines
+leave 3.6 to 3.8 us later than in section 11, because each lane works 192 more
+cycles per hop at 22 bins and the datagram is 64 bytes longer. Every case also
+passed its collision summary:
+
+```
+rw_summary: 53 checkers, no read and write of one address in one cycle
+```
+
+### 12.2 Monitors
+
+The monitors of the testbench (runs/full_rate, section 3) print their
+summary at the end of every case. The following table gives them. Lane busy
+counts the cycles in which the chain head issues items, against 2560 cycles
+per hop. The reuse margin is the least number of cycles between the last
+read of a lane buffer half and its next write, over the reuses counted, and
+the FIFO peaks are the highest occupancies of the three corner-turn FIFOs
+(511 entries each).
+
+| Case                | Lane busy per hop | Hops | Reuse margin | Reuses | Shading values per hop | Peak in 128 cycles | FIFO peaks |
+|---------------------|------------------:|-----:|-------------:|-------:|-----------------------:|-------------------:|------------|
+| top_arp_icmp        |              2112 |  137 |         1017 |   2040 |                   1980 |                132 | 48 48 49   |
+| top_board_phases    |              2112 |   87 |         1017 |   1290 |                   1980 |                132 | 48 48 49   |
+| top_ci_stress       |              2112 |  115 |         1017 |   1710 |                   1980 |                132 | 48 48 49   |
+| top_commit_busy     |              2112 |  123 |         1017 |   1830 |                   1980 |                132 | 48 48 49   |
+| top_complex_bins    |              2112 |  161 |         1017 |   2400 |                   1980 |                132 | 48 48 49   |
+| top_delay_extremes  |              2112 |  102 |         1017 |   1515 |                   1980 |                132 | 48 48 49   |
+| top_first_bin_high  |              2112 |  107 |         1017 |   1590 |                   1980 |                132 | 48 48 49   |
+| top_first_bin_low   |              2112 |  107 |         1017 |   1590 |                   1980 |                132 | 48 48 49   |
+| top_flash           |              2112 |  221 |         1017 |   3300 |                   1980 |                132 | 48 48 49   |
+| top_full_ping       |              2112 |  161 |         1017 |   2400 |                   1980 |                132 | 48 48 49   |
+| top_link_loss       |              2112 |  232 |         1017 |   3465 |                   1980 |                132 | 48 48 49   |
+| top_mdio            |              2112 |  113 |         1017 |   1680 |                   1980 |                132 | 48 48 49   |
+| top_min_frame_flood |              2112 |   97 |         1017 |   1440 |                   1980 |                132 | 48 48 49   |
+| top_phy_reset       |              2112 |  108 |         1017 |   1605 |                   1980 |                132 | 48 48 49   |
+| top_ping_external   |              2112 |  149 |         1017 |   2220 |                   1980 |                132 | 48 48 49   |
+| top_power_strong    |              2112 |  147 |         1017 |   2190 |                   1980 |                132 | 48 48 49   |
+| top_relock          |              2112 |  129 |         1017 |   1920 |                   1980 |                132 | 48 48 49   |
+| top_relock_fullscan |              2112 |  226 |         1017 |   3375 |                   1980 |                132 | 48 48 49   |
+| top_reset           |              2112 |  157 |         1017 |   2325 |                   1980 |                132 | 48 48 49   |
+| top_reset_eth       |              2112 |  119 |         1017 |   1770 |                   1980 |                132 | 48 48 49   |
+| top_reset_eth_host  |              2112 |   94 |         1017 |   1395 |                   1980 |                132 | 48 48 49   |
+| top_reset_proc      |              2112 |  159 |         1017 |   2340 |                   1980 |                132 | 48 48 49   |
+| top_sectors         |              2112 |  107 |         1017 |   1590 |                   1980 |                132 | 48 48 49   |
+| top_sound_speed     |              2112 |  117 |         1017 |   1740 |                   1980 |                132 | 48 48 49   |
+
+Apart from the counts of hops and reuses, every case reports the same figures.
+The lanes are busy 2112 cycles in every hop (82.5 %), the shading path writes
+1980 values in every hop with at most 132 in any 128 cycles, the least reuse
+margin is 1017 cycles in lane 0 at cycle 6335 with no bad read, and the FIFO
+peaks are 48, 48 and 49 entries. Board losses, relocks and domain resets leave
+them unchanged.
+
+### 12.3 Relock
+
+The following table gives the relock times. Each is measured from the return
+of the board's clock, or for top_link_loss from the loss, to the board's lock,
+and the flagged hops are those whose line carries the board's blank flag.
+
+| Case                | Board | Cause             | Tap observation | Relock   | Flagged hops |
+|---------------------|------:|-------------------|-----------------|---------:|--------------|
+| top_relock          |     2 | Power loss, 50 us | 320 cycles      | 0.615 ms | 74 to 105    |
+| top_ci_stress       |     3 | Power loss, 50 us | 320 cycles      | 0.622 ms | 70 to 101    |
+| top_relock_fullscan |     1 | Power loss, 50 us | 1280 cycles     | 1.887 ms | 128 to 209   |
+| top_link_loss       |     1 | Four bad tags     | 1280 cycles     | 1.891 ms | 130 to 209   |
+| top_link_loss       |     2 | Forced relock     | 1280 cycles     | 1.863 ms | 131 to 209   |
+
+All four boards also lock again 0.629 ms after the processing reset of
+top_reset_proc. Every relock with the full tap observation is within the
+limit of 10 ms.
+
+### 12.4 Planted Faults
+
+`make top-faults` was run on the results of section 12.1. It caught 52 of its
+53 faults and missed none, but it fails, because one fault gave no verdict:
+
+```
+top_arp_icmp     expected host file missing                       ERROR, stopped: FileNotFoundError(2, 'No such file or directory')
+52 caught, 0 missed, 1 not judged
+check_faults: ERROR, 1 faults gave no verdict
+```
+
+The fault deletes expected_host.json from a copy of top_arp_icmp.
+check_host_interfaces reports the missing file, but check_receive_counts,
+which came with the receive parser overlap, opens the same file without a
+test and stops compare.py with the exception. compare.py run by hand on such
+a copy stops in the same place:
+
+```
+  File "tb/top/compare.py", line 1099, in check_receive_counts
+    with open(os.path.join(out_dir, "expected_host.json")) as handle:
+FileNotFoundError: [Errno 2] No such file or directory
+```
+
+In section 11, before check_receive_counts existed, the same fault was caught
+with `expected_host.json missing`. The fix is for check_receive_counts to
+accept a missing file and leave the report to check_host_interfaces. It was
+not made on the release 2.0 tree.
+
+### 12.5 Not Checked
+
+The testbench of this tree binds 53 collision checkers. The FFT feedback delay
+and spectrum buffer, the line-assembly RAMs and the register reply RAM carry
+`no_rw_check` but have no checker in this run. Three monitor branches (a lost
+hop, a read from the wrong half and busy above 2560 cycles) were never seen to
+fail. The monitors read internal names of the RTL and are absent from the
+netlist run. A line flagged by a reader fault that zeroes a valid entry is
+compared against the probed bits of the same reader, so such a fault is caught
+only by the flag-window checks. top_link_loss passes here with the full tap
+scan, but its coverage run, which uses the shortened observation, fails
+(runs/coverage).
