@@ -597,18 +597,25 @@ FileNotFoundError: [Errno 2] No such file or directory
 
 In section 11, before check_receive_counts existed, the same fault was caught
 with `expected_host.json missing`. The fix is for check_receive_counts to
-accept a missing file and leave the report to check_host_interfaces. It was
-not made on the release 2.0 tree.
+accept a missing file and leave the report to check_host_interfaces. That fix
+is a4140b7, which changes compare.py only. tb/top/check_faults.py of a4140b7,
+run by hand on the same results of section 12.1, caught all 53 faults:
+
+```
+top_arp_icmp     expected host file missing                       caught
+53 caught, 0 missed, 0 not judged
+```
 
 ### 12.5 Not Checked
 
 The testbench of this tree binds 53 collision checkers. The FFT feedback delay
 and spectrum buffer, the line-assembly RAMs and the register reply RAM carry
-`no_rw_check` but have no checker in this run. Three monitor branches (a lost
+`no_rw_check` but have no checker in this run. Their checkers came with
+cc2ef1e and ran in the CI cases and six other cases on that tree only. Three monitor branches (a lost
 hop, a read from the wrong half and busy above 2560 cycles) were never seen to
 fail. The monitors read internal names of the RTL and are absent from the
 netlist run. A line flagged by a reader fault that zeroes a valid entry is
 compared against the probed bits of the same reader, so such a fault is caught
 only by the flag-window checks. top_link_loss passes here with the full tap
 scan, but its coverage run, which uses the shortened observation, fails
-(runs/coverage).
+(runs/coverage). The coverage target leaves it out from d9fb41f on.
