@@ -187,7 +187,7 @@ The following table lists what is met on the 22-bin release tree (RTL of
 | Delay-bank slot schedule | writes in cycles 0 to 31, reads in 32 to 55 of every sample | test-delay-schedule |
 | Boards at divider phases 0 to 3 and different cable delays | every line equal to the model | top_board_phases |
 | Sound-speed commit between pings | transition flags on P to P + 4 only, lines equal to the model | top_sound_speed |
-| Units out of context at 133 MHz | OOCFIGS | make ooc-fft, ooc-gain-taper, ooc-delay-sum, ooc-corner-turn, ooc-link, ooc-regs, ooc-eth |
+| Units out of context at 133 MHz | FFT 156.30 MHz; gain 186.25, delay-and-sum 161.45, corner turn 160.85; link receiver 151.77 (clk_proc) and 159.49 (clk_link), reader with receiver 148.50 and 165.45, manager 205.09; register engine 167.06, ping sequencer 196.50; Ethernet core clk_proc 160.33, clk_eth_rx 176.90 and clk_eth_tx 207.56 MHz against 166 (seed 2); seed 1 unless named. The beam unit misses (known issues) | make ooc-fft, ooc-gain-taper, ooc-delay-sum, ooc-corner-turn, ooc-link, ooc-regs, ooc-eth |
 
 ### Known Issues
 

@@ -611,7 +611,7 @@ top_arp_icmp     expected host file missing                       caught
 The testbench of this tree binds 53 collision checkers. The FFT feedback delay
 and spectrum buffer, the line-assembly RAMs and the register reply RAM carry
 `no_rw_check` but have no checker in this run. Their checkers came with
-cc2ef1e and ran in the CI cases and six other cases on that tree only. Three monitor branches (a lost
+cc2ef1e and ran in six cases on that tree, the three CI cases among them. Three monitor branches (a lost
 hop, a read from the wrong half and busy above 2560 cycles) were never seen to
 fail. The monitors read internal names of the RTL and are absent from the
 netlist run. A line flagged by a reader fault that zeroes a valid entry is
