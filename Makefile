@@ -7,6 +7,11 @@ BUILD   ?= build
 PYTHON  ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
+# ABC9 LUT-mapping script of every synthesis run: the default steps without
+# &mfs, which stops on an assertion on fls_top (flow/synth.sh). Runs that call
+# Yosys directly set it too and pass their log to flow/abc_check.sh.
+ABC9_SCRIPT := +&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,{W},{D},{R},-v
+
 TEST_TARGETS :=
 LINT_TARGETS :=
 RESULT_TARGETS :=

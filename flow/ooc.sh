@@ -24,7 +24,7 @@ if [ "${OOC_STAGE:-}" != "run" ]; then
     for file in "$@"; do
         [ -f "$file" ] && inputs="$inputs --input $file"
     done
-    for file in "$here"/../sim/ecp5/*.v "$here"/ooc.sh "$here"/synth.sh "$here"/report.py \
+    for file in "$here"/../sim/ecp5/*.v "$here"/ooc.sh "$here"/synth.sh "$here"/abc_check.sh "$here"/report.py \
                 $(command -v yosys) $(command -v nextpnr-ecp5); do
         inputs="$inputs --input $file"
     done

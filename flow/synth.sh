@@ -58,24 +58,8 @@ then
 fi
 
 # ---- ABC steps ----
-# Yosys only warns when ABC stops, and then reads back whatever ABC wrote
-# last, so an assertion, an error or a failed ABC command fails the run and
-# removes the netlist. Every ABC run must also end in its own equivalence
-# check (&verify).
-if grep -n -E "^ABC: .*(Assertion|Aborted|Segmentation fault|[Ee]rror:|cmd error)|^Warning: ABC: execution of command" \
-    "$outdir/synth.log" >&2
-then
-    echo "synth.sh: an ABC step failed, see $outdir/synth.log" >&2
-    rm -f "$outdir/$top.json"
-    exit 1
-fi
-abc_runs=$(grep -c "^Running ABC command" "$outdir/synth.log" || true)
-abc_verified=$(grep -c "^ABC: Networks are equivalent" "$outdir/synth.log" || true)
-if [ "$abc_runs" -ne "$abc_verified" ]; then
-    echo "synth.sh: $abc_verified of $abc_runs ABC runs verified equivalent, see $outdir/synth.log" >&2
-    rm -f "$outdir/$top.json"
-    exit 1
-fi
+# An ABC step that stopped or was not proven equivalent fails the run.
+"$here/abc_check.sh" "$outdir/synth.log" "$outdir/$top.json" >/dev/null
 
 python3 "$here/synth_util.py" "$outdir/synth_stat.txt" > "$outdir/synth_util.txt"
 cat "$outdir/synth_util.txt"

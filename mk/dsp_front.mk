@@ -50,7 +50,8 @@ ooc-gain-taper: $(DSP_FRONT_PKG) $(GAIN_TAPER_SRC) $(GAIN_TAPER_SIM)
 	  -p "read_slang -D SYNTHESIS --blackboxed-module MULT18X18D $^ --top gain_taper; \
 	      hierarchy -top gain_taper; \
 	      setparam -unset IN_A_REG -unset IN_B_REG -unset PIPE_REG -unset OUT_REG t:MULT18X18D; \
-	      synth_ecp5 -top gain_taper -json $(DSP_FRONT_BUILD)/ooc_gain_taper/gain_taper.json"
+	      scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -top gain_taper -json $(DSP_FRONT_BUILD)/ooc_gain_taper/gain_taper.json"
+	flow/abc_check.sh $(DSP_FRONT_BUILD)/ooc_gain_taper/synth.log $(DSP_FRONT_BUILD)/ooc_gain_taper/gain_taper.json
 	nextpnr-ecp5 $(OOC_DEVICE) --freq $(OOC_FREQ) --seed $(OOC_SEED) \
 	  --json $(DSP_FRONT_BUILD)/ooc_gain_taper/gain_taper.json \
 	  --report $(DSP_FRONT_BUILD)/ooc_gain_taper/report.json \
@@ -61,7 +62,8 @@ ooc-gain-taper: $(DSP_FRONT_PKG) $(GAIN_TAPER_SRC) $(GAIN_TAPER_SIM)
 ooc-delay-sum: $(DSP_FRONT_PKG) $(DELAY_SUM_SRC)
 	mkdir -p $(DSP_FRONT_BUILD)/ooc_delay_sum
 	TMPDIR=/tmp yosys -q -l $(DSP_FRONT_BUILD)/ooc_delay_sum/synth.log \
-	  -p "read_slang -D SYNTHESIS $^; synth_ecp5 -top delay_sum -json $(DSP_FRONT_BUILD)/ooc_delay_sum/delay_sum.json"
+	  -p "read_slang -D SYNTHESIS $^; scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -top delay_sum -json $(DSP_FRONT_BUILD)/ooc_delay_sum/delay_sum.json"
+	flow/abc_check.sh $(DSP_FRONT_BUILD)/ooc_delay_sum/synth.log $(DSP_FRONT_BUILD)/ooc_delay_sum/delay_sum.json
 	nextpnr-ecp5 $(OOC_DEVICE) --freq $(OOC_FREQ) --seed $(OOC_SEED) \
 	  --json $(DSP_FRONT_BUILD)/ooc_delay_sum/delay_sum.json \
 	  --report $(DSP_FRONT_BUILD)/ooc_delay_sum/report.json \
@@ -76,7 +78,8 @@ ooc-corner-turn: $(DSP_FRONT_PKG) $(CORNER_TURN_SRC) $(CORNER_TURN_SIM)
 	      hierarchy -top corner_turn; \
 	      setparam -unset IN_A_REG -unset IN_B_REG -unset PIPE_REG -unset OUT_REG t:MULT18X18D; \
 	      setparam -unset WIDTH -unset LOW -unset OUT_REG t:DP16KD; \
-	      synth_ecp5 -top corner_turn -json $(DSP_FRONT_BUILD)/ooc_corner_turn/corner_turn.json"
+	      scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -top corner_turn -json $(DSP_FRONT_BUILD)/ooc_corner_turn/corner_turn.json"
+	flow/abc_check.sh $(DSP_FRONT_BUILD)/ooc_corner_turn/synth.log $(DSP_FRONT_BUILD)/ooc_corner_turn/corner_turn.json
 	nextpnr-ecp5 $(OOC_DEVICE) --freq $(OOC_FREQ) --seed $(OOC_SEED) \
 	  --json $(DSP_FRONT_BUILD)/ooc_corner_turn/corner_turn.json \
 	  --report $(DSP_FRONT_BUILD)/ooc_corner_turn/report.json \

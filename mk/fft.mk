@@ -55,7 +55,8 @@ ooc-fft: $(FFT_RTL) $(FFT_SIM) | $(BUILD)
 	        hierarchy -top fft_unit; \
 	        setparam -unset IN_A_REG -unset IN_B_REG -unset PIPE_REG -unset OUT_REG t:MULT18X18D; \
 	        setparam -unset WIDTH -unset LOW -unset OUT_REG t:DP16KD; \
-	        synth_ecp5 -nowidelut -top fft_unit -json $(FFT_OOC)/fft_unit.json; stat"
+	        scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -nowidelut -top fft_unit -json $(FFT_OOC)/fft_unit.json; stat"
+	flow/abc_check.sh $(FFT_OOC)/yosys.log $(FFT_OOC)/fft_unit.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
 	    --json $(FFT_OOC)/fft_unit.json --freq 133 \
 	    --report $(FFT_OOC)/report.json -l $(FFT_OOC)/nextpnr.log

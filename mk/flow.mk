@@ -33,7 +33,7 @@ TEST_TARGETS   += pack-io-shell pack
 # Full design
 # ============================================================================
 
-$(FLOW_DIR)/fls_top.json: $(FLS_RTL) $(FLOW_MODELS) flow/synth.sh flow/synth_util.py
+$(FLOW_DIR)/fls_top.json: $(FLS_RTL) $(FLOW_MODELS) flow/synth.sh flow/abc_check.sh flow/synth_util.py
 	flow/synth.sh fls_top $(FLOW_DIR) $(FLS_RTL)
 
 synth: $(FLOW_DIR)/fls_top.json
@@ -82,7 +82,7 @@ picture: $(FLOW_DIR)/seed$(DEVICE_SEED)/placed.svg
 
 IO_DEMO_DIR := $(FLOW_DIR)/io_demo
 
-$(IO_DEMO_DIR)/io_demo_top.json: $(IO_DEMO_FILES) $(FLOW_MODELS) flow/synth.sh flow/synth_util.py
+$(IO_DEMO_DIR)/io_demo_top.json: $(IO_DEMO_FILES) $(FLOW_MODELS) flow/synth.sh flow/abc_check.sh flow/synth_util.py
 	flow/synth.sh io_demo_top $(IO_DEMO_DIR) $(IO_DEMO_FILES)
 
 pack-io-shell: $(IO_DEMO_DIR)/io_demo_top.json

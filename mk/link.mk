@@ -58,21 +58,24 @@ LINK_MGR_OOC  := $(LINK_OOC)/link_manager
 ooc-link:
 	mkdir -p $(LINK_OOC) $(LINK_READ_OOC) $(LINK_MGR_OOC)
 	TMPDIR=/tmp yosys -q -l $(LINK_OOC)/yosys.log \
-	  -p "read_slang --top link_core $(LINK_CORE); synth_ecp5 -top link_core -json $(LINK_OOC)/link_core.json; tee -q -o $(LINK_OOC)/stat.txt stat"
+	  -p "read_slang --top link_core $(LINK_CORE); scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -top link_core -json $(LINK_OOC)/link_core.json; tee -q -o $(LINK_OOC)/stat.txt stat"
+	flow/abc_check.sh $(LINK_OOC)/yosys.log $(LINK_OOC)/link_core.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
 	  --json $(LINK_OOC)/link_core.json --freq 133 --seed $(LINK_OOC_SEED) \
 	  --report $(LINK_OOC)/report.json -l $(LINK_OOC)/nextpnr.log
 	grep -E "Max frequency|Total LUT4s|Total DFFs|DP16KD:" $(LINK_OOC)/nextpnr.log | tail -6
 
 	TMPDIR=/tmp yosys -q -l $(LINK_READ_OOC)/yosys.log \
-	  -p "read_slang --top link_read_ooc $(LINK_CORE) rtl/link_align_read.sv flow/demo/link_read_ooc.sv; synth_ecp5 -top link_read_ooc -json $(LINK_READ_OOC)/link_read_ooc.json; tee -q -o $(LINK_READ_OOC)/stat.txt stat"
+	  -p "read_slang --top link_read_ooc $(LINK_CORE) rtl/link_align_read.sv flow/demo/link_read_ooc.sv; scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -top link_read_ooc -json $(LINK_READ_OOC)/link_read_ooc.json; tee -q -o $(LINK_READ_OOC)/stat.txt stat"
+	flow/abc_check.sh $(LINK_READ_OOC)/yosys.log $(LINK_READ_OOC)/link_read_ooc.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
 	  --json $(LINK_READ_OOC)/link_read_ooc.json --freq 133 --seed $(LINK_OOC_SEED) \
 	  --report $(LINK_READ_OOC)/report.json -l $(LINK_READ_OOC)/nextpnr.log
 	grep -E "Max frequency" $(LINK_READ_OOC)/nextpnr.log | tail -2
 
 	TMPDIR=/tmp yosys -q -l $(LINK_MGR_OOC)/yosys.log \
-	  -p "read_slang --top link_manager rtl/link_manager.sv; synth_ecp5 -top link_manager -json $(LINK_MGR_OOC)/link_manager.json; tee -q -o $(LINK_MGR_OOC)/stat.txt stat"
+	  -p "read_slang --top link_manager rtl/link_manager.sv; scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -top link_manager -json $(LINK_MGR_OOC)/link_manager.json; tee -q -o $(LINK_MGR_OOC)/stat.txt stat"
+	flow/abc_check.sh $(LINK_MGR_OOC)/yosys.log $(LINK_MGR_OOC)/link_manager.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
 	  --json $(LINK_MGR_OOC)/link_manager.json --freq 133 --seed $(LINK_OOC_SEED) \
 	  --report $(LINK_MGR_OOC)/report.json -l $(LINK_MGR_OOC)/nextpnr.log
@@ -91,8 +94,10 @@ stat-link:
 	mkdir -p $(LINK_STAT)
 	TMPDIR=/tmp yosys -q -l $(LINK_STAT)/board.log \
 	  -p "read_slang --keep-hierarchy --top link_board $(LINK_CORE) rtl/sync_reset.sv rtl/link_manager.sv flow/demo/link_board.sv; \
-	      synth_ecp5 -nowidelut -noflatten -top link_board; tee -q -o $(LINK_STAT)/board.txt stat"
+	      scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -nowidelut -noflatten -top link_board; tee -q -o $(LINK_STAT)/board.txt stat"
+	flow/abc_check.sh $(LINK_STAT)/board.log $(LINK_STAT)/no_netlist
 	TMPDIR=/tmp yosys -q -l $(LINK_STAT)/align_read.log \
 	  -p "read_slang --top link_align_read rtl/fls_pkg.sv rtl/link_align_read.sv; \
-	      synth_ecp5 -nowidelut -top link_align_read; tee -q -o $(LINK_STAT)/align_read.txt stat"
+	      scratchpad -set abc9.script $(ABC9_SCRIPT); synth_ecp5 -nowidelut -top link_align_read; tee -q -o $(LINK_STAT)/align_read.txt stat"
+	flow/abc_check.sh $(LINK_STAT)/align_read.log $(LINK_STAT)/no_netlist
 	grep -E "^=== |^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD)$$" $(LINK_STAT)/board.txt $(LINK_STAT)/align_read.txt

@@ -222,7 +222,7 @@ NET_CASE   := netlist_smoke
 RESULT_TARGETS += netlist-smoke
 .PHONY: netlist-smoke
 
-$(NET_DIR)/fls_top.json: $(FLS_RTL) $(FLOW_MODELS) flow/synth.sh flow/synth_util.py
+$(NET_DIR)/fls_top.json: $(FLS_RTL) $(FLOW_MODELS) flow/synth.sh flow/abc_check.sh flow/synth_util.py
 	flow/synth.sh $(NET_PARAMS) fls_top $(NET_DIR) $(FLS_RTL)
 
 # The top of the netlist is renamed so that a view with the RTL's name and
