@@ -11,8 +11,9 @@ BRAM_NET   := tb/unit/bram/bram_netlist.sv
 BRAM_LINT  := 1:14 2:13 4:12 8:11 9:11 12:10 18:10 20:9 36:9
 
 TEST_TARGETS += test-bram
+RESULT_TARGETS += faults-bram faults-bram-harness
 
-.PHONY: test-bram test-bram-sim test-bram-netlist faults-bram
+.PHONY: test-bram test-bram-sim test-bram-netlist faults-bram faults-bram-harness
 
 test-bram: test-bram-sim test-bram-netlist
 	@echo "test-bram: passed"
@@ -66,16 +67,21 @@ test-bram-netlist:
 # ============================================================================
 
 # Each fault goes into a copy of the model or the wrapper, and the target
-# fails unless the tests above fail on every copy.
+# fails unless the tests above fail on every copy. A copy counts as caught
+# only when a checker gives its verdict: the testbench's own tally of wrong
+# reads, or the netlist check's count of pin and parameter errors. A copy that
+# does not build, crashes or times out has no verdict and fails the target.
 BRAM_FAULTS := \
   model_no_outreg:sim:'s/localparam OUT_REG = (REGMODE_B == "OUTREG");/localparam OUT_REG = 0;/' \
   model_halves_swapped:sim:'s/(WIDTH == 36) ? data_out\[35:18\]/(WIDTH == 36) ? data_out[17:0]/' \
   wrapper_x18_address:rtl:'s/(MODE == 18) ? 4 : 5;/(MODE == 18) ? 3 : 5;/'
 
+BRAM_VERDICT := ^FAIL tb_bram: [0-9]+ of [0-9]+ reads wrong|^check_netlist: [0-9]+ pin or parameter errors
+
 faults-bram:
 	@status=0; for fault in $(BRAM_FAULTS); do \
 	  name=$${fault%%:*}; rest=$${fault#*:}; kind=$${rest%%:*}; edit=$${rest#*:}; \
-	  dir=$(BRAM_BUILD)/faults/$$name; mkdir -p $$dir/ecp5; \
+	  dir=$(BRAM_BUILD)/faults/$$name; rm -rf $$dir; mkdir -p $$dir/ecp5; \
 	  cp $(BRAM_RTL) $$dir/bram_sdp.sv; cp $(BRAM_SIM) $$dir/ecp5/DP16KD.v; \
 	  if [ $$kind = sim ]; then target=$$dir/ecp5/DP16KD.v; else target=$$dir/bram_sdp.sv; fi; \
 	  sed -i "$$edit" $$target; \
@@ -84,7 +90,20 @@ faults-bram:
 	  fi; \
 	  if $(MAKE) -s test-bram BRAM_BUILD=$$dir BRAM_RTL=$$dir/bram_sdp.sv BRAM_SIM=$$dir/ecp5/DP16KD.v > $$dir/make.log 2>&1; then \
 	    echo "$$name: NOT caught"; status=1; \
+	  elif verdict=$$(cat $$dir/icarus.log $$dir/verilator.log $$dir/make.log 2>/dev/null | grep -E -m1 "$(BRAM_VERDICT)"); then \
+	    echo "$$name: caught ($$verdict)"; \
 	  else \
-	    echo "$$name: caught ($$(grep -m1 'failed\|FAIL\|Error' $$dir/make.log))"; \
+	    echo "$$name: ERROR, the copy failed without a checker verdict (build, crash or time-out; $$dir/make.log)"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# The harness itself: a copy that cannot be compiled must end the target with
+# an error, never count as caught.
+faults-bram-harness:
+	@if $(MAKE) -s --no-print-directory faults-bram BRAM_BUILD=$(BRAM_BUILD)/harness \
+	    BRAM_FAULTS="unbuildable:rtl:'s/^endmodule/endmodul/'" > $(BRAM_BUILD)/harness.log 2>&1; then \
+	  cat $(BRAM_BUILD)/harness.log; echo "faults-bram-harness: an unbuildable copy passed"; exit 1; \
+	fi
+	@cat $(BRAM_BUILD)/harness.log | grep -v "^make"
+	@grep -q "^unbuildable: ERROR" $(BRAM_BUILD)/harness.log
+	@echo "faults-bram-harness: an unbuildable copy is an error of the script, as it must be"
