@@ -16,6 +16,7 @@ UNIT_BACK_RW      := tb/unit/common/rw_check.sv tb/unit/common/rw_bind_beam_chai
                      tb/unit/common/rw_bind_line_assembly.sv tb/unit/beam/beam_pending.sv
 
 TEST_TARGETS += test-unit-beam
+RESULT_TARGETS += test-unit-beam-copy-read faults-unit-beam
 
 .PHONY: test-unit-beam test-unit-beam-copy-read test-unit-beam-icarus faults-unit-beam
 
@@ -43,9 +44,10 @@ test-unit-beam:
 # ============================================================================
 
 # A host read of sigma entry 0 falls in the cycle in which the copy-back
-# writes that entry. The collision check fails this run until the sigma
-# owner keeps the two apart. The error limit is raised so that the answer
-# is still compared.
+# writes that entry. The sigma owner holds the read one cycle, so the
+# collision check stays clean and the answer is the copied entry. On RTL
+# without the hold the collision check fails; the error limit is raised so
+# that the answer is still compared.
 test-unit-beam-copy-read: test-unit-beam
 	mkdir -p $(UNIT_BACK_BUILD)/copy_read
 	$(PYTHON) $(UNIT_BACK_VECTORS) gen --case $(UNIT_BACK_CASE) --out $(UNIT_BACK_BUILD)/copy_read --copy-read

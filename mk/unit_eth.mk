@@ -12,6 +12,7 @@ UNIT_ETH_TB    := tb/unit/eth/tb_eth_unit.sv
 UNIT_ETH_VLT   := verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1
 
 TEST_TARGETS += test-unit-eth
+RESULT_TARGETS += faults-unit-eth
 
 .PHONY: test-unit-eth faults-unit-eth
 

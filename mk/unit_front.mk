@@ -11,6 +11,7 @@ UNIT_FRONT_VLT     := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-
 UNIT_FRONT_RW      := $(PYTHON) tb/unit/common/rw_summary.py
 
 TEST_TARGETS += test-unit-fft test-unit-gain-delay test-unit-corner-turn
+RESULT_TARGETS += faults-unit-front
 
 .PHONY: test-unit-fft test-unit-gain-delay test-unit-corner-turn
 

@@ -15,6 +15,7 @@ UNIT_REGS_VLT   := verilator --binary --timing --timescale 1ns/1ps -j 8 -Wno-fat
                    -CFLAGS -O0
 
 TEST_TARGETS += test-unit-regs
+RESULT_TARGETS += faults-unit-regs
 
 .PHONY: test-unit-regs faults-unit-regs
 
