@@ -71,3 +71,25 @@ test-top-all: $(foreach case,$(TOP_CASES_ALL),$(TOP_BUILD)/$(case)/result.json)
 # ---- Planted faults in copies of finished cases ----
 top-faults: $(foreach case,$(TOP_FAULT_CASES),$(TOP_BUILD)/$(case)/result.json) tb/top/check_faults.py
 	$(PYTHON) tb/top/check_faults.py $(TOP_BUILD)
+
+# ---- Monitor branches seen to fail ----
+# Each plant corrupts one monitor's view in the second hop of top_sectors
+# (+monitor_plant in tb_top). The run must stop with that monitor's message;
+# a run that passes, or stops on anything else, fails the target.
+TOP_MONITOR_PLANTS := lost_hop:'lost, a hop was still pending' wrong_half:'read half' \
+                      busy_long:'longer than the 2560 cycles of a hop' busy_short:'items expected'
+RESULT_TARGETS += top-monitor-plant
+.PHONY: top-monitor-plant
+
+top-monitor-plant: $(TOP_BUILD)/obj/Vtb_top tests/cases/top_sectors.json $(TOP_CASE_DEPS)
+	@status=0; for plant in $(TOP_MONITOR_PLANTS); do \
+	  name=$${plant%%:*}; text=$${plant#*:}; dir=$(TOP_BUILD)/monitor_plant/$$name; \
+	  rm -rf $$dir; $(PYTHON) tb/top/scenario.py tests/cases/top_sectors.json $$dir > /dev/null || exit 1; \
+	  if $(TOP_BUILD)/obj/Vtb_top $$(cat $$dir/plusargs.txt) +monitor_plant=$$name > $$dir/sim.log 2>&1; then \
+	    echo "$$name: NOT caught, the run passed"; status=1; \
+	  elif grep -q "^tb_top: .*$$text" $$dir/sim.log && grep -q "^tb_top: FAILED" $$dir/sim.log; then \
+	    echo "$$name: caught ($$(grep -m1 "^tb_top: .*$$text" $$dir/sim.log))"; \
+	  else \
+	    echo "$$name: ERROR, the run stopped without the monitor's message ($$dir/sim.log)"; status=1; \
+	  fi; \
+	done; exit $$status

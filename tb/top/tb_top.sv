@@ -976,6 +976,16 @@ module tb_top #(
     assign lane_read_addr[k]  = dut.u_beam.u_chain.g_lane[k].u_lane.addr_pipe[READ_DELAY-1];
   end
 
+  // ---- Planted monitor inputs ----
+  // +monitor_plant=<name> corrupts what one monitor sees in the second hop of
+  // the lanes, to show that its branch fails (make top-monitor-plant). The
+  // design is not touched. lost_hop shows a hop pending when the next hop
+  // arrives and hides its start; wrong_half flips the buffer half of a lane 0
+  // read; busy_long adds the cycles that take the hop past 2560; busy_short
+  // takes one cycle off.
+  string                 monitor_plant;
+  initial if (!$value$plusargs("monitor_plant=%s", monitor_plant)) monitor_plant = "";
+
   // ---- Monitor state ----
   longint                monitor_cycle;
 
@@ -1070,7 +1080,9 @@ module tb_top #(
       busy_previous = -1;
       reading_hop = -1;
     end else begin
-      if (dut.u_beam.u_chain.hop_ready_q && dut.u_beam.u_chain.pending_valid && !dut.u_beam.u_chain.start)
+      automatic logic plant_lost = monitor_plant == "lost_hop" && busy_hops == 1 && dut.u_beam.u_chain.hop_ready_q;
+      if (dut.u_beam.u_chain.hop_ready_q && (dut.u_beam.u_chain.pending_valid || plant_lost)
+          && !(dut.u_beam.u_chain.start && !plant_lost))
         monitor_fail($sformatf("lane hop %0d lost, a hop was still pending", dut.u_beam.u_chain.hop_q));
       if (dut.u_beam.u_chain.start) begin
         busy_open = 1'b1;
@@ -1081,6 +1093,8 @@ module tb_top #(
       end
       if (dut.u_beam.u_chain.running && busy_open) busy_cycles++;
       if (dut.u_beam.u_chain.last_item && busy_open) begin
+        if (monitor_plant == "busy_long" && busy_hops == 1) busy_cycles += HOP_CYCLES - HOP_ITEMS + 1;
+        if (monitor_plant == "busy_short" && busy_hops == 1) busy_cycles -= 1;
         $display("tb_top: lane hop %0d busy %0d of %0d cycles, started %0d after the previous",
                  busy_hop, busy_cycles, HOP_CYCLES, busy_previous < 0 ? 0 : busy_start - busy_previous);
         busy_min = busy_min < 0 || busy_cycles < busy_min ? busy_cycles : busy_min;
@@ -1088,7 +1102,10 @@ module tb_top #(
         busy_hops++;
         busy_open = 1'b0;
         busy_previous = busy_start;
-        if (busy_cycles != HOP_ITEMS || busy_cycles > HOP_CYCLES)
+        if (busy_cycles > HOP_CYCLES)
+          monitor_fail($sformatf("lane hop %0d busy %0d cycles, longer than the %0d cycles of a hop", busy_hop,
+                                 busy_cycles, HOP_CYCLES));
+        if (busy_cycles != HOP_ITEMS)
           monitor_fail($sformatf("lane hop %0d busy %0d cycles, %0d items expected", busy_hop, busy_cycles,
                                  HOP_ITEMS));
       end
@@ -1111,7 +1128,7 @@ module tb_top #(
       // Read in this cycle, of the hop that started last
       if (read_pipe[k][READ_DELAY-1]) begin
         automatic int address = lane_read_addr[k];
-        automatic int half = address >> 8;
+        automatic int half = (address >> 8) ^ ((monitor_plant == "wrong_half" && k == 0 && busy_hops == 1) ? 1 : 0);
         if (reading_hop < 0 || half != (reading_hop & 1))
           monitor_fail($sformatf("lane %0d read half %0d, hop %0d", k, half, reading_hop));
 
