@@ -100,6 +100,7 @@ faults-bram:
 # The harness itself: a copy that cannot be compiled must end the target with
 # an error, never count as caught.
 faults-bram-harness:
+	@mkdir -p $(BRAM_BUILD)
 	@if $(MAKE) -s --no-print-directory faults-bram BRAM_BUILD=$(BRAM_BUILD)/harness \
 	    BRAM_FAULTS="unbuildable:rtl:'s/^endmodule/endmodul/'" > $(BRAM_BUILD)/harness.log 2>&1; then \
 	  cat $(BRAM_BUILD)/harness.log; echo "faults-bram-harness: an unbuildable copy passed"; exit 1; \
