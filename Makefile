@@ -26,9 +26,12 @@ test: $(TEST_TARGETS)
 
 lint: $(LINT_TARGETS)
 
-# Every full-size result, with the four place-and-route seeds of a release
+# Every full-size result, with the four place-and-route seeds of a release.
+# Place and route is the longest stage, so it comes first: make -j starts the
+# prerequisites in this order, and a stage whose input is still being built
+# waits for the next pass over the list.
 results: SEEDS := 1 2 3 4
-results: $(RESULT_TARGETS)
+results: pnr $(filter-out pnr,$(RESULT_TARGETS))
 
 $(BUILD):
 	mkdir -p $(BUILD)
