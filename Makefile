@@ -27,11 +27,16 @@ test: $(TEST_TARGETS)
 lint: $(LINT_TARGETS)
 
 # Every full-size result, with the four place-and-route seeds of a release.
-# Place and route is the longest stage, so it comes first: make -j starts the
-# prerequisites in this order, and a stage whose input is still being built
-# waits for the next pass over the list.
-results: SEEDS := 1 2 3 4
-results: pnr $(filter-out pnr,$(RESULT_TARGETS))
+# Place and route is the longest stage. make -j starts a stage whose input is
+# still being built only on its next pass over the list, which a fresh run
+# reached after the top-level cases, so synthesis runs first on its own and
+# the seeds then start at once.
+.PHONY: results-all
+results:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory SEEDS="1 2 3 4" results-all
+
+results-all: pnr $(filter-out pnr,$(RESULT_TARGETS))
 
 $(BUILD):
 	mkdir -p $(BUILD)
