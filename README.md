@@ -61,7 +61,7 @@ Full-size runs are separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make results` | Every full-size result of release 2.0 below, place and route on seeds 1 to 4 (the image ships seed 2) |
+| `make -k results` | Every full-size result of release 2.0 below, place and route on seeds 1 to 4 (the image ships seed 2). The beam unit misses its out-of-context target (known issues), so `make results` ends in an error; `-k` makes every other result before it does |
 | `make pnr SEEDS="1 2 3 4"` | Place and route of the whole device, four seeds side by side; each seed also writes the slack of every endpoint (sta.txt) |
 | `make depth` | LUT levels between clk_proc registers in the synthesized netlist |
 | `make check-bram-paths` | Block RAM reads on clk_proc that go through logic without the output register (also in CI) |
@@ -69,6 +69,10 @@ Full-size runs are separate targets, run outside CI:
 | `make prim-check` | The beam and FFT unit testbenches and top_sectors on Yosys's own DP16KD and MULT18X18D models; fails while Yosys ships them as black boxes, so it is not part of `make results` |
 | `make test-top-all` | Every top-level case in tests/cases/top_*.json |
 | `make top-faults` | Planted faults in copies of finished top-level results |
+| `make top-monitor-plant` | Each branch of the lane, buffer-reuse and busy monitors seen to fail on a corrupted view in top_sectors |
+| `make faults-unit-front`, `faults-unit-eth`, `faults-unit-regs`, `faults-unit-beam`, `faults-unit-table-bank` | Planted faults in copies of the units, each judged by its unit testbench |
+| `make faults-bram`, `make faults-bram-harness` | Planted faults in the block RAM wrapper and its model; a copy that does not build is an error, never caught |
+| `make test-unit-beam-copy-read` | A host sigma read in the cycle of the copy-back write of its entry |
 | `make coverage`, `make unit-coverage` | Line coverage of the RTL by the top-level and unit testbenches |
 | `make full-rate` | One full ping at the rated line rate |
 | `make four-state` | Icarus run from power-up to the first line, no unknown control output |
@@ -207,7 +211,6 @@ here, once.
 | Paths inside the DSP and block RAM | Not timed | nextpnr does not time a MULT18X18D from its input to its output register (the array delay, 3.50 ns unregistered). The low-half output register of the 36-bit mode of bram_sdp is timed from the read clock, which is not checked against the device; no unit uses that mode |
 | Interface budgets | Partly assumed | doc/io_timing.rst marks every figure of the PHY, boards, cables and flash as assumed, and several device figures (DELAYF tap step, GDDRX1 figures, USRMCLK delay) were not found and are marked too. The RGMII receive hold margin is the weakest and rests on an assumed 0.6 ns. Below a tap step of 19.5 ps the tap scan covers less than one unit interval. No budget is measured on a board |
 | PHY delay registers | Assumed | The PHY part is not named. Register 20, bits 7 and 1, at MDIO address 0 are build parameters (specification, section 11) |
-| ABC in out-of-context runs | Unchecked | flow/synth.sh runs ABC9 without &mfs, which aborts on an assertion on fls_top, and fails on any ABC error (runs/synth). The out-of-context runs that call Yosys directly still run &mfs without that check |
 | Power clip | Unreachable from the ports | With gain and shading at their maximum and a full-scale tone the largest power word is 0.38 of 2^32 - 1 (top_power_strong), so the saturation flag is never set at top level. The clip is kept as a guard |
 | Commit in an exact cycle at top level | Not driven | The host cannot place a request on a given cycle, so the ping-start-cycle commits are covered by the register unit testbench only |
 | First access after the PHY and transmit resets | Forced at the FIFO port | The transmit reset also clears the transmit FIFO, so the frame of the first cycle after it is forced onto the FIFO read port through the hierarchy. Host MDIO may run during the PHY settle time, so only the sequencer's first frame is timed against it |
@@ -231,7 +234,7 @@ here, once.
 | LUT estimates | Exceeded | Link receiver 1,976 LUT4 against 1,200 (the writer's 32-way sample select about 311 and the manager about 650 LUT4 equivalents); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |
 | Sampling skew between boards | No limit | The requirements set none, and the model assumes zero |
 | Line queueing | 85.3 us worst | A line waits behind a 1514-byte echo reply (top_arp_icmp), about 36.8 us at 22 bins (specification). Within the latency budget |
-| Lane buffer reuse margin | Measured, not bounded | The review bound is 437 cycles at 22 bins; every top-level case measures at least 1,017 cycles (lane 0), because the corner turn writes hop h + 2 later than the earliest cycle it allows. The monitors probe internal names and assume the lane read delay of 6 cycles. Three monitor branches (lost hop, read from the wrong half, busy above 2560) were not seen to fail |
+| Lane buffer reuse margin | Measured, not bounded | The review bound is 437 cycles at 22 bins; every top-level case measures at least 1,017 cycles (lane 0), because the corner turn writes hop h + 2 later than the earliest cycle it allows. The monitors probe internal names and assume the lane read delay of 6 cycles |
 | Transmit reset | Frame cut without an error symbol | The frame fails its FCS at the receiver |
 | Verilator threads | Fixed in recipes | Some unit recipes pass -j 4 or -j 8 to Verilator regardless of the make job count |
-| Fault checks | Gaps | `make faults-bram` still counts any failure of a copy as caught. A fault that an RTL $error stops before the checker's tally counts as an error of the script, not as caught. Front-end checker crashes are recognised only by their tally |
+| Fault checks | Gaps | A fault that an RTL $error stops before the checker's tally counts as an error of the script, not as caught. Front-end checker crashes are recognised only by their tally. The top-level monitor branches are shown failing on a corrupted view of the design (make top-monitor-plant), not on a planted design fault |

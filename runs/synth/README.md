@@ -114,10 +114,51 @@ The bitstream shrinks from 284,811 to 284,769 bytes. The reference of
 `make check-flow` (tests/cases/flow_io_demo.json) was written again with
 `make check-flow CHECK_FLOW_RECORD=1`, and the check passes with it.
 
-## 6 Not Checked
+## 6 Out-of-Context Runs
 
-No place and route of the whole image was run for this record. The
-out-of-context runs that call Yosys directly (`make ooc-fft`, the gain, delay
-and corner-turn runs, the block RAM and link runs) still use the default
-script and do not check the ABC log, and whether `&mfs` asserts there was not
-checked. The runs of flow/ooc.sh and `make ooc-eth` go through flow/synth.sh.
+The out-of-context runs that call Yosys directly (`make ooc-fft`, the gain,
+delay-and-sum and corner-turn runs, and the three link runs) used the default
+script until 1d0bae0 and did not read the ABC log. A `make -j10 results` on a
+fresh clone of d2ebb12, stopped after its first twelve minutes, shows that
+`&mfs` stopped there too: in the link core run (link_core) and in the reader
+with its receiver (link_read_ooc) ABC ended on the same assertion, and Yosys
+went on with the mapping written before `&mfs`.
+
+```
+ABC: + &mfs
+ABC: yosys-abc: /.in/yosys/abc/src/misc/util/abc_global.h:312: int abc::Abc_LitIsCompl(int): Assertion `Lit >= 0' failed.
+ABC: Aborted
+Warning: ABC: execution of command ""/usr/local/bin/yosys-abc" -s -f /tmp/yosys-abc-1NA4Qp/abc.script 2>&1" failed: return code 134.
+```
+
+Since 1d0bae0 every one of these runs sets the script of flow/synth.sh
+(ABC9_SCRIPT in the Makefile) and passes its log to flow/abc_check.sh, which
+flow/synth.sh now calls too. The check fails on an ABC assertion, abort or
+error, on a failed ABC command, on a log without any ABC run and on an ABC run
+without its equivalence proof, and removes the netlist. An assertion, a log
+without an ABC run and an ABC run without its proof were each written into a
+log by hand, and each failed the check. The following table gives the
+clk_proc (or clk) figures of seed 1 at 133 MHz before and after, from the
+release tree (80dc6e9) and from 1d0bae0, whose RTL is the same.
+
+| Run                      | Default script, 80dc6e9 (MHz) | Without `&mfs`, 1d0bae0 (MHz) |
+|--------------------------|------------------------------:|------------------------------:|
+| FFT unit                 | 156.30                        | 158.83                        |
+| Gain and taper           | 186.25                        | 182.65                        |
+| Delay-and-sum            | 161.45                        | 161.24                        |
+| Corner turn              | 160.85                        | 158.00                        |
+| Link core, clk_proc      | 151.77                        | 151.77                        |
+| Link core, clk_link      | 159.49                        | 159.49                        |
+| Reader with receiver     | 148.50 and 165.45             | 148.50 and 165.45             |
+| Link manager             | 205.09                        | 208.25                        |
+
+The two link runs in which `&mfs` had stopped give the same figures, because
+their netlists were already those written before `&mfs`. Every run stays
+above 133 MHz.
+
+## 7 Not Checked
+
+The block RAM reference inference of `make test-bram` and the mapped-primitive
+netlist of `make prim-netlist` still run Yosys with its default script and do
+not read the ABC log. Their netlists are judged by a pin comparison and by
+simulation against their source, not used in the image.
