@@ -22,7 +22,8 @@ COV_TB   := tb/top/fe_board_model.sv tb/top/rgmii_phy_model.sv tb/top/spi_flash_
             tb/top/tb_top.sv tb/top/tb_release.sv tb/unit/common/rw_check.sv \
             tb/unit/common/rw_bind_delay_sum.sv tb/unit/common/rw_bind_corner_turn.sv \
             tb/unit/common/rw_bind_beam_chain.sv tb/unit/common/rw_bind_fft.sv \
-            tb/unit/common/rw_bind_line_assembly.sv tb/unit/common/rw_bind_reg_engine.sv
+            tb/unit/common/rw_bind_line_assembly.sv tb/unit/common/rw_bind_reg_engine.sv \
+            tb/unit/gain_delay/rw_bind_tables.sv
 # The full tap-scan cases need the build of TOP_CASES_FULLSCAN (mk/top.mk),
 # which this file is read before
 COV_CASES := $(filter-out top_relock_fullscan top_link_loss,$(REL_CASES))
@@ -47,7 +48,7 @@ $(COV_DIR)/%/coverage.dat: tests/cases/%.json $(COV_BIN) tb/top/scenario.py tb/t
 	    > $(COV_DIR)/$*/sim.log 2>&1; echo "sim $$?" > $(COV_DIR)/$*/verdict.txt
 	-$(PYTHON) tb/top/compare.py $(COV_DIR)/$* > $(COV_DIR)/$*/compare.log 2>&1
 	tail -1 $(COV_DIR)/$*/compare.log >> $(COV_DIR)/$*/verdict.txt
-	-$(PYTHON) tb/unit/common/rw_summary.py --log $(COV_DIR)/$*/sim.log --count 62 > $(COV_DIR)/$*/rw.log 2>&1
+	-$(PYTHON) tb/unit/common/rw_summary.py --log $(COV_DIR)/$*/sim.log --count $(TOP_RW_COUNT) > $(COV_DIR)/$*/rw.log 2>&1
 	tail -1 $(COV_DIR)/$*/rw.log >> $(COV_DIR)/$*/verdict.txt
 	test -s $(COV_DIR)/$*/coverage.run
 	mv $(COV_DIR)/$*/coverage.run $@

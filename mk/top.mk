@@ -11,7 +11,10 @@ TOP_TB    := tb/top/fe_board_model.sv tb/top/rgmii_phy_model.sv tb/top/spi_flash
 TOP_RW    := tb/unit/common/rw_check.sv tb/unit/common/rw_bind_delay_sum.sv \
              tb/unit/common/rw_bind_corner_turn.sv tb/unit/common/rw_bind_beam_chain.sv \
              tb/unit/common/rw_bind_fft.sv tb/unit/common/rw_bind_line_assembly.sv \
-             tb/unit/common/rw_bind_reg_engine.sv
+             tb/unit/common/rw_bind_reg_engine.sv tb/unit/gain_delay/rw_bind_tables.sv
+# Checkers bound in every case: 62 on the unit memories and 36 on the gain and
+# delay tables
+TOP_RW_COUNT := 98
 TOP_TB    += $(TOP_RW)
 TOP_CASES_CI  := top_sectors top_board_phases top_ci_stress
 TOP_CASES_ALL := $(patsubst tests/cases/%.json,%,$(sort $(wildcard tests/cases/top_*.json)))
@@ -50,7 +53,7 @@ define top_case
 	    > $(TOP_BUILD)/$*/sim.log 2>&1 || (tail -20 $(TOP_BUILD)/$*/sim.log; exit 1)
 	$(PYTHON) tb/top/compare.py $(TOP_BUILD)/$* | tee $(TOP_BUILD)/$*/compare.log
 	@grep -q "^1 passed, 0 failed" $(TOP_BUILD)/$*/compare.log || (rm -f $@; exit 1)
-	$(PYTHON) tb/unit/common/rw_summary.py --log $(TOP_BUILD)/$*/sim.log --count 62 || (rm -f $@; exit 1)
+	$(PYTHON) tb/unit/common/rw_summary.py --log $(TOP_BUILD)/$*/sim.log --count $(TOP_RW_COUNT) || (rm -f $@; exit 1)
 endef
 
 TOP_CASE_DEPS := tb/top/scenario.py tb/top/compare.py tb/top/hostnet.py
