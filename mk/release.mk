@@ -31,7 +31,7 @@ COV_GOAL  := 90
 
 coverage-build: $(COV_BIN)
 
-$(COV_BIN): $(REL_RTL) $(REL_SIM) $(COV_TB) tb/top/coverage.vlt
+$(COV_BIN): $(REL_RTL) $(REL_SIM) $(COV_TB) tb/top/coverage.vlt mk/release.mk
 	mkdir -p $(COV_DIR)
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --coverage-line --top-module tb_release --Mdir $(COV_DIR)/obj -o Vtb_release -j 3 \

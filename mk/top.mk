@@ -34,12 +34,12 @@ top-build: $(TOP_BUILD)/obj/Vtb_top
 TOP_VERILATOR = verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_top -o Vtb_top -j 3 -CFLAGS -O1
 
-$(TOP_BUILD)/obj/Vtb_top: $(TOP_RTL) $(TOP_SIM) $(TOP_TB)
+$(TOP_BUILD)/obj/Vtb_top: $(TOP_RTL) $(TOP_SIM) $(TOP_TB) mk/top.mk
 	mkdir -p $(TOP_BUILD)
 	$(TOP_VERILATOR) --Mdir $(TOP_BUILD)/obj $(TOP_RTL) $(TOP_SIM) $(TOP_TB) \
 	    > $(TOP_BUILD)/build.log 2>&1 || (tail -30 $(TOP_BUILD)/build.log; exit 1)
 
-$(TOP_BUILD)/obj_full/Vtb_top: $(TOP_RTL) $(TOP_SIM) $(TOP_TB)
+$(TOP_BUILD)/obj_full/Vtb_top: $(TOP_RTL) $(TOP_SIM) $(TOP_TB) mk/top.mk
 	mkdir -p $(TOP_BUILD)
 	$(TOP_VERILATOR) -GLINK_OBSERVE_CYCLES=1280 -GLINK_PASS_FRAMES=30 --Mdir $(TOP_BUILD)/obj_full \
 	    $(TOP_RTL) $(TOP_SIM) $(TOP_TB) > $(TOP_BUILD)/build_full.log 2>&1 \
