@@ -18,15 +18,11 @@ The status column takes the following values.
 Status             Meaning
 ================== ===========================================================
 Passes             Every named test passes on the tree that section 2 gives
-                   for it, the release tree (RTL of 9ea73e5) unless another
-                   is named. The Murphi models are the files of their last
-                   run.
+                   for it, the RTL of 7e1daf0 with the testbenches and flow
+                   of the run that section 2 names.
 Partial            The named tests pass, but leave part of the failing case
                    undriven (section 3).
 Bound only         A figure from one run, with no check that fails on it.
-Derived            The figure is derived in the specification. The named runs
-                   of the 22-bin image are still to be made, and tests that
-                   have run are named with their result.
 ================== ===========================================================
 
 The following table lists the findings on the first plan.
@@ -36,7 +32,7 @@ ID   Severity Failing case                             Fix                      
 ==== ======== ======================================== ======================================== ================================================== ==============
 R1   High     Sync cleared the board counters but not  Sync restarts the divider and the        test-model (test_required_divider_phase.py, phases Partial
               the divide-by-4 ADC dividers. A board    counter on a named reference rising      0 to 3). test-link-tb, four boards at phases 0 to
-              one reference edge late samples 100 to   edge, is one reference period wide and   3 with sync cable skews up to 27 ns, a lane fault  partial
+              one reference edge late samples 100 to   edge, is one reference period wide and   3 with sync cable skews up to 27 ns, a lane fault
               300 ns off with matching counters. At    is launched on the falling edge. Relock  on board 2 and a forwarded-clock loss on board 1,
               300 ns the bearing moves by 0.6 beam     ends with a sync after the link clock is each relocked. With the sync launched on a rising
               spacing. A sync launched on a rising     stable (Specification, 3.2 and 3.5).     edge it fails, because boards 1 and 3 (the shorter
@@ -50,12 +46,12 @@ R2   High     R read from the delay stage's active     R computed at commit from
               bank while the lanes run two hops        delays into the lanes' own               test-unit-regs, R checked against the delay
               behind. After a 1500 to 1450 m/s commit  double-buffered R table, swapped with    version of every hop. test-top-all case
               the last lines of the old ping use new R sigma at the lanes' token                top_sound_speed, sector-5 targets on hops 74 to
-              with old delays, a sector-5 bearing      (Specification, 4.7 and 5.2).            105 with the commit taken at hop 86. The
+              with old delays, a sector-5 bearing      (Specification, 4.7 and 5.2).            105 with the second commit taken at hop 87. The
               error of 1.46 beam spacings, unflagged.                                           comparison fails when the model takes the new R
-                                                                                                two hops early (top-faults).
+                                                                                                two hops early (its row of top-faults is caught).
 R3   High     Shadow and active swapped at every       Swap latched into a token at ping start, make model, commit pipeline (WRITE_LOCK,           Partial
               commit, so a one-entry update after two  commit-busy until the token leaves line  COMMIT_LOCK and COPY_BACK variants fail as they
-              full commits revived the older table. A  assembly and the copy-back is done,      must). test-unit-regs tests copy_back (full A,     partial
+              full commits revived the older table. A  assembly and the copy-back is done,      must). test-unit-regs tests copy_back (full A,
               commit while the token travelled left    writes and commits rejected while busy   full B, one entry), write_lock (writes in the
               stages on different commits.             (Specification, 5.2).                    commit's own request and 20 us after it),
                                                                                                 commit_lock and arm_after_r (commits 0, 1 and 10
@@ -68,11 +64,13 @@ R4   Medium   No slot schedule serves both delay 0 and Writes in cycles 0 to 31,
                                                                                                 before the restart, so delays meet the bank age).
                                                                                                 test-top-all case top_delay_extremes (elements 0,
                                                                                                 31, 96 and 127, sectors 0 and 5, 255 rejected).
-R5   Medium   Bins from the three FFT units reach the  Each unit has its own FIFO of 512 words, test-unit-corner-turn case corner_turn, real FFT   Partial
+R5   Medium   Bins from the three FFT units reach the  Each unit has its own FIFO of 512 words, test-unit-corner-turn case corner_turn, real FFT   Passes
               shading path at 94 % and 103 % of its    full at 511 entries (finding L1), and    units at 20 and 22 bins for nine hops, overflow
               rate in bursts and are lost.             the shading path reads the three in turn assertion and peak occupancy (27 at 20 bins, 48,
                                                        (Specification, 4.6 and case S5).        48 and 49 at 22 bins). full-rate case
-                                                                                                top_full_ping, one ping at 20 bins (peaks 27).
+                                                                                                top_full_ping, one ping at 22 bins (peaks 48, 48
+                                                                                                and 49). test-top-all, the same peaks in every
+                                                                                                case.
 R6   Medium   Only the last sequence number was        Newer-than-last within half the number   make model, register protocol (WINDOW_RULE and     Passes
               suppressed, so a delayed request 41 ran  space, stored reply for an exact repeat, FIFO_RESET_BOTH variants fail as they must).
               again after 42. A receive reset          valid bit cleared by reset, both FIFO    test-unit-regs tests window_rule and
@@ -82,11 +80,10 @@ R6   Medium   Only the last sequence number was        Newer-than-last within ha
                                                                                                 test-top case top_ci_stress and test-top-all case
                                                                                                 top_reset_eth (receive reset alone, one reply to a
                                                                                                 request sent inside it and at its release).
-R7   Low      One sin/cos ROM shared by two lanes      One quarter-wave ROM per lane, cos on    Synthesis cell count of the netlist smoke test run Passes
-              needs 72 bits per cycle from two 18-bit  one port and sin on the other            (120 DP16KD of 208, 15 of them lane ROMs).
-              ports.                                   (Specification, 4.7).                    model-accept, bearing and sidelobes with 18-bit
-                                                                                                weights (worst 0.114 beam spacing and 0.04 dB at
-                                                                                                22 bins, 0.117 at 20 bins).
+R7   Low      One sin/cos ROM shared by two lanes      One quarter-wave ROM per lane, cos on    Synthesis of the whole image (120 DP16KD of 208,   Passes
+              needs 72 bits per cycle from two 18-bit  one port and sin on the other            15 of them lane ROMs). model-accept, bearing and
+              ports.                                   (Specification, 4.7).                    sidelobes with 18-bit weights (worst 0.114 beam
+                                                                                                spacing and 0.04 dB at 22 bins, 0.117 at 20 bins).
 ==== ======== ======================================== ======================================== ================================================== ==============
 
 The following table lists the further cases worked through the plan. Each
@@ -169,20 +166,21 @@ L5   Medium   The R table on the shared controller     The R controller has its 
               the R of the previous commit.                                                     chain_r_write_rejected_by_lock,
                                                                                                 chain_r_copy_ignored and lane_rsum_no_copy_back
                                                                                                 caught.
-L6   High     A host table read issued two cycles      A read whose entry the copy-back writes  make model, commit model on the fixed design       Passes
+L6   High     A host table read issued two cycles      A read whose entry the copy-back writes  make model, commit model on the fixed design       Partial
               after the copy-back issued the same      in its aux cycle waits one cycle and     (264,408 states) and the old rule as a fault
-              entry meets the copy write of that entry returns the copied entry. The test looks variant (24-step counterexample).
+              entry meets the copy write of that entry returns the copied entry. The test looks variant (a counterexample of 24 steps).
               on the RAM port in one cycle. The sigma  one cycle ahead from registers, for      test-unit-beam-copy-read (fails on the old RTL
-              and shading RAMs have no read-write      every owner (Specification, 5.5, and     with one read meeting its write).
-              check, so the answer is undefined. The   Ports and Registers, 8.1).               test-unit-table-bank, the meeting driven for every
-              commit-pipeline model found it in 24                                              owner (20 of 20 planted faults caught).
-              steps once it carried the sigma hold.
-L7   Medium   Back-to-back minimum frames at line      The parser reads the first six bytes of  test-top-all case top_min_frame_flood, 464 frames  Passes
-              rate take 66 clk_proc cycles each in the a frame while the previous one is still  of 60 bytes at the 12-byte gap during a ping,
+              and shading RAMs have no read-write      every owner (Specification, 5.5, and     with one read meeting its write, passes on the
+              check, so the answer is undefined. The   Ports and Registers, 8.1).               release RTL). test-unit-table-bank, the meeting
+              commit-pipeline model found it in 24                                              driven in the controller for every owner (20 of 20
+              steps once it carried the sigma hold.                                             planted faults caught).
+L7   Medium   Back-to-back minimum frames at line rate The parser reads the first six bytes of  test-top-all case top_min_frame_flood, 464 frames  Passes
+              take 66 clk_proc cycles each in the      a frame while the previous one is still  of 60 bytes at the 12-byte gap during a ping,
               receive parser against 67.2 cycles on    checked, and an ARP reply waiting for    counters equal to the frames sent, every request
-              the wire, and an ARP reply waiting       the transmitter no longer holds it, so a answered (fails on the old parser with 40 frames
-              behind a line holds the parser, so a     minimum frame takes 60 cycles (Ports and dropped against 28 sent). test-unit-eth, 60
-              flood drops frames for the head.         Registers, 3).                           cycles per minimum frame.
+              the wire, and an ARP reply waiting       the transmitter no longer holds it, so a answered (the old parser drops 40 frames where
+              behind a line holds the parser, so a     minimum frame takes 60 cycles (Ports and only the 28 sent to another address must be
+              flood drops frames for the head.         Registers, 3).                           dropped). test-unit-eth, 60 cycles per minimum
+                                                                                                frame.
 L8   Low      The Ethernet receive and transmit reset  Bits 1 and 2 of PHY control request each test-top-all case top_reset_eth_host, each reset   Passes
               requests of the I/O shell are tied low,  reset alone, for one cycle (Ports and    requested alone in mid-traffic with a frame in the
               so each reset is asserted alone only by  Registers, 5.7).                         first cycle after it. test-unit-regs, each request
@@ -198,55 +196,61 @@ sizes of release 1.0. No fault was found that appears at 22 bins and not at
 were two figures that the recomputation of the review showed, the hop start
 spacing (N1) and one hop of the latency budget (N8). The following table lists
 every area that depends on the number of bins, with its figure at 22 bins and
-the test or run that covers it.
+the test or run that covers it. The measured figures are those of the 22-bin
+image.
 
 ==== ====================== ================================================== ================================================== ========
 ID   Area                   Figure at 22 bins                                  Test or run                                        Status
 ==== ====================== ================================================== ================================================== ========
-N1   Lane cycles per hop    6 x 16 x 22 = 2112 items, 82.5 % of the 2560       full-rate case top_full_ping at 22 bins (lane busy Derived
-                            cycles of a hop. Hops start at least 2157 cycles   cycles per hop). test-unit-beam, hops started from
-                            apart, the 44-cycle gap and the start cycle after  the pending registers at 20 and 22 bins.
-                            the last item. The specification gave 96 NB + 43
-                            and now gives 96 NB + 45 (Specification, 4.7).
-N2   Lane buffer half reuse With hop h retired in cycle R, lane k reads its    full-rate (reuse margin). test-top-all, every case Derived
-                            last value of hop h in cycle R + 2134 + k, and the (reuse margin per case).
-                            earliest write of hop h + 2 into the same half
+N1   Lane cycles per hop    6 x 16 x 22 = 2112 items, 82.5 % of the 2560       test-top-all, every case, and full-rate (2112 busy Passes
+                            cycles of a hop. Hops start at least 2158 cycles   cycles in every hop, hops 2560 cycles apart).
+                            apart, the 45-cycle gap after the last item and    test-unit-beam, hops started from the pending
+                            the start in the cycle after it. The specification registers at 20 and 22 bins, each on its exact
+                            of release 1.0 gave 96 NB + 43. The review counted cycle, 96 NB + 46 after the one before.
+                            96 NB + 45, and the register stage that the lane
+                            products gained since makes it 96 NB + 46
+                            (Specification, 4.7).
+N2   Lane buffer half reuse With hop h retired in cycle R, lane k reads its    test-top-all, every case, and full-rate (at least  Partial
+                            last value of hop h in cycle R + 2134 + k, and the 1017 cycles in lane 0 over every reuse, no read of
+                            earliest write of hop h + 2 into the same half     an entry written outside its hop).
                             reaches it in cycle R + 2571 + k. The margin is
                             437 cycles, or 629 at 20 bins (Specification,
                             4.7).
-N3   Shading path           1980 of 2560 cycles on average, and 132 values per test-unit-corner-turn case corner_turn, real FFT   Derived
+N3   Shading path           1980 of 2560 cycles on average, and 132 values per test-unit-corner-turn case corner_turn, real FFT   Passes
                             128 cycles (103 %) while the three units           units at 22 bins for nine hops (peaks 48, 48 and
-                            transform. The backlog peaks at about 48 entries   49). full-rate (shading-path load and FIFO peaks).
-                            per FIFO against 511 (Specification, 4.6 and 9.1). test-top-all (FIFO peaks per case).
-N4   Sizes and widths       Lane buffer 264 of 512 words, highest address 131  test-unit-corner-turn at 22 bins. test-top-all,    Derived
-                            in each half, bin index j 0 to 21 in 5 bits,       every case at 22 bins.
-                            separation read step 0 to 43 in 6 bits
+                            transform. The backlog peaks at about 48 entries   49). test-top-all, every case, and full-rate (1980
+                            per FIFO against 511 (Specification, 4.6 and 9.1). values in every hop, at most 132 in 128 cycles,
+                                                                               FIFO peaks 48, 48 and 49).
+N4   Sizes and widths       Lane buffer 264 of 512 words, highest address 131  test-unit-corner-turn at 22 bins. test-top-all,    Passes
+                            in each half, bin index j 0 to 21 in 5 bits,       every case at 22 bins, with 132 lane buffer writes
+                            separation read step 0 to 43 in 6 bits             in every fill.
                             (Specification, 4.5 and 4.6).
-N5   First kept bin         1 to 42, so the highest kept bin is 63. FFT unit 0 test-top-all cases top_first_bin_low (first kept   Derived
-                            answers a write of 43 with status 3 and the lanes  bin 1) and top_first_bin_high (42, and 43
-                            do not copy it, so the two range checks agree      rejected). test-model, range at 20 and 22 bins.
-                            (Specification, 4.5, and Ports and Registers, 6).
+N5   First kept bin         1 to 42, so the highest kept bin is 63. FFT unit 0 test-top-all cases top_first_bin_low (first kept   Passes
+                            answers a write of 43 with status 3 and the lanes  bin 1) and top_first_bin_high (42), each with 43
+                            do not copy it, so the two range checks agree      and 0 rejected, 50 lines equal to the model in
+                            (Specification, 4.5, and Ports and Registers, 6).  each. test-model, range at 20 and 22 bins.
 N6   Power sum              At most 22 x 2^35, below 2^40, in the 41-bit       test-model, largest power sum at 22 bins.          Passes
                             accumulator. The detection shift and the clip are  test-unit-beam, full-scale bins with 8 saturated
                             unchanged (Specification, 4.8).                    lines at 22 bins.
-N7   Line datagram          1112-byte payload and 1158-byte frame with four    test-model, layout at 20 and 22 bins. full-rate    Derived
-                            complex beams, 368 Mb/s on the wire with preamble  (line traffic at the PHY).
-                            and gap (Specification, 6 and 9.1).
-N8   Latency                About 89 us from sample 64h + 63 with an echo      full-rate (latency of every line). test-top-all    Derived
-                            reply ahead and about 73 us without. With the      (worst latency per case).
-                            smallest coarse delay added, about 190 us against
-                            500 us. The first estimate of the review, about
+N7   Line datagram          1112-byte payload and 1158-byte frame with four    test-model, layout at 20 and 22 bins. Every        Passes
+                            complex beams, 368 Mb/s on the wire with preamble  top-level case decodes every datagram at 22 bins.
+                            and gap (Specification, 6 and 9.1).                full-rate (64 line frames of 1112-byte datagrams,
+                                                                               364.4 Mb/s, 368.1 Mb/s with preamble and gap).
+N8   Latency                About 89 us from sample 64h + 63 with an echo      full-rate (73.7 to 75.3 us for the 64 lines of the Passes
+                            reply ahead and about 73 us without. With the      ping). test-top-all (worst 85.3 us in
+                            smallest coarse delay added, about 190 us against  top_arp_icmp, behind the echo reply, and 70.6 to
+                            500 us. The first estimate of the review, about    78.2 us in the other 23 cases).
                             113 us (215 us), counted a hop of waiting before
                             the lanes start, but the chain starts in the cycle
                             after ct_hop_ready (Specification, 9.2).
-N9   Commit, copy and ping  None depends on NB. Copy-back and clear lengths,   test-top-all cases top_commit_busy and             Derived
+N9   Commit, copy and ping  None depends on NB. Copy-back and clear lengths,   test-top-all cases top_commit_busy and             Passes
      windows                the R computation, the arming rule and the token   top_sound_speed at 22 bins. make model, commit
                             path are the same at both widths (Specification,   pipeline. test-model.
                             5).
-N10  Packet queueing ahead  Wrong at both widths. The specification allowed 35 test-top-all case top_arp_icmp (worst latency,     Derived
-     of a line              us, but a 1514-byte echo reply whose write has     behind the echo reply). full-rate.
-                            just begun delays the line by 36.8 us (36.3 us at
-                            20 bins). The budget now names that case with its
+N10  Packet queueing ahead  Wrong at both widths. The specification allowed 35 test-top-all case top_arp_icmp, in which the line  Partial
+     of a line              us, but a 1514-byte echo reply whose write has     behind the 1472-byte echo leaves 85.3 us after its
+                            just begun delays the line by 36.8 us (36.3 us at  last sample, 11.6 us later than a line with
+                            20 bins). The budget now names that case with its  nothing ahead. full-rate.
                             arithmetic, and the total holds (Specification,
                             9.2).
 N11  Bearing and sidelobes  Worst bearing error 0.114 beam spacing, peak       model-accept at 22 bins.                           Passes
@@ -258,42 +262,127 @@ N11  Bearing and sidelobes  Worst bearing error 0.114 beam spacing, peak       m
 2 Test Results
 ==============
 
-The results were measured on the release tree, the RTL of 9ea73e5 with the
-testbenches and flow of the release commit, except where the table names
-another tree.
+The full-size results come from run V, ``make -k -j10 results`` on a fresh
+clone of 3ac3a4b into an empty build folder. Its RTL is that of 7e1daf0, the
+tree of place-and-route run T, and later commits change testbenches, checks,
+flow settings and documents only. The unit testbenches, the three CI cases and
+the other targets of the test command come from ``.ci/run`` on fresh clones
+(tree CI in the table, the commit named in the README). The following table
+gives the results.
 
 ================================== ========== ======================================================================================
 Target and case                    Tree       Result
 ================================== ========== ======================================================================================
-test-model                         9ea73e5    Pass, 134 tests.
-test-model at 22 bins              f5d576e    Pass, 144 tests, with the model tests at 22 bins and those that depend on the
-                                              width at 20 and 22 bins.
-test-delay-schedule                9ea73e5    Pass, 32 collision checkers clean.
-test-unit-gain-delay               9ea73e5    Pass on both cases (300,693 checks each).
-test-unit-corner-turn              9ea73e5    Pass on both cases (123,500 and 73,701 checks), FIFO peaks 27 and 49 of 511.
-test-unit-corner-turn-uneven       9ea73e5    Pass on both cases (72,783 and 73,701 checks).
-test-unit-regs                     9ea73e5    Pass, 1608 checks.
-test-unit-eth                      9ea73e5    Pass, 382 checks.
-test-unit-fft                      9ea73e5    Pass, 122,598 checks.
-test-unit-beam                     9ea73e5    Pass, 6858 checks, two hops started from the pending registers at each width, 32
-                                              collision checkers clean.
-test-unit-table-bank               9ea73e5    Pass, six parameter sets (gain, delay, shading, wide, sigma with random holds, R sums).
-test-link-tb                       9ea73e5    Pass, 18 checks, power-up lock in 1.856 ms, relock in 1.848 ms after a clock loss and
-                                              after a lane fault.
-test-top, three CI cases           9ea73e5    Pass, every compared line equal to the model, 53 collision checkers clean.
-Top-level cases in coverage build  9ea73e5    18 cases pass their comparison with the model (Line Coverage run).
-test-top-all, 19 cases             9ea73e5    1,402 lines, 1,246 compared with the model, none differs, worst latency 74.8 us, 53
-                                              collision checkers clean (Top-Level Testbench Runs, section 11).
-top-faults                         9ea73e5    52 planted result faults caught, none missed.
-full-rate, top_full_ping           9ea73e5    Pass, 64 lines in one ping, latency 69.9 to 70.3 us, FIFO peaks 27 (Full-Length Rate
-                                              Run).
-Unit planted faults                9ea73e5    Front end 32 caught, Ethernet 24, registers 28, beam 40, table_bank 17; none missed.
-make model                         8d4d6d5    Pass, every variant gives its counterexample (Murphi Model Runs). The models have not
-                                              changed since.
-model-accept                       f5d576e    Pass at 22 bins, 18 targets, worst bearing error 0.114 beam spacing, sidelobes within
-                                              0.04 dB. At 20 bins the same tree gives 0.117 beam spacing and 0.04 dB, the figures of
-                                              release 1.0 (Model Acceptance Run).
-Netlist synthesis                  9ea73e5    120 DP16KD (synthesis of the whole image, run Q).
+make test (CI)                     CI         Pass, all 27 targets (README, Status).
+test-model                         CI         Pass, 144 tests, the model tests at 22 bins and those that depend on the width at 20
+                                              and 22 bins.
+test-delay-schedule                CI         Pass, 32 collision checkers clean.
+test-unit-gain-delay               CI         Pass on both cases (300,693 checks each), 68 collision checkers clean.
+test-unit-corner-turn              CI         Pass on both cases (123,498 and 73,701 checks), FIFO peaks 27, 27 and 27 at 20 bins
+                                              and 48, 48 and 49 at 22 bins, 15 collision checkers clean.
+test-unit-corner-turn-uneven       CI         Pass on both cases (72,783 and 73,701 checks).
+test-unit-regs                     CI         Pass, 1653 checks, the collision checker of the reply RAM clean.
+test-unit-eth                      CI         Pass, 437 checks.
+test-unit-fft                      CI         Pass, 122,550 checks, 12 collision checkers clean.
+test-unit-beam                     CI         Pass, 7018 checks, two hops started from the pending registers at each width, sigma
+                                              reads meeting a clear write at each width, 36 collision checkers clean.
+test-unit-beam-copy-read           3ac3a4b    Pass, 7032 checks, 36 collision checkers clean: the sigma read that meets the copy
+                                              write of its entry is held one cycle and returns the copied entry. On the RTL before
+                                              the hold it fails at both widths with one sigma read meeting the copy write.
+test-unit-table-bank               CI         Pass, six parameter sets (R sums, delay, gain, wide, shading, sigma with random
+                                              holds), 958,577 checks.
+test-link-tb                       CI         Pass, 26 checks. Power-up lock in 1.856 ms, relock in 1.848 ms after a clock loss and
+                                              a lane fault, and in 1.906 and 1.882 ms after four bad tags and a forced relock.
+test-oddrx1f                       CI         Pass, 400 periods, at most two edges in a period, no zero-width pulse, 791 data
+                                              samples right.
+check-bram-paths                   3ac3a4b    Pass. None of the 163 read ports on clk_proc of the 120 block RAMs reaches logic
+                                              without its output register or a register first.
+test-top, three CI cases           CI         Pass, every line equal to the model, 62 collision checkers clean.
+test-top-all, 24 cases             3ac3a4b    Pass, 1,723 lines, every one compared with the model, none differs. Worst latency 85.3
+                                              us (top_arp_icmp), 70.6 to 78.2 us in the other cases. The figures equal those of the
+                                              same cases on 80dc6e9 line for line (Top-Level Testbench Runs, sections 12 and 13).
+top_link_loss                      3ac3a4b    Pass, 146 lines equal to the model, 80 of them flagged. Board 1 is lost on four bad
+                                              tags and board 2 by a forced relock in mid-ping. They relock in 1.891 and 1.863 ms
+                                              with the full tap scan, no other domain is reset, and the alignment buffer is written
+                                              from the first clk_link cycle after each link reset.
+top_min_frame_flood                3ac3a4b    Pass, 40 lines equal to the model. Minimum frames at the 12-byte gap with the host 125
+                                              ppm fast leave the counters equal to the frames sent (437 received, and the 28 for
+                                              another MAC address dropped). The 28 ARP requests for the head and every register
+                                              request are answered, worst latency 73.9 us.
+top_reset_eth_host                 3ac3a4b    Pass, 36 lines equal to the model. The host requests the receive reset and the
+                                              transmit reset, each alone in mid-traffic. The frame presented in the first cycle
+                                              after the receive reset is answered once. The transmit reset cuts one line frame,
+                                              which is excused, and the next frame starts 2 cycles after the release. No other
+                                              domain is reset.
+top_first_bin_low                  3ac3a4b    Pass, 50 lines equal to the model at first kept bin 1, writes of 43 and 0 rejected.
+top_first_bin_high                 3ac3a4b    Pass, 50 lines equal to the model at first kept bin 42, writes of 43 and 0 rejected.
+Flagged-line compare               3ac3a4b    236 lines with a blank or CRC flag compared with the model, which takes each board's
+                                              blank and CRC bits from the alignment readers (top_ci_stress 36, top_relock 38,
+                                              top_relock_fullscan 82, top_link_loss 80). None differs.
+Top-level monitors                 3ac3a4b    Pass in every case. The lanes are busy 2112 cycles in every hop and hops start 2560
+                                              cycles apart. Every hop has 1980 shading values, at most 132 in 128 cycles. The lane
+                                              buffer reuse margin is at least 1017 cycles (lane 0) with no bad read, and the
+                                              corner-turn FIFO peaks are 48, 48 and 49.
+top-monitor-plant                  3ac3a4b    Caught, all four. A lost hop, a read of the wrong buffer half, a hop busy for 2561
+                                              cycles and one busy for 2111 cycles, each planted in the monitor's view of the second
+                                              lane hop of top_sectors, stop the run with that monitor's message.
+Collision checkers                 3ac3a4b    62 at top level in every case, no read meeting a write of its address.
+top-faults                         3ac3a4b    Pass, 53 planted result faults caught, none missed, none without a verdict.
+make coverage                      3ac3a4b    94.5 % of the RTL lines (3,762 of 3,980) by 22 top-level cases, each passing its
+                                              comparison, 96.5 % reached in part. The two full tap-scan cases are left out, because
+                                              the coverage build has the shortened scan.
+make unit-coverage                 3ac3a4b    96.5 % of the lines of the units (2,901 of 3,006) by the unit testbenches, 98.6 %
+                                              reached in part.
+full-rate, top_full_ping           3ac3a4b    Pass, 104 lines equal to the model, all 64 lines of the ping present, line period
+                                              25.600 us, latency 73.7 to 75.3 us, lines 364.4 Mb/s and replies 50.4 Mb/s at the PHY,
+                                              lanes busy 2112 of 2560 cycles (82.5 %), shading path 77.3 % on average and 103.1 %
+                                              at its peak, FIFO peaks 48, 48 and 49 (Full-Length Rate Run).
+full-rate-plant                    3ac3a4b    All four planted faults rejected (a missing line, and a missing FIFO peak, reuse
+                                              margin and lane busy line).
+netlist-smoke                      3ac3a4b    Pass, 12 lines of the synthesized netlist equal to the model.
+netlist-smoke-plant                3ac3a4b    Caught. With one LUT of the energy path tied high, all 12 lines of the netlist differ
+                                              from the model.
+four-state                         3ac3a4b    Pass, 41 control signals known after reset, none unknown, the line of hop 3 out at
+                                              165.14 us.
+four-state-plant                   3ac3a4b    Caught. With the reset of the timebase sync register removed, fe_sync_p is unknown
+                                              after reset.
+Unit planted faults                3ac3a4b    Front end 32 caught, Ethernet 24, registers 28, beam 41, table_bank 20. None missed
+                                              and none without a verdict.
+faults-bram, faults-bram-harness   3ac3a4b    All three wrapper and model faults caught by the testbench's tally of wrong reads. A
+                                              copy that does not compile is reported as an error of the script, not as caught.
+test-plant                         CI         Pass, 11 live rows caught (RTL, LPF and flow settings) and the four harness
+                                              self-checks as expected. 14 rows are left as equivalent, line gone or not built
+                                              (Planted Faults).
+make model                         3ac3a4b    Pass. The register model passes in 1,250,799 states and the commit model in 264,408,
+                                              and each of the 11 fault variants gives its counterexample (READ_COPY_HOLD off in 24
+                                              steps).
+model-accept                       3ac3a4b    Pass at 22 bins, 18 targets, worst bearing error 0.114 beam spacing, sidelobes within
+                                              0.04 dB. At 20 bins the model of 581e1be gives 0.117 beam spacing and 0.04 dB, the
+                                              figures of release 1.0 (Model Acceptance Run).
+Synthesis of the whole image       3ac3a4b    32,177 LUT4, 6,405 CCU2C, 51,347 flip-flops, 120 DP16KD of 208 and 110 MULT18X18D of
+                                              156, every ABC step completed and proven equivalent.
+depth                              3ac3a4b    317 clk_proc endpoints at six LUT levels or more, worst 7.00.
+pnr, run V                         3ac3a4b    Seeds 2 to 4 meet every clock, setup and hold, with clk_proc at 107.81 MHz on the
+                                              shipped seed 2 (0.72 ns of slack) and 100.85 and 101.42 MHz on seeds 3 and 4, the
+                                              figures and bitstream sizes of run T. Seed 1 did not finish routing (Place and
+                                              Route of the Whole Image, section 20).
+ooc-beam                           3ac3a4b    Fails on seed 1 at 128.88 MHz against 133 MHz. Seeds 2 and 3, run on the same tree in
+                                              another build folder, give 142.67 MHz (pass) and 128.44 MHz (fail). On seeds 1 and 3
+                                              the worst path (7.76 and 7.79 ns) runs from the chain's beam_first or beam_valid
+                                              register to the detection shift bank.
+Other ooc-* runs                   3ac3a4b    Pass on seed 1, every unit above its target of 133 MHz (166 MHz for the Ethernet
+                                              clocks). In MHz, FFT 158.83, gain 182.65, delay-and-sum 161.24, corner turn 158.00,
+                                              link receiver 151.77 (clk_proc) and 159.49 (clk_link), reader with receiver 148.50 and
+                                              165.45, link manager 208.25, register engine 167.06, table controller 346.14, ping
+                                              sequencer 196.50, Ethernet core 160.33 (clk_proc), 176.90 (clk_eth_rx) and 207.56
+                                              (clk_eth_tx), MDIO sequencer 166.06 and flash 360.62. Every synthesis ran the image's
+                                              ABC script and passed the ABC log check.
+prim-netlist                       3ac3a4b    Pass, 12 Yosys-mapped RAMs, ROMs and multipliers (8 DP16KD, 8 MULT18X18D) equal to
+                                              their source in every compared cycle on the project's models. The three planted model
+                                              faults were caught on 2372132, whose models are those of the release (ECP5 Primitive
+                                              Models, section 3).
+prim-check                         bd858ee    Fails, because Yosys 0.69 ships DP16KD and MULT18X18D as black boxes only, so the unit
+                                              and top-level runs on its models are never reached.
 pnr-io-shell with the hook         5c1a64d    0.15 ns routed-wire bound for board 3 (I/O Shell Place and Route).
 ================================== ========== ======================================================================================
 
@@ -303,18 +392,24 @@ pnr-io-shell with the hook         5c1a64d    0.15 ns routed-wire bound for boar
 The following parts of the failing cases have no test.
 
 * R1. A dropout of the sampling reference alone is not driven. The top-level
-  cases cut the power of a board, and the link testbench stops a lane or the
-  forwarded clock, so the reference always reaches every powered board.
+  cases cut the power of a board or stop its link, and the link testbench
+  stops a lane or the forwarded clock, so the reference always reaches every
+  powered board.
 * R3. A commit in the cycle after a ping start is not driven. The register
   testbench places commits on exact cycles before the ping start only, and the
   host of the top-level cases cannot place a request on a given cycle.
-* R5. No full-length run at 22 bins exists, because no image or top-level case
-  uses 22 bins. The corner-turn testbench covers nine hops per chain at 22 bins
-  and the full-rate run one ping at 20 bins.
-* N1 to N10. The full-rate run, the top-level cases and the corner-turn
-  testbench have not yet been run on the 22-bin image, so the figures of rows
-  marked Derived come from the specification.
 * L2. The saturation flag is never set at the top level, because no port input
   reaches the clip.
 * L3. The phase between the two edge clocks of board 3 is not timed by the
   tools and has not been measured on a board.
+* L6. A host read of the delay table that meets the copy write of its entry is
+  not driven. The delay owner's copy writes land one cycle later than the
+  table controller assumes, so such a read would be held in the wrong cycle
+  and return the value before the copy, which is defined because the memory is
+  LUT RAM, while Ports and Registers (8.1) gives the copied value.
+* N2. The lane buffer reuse is never driven near its bound of 437 cycles. The
+  corner turn writes hop h + 2 later than the earliest cycle it allows, so the
+  smallest margin measured is 1017 cycles (lane 0).
+* N10. The worst case of the budget, an echo reply whose write begins one
+  cycle before the line is ready, is not placed. top_arp_icmp delays its line
+  by 11.6 us against the 36.8 us of that case.

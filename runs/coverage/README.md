@@ -149,3 +149,23 @@ covered, every line reached) and the FFT twiddle, butterfly and delay
 so the release coverage runs say nothing about collisions, which the runs of
 `make test-top-all` check. The unit coverage (`make unit-coverage`) was not
 run on this tree.
+
+## 6 Run V
+
+Run V is `make -k -j10 results` on a fresh clone of 3ac3a4b (RTL of 7e1daf0)
+into an empty build folder. Its coverage rule leaves out both full tap-scan
+cases (d9fb41f), and each of the other 22 cases passed its comparison in the
+coverage build, which now binds the collision checkers too:
+
+```
+line coverage 94.5 % (3762 of 3980 lines), 96.5 % reached in part
+```
+
+`make unit-coverage` ran on the same tree:
+
+```
+line coverage 96.5 % (2901 of 3006 lines), 98.6 % reached in part
+```
+
+Both are above the 90 % target. The unit figure counts 3006 lines against
+2975 in section 2, because the units' RTL grew with release 2.0.

@@ -72,3 +72,15 @@ The second failure is the missing line, because the planted run stops early. The
 ## 4 Not Checked
 
 No board locks in this run, so the sample path after the alignment buffers carries only the blanked values, and data registers are not checked, only the listed control signals. The run covers one power-up and no reset of a single domain. The vendor primitives are the project's own models in sim/ecp5, which start known or follow their inputs, so they do not show what the device does before its own global reset.
+
+## 5 Run V
+
+Run V (`make -k -j10 results` on a fresh clone of 3ac3a4b, RTL of 7e1daf0)
+repeated the run: 41 control signals known after reset, none unknown, the
+first line out at 165.14 us, and the planted copy without the reset of the
+timebase sync register caught on fe_sync_p.
+
+```
+PASS tb_fourstate: 41 signals known after reset, first line out
+four-state-plant: planted fault caught on fe_sync_p
+```

@@ -125,3 +125,14 @@ A first version of the case sent 48 requests at 25 us spacing. They took until h
 ## 5 Not Checked
 
 Each run covers one ping, one table set and no reset. The reply traffic is what the host script asks for, one 64-read request at a time, not the most the head can send. The monitors see the RTL only, so the netlist smoke test has none of them. The busy cycles are counted at the chain head, and each lane repeats them a fixed number of cycles later.
+
+## 6 Run V
+
+Run V (`make -k -j10 results` on a fresh clone of 3ac3a4b, RTL of 7e1daf0)
+gave the figures of the 22-bin run line for line: 64 lines in the ping, line
+period 25.6 us, latency 73.7 to 75.3 us, lines 364.4 Mb/s (368.1 on the wire),
+replies 50.4 Mb/s, lanes busy 2112 of 2560 cycles in each of 161 hops
+(82.5 %), shading path 77.3 % on average and 103.1 % at its peak (132 values
+in 128 cycles), reuse margin 1,017 cycles over 2,400 reuses with no bad read,
+FIFO peaks 48, 48 and 49. `make full-rate-plant` rejected all four planted
+faults.

@@ -106,3 +106,14 @@ The largest bearing error is 0.114 beam spacing, again at the lower end of the f
 The 20-bin run on the same tree gives the table of section 2 digit for digit, and the script of f5d576e run with `--bins 22` gives the table above, because the model arithmetic is the same. Two checks of the script were seen to fail on planted inputs in a copy of the tree. With the bit-exact model built at 20 bins while the script asked for 22, it stopped with `bit-exact line has 20 bins, not 22` and exit status 1. With every sigma entry scaled by 1.3, it reported `22 kept bins, 18 targets, 18 misses` and exit status 1.
 
 Section 3 applies unchanged. The RTL is not involved here, so the 22-bin image itself is left to the top-level cases and the full-rate run, which this record does not cover.
+
+## 5 Run V
+
+Run V (`make -k -j10 results` on a fresh clone of 3ac3a4b) ran
+`make model-accept` at 22 kept bins: 18 targets, none missed, worst bearing
+error 0.114 beam spacing and sidelobes within 0.04 dB of the floating-point
+model, the figures of section 4.
+
+```
+22 kept bins, 18 targets, 0 misses
+```

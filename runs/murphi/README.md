@@ -187,3 +187,16 @@ The commit fault variants no longer need the held read switched on in
 `mk/murphi.mk`, because it is the default. Their trace lengths changed in
 this run (COPY_BACK 33 steps, WINDOW_RULE 15, EXECUTE_AT_LAST 15,
 FRESH_OPEN_SEQ 11), because the search is multi-threaded.
+
+## Run V
+
+Run V (`make -k -j10 results` on a fresh clone of 3ac3a4b) ran `make model`:
+
+```
+register_protocol.m: pass, 1250799 states, 11107206 rules fired in 64s., 4 cases reached, wall 64 s
+commit_pipeline.m: pass, 264408 states, 3155970 rules fired in 8s., 9 cases reached, wall 8 s
+commit_pipeline.m with READ_COPY_HOLD false: counterexample, 24 steps: host read meets a copy-back write of its entry
+make model: both models pass and every fault variant fails
+```
+
+All 11 fault variants gave their counterexamples.

@@ -141,3 +141,16 @@ netlist-smoke-plant: planted LUT caught
 
 The collision checkers and monitors of the RTL runs are not part of the
 netlist run, and the case has no reset, board loss or flagged line.
+
+## 6 Run V
+
+Run V (`make -k -j10 results` on a fresh clone of 3ac3a4b, RTL of 7e1daf0)
+synthesized the netlist again with flow/synth.sh, every ABC step completed.
+The 12 lines of the smoke case equal the model, and the planted netlist with
+one LUT of the energy path tied high differs from the model in all 12:
+
+```
+plant_lut: u_beam.u_detect.energy_TRELLIS_FF_Q_DI_CCU2C_S1_1_S0_LUT4_D_Z_LUT4_Z INIT cfc0 -> ffff
+"lines": 12, "compared": 12, "mismatched": 12
+netlist-smoke-plant: planted LUT caught
+```

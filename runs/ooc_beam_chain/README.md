@@ -384,3 +384,23 @@ outside the make target) was stopped after 10 minutes of routing with 72,461
 arcs still to route, so no second seed is recorded. On the whole device the
 same RTL closes clk_proc at 100 MHz on seeds 2 to 4 of run T (runs/pnr,
 section 18), whose worst endpoints lie in other units.
+
+## 12 Run V and Two More Seeds
+
+Run V is `make -k -j10 results` on a fresh clone of 3ac3a4b (RTL of 7e1daf0).
+Its `make ooc-beam` (seed 1) fails again at 128.88 MHz with the path of
+section 11, so `make results` ends in an error. Seeds 2 and 3 were run on the
+same tree in another build folder with `make ooc-beam BEAM_OOC_SEED=2` and
+`=3`.
+
+| Seed | Fmax (MHz) | Worst path | Result |
+|-----:|-----------:|------------|--------|
+| 1 | 128.88 | beam_first through the detection table bank into shift_bank, 7.76 ns | FAIL |
+| 2 | 142.67 | lane 6 weight register into its multiplier, 7.01 ns | pass |
+| 3 | 128.44 | beam_valid into the detection shift_bank, 7.79 ns | FAIL |
+
+Two of three seeds miss 133 MHz on the path from the chain head's beam flags
+into the detection shift table. Registering those flags at the detection unit
+would cut the 3 ns net from the chain head, but it changes the RTL of the
+closed image and was not made; the full image meets 100 MHz with the unit in
+place (runs/pnr, sections 18 and 20).

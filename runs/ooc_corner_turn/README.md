@@ -162,3 +162,20 @@ Info: Max frequency for clock 'clk': 160.85 MHz (PASS at 133.00 MHz)
 The figures equal those of the run with the hold in section 7. ABC ran with
 `&mfs`, completed and was verified equivalent. Seeds 2 to 4 and hold were not
 checked.
+
+## 9 Run V
+
+Run V is `make -k -j10 results` on a fresh clone of 3ac3a4b (RTL of 7e1daf0)
+into an empty build folder. From 1d0bae0 on, this target synthesizes with the
+ABC script of flow/synth.sh, without `&mfs`, and fails unless
+flow/abc_check.sh finds every ABC step completed and proven equivalent
+(runs/synth, section 6). `make ooc-corner-turn` (seed 1) meets 133 MHz at
+158.00 MHz, with 1447 TRELLIS_COMB and 1598 TRELLIS_FF. The worst path is a
+FIFO tag block RAM read into head_token, 6.33 ns.
+
+```
+Info:   clk-to-q  5.05  5.05 Source g_unit[1].u_fifo.tag_mem.0.0.DOB13
+Info: Max frequency for clock 'clk': 158.00 MHz (PASS at 133.00 MHz)
+```
+
+Seeds 2 to 4 and hold were not checked.

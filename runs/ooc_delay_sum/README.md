@@ -163,3 +163,21 @@ Every figure equals that of the runs with the hold in section 5, as the
 release carries that table_bank. Both targets call Yosys directly, so ABC
 runs with `&mfs`, and in both it completed and was verified equivalent. Seeds
 2 to 4 and hold were not checked.
+
+## 7 Run V
+
+Run V is `make -k -j10 results` on a fresh clone of 3ac3a4b (RTL of 7e1daf0)
+into an empty build folder. From 1d0bae0 on, this target synthesizes with the
+ABC script of flow/synth.sh, without `&mfs`, and fails unless
+flow/abc_check.sh finds every ABC step completed and proven equivalent
+(runs/synth, section 6). Both units meet 133 MHz on seed 1: gain_taper at
+182.65 MHz (1942 TRELLIS_COMB, 647 TRELLIS_FF; the worst path, 5.47 ns, runs
+from a multiplier output into the reset of gain_data) and delay_sum at 161.24
+MHz (8303 and 6613; a bank block RAM read into read_q, 6.20 ns).
+
+```
+Info: Max frequency for clock 'clk': 182.65 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 161.24 MHz (PASS at 133.00 MHz)
+```
+
+Seeds 2 to 4 and hold were not checked.

@@ -276,3 +276,21 @@ and the netlist holds 5 more LUT4 and one more flip-flop. The difference was
 not traced. The target calls Yosys directly, so ABC runs with `&mfs`. It
 completed and was verified equivalent in this run. report.json beside this
 record is still that of run 6. Seeds 2 to 4 and hold were not checked.
+
+## 8 Run V
+
+Run V is `make -k -j10 results` on a fresh clone of 3ac3a4b (RTL of 7e1daf0)
+into an empty build folder. From 1d0bae0 on, this target synthesizes with the
+ABC script of flow/synth.sh, without `&mfs`, and fails unless
+flow/abc_check.sh finds every ABC step completed and proven equivalent
+(runs/synth, section 6). `make ooc-fft` (seed 1) meets 133 MHz at 158.83 MHz,
+with 3715 TRELLIS_COMB and 3893 TRELLIS_FF (3707 and 3893 with `&mfs`). The
+worst path is now a feedback-delay block RAM read into out_q of the first
+butterfly pair, 6.30 ns.
+
+```
+Info:   clk-to-q  4.85  4.85 Source g_pair[0].u_bf2i.u_feedback.g_ram.g_block.ring.0.0.DOA3
+Info: Max frequency for clock 'clk': 158.83 MHz (PASS at 133.00 MHz)
+```
+
+Seeds 2 to 4 and hold were not checked.

@@ -344,3 +344,23 @@ ABC stopped on its `&mfs` assertion again in link_core and link_read_ooc
 (return code 134), and Yosys went on with the mapping written before it, as
 in section 5. report.json was not replaced. Seeds 2 to 4 and hold were not
 checked.
+
+## 8 Run V
+
+Run V is `make -k -j10 results` on a fresh clone of 3ac3a4b (RTL of 7e1daf0)
+into an empty build folder. From 1d0bae0 on, this target synthesizes with the
+ABC script of flow/synth.sh, without `&mfs`, and fails unless
+flow/abc_check.sh finds every ABC step completed and proven equivalent
+(runs/synth, section 6). link_core (151.77 MHz on clk_proc, 159.49 MHz on
+clk_link) and link_read_ooc (148.50 and 165.45 MHz) give the figures of
+section 7, in which `&mfs` had stopped and Yosys had gone on without it. The
+link manager reaches 208.25 MHz (205.09 with `&mfs`), with 807 TRELLIS_COMB
+and 348 TRELLIS_FF.
+
+```
+Info: Max frequency for clock 'clk_proc': 151.77 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk_link': 159.49 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 208.25 MHz (PASS at 133.00 MHz)
+```
+
+Seeds 2 to 4 and hold were not checked.

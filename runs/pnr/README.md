@@ -773,3 +773,56 @@ after 260 to 368 iterations, and were stopped. The cause of the worse
 placement was not found. Run T meets on three seeds without the two changes,
 so they were taken out again (c5474e9), and the 22-bin release is
 the RTL of run T.
+
+## 20 Run V, the 22-Bin Release From a Fresh Clone
+
+Run V is `make -k -j10 results` on a fresh clone of 3ac3a4b into an empty
+build folder, on a machine that had none of the earlier results. Its RTL is
+that of run T (7e1daf0), and synthesis gives the same counts: 32,177 LUT4,
+6,405 CCU2C, 51,347 flip-flops, 120 DP16KD and 110 MULT18X18D, with every ABC
+step completed and proven equivalent. flow/depth.py again finds 317 clk_proc
+endpoints at six LUT levels or more (worst 7.00), and flow/bram_paths.py finds
+no block RAM read on clk_proc that reaches logic without its output register.
+`make results` now synthesizes before it starts the other results, so the
+four seeds started as soon as synthesis ended. The following table gives the
+routed figures in MHz.
+
+| Seed | clk_proc | clk_eth_tx | rgmii_rxc | clk_link0 | clk_link1 | clk_link2 | clk_link3 | Hold | Bitstream (bytes) |
+|-----:|---------:|-----------:|----------:|----------:|----------:|----------:|----------:|-----:|------------------:|
+| 1 | not routed | | | | | | | | |
+| 2 (committed) | **107.81** | 142.21 | 136.39 | 133.99 | 141.18 | 121.45 | 111.45 | none | 1,505,371 |
+| 3 | **100.85** | 152.95 | 148.96 | 123.82 | 141.62 | 117.86 | 136.99 | none | 1,509,931 |
+| 4 | **101.42** | 166.11 | 158.65 | 136.84 | 127.24 | 113.82 | 126.60 | none | 1,508,735 |
+
+Seeds 2 to 4 repeat run T exactly: the same frequencies on every clock, the
+same bitstream sizes and the same clk_proc slack histogram (flow/sta.py):
+
+```
+seed 2: clock $glbnet$clk_proc, period 10.000 ns, endpoints 87969, failing 0, worst slack 0.724 ns (107.81 MHz)
+        slack histogram: 0 under 0.3 ns, 0 under 0.5 ns, 30 under 1.0 ns
+seed 3: clock $glbnet$clk_proc, period 10.000 ns, endpoints 87969, failing 0, worst slack 0.084 ns (100.85 MHz)
+        slack histogram: 2 under 0.3 ns, 6 under 0.5 ns, 29 under 1.0 ns
+seed 4: clock $glbnet$clk_proc, period 10.000 ns, endpoints 87969, failing 0, worst slack 0.140 ns (101.42 MHz)
+        slack histogram: 17 under 0.3 ns, 24 under 0.5 ns, 96 under 1.0 ns
+```
+
+The worst routed crossings of seed 2 are those of run T (clk_eth_tx to
+clk_proc 5.26 ns against 8 ns). The synthesized netlist has the MD5 sum
+96c555dbca8ea4873c26bf5f9f8f8e5f, that of the netlist of run T, so nextpnr
+had the same inputs as there and every figure above matches. The routed
+results of the two runs were not compared file by file. No new picture of the
+committed seed is committed; placement_run_t.png shows run T's. The frozen LPF is
+unchanged:
+
+```
+$ git diff 5719c0b -- constraints/fls.lpf
+$
+```
+
+Seed 1 did not finish routing. Its timing-driven rip-up reached the
+50-minute limit of flow/pnr.sh at router iteration 57 with 652 wires still
+overused, and the seed was routed again without the rip-up. That route had
+520 wires overused at iteration 49, about 50 minutes later, when the machine
+running it stopped; its log was lost with the machine. In run T the same
+netlist on seed 1 had 506 wires overused at iteration 36. The placer's
+estimate for seed 1 was not recorded in either run.

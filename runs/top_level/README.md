@@ -611,11 +611,51 @@ top_arp_icmp     expected host file missing                       caught
 The testbench of this tree binds 53 collision checkers. The FFT feedback delay
 and spectrum buffer, the line-assembly RAMs and the register reply RAM carry
 `no_rw_check` but have no checker in this run. Their checkers came with
-cc2ef1e and ran in six cases on that tree, the three CI cases among them. Three monitor branches (a lost
-hop, a read from the wrong half and busy above 2560 cycles) were never seen to
-fail. The monitors read internal names of the RTL and are absent from the
+cc2ef1e and ran in six cases on that tree, the three CI cases among them, and
+in every case of section 13. Three monitor branches (a lost hop, a read from
+the wrong half and busy above 2560 cycles) were not seen to fail in this run;
+section 13 shows each failing. The monitors read internal names of the RTL and are absent from the
 netlist run. A line flagged by a reader fault that zeroes a valid entry is
 compared against the probed bits of the same reader, so such a fault is caught
 only by the flag-window checks. top_link_loss passes here with the full tap
 scan, but its coverage run, which uses the shortened observation, fails
 (runs/coverage). The coverage target leaves it out from d9fb41f on.
+
+## 13 Release 2.0 From a Fresh Clone (Run V)
+
+Run V is `make -k -j10 results` on a fresh clone of 3ac3a4b into an empty
+build folder. Its RTL is that of 7e1daf0, and its testbench adds to that of
+section 12 the collision checkers of cc2ef1e, the compare fix of a4140b7 and
+the monitor plants of 8d1c438, which change nothing unless a plant is named.
+Every one of the 24 cases passed and gave the figures of section 12.1 and
+12.2 line for line: 1,723 lines, all compared with the bit-exact model, 236
+of them flagged, none different, worst latency 85.3 us (top_arp_icmp). Each
+case bound the 62 collision checkers and passed its summary:
+
+```
+rw_summary: 62 checkers, no read and write of one address in one cycle
+```
+
+`make top-faults` on these results caught every planted fault:
+
+```
+53 caught, 0 missed, 0 not judged
+```
+
+`make top-monitor-plant` (8d1c438 on) corrupts one monitor's view in the
+second lane hop of top_sectors and must stop the run with that monitor's
+message. All four plants were caught:
+
+```
+lost_hop: caught (tb_top: 58230 ns lane hop 0 lost, a hop was still pending)
+wrong_half: caught (tb_top: 53750 ns lane 0 read half 0, hop 67108863)
+busy_long: caught (tb_top: 79350 ns lane hop 0 busy 2561 cycles, longer than the 2560 cycles of a hop)
+busy_short: caught (tb_top: 79350 ns lane hop 0 busy 2111 cycles, 2112 items expected)
+```
+
+The first hop that the lanes run after reset carries the number 2^26 - 1
+(67108863), the hop before hop 0, so the second lane hop is hop 0. The plants
+act on the testbench's view only, so they show that each branch fails and
+reports, not that a design fault of that kind reaches it. Verilator's wall
+time per case was 151 s (top_board_phases) to 436 s (top_flash) on a machine
+running the four place-and-route seeds beside the cases.
