@@ -282,7 +282,14 @@ Lane stagger                The R writes, copies and clears step down the 15
                             lanes with the samples, so every lane sees them in
                             the order that lane 0 does. One lane stands for all.
 R read path                 The R engine's use of the delay aux port is reduced
-                            to the check that no delay copy-back runs.
+                            to the check that no delay copy-back runs. That
+                            check cannot fail in the model: a delay copy-back
+                            starts at a hop boundary, after the edge's R write
+                            is checked, and ends at the start of the next
+                            edge, before its R write is checked. In the design
+                            the copy-back is over long before the token line
+                            leaves and commit-busy falls, and R starts only
+                            with the next commit.
 Range and timing            Table contents, the ping period, the ping number,
                             the range cell and the hop spacing are not
                             modelled. Pings can start at any hop boundary,

@@ -210,7 +210,7 @@ here, once.
 | Beam unit out of context | 128.88 MHz against 133 on seed 1 | In run V the beam unit alone reaches 128.88 MHz on seed 1 (path from the chain's first-beam flag to the detection shift bank, 7.76 ns), so `make results` ends in an error on ooc-beam. Seeds 2 and 3 of the same tree give 142.67 MHz (pass) and 128.44 MHz (beam_valid to the shift bank, 7.79 ns). The same RTL reached 148.46 MHz on seed 1 when synthesis still ran &mfs, which completes on the unit though it aborts on the whole image; the full image is not affected, because &mfs never completed on it. Registering the detection unit's input flags would shorten the path, but it changes the RTL of the closed image and was not tried. 133 MHz is the project's out-of-context margin for a 100 MHz clock, and runs T and V meet 100 MHz on seeds 2 to 4 with the unit in place |
 | Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails. flow/pnr.sh stops it 50 minutes after routing starts and routes the seed again without it; that second route has no limit of its own. Seed 1 of run T and three seeds of run U were stopped by hand before the limit to free the machine; seed 1 of run V reached it and was still congested without the rip-up |
 | Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
-| Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 5). The check that no R write falls in a delay copy-back was not seen to fail on its own |
+| Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 5). The check that no R write falls in a delay copy-back cannot fail in the model, because the delay copy-back starts after the R write check of its edge and ends before that of the next (protocol models, section 3.3, R read path) |
 | Link clock constraints by net name | Ignored | The FREQUENCY NET lines of clk_link0 to 3 in the frozen LPF name nets that the synthesized design does not keep, and nextpnr ignores them with a warning. The link clocks are still timed at 100 MHz, which nextpnr derives through CLKDIVF from the 200 MHz constraints of fe_clk_p, and flow/report.py checks each of them at 100 MHz |
 | Board 3 edge clock | Bounded by routed wires only | A single ECLKSYNCB on ECLKSYNC1_BK3 driving both the IDDRX2F and the CLKDIVF of board 3 does not pack: nextpnr gives each bank's I/O logic the first free edge clock and ignores the BEL attribute ("failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI"). The split sync stays. From the routed I/O shell the divider input of board 3 arrives 0.15 ns after its edge clock, but nextpnr shows edge-clock spines and the clock tree as zero delay and leaves out the sync and divider cells, so the bound covers routed wires only (clock and reset plan) |
 | ECP5 primitive models | Partly checked | The models in sim/ecp5 were written without the vendor's primitive description pages. `make prim-netlist` runs Yosys-mapped RAMs of widths 1 to 36, ROMs and multipliers on the project's DP16KD and MULT18X18D models against their source (runs/primitive_models), but the modes the design uses (DP16KD output register, MULT18X18D input and output registers, the 36-bit low-half register) are checked against nothing. `make prim-check`, which would run the beam and FFT unit testbenches and top_sectors on Yosys's own models of the two primitives, fails because Yosys 0.69 ships them as black boxes only, so it is not part of `make results`. IDDRX1F, IDDRX2F, DELAYF, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, EHXPLLL and USRMCLK are unverified. The ODDRX1F model no longer passes zero-width pulses (test-oddrx1f) |

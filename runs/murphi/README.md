@@ -81,7 +81,12 @@ following table shows.
 
 The check that no R write falls in a delay copy-back was not seen to fail. A
 copy that let a commit start during that copy-back failed on another property
-first (stage swapped to a bank of another commit).
+first (stage swapped to a bank of another commit). Reading the model's order
+of events shows that the check cannot fail in any copy: a stage swap, which
+sets the delay table's copy-busy, comes after the R write check of its edge,
+and finish_copies clears it at the start of the next edge, before that edge's
+R write is checked. The check stays as written and is counted as vacuous
+(protocol models, section 3.3, R read path).
 
 ## Register model cut down
 
@@ -153,7 +158,7 @@ Only the sigma port is modelled cycle by cycle. The gain, delay and shading
 owners share their aux port with host reads in the same way, and the table
 controller holds their reads by the same rule, which only its testbench
 checks. The check that no R
-write falls in a delay copy-back has not been seen to fail. The register
+write falls in a delay copy-back cannot fail in the model (see Planted checks). The register
 model assumes that a host draws a fresh open number and that sessions do not
 recur within a packet lifetime. A second concurrently active host is not
 modelled.
