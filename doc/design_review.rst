@@ -187,6 +187,15 @@ L8   Low      The Ethernet receive and transmit reset  Bits 1 and 2 of PHY contr
               the PLL losing lock, and the crossing                                             one cycle wide.
               that the clock and reset plan lists for
               them carries nothing.
+L9   Low      The delay table's copy writes reach its  The specification gives the outcome that test-unit-delay-copy-read, one read of entry 9 in  Passes
+              LUT RAM a cycle after the controller's   the design has. A delay read during the  each of 18 commits from 10 cycles before its copy
+              copy_write, so the hold of a read that   copy-back returns the entry from before  write to 8 after, the answer switching once from
+              meets the copy of its entry falls a      the copy or the copied entry, switching  the previous to the copied entry (between offsets
+              cycle early. The read two cycles before  once (Specification, 5.5, rule 3, and    -2 and -1). The delay collision checker counts
+              the copy write meets the landing write   Ports and Registers, 8.1). The RTL is    that meeting as allowed. Copies whose copy writes
+              and returns the entry from before the    unchanged.                               write zero or whose reads take the active bank
+              copy, while the specification gave the                                            fail it.
+              copied entry.
 ==== ======== ======================================== ======================================== ================================================== ==============
 
 The move from 20 to 22 kept bins was reviewed the same way, from the
@@ -402,11 +411,6 @@ The following parts of the failing cases have no test.
   reaches the clip.
 * L3. The phase between the two edge clocks of board 3 is not timed by the
   tools and has not been measured on a board.
-* L6. A host read of the delay table that meets the copy write of its entry is
-  not driven. The delay owner's copy writes land one cycle later than the
-  table controller assumes, so such a read would be held in the wrong cycle
-  and return the value before the copy, which is defined because the memory is
-  LUT RAM, while Ports and Registers (8.1) gives the copied value.
 * N2. The lane buffer reuse is never driven near its bound of 437 cycles. The
   corner turn writes hop h + 2 later than the earliest cycle it allows, so the
   smallest margin measured is 1017 cycles (lane 0).

@@ -436,8 +436,12 @@ Sigma read that meets the lanes' sigma fetch or the  The fetch keeps the RAM por
 copy-back on the sigma RAM                           cycle. The read goes ahead of the copy-back, which
                                                      waits. The answer is the shadow entry either way
 Table read of a shadow entry in the cycle in which   The read is held one cycle and returns the copied
-the copy-back writes that entry (gain, delay,        entry, and its answer comes one cycle later. A sigma
-shading, sigma, first bin, detection shift)          read is answered 5 to 7 cycles after cfg_req
+the copy-back writes that entry (gain, shading,      entry, and its answer comes one cycle later. A sigma
+sigma, first bin, detection shift)                   read is answered 5 to 7 cycles after cfg_req
+Delay table read during the copy-back of its entry   Returns the entry from before the copy or the copied
+                                                     entry. Of reads of one entry issued in successive
+                                                     cycles, the answer changes once, from the first to
+                                                     the second
 Write and read of one address in one request         Executed in request order, so the read returns the
                                                      written value
 Commit while the tables are invalid                  Once armed, taken at the next hop boundary without a

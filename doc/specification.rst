@@ -697,7 +697,14 @@ given below, with the request in cycle t.
    status 0. A host read has priority over the copy-back, but it never shares
    its aux cycle with the copy write of its own entry, because the sigma and
    shading block RAMs give no defined read data then. Such a read is held one
-   cycle and returns the copied entry. The copy-back writes an entry once after every copy_start,
+   cycle and returns the copied entry. With WRITE_LANDING (the delay table)
+   the copy write reaches the memory a cycle after copy_write, so the hold
+   falls a cycle early there. The delay table is LUT RAM, which returns the
+   word from before a write in the cycle of that write, so a delay read
+   issued during the copy-back returns either the shadow entry from before
+   the copy or the copied entry, and of reads of one entry issued in
+   successive cycles, the answer changes once, from the first to the
+   second. The copy-back writes an entry once after every copy_start,
    so i is at most t + 1 for an owner without aux_hold, and at most t + 2 for
    the sigma owner. A clear write may still meet a read of its word, which
    then returns zero or the value from before the clear (section 5.4). The

@@ -48,16 +48,22 @@ UNIT_GD_RW    := tb/unit/common/rw_check.sv tb/unit/common/rw_bind_delay_sum.sv 
                  tb/unit/gain_delay/rw_bind_tables.sv
 UNIT_GD_RW_COUNT := 68
 
+.PHONY: build-unit-gain-delay
+
+# Verilator skips the build when no input has changed.
+build-unit-gain-delay:
+	mkdir -p $(UNIT_GD_BUILD)
+	$(UNIT_FRONT_VLT) --top-module tb_gain_delay -Mdir $(UNIT_GD_BUILD)/obj -o tb_gain_delay \
+	  $(UNIT_GD_RTL) tb/unit/gain_delay/tb_gain_delay.sv $(UNIT_GD_RW) > $(UNIT_GD_BUILD)/build.log
+
 # Both stages are linted with -Wall before they are simulated. The second case
 # writes its tables before the restart, so delays meet the bank age.
-test-unit-gain-delay:
+test-unit-gain-delay: build-unit-gain-delay
 	mkdir -p $(UNIT_GD_BUILD)
 	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/fls_pkg.sv"\nlint_off -rule UNUSEDPARAM -file "*sim/ecp5/*.v"\n' > $(UNIT_GD_BUILD)/lint.vlt
 	verilator --lint-only -Wall --timescale 1ps/1ps --top-module gain_taper $(UNIT_GD_BUILD)/lint.vlt $(UNIT_GD_RTL)
 	verilator --lint-only -Wall --timescale 1ps/1ps --top-module delay_sum $(UNIT_GD_BUILD)/lint.vlt $(UNIT_GD_RTL)
 	$(PYTHON) tb/unit/gain_delay/gain_delay_vectors.py gen --case tests/cases/gain_delay.json --out $(UNIT_GD_BUILD)
-	$(UNIT_FRONT_VLT) --top-module tb_gain_delay -Mdir $(UNIT_GD_BUILD)/obj -o tb_gain_delay \
-	  $(UNIT_GD_RTL) tb/unit/gain_delay/tb_gain_delay.sv $(UNIT_GD_RW) > $(UNIT_GD_BUILD)/build.log
 	rm -f $(UNIT_GD_BUILD)/sim.log
 	$(UNIT_FRONT_TIME) $(UNIT_GD_BUILD)/obj/tb_gain_delay +stim=$(UNIT_GD_BUILD)/stimulus.txt \
 	  +log=$(UNIT_GD_BUILD)/sim.log $(UNIT_FRONT_SIMARGS) > $(UNIT_GD_BUILD)/run.log
@@ -70,6 +76,37 @@ test-unit-gain-delay:
 	  +log=$(UNIT_GD_BUILD)/age/sim.log $(UNIT_FRONT_SIMARGS) > $(UNIT_GD_BUILD)/age/run.log
 	$(PYTHON) tb/unit/gain_delay/gain_delay_vectors.py check --out $(UNIT_GD_BUILD)/age --log $(UNIT_GD_BUILD)/age/sim.log
 	$(UNIT_FRONT_RW) --log $(UNIT_GD_BUILD)/age/run.log --count $(UNIT_GD_RW_COUNT)
+
+# ============================================================================
+# Delay table reads around the copy-back
+# ============================================================================
+
+UNIT_GD_COPY_BUILD := $(UNIT_GD_BUILD)/copy_read
+UNIT_GD_COPY_CASE  := tests/cases/gain_delay_copy_read.json
+UNIT_GD_COPY       := $(PYTHON) tb/unit/gain_delay/copy_read_vectors.py
+
+RESULT_TARGETS += test-unit-delay-copy-read
+
+.PHONY: test-unit-delay-copy-read
+
+# A first run without the sweep reads gives the copy write of the entry, and
+# the second places one read per commit around it. The error limit is raised
+# so that a read meeting a write is counted and the answers are still judged.
+test-unit-delay-copy-read: build-unit-gain-delay
+	mkdir -p $(UNIT_GD_COPY_BUILD)/calibrate
+	$(UNIT_GD_COPY) gen --case $(UNIT_GD_COPY_CASE) --out $(UNIT_GD_COPY_BUILD)/calibrate
+	rm -f $(UNIT_GD_COPY_BUILD)/calibrate/sim.log
+	$(UNIT_FRONT_TIME) $(UNIT_GD_BUILD)/obj/tb_gain_delay +stim=$(UNIT_GD_COPY_BUILD)/calibrate/stimulus.txt \
+	  +log=$(UNIT_GD_COPY_BUILD)/calibrate/sim.log $(UNIT_FRONT_SIMARGS) > $(UNIT_GD_COPY_BUILD)/calibrate/run.log
+	$(UNIT_FRONT_RW) --log $(UNIT_GD_COPY_BUILD)/calibrate/run.log --count $(UNIT_GD_RW_COUNT)
+	$(UNIT_GD_COPY) gen --case $(UNIT_GD_COPY_CASE) --out $(UNIT_GD_COPY_BUILD) \
+	  --calibration $(UNIT_GD_COPY_BUILD)/calibrate/sim.log
+	rm -f $(UNIT_GD_COPY_BUILD)/sim.log
+	$(UNIT_FRONT_TIME) $(UNIT_GD_BUILD)/obj/tb_gain_delay +stim=$(UNIT_GD_COPY_BUILD)/stimulus.txt \
+	  +log=$(UNIT_GD_COPY_BUILD)/sim.log +verilator+error+limit+100000 $(UNIT_FRONT_SIMARGS) \
+	  > $(UNIT_GD_COPY_BUILD)/run.log 2>&1
+	$(UNIT_GD_COPY) check --out $(UNIT_GD_COPY_BUILD) --log $(UNIT_GD_COPY_BUILD)/sim.log
+	$(UNIT_FRONT_RW) --log $(UNIT_GD_COPY_BUILD)/run.log --count $(UNIT_GD_RW_COUNT)
 
 # ============================================================================
 # Corner turn

@@ -418,7 +418,7 @@ def model_stream(case, tables):
 # ----------------------------------------------------------------------------
 
 def read_log(path):
-    records = {key: [] for key in ("G", "D", "A", "Z", "R", "RD", "W", "X", "END", "TIMEOUT")}
+    records = {key: [] for key in ("G", "D", "A", "Z", "R", "RD", "W", "X", "C", "END", "TIMEOUT")}
     with open(path) as handle:
         for line in handle:
             fields = line.split()

@@ -35,7 +35,10 @@ endmodule
 // ============================================================================
 
 // The aux address passes two registers before the bank tables, and table
-// writes land a cycle after the controller's copy and clear writes.
+// writes land a cycle after the controller's copy and clear writes. The
+// controller's hold then falls a cycle early, so a host read can still meet
+// the copy write of its word. LUT RAM returns the word from before the write
+// there, so that meeting is allowed and counted.
 module rw_delay_table #(
   parameter int BANKS       = 32,
   parameter int GROUPS      = 8
@@ -46,7 +49,8 @@ module rw_delay_table #(
   input logic                   clear_write,
   input logic [BANKS-1:0][5:0]  read_addr,
   input logic [BANKS-1:0]       write_en,
-  input logic [GROUPS-1:0][5:0] write_addr
+  input logic [GROUPS-1:0][5:0] write_addr,
+  input logic [GROUPS-1:0]      copy_landing
 );
 
   logic [1:0] copy_pipe  = '0;
@@ -64,7 +68,7 @@ module rw_delay_table #(
       .read_addr  (read_addr[i]),
       .write_en   (write_en[i]),
       .write_addr (write_addr[i / (BANKS / GROUPS)]),
-      .allowed    (clear_late)
+      .allowed    (clear_late || (host_read && copy_landing[i / (BANKS / GROUPS)]))
     );
   end
 
@@ -111,11 +115,12 @@ bind gain_taper rw_gain_table u_rw_gain_3 (
 );
 
 bind delay_sum rw_delay_table #(.BANKS(NUM_BANKS), .GROUPS(TABLE_GROUPS)) u_rw_delay_table (
-  .clk         (clk),
-  .host_read   (u_bank.read_pipe[2]),
-  .copy_read   (u_bank.aux_copy),
-  .clear_write (u_bank.clear_write),
-  .read_addr   (aux_bank_addr),
-  .write_en    (table_write_en),
-  .write_addr  (group_table_addr)
+  .clk          (clk),
+  .host_read    (u_bank.read_pipe[2]),
+  .copy_read    (u_bank.aux_copy),
+  .clear_write  (u_bank.clear_write),
+  .read_addr    (aux_bank_addr),
+  .write_en     (table_write_en),
+  .write_addr   (group_table_addr),
+  .copy_landing (group_table_copy)
 );

@@ -266,6 +266,10 @@ module tb_gain_delay;
       $fwrite(log_file, "R %0d %0d %0d %0d\n", cycle, r_wr_k, r_wr_s, r_wr_data);
     if (r_done)
       $fwrite(log_file, "RD %0d\n", cycle);
+
+    // Delay copy writes
+    if (u_delay.u_bank.copy_write)
+      $fwrite(log_file, "C %0d %0d\n", cycle, u_delay.u_bank.copy_index);
   end
 
 endmodule

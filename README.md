@@ -73,6 +73,7 @@ Full-size runs are separate targets, run outside CI:
 | `make faults-unit-front`, `faults-unit-eth`, `faults-unit-regs`, `faults-unit-beam`, `faults-unit-table-bank` | Planted faults in copies of the units, each judged by its unit testbench |
 | `make faults-bram`, `make faults-bram-harness` | Planted faults in the block RAM wrapper and its model; a copy that does not build is an error, never caught |
 | `make test-unit-beam-copy-read` | A host sigma read in the cycle of the copy-back write of its entry |
+| `make test-unit-delay-copy-read` | Host reads of one delay-table entry in every cycle around the copy-back write of that entry |
 | `make coverage`, `make unit-coverage` | Line coverage of the RTL by the top-level and unit testbenches |
 | `make full-rate` | One full ping at the rated line rate |
 | `make four-state` | Icarus run from power-up to the first line, no unknown control output |
@@ -230,8 +231,7 @@ here, once.
 | Receive address filter | Takes the address at frame start | The receive MAC compares the destination with the head address as it stood when the frame's data began, so a change during a frame applies from the next frame |
 | R copy-back | Seen in the unit testbench only | Every commit of the delay stage rewrites all 90 R sums, so the copy-back of R into the shadow bank has no visible effect in operation. The beam testbench rewrites three sums in one commit to show it |
 | Gain write accept | Copy of the controller rule | The gain memories compute their host-write accept from local copies rather than from table_bank, and an assertion holds the two equal. The gain unit testbench never writes while the table is busy, so a change of the rule in table_bank would be seen only in the top-level cases that commit during traffic |
-| Delay table read meeting the copy-back | Old value | The delay owner's copy writes land a cycle late, so a host read of the entry being copied meets it one cycle earlier than the table_bank hold expects. The memory is LUT RAM, so the read returns the value before the copy, which is defined, while the specification gives the copied value; no test places a read in that cycle |
-| Collision checkers | Partial | Every memory that carries no_rw_check has a checker at top level, and from 8ff45d3 on the gain and delay table checkers of the unit testbench are bound there too (98 in all). The line-assembly checkers copy the RTL's address expressions, and the FFT delay checker names one butterfly's path, so a change there needs the checker changed too. The corner-turn testbench binds no FFT checker |
+| Collision checkers | Partial | Every memory that carries no_rw_check has a checker at top level, and from 8ff45d3 on the gain and delay table checkers of the unit testbench are bound there too (98 in all). The delay table checker counts a host read that meets the landing copy write of its word as allowed, because that LUT RAM returns the word from before the write (specification, 5.5). The line-assembly checkers copy the RTL's address expressions, and the FFT delay checker names one butterfly's path, so a change there needs the checker changed too. The corner-turn testbench binds no FFT checker |
 | Register reply RAM | Inferred | The register engine's reply RAM is inferred by Yosys rather than built on bram_sdp, and its output register now sets the engine's critical path out of context (6.32 ns) |
 | Logic depth left | Six and seven LUT levels on clk_proc | flow/depth.py finds 317 endpoints at six levels or more on the release netlist (run T), 162 of them in the FFT units after the output-register changes and the rest mainly in the table_bank copy-back compare of the corner-turn, gain and delay tables (worst 7.00). ABC9 forms part of them from PFUMX and L6MUX21 cells that the count treats as levels |
 | CI time | Within the budget | The test command took 13 min 32 s on bd858ee and 12 min 42 s on d2ebb12. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
