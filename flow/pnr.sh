@@ -42,10 +42,15 @@ extra="${PNR_EXTRA:-}"
 # connection fails (over 1,000 iterations on run O seed 4), so routing gets a
 # time limit, after which the seed is routed again without the rip-up.
 # The limit counts from the pre-route hook's placement map, because placement
-# alone took over 35 minutes on a loaded machine (run R).
+# alone took over 35 minutes on a loaded machine (run R). The route without
+# the rip-up gets a limit too: on a congested seed router2 iterates for as
+# long as a wire is overused (seed 1 of runs V and W), and a seed that
+# reaches that limit fails as not routed.
 ripup_minutes="${PNR_RIPUP_MINUTES:-50}"
+route_minutes="${PNR_ROUTE_MINUTES:-60}"
+# route OPTION MINUTES STOPFILE
 route() {
-    rm -f "$PLACE_MAP" "$ROUTE_NETS" "$outdir/ripup_stopped"
+    rm -f "$PLACE_MAP" "$ROUTE_NETS" "$3"
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
         --json "$netlist" --lpf "$lpf" \
         --placer static --router router2 $1 --seed "$seed" \
@@ -57,34 +62,33 @@ route() {
         --textcfg "$outdir/fls.config" \
         --log "$outdir/nextpnr.log" -q &
     pid=$!
-    if [ -n "$1" ]; then
-        (
-            while kill -0 $pid 2>/dev/null; do
-                sleep 20
-                [ -f "$PLACE_MAP" ] || continue
-                [ -f "$ROUTE_NETS" ] && break
-                started=$(stat -c %Y "$PLACE_MAP")
-                if [ $(( $(date +%s) - started )) -gt $(( ripup_minutes * 60 )) ]; then
-                    touch "$outdir/ripup_stopped"
-                    kill $pid
-                    break
-                fi
-            done
-        ) &
-        watchdog=$!
-    fi
+    (
+        while kill -0 $pid 2>/dev/null; do
+            sleep 20
+            [ -f "$PLACE_MAP" ] || continue
+            [ -f "$ROUTE_NETS" ] && break
+            started=$(stat -c %Y "$PLACE_MAP")
+            if [ $(( $(date +%s) - started )) -gt $(( $2 * 60 )) ]; then
+                touch "$3"
+                kill $pid
+                break
+            fi
+        done
+    ) &
+    watchdog=$!
     wait $pid
     result=$?
-    [ -n "$1" ] && kill $watchdog 2>/dev/null
+    kill $watchdog 2>/dev/null
     return $result
 }
 rm -f "$outdir/nextpnr_ripup.log"
-route --tmg-ripup
+route --tmg-ripup "$ripup_minutes" "$outdir/ripup_stopped"
 status=$?
 if [ -f "$outdir/ripup_stopped" ]; then
     mv "$outdir/nextpnr.log" "$outdir/nextpnr_ripup.log"
-    route ""
+    route "" "$route_minutes" "$outdir/route_stopped"
     status=$?
+    [ -f "$outdir/route_stopped" ] && status=1
 fi
 
 # ---- Placement map ----
@@ -101,7 +105,9 @@ python3 "$here/report.py" --report "$outdir/report.json" --log "$outdir/nextpnr.
     --out "$outdir/summary.txt" "$@"
 report_status=$?
 [ $status -eq 0 ] && status=$report_status
-if [ -f "$outdir/nextpnr_ripup.log" ]; then
+if [ -f "$outdir/route_stopped" ]; then
+    echo "Router: FAIL not routed, the rip-up stopped after $ripup_minutes minutes and the route without it after $route_minutes minutes ($(grep -c 'overused=' "$outdir/nextpnr.log") router iterations, last: $(grep 'overused=' "$outdir/nextpnr.log" | tail -n 1 | sed 's/^Info: *//'))" >> "$outdir/summary.txt"
+elif [ -f "$outdir/nextpnr_ripup.log" ]; then
     echo "Router: timing-driven rip-up stopped after $ripup_minutes minutes of routing, figures are from a route without it" >> "$outdir/summary.txt"
 fi
 
