@@ -30,11 +30,12 @@ lint: $(LINT_TARGETS)
 # Place and route is the longest stage. make -j starts a stage whose input is
 # still being built only on its next pass over the list, which a fresh run
 # reached after the top-level cases, so synthesis runs first on its own and
-# the seeds then start at once.
+# the seeds then start at once. A missed result stops nothing else, so every
+# figure is made and the run still ends in an error.
 .PHONY: results-all
 results:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory SEEDS="1 2 3 4" results-all
+	$(MAKE) --no-print-directory -k SEEDS="1 2 3 4" results-all
 
 results-all: pnr $(filter-out pnr,$(RESULT_TARGETS))
 

@@ -33,6 +33,9 @@ def main():
         proc = next((achieved for name, _, achieved, _ in clocks if name == "clk_proc"), "")
         worst = min(clocks, key=lambda c: float(c[2]) / float(c[1]), default=None)
         worst_text = f"{worst[0]} {worst[2]} of {worst[1]}" if worst else ""
+        stopped = re.search(r"^Router: FAIL (not routed.*)$", text, re.M)
+        if stopped:
+            worst_text = stopped.group(1)
         rows.append(f"{seed:>4}  {results[seed]:6}  {proc:>12}  {worst_text}")
 
     committed_ok = results.get(args.committed) == "PASS"

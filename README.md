@@ -61,7 +61,7 @@ Full-size runs are separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make -k results` | Every full-size result of release 2.0 below, place and route on seeds 1 to 4 (the image ships seed 2). The beam unit misses its out-of-context target (known issues), so `make results` ends in an error; `-k` makes every other result before it does |
+| `make results` | Every full-size result of release 2.0 below, place and route on seeds 1 to 4 (the image ships seed 2). A missed result does not stop the others, and the run ends in an error while any target misses, which the beam unit out of context does (known issues). Place and route passes when the committed seed and one other meet every clock, and a seed that does not route within the router's limits is reported as not routed |
 | `make pnr SEEDS="1 2 3 4"` | Place and route of the whole device, four seeds side by side; each seed also writes the slack of every endpoint (sta.txt) |
 | `make depth` | LUT levels between clk_proc registers in the synthesized netlist |
 | `make check-bram-paths` | Block RAM reads on clk_proc that go through logic without the output register (also in CI) |
@@ -92,53 +92,58 @@ Every figure below names the run it comes from. The product image is release
 2.0, which keeps 22 bins. Its RTL is that of commit 7e1daf0, and later
 commits change testbenches, checks, flow settings and documents, not RTL.
 Release 1.0 (20 bins, RTL of 9ea73e5) is kept below with its own figures.
-The test command (`.ci/run`) passed on a fresh clone of bd858ee with an empty
-HOME in 13 min 32 s (27 targets).
+The test command (`.ci/run`) passed on a fresh clone of 868d4b0 with an empty
+HOME in 10 min 59 s (27 targets), with the last targets of run W running
+beside it.
 
 ### Release 2.0
 
 Release 2.0 is the RTL of commit 7e1daf0. The band is widened to 22 kept
 bins, which raises the lane load from 75 % to 83 % (2112 of 2560 cycles per
-hop). Its figures come from run V, `make -k -j10 results` on a fresh clone of
-3ac3a4b into an empty build folder, which had every result but seed 1 of place and route 67 minutes after it
-started. Every target of the
-run passed except the beam unit out of context (known issues). Its place and
-route repeats run T (tree of 7e1daf0) exactly on seeds 2 to 4: the same
-frequencies, slack and bitstream sizes. Every clock of the full image meets
-its target, setup and hold, on the committed seed 2 and on seeds 3 and 4.
-Seed 1 did not finish routing in run V: its timing-driven rip-up stopped at
-the 50-minute limit at router iteration 57 with 652 wires overused, and the
-route without the rip-up still had 520 wires overused at iteration 49 when
-the machine running it stopped (known issues).
+hop). Its figures come from two runs of `make -k -j10 results`, each on a
+fresh clone into an empty build folder on a machine without earlier results:
+run V on 3ac3a4b and run W on c62ed36, whose top-level cases bind 98
+collision checkers instead of 62. Run W had every result but seed 1 of place
+and route 66 minutes after it started. The two runs give the same figure for
+every result, apart from the checker count and the router iterations of seed
+1, and every target passed except the beam unit out of context (known
+issues). Their place and route repeats run T (tree of 7e1daf0) exactly on
+seeds 2 to 4, with the same frequencies, slack and bitstream sizes from a
+netlist with the same MD5 sum. Every clock of the full image meets its
+target, setup and hold, on the committed seed 2 and on seeds 3 and 4. Seed 1
+does not route (known issues). SEED1INTRO Later commits add the delay-table
+read test, let the delay collision checker allow the read that meets a
+landing copy write, and give the route without the rip-up a limit; they change
+no RTL.
 
 | Result | Figure | Run |
 |---|---|---|
-| clk_proc, routed | 107.81 MHz on the committed seed 2 (0.72 ns of slack); seeds 3 and 4 at 100.85 and 101.42 MHz; seed 1 not routed (about 520 to 650 wires overused in both router modes); target 100 MHz | run V; runs/pnr, sections 18 and 20 |
-| clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 30 on seed 2, 2, 6 and 29 on seed 3, 17, 24 and 96 on seed 4 (flow/sta.py, equal to nextpnr's worst slack on each seed) | run V; runs/pnr, sections 18 and 20 |
-| Link clocks, routed | clk_link0 to 3 at 111.45 to 141.62 MHz against 100 MHz on seeds 2 to 4 | run V; runs/pnr, section 18 |
-| Ethernet clocks, routed | clk_eth_tx 142.21 to 166.11 MHz and rgmii_rxc 136.39 to 158.65 MHz against 125 MHz on seeds 2 to 4 | run V; runs/pnr, section 18 |
-| Hold | No violation on seeds 2 to 4 (nextpnr's hold check after routing) | run V |
+| clk_proc, routed | 107.81 MHz on the committed seed 2 (0.72 ns of slack); seeds 3 and 4 at 100.85 and 101.42 MHz; seed 1 not routed (about 520 to 650 wires overused in both router modes); target 100 MHz | runs V and W; runs/pnr, sections 18 and 20 |
+| clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 30 on seed 2, 2, 6 and 29 on seed 3, 17, 24 and 96 on seed 4 (flow/sta.py, equal to nextpnr's worst slack on each seed) | runs V and W; runs/pnr, sections 18 and 20 |
+| Link clocks, routed | clk_link0 to 3 at 111.45 to 141.62 MHz against 100 MHz on seeds 2 to 4 | runs V and W; runs/pnr, section 18 |
+| Ethernet clocks, routed | clk_eth_tx 142.21 to 166.11 MHz and rgmii_rxc 136.39 to 158.65 MHz against 125 MHz on seeds 2 to 4 | runs V and W; runs/pnr, section 18 |
+| Hold | No violation on seeds 2 to 4 (nextpnr's hold check after routing) | runs V and W |
 | Frozen pinout | constraints/fls.lpf unchanged from 5719c0b (empty diff in the run record); 51 ports on their banks and pairs with their I/O standards, 8 planted LPF faults rejected | runs/pnr, section 20; check-pins in CI |
-| Clock crossings | Every crossing of the clock and reset plan within its bound; worst routed pair clk_eth_tx to clk_proc at 5.26 ns against 8 ns on seed 2, 4.91 ns or less on seeds 3 and 4 | doc/clock_reset_plan.rst, run T (run V routes the same) |
-| Bitstream | Packed by ecppack from the routed result of seed 2, 1,505,371 bytes, written by `make pnr` as fls_top.bit (not committed) | run V |
-| Resources | 32,177 LUT4, 6,405 CCU2C, 51,347 flip-flops, 120 DP16KD, 110 MULT18X18D (Yosys, every ABC step completed and proven equivalent) | run V; runs/synth |
-| Logic depth | 317 clk_proc endpoints at six LUT levels or more, worst 7.00 | run V, make depth |
-| Block RAM reads | None of 163 clk_proc read ports goes through logic without the DP16KD output register (52 in release 1.0) | run V, make check-bram-paths |
-| RTL lines equal to the bit-exact model | 24 top-level cases at 22 bins, 1,723 lines, every one compared with the bit-exact model (236 of them flagged with a blank or CRC bit), none differs; 62 collision checkers clean in every case; lane busy 2112 of 2560 cycles per hop, lane-buffer reuse margin at least 1,017 cycles, shading path 132 values per 128 cycles at its peak, corner-turn FIFO peaks 48, 48 and 49 of 511 in every case | run V; runs/top_level, sections 12 and 13 |
-| Line latency under 500 us | worst 85.3 us (top_arp_icmp, a line behind a 1514-byte echo reply) | run V; runs/top_level, section 13 |
-| First kept bin | 1 and 42 at top level with lines equal to the model; 43 and 0 rejected with status 3 and the old value kept | run V, top_first_bin_low, top_first_bin_high |
-| Link loss at top level | Four bad tags on board 1 and a forced relock of board 2 in mid-ping, each blanked and flagged from the specified hop, relock in 1.891 and 1.863 ms with the full tap scan, other boards and Ethernet counters untouched | run V, top_link_loss |
-| Minimum-frame flood | 464 frames of 60 bytes at the 12-byte gap during a ping, receive and drop counters equal to the frames sent, every request answered | run V, top_min_frame_flood |
-| Planted faults in top-level results | 53 caught, 0 missed, 0 without a verdict | run V, make top-faults |
-| Monitor branches | a lost hop, a read of the wrong lane-buffer half, a hop busy 2561 cycles and one busy 2111 cycles, each planted in the monitor's view, stop the run with that monitor's message | run V, make top-monitor-plant |
-| Netlist smoke test | 12 lines of the synthesized netlist equal to the model, netlist from flow/synth.sh with the settings of `make synth` and only the timer parameters changed; a LUT of the energy path tied high fails all 12 lines | run V; runs/netlist_smoke |
-| Line coverage, top level | 94.5 % (3,762 of 3,980 lines, 22 cases, every case passing its comparison; the two full tap-scan cases are left out); unit testbenches 96.5 % (2,901 of 3,006) | run V; runs/coverage |
-| Four-state run | 41 control signals known after reset, none unknown, first line out at 165.14 us; planted fault caught | run V; runs/four_state |
-| Full-length rates | one ping of 64 lines, every line present, latency 73.7 to 75.3 us, lines 364.4 Mb/s (368.1 on the wire), replies 50.4 Mb/s, lane busy 2112 of 2560 cycles per hop (82.5 %), shading path 77.3 % on average and 103.1 % at its peak, reuse margin 1,017 cycles, FIFO peaks 48, 48 and 49 of 511; four planted faults rejected | run V; runs/full_rate |
-| Unit planted faults | front end 32, Ethernet 24, registers 28, beam 41, table_bank 20, block RAM wrapper and model 3, every one caught, none missed or unjudged; an unbuildable block RAM copy is an error of the script | run V, faults-unit-*, faults-bram, faults-bram-harness |
-| Protocol models | register protocol 1,250,799 states, commit pipeline 264,408 states with the sigma hold, the copy-back and the R writes, no error; every one of the 11 fault variants gives its counterexample | run V, make model; runs/murphi |
-| Model acceptance at 22 bins | worst bearing error 0.114 beam spacing, sidelobes within 0.04 dB of the floating-point model, in every sector | run V, make model-accept; runs/model_acceptance |
-| Units out of context at 133 MHz | every unit but the beam unit, on seed 1 (known issues); figures in the met table below | run V |
+| Clock crossings | Every crossing of the clock and reset plan within its bound; worst routed pair clk_eth_tx to clk_proc at 5.26 ns against 8 ns on seed 2, 4.91 ns or less on seeds 3 and 4 | doc/clock_reset_plan.rst, run T (runs V and W route the same) |
+| Bitstream | Packed by ecppack from the routed result of seed 2, 1,505,371 bytes, written by `make pnr` as fls_top.bit (not committed) | runs V and W |
+| Resources | 32,177 LUT4, 6,405 CCU2C, 51,347 flip-flops, 120 DP16KD, 110 MULT18X18D (Yosys, every ABC step completed and proven equivalent) | runs V and W; runs/synth |
+| Logic depth | 317 clk_proc endpoints at six LUT levels or more, worst 7.00 | runs V and W, make depth |
+| Block RAM reads | None of 163 clk_proc read ports goes through logic without the DP16KD output register (52 in release 1.0) | runs V and W, make check-bram-paths |
+| RTL lines equal to the bit-exact model | 24 top-level cases at 22 bins, 1,723 lines, every one compared with the bit-exact model (236 of them flagged with a blank or CRC bit), none differs; 98 collision checkers clean in every case (62 in run V); lane busy 2112 of 2560 cycles per hop, lane-buffer reuse margin at least 1,017 cycles, shading path 132 values per 128 cycles at its peak, corner-turn FIFO peaks 48, 48 and 49 of 511 in every case | runs V and W; runs/top_level, sections 12 and 13 |
+| Line latency under 500 us | worst 85.3 us (top_arp_icmp, a line behind a 1514-byte echo reply) | runs V and W; runs/top_level, section 13 |
+| First kept bin | 1 and 42 at top level with lines equal to the model; 43 and 0 rejected with status 3 and the old value kept | runs V and W, top_first_bin_low, top_first_bin_high |
+| Link loss at top level | Four bad tags on board 1 and a forced relock of board 2 in mid-ping, each blanked and flagged from the specified hop, relock in 1.891 and 1.863 ms with the full tap scan, other boards and Ethernet counters untouched | runs V and W, top_link_loss |
+| Minimum-frame flood | 464 frames of 60 bytes at the 12-byte gap during a ping, receive and drop counters equal to the frames sent, every request answered | runs V and W, top_min_frame_flood |
+| Planted faults in top-level results | 53 caught, 0 missed, 0 without a verdict | runs V and W, make top-faults |
+| Monitor branches | a lost hop, a read of the wrong lane-buffer half, a hop busy 2561 cycles and one busy 2111 cycles, each planted in the monitor's view, stop the run with that monitor's message | runs V and W, make top-monitor-plant |
+| Netlist smoke test | 12 lines of the synthesized netlist equal to the model, netlist from flow/synth.sh with the settings of `make synth` and only the timer parameters changed; a LUT of the energy path tied high fails all 12 lines | runs V and W; runs/netlist_smoke |
+| Line coverage, top level | 94.5 % (3,762 of 3,980 lines, 22 cases, every case passing its comparison; the two full tap-scan cases are left out); unit testbenches 96.5 % (2,901 of 3,006) | runs V and W; runs/coverage |
+| Four-state run | 41 control signals known after reset, none unknown, first line out at 165.14 us; planted fault caught | runs V and W; runs/four_state |
+| Full-length rates | one ping of 64 lines, every line present, latency 73.7 to 75.3 us, lines 364.4 Mb/s (368.1 on the wire), replies 50.4 Mb/s, lane busy 2112 of 2560 cycles per hop (82.5 %), shading path 77.3 % on average and 103.1 % at its peak, reuse margin 1,017 cycles, FIFO peaks 48, 48 and 49 of 511; four planted faults rejected | runs V and W; runs/full_rate |
+| Unit planted faults | front end 32, Ethernet 24, registers 28, beam 41, table_bank 20, block RAM wrapper and model 3, every one caught, none missed or unjudged; an unbuildable block RAM copy is an error of the script | runs V and W, faults-unit-*, faults-bram, faults-bram-harness |
+| Protocol models | register protocol 1,250,799 states, commit pipeline 264,408 states with the sigma hold, the copy-back and the R writes, no error; every one of the 11 fault variants gives its counterexample | runs V and W, make model; runs/murphi |
+| Model acceptance at 22 bins | worst bearing error 0.114 beam spacing, sidelobes within 0.04 dB of the floating-point model, in every sector | runs V and W, make model-accept; runs/model_acceptance |
+| Units out of context at 133 MHz | every unit but the beam unit, on seed 1 (known issues); figures in the met table below | runs V and W |
 
 ### Release 1.0
 
@@ -179,8 +184,8 @@ The following table lists what is met on the 22-bin release (RTL of
 
 | Item | Figure | Run |
 |---|---|---|
-| Bearing within a quarter beam spacing in every sector (model) | worst 0.114 beam spacing at 22 bins | run V, make model-accept; runs/model_acceptance |
-| Peak sidelobes within 1 dB of the floating-point model | worst 0.04 dB at 22 bins | run V, make model-accept; runs/model_acceptance |
+| Bearing within a quarter beam spacing in every sector (model) | worst 0.114 beam spacing at 22 bins | runs V and W, make model-accept; runs/model_acceptance |
+| Peak sidelobes within 1 dB of the floating-point model | worst 0.04 dB at 22 bins | runs V and W, make model-accept; runs/model_acceptance |
 | CI top-level cases | top_sectors, top_board_phases and top_ci_stress at 22 bins (drift, bit error, power loss and relock, processing reset, queued replies), 62 collision checkers | test-top |
 | Every domain reset alone in mid-traffic | processing, link (clock stopped, four bad tags, forced relock), Ethernet receive and transmit (forced and requested by the host) and PHY resets, each with an access in the first cycle the port is specified to accept after it, and refused while the port is closed | runs/top_level, section 12 |
 | Interfaces at top level | ARP and ICMP echo, SPI flash identity and page, host MDIO, external ping sync, complex bins of four beams, minimum-frame flood at line rate | runs/top_level, section 12 |
@@ -190,7 +195,7 @@ The following table lists what is met on the 22-bin release (RTL of
 | Shading path and corner-turn FIFOs at 22 bins | 132 values per 128 cycles at the peak (103.1 %), FIFO peaks 48, 48 and 49 of 511 in every case and the full ping | test-top-all, full-rate |
 | Lane-buffer reuse | at least 1,017 cycles between the last read of a half and its next write, no bad read, against a bound of 437 cycles | test-top-all, full-rate |
 | First kept bin at both ends | 1 and 42, lines equal to the model; 43 and 0 rejected | top_first_bin_low, top_first_bin_high |
-| No read and write of one address in one cycle | 62 collision checkers at top level in every case, every memory with no_rw_check among them, and every unit checker clean | run V, test-top-all; unit testbenches in CI |
+| No read and write of one address in one cycle | 98 collision checkers at top level in every case (62 in run V), every memory with no_rw_check among them, and every unit checker clean | runs V and W, test-top-all; unit testbenches in CI |
 | Shared table controller | all seven owners on table_bank; a host read meeting the copy-back write of its entry is held one cycle; its own testbench from the specification drives the meeting for every owner (20 planted faults caught) | test-unit-table-bank, faults-unit-table-bank |
 | Beam-chain start cycle | every hop start checked to the cycle; a start one cycle late (chain_pending_start_late) is caught | test-unit-beam, faults-unit-beam |
 | Broadside and sector-edge target in every sector | 13 targets, every line equal to the model | top_sectors |
@@ -198,7 +203,7 @@ The following table lists what is met on the 22-bin release (RTL of
 | Delay-bank slot schedule | writes in cycles 0 to 31, reads in 32 to 55 of every sample | test-delay-schedule |
 | Boards at divider phases 0 to 3 and different cable delays | every line equal to the model | top_board_phases |
 | Sound-speed commit between pings | transition flags on P to P + 4 only, lines equal to the model | top_sound_speed |
-| Units out of context at 133 MHz | FFT 158.83 MHz; gain 182.65, delay-and-sum 161.24, corner turn 158.00; link receiver 151.77 (clk_proc) and 159.49 (clk_link), reader with receiver 148.50 and 165.45, manager 208.25; register engine 167.06, table controller 346.14, ping sequencer 196.50; Ethernet core clk_proc 160.33, clk_eth_rx 176.90 and clk_eth_tx 207.56 MHz against 166 (seed 2), MDIO sequencer 166.06, flash 360.62; seed 1 unless named, every synthesis with the image's ABC script and its log checked. The beam unit misses on seeds 1 and 3 (known issues) | run V, make ooc-fft, ooc-gain-taper, ooc-delay-sum, ooc-corner-turn, ooc-link, ooc-regs, ooc-eth |
+| Units out of context at 133 MHz | FFT 158.83 MHz; gain 182.65, delay-and-sum 161.24, corner turn 158.00; link receiver 151.77 (clk_proc) and 159.49 (clk_link), reader with receiver 148.50 and 165.45, manager 208.25; register engine 167.06, table controller 346.14, ping sequencer 196.50; Ethernet core clk_proc 160.33, clk_eth_rx 176.90 and clk_eth_tx 207.56 MHz against 166 (seed 2), MDIO sequencer 166.06, flash 360.62; seed 1 unless named, every synthesis with the image's ABC script and its log checked. The beam unit misses on seeds 1 and 3 (known issues) | runs V and W, make ooc-fft, ooc-gain-taper, ooc-delay-sum, ooc-corner-turn, ooc-link, ooc-regs, ooc-eth |
 
 ### Known Issues
 
@@ -207,8 +212,8 @@ here, once.
 
 | Item | State | Cause and what follows |
 |---|---|---|
-| clk_proc margin | Seeds 3 and 4 below 0.3 ns, seed 1 not routed | Runs T and V meet 100 MHz on seeds 2 to 4 with 0.72, 0.08 and 0.14 ns of slack; the committed seed 2 has no endpoint under 0.5 ns. Seeds 3 and 4 are limited by routing inside a lane's R update and by a link manager reset fan-out. Seed 1 does not finish routing: in run V about 500 to 650 wires stayed overused in the rip-up and in the route without it (runs/pnr, section 20). The cause was not found. flow/depth.py finds 317 clk_proc endpoints at six levels or more (worst 7.00), most of them in the FFT units and the table_bank copy-back compare |
-| Beam unit out of context | 128.88 MHz against 133 on seed 1 | In run V the beam unit alone reaches 128.88 MHz on seed 1 (path from the chain's first-beam flag to the detection shift bank, 7.76 ns), so `make results` ends in an error on ooc-beam. Seeds 2 and 3 of the same tree give 142.67 MHz (pass) and 128.44 MHz (beam_valid to the shift bank, 7.79 ns). The same RTL reached 148.46 MHz on seed 1 when synthesis still ran &mfs, which completes on the unit though it aborts on the whole image; the full image is not affected, because &mfs never completed on it. Registering the detection unit's input flags would shorten the path, but it changes the RTL of the closed image and was not tried. 133 MHz is the project's out-of-context margin for a 100 MHz clock, and runs T and V meet 100 MHz on seeds 2 to 4 with the unit in place |
+| clk_proc margin | Seeds 3 and 4 below 0.3 ns, seed 1 not routed | Runs T, V and W meet 100 MHz on seeds 2 to 4 with 0.72, 0.08 and 0.14 ns of slack; the committed seed 2 has no endpoint under 0.5 ns. Seeds 3 and 4 are limited by routing inside a lane's R update and by a link manager reset fan-out. Seed 1 does not finish routing: in runs V and W about 500 to 680 wires stayed overused in the rip-up and in the route without it (runs/pnr, sections 20 and 21), although its placement has the same wire length, initial overuse and clk_proc estimate as the other seeds. The cause was not found. flow/depth.py finds 317 clk_proc endpoints at six levels or more (worst 7.00), most of them in the FFT units and the table_bank copy-back compare |
+| Beam unit out of context | 128.88 MHz against 133 on seed 1 | In runs V and W the beam unit alone reaches 128.88 MHz on seed 1 (path from the chain's first-beam flag to the detection shift bank, 7.76 ns), so `make results` ends in an error on ooc-beam. Seeds 2 and 3 of the same tree give 142.67 MHz (pass) and 128.44 MHz (beam_valid to the shift bank, 7.79 ns). The same RTL reached 148.46 MHz on seed 1 when synthesis still ran &mfs, which completes on the unit though it aborts on the whole image; the full image is not affected, because &mfs never completed on it. Registering the detection unit's input flags would shorten the path, but it changes the RTL of the closed image and was not tried. 133 MHz is the project's out-of-context margin for a 100 MHz clock, and runs T and V meet 100 MHz on seeds 2 to 4 with the unit in place |
 | Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails. flow/pnr.sh stops it 50 minutes after routing starts and routes the seed again without it, and stops that second route after 60 minutes, failing the seed as not routed (seen on a run with both limits at zero). Seed 1 of run T and three seeds of run U were stopped by hand before the first limit to free the machine; seed 1 of runs V and W reached it and was still congested without the rip-up |
 | Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
 | Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 5). The check that no R write falls in a delay copy-back cannot fail in the model, because the delay copy-back starts after the R write check of its edge and ends before that of the next (protocol models, section 3.3, R read path) |
@@ -234,7 +239,7 @@ here, once.
 | Collision checkers | Partial | Every memory that carries no_rw_check has a checker at top level, and from 8ff45d3 on the gain and delay table checkers of the unit testbench are bound there too (98 in all). The delay table checker counts a host read that meets the landing copy write of its word as allowed, because that LUT RAM returns the word from before the write (specification, 5.5). The line-assembly checkers copy the RTL's address expressions, and the FFT delay checker names one butterfly's path, so a change there needs the checker changed too. The corner-turn testbench binds no FFT checker |
 | Register reply RAM | Inferred | The register engine's reply RAM is inferred by Yosys rather than built on bram_sdp, and its output register now sets the engine's critical path out of context (6.32 ns) |
 | Logic depth left | Six and seven LUT levels on clk_proc | flow/depth.py finds 317 endpoints at six levels or more on the release netlist (run T), 162 of them in the FFT units after the output-register changes and the rest mainly in the table_bank copy-back compare of the corner-turn, gain and delay tables (worst 7.00). ABC9 forms part of them from PFUMX and L6MUX21 cells that the count treats as levels |
-| CI time | Within the budget | The test command took 13 min 32 s on bd858ee and 12 min 42 s on d2ebb12. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
+| CI time | Within the budget | The test command took 10 min 59 s on 868d4b0 and 12 min 59 s on 836c6c9, both beside run W. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
 | check-flow | Flaky once | One of four CI runs of identical inputs routed the I/O shell differently (clk_link1 294.99 against 317.56 MHz) and failed the flow-settings check; twelve reruns, three of them from scratch and eight side by side, gave the recorded result. The check now runs nextpnr on one thread, which gives the same result, but the cause was not found |
 | check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, including the packed bitstream size, so a tool upgrade fails it until the reference is recorded again, and settings that matter only on the whole device pass it. The reference was recorded again when synthesis dropped &mfs, which works on the I/O shell and changed its routed result. Rows P09, P17, P18, P20, P21, P23 and P24 stop the flow before a verdict and are marked not built. Row P16 (ecppack without --compress) is equivalent, because this ecppack writes the same bytes either way |
 | LUT estimates | Exceeded | Link receiver 1,976 LUT4 against 1,200 (the writer's 32-way sample select about 311 and the manager about 650 LUT4 equivalents); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |
