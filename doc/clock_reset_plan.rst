@@ -162,5 +162,5 @@ record (RTL of 7e1daf0, the 22-bin release), as flow/crossings.py reads it
 from the log. nextpnr prints one path per pair of clocks, so the figure bounds
 every crossing of the row. Every row is within its bound in that run, and in
 seeds 3 and 4 of run T the worst pair is clk_proc to clk_eth_tx at 4.91 ns or
-less. Run V, a fresh clone of 3ac3a4b with the same RTL, gives the same
-figures on seed 2. No multicycle or false path is declared inside any clock.
+less. Runs V and W, fresh clones of 3ac3a4b and c62ed36 with the same RTL,
+give the same figures on seed 2. No multicycle or false path is declared inside any clock.

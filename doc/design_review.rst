@@ -274,7 +274,9 @@ N11  Bearing and sidelobes  Worst bearing error 0.114 beam spacing, peak       m
 The full-size results come from run V, ``make -k -j10 results`` on a fresh
 clone of 3ac3a4b into an empty build folder. Its RTL is that of 7e1daf0, the
 tree of place-and-route run T, and later commits change testbenches, checks,
-flow settings and documents only. The unit testbenches, the three CI cases and
+flow settings and documents only. Run W, the same command on a fresh clone of
+c62ed36, gave the result of every row with tree 3ac3a4b again, apart from the
+checker count and the counterexample length that the rows give for each run. The unit testbenches, the three CI cases and
 the other targets of the test command come from ``.ci/run`` on fresh clones
 (tree CI in the table, the commit named in the README). The following table
 gives the results.
@@ -298,6 +300,10 @@ test-unit-beam                     CI         Pass, 7018 checks, two hops starte
 test-unit-beam-copy-read           3ac3a4b    Pass, 7032 checks, 36 collision checkers clean: the sigma read that meets the copy
                                               write of its entry is held one cycle and returns the copied entry. On the RTL before
                                               the hold it fails at both widths with one sigma read meeting the copy write.
+test-unit-delay-copy-read          42ea88c    Pass, 2722 checks, 68 collision checkers clean. One read of delay entry 9 in each of
+                                              18 commits, from 10 cycles before the copy write of the entry to 8 after, returns the
+                                              entry from before the copy up to offset -2 and the copied entry from offset -1 on.
+                                              Copies whose copy writes write zero or whose reads take the active bank fail.
 test-unit-table-bank               CI         Pass, six parameter sets (R sums, delay, gain, wide, shading, sigma with random
                                               holds), 958,577 checks.
 test-link-tb                       CI         Pass, 26 checks. Power-up lock in 1.856 ms, relock in 1.848 ms after a clock loss and
@@ -306,7 +312,7 @@ test-oddrx1f                       CI         Pass, 400 periods, at most two edg
                                               samples right.
 check-bram-paths                   3ac3a4b    Pass. None of the 163 read ports on clk_proc of the 120 block RAMs reaches logic
                                               without its output register or a register first.
-test-top, three CI cases           CI         Pass, every line equal to the model, 62 collision checkers clean.
+test-top, three CI cases           CI         Pass, every line equal to the model, 98 collision checkers clean.
 test-top-all, 24 cases             3ac3a4b    Pass, 1,723 lines, every one compared with the model, none differs. Worst latency 85.3
                                               us (top_arp_icmp), 70.6 to 78.2 us in the other cases. The figures equal those of the
                                               same cases on 80dc6e9 line for line (Top-Level Testbench Runs, sections 12 and 13).
@@ -335,7 +341,8 @@ Top-level monitors                 3ac3a4b    Pass in every case. The lanes are 
 top-monitor-plant                  3ac3a4b    Caught, all four. A lost hop, a read of the wrong buffer half, a hop busy for 2561
                                               cycles and one busy for 2111 cycles, each planted in the monitor's view of the second
                                               lane hop of top_sectors, stop the run with that monitor's message.
-Collision checkers                 3ac3a4b    62 at top level in every case, no read meeting a write of its address.
+Collision checkers                 3ac3a4b    62 at top level in every case in run V and 98 in run W, which binds the gain and delay
+                                              table checkers of the unit testbench as well. No read meets a write of its address.
 top-faults                         3ac3a4b    Pass, 53 planted result faults caught, none missed, none without a verdict.
 make coverage                      3ac3a4b    94.5 % of the RTL lines (3,762 of 3,980) by 22 top-level cases, each passing its
                                               comparison, 96.5 % reached in part. The two full tap-scan cases are left out, because
@@ -364,17 +371,18 @@ test-plant                         CI         Pass, 11 live rows caught (RTL, LP
                                               (Planted Faults).
 make model                         3ac3a4b    Pass. The register model passes in 1,250,799 states and the commit model in 264,408,
                                               and each of the 11 fault variants gives its counterexample (READ_COPY_HOLD off in 24
-                                              steps).
+                                              steps in run V and 36 in run W, because rumur searches with several threads and the
+                                              trace it reports can differ).
 model-accept                       3ac3a4b    Pass at 22 bins, 18 targets, worst bearing error 0.114 beam spacing, sidelobes within
                                               0.04 dB. At 20 bins the model of 581e1be gives 0.117 beam spacing and 0.04 dB, the
                                               figures of release 1.0 (Model Acceptance Run).
 Synthesis of the whole image       3ac3a4b    32,177 LUT4, 6,405 CCU2C, 51,347 flip-flops, 120 DP16KD of 208 and 110 MULT18X18D of
                                               156, every ABC step completed and proven equivalent.
 depth                              3ac3a4b    317 clk_proc endpoints at six LUT levels or more, worst 7.00.
-pnr, run V                         3ac3a4b    Seeds 2 to 4 meet every clock, setup and hold, with clk_proc at 107.81 MHz on the
+pnr, runs V and W                  3ac3a4b    Seeds 2 to 4 meet every clock, setup and hold, with clk_proc at 107.81 MHz on the
                                               shipped seed 2 (0.72 ns of slack) and 100.85 and 101.42 MHz on seeds 3 and 4, the
-                                              figures and bitstream sizes of run T. Seed 1 did not finish routing (Place and
-                                              Route of the Whole Image, section 20).
+                                              figures and bitstream sizes of run T. Seed 1 did not finish routing in run V or
+                                              run W (Place and Route of the Whole Image, sections 20 and 21).
 ooc-beam                           3ac3a4b    Fails on seed 1 at 128.88 MHz against 133 MHz. Seeds 2 and 3, run on the same tree in
                                               another build folder, give 142.67 MHz (pass) and 128.44 MHz (fail). On seeds 1 and 3
                                               the worst path (7.76 and 7.79 ns) runs from the chain's beam_first or beam_valid

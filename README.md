@@ -92,9 +92,9 @@ Every figure below names the run it comes from. The product image is release
 2.0, which keeps 22 bins. Its RTL is that of commit 7e1daf0, and later
 commits change testbenches, checks, flow settings and documents, not RTL.
 Release 1.0 (20 bins, RTL of 9ea73e5) is kept below with its own figures.
-The test command (`.ci/run`) passed on a fresh clone of 868d4b0 with an empty
-HOME in 10 min 59 s (27 targets), with the last targets of run W running
-beside it.
+The test command (`.ci/run`) passed on a fresh clone of 5346899 with an empty
+HOME in 9 min 48 s (27 targets), the last commit that changed a file the
+test command uses.
 
 ### Release 2.0
 
@@ -111,14 +111,16 @@ issues). Their place and route repeats run T (tree of 7e1daf0) exactly on
 seeds 2 to 4, with the same frequencies, slack and bitstream sizes from a
 netlist with the same MD5 sum. Every clock of the full image meets its
 target, setup and hold, on the committed seed 2 and on seeds 3 and 4. Seed 1
-does not route (known issues). SEED1INTRO Later commits add the delay-table
+does not route (known issues). In run W its rip-up reached the 50-minute
+limit at router iteration 55 with 674 wires overused, and the route without
+the rip-up, stopped after 60 minutes, still had 1,294 at iteration 88. Later commits add the delay-table
 read test, let the delay collision checker allow the read that meets a
 landing copy write, and give the route without the rip-up a limit; they change
 no RTL.
 
 | Result | Figure | Run |
 |---|---|---|
-| clk_proc, routed | 107.81 MHz on the committed seed 2 (0.72 ns of slack); seeds 3 and 4 at 100.85 and 101.42 MHz; seed 1 not routed (about 520 to 650 wires overused in both router modes); target 100 MHz | runs V and W; runs/pnr, sections 18 and 20 |
+| clk_proc, routed | 107.81 MHz on the committed seed 2 (0.72 ns of slack); seeds 3 and 4 at 100.85 and 101.42 MHz; seed 1 not routed (485 to 1,294 wires still overused in both router modes in runs V and W); target 100 MHz | runs V and W; runs/pnr, sections 18 and 20 |
 | clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 30 on seed 2, 2, 6 and 29 on seed 3, 17, 24 and 96 on seed 4 (flow/sta.py, equal to nextpnr's worst slack on each seed) | runs V and W; runs/pnr, sections 18 and 20 |
 | Link clocks, routed | clk_link0 to 3 at 111.45 to 141.62 MHz against 100 MHz on seeds 2 to 4 | runs V and W; runs/pnr, section 18 |
 | Ethernet clocks, routed | clk_eth_tx 142.21 to 166.11 MHz and rgmii_rxc 136.39 to 158.65 MHz against 125 MHz on seeds 2 to 4 | runs V and W; runs/pnr, section 18 |
@@ -212,7 +214,7 @@ here, once.
 
 | Item | State | Cause and what follows |
 |---|---|---|
-| clk_proc margin | Seeds 3 and 4 below 0.3 ns, seed 1 not routed | Runs T, V and W meet 100 MHz on seeds 2 to 4 with 0.72, 0.08 and 0.14 ns of slack; the committed seed 2 has no endpoint under 0.5 ns. Seeds 3 and 4 are limited by routing inside a lane's R update and by a link manager reset fan-out. Seed 1 does not finish routing: in runs V and W about 500 to 680 wires stayed overused in the rip-up and in the route without it (runs/pnr, sections 20 and 21), although its placement has the same wire length, initial overuse and clk_proc estimate as the other seeds. The cause was not found. flow/depth.py finds 317 clk_proc endpoints at six levels or more (worst 7.00), most of them in the FFT units and the table_bank copy-back compare |
+| clk_proc margin | Seeds 3 and 4 below 0.3 ns, seed 1 not routed | Runs T, V and W meet 100 MHz on seeds 2 to 4 with 0.72, 0.08 and 0.14 ns of slack; the committed seed 2 has no endpoint under 0.5 ns. Seeds 3 and 4 are limited by routing inside a lane's R update and by a link manager reset fan-out. Seed 1 does not finish routing: in runs V and W 485 to 1,294 wires stayed overused in the rip-up and in the route without it, which in run W fell to 485 and rose again (runs/pnr, sections 20 and 21), although its placement has the same wire length, initial overuse and clk_proc estimate as the other seeds. The cause was not found. flow/depth.py finds 317 clk_proc endpoints at six levels or more (worst 7.00), most of them in the FFT units and the table_bank copy-back compare |
 | Beam unit out of context | 128.88 MHz against 133 on seed 1 | In runs V and W the beam unit alone reaches 128.88 MHz on seed 1 (path from the chain's first-beam flag to the detection shift bank, 7.76 ns), so `make results` ends in an error on ooc-beam. Seeds 2 and 3 of the same tree give 142.67 MHz (pass) and 128.44 MHz (beam_valid to the shift bank, 7.79 ns). The same RTL reached 148.46 MHz on seed 1 when synthesis still ran &mfs, which completes on the unit though it aborts on the whole image; the full image is not affected, because &mfs never completed on it. Registering the detection unit's input flags would shorten the path, but it changes the RTL of the closed image and was not tried. 133 MHz is the project's out-of-context margin for a 100 MHz clock, and runs T and V meet 100 MHz on seeds 2 to 4 with the unit in place |
 | Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails. flow/pnr.sh stops it 50 minutes after routing starts and routes the seed again without it, and stops that second route after 60 minutes, failing the seed as not routed (seen on a run with both limits at zero). Seed 1 of run T and three seeds of run U were stopped by hand before the first limit to free the machine; seed 1 of runs V and W reached it and was still congested without the rip-up |
 | Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
@@ -239,7 +241,7 @@ here, once.
 | Collision checkers | Partial | Every memory that carries no_rw_check has a checker at top level, and from 8ff45d3 on the gain and delay table checkers of the unit testbench are bound there too (98 in all). The delay table checker counts a host read that meets the landing copy write of its word as allowed, because that LUT RAM returns the word from before the write (specification, 5.5). The line-assembly checkers copy the RTL's address expressions, and the FFT delay checker names one butterfly's path, so a change there needs the checker changed too. The corner-turn testbench binds no FFT checker |
 | Register reply RAM | Inferred | The register engine's reply RAM is inferred by Yosys rather than built on bram_sdp, and its output register now sets the engine's critical path out of context (6.32 ns) |
 | Logic depth left | Six and seven LUT levels on clk_proc | flow/depth.py finds 317 endpoints at six levels or more on the release netlist (run T), 162 of them in the FFT units after the output-register changes and the rest mainly in the table_bank copy-back compare of the corner-turn, gain and delay tables (worst 7.00). ABC9 forms part of them from PFUMX and L6MUX21 cells that the count treats as levels |
-| CI time | Within the budget | The test command took 10 min 59 s on 868d4b0 and 12 min 59 s on 836c6c9, both beside run W. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
+| CI time | Within the budget | The test command took 9 min 48 s on 5346899, and 10 min 59 s on 868d4b0 and 12 min 59 s on 836c6c9 beside run W. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
 | check-flow | Flaky once | One of four CI runs of identical inputs routed the I/O shell differently (clk_link1 294.99 against 317.56 MHz) and failed the flow-settings check; twelve reruns, three of them from scratch and eight side by side, gave the recorded result. The check now runs nextpnr on one thread, which gives the same result, but the cause was not found |
 | check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, including the packed bitstream size, so a tool upgrade fails it until the reference is recorded again, and settings that matter only on the whole device pass it. The reference was recorded again when synthesis dropped &mfs, which works on the I/O shell and changed its routed result. Rows P09, P17, P18, P20, P21, P23 and P24 stop the flow before a verdict and are marked not built. Row P16 (ecppack without --compress) is equivalent, because this ecppack writes the same bytes either way |
 | LUT estimates | Exceeded | Link receiver 1,976 LUT4 against 1,200 (the writer's 32-way sample select about 311 and the manager about 650 LUT4 equivalents); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |

@@ -169,3 +169,16 @@ line coverage 96.5 % (2901 of 3006 lines), 98.6 % reached in part
 
 Both are above the 90 % target. The unit figure counts 3006 lines against
 2975 in section 2, because the units' RTL grew with release 2.0.
+
+## 7 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) gives the figures
+of run V:
+
+```
+line coverage 94.5 % (3762 of 3980 lines), 96.5 % reached in part
+line coverage 96.5 % (2901 of 3006 lines), 98.6 % reached in part
+```
+
+The first line is `make coverage` (22 top-level cases, each passing its
+comparison), the second `make unit-coverage`.

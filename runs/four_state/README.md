@@ -84,3 +84,14 @@ timebase sync register caught on fe_sync_p.
 PASS tb_fourstate: 41 signals known after reset, first line out
 four-state-plant: planted fault caught on fe_sync_p
 ```
+
+## 6 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) gives the result of
+run V:
+
+```
+tb_fourstate: line of hop 3 out at 165138 ns
+PASS tb_fourstate: 41 signals known after reset, first line out
+four-state-plant: planted fault caught on fe_sync_p
+```

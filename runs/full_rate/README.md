@@ -136,3 +136,14 @@ replies 50.4 Mb/s, lanes busy 2112 of 2560 cycles in each of 161 hops
 in 128 cycles), reuse margin 1,017 cycles over 2,400 reuses with no bad read,
 FIFO peaks 48, 48 and 49. `make full-rate-plant` rejected all four planted
 faults.
+
+## 7 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) gives the figures
+of run V: 64 lines in the ping, latency 73.7 to 75.3 us, lines at 364.4 Mb/s
+(368.1 on the wire), lanes busy 2112 of 2560 cycles, reuse margin 1017
+cycles, FIFO peaks 48, 48 and 49. The four planted faults were rejected:
+
+```
+full-rate-plant: all four planted faults rejected
+```

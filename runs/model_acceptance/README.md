@@ -117,3 +117,9 @@ model, the figures of section 4.
 ```
 22 kept bins, 18 targets, 0 misses
 ```
+
+## 6 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) gives the table of
+run V line for line: 22 kept bins, 18 targets, no miss, worst bearing error
+0.114 beam spacing and sidelobes within 0.04 dB of the floating-point model.

@@ -205,3 +205,18 @@ make model: both models pass and every fault variant fails
 ```
 
 All 11 fault variants gave their counterexamples.
+
+## Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) passes both models
+in the state counts of run V, and every fault variant gives a counterexample:
+
+```
+register_protocol.m: pass, 1250799 states, 11107206 rules fired in 65s., 4 cases reached, wall 65 s
+commit_pipeline.m: pass, 264408 states, 3155970 rules fired in 9s., 9 cases reached, wall 9 s
+commit_pipeline.m with READ_COPY_HOLD false: counterexample, 36 steps: host read meets a copy-back write of its entry
+```
+
+The READ_COPY_HOLD trace has 36 steps here and 24 in run V. rumur searches
+with one thread per core, so the first error it reports, and its trace, can
+differ from run to run; the verdict does not.

@@ -154,3 +154,13 @@ plant_lut: u_beam.u_detect.energy_TRELLIS_FF_Q_DI_CCU2C_S1_1_S0_LUT4_D_Z_LUT4_Z 
 "lines": 12, "compared": 12, "mismatched": 12
 netlist-smoke-plant: planted LUT caught
 ```
+
+## 7 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) synthesized the
+netlist again with the settings of `make synth` and the timer parameters
+changed. The 12 lines equal the model, and the planted LUT is caught:
+
+```
+netlist-smoke-plant: planted LUT caught
+```

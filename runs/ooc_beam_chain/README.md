@@ -404,3 +404,8 @@ into the detection shift table. Registering those flags at the detection unit
 would cut the 3 ns net from the chain head, but it changes the RTL of the
 closed image and was not made; the full image meets 100 MHz with the unit in
 place (runs/pnr, sections 18 and 20).
+
+## 13 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) fails `make
+ooc-beam` again on seed 1 at 128.88 MHz, with the path of run V.

@@ -179,3 +179,8 @@ Info: Max frequency for clock 'clk': 158.00 MHz (PASS at 133.00 MHz)
 ```
 
 Seeds 2 to 4 and hold were not checked.
+
+## 10 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) gives the figures
+of run V on seed 1: 158.00 MHz.

@@ -181,3 +181,8 @@ Info: Max frequency for clock 'clk': 161.24 MHz (PASS at 133.00 MHz)
 ```
 
 Seeds 2 to 4 and hold were not checked.
+
+## 8 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) gives the figures
+of run V on seed 1: 161.24 MHz.

@@ -364,3 +364,8 @@ Info: Max frequency for clock 'clk': 208.25 MHz (PASS at 133.00 MHz)
 ```
 
 Seeds 2 to 4 and hold were not checked.
+
+## 9 Run W
+
+Run W (`make -k -j10 results` on a fresh clone of c62ed36) gives the figures
+of run V on seed 1: 151.77 MHz (clk_proc) and 159.49 MHz (clk_link) for the receiver, 148.50 and 165.45 MHz for the reader with the receiver, and 208.25 MHz for the manager.

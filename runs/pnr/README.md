@@ -40,6 +40,8 @@ folders. The following table lists the runs that decided something.
 | S | 34b2aa4 (R plus block RAM reads through output registers, lane products a stage further, frame-buffer input registers, receive parser overlap, Ethernet reset requests) | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 101.36, 99.83 and 103.06 MHz on seeds 2 to 4, every other clock met, no hold violation; seed 1 stopped at router iteration 101 with 27 wires overused |
 | T | 7e1daf0 (S plus the table_bank read held off the copy-back write, the lane R select, link loss and test changes); the 22-bin release | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 107.81, 100.85 and 101.42 MHz on seeds 2 to 4, every clock met, no hold violation; seed 1 stopped at router iteration 36 with 506 wires overused; seed 2 committed |
 | U | 331cb1b (T plus the lane R enables from flip-flops and the registered gain read decode) | static, router2 with timing-driven rip-up | 1 to 4 | Placer estimates of clk_proc 52.52 to 79.48 MHz against 89.00 to 93.74 in run T; seed 2 met every clock (clk_proc 102.44 MHz), seeds 1, 3 and 4 stopped in the rip-up after 260 to 368 iterations with 12 to 43 connections failing; both changes taken out |
+| V | 3ac3a4b (RTL of T), fresh clone, `make -k -j10 results` | static, router2 with timing-driven rip-up | 1 to 4 | Seeds 2 to 4 as in run T; seed 1 reached the 50-minute rip-up limit at iteration 57 with 652 wires overused and still had 520 overused at iteration 49 without the rip-up when the machine stopped |
+| W | c62ed36 (RTL of T), fresh clone, `make -k -j10 results` | static, router2 with timing-driven rip-up | 1 to 4 | Seeds 2 to 4 as in runs T and V; seed 1 reached the rip-up limit at iteration 55 with 674 wires overused, then 1,294 overused at iteration 88 of the route without it, stopped after 60 minutes |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -826,3 +828,57 @@ overused, and the seed was routed again without the rip-up. That route had
 running it stopped; its log was lost with the machine. In run T the same
 netlist on seed 1 had 506 wires overused at iteration 36. The placer's
 estimate for seed 1 was not recorded in either run.
+
+## 21 Run W, the 22-Bin Release Again
+
+Run W is `make -k -j10 results` on a fresh clone of c62ed36 into an empty
+build folder, on a machine without earlier results. Its RTL is that of run T,
+and synthesis wrote a netlist with the MD5 sum of runs T and V
+(96c555dbca8ea4873c26bf5f9f8f8e5f). Seeds 2 to 4 routed to the figures of
+section 20 on every clock, with no hold violation, the same clk_proc slack
+histograms (flow/sta.py) and the same bitstream sizes (1,505,371, 1,509,931
+and 1,508,735 bytes). flow/crossings.py gives the crossings of run T on seed
+2, with clk_eth_tx to clk_proc the worst at 5.26 ns against 8 ns.
+
+Seed 1 is placed no worse than the others. The placer's clk_proc estimate and
+the router's first iteration are given in the following table.
+
+| Seed | Placer clk_proc estimate (MHz) | Overused wires, iteration 1 | Last rip-up iteration |
+|-----:|-------------------------------:|----------------------------:|-----------------------|
+| 1 | 90.72 | 71,415 | 55, 674 wires overused at the 50-minute limit |
+| 2 | 92.51 | 71,458 | 61, none overused, met |
+| 3 | 93.74 | 71,521 | 108, none overused, met |
+| 4 | 89.00 | 71,242 | 96, none overused, met |
+
+The rip-up of seed 1 stopped at its limit with 674 wires overused, as in
+runs T and V. The route without the rip-up started from a new placement at
+20:23 and fell to 485 overused wires by iteration 61, then rose again to
+1,294 at iteration 88. It was stopped by hand 60 minutes after its placement
+map, the limit that flow/pnr.sh now sets, so seed 1 is not routed in run W
+either. Its log has no line that names the congested region, and the cause
+was not found. The seed table of the run:
+
+```
+seed  result  clk_proc MHz  worst clock
+   1  NONE
+   2  PASS          107.81  clk_proc 107.81 of 100.00
+   3  PASS          100.85  clk_proc 100.85 of 100.00
+   4  PASS          101.42  clk_proc 101.42 of 100.00
+
+committed seed 2: PASS
+other seeds passing: 2 of 3
+```
+
+flow/pnr.sh now stops the route without the rip-up after 60 minutes
+(PNR_ROUTE_MINUTES) and fails the seed as not routed, with the router's last
+overuse line in its summary, so a congested seed no longer holds `make
+results` open. With both limits set to zero on the release netlist (seed 5),
+the script stopped both routes, wrote the failure line and exited with 1:
+
+```
+Router: FAIL not routed, the rip-up stopped after 0 minutes and the route without it after 0 minutes (0 router iterations, last: )
+```
+
+Run W ran the script from before that limit. The seed table of `make pnr`
+lists such a seed as not routed, and the release rule (committed seed and one
+other) is unchanged.

@@ -659,3 +659,22 @@ act on the testbench's view only, so they show that each branch fails and
 reports, not that a design fault of that kind reaches it. Verilator's wall
 time per case was 151 s (top_board_phases) to 436 s (top_flash) on a machine
 running the four place-and-route seeds beside the cases.
+
+## 14 Run W, 98 Collision Checkers
+
+Run W is `make -k -j10 results` on a fresh clone of c62ed36 into an empty
+build folder, on a machine without earlier results. Its RTL is that of
+7e1daf0, and its top-level build binds the gain and delay table checkers of
+the unit testbench as well (8ff45d3), 98 checkers in all. Every one of the 24
+cases passed with the figures of run V: 1,723 lines, all compared with the
+bit-exact model, 236 of them flagged, none different, worst latency 85.3 us
+(top_arp_icmp). The lanes were busy 2112 of 2560 cycles in every hop, the
+reuse margin was at least 1017 cycles, and the FIFO peaks were 48, 48 and 49
+in every case. Each case passed its checker summary:
+
+```
+rw_summary: 98 checkers, no read and write of one address in one cycle
+```
+
+`make top-faults` caught 53 of 53 planted faults, none without a verdict, and
+`make top-monitor-plant` caught all four plants with the messages of run V.
