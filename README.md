@@ -98,41 +98,41 @@ test command uses.
 
 ### Release 2.0
 
-Release 2.0 is the RTL of commit 7e1daf0. The band is widened to 22 kept
-bins, which raises the lane load from 75 % to 83 % (2112 of 2560 cycles per
-hop). Its figures come from two runs of `make -k -j10 results`, each on a
-fresh clone into an empty build folder on a machine without earlier results:
-run V on 3ac3a4b and run W on c62ed36, whose top-level cases bind 98
-collision checkers instead of 62. Run W had every result but seed 1 of place
-and route 66 minutes after it started. The two runs give the same figure for
-every result, apart from the checker count and the router iterations of seed
-1, and every target passed except the beam unit out of context (known
-issues). Their place and route repeats run T (tree of 7e1daf0) exactly on
-seeds 2 to 4, with the same frequencies, slack and bitstream sizes from a
-netlist with the same MD5 sum. Every clock of the full image meets its
-target, setup and hold, on the committed seed 2 and on seeds 3 and 4. Seed 1
-does not route (known issues). In run W its rip-up reached the 50-minute
-limit at router iteration 55 with 674 wires overused, and the route without
-the rip-up, stopped after 60 minutes, still had 1,294 at iteration 88. Later commits add the delay-table
-read test, let the delay collision checker allow the read that meets a
-landing copy write, and give the route without the rip-up a limit; they change
-no RTL.
+Release 2.0 is the RTL of commit 7e1daf0. The band is widened to 22 kept bins,
+which raises the lane load from 75 % to 83 % (2112 of 2560 cycles per hop).
+Its figures come from two runs of `make -k -j10 results`, each on a fresh
+clone into an empty build folder on a machine without earlier results: run V
+on 3ac3a4b and run W on c62ed36, whose top-level cases bind 98 collision
+checkers instead of 62. Run W had every result but seed 1 of place and route
+66 minutes after it started. The two runs give the same figure for every
+result, apart from the checker count, the router iterations of seed 1 and the
+length of one model counterexample, and every target passed except the beam
+unit out of context (known issues). Their place and route repeats run T (tree
+of 7e1daf0) exactly on seeds 2 to 4, with the same frequencies, slack and
+bitstream sizes from a netlist with the same MD5 sum. Every clock of the full
+image meets its target, setup and hold, on the committed seed 2 and on seeds 3
+and 4. Seed 1 does not route (known issues). In run W its rip-up reached the
+50-minute limit at router iteration 55 with 674 wires overused, and the route
+without the rip-up, stopped after 60 minutes, still had 1,294 at iteration 88.
+Later commits add the delay-table read test, let the delay collision checker
+allow the read that meets a landing copy write, and give the route without the
+rip-up a limit; they change no RTL.
 
 | Result | Figure | Run |
 |---|---|---|
-| clk_proc, routed | 107.81 MHz on the committed seed 2 (0.72 ns of slack); seeds 3 and 4 at 100.85 and 101.42 MHz; seed 1 not routed (485 to 1,294 wires still overused in both router modes in runs V and W); target 100 MHz | runs V and W; runs/pnr, sections 18 and 20 |
-| clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 30 on seed 2, 2, 6 and 29 on seed 3, 17, 24 and 96 on seed 4 (flow/sta.py, equal to nextpnr's worst slack on each seed) | runs V and W; runs/pnr, sections 18 and 20 |
+| clk_proc, routed | 107.81 MHz on the committed seed 2 (0.72 ns of slack); seeds 3 and 4 at 100.85 and 101.42 MHz; seed 1 not routed (485 to 1,294 wires still overused in both router modes in runs V and W); target 100 MHz | runs V and W; runs/pnr, sections 18, 20 and 21 |
+| clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 30 on seed 2, 2, 6 and 29 on seed 3, 17, 24 and 96 on seed 4 (flow/sta.py, equal to nextpnr's worst slack on each seed) | runs V and W; runs/pnr, sections 18, 20 and 21 |
 | Link clocks, routed | clk_link0 to 3 at 111.45 to 141.62 MHz against 100 MHz on seeds 2 to 4 | runs V and W; runs/pnr, section 18 |
 | Ethernet clocks, routed | clk_eth_tx 142.21 to 166.11 MHz and rgmii_rxc 136.39 to 158.65 MHz against 125 MHz on seeds 2 to 4 | runs V and W; runs/pnr, section 18 |
 | Hold | No violation on seeds 2 to 4 (nextpnr's hold check after routing) | runs V and W |
-| Frozen pinout | constraints/fls.lpf unchanged from 5719c0b (empty diff in the run record); 51 ports on their banks and pairs with their I/O standards, 8 planted LPF faults rejected | runs/pnr, section 20; check-pins in CI |
+| Frozen pinout | constraints/fls.lpf unchanged from 5719c0b (empty diff in the run record); 51 ports on their banks and pairs with their I/O standards, 8 planted LPF faults rejected | runs/pnr, sections 20 and 21; check-pins in CI |
 | Clock crossings | Every crossing of the clock and reset plan within its bound; worst routed pair clk_eth_tx to clk_proc at 5.26 ns against 8 ns on seed 2, 4.91 ns or less on seeds 3 and 4 | doc/clock_reset_plan.rst, run T (runs V and W route the same) |
 | Bitstream | Packed by ecppack from the routed result of seed 2, 1,505,371 bytes, written by `make pnr` as fls_top.bit (not committed) | runs V and W |
 | Resources | 32,177 LUT4, 6,405 CCU2C, 51,347 flip-flops, 120 DP16KD, 110 MULT18X18D (Yosys, every ABC step completed and proven equivalent) | runs V and W; runs/synth |
 | Logic depth | 317 clk_proc endpoints at six LUT levels or more, worst 7.00 | runs V and W, make depth |
 | Block RAM reads | None of 163 clk_proc read ports goes through logic without the DP16KD output register (52 in release 1.0) | runs V and W, make check-bram-paths |
-| RTL lines equal to the bit-exact model | 24 top-level cases at 22 bins, 1,723 lines, every one compared with the bit-exact model (236 of them flagged with a blank or CRC bit), none differs; 98 collision checkers clean in every case (62 in run V); lane busy 2112 of 2560 cycles per hop, lane-buffer reuse margin at least 1,017 cycles, shading path 132 values per 128 cycles at its peak, corner-turn FIFO peaks 48, 48 and 49 of 511 in every case | runs V and W; runs/top_level, sections 12 and 13 |
-| Line latency under 500 us | worst 85.3 us (top_arp_icmp, a line behind a 1514-byte echo reply) | runs V and W; runs/top_level, section 13 |
+| RTL lines equal to the bit-exact model | 24 top-level cases at 22 bins, 1,723 lines, every one compared with the bit-exact model (236 of them flagged with a blank or CRC bit), none differs; 98 collision checkers clean in every case (62 in run V); lane busy 2112 of 2560 cycles per hop, lane-buffer reuse margin at least 1,017 cycles, shading path 132 values per 128 cycles at its peak, corner-turn FIFO peaks 48, 48 and 49 of 511 in every case | runs V and W; runs/top_level, sections 12 to 14 |
+| Line latency under 500 us | worst 85.3 us (top_arp_icmp, a line behind a 1514-byte echo reply) | runs V and W; runs/top_level, sections 13 and 14 |
 | First kept bin | 1 and 42 at top level with lines equal to the model; 43 and 0 rejected with status 3 and the old value kept | runs V and W, top_first_bin_low, top_first_bin_high |
 | Link loss at top level | Four bad tags on board 1 and a forced relock of board 2 in mid-ping, each blanked and flagged from the specified hop, relock in 1.891 and 1.863 ms with the full tap scan, other boards and Ethernet counters untouched | runs V and W, top_link_loss |
 | Minimum-frame flood | 464 frames of 60 bytes at the 12-byte gap during a ping, receive and drop counters equal to the frames sent, every request answered | runs V and W, top_min_frame_flood |
@@ -146,6 +146,7 @@ no RTL.
 | Protocol models | register protocol 1,250,799 states, commit pipeline 264,408 states with the sigma hold, the copy-back and the R writes, no error; every one of the 11 fault variants gives its counterexample | runs V and W, make model; runs/murphi |
 | Model acceptance at 22 bins | worst bearing error 0.114 beam spacing, sidelobes within 0.04 dB of the floating-point model, in every sector | runs V and W, make model-accept; runs/model_acceptance |
 | Units out of context at 133 MHz | every unit but the beam unit, on seed 1 (known issues); figures in the met table below | runs V and W |
+| Delay table read around the copy-back | One read of an entry in each of 18 commits, from 10 cycles before its copy write to 8 after, answers the entry from before the copy up to offset -2 and the copied entry from -1 on, as the specification gives; copies with zero copy writes or reads of the active bank fail | make test-unit-delay-copy-read on 42ea88c |
 
 ### Release 1.0
 

@@ -879,6 +879,13 @@ the script stopped both routes, wrote the failure line and exited with 1:
 Router: FAIL not routed, the rip-up stopped after 0 minutes and the route without it after 0 minutes (0 router iterations, last: )
 ```
 
+The frozen LPF is unchanged in run W's tree:
+
+```
+$ git diff 5719c0b c62ed36 -- constraints/fls.lpf
+$
+```
+
 Run W ran the script from before that limit. The seed table of `make pnr`
 lists such a seed as not routed, and the release rule (committed seed and one
 other) is unchanged.
