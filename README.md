@@ -182,14 +182,14 @@ place-and-route seeds.
 ### Met
 
 The following table lists what is met on the 22-bin release (RTL of
-7e1daf0), with the run that shows it. Run V is the fresh-clone run of
-3ac3a4b described under release 2.0.
+7e1daf0), with the run that shows it. Runs V and W are the fresh-clone runs
+described under release 2.0, and a case or target named alone comes from both.
 
 | Item | Figure | Run |
 |---|---|---|
 | Bearing within a quarter beam spacing in every sector (model) | worst 0.114 beam spacing at 22 bins | runs V and W, make model-accept; runs/model_acceptance |
 | Peak sidelobes within 1 dB of the floating-point model | worst 0.04 dB at 22 bins | runs V and W, make model-accept; runs/model_acceptance |
-| CI top-level cases | top_sectors, top_board_phases and top_ci_stress at 22 bins (drift, bit error, power loss and relock, processing reset, queued replies), 62 collision checkers | test-top |
+| CI top-level cases | top_sectors, top_board_phases and top_ci_stress at 22 bins (drift, bit error, power loss and relock, processing reset, queued replies), 98 collision checkers | test-top, CI on 5346899 |
 | Every domain reset alone in mid-traffic | processing, link (clock stopped, four bad tags, forced relock), Ethernet receive and transmit (forced and requested by the host) and PHY resets, each with an access in the first cycle the port is specified to accept after it, and refused while the port is closed | runs/top_level, section 12 |
 | Interfaces at top level | ARP and ICMP echo, SPI flash identity and page, host MDIO, external ping sync, complex bins of four beams, minimum-frame flood at line rate | runs/top_level, section 12 |
 | Lost board blanked and flagged | flagged lines compared with the model, which takes each board's blank and CRC bits per sample (236 lines in four cases); a copy that delivers a lost board unzeroed fails 77 of 80 flagged lines | top_link_loss, top_relock, top_relock_fullscan, top_ci_stress |
@@ -199,7 +199,7 @@ The following table lists what is met on the 22-bin release (RTL of
 | Lane-buffer reuse | at least 1,017 cycles between the last read of a half and its next write, no bad read, against a bound of 437 cycles | test-top-all, full-rate |
 | First kept bin at both ends | 1 and 42, lines equal to the model; 43 and 0 rejected | top_first_bin_low, top_first_bin_high |
 | No read and write of one address in one cycle | 98 collision checkers at top level in every case (62 in run V), every memory with no_rw_check among them, and every unit checker clean | runs V and W, test-top-all; unit testbenches in CI |
-| Shared table controller | all seven owners on table_bank; a host read meeting the copy-back write of its entry is held one cycle; its own testbench from the specification drives the meeting for every owner (20 planted faults caught) | test-unit-table-bank, faults-unit-table-bank |
+| Shared table controller | all seven owners on table_bank; a host read meeting the copy-back write of its entry is held one cycle, and a delay-table read around it returns the entry from before the copy or the copied entry, switching once; its own testbench from the specification drives the meeting for every owner (20 planted faults caught) | test-unit-table-bank, faults-unit-table-bank, test-unit-delay-copy-read |
 | Beam-chain start cycle | every hop start checked to the cycle; a start one cycle late (chain_pending_start_late) is caught | test-unit-beam, faults-unit-beam |
 | Broadside and sector-edge target in every sector | 13 targets, every line equal to the model | top_sectors |
 | Delays 0 and 254 on elements 0, 31, 96 and 127, sectors 0 and 5 | equal to the model, 255 rejected | top_delay_extremes, test-unit-gain-delay |
@@ -219,7 +219,7 @@ here, once.
 | Beam unit out of context | 128.88 MHz against 133 on seed 1 | In runs V and W the beam unit alone reaches 128.88 MHz on seed 1 (path from the chain's first-beam flag to the detection shift bank, 7.76 ns), so `make results` ends in an error on ooc-beam. Seeds 2 and 3 of the same tree give 142.67 MHz (pass) and 128.44 MHz (beam_valid to the shift bank, 7.79 ns). The same RTL reached 148.46 MHz on seed 1 when synthesis still ran &mfs, which completes on the unit though it aborts on the whole image; the full image is not affected, because &mfs never completed on it. Registering the detection unit's input flags would shorten the path, but it changes the RTL of the closed image and was not tried. 133 MHz is the project's out-of-context margin for a 100 MHz clock, and runs T and V meet 100 MHz on seeds 2 to 4 with the unit in place |
 | Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails. flow/pnr.sh stops it 50 minutes after routing starts and routes the seed again without it, and stops that second route after 60 minutes, failing the seed as not routed (seen on a run with both limits at zero). Seed 1 of run T and three seeds of run U were stopped by hand before the first limit to free the machine; seed 1 of runs V and W reached it and was still congested without the rip-up |
 | Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
-| Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 5). The check that no R write falls in a delay copy-back cannot fail in the model, because the delay copy-back starts after the R write check of its edge and ends before that of the next (protocol models, section 3.3, R read path) |
+| Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 3.3). The check that no R write falls in a delay copy-back cannot fail in the model, because the delay copy-back starts after the R write check of its edge and ends before that of the next (protocol models, section 3.3, R read path) |
 | Link clock constraints by net name | Ignored | The FREQUENCY NET lines of clk_link0 to 3 in the frozen LPF name nets that the synthesized design does not keep, and nextpnr ignores them with a warning. The link clocks are still timed at 100 MHz, which nextpnr derives through CLKDIVF from the 200 MHz constraints of fe_clk_p, and flow/report.py checks each of them at 100 MHz |
 | Board 3 edge clock | Bounded by routed wires only | A single ECLKSYNCB on ECLKSYNC1_BK3 driving both the IDDRX2F and the CLKDIVF of board 3 does not pack: nextpnr gives each bank's I/O logic the first free edge clock and ignores the BEL attribute ("failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI"). The split sync stays. From the routed I/O shell the divider input of board 3 arrives 0.15 ns after its edge clock, but nextpnr shows edge-clock spines and the clock tree as zero delay and leaves out the sync and divider cells, so the bound covers routed wires only (clock and reset plan) |
 | ECP5 primitive models | Partly checked | The models in sim/ecp5 were written without the vendor's primitive description pages. `make prim-netlist` runs Yosys-mapped RAMs of widths 1 to 36, ROMs and multipliers on the project's DP16KD and MULT18X18D models against their source (runs/primitive_models), but the modes the design uses (DP16KD output register, MULT18X18D input and output registers, the 36-bit low-half register) are checked against nothing. `make prim-check`, which would run the beam and FFT unit testbenches and top_sectors on Yosys's own models of the two primitives, fails because Yosys 0.69 ships them as black boxes only, so it is not part of `make results`. IDDRX1F, IDDRX2F, DELAYF, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, EHXPLLL and USRMCLK are unverified. The ODDRX1F model no longer passes zero-width pulses (test-oddrx1f) |
