@@ -855,8 +855,7 @@ runs T and V. The route without the rip-up started from a new placement at
 20:23 and fell to 485 overused wires by iteration 61, then rose again to
 1,294 at iteration 88. It was stopped by hand 60 minutes after its placement
 map, the limit that flow/pnr.sh now sets, so seed 1 is not routed in run W
-either. Its log has no line that names the congested region, and the cause
-was not found. The seed table of the run:
+either. The seed table of the run:
 
 ```
 seed  result  clk_proc MHz  worst clock
@@ -868,6 +867,29 @@ seed  result  clk_proc MHz  worst clock
 committed seed 2: PASS
 other seeds passing: 2 of 3
 ```
+
+To locate the congestion, seed 1 was placed again from run W's netlist with
+the options of flow/pnr.sh and `--router2-heatmap`, which gave the same
+placement (71,415 wires overused at iteration 1) and 459 to 516 overused
+wires at iterations 32 to 34, when it was stopped. Over iterations 25 to 32
+the heatmaps put 95 % of the per-net congestion score in the beam unit and
+78 % of the per-tile score in one block of 16 by 24 tiles (heatmap rows 40 to
+55, columns 0 to 23). The nets with the highest scores are given in the
+following table, summed over the lanes and bits.
+
+| Share of the net score | Nets |
+|-----------------------:|------|
+| 17.0 % | R-sum update of each lane (rsum and its LUT inputs and clock enable) |
+| 13.1 % | product_ri_q and product_ir_q, fabric registers behind the DSP outputs |
+| 6.2 % | product_rr_q and product_ii_q |
+| 19.7 % | chain buses to the lanes (lane_r_data, lane_r_index, lane_sector, lane_sigma and its products, lane_re, lane_im) |
+| 29.5 % | every net of lanes 9 and 7, the two highest lanes (part of the rows above) |
+
+This is the congestion of run J in a smaller form: the lane products and R
+updates meet the chain's broadcast buses around one DSP row. The multiplier
+floorplan (flow/floorplan.py) is the same on every seed, so spreading those
+lanes would change the placement of the seeds that meet now, and it was not
+tried on the release.
 
 flow/pnr.sh now stops the route without the rip-up after 60 minutes
 (PNR_ROUTE_MINUTES) and fails the seed as not routed, with the router's last
