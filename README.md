@@ -216,7 +216,7 @@ here, once.
 | Item | State | Cause and what follows |
 |---|---|---|
 | clk_proc margin | Seeds 3 and 4 below 0.3 ns, seed 1 not routed | Runs T, V and W meet 100 MHz on seeds 2 to 4 with 0.72, 0.08 and 0.14 ns of slack; the committed seed 2 has no endpoint under 0.5 ns. Seeds 3 and 4 are limited by routing inside a lane's R update and by a link manager reset fan-out. Seed 1 does not finish routing: in runs V and W 485 to 1,294 wires stayed overused in the rip-up and in the route without it, which in run W fell to 485 and rose again (runs/pnr, sections 20 and 21), although its placement has the same wire length, initial overuse and clk_proc estimate as the other seeds. A heatmap run of seed 1 puts 95 % of the net congestion in the beam unit, on the lane product registers, the lane R updates and the chain's buses to the lanes, and 78 % of the tile congestion in one block of 16 by 24 tiles. Spreading those lanes changes the floorplan of every seed, and it was not tried on the release. flow/depth.py finds 317 clk_proc endpoints at six levels or more (worst 7.00), most of them in the FFT units and the table_bank copy-back compare |
-| Beam unit out of context | 128.88 MHz against 133 on seed 1 | In runs V and W the beam unit alone reaches 128.88 MHz on seed 1 (path from the chain's first-beam flag to the detection shift bank, 7.76 ns), so `make results` ends in an error on ooc-beam. Seeds 2 and 3 of the same tree give 142.67 MHz (pass) and 128.44 MHz (beam_valid to the shift bank, 7.79 ns). The same RTL reached 148.46 MHz on seed 1 when synthesis still ran &mfs, which completes on the unit though it aborts on the whole image; the full image is not affected, because &mfs never completed on it. Registering the detection unit's input flags would shorten the path, but it changes the RTL of the closed image and was not tried. 133 MHz is the project's out-of-context margin for a 100 MHz clock, and runs T and V meet 100 MHz on seeds 2 to 4 with the unit in place |
+| Beam unit out of context | 128.88 MHz against 133 on seed 1 | In runs V and W the beam unit alone reaches 128.88 MHz on seed 1 (path from the chain's first-beam flag to the detection shift bank, 7.76 ns), so `make results` ends in an error on ooc-beam. Seeds 2 and 3 of the same tree give 142.67 MHz (pass) and 128.44 MHz (beam_valid to the shift bank, 7.79 ns). The same RTL reached 148.46 MHz on seed 1 when synthesis still ran &mfs, which completes on the unit though it aborts on the whole image; the full image is not affected, because &mfs never completed on it. Registering the shift-table swap at the chain tail (same cycle) gives 143.25, 147.60 and 155.76 MHz on seeds 1 to 3 out of context, but the whole image with it (run X) met only on seeds 2 and 3, at 100.55 and 101.51 MHz with 0.02 ns of sta.py slack on seed 2, so it was not applied (runs/ooc_beam_chain, section 14). 133 MHz is the project's out-of-context margin for a 100 MHz clock, and runs T and V meet 100 MHz on seeds 2 to 4 with the unit in place |
 | Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails. flow/pnr.sh stops it 50 minutes after routing starts and routes the seed again without it, and stops that second route after 60 minutes, failing the seed as not routed (seen on a run with both limits at zero). Seed 1 of run T and three seeds of run U were stopped by hand before the first limit to free the machine; seed 1 of runs V and W reached it and was still congested without the rip-up |
 | Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
 | Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 3.3). The check that no R write falls in a delay copy-back cannot fail in the model, because the delay copy-back starts after the R write check of its edge and ends before that of the next (protocol models, section 3.3, R read path) |

@@ -409,3 +409,28 @@ place (runs/pnr, sections 18 and 20).
 
 Run W (`make -k -j10 results` on a fresh clone of c62ed36) fails `make
 ooc-beam` again on seed 1 at 128.88 MHz, with the path of run V.
+
+## 14 Registered Table Swap, Not Applied
+
+The detection unit formed its shift-table swap from three flags of the chain
+tail (beam_valid, beam_first and beam_token) through a LUT, and the swap
+selects the shift bank that feeds shift_d, so the path of sections 12 and 13
+crossed the unit from the chain tail. In a copy of the release tree the chain
+registers the swap itself from the same tail signals (beam_swap, the same
+cycle as before), and detection takes it directly. The copy passed the beam
+unit testbench (7018 checks) and `make faults-unit-beam` with one fault added
+on the new register (42 of 42 caught, chain_swap_without_token among them).
+Out of context it meets 133 MHz on every seed tried.
+
+| Seed | Release RTL (MHz) | Registered swap (MHz) | Worst path with the registered swap |
+|-----:|------------------:|----------------------:|-------------------------------------|
+| 1 | 128.88 | 143.25 | chain start token to the lane 0 write hit, 6.98 ns |
+| 2 | 142.67 | 147.60 | lane 13 quarter-wave ROM to its sine register, 6.77 ns |
+| 3 | 128.44 | 155.76 | lane 0 quarter-wave ROM to its sine register, 6.42 ns |
+
+The whole image with the change (run X, runs/pnr section 22) met every clock
+on seeds 2 and 3 only, with clk_proc at 100.55 and 101.51 MHz, while seeds 1
+and 4 still had 1,102 and 692 wires overused late in the rip-up. The release
+meets on seeds 2 to 4 with 0.72 ns of slack on the committed seed, so the
+change was not applied to release 2.0 and the beam unit stays below its
+out-of-context target on seeds 1 and 3.

@@ -42,6 +42,7 @@ folders. The following table lists the runs that decided something.
 | U | 331cb1b (T plus the lane R enables from flip-flops and the registered gain read decode) | static, router2 with timing-driven rip-up | 1 to 4 | Placer estimates of clk_proc 52.52 to 79.48 MHz against 89.00 to 93.74 in run T; seed 2 met every clock (clk_proc 102.44 MHz), seeds 1, 3 and 4 stopped in the rip-up after 260 to 368 iterations with 12 to 43 connections failing; both changes taken out |
 | V | 3ac3a4b (RTL of T), fresh clone, `make -k -j10 results` | static, router2 with timing-driven rip-up | 1 to 4 | Seeds 2 to 4 as in run T; seed 1 reached the 50-minute rip-up limit at iteration 57 with 652 wires overused and still had 520 overused at iteration 49 without the rip-up when the machine stopped |
 | W | c62ed36 (RTL of T), fresh clone, `make -k -j10 results` | static, router2 with timing-driven rip-up | 1 to 4 | Seeds 2 to 4 as in runs T and V; seed 1 reached the rip-up limit at iteration 55 with 674 wires overused, then 1,294 overused at iteration 88 of the route without it, stopped after 60 minutes |
+| X | 082dab9 plus the registered detection swap of the beam unit | static, router2 with timing-driven rip-up | 1 to 4 | clk_proc 100.55 and 101.51 MHz on seeds 2 and 3, every clock met; seeds 1 and 4 still congested in the rip-up when the run was stopped; the change was not applied |
 
 ## 2 Utilisation and Placement Estimates
 
@@ -911,3 +912,23 @@ $
 Run W ran the script from before that limit. The seed table of `make pnr`
 lists such a seed as not routed, and the release rule (committed seed and one
 other) is unchanged.
+
+## 22 Run X, Registered Detection Swap
+
+Run X is `make -k -j10 results` on a fresh clone of a tree that adds to 082dab9
+the registered shift-table swap of the beam unit (Out-of-Context Run of the
+Beam Chain, section 14), which clears the beam unit's out-of-context miss.
+Synthesis gives 32,195 LUT4 (32,177 in the release). The run was stopped after
+place and route had decided, about an hour in, so it has no other results.
+
+| Seed | clk_proc (MHz) | Other clocks | State when stopped |
+|-----:|---------------:|--------------|--------------------|
+| 1 | | | rip-up iteration 56, 1,102 wires overused |
+| 2 | 100.55 | all met, no hold violation | routed in 309 iterations |
+| 3 | 101.51 | all met, no hold violation | routed in 237 iterations |
+| 4 | | | rip-up iteration 67, 692 wires overused |
+
+On seed 2 flow/sta.py finds 14 clk_proc endpoints under 0.3 ns (worst slack
+0.023 ns), against none on the release's seed 2. The change moves the
+placement of the whole image, and with it the image loses most of its margin
+and one of its three routed seeds, so it was not applied.
