@@ -19,7 +19,7 @@ shift 4
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$outdir"
 rm -f "$outdir/report.json" "$outdir/fls.config" "$outdir/fls.bit" "$outdir/route_nets.csv" \
-    "$outdir/graph.jsonl.gz" "$outdir/sta.txt"
+    "$outdir/graph.jsonl.gz" "$outdir/sta.txt" "$outdir/crossings.txt"
 
 # ---- Place and route ----
 export PLACE_MAP="$outdir/placement.csv"
@@ -109,6 +109,28 @@ if [ -f "$outdir/route_stopped" ]; then
     echo "Router: FAIL not routed, the rip-up stopped after $ripup_minutes minutes and the route without it after $route_minutes minutes ($(grep -c 'overused=' "$outdir/nextpnr.log") router iterations, last: $(grep 'overused=' "$outdir/nextpnr.log" | tail -n 1 | sed 's/^Info: *//'))" >> "$outdir/summary.txt"
 elif [ -f "$outdir/nextpnr_ripup.log" ]; then
     echo "Router: timing-driven rip-up stopped after $ripup_minutes minutes of routing, figures are from a route without it" >> "$outdir/summary.txt"
+fi
+
+# ---- Clock crossings against the bounds of the clock and reset plan ----
+# The route hook writes the net list only once routing has finished, so a
+# seed without it has no routed crossing figures. The I/O shell has crossings
+# of its own and runs with CROSSINGS=off.
+if [ "${CROSSINGS:-on}" = off ]; then
+    echo "crossings: not run, CROSSINGS=off" >> "$outdir/summary.txt"
+elif [ -f "$ROUTE_NETS" ] && [ ! -f "$outdir/route_stopped" ]; then
+    python3 "$here/crossings.py" "$outdir/nextpnr.log" > "$outdir/crossings.txt"
+    crossings_status=$?
+    verdict=$(tail -n 1 "$outdir/crossings.txt")
+    case "$verdict" in
+        "crossings: PASS"|"crossings: FAIL "*) ;;
+        *) verdict="crossings: FAIL no verdict from crossings.py (exit status $crossings_status)" ;;
+    esac
+    echo "$verdict" >> "$outdir/summary.txt"
+    if [ "$verdict" != "crossings: PASS" ] || [ $crossings_status -ne 0 ]; then
+        [ $status -eq 0 ] && status=1
+    fi
+else
+    echo "crossings: not run, the route did not finish" >> "$outdir/summary.txt"
 fi
 
 # ---- Every endpoint of each clock, from the routed graph ----

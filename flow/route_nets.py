@@ -49,7 +49,7 @@ if graph_path:
                         clocks[port_name] = port.net.name
             params = {}
             if cell.type in ("DP16KD", "TRELLIS_COMB"):
-                for key in ("REGMODE_A", "REGMODE_B", "MODE"):
+                for key in ("REGMODE_A", "REGMODE_B", "DATA_WIDTH_A", "DATA_WIDTH_B", "MODE"):
                     if key in cell.params:
                         params[key] = str(cell.params[key])
             out.write(json.dumps(["cell", name, cell.type, clocks, params]) + "\n")

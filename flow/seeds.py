@@ -36,6 +36,12 @@ def main():
         stopped = re.search(r"^Router: FAIL (not routed.*)$", text, re.M)
         if stopped:
             worst_text = stopped.group(1)
+
+        # Clocks met, crossing check failed or missing
+        crossings = re.search(r"^crossings: (.*)$", text, re.M)
+        if results[seed] == "PASS" and (not crossings or crossings.group(1) != "PASS"):
+            results[seed] = "FAIL"
+            worst_text = crossings.group(0) if crossings else "no crossing check in the summary"
         rows.append(f"{seed:>4}  {results[seed]:6}  {proc:>12}  {worst_text}")
 
     committed_ok = results.get(args.committed) == "PASS"

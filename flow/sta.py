@@ -34,6 +34,13 @@ SETUP = {
 }
 IO_DELAY_PORTS = {"LOADN", "MOVE", "DIRECTION"}
 
+# ---- Clock of each register pin ----
+BRAM_INPUTS = (("CLKA", re.compile(r"DIA\d+|ADA\d+|CEA|OCEA|WEA|RSTA|CSA\d+")),
+               ("CLKB", re.compile(r"DIB\d+|ADB\d+|CEB|OCEB|WEB|RSTB|CSB\d+")))
+BRAM_OUTPUT = re.compile(r"DO([AB])\d+")
+DSP_CONTROL = re.compile(r"(?:CE|RST)([0-3])")
+DSP_CLOCKS = ("CLK0", "CLK1", "CLK2", "CLK3")
+
 
 def comb_arc(cell_type, port, output, upper):
     """Delay from an input pin to an output pin of a combinational cell."""
@@ -66,6 +73,39 @@ def comb_arc(cell_type, port, output, upper):
     return None
 
 
+def bram_wide(name, clocks, params):
+    """True for a block RAM in the 36-bit mode, where both data buses belong to one port."""
+    widths = [params.get(key) for key in ("DATA_WIDTH_A", "DATA_WIDTH_B")]
+    if None in widths:
+        if clocks.get("CLKA") != clocks.get("CLKB"):
+            sys.exit(f"sta: DP16KD {name} has two clocks and no data widths in the graph")
+        return False
+    values = [int(text, 2) if len(text) > 8 and set(text) <= {"0", "1"} else int(text) for text in widths]
+    return 36 in values
+
+
+def bram_input_clock(name, port, clocks, params):
+    # In the 36-bit mode both data buses are written on CLKA
+    if port.startswith("DIB") and bram_wide(name, clocks, params):
+        return clocks.get("CLKA")
+    for clock_port, pins in BRAM_INPUTS:
+        if pins.fullmatch(port):
+            return clocks.get(clock_port)
+    sys.exit(f"sta: DP16KD {name} input {port} belongs to neither port")
+
+
+def dsp_clock(name, cell_type, port, clocks):
+    control = DSP_CONTROL.fullmatch(port)
+    if control:
+        return clocks.get("CLK" + control.group(1))
+    # The graph does not carry the REG_*_CLK parameters, so a data pin has a
+    # known clock only while every connected clock pin shares one net.
+    nets = sorted({clocks[pin] for pin in DSP_CLOCKS if pin in clocks})
+    if len(nets) > 1:
+        sys.exit(f"sta: {cell_type} {name} runs on {', '.join(nets)}, clock of {port} unknown")
+    return nets[0] if nets else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("graph")
@@ -96,6 +136,17 @@ def main():
     if not cells:
         sys.exit("sta: empty graph")
 
+    # ---- Every block RAM pin on a known port, whichever clock is timed ----
+    for name, (cell_type, clocks, params) in cells.items():
+        if cell_type == "DP16KD":
+            bram_wide(name, clocks, params)
+            for port in inputs.get(name, ()):
+                if port not in CLOCK_PORTS:
+                    bram_input_clock(name, port, clocks, params)
+            for port in outputs.get(name, ()):
+                if not BRAM_OUTPUT.fullmatch(port):
+                    sys.exit(f"sta: DP16KD {name} output {port} belongs to neither port")
+
     clock_re = re.compile(args.clock)
     matched = sorted({net for _, clocks, _ in cells.values() for net in clocks.values() if clock_re.search(net)})
     if not matched:
@@ -121,16 +172,22 @@ def report(args, cells, driver_of_pin, inputs, clock_nets, clock_name):
         if cell_type == "TRELLIS_COMB" and port == "F" and "WCK" in clocks and params.get("MODE") == "DPRAM":
             return RAM_WCK_TO_F, clocks["WCK"]
         if cell_type == "DP16KD":
-            side = "A" if port.startswith("DOA") else "B"
-            clock = clocks.get("CLK" + side)
+            output = BRAM_OUTPUT.fullmatch(port)
+            if not output:
+                sys.exit(f"sta: DP16KD {name} output {port} belongs to neither port")
+            side = output.group(1)
+            # In the 36-bit mode both data buses are read on CLKB
+            clock = clocks.get("CLKB" if bram_wide(name, clocks, params) else "CLK" + side)
             mode = params.get("REGMODE_" + side, "NOREG")
             return (BRAM_CLOCK_TO_OUT.get((side, mode), 5.046), clock) if clock else None
         if cell_type == "MULT18X18D":
-            return (MULT_CLOCK_TO_OUT, clocks.get("CLK0")) if clocks.get("CLK0") else None
+            clock = dsp_clock(name, cell_type, port, clocks)
+            return (MULT_CLOCK_TO_OUT, clock) if clock else None
         if cell_type in ("IOLOGIC", "SIOLOGIC"):
             return (IOLOGIC_CLOCK_TO_OUT, clocks.get("CLK")) if clocks.get("CLK") else None
         if cell_type == "ALU54B":
-            return (ALU_CLOCK_TO_OUT, clocks.get("CLK0")) if clocks.get("CLK0") else None
+            clock = dsp_clock(name, cell_type, port, clocks)
+            return (ALU_CLOCK_TO_OUT, clock) if clock else None
         return None
 
     # ---- Arrival at output pins, latest only, for launches on the clock ----
@@ -197,9 +254,9 @@ def report(args, cells, driver_of_pin, inputs, clock_nets, clock_name):
             continue
         for port in ports:
             if cell_type == "DP16KD":
-                clock = clocks.get("CLKA" if port.endswith("A") or "A" in port[:3] else "CLKB")
+                clock = bram_input_clock(name, port, clocks, params)
             elif cell_type in ("MULT18X18D", "ALU54B"):
-                clock = clocks.get("CLK0")
+                clock = dsp_clock(name, cell_type, port, clocks)
             if clock not in clock_nets or (name, port) not in driver_of_pin:
                 continue
             source, source_port, route, _ = driver_of_pin[(name, port)]

@@ -24,7 +24,7 @@ FLOW_CLOCKS := 'clk_proc:100' 'clk_eth_tx:125' 'clk_eth_rx|rgmii_rxc.*:125' \
 
 FLOW_TOOLS := $(shell command -v nextpnr-ecp5) $(shell command -v ecppack)
 FLOW_PNR_INPUTS = $(addprefix --input ,$(1) $(FLOW_LPF) flow/pnr.sh flow/floorplan.py flow/report.py flow/place_map.py \
-                  flow/route_nets.py flow/sta.py flow/place_png.py $(FLOW_TOOLS))
+                  flow/route_nets.py flow/sta.py flow/crossings.py flow/place_png.py $(FLOW_TOOLS))
 
 RESULT_TARGETS += pnr
 TEST_TARGETS   += pack-io-shell pack
@@ -102,7 +102,7 @@ pack-io-shell: $(IO_DEMO_DIR)/io_demo_top.json
 pnr-io-shell: $(IO_DEMO_DIR)/io_demo_top.json
 	$(PYTHON) flow/hashrun.py --stamp $(IO_DEMO_DIR)/seed$(PNR_SEED)/stamp \
 	    $(call FLOW_PNR_INPUTS,$<) --output $(IO_DEMO_DIR)/seed$(PNR_SEED)/fls.bit -- \
-	    env PNR_THREADS=1 flow/pnr.sh $< $(IO_DEMO_DIR)/seed$(PNR_SEED) $(PNR_SEED) $(FLOW_LPF) $(FLOW_CLOCKS)
+	    env PNR_THREADS=1 CROSSINGS=off flow/pnr.sh $< $(IO_DEMO_DIR)/seed$(PNR_SEED) $(PNR_SEED) $(FLOW_LPF) $(FLOW_CLOCKS)
 	flow/picture.sh $(IO_DEMO_DIR)/seed$(PNR_SEED)/placed.svg $(IO_DEMO_DIR)/placement.png
 
 # ============================================================================

@@ -24,11 +24,12 @@ make fragment `mk/flow.mk` calls.
 SVG, the bitstream and `summary.txt`, then the seed table `build/flow/seeds.txt`,
 and copies the committed seed's bitstream to `build/flow/fls_top.bit`.
 
-    make pnr                          # committed seed of the image (DEVICE_SEED, 2)
+    make pnr                          # committed seed of the image (DEVICE_SEED, 3)
     make pnr SEEDS="1 2 3 4"          # four seeds side by side
 
 `make pnr` fails unless the committed seed meets every clock with no hold
-violation and, when other seeds are run, at least one of them does too.
+violation and passes its crossing check and, when other seeds are run, at
+least one of them does too.
 
 ## Packing in CI
 
@@ -48,6 +49,20 @@ on a missing report section, an unreadable report or log, a clock below its
 target or below its LPF constraint, a target clock missing from the report, a
 hold violation or an error line in the log. Cross-domain paths are listed but
 not constrained, because nextpnr does not time them.
+
+`flow/crossings.py` bounds them instead. `pnr.sh` runs it on every seed that
+finished routing, writes its table of the plan's crossings and the routed
+clock pairs to `crossings.txt` and adds its verdict to `summary.txt`. A pair
+over its bound, a pair in no row of the plan, an absent expected pair or a log
+it cannot read fails the seed as a missed clock does. Pairs from or to
+`<async>` (pads, ECLKSYNCB STOP, the CLKDIVF reset) get no bound. The I/O
+shell has other crossings and runs with `CROSSINGS=off`.
+
+`flow/sta.py`, which does not decide the run, times each DP16KD pin on the
+clock of the port that its name gives, and in the 36-bit mode both data buses
+on the write clock and both outputs on the read clock. It stops on a pin of
+neither port, on a dual-clock DP16KD without its data widths in the graph and
+on a DSP block whose clock pins carry more than one net.
 
 ## Out-of-context runs
 
