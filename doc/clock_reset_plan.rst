@@ -68,8 +68,9 @@ rgmii_txc           clk_eth_tx   ODDRX1F with D0 = 1, D1 = 0
 ========
 
 Every domain has its own reset, asserted asynchronously and released on its
-own clock after three flip-flops. Each synchronizer powers up asserted, so a
-domain stays in reset from configuration until its clock runs. The domain
+own clock, after three flip-flops in the processing and Ethernet domains and
+after two in a link domain. Each synchronizer powers up asserted, so a domain
+stays in reset from configuration until its clock runs. The domain
 resets are given in the following table.
 
 ============ ============ ================================== ======================================
@@ -91,20 +92,21 @@ The receive clock stops while the PHY is held in reset, so rst_eth_rx is
 released only once RXC runs. A link reset is released on clk_link by the
 receiver's own synchronizer, which also waits for the link clock. The edge
 clocks have no reset. The link manager stops them with ECLKSYNCB STOP and
-resets CLKDIVF and IDDRX2F during relock.
+resets CLKDIVF and IDDRX2F with io_rst during relock.
 
 A reset on either side of a packet FIFO resets both of its pointers, and the
-other side drops to a packet boundary. No port accepts a transfer while the
+other side drops to a packet boundary. Each side leaves this joint reset after
+a two-flop pipe on its own clock. No port accepts a transfer while the
 logic behind it is in reset.
 
 3 Crossings
 ===========
 
-Every crossing known so far is listed in the following table. Quasi-static
-signals change only while the receiving logic ignores them. The routed delay
-bound is the largest routed delay allowed between the last launching
-flip-flop and the first synchronizer stage, and the routed column is filled
-from the place and route report of the full design.
+Every crossing is listed in the following table. Quasi-static signals change
+only while the receiving logic ignores them. The routed delay bound is the
+largest routed delay allowed between the last launching flip-flop and the
+first synchronizer stage, and the routed column is filled from the place and
+route report of the full design.
 
 === ========================= ============== ============== ================================ ========== =======
 No  Signal                    From           To             Method                           Bound      Routed
@@ -119,22 +121,38 @@ No  Signal                    From           To             Method              
 4   Link clock watchdog       clk_link0-3    clk_proc       Toggle every 8 cycles, two       10 ns      1.88 ns
                                                             flip-flops
 5   Link reset                clk_proc       clk_link0-3    Asynchronous assert, release     10 ns      2.08 ns
-                                                            after three flip-flops
-6   ECLKSYNCB STOP, DELAYF    clk_proc       eclk_link0-3   Quasi-static, changed only while 10 ns      2.08 ns
-    LOADN, MOVE, DIRECTION                                  the link is in reset
+                                                            after two flip-flops
+6   ECLKSYNCB STOP, DELAYF    clk_proc       eclk_link0-3   Quasi-static. STOP changes only  1.28 us    --
+    LOADN, MOVE, DIRECTION                                  while the link is in reset.
+                                                            LOADN and MOVE pulse in the tap
+                                                            scan and the centring, after the
+                                                            link reset is released, while
+                                                            the receiver counts frames.
+                                                            Every scan step, and the
+                                                            centring as a whole, is followed
+                                                            by a settle period of 128
+                                                            clk_proc cycles, at whose end
+                                                            the frame counts restart, so no
+                                                            frame disturbed by a tap change
+                                                            is counted. This settle period
+                                                            makes the crossing safe.
+                                                            DIRECTION stays 0
 7   Receive packet FIFO       clk_eth_rx     clk_proc       Dual-clock RAM, committed        8 ns       3.24 ns
                                                             pointer as bundled data under a
                                                             toggle handshake
 8   Transmit packet FIFO      clk_proc       clk_eth_tx     As row 7                         8 ns       4.68 ns
-9   Packet FIFO resets        clk_eth_rx,    clk_proc,      Asynchronous assert, release     8 ns       4.68 ns
-                              clk_eth_tx     clk_eth_rx,    after three flip-flops
-                                             clk_eth_tx
+9   Packet FIFO resets        clk_proc,      clk_proc,      Asynchronous assert, each side   8 ns       4.68 ns
+                              clk_eth_rx,    clk_eth_rx,    released after a two-flop pipe
+                              clk_eth_tx     clk_eth_tx     on its own clock
 10  eth_rx_reset_req,         clk_proc       clk_eth_rx,    One-cycle pulse from a register  8 ns       4.68 ns
     eth_tx_reset_req                         clk_eth_tx     engine flip-flop, asynchronous
                                                             assert, release after three
                                                             flip-flops
-11  reset_n, PLL lock         Pad, PLL       All domains    Asynchronous assert, release     --         --
-                                                            after three flip-flops
+11  reset_n, PLL lock         Pad, PLL       clk_proc,      Asynchronous assert, release     --         --
+                                             clk_eth_rx,    after three flip-flops.
+                                             clk_eth_tx     rst_eth_rx takes reset_n alone,
+                                                            and the link domains follow
+                                                            through the link manager (row 5)
 12  ping_sync_in              Pad            clk_proc       Two flip-flops in the I/O shell, --         --
                                                             two more in the ping sequencer
 13  mdio, phy_int_n           Pad            clk_proc       Two flip-flops in the I/O shell, --         --
@@ -148,19 +166,34 @@ No  Signal                    From           To             Method              
     dropped                                                 flip-flops
 17  flash_miso                Pad            clk_proc       Two flip-flops, sampled late in  --         --
                                                             the SCK high phase
+18  io_rst (CLKDIVF and       clk_proc       eclk_link0-3,  Quasi-static. Asserted with      80 ns      --
+    IDDRX2F reset)                           clk_link0-3    ECLKSYNCB STOP and released
+                                                            eight clk_proc cycles before
+                                                            STOP, so no edge clock runs at
+                                                            the release
 === ========================= ============== ============== ================================ ========== =======
 
 The bound of a crossing is the period of the faster of its two clocks. It
 keeps the skew between the bits of a Gray pointer, and between bundled data and
 its toggle, under one launching period. Rows 11 to 13 and 17 start at a pad and
 need no bound. nextpnr does not constrain cross-domain paths, so the bounds are
-checked from its cross-domain path report.
+checked from its cross-domain path report. flow/crossings.py holds the bound
+of every row, and flow/pnr.sh runs it on every routed seed. A seed with a pair
+over its bound, a pair in no row, or a pair that the design always has but the
+report lacks fails as a missed clock does.
+
+Rows 6 and 18 have no routed figure, because nextpnr reports no clock pair
+for the paths into the ECLKSYNCB, DELAYF and CLKDIVF control pins. Row 6 is
+bounded by its settle period: every change is followed by 128 clk_proc cycles (1.28 us) before a
+frame is counted again, so any delay shorter than that is harmless. Row 18 is
+bounded by the eight clk_proc cycles (80 ns) between the release of io_rst and
+the fall of STOP. Neither bound is checked against the routed design.
 
 The routed column gives the worst path that nextpnr reports between the two
-clocks of the row in run AC, seed 3 (the committed seed of release 2.1), of
-the place-and-route record, as flow/crossings.py reads it from the log.
-nextpnr prints one path per pair of clocks, so the figure bounds every
-crossing of the row. Every row is within its bound in that run, and on seeds
-1, 2 and 4 of run AC the worst pair is clk_proc to clk_eth_tx at 6.15, 4.67
-and 6.64 ns. The flash engine adds no crossing: it runs in clk_proc, and
-flash_miso keeps its two flip-flops (row 17). No multicycle or false path is declared inside any clock.
+clocks of the row in run AC, seed 3 (the committed seed of release 2.1), as
+flow/crossings.py reads it from the log. nextpnr prints one path per pair of
+clocks, so the figure bounds every crossing of the row. Every row is within its
+bound in that run, and on seeds 1, 2 and 4 of run AC the worst pair is clk_proc
+to clk_eth_tx at 6.15, 4.67 and 6.64 ns. The flash engine adds no crossing: it
+runs in clk_proc, and flash_miso keeps its two flip-flops (row 17). No
+multicycle or false path is declared inside any clock.

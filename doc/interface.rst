@@ -123,7 +123,9 @@ ICMP echo reply    To the requester         For an echo request of up to 1472 by
 
 The acceptance rules for received frames (length, FCS, address, IP options,
 UDP checksum) are those of the design specification, section 7.1. Frames sent
-carry TTL 64, DF set and an identification that increments per frame.
+carry TTL 64, DF set and an identification that increments with every IPv4
+frame that the packet engine builds, frames discarded while traffic is
+disabled included.
 
 Received frames wait in a receive FIFO of 4,096 bytes and are read at one byte
 per clk_proc cycle. The first six bytes of a frame are read while the previous
@@ -290,17 +292,18 @@ scan, so a board reads 0x00000002 until it locks.
 5.5 Frame Counts (0x0018)
 -------------------------
 
-Bits 31:16 count the frames received and bits 15:0 the frames dropped by the
-receive MAC (design specification, section 7.1). Both are 16-bit counts that
-wrap, kept in clk_eth_rx and cleared only by a receive reset (section 7), so a
-processing reset alone leaves them. A count includes the frame of the request
-that reads it.
+Bits 31:16 count the frames that the receive MAC passed to the receive FIFO,
+and bits 15:0 the frames dropped by the receive MAC (design specification,
+section 7.1). Both are 16-bit counts that wrap, kept in clk_eth_rx and cleared
+only by a receive reset (section 7), so a processing reset alone leaves them.
+A count includes the frame of the request that reads it.
 
 5.6 MDIO Command (0x0020)
 -------------------------
 
-A write with bit 31 set queues one clause 22 frame, and a write with bit 31
-clear has no effect. The fields are given in the following table.
+A write with bit 31 set queues one clause 22 frame. A write with bit 31 clear
+has no effect and gets status 0, or status 1 while a host command is pending
+(bit 31 reads 1). The fields are given in the following table.
 
 ====== ======= ===========================================================
 Bits   Access  Field
@@ -334,7 +337,8 @@ Bit    Access  Field
 2      W       Transmit reset request. Writing 1 resets the transmit MAC and
                the transmit FIFO (section 7). Reads as 0
 8      R       Init done, the delay settings read back correctly
-9      R       Init failed, the last readback did not match
+9      R       Init failed, the last readback did not match. Traffic is
+               disabled while it is set, so a host reads it as 0
 ====== ======= ===========================================================
 
 5.8 Flash Engine (0x0030 to 0x0035, 0x0100 to 0x013F)
@@ -456,10 +460,12 @@ Address       Entry                   Bits   Read     Write check
 0x3000-0x305F Sigma(beta)             24     Signed   Low 24 bits kept
 0x3100-0x3159 Shading S(k, s) at      18     Signed   Low 18 bits kept
               0x3100 + 15s + k
-0x3200        First kept bin b0       6      Unsigned Outside 1 to 64 - NB, which is 1 to
-                                                      42 at 22 bins (1 to 44 in release
-                                                      1.0), gets status 3
-0x3201        Detection shift         4      Unsigned Above 15 gets status 3
+0x3200        First kept bin b0       6      Unsigned Outside 1 to 64 - NB, as an unsigned
+                                                      32-bit value, gets status 3. The
+                                                      range is 1 to 42 at 22 bins (1 to
+                                                      44 in release 1.0)
+0x3201        Detection shift         4      Unsigned Above 15, as an unsigned 32-bit
+                                                      value, gets status 3
 ============= ======================= ====== ======== ===================================
 
 Signed entries are sign-extended to 32 bits on read and unsigned ones
@@ -547,7 +553,9 @@ Selection written while a line is in flight          The line keeps the selectio
                                                      beam value. The new one applies from the next line
                                                      whose first beam value follows the write
 Ping period written                                  Compared at every following hop boundary against the
-                                                     hops since the last ping start
+                                                     hops since the last ping start. A period at or below
+                                                     that count starts a ping at the next permitted
+                                                     boundary
 ==================================================== =====================================================
 
 8.2 Ping Sources
@@ -590,8 +598,12 @@ Request that changes the head MAC or IP              Its reply already carries t
                                                      receive MAC takes a new head MAC once two successive
                                                      samples agree, so the high and low halves should be
                                                      written in one request
-Line destination changed between lines               Applies to the first line whose header is built
-                                                     after the write
+Line destination changed between lines               Each of the four registers (0x0013 to 0x0016)
+                                                     applies to the first line whose header is built
+                                                     after its own write, so a line built while one
+                                                     request writes them can carry a mixture of old and
+                                                     new values. Line output can be disabled around such
+                                                     a change
 ==================================================== =====================================================
 
 8.4 PHY Management
@@ -686,7 +698,9 @@ Frame in the first cycle after a receive reset       Taken if its preamble start
                                                      released, otherwise dropped
 Receive or transmit reset requested by the host      The request is executed and its reply is sent
                                                      after the reset. Requests queued behind it in the
-                                                     receive FIFO are lost (receive reset)
+                                                     receive FIFO are lost (receive reset). A frame that
+                                                     arrives before the reply to a receive reset request
+                                                     may be lost or taken
 Frame ready at the transmit FIFO read side in the    Started two cycles after the first cycle out of
 first cycle after a transmit reset                   reset, when the read side of the FIFO leaves its
                                                      own reset

@@ -335,8 +335,11 @@ conversion
 trigger_out jitter                    PLL        clk_proc jitter. ASSUMED below 0.2 ns
 ping_sync_in high time, low time      20 ns      ASSUMED requirement on the source, two
                                                  clk_proc periods each
-ping_sync_in edge to the cycle in     4 to 5     Design, four flip-flops and an edge
-which it is seen                      cycles     register. 4 in the run of note 6
+ping_sync_in edge, cycles from the    4 or 5     Design, two flip-flops in the I/O shell,
+one in which it arrives to the one in            two in the ping sequencer and a
+which it is seen                                 combinational edge detector. 5 when the
+                                                 first flip-flop misses the edge. 4 in the
+                                                 run of note 6
 ping_sync_in edge to ping start       up to one  Design, next hop boundary
                                       hop
 reset_n low time                      100 ns     ASSUMED requirement on the board's

@@ -156,7 +156,9 @@ written plus one, which is synchronized into clk_proc with two flip-flops. The
 published pointer moves toward that value by one per clk_link cycle, upward
 only. After a counter jump, such as a frame whose tag is wrong, it passes
 through the values in between, and samples read while it stands 128 or more
-ahead of them read as not written.
+ahead of them read as not written. A frame with an invalid code group is
+handled as one with a bad CRC, and a frame without its comma is dropped and
+not counted.
 
 The processing side reads sample n of all four boards in the sample period that
 starts at cycle 0 of n_rt = n + L, one element of each board per cycle in cycles
@@ -192,6 +194,9 @@ A board is declared lost on any of the following conditions.
 * Bit b of link control changes from 0 to 1 (interface specification, section
   5.4). The board is lost three clk_proc cycles after the change, and every
   entry read from then on is invalid, even within the sample in delivery.
+
+After a counter jump of 128 or more the board may or may not be declared lost
+when the next sync mends the counter.
 
 A lost board's 32 elements read as zero with their blank bits set. The link
 manager then resets that board's link domain alone and relocks it: ECLKSYNCB
@@ -542,18 +547,19 @@ start of either source. With the external source enabled, a rising edge on the
 ping sync input starts a ping at the next hop boundary. An external request
 that arrives while pings are blocked is dropped. The ping sync input passes the
 two-flip-flop synchronizer of the I/O shell, the two flip-flops of the ping
-sequencer and an edge detector, so an edge is seen 5 or 6 cycles after it
-arrives at the pin (3 or 4 after it reaches the ping sequencer). An edge seen in the cycle of a hop boundary starts a
-ping at the following boundary and is never dropped. Enabling the internal
-source restarts its period count. Ping numbers count ping starts
-since the processing reset, beginning at 1. Before the first ping, lines carry
-ping 0 and range cell h. The transmitter trigger is high for the 40 cycles of the
-sample period in which sample n_P is read from the alignment buffers, so range
-is measured from L samples (6.4 us) after the trigger. The range cell is (h -
-P) mod 2^26, saturated at 65535. The sequencer decides a
-ping start in the cycle in which the alignment reader raises sample_start for
-sample n_P, and the trigger is high for the 40 cycles that follow. Each line carries the
-ping number and its range cell, h - P, saturated at 65535.
+sequencer and a combinational edge detector, and the cycle in which an edge is
+seen is given in the I/O Timing Budgets document, section 8. An edge seen in
+the cycle of a hop boundary starts a ping at the following boundary and is
+never dropped. Enabling the internal source restarts its period count. Ping
+numbers count ping starts since the processing reset, beginning at 1. Before
+the first ping, lines carry ping 0 and range cell h. The transmitter trigger
+is high for the 40 cycles of the sample period in which sample n_P is read
+from the alignment buffers, so range is measured from L samples (6.4 us)
+after the trigger. The range cell is (h - P) mod 2^26, saturated at 65535. The
+sequencer decides a ping start in the cycle in which the alignment reader
+raises sample_start for sample n_P, and the trigger is high for the 40 cycles
+that follow. Each line carries the ping number and its range cell, h - P,
+saturated at 65535.
 
 5.4 Processing Reset and Table Validity
 ---------------------------------------
@@ -832,10 +838,11 @@ so a frame whose preamble starts in the first cycle after release is taken. The 
 fragments, addressed to the head, with a correct header checksum. It hands UDP
 datagrams to the register port with 1 to 1024 payload bytes and a correct or
 zero checksum to the register engine, and ignores everything else. Frames sent
-carry TTL 64, DF set and an identification that increments per frame. Replies
-carry a UDP checksum, and lines carry checksum 0. The transmit MAC pads to 60
-bytes and leaves at least 12 idle bytes. While traffic is disabled, transmitted
-frames are discarded.
+carry TTL 64, DF set and an identification that increments with every IPv4
+frame that the packet engine builds, frames discarded while traffic is disabled
+included. Replies carry a UDP checksum, and lines carry checksum 0. The
+transmit MAC pads to 60 bytes and leaves at least 12 idle bytes. While
+traffic is disabled, transmitted frames are discarded.
 
 7.2 Register Request Protocol
 -----------------------------
@@ -919,10 +926,12 @@ falling edge and sampled at the rising edge) and reads them back. Traffic is
 enabled and init done set only after the readback matches. Otherwise init
 failed is set and the sequence retries every 100 ms. After success the settings
 are reread every 100 ms, which covers a PHY that resets itself. On a mismatch
-traffic is disabled, the settings are rewritten, and traffic is re-enabled once
-they read back correctly. Host MDIO commands wait, and the sequencer goes
-first. The register addresses and values are build parameters
-(section 11 gives the assumed defaults).
+traffic is disabled and the sequence runs again from its first step, with a
+fresh read-modify-write and check, and traffic is re-enabled once the settings
+read back correctly. A host command may run between the failed check and that
+read. Host MDIO commands wait, and the sequencer goes first. The register
+addresses and values are build parameters (section 11 gives the assumed
+defaults).
 
 7.5 Flash Engine and Field Update
 ---------------------------------
