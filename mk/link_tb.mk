@@ -5,9 +5,9 @@
 
 LINK_TB_BUILD := $(BUILD)/link_tb
 LINK_TB_RTL   := rtl/fls_pkg.sv rtl/timebase.sv rtl/sync_bit.sv rtl/sync_gray.sv rtl/sync_reset.sv \
-                 rtl/link_decoder.sv rtl/link_lane.sv rtl/link_core.sv rtl/link_io.sv rtl/link_rx.sv \
+                 rtl/link_decoder.sv rtl/link_lane.sv rtl/bram_sdp.sv rtl/link_core.sv rtl/link_io.sv rtl/link_rx.sv \
                  rtl/link_manager.sv rtl/link_align_read.sv
-LINK_TB_PRIMS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v
+LINK_TB_PRIMS := sim/ecp5/DP16KD.v sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v
 LINK_TB_SRC   := tb/unit/link/link_board_model.sv tb/unit/link/tb_link_rx.sv
 
 TEST_TARGETS += test-link-tb

@@ -42,11 +42,12 @@ module link_align_read
   output logic [NUM_BOARDS-1:0]               check_tag_bad
 );
 
-  // Addresses are issued six cycles ahead, so element e of sample n leaves
-  // in cycle e of the period with n_rt = n + L. The read takes five of them,
-  // one register next to each buffer on the way out and one here on the way
-  // back, because the buffers sit on both sides of the die.
-  localparam int LEAD  = 6;
+  // Addresses are issued seven cycles ahead, so element e of sample n leaves
+  // in cycle e of the period with n_rt = n + L. The read takes six of them,
+  // one register next to each buffer on the way out, the lane select there
+  // and one register here on the way back, because the buffers sit on both
+  // sides of the die.
+  localparam int LEAD  = 7;
   localparam int DEPTH = LEAD - 1;
 
   // ==========================================================================

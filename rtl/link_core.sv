@@ -45,149 +45,100 @@ module link_core #(
   end
 
   // ==========================================================================
-  // Frame holding registers
+  // Lane writers
   // ==========================================================================
 
-  // A frame with a bad CRC goes to the slot after the lane's previous frame,
-  // because its own counter cannot be trusted. Before the first good frame
-  // there is no such slot and the frame is dropped.
-  logic [LANES-1:0]        pending;
-  logic [LANES-1:0][7:0]   slot;
-  logic [LANES-1:0]        slot_good;
-  logic [LANES-1:0][95:0]  held_field;
+  // Every lane has its own buffer and writer, so the four lanes of a sample
+  // are written in parallel and the complete pointer follows the last frame
+  // by the eight writes of one lane. A frame with a bad CRC goes to the slot
+  // after the lane's previous frame, because its own counter cannot be
+  // trusted. Before the first good frame there is no such slot and the frame
+  // is dropped.
+  logic [LANES-1:0]        write_busy;
+  logic [LANES-1:0][2:0]   write_elem;
+  logic [LANES-1:0]        write_last;
+  logic [LANES-1:0]        accept;
+  logic [LANES-1:0][7:0]   frame_slot;
   logic [LANES-1:0][7:0]   expected;
   logic [LANES-1:0]        expected_valid;
-  logic [LANES-1:0][7:0]   frame_slot;
+  logic [LANES-1:0][7:0]   slot;
+  logic [LANES-1:0][7:0]   slot_next;
+  logic [LANES-1:0]        slot_good;
+  logic [LANES-1:0][95:0]  held_field;
+  logic [LANES-1:0][7:0]   lane_ptr;
+  logic [LANES-1:0]        lane_ptr_valid;
 
-  logic                    write_busy;
-  logic [1:0]              write_lane;
-  logic [2:0]              write_elem;
-  logic                    write_last;
+  logic [LANES-1:0]        wr_en;
+  logic [LANES-1:0][7:0]   wr_addr;
+  logic [LANES-1:0][15:0]  wr_data;
 
-  assign write_last = write_busy && write_elem == 3'd7;
+  // Held fields viewed as eight samples, so each writer picks one with a
+  // plain 8-way mux instead of a shifter.
+  logic [LANES-1:0][11:0]  write_sample;
 
-  // Holding registers
+  for (genvar l = 0; l < LANES; l++) begin : g_sample
+    logic [7:0][11:0] held_samples;
+
+    assign held_samples    = held_field[l];
+    assign write_sample[l] = held_samples[write_elem[l]];
+  end
+
   always_ff @(posedge clk_link or posedge link_rst) begin
-    if (link_rst) begin
-      pending        <= '0;
-      expected_valid <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        if (write_last && write_lane == 2'(l))
-          pending[l] <= 1'b0;
+    if (link_rst) wr_en <= '0;
+    else          wr_en <= write_busy;
+  end
 
-        if (lane_valid[l]) begin
-          if (lane_crc_good[l])
-            expected_valid[l] <= 1'b1;
+  // A frame that finds its writer still busy is lost. Frames are at least 40
+  // cycles apart and a lane writes in 8, so this cannot happen.
+  for (genvar l = 0; l < LANES; l++) begin : g_writer
+    assign write_last[l] = write_busy[l] && write_elem[l] == 3'd7;
+    assign accept[l]     = lane_valid[l] && !write_busy[l] && (lane_crc_good[l] || expected_valid[l]);
+    assign frame_slot[l] = lane_crc_good[l] ? lane_counter[l] : expected[l];
 
-          // A frame that finds the holding register still full is lost. The
-          // writer frees it within 32 cycles, so this cannot happen in steady
-          // traffic.
-          if (!pending[l] && (lane_crc_good[l] || expected_valid[l]))
-            pending[l] <= 1'b1;
+    always_ff @(posedge clk_link or posedge link_rst) begin
+      if (link_rst) begin
+        write_busy[l]     <= 1'b0;
+        write_elem[l]     <= '0;
+        expected_valid[l] <= 1'b0;
+        lane_ptr[l]       <= '0;
+        lane_ptr_valid[l] <= 1'b0;
+      end else begin
+        if (lane_valid[l] && lane_crc_good[l])
+          expected_valid[l] <= 1'b1;
+
+        if (accept[l]) begin
+          write_busy[l] <= 1'b1;
+          write_elem[l] <= '0;
+        end else if (write_last[l]) begin
+          write_busy[l] <= 1'b0;
+        end else if (write_busy[l]) begin
+          write_elem[l] <= write_elem[l] + 3'd1;
+        end
+
+        if (write_last[l]) begin
+          lane_ptr[l]       <= slot_next[l];
+          lane_ptr_valid[l] <= 1'b1;
         end
       end
     end
-  end
 
-  // Slot of the arriving frame
-  always_comb begin
-    for (int l = 0; l < LANES; l++)
-      frame_slot[l] = lane_crc_good[l] ? lane_counter[l] : expected[l];
-  end
-
-  // The held values are only read while their lane is pending, so they have
-  // no reset and the link reset stays off the 384 field registers.
-  always_ff @(posedge clk_link) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_valid[l]) begin
+    // The held values are only read while the writer is busy, so they have
+    // no reset and the link reset stays off the 384 field registers.
+    always_ff @(posedge clk_link) begin
+      if (lane_valid[l])
         expected[l] <= frame_slot[l] + 8'd1;
 
-        if (!pending[l] && (lane_crc_good[l] || expected_valid[l])) begin
-          slot[l]       <= frame_slot[l];
-          slot_good[l]  <= lane_crc_good[l];
-          held_field[l] <= lane_field[l];
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Buffer writer
-  // ==========================================================================
-
-  logic             grant_valid;
-  logic [1:0]       grant_lane;
-
-  always_comb begin
-    grant_valid = 1'b0;
-    grant_lane  = write_lane;
-    for (int k = LANES; k >= 1; k--) begin
-      logic [1:0] candidate;
-      candidate = 2'(write_lane + 2'(k));
-      if (pending[candidate] && !(write_last && k == LANES)) begin
-        grant_valid = 1'b1;
-        grant_lane  = candidate;
-      end
-    end
-  end
-
-  // Held fields viewed as 32 samples, so the writer picks one with a plain
-  // 32-way mux instead of a shifter.
-  logic [LANES*8-1:0][11:0] held_samples;
-  logic [7:0]               write_slot;
-  logic [11:0]              write_sample;
-
-  // The slot of a granted lane is latched at the grant, because the lane
-  // holds it until its last write and the 4-way select would otherwise sit
-  // in front of the address and pointer registers.
-  logic [7:0]               write_next;
-  logic                     write_good;
-
-  assign held_samples = held_field;
-  assign write_sample = held_samples[{write_lane, write_elem}];
-
-  logic             wr_en;
-  logic [9:0]       wr_addr;
-  logic [17:0]      wr_data;
-  logic [LANES-1:0][7:0] lane_ptr;
-  logic [LANES-1:0] lane_ptr_valid;
-
-  always_ff @(posedge clk_link or posedge link_rst) begin
-    if (link_rst) begin
-      write_busy     <= 1'b0;
-      write_lane     <= '0;
-      write_elem     <= '0;
-      wr_en          <= 1'b0;
-      lane_ptr       <= '0;
-      lane_ptr_valid <= '0;
-    end else begin
-      wr_en <= write_busy;
-
-      if (write_last) begin
-        lane_ptr[write_lane]       <= write_next;
-        lane_ptr_valid[write_lane] <= 1'b1;
+      if (accept[l]) begin
+        slot[l]       <= frame_slot[l];
+        slot_next[l]  <= frame_slot[l] + 8'd1;
+        slot_good[l]  <= lane_crc_good[l];
+        held_field[l] <= lane_field[l];
       end
 
-      if (!write_busy || write_last) begin
-        write_busy <= grant_valid;
-        write_elem <= '0;
-        if (grant_valid) write_lane <= grant_lane;
-      end else begin
-        write_elem <= write_elem + 3'd1;
+      if (write_busy[l]) begin
+        wr_addr[l] <= {slot[l][4:0], write_elem[l]};
+        wr_data[l] <= {slot_good[l], slot[l][7:5], write_sample[l]};
       end
-    end
-  end
-
-  always_ff @(posedge clk_link) begin
-    if (write_busy) begin
-      wr_addr <= {write_slot[4:0], write_lane, write_elem};
-      wr_data <= {2'b00, write_good, write_slot[7:5], write_sample};
-    end
-    if ((!write_busy || write_last) && grant_valid) begin
-      write_slot <= slot[grant_lane];
-      write_next <= slot[grant_lane] + 8'd1;
-      write_good <= slot_good[grant_lane];
     end
   end
 
@@ -195,20 +146,40 @@ module link_core #(
   // Alignment buffer
   // ==========================================================================
 
-  logic [17:0] mem [1024];
-  logic [9:0]  rd_addr_q;
-  logic [17:0] ram_q;
-
-  always_ff @(posedge clk_link) begin
-    if (wr_en) mem[wr_addr] <= wr_data;
-  end
-
   // The reader sits in the middle of the die and the buffers at the banks, so
-  // the address is registered again next to the block RAM.
+  // the address is registered again next to the block RAMs. The four readers
+  // present the same address, and the keep attribute stops Yosys from
+  // merging the copies into one register that spans the die.
+  logic [9:0]             rd_addr_q;
+  logic [1:0]             lane_sel_q;
+  logic [1:0]             lane_sel_qq;
+  logic [LANES-1:0][15:0] lane_q;
+
+  (* keep *)
   always_ff @(posedge clk_proc) begin
     rd_addr_q <= rd_addr;
-    ram_q     <= mem[rd_addr_q];
-    rd_data   <= ram_q;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_buffer
+    bram_sdp #(
+      .WIDTH  (16),
+      .ADDR_W (8)
+    ) u_ram (
+      .wr_clk  (clk_link),
+      .wr_en   (wr_en[l]),
+      .wr_addr (wr_addr[l]),
+      .wr_data (wr_data[l]),
+      .rd_clk  (clk_proc),
+      .rd_addr ({rd_addr_q[9:5], rd_addr_q[2:0]}),
+      .rd_data (lane_q[l])
+    );
+  end
+
+  // Lane select, in step with the block RAM read and its output register
+  always_ff @(posedge clk_proc) begin
+    lane_sel_q  <= rd_addr_q[4:3];
+    lane_sel_qq <= lane_sel_q;
+    rd_data     <= {2'b00, lane_q[lane_sel_qq]};
   end
 
   // ==========================================================================

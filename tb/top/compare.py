@@ -177,10 +177,10 @@ TAG_BAD_LIMIT = 4
 FORCE_CYCLES = 3
 
 # The reader checks element e against the lost flag of cycle e - 1 and
-# against the complete pointer of cycle e - 7 of its delivery period, which
+# against the complete pointer of cycle e - 8 of its delivery period, which
 # are its register stages between the address issue and the output.
 LOST_LEAD = 1
-POINTER_LEAD = 7
+POINTER_LEAD = 8
 
 # A stopped link clock is seen when the beat, which toggles every 8 link
 # cycles, has not changed for 32 cycles. With the synchronizer and the flag

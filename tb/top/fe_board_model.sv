@@ -405,6 +405,7 @@ module fe_board_model #(
     slot = 0;
     edge_count = 0;
     ideal = BOARD * 317 + 100;
+    void'($value$plusargs($sformatf("b%0d_clock_start_ps=%%d", BOARD), ideal));
     #(ideal);
     forever begin
       longint now_ns;
