@@ -71,6 +71,21 @@ test-top: $(foreach case,$(TOP_CASES_CI),$(TOP_BUILD)/$(case)/result.json)
 
 test-top-all: $(foreach case,$(TOP_CASES_ALL),$(TOP_BUILD)/$(case)/result.json)
 
+# ---- Late board frames at several link-clock phases ----
+# Variants of top_late_board whose board 1 ends its frames at each end time
+# and bit-grid start below. Every end up to 15 sample periods must be read.
+TOP_LATE_ENDS   := 14.9,15.0,15.2,15.4
+TOP_LATE_STARTS := 2500,5000,7500,10000
+RESULT_TARGETS += top-late-sweep
+.PHONY: top-late-sweep
+
+top-late-sweep: $(TOP_BUILD)/obj/Vtb_top tests/cases/top_late_board.json tb/top/late_sweep.py $(TOP_CASE_DEPS)
+	rm -rf $(TOP_BUILD)/late_sweep
+	$(PYTHON) tb/top/late_sweep.py --case tests/cases/top_late_board.json --sim $(TOP_BUILD)/obj/Vtb_top \
+	    --out $(TOP_BUILD)/late_sweep --ends $(TOP_LATE_ENDS) --starts $(TOP_LATE_STARTS) --jobs 4 \
+	    | tee $(TOP_BUILD)/late_sweep.txt
+	@grep -q "^late_sweep: PASS" $(TOP_BUILD)/late_sweep.txt
+
 # ---- Planted faults in copies of finished cases ----
 top-faults: $(foreach case,$(TOP_FAULT_CASES),$(TOP_BUILD)/$(case)/result.json) tb/top/check_faults.py
 	$(PYTHON) tb/top/check_faults.py $(TOP_BUILD)
