@@ -11,10 +11,10 @@ IO_DEMO_FILES := rtl/io_reset_sync.sv rtl/io_bit_sync.sv rtl/fls_io_shell.sv \
                  flow/demo/io_demo_link.sv flow/demo/io_demo_top.sv
 
 # Committed seeds of the whole image and of the I/O shell that the flow check
-# routes, and the seeds run side by side by make pnr. Release 2.1 meets every
-# clock on seeds 1 to 4 (run AC), and the image ships seed 3, whose clk_proc
-# slack is the largest (1.105 ns).
-DEVICE_SEED ?= 3
+# routes, and the seeds run side by side by make pnr. The image ships seed 1,
+# whose clk_proc slack is the largest of the four release seeds in nextpnr's
+# report of run AG (0.813 ns).
+DEVICE_SEED ?= 1
 PNR_SEED    ?= 1
 SEEDS       ?= $(DEVICE_SEED)
 

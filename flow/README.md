@@ -24,7 +24,7 @@ make fragment `mk/flow.mk` calls.
 SVG, the bitstream and `summary.txt`, then the seed table `build/flow/seeds.txt`,
 and copies the committed seed's bitstream to `build/flow/fls_top.bit`.
 
-    make pnr                          # committed seed of the image (DEVICE_SEED, 3)
+    make pnr                          # committed seed of the image (DEVICE_SEED, 1)
     make pnr SEEDS="1 2 3 4"          # four seeds side by side
 
 `make pnr` fails unless the committed seed meets every clock with no hold
