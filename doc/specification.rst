@@ -145,9 +145,12 @@ board's alignment buffer.
 3.4 Alignment Buffer
 --------------------
 
-Each board has an alignment buffer of 32 samples by 32 elements in one DP16KD
-(1024 x 18). The address is {counter[4:0], element[4:0]} and the entry is the
-12-bit sample, the tag counter[7:5] and a CRC-good bit. A frame with a bad CRC is
+Each board has an alignment buffer of 32 samples by 32 elements, held as one
+DP16KD per lane (256 of its 1024 x 18 entries used). Each lane has its own
+writer, which writes the eight samples of a frame in eight clk_link cycles, so
+the four lanes of a sample are written in parallel. The buffer address is
+{counter[4:0], element[4:0]}, and the entry is the 12-bit sample, the tag
+counter[7:5] and a CRC-good bit. A frame with a bad CRC is
 written with its CRC-good bit clear, at the slot and tag of the lane's previous
 counter plus one, because its own counter cannot be trusted. Before the lane's
 first good frame after a link reset it is dropped. The link side publishes a Gray-coded
@@ -168,15 +171,28 @@ declared lost. An invalid entry reads as zero, and valid entries of the same sam
 delivered unchanged. The blank bit of a board is set for the sample when any of
 its 32 entries is invalid, and its CRC bit when any entry with a valid tag has
 its CRC-good bit clear. Sample n is shown written when (complete pointer - n)
-mod 256 lies between 1 and 127. The reader delivers whole samples only. Its reads
-run 4 cycles ahead of delivery, so after a processing reset the stream starts at
-element 0 of sample 1 - L, the first sample whose reads are all issued after the
-reset is released.
+mod 256 lies between 1 and 127. The reader delivers whole samples only. It
+issues the read of each element 7 cycles ahead of its delivery (one register
+at the reader, one next to the buffers, the block RAM and its output register,
+the lane select and the reader's input register) and checks the complete
+pointer in that cycle. After a processing reset the stream starts at element 0
+of sample 1 - L, the first sample whose reads are all issued after the reset
+is released.
 
 With L = 16, a board may deliver a sample between 0 and 15 sample periods
-after its conversion (6 us) and still be read. The buffer depth of 32 leaves 16
-samples for the writer to run ahead of the reader before it overwrites an
-unread entry.
+after its conversion (6 us) and still be read. A sample is delivered when the
+last bit of its frames reaches the balls, and its conversion starts at the
+reference rising edge at the ball, in cycle 2 of the period with n_rt = n. The
+first read of sample n is issued in cycle 33 of the period with n_rt = n + 15.
+Between the two the receiver carries the last bit to the complete pointer at
+the reader: gearing, comma alignment, decoding and frame check, the holding
+register, the eight writes of the lane, the four stages of the lane minimum
+and the publish step, the Gray synchronizer and the reader's pointer register.
+A board whose frames end up to 15.175 sample periods after conversion is read
+at each of the four link-clock phases of run AI of the top-level record, and
+one whose frames end 15.2 periods after it is read at none, which puts that
+path at 23 to 24 clk_proc cycles. The buffer depth of 32 leaves 16 samples for
+the writer to run ahead of the reader before it overwrites an unread entry.
 
 3.5 Loss Detection and Relock
 -----------------------------

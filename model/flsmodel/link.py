@@ -42,7 +42,11 @@ TAP_SCAN_NS      = TAPS * TAP_FRAMES * SAMPLE_NS
 FRAME_LOCK_NS    = 10.0e3
 CHECK_SAMPLES    = 16
 RELOCK_LIMIT_NS  = 10.0e6
-POINTER_SYNC_NS  = 3 * CLOCK_NS
+REFERENCE_CYCLES = 2
+POINTER_CYCLES   = 23
+READ_LEAD        = 7
+READ_REACH_NS    = (REFERENCE_CYCLES + POINTER_CYCLES + READ_LEAD) * CLOCK_NS + BIT_NS
+LOSS_SEEN_NS     = 3 * CLOCK_NS
 
 # ----------------------------------------------------------------------------
 # 8b/10b code tables
@@ -574,6 +578,17 @@ class Receiver:
         events.extend((time, "lost", None, None, None, False) for time in clock_losses)
         events.sort(key=lambda event: event[0])
 
+        # A frame counts for a read when the end of its last bit, less the
+        # receiver's pointer path, comes before the read of element 0 is
+        # issued. Frame events are timed at the start of the last bit, and the
+        # reference leaves its ball two cycles into the period, which the
+        # model's time origin leaves out. A loss counts a few cycles after it
+        # is declared.
+        for index, event in enumerate(events):
+            reach = READ_REACH_NS if event[1] == "write" else LOSS_SEEN_NS
+            events[index] = (event[0] + reach,) + event[1:]
+        events.sort(key=lambda event: event[0])
+
         value = np.zeros((BUFFER_DEPTH, ELEMS_PER_BOARD), np.int64)
         tag = np.full((BUFFER_DEPTH, ELEMS_PER_BOARD), -1, np.int64)
         good = np.zeros((BUFFER_DEPTH, ELEMS_PER_BOARD), bool)
@@ -593,7 +608,7 @@ class Receiver:
 
         for n in range(max(n_first - self.latency, 0), n_last):
             read_time = (n + self.latency) * SAMPLE_NS
-            while event_index < len(events) and events[event_index][0] < read_time - POINTER_SYNC_NS:
+            while event_index < len(events) and events[event_index][0] < read_time:
                 time, kind, lane, counter, samples, crc_good = events[event_index]
                 event_index += 1
                 if kind == "lost":

@@ -169,6 +169,14 @@ def test_late_delivery_within_latency_is_absorbed(periods):
     assert np.array_equal(result.samples, expected(0, 20, 300))
 
 
+@pytest.mark.parametrize("periods, read", [(14.925, True), (15.0, True), (15.175, True), (15.2, False), (15.6, False)])
+def test_frames_ending_near_the_read_reach(periods, read):
+    # Frame end after the reference edge at the ball: cable, latency, frame
+    board = link.Board(0, latency=periods * link.SAMPLE_NS - 5.0 - link.SAMPLE_NS, seed=4)
+    result = run(board, 20, 300)
+    assert not result.blank.any() if read else result.blank.all()
+
+
 def test_delivery_after_the_read_is_blanked():
     board = link.Board(0, latency=16 * link.SAMPLE_NS, seed=4)
     result = run(board, 20, 300)
