@@ -346,6 +346,40 @@ W5   Low      A [2][6] table adds a multiply-by-six    The flat 4-bit code into 
               and 13.
 ==== ======== ======================================== ======================================== ================================================== ==============
 
+Release 2.2 mends one design fault and two checks that were weaker than the
+documents claimed, all found in verification of release 2.1, and the timer
+faults found while the endpoint timer was mended. The following table lists
+them.
+
+==== ======== ======================================== ======================================== ================================================== ==============
+ID   Severity Failing case                             Fix                                      Test or run                                        Status
+==== ======== ======================================== ======================================== ================================================== ==============
+V1   High     A board whose frames end more than about One DP16KD and writer per lane, so the   top_late_board: board 1 ends its frames 14.925     Passes
+              14.7 sample periods after conversion     four lanes are written in parallel and   periods after conversion and locks, fails on
+              never locks, against the 15 of the       the pointer follows by eight writes.     78861ae. top-late-sweep: ends of 14.9 to 15.4
+              specification. One writer put the four   Read lead 7 (design specification,       periods at four bit-grid starts, every end up to
+              lanes into the buffer one after another, section 3.4).                            15.0 read. Run AI: read up to 15.175, not at 15.2.
+              so the pointer came about 48 cycles
+              after the last bit, where 32 were left.
+V2   Medium   flow/sta.py gave the port-B address pins Each DP16KD pin is mapped to its port    test-floorplan (tests/flow/test_sta_ports.py): a   Passes
+              of a DP16KD the clock of CLKA, so the    by name, the 36-bit mode by its data     dual-clock RAM whose read address is the worst
+              read address of every dual-clock RAM     widths, which the routed graph now       endpoint, the 36-bit mode, both width encodings
+              dropped out and the reported slack was   carries. A pin of neither port or a      and every refusal; 18 of its 23 tests fail on
+              too high (1.105 against nextpnr's 0.967  dual-clock RAM without widths stops the  78861ae. Run AH: slack figures from the mended
+              ns on seed 3 of run AC).                 timer.                                   timer.
+V3   Medium   flow/crossings.py held no bound and      The script holds the bound of every row  test-floorplan (tests/flow/test_crossings.py):     Passes
+              exited 0, and nothing ran it, so a       of the clock and reset plan and fails on over-bound, unlisted and absent pairs, and logs
+              crossing over its bound passed make pnr, a pair over its bound, a pair in no row  it cannot read; 25 of its 27 tests fail on
+              make results and CI.                     or an absent expected pair. pnr.sh runs  78861ae. Run AH: every seed checked.
+                                                       it on every routed seed and fails the
+                                                       seed as a missed clock does.
+V4   Low      flow/sta.py timed every MULT18X18D and   Control pins CEn and RSTn take CLKn;     test-floorplan (tests/flow/test_sta_ports.py):     Passes
+              ALU54B pin on CLK0 and matched DP16KD    data pins stop the timer when the block  control pins on their own clock and a data pin of
+              outputs by a prefix.                     has more than one clock net. Outputs     a two-clock block refused, both failing on
+                                                       matched by name.                         78861ae. The design has no DSP block on two
+                                                                                                clocks.
+==== ======== ======================================== ======================================== ================================================== ==============
+
 2 Test Results
 ==============
 

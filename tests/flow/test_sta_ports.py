@@ -1,6 +1,6 @@
 # ============================================================================
 # test_sta_ports.py
-# DP16KD port clocks of flow/sta.py
+# Block RAM and DSP pin clocks of flow/sta.py
 # ============================================================================
 
 import gzip
@@ -232,3 +232,33 @@ def test_refusal_does_not_depend_on_clock(tmp_path, case, clock):
         records = [ram((LINK_CLOCK, PROC_CLOCK), ("18", "18")), flip_flop("proc_capture", PROC_CLOCK),
                    output("DOC0", "proc_capture")]
     assert_refused(start_sta(tmp_path, records + counters(), clock))
+
+
+# ---- DSP blocks ----
+MULT = "u_beam.product"
+
+
+def dsp_graph(clocks, drivers):
+    records = [["cell", MULT, "MULT18X18D", clocks, {}]]
+    for name, clock, port in drivers:
+        records += [flip_flop(name, clock), net(name, [(MULT, port, 1.0)])]
+    return records + counters()
+
+
+def test_dsp_control_pins_take_their_own_clock(tmp_path):
+    records = dsp_graph({"CLK0": PROC_CLOCK, "CLK1": LINK_CLOCK},
+                        [("proc_enable", PROC_CLOCK, "CE0"), ("link_enable", LINK_CLOCK, "CE1")])
+    paths = endpoints(all_clocks(tmp_path, records))
+    assert MULT + ".CE1" in paths["clk_link"] and MULT + ".CE1" not in paths["clk_proc"]
+    assert MULT + ".CE0" in paths["clk_proc"] and MULT + ".CE0" not in paths["clk_link"]
+
+
+def test_dsp_data_pin_on_one_clock_is_timed(tmp_path):
+    records = dsp_graph({"CLK0": PROC_CLOCK, "CLK1": PROC_CLOCK}, [("proc_operand", PROC_CLOCK, "A3")])
+    assert MULT + ".A3" in {endpoint for _, endpoint in run_sta(tmp_path, records, "clk_proc")}
+
+
+def test_dsp_data_pin_on_two_clocks_is_refused(tmp_path):
+    records = dsp_graph({"CLK0": PROC_CLOCK, "CLK1": LINK_CLOCK}, [("proc_operand", PROC_CLOCK, "A3")])
+    result = start_sta(tmp_path, records, "clk_proc")
+    assert result.returncode != 0 and MULT in result.stderr and "Traceback" not in result.stderr
