@@ -1081,9 +1081,9 @@ module tb_top #(
   localparam int ACCESS_CYCLES = 40;
   localparam int ACCESS_WATCH  = 70;
 
-  // The last nibble of the frame is taken at edge 40, and the lane and the
-  // buffer writer add 8 cycles. Lane 1 is granted first.
-  localparam int ACCESS_FIRST_WRITE = 48;
+  // The last nibble of the frame is taken at edge 40, and the lane and its
+  // writer add 7 cycles. Every lane has a writer of its own.
+  localparam int ACCESS_FIRST_WRITE = 47;
 
   int link_access_mask;
 
@@ -1143,21 +1143,23 @@ module tb_top #(
             release_ps = dut.g_link[board].u_rx.link_rst === 1'b0 ? $time : -1;
 
           // Writes of this edge, counted from the first edge out of reset (1)
-          if (cycle >= 0 && dut.g_link[board].u_rx.core.wr_en) begin
-            logic [9:0]  address;
-            logic [17:0] data;
-            int          lane;
-            int          element;
-            address = dut.g_link[board].u_rx.core.wr_addr;
-            data = dut.g_link[board].u_rx.core.wr_data;
-            lane = address[4:3];
-            element = address[2:0];
-            if (first_write < 0) first_write = cycle + 1;
-            written[lane]++;
-            if (lane >= 2) refused++;
-            else if (address[9:5] != counter[4:0] ||
-                     data != {3'b001, counter[7:5], payload[lane][12 * element +: 12]})
-              wrong++;
+          if (cycle >= 0) begin
+            for (int lane = 0; lane < 4; lane++) begin
+              if (dut.g_link[board].u_rx.core.wr_en[lane]) begin
+                logic [7:0]  address;
+                logic [15:0] data;
+                int          element;
+                address = dut.g_link[board].u_rx.core.wr_addr[lane];
+                data = dut.g_link[board].u_rx.core.wr_data[lane];
+                element = address[2:0];
+                if (first_write < 0) first_write = cycle + 1;
+                written[lane]++;
+                if (lane >= 2) refused++;
+                else if (address[7:3] != counter[4:0] ||
+                         data != {1'b1, counter[7:5], payload[lane][12 * element +: 12]})
+                  wrong++;
+              end
+            end
           end
           #1;
         end
