@@ -111,16 +111,16 @@ route report of the full design.
 === ========================= ============== ============== ================================ ========== =======
 No  Signal                    From           To             Method                           Bound      Routed
 === ========================= ============== ============== ================================ ========== =======
-1   Alignment buffer data     clk_link0-3    clk_proc       Dual-clock DP16KD. An entry is   10 ns      1.88 ns
+1   Alignment buffer data     clk_link0-3    clk_proc       Dual-clock DP16KD. An entry is   10 ns      1.57 ns
     (4 boards)                                              read only after the synchronized
                                                             complete pointer shows it, and
                                                             its tag is checked
-2   Complete pointer          clk_link0-3    clk_proc       Gray code, two flip-flops        10 ns      1.88 ns
-3   Link status (frame good,  clk_link0-3    clk_proc       Toggles, two flip-flops          10 ns      1.88 ns
+2   Complete pointer          clk_link0-3    clk_proc       Gray code, two flip-flops        10 ns      1.57 ns
+3   Link status (frame good,  clk_link0-3    clk_proc       Toggles, two flip-flops          10 ns      1.57 ns
     bad, published)
-4   Link clock watchdog       clk_link0-3    clk_proc       Toggle every 8 cycles, two       10 ns      1.88 ns
+4   Link clock watchdog       clk_link0-3    clk_proc       Toggle every 8 cycles, two       10 ns      1.57 ns
                                                             flip-flops
-5   Link reset                clk_proc       clk_link0-3    Asynchronous assert, release     10 ns      2.08 ns
+5   Link reset                clk_proc       clk_link0-3    Asynchronous assert, release     10 ns      3.09 ns
                                                             after two flip-flops
 6   ECLKSYNCB STOP, DELAYF    clk_proc       eclk_link0-3   Quasi-static. STOP changes only  1.28 us    --
     LOADN, MOVE, DIRECTION                                  while the link is in reset.
@@ -137,14 +137,14 @@ No  Signal                    From           To             Method              
                                                             is counted. This settle period
                                                             makes the crossing safe.
                                                             DIRECTION stays 0
-7   Receive packet FIFO       clk_eth_rx     clk_proc       Dual-clock RAM, committed        8 ns       3.24 ns
+7   Receive packet FIFO       clk_eth_rx     clk_proc       Dual-clock RAM, committed        8 ns       4.38 ns
                                                             pointer as bundled data under a
                                                             toggle handshake
-8   Transmit packet FIFO      clk_proc       clk_eth_tx     As row 7                         8 ns       4.68 ns
-9   Packet FIFO resets        clk_proc,      clk_proc,      Asynchronous assert, each side   8 ns       4.68 ns
+8   Transmit packet FIFO      clk_proc       clk_eth_tx     As row 7                         8 ns       4.37 ns
+9   Packet FIFO resets        clk_proc,      clk_proc,      Asynchronous assert, each side   8 ns       4.38 ns
                               clk_eth_rx,    clk_eth_rx,    released after a two-flop pipe
                               clk_eth_tx     clk_eth_tx     on its own clock
-10  eth_rx_reset_req,         clk_proc       clk_eth_rx,    One-cycle pulse from a register  8 ns       4.68 ns
+10  eth_rx_reset_req,         clk_proc       clk_eth_rx,    One-cycle pulse from a register  8 ns       4.37 ns
     eth_tx_reset_req                         clk_eth_tx     engine flip-flop, asynchronous
                                                             assert, release after three
                                                             flip-flops
@@ -158,11 +158,11 @@ No  Signal                    From           To             Method              
 13  mdio, phy_int_n           Pad            clk_proc       Two flip-flops in the I/O shell, --         --
                                                             mdio two more in the MDIO
                                                             master, phy_int_n unused
-14  eth_enable                clk_proc       clk_eth_rx,    Two flip-flops each              8 ns       4.68 ns
+14  eth_enable                clk_proc       clk_eth_rx,    Two flip-flops each              8 ns       4.37 ns
                                              clk_eth_tx
-15  Head MAC address          clk_proc       clk_eth_rx     Quasi-static, two flip-flops,    8 ns       4.14 ns
+15  Head MAC address          clk_proc       clk_eth_rx     Quasi-static, two flip-flops,    8 ns       3.82 ns
                                                             taken when two samples agree
-16  Frames received and       clk_eth_rx     clk_proc       16-bit Gray counters, two        8 ns       3.24 ns
+16  Frames received and       clk_eth_rx     clk_proc       16-bit Gray counters, two        8 ns       4.38 ns
     dropped                                                 flip-flops
 17  flash_miso                Pad            clk_proc       Two flip-flops, sampled late in  --         --
                                                             the SCK high phase
@@ -190,10 +190,10 @@ bounded by the eight clk_proc cycles (80 ns) between the release of io_rst and
 the fall of STOP. Neither bound is checked against the routed design.
 
 The routed column gives the worst path that nextpnr reports between the two
-clocks of the row in run AC, seed 3 (the committed seed of release 2.1), as
+clocks of the row in run AH, seed 1 (the committed seed of release 2.2), as
 flow/crossings.py reads it from the log. nextpnr prints one path per pair of
-clocks, so the figure bounds every crossing of the row. Every row is within its
-bound in that run, and on seeds 1, 2 and 4 of run AC the worst pair is clk_proc
-to clk_eth_tx at 6.15, 4.67 and 6.64 ns. The flash engine adds no crossing: it
-runs in clk_proc, and flash_miso keeps its two flip-flops (row 17). No
-multicycle or false path is declared inside any clock.
+clocks, so the figure bounds every crossing of the row. Every checked row is
+within its bound on all four seeds of run AH, and on seeds 2 to 4 the worst
+Ethernet pair stands at 4.95, 4.87 and 4.25 ns against 8 ns. The flash engine
+adds no crossing: it runs in clk_proc, and flash_miso keeps its two flip-flops
+(row 17). No multicycle or false path is declared inside any clock.

@@ -369,3 +369,30 @@ Seeds 2 to 4 and hold were not checked.
 
 Run W (`make -k -j10 results` on a fresh clone of c62ed36) gives the figures
 of run V on seed 1: 151.77 MHz (clk_proc) and 159.49 MHz (clk_link) for the receiver, 148.50 and 165.45 MHz for the reader with the receiver, and 208.25 MHz for the manager.
+
+## 10 Run AH, One Buffer Per Lane
+
+Release 2.2 gives each lane its own DP16KD and writer (c271c9d), so the four
+lanes of a sample are written in parallel, and the lane select of the read
+sits next to the buffers in one more clk_proc register. Run AH (`make -k -j10
+results` on a fresh clone of f32baac) routes the three units on seed 1. Every
+clock meets 133 MHz, as the following table shows.
+
+| Unit | Clock | Run W (release 2.0 and 2.1) | Run AH |
+|------|-------|----------------------------:|-------:|
+| link_core | clk_proc | 151.77 MHz | 221.88 MHz |
+| link_core | clk_link | 159.49 MHz | 164.61 MHz |
+| link_read_ooc | clk_proc | 148.50 MHz | 225.38 MHz |
+| link_read_ooc | clk_link | 165.45 MHz | 171.03 MHz |
+| link_manager | clk_proc | 208.25 MHz | 208.25 MHz |
+
+```
+Info: Max frequency for clock 'clk_proc': 221.88 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk_link': 164.61 MHz (PASS at 133.00 MHz)
+```
+
+link_core takes 1,404 LUT4 and 1,575 flip-flops in nextpnr's count, with 4
+DP16KD. `make stat-link` on the tree of c271c9d (not part of run AH) gives the
+board receiver 1,700 LUT4 and 153 CCU2C (2,006 LUT4 equivalents), against
+1,720 and 157 (2,034) on 78861ae, and link_core 464 LUT4 and 48 CCU2C against
+483 and 52. Seeds 2 to 4 and hold were not checked.

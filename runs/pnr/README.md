@@ -1149,3 +1149,97 @@ endpoint timing), and its block RAM setup figures were not compared with
 nextpnr's for that pin. clk_eth_tx reached 149.84 to 171.70 MHz, rgmii_rxc
 151.86 to 159.26 MHz and the link clocks 124.49 to 149.32 MHz. The change was
 not kept, and its placement of seed 2 is drawn in placement_run_ae.png.
+
+## 30 Run AG, the Per-Lane Alignment Buffers
+
+Run AG is `make SEEDS="1 2 3 4" synth pnr` on a clone of 78861ae carrying the
+RTL of c271c9d (one DP16KD and writer per lane, read lead 7) with the flow
+scripts of 78861ae. Synthesis gave 31,845 LUT4, 6,367 CCU2C, 50,295
+flip-flops, 134 DP16KD and 110 MULT18X18D, netlist MD5
+b1461b6c209afa5b00f791a2eae16c6c. Every seed routed within 60 router
+iterations with no hold violation.
+
+| Seed | clk_proc (MHz) | Other clocks | Result | Bitstream (bytes) |
+|-----:|---------------:|--------------|--------|------------------:|
+| 1 | 108.85 | all met | PASS | 1,517,134 |
+| 2 | 114.09 | rgmii_rxc 123.00 of 125 MHz | FAIL | none |
+| 3 | 101.62 | all met | PASS | 1,511,774 |
+| 4 | 107.42 | all met | PASS | 1,522,606 |
+
+Seed 2's rgmii_rxc path runs from the receive FIFO's synchronized read
+pointer through the drop decision to a write pointer enable, 0.88 ns of logic
+and 7.25 ns of routing across the die:
+
+```
+Info:    routing  3.58  4.04 Net u_eth.mac_rx.fifo_last_TRELLIS_FF_Q_DI_TRELLIS_FF_CE_Q[2] (108,17) -> (87,23)
+Info:    routing  2.62  6.87 Net u_eth.rxw_drop (87,23) -> (105,20)
+Info:    routing  1.05  8.13 Net u_eth.rx_fifo.wr_en_LUT4_D_Z (105,20) -> (107,20)
+Info: 0.88 ns logic, 7.25 ns routing
+```
+
+The Ethernet RTL is that of release 2.1, so the miss is one of placement. The
+committed seed 3 of release 2.1 keeps only 0.159 ns of clk_proc slack, and
+seed 1 has the most of the seeds that meet, so the image ships seed 1 from
+f32baac on. flow/crossings.py of bc196cd, run on the four logs afterwards,
+passes on every seed. The endpoint slack lists of this run come from the
+timer before its port mend and are not used.
+
+## 31 Run AH, Release 2.2
+
+Run AH is `make -k -j10 results` on a fresh clone of f32baac into an empty
+build folder. Its RTL is that of c271c9d, and its flow carries the mended
+endpoint timer and the crossing check, which pnr.sh runs on every routed
+seed. Synthesis wrote the netlist of run AG (MD5
+b1461b6c209afa5b00f791a2eae16c6c), and every seed routed to the figures and
+bitstream bytes of run AG (equal MD5 sums of the three bitstreams). The seed
+table of the run:
+
+```
+seed  result  clk_proc MHz  worst clock
+   1  PASS          108.85  clk_proc 108.85 of 100.00
+   2  FAIL          114.09  rgmii_rxc$TRELLIS_IO_IN 123.00 of 125.00
+   3  PASS          101.62  clk_proc 101.62 of 100.00
+   4  PASS          107.42  clk_proc 107.42 of 100.00
+
+committed seed 1: PASS
+other seeds passing: 2 of 3
+```
+
+The slack figures below come from flow/sta.py with every DP16KD pin on the
+clock of its own port. It counts 87,407 clk_proc endpoints, 225 more than
+the timer before the mend on the same routes, and gives nextpnr's worst
+slack on seeds 1, 3 and 4 and 0.303 ns less on seed 2.
+
+| Seed | nextpnr clk_proc slack (ns) | flow/sta.py worst slack (ns) | Endpoints under 0.3 / 0.5 / 1 ns | Worst endpoint (flow/sta.py) | Crossings | Router iterations |
+|-----:|----------------------------:|-----------------------------:|---------------------------------:|------------------------------|-----------|------------------:|
+| 1 | 0.813 | 0.813 | 0 / 0 / 4 | flash command check reset, from a register engine operand | PASS | 43 |
+| 2 | 1.235 | 0.932 | 0 / 0 / 1 | FFT unit 0 frame buffer write data | PASS | 36 |
+| 3 | 0.159 | 0.159 | 1 / 4 / 30 | delay stage host read value | PASS | 38 |
+| 4 | 0.691 | 0.691 | 0 / 0 / 9 | corner-turn table bank index | PASS | 60 |
+
+The crossing check of seed 1 (crossings.txt), whose rows fill the routed
+column of the clock and reset plan:
+
+```
+  1  clk_link0-3              clk_proc                            1.57   10.00  PASS
+  5  clk_proc                 clk_link0-3                         3.09   10.00  PASS
+  6  clk_proc                 eclk_link0-3                          --      --  not checked
+  7  clk_eth_rx               clk_proc                            4.38    8.00  PASS
+  8  clk_proc                 clk_eth_tx                          4.37    8.00  PASS
+ 15  clk_proc                 clk_eth_rx                          3.82    8.00  PASS
+ 18  clk_proc                 eclk_link0-3,clk_link0-3              --      --  not checked
+crossings: PASS
+```
+
+clk_eth_tx reached 150.88 to 176.06 MHz and the link clocks 123.75 to 148.92
+MHz on the four seeds, rgmii_rxc 144.13 to 160.72 MHz on seeds 1, 3 and 4.
+Every seed is free of hold violations. The image ships seed 1, whose
+bitstream is 1,517,134 bytes. The frozen LPF is unchanged in run AH's tree:
+
+```
+$ git diff 5719c0b f32baac -- constraints/fls.lpf
+$
+```
+
+The placement of seed 1 is drawn in placement_run_ah.png. Run AG's placement
+is the same, since its bitstream bytes are equal.

@@ -713,3 +713,49 @@ comparison, the two full tap-scan cases left out) is 94.2 % (4,186 of 4,443
 lines), 96.2 % reached at least in part. Run AF's make ended with an error
 only because of the first top_link_loss run, which the rerun on 30e5663
 replaced.
+
+## 16 Late Boards (Run AI)
+
+A board whose frames ended later than about 14.7 sample periods after its
+conversion never locked on release 2.1, against the 15 periods of the design
+specification, section 3.4. The single buffer writer of each receiver put the
+four lanes into the alignment buffer one after another, so the complete
+pointer reached the reader about 48 cycles after the last bit where 32 were
+left. Release 2.2 gives every lane its own buffer and writer (c271c9d).
+
+top_late_board has board 1 end its frames 14.925 periods after the reference
+edge at the balls (3,500 ps of cable, 1,500 ps to its next bit edge, 2,226
+slots of 2.5 ns and the 400 ns frame) with all four lanes in step, and board 3
+end them at 14.45 periods. The board model places a board's bit grid with
++bN_clock_start_ps, which no other case sets. On the RTL of 78861ae the case
+fails for the stated reason:
+
+```
+FAIL: request 121 operation 1 read 0x00000002, expected 0x00000001 under 0x0000ff03
+FAIL: hop 57 blanks a board that was never lost, flags 0x0202
+0 passed, 1 failed
+```
+
+Board 1 restarted its tap scan every 819.2 us and still read 0x00000002 at
+10.37 ms in a 10 ms variant. On c271c9d the case passes with every board
+locked at 629.2 us and all 25 lines equal to the model.
+
+Run AI is tb/top/late_sweep.py on c271c9d, variants of the case whose board 1
+ends its frames at the given time after conversion, at bit-grid starts 1.25 ns
+(eight starts) or 2.5 ns (four starts) apart. The table gives the variants and
+their result.
+
+| Frame end (periods) | Bit-grid starts (ps) | Result |
+|--------------------:|----------------------|--------|
+| 15.000 | 2,500 to 11,250, eight | read at every start |
+| 15.100 | 2,500, 3,750, 5,000, 7,500, 10,000 | read at every start |
+| 15.125, 15.150, 15.175 | 2,500, 5,000, 7,500, 10,000 | read at every start |
+| 15.200, 15.300 | 2,500, 5,000, 7,500, 10,000 | not read at any start |
+
+The first read of sample n is issued in cycle 33 of the period with n_rt =
+n + 15 and the conversion starts in cycle 2 of n_rt = n, so the receiver takes
+23 to 24 cycles from the last bit to the complete pointer at the reader. The
+link model takes 23 (model/flsmodel/link.py). Two variants of 15.1 periods were
+stopped before they finished and are not in the table. make top-late-sweep
+runs 14.9 to 15.4 periods at four starts and requires every end up to 15.0 to
+be read; its result on the release is in the record of run AH.
