@@ -147,9 +147,9 @@ module link_core #(
   // ==========================================================================
 
   // The reader sits in the middle of the die and the buffers at the banks, so
-  // the address is registered again next to the block RAMs. The four readers
-  // present the same address, and the keep attribute stops Yosys from
-  // merging the copies into one register that spans the die.
+  // the address is registered again next to the block RAMs. Every board takes
+  // the same address, and the keep attribute stops Yosys from merging the
+  // four boards' copies into one register that spans the die.
   logic [9:0]             rd_addr_q;
   logic [1:0]             lane_sel_q;
   logic [1:0]             lane_sel_qq;
