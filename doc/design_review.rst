@@ -540,6 +540,24 @@ make flash-image                   26b9bd7    Pass on seed 3 of run AC, identity
 make pnr                           26b9bd7    Every clock met on seeds 1 to 4 in run AC and on seeds 5 to 8 in run AD (C1 to C3).
 ================================== ========== ======================================================================================
 
+The release 2.2 rows come from run AH (``make -k -j10 results`` on a fresh
+clone of f32baac), run AI (the late-board sweeps on c271c9d) and ``.ci/run``
+on a fresh clone of 56d7044, as the following table gives.
+
+================================== ========== ======================================================================================
+Target and case                    Tree       Result
+================================== ========== ======================================================================================
+make test (CI)                     56d7044    Pass, all 31 targets (README, Status).
+test-floorplan                     56d7044    Pass, among them 23 endpoint timer tests and 27 crossing check tests (V2 to V4).
+top_late_board                     f32baac    Pass in run AH, board 1 locked and read, 25 lines equal to the model; fails on 78861ae
+                                              (V1).
+top-late-sweep                     f32baac    Pass in run AH, every end up to 15.0 periods read at four starts, 15.2 and 15.4 read
+                                              at none (V1).
+late_sweep.py, run AI              c271c9d    Every end up to 15.175 periods read, 15.2 and 15.3 at none (V1).
+make pnr                           f32baac    Seeds 1, 3 and 4 meet every clock in run AH, seed 2 misses rgmii_rxc; the crossing
+                                              check passes on all four, with the slack lists of the mended timer (V2, V3).
+================================== ========== ======================================================================================
+
 3 Cases Not Driven
 ==================
 

@@ -258,7 +258,7 @@ netlist-smoke: tests/cases/$(NET_CASE).json $(NET_DIR)/obj/Vtb_top tb/top/scenar
 # than by the testbench's own verdict and a compare without its tally are
 # errors (exit 2), never a caught fault.
 NET_PLANT     := $(NET_DIR)/plant
-NET_PLANT_LUT := u_beam\.u_detect\.energy_TRELLIS_FF_Q_DI_CCU2C_S1(_[0-9]+)?_S0_LUT4_D_Z_LUT4_Z
+NET_PLANT_LUT := u_beam\.u_detect\.energy_TRELLIS_FF_Q(_[0-9]+)?_DI_CCU2C_S1(_[0-9]+)?_S0_LUT4_D_Z_LUT4_Z
 NET_PLANT_INIT := ffff
 
 RESULT_TARGETS += netlist-smoke-plant

@@ -69,14 +69,15 @@ Full-size runs are separate targets, run outside CI:
 
 | Target | Run |
 |---|---|
-| `make results` | Every full-size result of release 2.1 below, place and route on seeds 1 to 4 and the factory flash image. A missed result does not stop the others, and the run ends in an error while any target misses. Place and route passes when the committed seed and one other meet every clock, and a seed that does not route within the router's limits is reported as not routed |
+| `make results` | Every full-size result of release 2.2 below, place and route on seeds 1 to 4 and the factory flash image. A missed result does not stop the others, and the run ends in an error while any target misses. Place and route passes when the committed seed and one other meet every clock and pass the crossing check, and a seed that does not route within the router's limits is reported as not routed |
 | `make flash-image` | Factory file from the routed committed seed: identity and golden bit patched with ecpbram, USERCODE set, primary and golden assembled with ecpmulti, every region and both identities read back |
-| `make pnr SEEDS="1 2 3 4"` | Place and route of the whole device, four seeds side by side; each seed also writes the slack of every endpoint (sta.txt) |
+| `make pnr SEEDS="1 2 3 4"` | Place and route of the whole device, four seeds side by side; each seed also checks every clock crossing against the bound of the clock and reset plan (crossings.txt), which fails the seed as a missed clock does, and writes the slack of every endpoint (sta.txt) |
 | `make depth` | LUT levels between clk_proc registers in the synthesized netlist |
 | `make check-bram-paths` | Block RAM reads on clk_proc that go through logic without the output register (also in CI) |
 | `make prim-netlist` | Yosys-mapped RAMs and multipliers on the project's DP16KD and MULT18X18D models |
 | `make prim-check` | The beam and FFT unit testbenches and top_sectors on Yosys's own DP16KD and MULT18X18D models; fails while Yosys ships them as black boxes, so it is not part of `make results` |
 | `make test-top-all` | Every top-level case in tests/cases/top_*.json |
+| `make top-late-sweep` | top_late_board with board 1's frames ending 14.9 to 15.4 sample periods after conversion at four link-clock phases; every end up to 15 periods must be read |
 | `make top-faults` | Planted faults in copies of finished top-level results |
 | `make top-monitor-plant` | Each branch of the lane, buffer-reuse and busy monitors seen to fail on a corrupted view in top_sectors |
 | `make faults-unit-front`, `faults-unit-eth`, `faults-unit-regs`, `faults-unit-beam`, `faults-unit-table-bank`, `faults-unit-flash` | Planted faults in copies of the units, each judged by its unit testbench |
@@ -99,14 +100,76 @@ changes.
 ## Status
 
 Every figure below names the run it comes from. The product image is release
-2.1, the RTL of commit 26b9bd7: release 2.0's data path and 22 bins with
-field servicing and the lane rework for closure. Later commits change
-testbenches, checks, flow settings and documents, not RTL. Releases 2.0 (RTL
-of 7e1daf0) and 1.0 (20 bins, RTL of 9ea73e5) are kept below with their own
-figures. The test command (`.ci/run`) passed on a fresh clone of 1753a6b
-with an empty HOME in 16 min 41 s beside the release runs (31 targets).
-Later commits change documents, run records and two case files that the
-test command does not use (netlist_smoke and top_link_loss).
+2.2, the RTL of commit c271c9d: release 2.1 with one alignment buffer and
+writer per lane, so that a board delivering 15 sample periods after its
+conversion is read. Later commits change flow settings, the link model,
+testbenches, documents and one RTL comment (56d7044, which gives the same
+netlist). Releases 2.1 (RTL of 26b9bd7), 2.0 (RTL of
+7e1daf0) and 1.0 (20 bins, RTL of 9ea73e5) are kept below with their own
+figures. The test command (`.ci/run`) passed on a fresh clone of 56d7044
+with an empty HOME in 16 min 35 s (31 targets), beside one netlist
+simulation. Later commits change documents, run records and the cell pattern
+of the netlist plant, which the test command does not run.
+
+The only post-route change is the identity patch of `make flash-image`, which
+every layout needs and which ran on the new layout in run AH. No other patch
+or ECO script exists in the tree.
+
+### Release 2.2
+
+Release 2.2 is the RTL of commit c271c9d. Its full-size figures come from run
+AH, `make -k -j10 results` on a fresh clone of f32baac into an empty build
+folder. Run AG, place and route of the same netlist on seeds 1 to 4 before
+the flow's checks were mended, gave the same routed results and bitstreams
+and chose the shipped seed. Run AI is the sweep of late boards that gives the
+reach of the alignment read. Every clock meets its target, setup and hold, on
+the committed seed 1 and on seeds 3 and 4. Seed 2 misses rgmii_rxc (known
+issues).
+
+What release 2.2 changes:
+
+* One DP16KD and writer per lane in every board receiver, so the four lanes
+  of a sample are written in parallel and the complete pointer follows the
+  last bit of a frame by 23 to 24 cycles instead of about 48. The read lead is
+  7 cycles (design specification, section 3.4).
+* flow/sta.py times every block RAM and DSP pin on the clock of its own port.
+  It left out the read addresses of every dual-clock RAM before.
+* flow/crossings.py holds the bound of every row of the clock and reset plan
+  and fails a seed in `make pnr` whose crossing exceeds its bound, as a missed
+  clock does.
+
+| Result | Figure | Run |
+|---|---|---|
+| clk_proc, routed | 108.85 MHz on the committed seed 1 (0.813 ns of slack); seeds 2, 3 and 4 at 114.09, 101.62 and 107.42 MHz; target 100 MHz | run AH; runs/pnr, section 31 |
+| clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 4 on seed 1, 0, 0 and 1 on seed 2, 1, 4 and 30 on seed 3, 0, 0 and 9 on seed 4 (flow/sta.py with every DP16KD pin on its own port; equal to nextpnr's worst slack on seeds 1, 3 and 4, 0.303 ns below it on seed 2) | run AH |
+| Other clocks, routed | clk_eth_tx 150.88 to 176.06 MHz and rgmii_rxc 144.13 to 160.72 MHz against 125 MHz on seeds 1, 3 and 4, rgmii_rxc 123.00 MHz on seed 2 (missed); clk_link0 to 3 at 123.75 to 148.92 MHz against 100 MHz | run AH |
+| Hold | No violation on seeds 1 to 4 | run AH |
+| Frozen pinout | constraints/fls.lpf unchanged from 5719c0b (empty diff in the run record) | runs/pnr, section 31; check-pins in CI |
+| Clock crossings | Every checked row within its bound on all four seeds, checked by flow/crossings.py in `make pnr`; worst pair on seed 1 clk_eth_rx to clk_proc at 4.38 ns against 8 ns, 4.95 ns or less on seeds 2 to 4. Rows 6 and 18 have no tool figure and are not checked (known issues) | doc/clock_reset_plan.rst, run AH |
+| Bitstream | Packed by ecppack from the routed result of seed 1, 1,517,134 bytes (not committed) | run AH |
+| Factory flash image | From the routed seed 1 of run AH: identity f32baac3 patched into the identity RAM and set as the USERCODE of both images, golden bit 0 in the primary and 1 in the golden image, primary at 0x000000 and golden at 0x400000 (2,238,333 bytes each as ecpmulti writes them), settings and spare regions erased, jump table naming 0x400000; read back and checked | run AH, `make flash-image` |
+| Resources | 31,845 LUT4, 6,367 CCU2C, 50,295 flip-flops, 134 DP16KD (four per board receiver), 110 MULT18X18D; netlist MD5 b1461b6c209afa5b00f791a2eae16c6c | run AH; runs/pnr, section 31 |
+| Logic depth | 376 clk_proc endpoints at six LUT levels or more (188 in run AC), worst 7.00; the link receivers hold 4 of them | run AH, make depth |
+| Block RAM reads | None of 178 clk_proc read ports goes through logic without the DP16KD output register | run AH, make check-bram-paths |
+| Late boards | A board whose frames end 14.925 periods after conversion locks and is read (top_late_board, which fails on release 2.1); frames ending up to 15.175 periods are read at every link-clock phase tried and 15.2 periods at none; make top-late-sweep reads every end up to 15.0 at four phases | runs AH and AI; runs/top_level, section 16 |
+| Units out of context at 133 MHz | beam unit 158.83 MHz (seed 1), FFT 158.83, gain 182.65, delay-and-sum 164.64, corner turn 158.00, link receiver 221.88 (clk_proc) and 164.61 (clk_link), reader with receiver 225.38 and 171.03, manager 208.25, register engine 164.58, flash engine 167.11, table controller 346.14, ping sequencer 196.50, Ethernet core clk_proc 160.33, clk_eth_rx 176.90 and clk_eth_tx 207.56 against 166, MDIO sequencer 166.06 | run AH, make ooc-* |
+| RTL lines equal to the bit-exact model | 28 top-level cases at 22 bins (those of release 2.1 and top_late_board), 2,118 lines, every one compared with the bit-exact model (236 of them flagged), none differs; 98 collision checkers clean in every case. top_link_loss failed in run AH on its own first-cycle link probe, which still decoded the single writer, and passes on a fresh clone of 288c544, which reads the per-lane writers | run AH, make test-top-all |
+| Line latency under 500 us | worst 83.6 us (top_arp_icmp, a line behind a 1514-byte echo reply), 70.6 us or more in every case | run AH |
+| Planted faults in top-level results | 53 caught, 0 missed, 0 without a verdict; a reader that blanks one valid entry is caught by the line compare (top-reader-plant) | run AH, make top-faults, top-reader-plant |
+| Line coverage, top level | 94.2 % (4,162 of 4,419 lines, 26 cases, every case passing its comparison; the two full tap-scan cases are left out), 96.1 % reached in part | run AH, make coverage |
+| Line coverage, unit testbenches | 96.3 % (2,972 of 3,086 lines) | run AH, make unit-coverage |
+| Netlist smoke test | 12 lines of the synthesized netlist equal to the model; a LUT of the energy path tied high fails the run, with the cell pattern of the commit after 56d7044 on run AH's netlist (runs/netlist_smoke, section 8) | run AH, make netlist-smoke, netlist-smoke-plant |
+| Four-state run | 41 control signals known after reset, none unknown, first line out at 165.14 us | run AH, make four-state |
+| Full-length rates | one ping of 64 lines, latency 73.7 to 75.3 us, lines 364.4 Mb/s (368.1 on the wire), replies 50.4 Mb/s, lane busy 2112 of 2560 cycles per hop, shading path 132 values per 128 cycles at its peak; four planted rate faults rejected | run AH, make full-rate |
+| Unit planted faults | front end 32, Ethernet 24, registers 35, beam 42, table_bank 20, flash engine 39, every one caught | run AH, faults-unit-* |
+| Protocol models | register protocol 1,250,799 states, commit pipeline 264,408 states, settings load 6,208 states, no error; every one of the 23 fault variants gives its counterexample | run AH, make model |
+| Model acceptance at 22 bins | worst bearing error 0.114 beam spacing, sidelobes within 0.04 dB of the floating-point model, 18 targets over the six sectors, none missed | run AH, make model-accept |
+
+The field-servicing rows of release 2.1 below (field update, stored settings
+at power-up, resets during flash work) hold for release 2.2. Run AH passed
+top_flash, top_settings, top_settings_bad and top_flash_reset again, with the
+newer copy loaded in 8,452 us and the first ping 106.1 us after the load, as
+in run AF.
 
 ### Release 2.1
 
@@ -118,6 +181,12 @@ stored-settings cases carrying targets after the load and two case fixes).
 Seeds 5 to 8 come from run AD and the function-neutral change from run AE,
 both on clones of 26b9bd7. Every clock of the full image meets its target,
 setup and hold, on all four seeds 1 to 4, and the image ships seed 3.
+Release 2.1 reads a board only while its frames end by about 14.7 sample
+periods after conversion, against the 15 of the design specification
+(runs/top_level, section 16), which release 2.2 mends. Its slack histograms
+come from flow/sta.py before the timer's port mend, which left out the read
+addresses of the dual-clock RAMs, and its crossings were read from the log
+by hand with no bound held.
 
 What release 2.1 adds:
 
@@ -141,14 +210,14 @@ What release 2.1 adds:
 
 | Result | Figure | Run |
 |---|---|---|
-| clk_proc, routed | 110.71 MHz on the committed seed 3 (1.105 ns of slack); seeds 1, 2 and 4 at 106.72, 100.30 and 106.42 MHz; target 100 MHz | run AC; runs/pnr, section 27 |
-| clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 0 on seed 3, 0, 0 and 10 on seed 1, 5, 12 and 39 on seed 2, 0, 0 and 1 on seed 4 (flow/sta.py) | run AC |
+| clk_proc, routed | 110.71 MHz on the committed seed 3 (0.967 ns of slack in nextpnr's report); seeds 1, 2 and 4 at 106.72, 100.30 and 106.42 MHz; target 100 MHz | run AC; runs/pnr, section 27 |
+| clk_proc slack histogram | Endpoints under 0.3, 0.5 and 1 ns: 0, 0 and 0 on seed 3, 0, 0 and 10 on seed 1, 5, 12 and 39 on seed 2, 0, 0 and 1 on seed 4 (flow/sta.py without the dual-clock RAM read addresses, so seed 3's worst path, 0.967 ns into a buffer read address, is not counted) | run AC |
 | Other clocks, routed | clk_eth_tx 154.34 to 191.17 MHz and rgmii_rxc 129.10 to 162.84 MHz against 125 MHz, clk_link0 to 3 at 117.87 to 140.98 MHz against 100 MHz, seeds 1 to 4 | run AC |
 | Hold | No violation on seeds 1 to 4 | run AC |
 | Seeds 5 to 8 | Every clock met: clk_proc 104.85, 105.35, 100.61 and 109.47 MHz, no hold violation | run AD; runs/pnr, section 28 |
 | Function-neutral change after closure | One more register on every lane buffer write: every clock met on seeds 1 to 4 (clk_proc 104.13, 108.28, 110.46 and 102.24 MHz) | run AE; runs/pnr, section 29 |
 | Frozen pinout | constraints/fls.lpf unchanged from 5719c0b (empty diff in the run record) | runs/pnr, section 27; check-pins in CI |
-| Clock crossings | Every crossing within its bound; worst routed pair clk_proc to clk_eth_tx at 4.68 ns against 8 ns on seed 3, 6.64 ns or less on seeds 1, 2 and 4 | doc/clock_reset_plan.rst, run AC |
+| Clock crossings | Worst routed pair clk_proc to clk_eth_tx at 4.68 ns against 8 ns on seed 3, 6.64 ns or less on seeds 1, 2 and 4, read from the log with no check holding the bounds | run AC |
 | Bitstream | Packed by ecppack from the routed result of seed 3, 1,471,824 bytes (not committed) | run AC |
 | Factory flash image | From the routed seed 3 of run AC: identity 26b9bd73 patched into the identity RAM and set as the USERCODE of both images, golden bit 0 in the primary and 1 in the golden image, primary at 0x000000 and golden at 0x400000 (2,210,517 bytes each as ecpmulti writes them), settings and spare regions erased, jump table naming 0x400000; read back and checked | run AC tree, `make DEVICE_SEED=3 flash-image` |
 | Resources | 31,912 LUT4, 6,369 CCU2C, 49,831 flip-flops, 122 DP16KD (the page buffer and the identity RAM added), 110 MULT18X18D; netlist MD5 4f022143aa8a3351232baa06107ef24d, the same from 5c81a22, which changes documents only | run AC; runs/pnr, section 27 |
@@ -295,10 +364,12 @@ here, once.
 
 | Item | State | Cause and what follows |
 |---|---|---|
-| clk_proc margin | Seed 2 at 0.03 ns | Release 2.1 meets every clock on seeds 1 to 4 (run AC) and on seeds 5 to 8 (run AD), and ships seed 3 with 1.105 ns of clk_proc slack and no endpoint under 1 ns. Seed 2 meets with 0.030 ns and seed 7 with 0.061 ns, so a seed can still land close to the limit. The near-limit endpoints of runs AB to AE are single long routes into clock enables of control logic (packet engine buffer write enable, link manager relock counts, register engine session match) rather than a unit's data path. Runs AB and AA each had seeds that missed by 4 to 976 ps before the select paths were shortened (runs/pnr, sections 25 to 27). flow/depth.py finds 188 clk_proc endpoints at six levels or more (worst 7.00) |
+| Seed margin | Seed 2 misses rgmii_rxc; seed 3 at 0.159 ns | Release 2.2 meets every clock on the committed seed 1 (0.813 ns of clk_proc slack, four endpoints under 1 ns) and on seeds 3 and 4 (run AH), which the rule of a committed seed and one other asks. Seed 2 misses rgmii_rxc at 123.00 of 125 MHz on a receive FIFO drop path routed across the die (7.25 ns of routing), with Ethernet RTL unchanged since release 2.1, and seed 3 meets clk_proc with 0.159 ns. The near-limit endpoints are long routes into control logic (flash command check reset, delay read value, corner-turn index). In release 2.1 seed 2 met with 0.030 ns and seed 7 with 0.061 ns (runs/pnr, sections 27 and 28). flow/depth.py finds 376 clk_proc endpoints at six levels or more on the release 2.2 netlist (worst 7.00) |
 | Beam unit out of context | Met | The beam unit met 133 MHz out of context on seed 1 of run AC (158.83 MHz), and on seeds 2 and 3 of the release tree at 152.70 and 150.90 MHz. In release 2.0 it reached 128.88 MHz on seed 1 on the path from the chain's first-beam flag to the detection shift bank, which the registered table swap removed |
 | Router rip-up | Time limit | router2's timing-driven rip-up iterates for as long as a connection fails. flow/pnr.sh stops it 50 minutes after routing starts and routes the seed again without it, and stops that second route after 60 minutes, failing the seed as not routed. In release 2.1 only seed 4 of run AA reached the first limit |
-| Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays. It matches nextpnr's worst clk_proc path to 0.01 ns on three seeds and is up to 0.17 ns pessimistic on another; its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
+| Endpoint timing | Approximate | flow/sta.py uses cell delays of the Trellis timing database and nextpnr's routed delays, and times every DP16KD, MULT18X18D and ALU54B pin on the clock of its own port (a 36-bit RAM by its data widths). On run AH it equals nextpnr's worst clk_proc slack on seeds 1, 3 and 4 and is 0.303 ns pessimistic on seed 2. Its I/O logic arcs are less exact (0.2 ns on the I/O shell), and it does not decide a run, which nextpnr's report does |
+| Crossing rows 6 and 18 | Not checked | nextpnr reports no clock pair for the paths into ECLKSYNCB STOP, the DELAYF controls and the CLKDIVF and IDDRX2F reset, so flow/crossings.py lists rows 6 and 18 as not checked. The clock and reset plan bounds them by the settle period of 1.28 us after every tap change and by the 80 ns between the release of io_rst and the fall of STOP; neither bound is compared with a routed delay |
+| Late-board reach | Sampled | Frames ending up to 15.175 sample periods after conversion are read and 15.2 periods are not, at four (15.0 periods: eight) bit-grid starts of the late board (run AI). The link-clock phase is sampled, not bounded, and the reach leaves 0.175 periods (7 cycles) beyond the 15 of the specification |
 | Commit pipeline model | Reduced | The Murphi model of the commit pipeline carries the sigma head-fetch hold, the copy-back and the R writes, but one lane stands for all, and the other owners' ports and the R engine's read path are not modelled (protocol models, section 3.3). The check that no R write falls in a delay copy-back cannot fail in the model, because the delay copy-back starts after the R write check of its edge and ends before that of the next (protocol models, section 3.3, R read path) |
 | Link clock constraints by net name | Ignored | The FREQUENCY NET lines of clk_link0 to 3 in the frozen LPF name nets that the synthesized design does not keep, and nextpnr ignores them with a warning. The link clocks are still timed at 100 MHz, which nextpnr derives through CLKDIVF from the 200 MHz constraints of fe_clk_p, and flow/report.py checks each of them at 100 MHz |
 | Board 3 edge clock | Bounded by routed wires only | A single ECLKSYNCB on ECLKSYNC1_BK3 driving both the IDDRX2F and the CLKDIVF of board 3 does not pack: nextpnr gives each bank's I/O logic the first free edge clock and ignores the BEL attribute ("failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI"). The split sync stays. From the routed I/O shell the divider input of board 3 arrives 0.15 ns after its edge clock, but nextpnr shows edge-clock spines and the clock tree as zero delay and leaves out the sync and divider cells, so the bound covers routed wires only (clock and reset plan) |
@@ -310,7 +381,7 @@ here, once.
 | Commit in an exact cycle at top level | Not driven | The host cannot place a request on a given cycle, so the ping-start-cycle commits are covered by the register unit testbench only |
 | First access after the PHY and transmit resets | Forced at the FIFO port | The transmit reset also clears the transmit FIFO, so the frame of the first cycle after it is forced onto the FIFO read port through the hierarchy. Host MDIO may run during the PHY settle time, so only the sequencer's first frame is timed against it |
 | Clock drift model | Bounded phase | The board model's drift swings about zero, because the link has no idle characters to absorb a lasting offset |
-| Flagged-line compare | Predicted with three fixed offsets | The top-level compare predicts each board's blanked samples from the board models' own link events (power, reference, restart, bad CRC, bad tag) and the specified lead, and takes only two decisions from the DUT: the link manager's lost output and the receiver's complete pointer, neither of them the reader's blank output. The cycle offsets of the prediction (sync 2, lost 1, pointer 7) follow the reader and timebase register stages, so a pipeline change there needs them changed. The netlist run has no lost or pointer records and lists its flagged lines as unpredictable |
+| Flagged-line compare | Predicted with three fixed offsets | The top-level compare predicts each board's blanked samples from the board models' own link events (power, reference, restart, bad CRC, bad tag) and the specified lead, and takes only two decisions from the DUT: the link manager's lost output and the receiver's complete pointer, neither of them the reader's blank output. The cycle offsets of the prediction (sync 2, lost 1, pointer 8) follow the reader and timebase register stages, so a pipeline change there needs them changed. The netlist run has no lost or pointer records and lists its flagged lines as unpredictable. A board that is never read is caught by the status read and the rule that a blank needs a loss, not by the line compare, whose prediction follows the DUT's own lost flag |
 | Tracking after the tap scan | None | Drift beyond the eye is handled only by loss and relock, which blanks the board for about 1.9 ms |
 | Reference during a processing reset | Boards relock | The sampling reference is held high through a processing reset, so every board loses its clock and relocks |
 | Field update at the maximum flash figures | 68 s | The update of a 1.5 MB image takes about 12.5 s at the assumed typical flash figures against the target of 60 s, and about 68 s at the assumed maximum figures (2 s per block erase, 3 ms per page), mostly block erases (specification, 7.5). The flash part is not named, so both are assumed |
@@ -329,13 +400,13 @@ here, once.
 | Collision checkers | Partial | Every memory that carries no_rw_check has a checker at top level, and from 8ff45d3 on the gain and delay table checkers of the unit testbench are bound there too (98 in all). The delay table checker counts a host read that meets the landing copy write of its word as allowed, because that LUT RAM returns the word from before the write (specification, 5.5). The line-assembly checkers copy the RTL's address expressions, and the FFT delay checker names one butterfly's path, so a change there needs the checker changed too. The corner-turn testbench binds no FFT checker |
 | Register reply RAM | Inferred | The register engine's reply RAM is inferred by Yosys rather than built on bram_sdp, and its output register now sets the engine's critical path out of context (6.32 ns) |
 | Logic depth left | Six and seven LUT levels on clk_proc | flow/depth.py finds 317 endpoints at six levels or more on the release netlist (run T), 162 of them in the FFT units after the output-register changes and the rest mainly in the table_bank copy-back compare of the corner-turn, gain and delay tables (worst 7.00). ABC9 forms part of them from PFUMX and L6MUX21 cells that the count treats as levels |
-| CI time | Near the budget | The test command took 16 min 41 s on 1753a6b with 31 targets, on a machine busy with the release runs (about 20 processes of place and route and simulation beside it). On an idle machine release 2.0 took 9 min 48 s with 27 targets. The four new targets add the host tool tests, the flash engine testbench (about 50 s), the identity patch test (about 95 s) and the floorplan tests. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
+| CI time | Near the budget | The test command took 16 min 35 s on 56d7044 with 31 targets beside one netlist simulation, and 25 min 54 s on 38868a6 while run AH placed and routed four seeds and simulated beside it. On an idle machine release 2.0 took 9 min 48 s with 27 targets. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
 | check-flow | Cause not found | One of four CI runs of identical inputs routed the I/O shell differently (clk_link1 294.99 against 317.56 MHz, 7.1 % low). Fifteen reruns on 987b3d8 (six syntheses with the script of that time, nine routes on one thread and on nextpnr's default count) all gave the recorded result, so the cause was not found. The check now compares each routed Fmax within 10 % and the bitstream size within 1 % of the reference, which holds that difference, and compares cell counts, utilisation, constraints, target results and I/O sites exactly (runs/synth, section 8) |
 | check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, with routed figures within bands, so a tool upgrade can fail it until the reference is recorded again, and settings that matter only on the whole device pass it. The reference was recorded again when synthesis dropped &mfs, which works on the I/O shell and changed its routed result. Rows P09, P17, P18, P20, P21, P23 and P24 stop the flow before a verdict and are marked not built. Row P16 (ecppack without --compress) is equivalent, because this ecppack writes the same bytes either way |
-| LUT estimates | Exceeded | Link receiver 1,976 LUT4 against 1,200 (the writer's 32-way sample select about 311 and the manager about 650 LUT4 equivalents); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |
+| LUT estimates | Exceeded | Link receiver 2,006 LUT4 equivalents against 1,200 (1,700 LUT4 and 153 CCU2C on c271c9d, make stat-link; the manager about 670 of them); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |
 | Sampling skew between boards | No limit | The requirements set none, and the model assumes zero |
 | Line queueing | 85.3 us worst | A line waits behind a 1514-byte echo reply (top_arp_icmp), about 36.8 us at 22 bins (specification). Within the latency budget |
 | Lane buffer reuse margin | Measured, not bounded | The review bound is 437 cycles at 22 bins; every top-level case measures at least 1,017 cycles (lane 0), because the corner turn writes hop h + 2 later than the earliest cycle it allows. The monitors probe internal names and assume the lane read delay of 6 cycles |
 | Transmit reset | Frame cut without an error symbol | The frame fails its FCS at the receiver |
 | Verilator threads | Fixed in recipes | Some unit recipes pass -j 4 or -j 8 to Verilator regardless of the make job count |
-| Fault checks | Gaps | A fault that an RTL $error stops before the checker's tally counts as an error of the script, not as caught. Front-end checker crashes are recognised only by their tally. The top-level monitor branches are shown failing on a corrupted view of the design (make top-monitor-plant), not on a planted design fault. Four checks of the flash unit testbench (busy after an accepted command, a load write outside the load, read data and CRC held while busy) and three guard checks of the register testbench's load section were never seen failing |
+| Fault checks | Gaps | A fault that an RTL $error stops before the checker's tally counts as an error of the script, not as caught. Front-end checker crashes are recognised only by their tally. The top-level monitor branches are shown failing on a corrupted view of the design (make top-monitor-plant), not on a planted design fault. Four checks of the flash unit testbench (busy after an accepted command, a load write outside the load, read data and CRC held while busy) and three guard checks of the register testbench's load section were never seen failing. The netlist plant finds its LUT by a name pattern, and a synthesis that renames the cell stops it as an error, never as caught (run AH, runs/netlist_smoke, section 8) |

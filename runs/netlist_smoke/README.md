@@ -164,3 +164,26 @@ changed. The 12 lines equal the model, and the planted LUT is caught:
 ```
 netlist-smoke-plant: planted LUT caught
 ```
+
+## 8 Run AH, Release 2.2
+
+Run AH (`make -k -j10 results` on a fresh clone of f32baac) ran the smoke
+test on the netlist of release 2.2 (MD5 b1461b6c209afa5b00f791a2eae16c6c):
+12 lines equal to the model. Its netlist-smoke-plant found no cell to plant,
+because synthesis now names the detection's energy LUT with the index of
+its flip-flop:
+
+```
+plant_lut: no LUT4 matches u_beam\.u_detect\.energy_TRELLIS_FF_Q_DI_CCU2C_S1(_[0-9]+)?_S0_LUT4_D_Z_LUT4_Z
+netlist-smoke-plant: ERROR, the fault was not planted
+```
+
+The pattern takes an optional flip-flop index from the commit after
+56d7044 on. Run on run AH's netlist with that pattern, the target plants the
+same LUT of the energy path and catches it:
+
+```
+plant_lut: u_beam.u_detect.energy_TRELLIS_FF_Q_36_DI_CCU2C_S1_1_S0_LUT4_D_Z_LUT4_Z INIT cfc0 -> ffff
+FAIL: hop 61 differs from the model: 96 powers differ, first beam 0: 262144 != 0
+netlist-smoke-plant: planted LUT caught
+```

@@ -759,3 +759,40 @@ link model takes 23 (model/flsmodel/link.py). Two variants of 15.1 periods were
 stopped before they finished and are not in the table. make top-late-sweep
 runs 14.9 to 15.4 periods at four starts and requires every end up to 15.0 to
 be read; its result on the release is in the record of run AH.
+
+## 17 Release 2.2 (Run AH)
+
+Run AH is `make -k -j10 results` on a fresh clone of f32baac, whose RTL is
+that of release 2.2 (c271c9d). 27 of its 28 cases passed. top_link_loss
+stopped on its own first-cycle link probe:
+
+```
+tb_top: 3375375 ns alignment_write2_from_reset accepted a transfer in reset
+tb_top: 1 transfers accepted in reset
+```
+
+The probe still decoded the single writer's 10-bit address, so a lane-0
+write of the per-lane writers read as a lane 2 or 3 write. From 288c544 it
+reads each lane's write enable, address and entry, and the first write of the
+frame comes in cycle 47 instead of 48. top_link_loss on a fresh clone of
+288c544 passes, with both relocks at 1.891 and 1.863 ms as in run AF and
+links 1 and 2 writing 8, 8, 0 and 0 entries from cycle 47.
+
+| Figure | Value |
+|--------|-------|
+| Cases | 28 (those of release 2.1 and top_late_board), top_link_loss from 288c544 |
+| Lines compared with the model | 2,118, none differs, 236 of them flagged |
+| Worst line latency | 83.6 us (top_arp_icmp) |
+| Collision checkers | 98 in every case, clean |
+| Planted faults in finished results | 53 caught, 0 missed, 0 without a verdict |
+| Reader plant | caught by the line compare, top_ci_stress unplanted passes |
+| Late-board sweep | every end of 14.9 and 15.0 periods read at four starts, none of 15.2 and 15.4 |
+| Netlist smoke | 12 lines of the synthesized netlist equal to the model |
+
+Line coverage of run AH (`make coverage`, 26 cases, every case passing its
+comparison, the two full tap-scan cases left out) is 94.2 % (4,162 of 4,419
+lines, against 4,443 counted lines in run AF), 96.1 % reached at least in
+part. Run AH's make ended with an error because of top_link_loss, seed 2's
+miss of rgmii_rxc (which `make pnr` reports and the release rule allows) and
+netlist-smoke-plant, whose cell pattern no longer matched the renamed LUT of
+the new netlist (below).
