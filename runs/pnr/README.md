@@ -1180,7 +1180,7 @@ Info: 0.88 ns logic, 7.25 ns routing
 The Ethernet RTL is that of release 2.1, so the miss is one of placement. The
 committed seed 3 of release 2.1 keeps only 0.159 ns of clk_proc slack, and
 seed 1 has the most of the seeds that meet, so the image ships seed 1 from
-f32baac on. flow/crossings.py of bc196cd, run on the four logs afterwards,
+f32baac on. flow/crossings.py of 525f665, run on the four logs afterwards,
 passes on every seed. The endpoint slack lists of this run come from the
 timer before its port mend and are not used.
 
