@@ -158,7 +158,7 @@ What release 2.2 changes:
 | Planted faults in top-level results | 53 caught, 0 missed, 0 without a verdict; a reader that blanks one valid entry is caught by the line compare (top-reader-plant) | run AH, make top-faults, top-reader-plant |
 | Line coverage, top level | 94.2 % (4,162 of 4,419 lines, 26 cases, every case passing its comparison; the two full tap-scan cases are left out), 96.1 % reached in part | run AH, make coverage |
 | Line coverage, unit testbenches | 96.3 % (2,972 of 3,086 lines) | run AH, make unit-coverage |
-| Netlist smoke test | 12 lines of the synthesized netlist equal to the model; a LUT of the energy path tied high fails the run, with the cell pattern of the commit after 56d7044 on run AH's netlist (runs/netlist_smoke, section 8) | run AH, make netlist-smoke, netlist-smoke-plant |
+| Netlist smoke test | 12 lines of the synthesized netlist equal to the model; a LUT of the energy path tied high fails the run, with the cell pattern of aefed2e on run AH's netlist (runs/netlist_smoke, section 8) | run AH, make netlist-smoke, netlist-smoke-plant |
 | Four-state run | 41 control signals known after reset, none unknown, first line out at 165.14 us | run AH, make four-state |
 | Full-length rates | one ping of 64 lines, latency 73.7 to 75.3 us, lines 364.4 Mb/s (368.1 on the wire), replies 50.4 Mb/s, lane busy 2112 of 2560 cycles per hop, shading path 132 values per 128 cycles at its peak; four planted rate faults rejected | run AH, make full-rate |
 | Unit planted faults | front end 32, Ethernet 24, registers 35, beam 42, table_bank 20, flash engine 39, every one caught | run AH, faults-unit-* |

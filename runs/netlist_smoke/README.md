@@ -178,8 +178,7 @@ plant_lut: no LUT4 matches u_beam\.u_detect\.energy_TRELLIS_FF_Q_DI_CCU2C_S1(_[0
 netlist-smoke-plant: ERROR, the fault was not planted
 ```
 
-The pattern takes an optional flip-flop index from the commit after
-56d7044 on. Run on run AH's netlist with that pattern, the target plants the
+The pattern takes an optional flip-flop index from aefed2e on. Run on run AH's netlist with that pattern, the target plants the
 same LUT of the energy path and catches it:
 
 ```
