@@ -106,10 +106,9 @@ conversion is read. Later commits change flow settings, the link model,
 testbenches, documents and one RTL comment (56d7044, which gives the same
 netlist). Releases 2.1 (RTL of 26b9bd7), 2.0 (RTL of
 7e1daf0) and 1.0 (20 bins, RTL of 9ea73e5) are kept below with their own
-figures. The test command (`.ci/run`) passed on a fresh clone of 56d7044
-with an empty HOME in 16 min 35 s (31 targets), beside one netlist
-simulation. Later commits change documents, run records and the cell pattern
-of the netlist plant, which the test command does not run.
+figures. The test command (`.ci/run`) passed on a fresh clone of c954c0d
+with an empty HOME in 14 min 3 s (31 targets) on an otherwise idle machine.
+The commit after it changes this README only.
 
 The only post-route change is the identity patch of `make flash-image`, which
 every layout needs and which ran on the new layout in run AH. No other patch
@@ -400,7 +399,7 @@ here, once.
 | Collision checkers | Partial | Every memory that carries no_rw_check has a checker at top level, and from 8ff45d3 on the gain and delay table checkers of the unit testbench are bound there too (98 in all). The delay table checker counts a host read that meets the landing copy write of its word as allowed, because that LUT RAM returns the word from before the write (specification, 5.5). The line-assembly checkers copy the RTL's address expressions, and the FFT delay checker names one butterfly's path, so a change there needs the checker changed too. The corner-turn testbench binds no FFT checker |
 | Register reply RAM | Inferred | The register engine's reply RAM is inferred by Yosys rather than built on bram_sdp, and its output register now sets the engine's critical path out of context (6.32 ns) |
 | Logic depth left | Six and seven LUT levels on clk_proc | flow/depth.py finds 317 endpoints at six levels or more on the release netlist (run T), 162 of them in the FFT units after the output-register changes and the rest mainly in the table_bank copy-back compare of the corner-turn, gain and delay tables (worst 7.00). ABC9 forms part of them from PFUMX and L6MUX21 cells that the count treats as levels |
-| CI time | Near the budget | The test command took 16 min 35 s on 56d7044 with 31 targets beside one netlist simulation, and 25 min 54 s on 38868a6 while run AH placed and routed four seeds and simulated beside it. On an idle machine release 2.0 took 9 min 48 s with 27 targets. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
+| CI time | Near the budget | The test command took 14 min 3 s on c954c0d with 31 targets on an otherwise idle machine, 16 min 35 s on 56d7044 beside one netlist simulation, and 25 min 54 s on 38868a6 while run AH placed and routed four seeds and simulated beside it. On an idle machine release 2.0 took 9 min 48 s with 27 targets. top_ci_stress takes 200 to 250 s of simulation and sets the length of the run |
 | check-flow | Cause not found | One of four CI runs of identical inputs routed the I/O shell differently (clk_link1 294.99 against 317.56 MHz, 7.1 % low). Fifteen reruns on 987b3d8 (six syntheses with the script of that time, nine routes on one thread and on nextpnr's default count) all gave the recorded result, so the cause was not found. The check now compares each routed Fmax within 10 % and the bitstream size within 1 % of the reference, which holds that difference, and compares cell counts, utilisation, constraints, target results and I/O sites exactly (runs/synth, section 8) |
 | check-flow reference | Reference figures | The flow-settings check compares with a recorded nextpnr result on the I/O shell, with routed figures within bands, so a tool upgrade can fail it until the reference is recorded again, and settings that matter only on the whole device pass it. The reference was recorded again when synthesis dropped &mfs, which works on the I/O shell and changed its routed result. Rows P09, P17, P18, P20, P21, P23 and P24 stop the flow before a verdict and are marked not built. Row P16 (ecppack without --compress) is equivalent, because this ecppack writes the same bytes either way |
 | LUT estimates | Exceeded | Link receiver 2,006 LUT4 equivalents against 1,200 (1,700 LUT4 and 153 CCU2C on c271c9d, make stat-link; the manager about 670 of them); lanes about 590 LUT4 and 133 CCU2C each against 700 LUTs, 15,900 with detection and line assembly against 13,500 (runs/ooc_link, runs/ooc_beam_chain). Nothing was padded or cut |
